@@ -1,0 +1,180 @@
+===========================
+BERNAU-IOC design review
+===========================
+
+Before design work started, the design was reviewed by working concrete cases
+through it, by reading and calculation only. Nothing was simulated or run.
+The review showed ten faults (rows 1 to 10). A second review of the ordering
+and reset behaviour found five more cases (rows 11 to 15). Every fix is part
+of the specification. A row stays open until its test or run passes.
+
+The first review also recomputed, and found sound, the pin count and pin fit,
+the area, the long buses against the M4 and M6 tracks, the crossbar legs and
+the snoop match within one cycle each, the read-hit bound in the farthest
+bank, the three port budgets, the IR drop and the scan chains. The
+specification derives each of these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 26 12
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+     - result
+   * - 1
+     - A port streams whole-line writes that rotate over the banks. If each
+       line waits for the previous one to commit, misses reach 0.28 bytes
+       per cycle per port, and write hits 4 beats in 6 or 7 cycles.
+     - serious
+     - Order is kept at commit, not at issue. A port's pieces enter the
+       banks back to back, and only commits wait.
+     - Testbench workload of bank-rotating write hits and misses, with the
+       hit and miss throughput figures and the scoreboard's order check.
+     - not run yet
+   * - 2
+     - Ports A and B write lines X and Y crosswise. Each has a write refused
+       on the other's pending line, and a younger write of each has taken an
+       entry behind it, so both ports stop.
+     - serious
+     - A port keeps one piece per channel in lookup and presents the next
+       only after the outcome of the previous one. A refused piece is
+       presented again before anything younger.
+     - Message model (deadlock). Directed testbench run of the crosswise
+       sequence.
+     - not run yet
+   * - 3
+     - Read misses hold their response slots for the round trip, so eight
+       slots allow two lines in flight per port.
+     - serious
+     - A read miss holds no slot. Its fill stays in its entry's buffer and
+       is sent when the port's response order reaches it.
+     - Testbench workload of read misses from one port and from four, with
+       the miss throughput figure.
+     - not run yet
+   * - 4
+     - A CPU polls a line that a port reads. After each fill the CPU's snoop
+       takes the line before the read is replayed, without bound.
+     - serious
+     - The read is served from its entry's buffer, so losing the line does
+       not affect it.
+     - Message model (its replay variant must fail). Directed testbench run
+       that snoops the line right after RACK, with a bound on the read's
+       completion.
+     - not run yet
+   * - 5
+     - With the cache full of dirty lines every miss evicts, and each victim
+       holds a second entry through its WriteBack.
+     - serious
+     - Four write-back buffers, separate from the ownership entries.
+     - Testbench miss workload on a cache full of dirty lines, with the miss
+       throughput figure.
+     - not run yet
+   * - 6
+     - A ReadUnique snoop meets a dirty line whose WriteBack is in flight.
+       PassDirty is not allowed then, and the line cannot stay.
+     - serious
+     - Snoops that meet a WriteBack answer without PassDirty, and an
+       invalidating one waits for the WriteBack's B.
+     - Message model (its no-wait variant must fail). Directed testbench run
+       of a snoop during a WriteBack.
+     - not run yet
+   * - 7
+     - ``rst_n`` falls during a WriteBack, with a snoop accepted and a
+       ReadUnique outstanding. The interconnect waits for beats that never
+       come, and late R beats land on reused IDs.
+     - serious
+     - ``rst_n`` also resets the NoC and ACE interfaces. Readies and valids
+       stay low until the tags are invalidated. ``rst_reg_n`` resets the
+       register interface in the same way. A flush command lets software
+       save dirty lines first.
+     - Testbench runs that reset each domain alone in mid-traffic and access
+       the block in the first cycle after the reset ends.
+     - not run yet
+   * - 8
+     - A pending way fails parity, reads as invalid and is allocated by a
+       second miss. Separately, four streams make all ways of one set
+       pending and a fifth miss has no victim.
+     - serious
+     - Each bank keeps the {set, way} of every entry in flight and never
+       chooses them as victims. A miss to a fully pending set is refused.
+       Parity errors are reported with bank, set and way and an interrupt.
+     - Directed testbench runs with parity and one-hot errors injected
+       through the registers, and with four aligned streams on one set.
+     - not run yet
+   * - 9
+     - Gated response slots drive the R pins and arrive about 80 ps after
+       the ungated input registers, outside the skew allowed at port
+       registers.
+     - serious
+     - Every register that captures or drives a pin is ungated. R is driven
+       by an ungated output register, with the gated slots behind it.
+     - Clocks check of the sign-off command, and the project's own skew
+       script on port registers.
+     - not run yet
+   * - 10
+     - With the data macros in R0 and MY, their address pins are 100 um from
+       the tag macros, which leaves 143 ps in the tag stage. Some 2,800
+       macro inputs need about five hold buffers each, which the cell
+       estimate leaves out.
+     - minor
+     - Data macros in R180 and MX pairs with their address pins at the
+       bottom. Hold buffers on the short branches, and the macros' clock
+       arrival planned.
+     - Placed timing report of the tag stage, and the cell count after clock
+       tree and hold repair, in ``runs/``.
+     - not run yet
+   * - 11
+     - A port's oldest read is refused while its younger reads take every
+       free entry. Their beats must wait for the refused read, which needs
+       an entry, and the block hangs.
+     - serious
+     - One piece per channel in lookup (row 2), so no younger read is looked
+       up while an older one is refused.
+     - Directed testbench run with one port's writes holding a set and
+       another port's reads missing there and elsewhere, with a completion
+       bound.
+     - not run yet
+   * - 12
+     - A write's B goes out when it takes its entry, long before ownership.
+       A flag written through another port then commits first, and a CPU
+       reads the old data.
+     - serious
+     - B is sent only when every piece of the burst has committed.
+     - Message model (its B-at-issue variant must fail). Directed testbench
+       run of a data write that misses and a flag write through another
+       port, checking that no B precedes visibility.
+     - not run yet
+   * - 13
+     - A partial write holds one bank for a cycle, so a port's next write
+       reaches another bank's tag stage together with its predecessor and
+       commits first.
+     - serious
+     - One piece per channel in lookup (row 2). The next write is not
+       presented until the previous one's outcome is known.
+     - Directed testbench run of a partial write of another port ahead of
+       a port's two writes in two banks, with the scoreboard's order check.
+     - not run yet
+   * - 14
+     - A master holds RREADY low until its writes drain, while its read
+       fills occupy every entry. Its next write cannot take an entry, and
+       the block hangs.
+     - serious
+     - A reserve entry that only a port's oldest uncommitted write may
+       take. A read entry whose fill is written no longer blocks its line
+       or way.
+     - Message model (reserve entry invariant). Directed testbench run with
+       RREADY held low until the writes complete.
+     - not run yet
+   * - 15
+     - During a core reset the register port accepts a flush command and a
+       counter read. The counter reads 0 as if valid, and the flush can be
+       lost, so software polling for it waits forever.
+     - serious
+     - Accesses to core-side registers are held until the core is ready. A
+       flush that a core reset ends sets ``flush_aborted``.
+     - Testbench run that pulses ``rst_n`` alone with a flush running and a
+       counter read and flush write pending.
+     - not run yet

@@ -1,0 +1,10 @@
+============
+BERNAU-IOC
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

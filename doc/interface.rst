@@ -1,0 +1,1167 @@
+======================
+BERNAU-IOC interface
+======================
+
+This document gives everything that can be seen at the pins and in the
+registers of ``bernau_ioc``, fully enough to verify the block from. The block
+has four AXI4 slave ports from the I/O NoC (``noc0_*`` to ``noc3_*``), one ACE
+master to the coherent interconnect (``ace_*``), an AXI4-Lite register port
+(``csr_*``) with an interrupt, and clock, reset and scan pins. The NoC and ACE
+ports (2,812 signals) are on the south edge. The other 145 pins are on the
+north edge.
+
+Direction is given from the block's side. Every NoC and ACE output is driven
+by a register, and every NoC and ACE input is captured by a register, with no
+clock gate on either.
+
+Clock, reset and test pins
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - pin
+     - width
+     - dir
+     - use
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 1.176 ns
+   * - ``clk_reg``
+     - 1
+     - in
+     - register clock, 2.352 ns, divided from ``clk`` outside the block, its
+       rising edges aligned with every other rising edge of ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - reset of the core domain and of the NoC and ACE interfaces, active
+       low, asynchronous
+   * - ``rst_reg_n``
+     - 1
+     - in
+     - reset of the register domain and of the AXI4-Lite interface, active
+       low, asynchronous
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - 16
+     - in
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - scan chain outputs (low until the chains are stitched)
+
+NoC ports
+=========
+
+Each port ``nocK_`` (K = 0 to 3) is an AXI4 slave with 128-bit data, 40-bit
+address and 6-bit ID. It has 442 signals, in the channel order AW, W, B, AR,
+R and in the signal order of the tables below.
+
+.. list-table:: AW channel (73 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``awid``
+     - 6
+     - in
+     - write ID, returned in ``bid``
+   * - ``awaddr``
+     - 40
+     - in
+     - byte address of the first beat
+   * - ``awlen``
+     - 8
+     - in
+     - beats minus one
+   * - ``awsize``
+     - 3
+     - in
+     - must be 4 (16 bytes)
+   * - ``awburst``
+     - 2
+     - in
+     - must be INCR (01)
+   * - ``awlock``
+     - 1
+     - in
+     - treated as a normal access
+   * - ``awcache``
+     - 4
+     - in
+     - ignored
+   * - ``awprot``
+     - 3
+     - in
+     - ignored
+   * - ``awqos``
+     - 4
+     - in
+     - ignored
+   * - ``awvalid``
+     - 1
+     - in
+     -
+   * - ``awready``
+     - 1
+     - out
+     -
+
+.. list-table:: W channel (147 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``wdata``
+     - 128
+     - in
+     -
+   * - ``wstrb``
+     - 16
+     - in
+     - byte strobes
+   * - ``wlast``
+     - 1
+     - in
+     - last beat of the burst
+   * - ``wvalid``
+     - 1
+     - in
+     -
+   * - ``wready``
+     - 1
+     - out
+     -
+
+.. list-table:: B channel (10 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``bid``
+     - 6
+     - out
+     - ``awid`` of the burst
+   * - ``bresp``
+     - 2
+     - out
+     - OKAY or SLVERR
+   * - ``bvalid``
+     - 1
+     - out
+     -
+   * - ``bready``
+     - 1
+     - in
+     -
+
+.. list-table:: AR channel (73 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``arid``
+     - 6
+     - in
+     - read ID, returned in ``rid``
+   * - ``araddr``
+     - 40
+     - in
+     - byte address of the first beat
+   * - ``arlen``
+     - 8
+     - in
+     - beats minus one
+   * - ``arsize``
+     - 3
+     - in
+     - must be 4 (16 bytes)
+   * - ``arburst``
+     - 2
+     - in
+     - must be INCR (01)
+   * - ``arlock``
+     - 1
+     - in
+     - treated as a normal access
+   * - ``arcache``
+     - 4
+     - in
+     - ignored
+   * - ``arprot``
+     - 3
+     - in
+     - ignored
+   * - ``arqos``
+     - 4
+     - in
+     - ignored
+   * - ``arvalid``
+     - 1
+     - in
+     -
+   * - ``arready``
+     - 1
+     - out
+     -
+
+.. list-table:: R channel (139 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``rid``
+     - 6
+     - out
+     - ``arid`` of the burst
+   * - ``rdata``
+     - 128
+     - out
+     -
+   * - ``rresp``
+     - 2
+     - out
+     - OKAY or SLVERR
+   * - ``rlast``
+     - 1
+     - out
+     - last beat of the burst
+   * - ``rvalid``
+     - 1
+     - out
+     -
+   * - ``rready``
+     - 1
+     - in
+     -
+
+ACE port
+========
+
+The ACE master ``ace_`` has 256-bit data, 40-bit address and 5-bit ID. It has
+1,044 signals, in the channel order AR, R, AW, W, B, AC, CR, CD and in the
+signal order of the tables below. The values that the block always drives are
+given in the tables.
+
+.. list-table:: AR channel (80 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``arid``
+     - 5
+     - out
+     - ownership entry index, 0 to ``TRACKER_ENTRIES`` (the last is the
+       reserve entry)
+   * - ``araddr``
+     - 40
+     - out
+     - line address, bits [5:0] zero
+   * - ``arlen``
+     - 8
+     - out
+     - 1
+   * - ``arsize``
+     - 3
+     - out
+     - 5
+   * - ``arburst``
+     - 2
+     - out
+     - INCR (01)
+   * - ``arlock``
+     - 1
+     - out
+     - 0
+   * - ``arcache``
+     - 4
+     - out
+     - 1111
+   * - ``arprot``
+     - 3
+     - out
+     - 000
+   * - ``arqos``
+     - 4
+     - out
+     - 0000
+   * - ``ardomain``
+     - 2
+     - out
+     - 01 (inner shareable)
+   * - ``arsnoop``
+     - 4
+     - out
+     - 0111 ReadUnique, 1100 MakeUnique
+   * - ``arbar``
+     - 2
+     - out
+     - 00
+   * - ``arvalid``
+     - 1
+     - out
+     -
+   * - ``arready``
+     - 1
+     - in
+     -
+
+.. list-table:: R channel (269 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``rid``
+     - 5
+     - in
+     - entry index of the request
+   * - ``rdata``
+     - 256
+     - in
+     - line data, bytes 0 to 31 of the line in the first beat
+   * - ``rresp``
+     - 4
+     - in
+     - [1:0] error, [2] PassDirty, [3] IsShared (ignored)
+   * - ``rlast``
+     - 1
+     - in
+     -
+   * - ``rvalid``
+     - 1
+     - in
+     -
+   * - ``rready``
+     - 1
+     - out
+     -
+   * - ``rack``
+     - 1
+     - out
+     - one cycle, the cycle after the R handshake with ``rlast``
+
+.. list-table:: AW channel (79 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``awid``
+     - 5
+     - out
+     - 28 + write-back buffer index (28 to 31)
+   * - ``awaddr``
+     - 40
+     - out
+     - line address, bits [5:0] zero
+   * - ``awlen``
+     - 8
+     - out
+     - 1
+   * - ``awsize``
+     - 3
+     - out
+     - 5
+   * - ``awburst``
+     - 2
+     - out
+     - INCR (01)
+   * - ``awlock``
+     - 1
+     - out
+     - 0
+   * - ``awcache``
+     - 4
+     - out
+     - 1111
+   * - ``awprot``
+     - 3
+     - out
+     - 000
+   * - ``awqos``
+     - 4
+     - out
+     - 0000
+   * - ``awdomain``
+     - 2
+     - out
+     - 01 (inner shareable)
+   * - ``awsnoop``
+     - 3
+     - out
+     - 011 WriteBack
+   * - ``awbar``
+     - 2
+     - out
+     - 00
+   * - ``awvalid``
+     - 1
+     - out
+     -
+   * - ``awready``
+     - 1
+     - in
+     -
+
+.. list-table:: W channel (291 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``wdata``
+     - 256
+     - out
+     - line data, bytes 0 to 31 in the first beat
+   * - ``wstrb``
+     - 32
+     - out
+     - all ones
+   * - ``wlast``
+     - 1
+     - out
+     - second beat
+   * - ``wvalid``
+     - 1
+     - out
+     -
+   * - ``wready``
+     - 1
+     - in
+     -
+
+.. list-table:: B channel (10 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``bid``
+     - 5
+     - in
+     - ``awid`` of the WriteBack
+   * - ``bresp``
+     - 2
+     - in
+     -
+   * - ``bvalid``
+     - 1
+     - in
+     -
+   * - ``bready``
+     - 1
+     - out
+     -
+   * - ``wack``
+     - 1
+     - out
+     - one cycle, the cycle after the B handshake
+
+.. list-table:: AC channel (49 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``acaddr``
+     - 40
+     - in
+     - snooped address, bits [5:0] ignored
+   * - ``acsnoop``
+     - 4
+     - in
+     - snoop type
+   * - ``acprot``
+     - 3
+     - in
+     - ignored
+   * - ``acvalid``
+     - 1
+     - in
+     -
+   * - ``acready``
+     - 1
+     - out
+     -
+
+.. list-table:: CR channel (7 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``crresp``
+     - 5
+     - out
+     - [4] WasUnique, [3] IsShared, [2] PassDirty, [1] Error,
+       [0] DataTransfer
+   * - ``crvalid``
+     - 1
+     - out
+     -
+   * - ``crready``
+     - 1
+     - in
+     -
+
+.. list-table:: CD channel (259 signals)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``cddata``
+     - 256
+     - out
+     - line data, bytes 0 to 31 in the first beat
+   * - ``cdlast``
+     - 1
+     - out
+     - second beat
+   * - ``cdvalid``
+     - 1
+     - out
+     -
+   * - ``cdready``
+     - 1
+     - in
+     -
+
+Register port
+=============
+
+The register port is an AXI4-Lite slave with 32-bit data and a 12-bit byte
+address, clocked by ``clk_reg`` and reset by ``rst_reg_n``. It has 106
+signals, and with ``csr_irq`` the register group has 107 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - signal
+     - width
+     - dir
+     - use
+   * - ``csr_awaddr``
+     - 12
+     - in
+     - byte address
+   * - ``csr_awvalid``
+     - 1
+     - in
+     -
+   * - ``csr_awready``
+     - 1
+     - out
+     -
+   * - ``csr_wdata``
+     - 32
+     - in
+     -
+   * - ``csr_wstrb``
+     - 4
+     - in
+     -
+   * - ``csr_wvalid``
+     - 1
+     - in
+     -
+   * - ``csr_wready``
+     - 1
+     - out
+     -
+   * - ``csr_bresp``
+     - 2
+     - out
+     - always OKAY
+   * - ``csr_bvalid``
+     - 1
+     - out
+     -
+   * - ``csr_bready``
+     - 1
+     - in
+     -
+   * - ``csr_araddr``
+     - 12
+     - in
+     - byte address
+   * - ``csr_arvalid``
+     - 1
+     - in
+     -
+   * - ``csr_arready``
+     - 1
+     - out
+     -
+   * - ``csr_rdata``
+     - 32
+     - out
+     -
+   * - ``csr_rresp``
+     - 2
+     - out
+     - always OKAY
+   * - ``csr_rvalid``
+     - 1
+     - out
+     -
+   * - ``csr_rready``
+     - 1
+     - in
+     -
+   * - ``csr_irq``
+     - 1
+     - out
+     - interrupt, active high, level
+
+Pin order
+=========
+
+The south edge takes the NoC ports from the west end and the ACE port at the
+east end. The NoC ports interleave signal by signal. Each port's 442 signals
+are numbered in the order of the tables above, with every bus least
+significant bit first, and the edge takes signal 0 of ``noc0``, ``noc1``,
+``noc2``, ``noc3``, then signal 1 of each, and so on to signal 441. The ACE
+port's 1,044 signals follow in the order of its tables, bus bits least
+significant first, ending at the east end. The pins alternate between M5 and
+M7 at a step of 0.096 um.
+
+The north-edge pins (clocks, resets, scan, ``test_mode`` and the register
+port) sit in the middle of that edge, over the channel between banks 1 and 2.
+
+NoC port behaviour
+==================
+
+Bursts
+------
+
+A supported burst is INCR with a beat size of 16 bytes (``AxSIZE`` = 4) and
+any length from 1 to 256 beats. A burst must not cross a 4 KB boundary, which
+is the master's obligation, and the block does not check it. Any other burst
+(FIXED, WRAP, the reserved type or a narrow size) is answered with SLVERR on
+every beat. Such a read returns zero data on each of its beats, and such a
+write takes all its W beats and changes nothing. ``AxLOCK`` = 1 is treated as
+a normal access and answered OKAY, which AXI allows for a slave without
+exclusive access support.
+
+Responses
+---------
+
+R and B are returned in request order for each port, whatever the ID, and
+``rid`` and ``bid`` echo the request's ID. ``rlast`` marks the last beat of a
+burst. The response is OKAY (00) or SLVERR (10). SLVERR is given for an
+unsupported burst, and for the beats or the B of an access whose ownership
+request the interconnect answered with an error. A write burst gets one B,
+which is SLVERR if any of its pieces was dropped with an error. The block
+never gives EXOKAY or DECERR.
+
+A write's B is sent only when every piece of the burst has committed: its
+bytes are in a line that the block holds unique, or were dropped with an
+error. When the B is seen, every later read of those bytes, by any port or by
+any agent in the coherent domain, returns the written data or newer data.
+
+Pieces and lookup
+-----------------
+
+A burst is split into line pieces, the beats of the burst that fall in one
+64-byte line, so a piece has 1 to 4 beats. A port keeps at most one read piece
+and one write piece in lookup. It presents the next piece of a channel only
+after the bank has reported the outcome of the previous one (hit, held by an
+ownership entry, or refused). A refused piece is presented again, and nothing
+younger of that channel goes ahead of it.
+
+Write order
+-----------
+
+Writes of one port become visible in arrival order: the order of the AW
+handshakes, and within a burst address order. A piece commits at lookup when
+it hits and every earlier write of its port has committed. Otherwise it is
+held by an ownership entry and commits when it holds ownership and every
+earlier write of its port has committed.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - value
+     - condition
+   * - read hit latency, AR handshake to first R handshake
+     - 6 cycles (bound 7)
+     - in every bank, ``rready`` high, no earlier read of the port waiting,
+       no other piece in the bank, line not pending
+   * - hit beats per port
+     - 1 per cycle
+     - four ports on four different banks, whole-line pieces, reads or
+       writes
+   * - fills
+     - 1 line per 2 cycles
+     - ACE R beats back to back
+   * - misses, all ports together
+     - about 4.6 bytes per cycle
+     - 16 entries, 220-cycle round trip of the interconnect
+   * - misses, the specification's limit
+     - 0.275 bytes per cycle per entry
+     - sustained workload run of the testbench
+
+The derivation of these figures is given in the specification (sections Hit
+pipeline and Throughput). A piece shorter than a line keeps its channel from
+presenting the next piece until its outcome returns, so a port of short
+pieces runs slower than one beat per cycle. A beat with partial strobes holds
+its bank for one extra cycle. None of these figures has been measured yet.
+
+Behaviour during reset
+----------------------
+
+While the core domain is in reset, and during the 64 cycles in which it
+invalidates its tags after the reset ends, every NoC ready and valid output
+and every ACE valid and ready output is low. ``STATUS.core_ready`` is 0 for the
+same time. The first transfer can be accepted in the cycle after
+``core_ready`` becomes 1.
+
+ACE behaviour
+=============
+
+Ownership requests
+------------------
+
+A read miss, and a write that is not a whole line, issue ReadUnique
+(``arsnoop`` = 0111). A whole-line write (four beats, every strobe set) whose
+earlier uncommitted writes of its port all hold ownership issues MakeUnique
+(``arsnoop`` = 1100), which returns one R beat with no data. Any other
+whole-line write issues ReadUnique. ``arid`` is the index of the entry, so at
+most ``TRACKER_ENTRIES`` + 1 ownership requests are outstanding.
+
+``rresp[1:0]`` other than OKAY (SLVERR or DECERR) on ReadUnique or MakeUnique
+means the line is not taken. The access is answered with SLVERR (its read
+beats, or the B of its write) and the error is logged as an interconnect
+error. ``rresp[2]`` (PassDirty) makes the filled line unique dirty, and
+``rresp[3]`` (IsShared) is ignored. ``rack`` is high for one cycle, the cycle
+after the R handshake with ``rlast`` of a ReadUnique or MakeUnique.
+
+WriteBacks
+----------
+
+A dirty victim is written back with WriteBack (``awsnoop`` = 011) from one of
+four write-back buffers, with two W beats. ``wack`` is high for one cycle, the
+cycle after the B handshake. The buffer keeps the line until that B.
+
+Snoops
+------
+
+Snoops are taken one at a time and answered in order, one CR response for
+each AC request. A snoop with data sends two CD beats after or with its CR
+response. Every snoop except DVM invalidates the line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - state of the line in the block
+     - ``crresp``
+     - data
+   * - no line and no entry
+     - 00000
+     - none
+   * - held clean
+     - 10000
+     - none
+   * - held dirty
+     - 10101
+     - two CD beats
+   * - held dirty, snoop is MakeInvalid
+     - 10000
+     - none, dirty data dropped
+   * - entry waiting for ownership
+     - 00000
+     - none
+   * - entry holding ownership, not committed
+     - as a held line (dirty if the ownership came with PassDirty, else
+       clean)
+     - the ownership data, without the posted bytes
+   * - entry holding ownership, every earlier write of its port holding
+       ownership
+     - waits for the commit, then as held dirty
+     - the committed line
+   * - in a write-back buffer, snoop ReadOnce, ReadShared, ReadClean,
+       ReadNotSharedDirty or CleanShared
+     - 10001
+     - two CD beats, no PassDirty
+   * - in a write-back buffer, snoop ReadUnique, CleanInvalid or
+       MakeInvalid
+     - waits for the WriteBack's B, then 00000
+     - none
+   * - any line, DVM (1110, 1111)
+     - 00000
+     - none
+
+An entry that answers while holding ownership without having committed gives
+up the line and asks for ownership again. The snoop codes are ReadOnce 0000,
+ReadShared 0001, ReadClean 0010, ReadNotSharedDirty 0011, ReadUnique 0111,
+CleanShared 1000, CleanInvalid 1001 and MakeInvalid 1101.
+
+Registers
+=========
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. Unmapped addresses read as 0
+and ignore writes, both with OKAY. The reset value of CONFIG is that of the
+default ``TRACKER_ENTRIES`` of 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 8 13 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x10C0_0100
+     -
+   * - 0x004
+     - CONFIG
+     - RO
+     - 0x0440_4410
+     - [4:0] ``TRACKER_ENTRIES``, [10:8] write-back buffers (4), [15:12]
+       ways (4), [23:16] sets (64), [31:24] banks (4)
+   * - 0x008
+     - CONTROL
+     - RW
+     - 0x0000_0007
+     - [0] interrupt on parity error, [1] interrupt on hit or victim
+       one-hot error, [2] interrupt on interconnect error
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] core_ready, [1] flush_busy, [2] flush_done, [3] flush_aborted
+   * - 0x010
+     - FLUSH
+     - WO
+     - 0x0000_0000
+     - [0] write 1 to start a flush
+   * - 0x020
+     - ERR_STATUS
+     - RW1C
+     - 0x0000_0000
+     - [0] tag parity, [1] hit vector not one-hot, [2] victim not one-hot,
+       [3] interconnect error response
+   * - 0x024
+     - ERR_INFO
+     - RO
+     - 0x0000_0000
+     - [1:0] bank, [7:2] set, [9:8] way, [11:10] kind (0 parity, 1 hit,
+       2 victim, 3 interconnect)
+   * - 0x028
+     - ERR_COUNT_PARITY
+     - RO
+     - 0
+     - tag parity errors, saturating
+   * - 0x02C
+     - ERR_COUNT_ONEHOT
+     - RO
+     - 0
+     - hit and victim one-hot errors, saturating
+   * - 0x030
+     - ERR_COUNT_BUS
+     - RO
+     - 0
+     - interconnect error responses, saturating
+   * - 0x034
+     - ERR_INJECT
+     - RW
+     - 0x0000_0000
+     - [0] parity, [1] hit one-hot, [2] victim one-hot, [5:4] bank
+   * - 0x100
+     - CNT_READ_HIT
+     - RO
+     - 0
+     - read pieces that hit
+   * - 0x104
+     - CNT_READ_MISS
+     - RO
+     - 0
+     - read pieces that took an entry
+   * - 0x108
+     - CNT_WRITE_HIT
+     - RO
+     - 0
+     - write pieces that committed at lookup
+   * - 0x10C
+     - CNT_WRITE_MISS
+     - RO
+     - 0
+     - write pieces that took an entry
+   * - 0x110
+     - CNT_REFUSED
+     - RO
+     - 0
+     - refused pieces, each refusal counted
+   * - 0x114
+     - CNT_SNOOP
+     - RO
+     - 0
+     - snoops answered
+   * - 0x118
+     - CNT_WRITEBACK
+     - RO
+     - 0
+     - WriteBacks issued
+   * - 0x11C
+     - CNT_FILL
+     - RO
+     - 0
+     - lines filled from ownership data
+
+STATUS reads 0x0000_0001 once the core has finished its reset and tag
+invalidation. FLUSH reads as 0. A write to a read-only register is ignored
+with OKAY.
+
+Flush
+-----
+
+Writing 1 to ``FLUSH[0]`` starts a flush, which writes back every dirty line
+and invalidates every line that is not in flight. ``flush_busy`` is 1 while it
+runs. At its end ``flush_done`` is set, and the next start clears it. A flush
+that a core reset ends sets ``flush_aborted``, which the next start also
+clears. Traffic may continue during a flush. A line written after the flush
+has passed its set can be dirty again when ``flush_done`` is set, so software
+that needs every line clean must stop the traffic first.
+
+Errors and interrupt
+--------------------
+
+An error sets its bit in ERR_STATUS and increments its count. ERR_INFO records
+the first error that occurs while ERR_STATUS is 0. Writing 1 to a bit of
+ERR_STATUS clears it, and ERR_INFO records the next error once every bit is
+clear. The counts saturate at their maximum.
+
+``csr_irq`` is the OR of ERR_STATUS[0] and CONTROL[0], ERR_STATUS[1] or
+ERR_STATUS[2] and CONTROL[1], and ERR_STATUS[3] and CONTROL[2]. It stays high
+until software clears the error bits or the enables.
+
+Error injection
+---------------
+
+ERR_INJECT[5:4] selects a bank. A set injection bit clears itself once its
+injection has happened.
+
+* Parity: the next tag word written in that bank gets its parity bit
+  inverted, so the next lookup of that set and way reports a parity error and
+  the way reads as invalid.
+* Hit one-hot: the next lookup in that bank that hits gets a second way added
+  to its hit vector. The error is logged and the lowest way of the vector is
+  used.
+* Victim one-hot: the next victim chosen in that bank gets a second bit. The
+  error is logged and the lowest way not in flight is used.
+
+Register behaviour at reset
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset
+     - effect on the register port
+   * - ``rst_reg_n`` alone
+     - Every register returns to its reset value. The ``csr_*`` ready
+       outputs are low until the reset ends. The core runs on in the
+       meantime, with the reset values of CONTROL and ERR_INJECT.
+   * - ``rst_n`` alone
+     - Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
+       counts and ERR_INJECT) are kept. An access to FLUSH or to a counter
+       at 0x100 to 0x11F is held, its response not given, until
+       ``STATUS.core_ready`` is 1 again. A flush that was running ends with
+       ``flush_aborted`` set. The counters at 0x100 to 0x11F restart from 0.
+
+Requests that meet
+==================
+
+Unless a row below says otherwise, the order between requests of different
+ports, and between a read and a write of one port, is free. Each entry gives
+the outcome that the testbench can check.
+
+On one address
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two reads of one line, any ports
+     - Order free. Each read piece returns the line as it was at one instant,
+       because a bank keeps a read piece's beats back to back.
+   * - two writes of one port to the same bytes
+     - The later write in arrival order wins.
+   * - two writes of different ports to the same bytes
+     - Order free. Each piece commits as a whole, and the bytes hold the
+       piece that committed last.
+   * - read and write of different ports to one line
+     - Order free. The read returns the bytes of a write piece either all or
+       none.
+   * - read of one port after the B of its own write
+     - The read returns the written data or newer data.
+   * - read and write of one port, the read issued before the B
+     - Order free, as AXI leaves the read and write channels independent.
+   * - a piece meets a line that an entry is filling or writing (pending)
+     - The piece is refused and presented again. It is served after the
+       entry commits.
+   * - a piece meets a line whose read entry has written its fill
+     - The line is held and the piece is looked up normally. The read entry
+       still sends its own beats from its buffer.
+   * - a snoop meets a line or entry
+     - As the snoop table in `Snoops`_.
+   * - a snoop and a lookup of one line in the same bank
+     - Order free. The lookup sees the line either before the snoop took it
+       or after.
+
+On one resource
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - pieces of several ports for one bank
+     - Round-robin among the ports, switching only at piece boundaries. A
+       granted piece keeps the bank until its last beat.
+   * - a read hit with no free response slot and the R output register busy
+     - Refused and presented again.
+   * - a miss when every ordinary entry is taken
+     - A read is refused. The oldest uncommitted write of a port may take the
+       reserve entry, and any other write is refused.
+   * - a miss to a set whose four ways are all in flight
+     - Refused until one of them commits.
+   * - a read entry whose fill is written but whose beats wait for
+       ``rready``
+     - Keeps its entry, but does not block its line or way.
+   * - ownership requests of several entries
+     - Issued in any order, and answered in any order.
+   * - a core-side register access during a core reset
+     - Held until ``STATUS.core_ready`` is 1.
+   * - a register access during a register-domain reset
+     - Not accepted, because the ``csr_*`` readies are low.
+
+Review cases
+============
+
+Each case found by the design review of the block, and by the later review of
+its ordering and reset behaviour, is settled by one rule of this interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - rule that settles it
+   * - A port streams whole-line writes over the four banks, and waiting for
+       each commit before the next write would cut the throughput.
+     - Order is kept at commit. A port's pieces enter the banks back to back,
+       and only the commit waits for older writes of the port.
+   * - Two ports each have a write refused on a line pending for the other,
+       and a younger write of each took an entry behind it.
+     - One piece per channel in lookup. No younger piece is in a pipeline
+       when an older one is refused, and a refused piece is presented again
+       before anything younger.
+   * - Read misses hold response slots for the whole round trip.
+     - A read miss holds no slot. Its beats are sent from its entry's buffer.
+   * - A snoop takes a line right after its fill and before the read is
+       served, again and again.
+     - The read is served from its entry's buffer, so losing the line does
+       not affect it.
+   * - Every miss evicts a dirty line and the victim holds a second entry.
+     - Victims go to four write-back buffers and take no entry.
+   * - A ReadUnique snoop meets a line whose WriteBack is in flight.
+     - The snoop table's write-back rows: no PassDirty, and an invalidating
+       snoop waits for the WriteBack's B.
+   * - ``rst_n`` falls during a WriteBack, with a snoop accepted and a
+       ReadUnique outstanding.
+     - ``rst_n`` also resets the NoC and ACE interfaces. Readies and valids
+       stay low until the tags are invalidated.
+   * - A pending way fails parity and could be allocated again, or four
+       streams make one set fully pending.
+     - A way in flight is never a victim, and a miss to a fully pending set
+       is refused.
+   * - Gated registers drive the R pins and arrive late at the port.
+     - Every register that captures or drives a pin is ungated.
+   * - The data macros' address pins are far from the tag macros.
+     - A floorplan matter, settled by the macro orientations given in the
+       specification.
+   * - A port's younger reads take every entry while its oldest read is
+       refused, and the block hangs.
+     - One piece per channel in lookup, so no younger read can take an entry
+       while the oldest is refused.
+   * - B is sent before the write is visible, and a CPU that sees a flag
+       written through another port reads old data.
+     - B only at commit.
+   * - A one-cycle hold at one bank lets a port's later write commit before
+       its earlier one.
+     - One piece per channel in lookup. The later write is not presented
+       until the earlier one's outcome is known.
+   * - Reads that wait for ``rready`` hold every entry and block the write
+       that ``rready`` depends on.
+     - The reserve entry for a port's oldest uncommitted write, and read
+       entries that stop blocking once filled.
+   * - The register port accepts accesses to core functions during a core
+       reset.
+     - Core-side accesses are held until ``core_ready``, and an interrupted
+       flush ends with ``flush_aborted``.

@@ -1,0 +1,731 @@
+==========================
+BERNAU-IOC specification
+==========================
+
+BERNAU-IOC is the coherent I/O cache bridge of the SoC. PCIe, Ethernet and
+accelerator DMA traffic reaches it over four AXI4 slave ports from the I/O
+NoC, and it brings that traffic into the coherent domain through one ACE
+master. Four 16 KB cache banks sit behind a request crossbar, and a response
+crossbar returns read data to the ports. Every line that the block holds is
+unique, so a miss of either kind asks the interconnect for ownership, and the
+block answers the interconnect's snoops for the lines it holds.
+
+The block is one flat level, ``bernau_ioc``, in ASAP7. Its 24 SRAM macros are
+placed at that level. The core clock runs at 850 MHz and the register clock at
+425 MHz. Everything seen at the pins and in the registers is given in the
+interface specification. This document describes how the block works and how
+it is laid out.
+
+The block's ordering scheme follows the DMA cache described in *Using a DMA
+cache and directory in NUMA systems to improve I/O subsystem performance*
+(Isaev and Polyakov), section "DMA cache": posted device writes are merged, in
+arrival order, onto the data of the ownership response, and whole lines take
+ownership without data. The check on way selection follows *The automaton
+models and synthesis of monitoring means for hardware implementation of cache
+memory substitution algorithms* (Puidenko and Kharchenko), section "Synthesis
+of monitoring hardware without memory elements (q=4)" and its Table 1: a way
+select that is not one-hot is an error.
+
+Design
+======
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - instance
+     - module
+     - function
+   * - ``u_port0`` to ``u_port3``
+     - ``ioc_port``
+     - AXI4 slave. Ungated registers at the pins, burst split into line
+       pieces, write order, R and B in request order through an ungated R
+       output register and eight gated response slots.
+   * - ``u_req_xbar``
+     - ``ioc_req_xbar``
+     - One round-robin arbiter per bank and the bit-sliced request
+       multiplexers. A grant holds for a whole piece.
+   * - ``u_rsp_xbar``
+     - ``ioc_rsp_xbar``
+     - Steers each bank's read beats to the port and slot that asked for
+       them.
+   * - ``u_bank0`` to ``u_bank3``
+     - ``ioc_bank``
+     - Tag lookup, data access, read-modify-write, fills, commits,
+       evictions, snoop reads and tree pseudo-LRU (``ioc_plru``). Each holds
+       four data macros (``u_data0`` to ``u_data3``) and two tag macros
+       (``u_tag0``, ``u_tag1``).
+   * - ``u_tracker``
+     - ``ioc_tracker``
+     - Ownership entries with line address, bank, set, way, state, port
+       order, a 64-bit byte-valid mask and a 512-bit data buffer. Four
+       write-back buffers. Matches allocations and snoops against every
+       entry in one cycle.
+   * - ``u_ace``
+     - ``ioc_ace_master``
+     - ReadUnique, MakeUnique, WriteBack, RACK, WACK, and the snoop channels
+       AC, CR and CD.
+   * - ``u_csr``
+     - ``ioc_csr``
+     - AXI4-Lite registers on ``clk_reg``, flush, error reporting and
+       injection, event counters, interrupt.
+   * - ``u_rst_core``, ``u_rst_reg``
+     - ``ioc_reset_sync``
+     - Reset synchronizers of the two domains.
+
+The SRAMs, clock gates and synchronizers are used only through their
+wrappers: ``ioc_data_ram`` (``fakeram_256x128``), ``ioc_tag_ram``
+(``fakeregfile_64x64``), ``ioc_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_L``)
+and ``ioc_reset_sync``. Each wrapper holds its macro as ``u_ram``, so the
+macros are ``u_bankB/u_dataQ/u_ram`` and ``u_bankB/u_tagT/u_ram``.
+
+The tracker size is the parameter ``TRACKER_ENTRIES`` (default 16, legal 12
+to 24). One further reserve entry is always present (see `Refusals and
+replays`_), so the tracker has ``TRACKER_ENTRIES`` + 1 entries.
+
+Line pieces
+-----------
+
+A port splits every burst into line pieces. A piece is the run of beats of one
+burst that falls in one 64-byte line, so it has one to four beats and goes to
+one bank. Pieces are the unit of arbitration, lookup, refusal and commit.
+
+A port keeps at most one read piece and one write piece in lookup. It presents
+the next piece of a channel only after the bank has reported the outcome of
+the previous one. The outcome is one of hit (a read hit, or a write that
+committed at lookup), entry (the piece is held by an ownership entry) or
+refused. Pieces of one channel may go to different banks with different
+delays, and a piece must never take an entry or commit ahead of an older piece
+that is refused. Waiting for the outcome guarantees this, because no younger
+piece of the channel is in any pipeline when an older one is refused. The rule
+costs nothing for whole-line pieces, because the outcome of a piece returns
+before its fourth beat has been granted.
+
+Hit pipeline
+------------
+
+The edge table below gives a read hit. Edges count from the AR handshake at
+edge 0, and the figures assume RREADY high and no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - edge
+     - event
+     - place
+   * - 0
+     - AR handshake, request captured in the port's input register
+     - port band, over the pins
+   * - 1
+     - piece and response slot assigned, bank arbitration, grant registered
+       in ``u_req_xbar``
+     - crossbar band
+   * - 2
+     - request crosses to the bank, both tag macros sample the set
+     - bank
+   * - 3
+     - tag read, parity, compare, way select, data macro address sampled, tag
+       and PLRU update, outcome registered
+     - bank
+   * - 4
+     - data macro read, beat registered at the bank output
+     - bank
+   * - 5
+     - beat crosses to the port and is loaded into the R output register (or
+       into a slot if earlier beats are still waiting)
+     - port band
+   * - 6
+     - first R handshake
+     - pins
+
+The latency is therefore 6 cycles in every bank, against the specification's
+bound of 7. The spare cycle is kept for a register on the longest request or
+response leg in case placed timing asks for one. It would then be added for
+every bank alike, so that the latency stays the same in all four.
+
+A bank keeps the beats of a granted read piece back to back, with no internal
+operation between them, so a read piece sees its line at one instant. Writes
+use the same stages. A whole beat is written at edge 3. A beat with partial
+strobes is read at edge 3, merged and written at edge 4, and it holds the bank
+input for that one cycle, because the data macros have no write mask.
+
+The stage at edge 3 cannot be split, because the tag read, compare and way
+select must finish before the data macro address is sampled. Floorplan depth
+therefore cannot be pipelined away, and the floorplan places the two tag
+macros, the compare logic and the address pins of the four data macros of a
+bank together (see `Floorplan`_).
+
+Normal operation
+================
+
+Reads
+-----
+
+A read piece that hits is read from the data macros and its beats go to the
+port through the response crossbar. Each port returns R in request order,
+whatever the ID. A hit beat that arrives while earlier beats of the port are
+still waiting is kept in one of the port's eight response slots. A read that
+hits needs a free slot or the free R output register, and it is refused
+without one. The port's oldest read always goes out through the R output
+register, so hits waiting in slots never block it.
+
+A read piece that misses takes an ownership entry and issues ReadUnique. The
+ownership data is kept in the entry's buffer, and the read's beats are sent
+from that buffer when the port's response order reaches them. A read miss
+therefore holds no response slot, and a snoop that takes the line after the
+fill cannot starve the read. The entry is freed when the last beat of its
+piece has been sent.
+
+Writes
+------
+
+A write piece that hits a held line commits at lookup if every earlier write
+of its port has committed. Its bytes are then written into the line, which
+becomes unique dirty. If an earlier write of the port has not committed yet,
+the piece takes an entry instead, keeps its beats and byte-valid mask there,
+and commits in turn.
+
+A write piece that misses allocates a way, marks it pending, takes an entry
+and keeps its beats and mask there. It issues ReadUnique, unless it is a whole
+line (four beats with every strobe set) and every earlier uncommitted write of
+its port already holds ownership, in which case it issues MakeUnique, which
+returns no data. The condition on MakeUnique exists because a snoop may find
+the entry before it commits, and only an entry with ownership data can answer
+such a snoop with a line (see `Snoops`_). A whole-line write that does not meet
+the condition issues ReadUnique like any other write.
+
+Fills and commits
+-----------------
+
+Ownership data returns on the ACE R channel as two 256-bit beats. The tracker
+writes it into the allocated way at one line per two cycles, over the 256-bit
+bus from the tracker to the banks. PassDirty on the response makes the filled
+line unique dirty, and otherwise it is unique clean.
+
+A write entry commits when it holds ownership and every earlier write of its
+port has committed. At commit the posted bytes are merged onto the line by the
+byte-valid mask, the line becomes unique dirty, the entry is freed and the
+port is told. A read entry commits when its fill has been written. From then on
+it no longer blocks its line or way, although it stays allocated until its
+beats have been sent.
+
+The port sends the B of a burst only when every piece of the burst has
+committed, that is, when its bytes are in a line that the block holds unique,
+or were dropped with an error. B is therefore never ahead of visibility. A
+device commonly treats B as completion and then signals it by an interrupt or
+by a flag written through another port, and a CPU that sees the flag must find
+the data. Sending B at the earlier moment when the write took its entry would
+break that, because writes of different ports are not ordered against each
+other (*Using a DMA cache and directory in NUMA systems to improve I/O
+subsystem performance*, section "The problem of ordering DMA accesses"). It
+would also leave no way to report an error of the ownership request.
+
+Write-backs
+-----------
+
+When a miss allocates a way that holds a dirty line, the line is copied into
+one of the four write-back buffers and written out as a WriteBack. A victim
+takes no ownership entry. The buffer keeps the line until the WriteBack's B
+response, so that snoops to the line can still be answered. The victim is
+chosen by the tree pseudo-LRU of the set. A way in flight is never chosen,
+whatever its tag word says (see `Memory organisation`_).
+
+Snoops
+------
+
+Snoops are taken one at a time and answered in order. Every snoop except DVM
+invalidates the line. The block keeps no shared state, so a line that another
+master reads cannot remain here, and the line is given up even on a
+non-invalidating snoop. A snoop waits only for the block's own commits and for
+its own WriteBacks, which the interconnect completes without a snoop response
+from this block. No wait can therefore close a loop. The answer in each state
+of the line is given in the interface specification.
+
+Two cases need care. An entry that holds ownership but has not committed
+answers with the line as it stands (the ownership data, without its posted
+bytes), gives the line up and asks for ownership again. The exception is an
+entry whose earlier writes of its port all hold ownership. It will commit
+within a few cycles, so the snoop waits for the commit and then sees the
+committed line. A line whose WriteBack is in flight is answered without
+PassDirty, as ACE requires while a WriteBack is outstanding, and an
+invalidating snoop of such a line waits for the WriteBack's B.
+
+Ordering
+--------
+
+Each port's writes become visible in arrival order: the order of the AW
+handshakes and, within a burst, address order. The order is kept at commit,
+not at issue, so ownership requests of one port go out in any order and in
+parallel, and an entry waits only on older entries of its own port. The oldest
+uncommitted write of a port waits only on the interconnect. Reads of a port
+are answered in request order. Nothing else is ordered: reads against writes
+of one port, and any two requests of different ports, may complete in either
+order. The interface specification lists the outcome of every case in which
+requests meet on one address or resource.
+
+Throughput
+----------
+
+Hits sustain one 16-byte beat per port per cycle, for reads and for writes,
+when the four ports use four different banks with whole-line pieces. Fills run
+at one line per two cycles, the rate of the 256-bit ACE R channel. Misses are
+limited by the ownership entries. An entry is held for the interconnect's
+round trip of about 220 cycles, so 16 entries carry about
+16 x 64 B / 220 = 4.6 bytes per cycle, from one port or from four. Dirty
+evictions do not lower this, because write-backs use their own buffers.
+
+For a workload whose read pieces hit with probability P, the mean read latency
+is 6P + t(1 - P) cycles, where t is the miss latency, as in formula (1) of
+*Cache-memory of microinstructions in compositional microprogram control
+units* (Barkalov, Kovalyov and Babakov). The workload run of the testbench
+measures the hit, fill and miss figures (not run yet).
+
+Refusals and replays
+====================
+
+A bank refuses a piece that it cannot serve now, and the port presents the
+same piece again. Nothing younger of that channel goes ahead of a refused
+piece. A piece is refused in these cases:
+
+* it meets a pending line (a line that an entry is filling or writing),
+* it misses and no entry is free for it,
+* it misses in a set whose four ways are all in flight,
+* it is a read hit and the port has neither a free slot nor a free R output
+  register.
+
+A read piece can take only one of the ``TRACKER_ENTRIES`` ordinary entries.
+The reserve entry can be taken only by the oldest uncommitted write of a port.
+Without it, reads that wait for RREADY could hold every entry while the master
+holds RREADY low until its writes drain, and the write that would drain them
+could not take an entry. A read entry whose fill has been written does not
+block its line or way, so such reads never make a set fully pending either.
+
+A miss to a set whose four ways are all in flight waits until one of them
+commits. The oldest uncommitted write of each port waits only on the
+interconnect, and the outcome rule keeps younger pieces out of the pipeline,
+so every refusal ends.
+
+Errors
+======
+
+The block detects four kinds of error and reports each with an error bit, a
+saturating count and, for the first error after the error bits were cleared,
+its bank, set and way.
+
+* Tag parity. Each way's tag and state carry even parity. A way whose parity
+  fails reads as invalid. A dirty line in it is lost, which is the reported
+  uncorrectable error.
+* Hit vector not one-hot. A hit vector with more than one bit uses its lowest
+  way.
+* Victim not one-hot. A decoded victim that is not one-hot is replaced by the
+  lowest way that is not in flight.
+* Interconnect error. An error response to ReadUnique or MakeUnique means the
+  line is not taken. The access that the entry served is answered with SLVERR
+  (its read beats, or the B of its write).
+
+Each kind can be enabled to raise ``csr_irq``. Parity and the two one-hot
+errors can be injected through the registers, one bank at a time, to test the
+reporting path. The one-hot check compares the four select lines against the
+codes with exactly one bit set, as the combinational check of Puidenko and
+Kharchenko (Table 1) does for four ways.
+
+Resets
+======
+
+Each domain has its own asynchronous active-low reset (``rst_n`` for the core
+domain, ``rst_reg_n`` for the register domain). Each is taken through a
+two-flop synchronizer into a synchronous active-high reset of its domain,
+because the scan flops have no asynchronous reset. In ``test_mode`` the
+synchronizer is bypassed, so the reset follows the pin.
+
+``rst_n`` is also the reset of the NoC and ACE interfaces, so the masters on
+the NoC and the interconnect are reset with the block, as AXI and ACE require.
+A reset of the core domain alone drops every line, entry and write-back
+buffer, so dirty data is lost unless software has flushed first. After the
+reset ends, the core invalidates its tags for 64 cycles. Until that is done
+every NoC ready and valid output and every ACE valid and ready output is low,
+and ``STATUS.core_ready`` reads 0. The register domain keeps its values.
+Accesses to the core-side registers (the flush command and the event counters)
+are held until ``STATUS.core_ready`` is 1 again, so a counter never returns a
+value that the core has not produced and a flush command never reaches logic
+that is in reset. A flush that a core reset interrupts ends with
+``STATUS.flush_aborted`` set. The event counters restart from 0.
+
+``rst_reg_n`` is likewise the reset of the AXI4-Lite interface. A reset of the
+register domain alone returns every register to its reset value and holds the
+``csr_*`` ready outputs low until it ends. The core keeps running on the reset
+values (all error interrupts enabled, no injection).
+
+The exact register behaviour at each reset is given in the interface
+specification.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk`` 1.176 ns, ``clk_reg`` 2.352 ns generated from ``clk``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``clk_reg`` at 10 ns, in phase, from the tester
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+``clk_reg`` is divided from ``clk`` by two outside the block, with its rising
+edges aligned to every other rising edge of ``clk``, and it enters on its own
+pin, so the register port gets its clock at the boundary. The constraints
+define it as a clock generated from ``clk``. Uncertainty is 35 ps for setup and
+10 ps for hold in both modes. The SS corner (0.63 V, 100 C) sets the clock, and
+hold is also met at FF.
+
+The two domains are synchronous, so no crossing needs a synchronizer. A signal
+that crosses from ``clk`` to ``clk_reg`` is held for two core cycles, so that
+the register domain samples it on one of its edges whatever the phase.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - interface
+     - clock
+     - input and output delay
+     - left inside the block
+   * - NoC ports (``noc*``)
+     - ``clk``
+     - 530 ps
+     - 611 ps
+   * - ACE port (``ace_*``)
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - register port (``csr_*``)
+     - ``clk_reg``
+     - 1,180 ps
+     - 1,137 ps
+
+The time left inside the block is the period less the external delay and the
+35 ps setup uncertainty. Every pin is captured or driven by a register placed
+over it, so each of these paths is one register and a short wire, well inside
+the time left. Registers that capture or drive pins are never gated, because
+sign-off holds port registers to their mean clock arrival, and a gated
+register arrives later than that.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop (ASAP7 ``SDFH``, which has only QN and no
+asynchronous reset). There are 16 chains, each in one clock domain, stitched
+by the flow after placement. Fifteen chains carry the core domain, with equal
+lengths, and one carries the register domain. At about 1,430 flops per core
+chain (an estimate from the cell count), one pattern shifts in 1,430 cycles of
+10 ns, or 14.3 us. The RTL has the scan ports, with ``scan_out`` tied low and
+``scan_in`` unread until the flow stitches the chains.
+
+Clock gates are the kit's ICG cells behind ``ioc_clock_gate``, with the test
+enable on ``scan_en``, so that every gated flop shifts in ``shift`` mode. They
+gate the tracker entries, the write-back buffers, the response slots and the
+bank pipeline registers. No register that captures or drives a pin is gated
+(see `Port budgets`_).
+
+Floorplan
+=========
+
+The block is a wide, shallow rectangle whose south edge carries the NoC and ACE
+pins in the order of the neighbouring channel. All figures in this section are
+estimates until the placed and routed runs give them. Figures that use the
+macros' timing or power rest on the kit's typical-only SRAM views and remain
+estimates after those runs.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - 16 data macros, 16.72 x 84 um
+     - 22,472 um\ :sup:`2`
+   * - 8 tag macros, 8.36 x 28 um
+     - 1,873 um\ :sup:`2`
+   * - standard cells (about 50,000 at 0.2 um\ :sup:`2`, estimate)
+     - 10,000 um\ :sup:`2`
+   * - total
+     - 34,345 um\ :sup:`2`
+   * - core at the starting utilization of 47 %
+     - 73,074 um\ :sup:`2`
+
+A core of 500 x 146 um gives that area. The depth of 146 um holds the 84 um
+data macros and the 62 um band under them. The cell area is not measured yet.
+The outline is fixed at RTL freeze from the first synthesis, at the same
+utilization, and only its width is adjusted, so that the macro row and the
+band keep their depths.
+
+The utilization is kept low because the block is wire-bound. The free area
+must also take the hold buffers that the flow adds at the macro inputs, about
+five on each of some 2,800 inputs if the macros' clock arrival were left to
+the clock tree. At 0.058 um\ :sup:`2` per hold buffer that is about
+810 um\ :sup:`2`, about 2 % of the free area. Planning the macros' clock
+arrival keeps the real number far lower.
+
+Macros
+------
+
+The macros form one row along the north edge. Banks 0 and 1 are west of the
+middle, banks 2 and 3 east of it, and a channel in the middle holds the
+register block and the clock entry. The macros are placed by a script, on the
+track grid.
+
+All signal pins of both macros are on their west edge (R0). The address,
+enable and clock pins of a data macro are at the top of that edge (78 to
+84 um), so in R0 they would be 84 um from the tag macros below. A bank's four
+data macros therefore stand as two mirrored pairs. The west macro of a pair is
+R180 and the east one MX, so that both pin edges face a logic channel of about
+12 um between them, and both flips bring the address pins to the bottom, next
+to the tag macros. The pairs are flush with the north core edge. A bank is
+then 4 x 16.72 + 2 x 12 = 91 um wide, the four banks 364 um, and the middle
+channel and outer margins share the remaining 136 um of the 500 um width. The
+two tag macros of a bank sit under its pairs, with their pin edges toward the
+bank's lookup logic.
+
+Band and pins
+-------------
+
+The band under the macros holds, from south to north, the port registers in
+bit slices over their pins, the crossbar with its per-bank arbiters, and each
+bank's pipeline under its macros. The tracker and the ACE master sit under
+banks 2 and 3, next to the ACE pins, so that the snoop match stays within one
+cycle.
+
+The south edge carries the 2,812 signals of the NoC and ACE ports (1,768 and
+1,044), the north edge the 145 clock, reset, scan and register pins. The order
+is given in the interface specification. South pins alternate between M5 and
+M7 at a step of 0.096 um. Each layer then has a pin every 0.192 um, which is 4
+M5 tracks (0.048 um pitch) and 3 M7 tracks (0.064 um pitch), so every pin sits
+on a track of its layer. The 2,812 pins take 270 um of the 500 um edge, the
+NoC pins 170 um from the west end and the ACE pins 100 um at the east end. The
+edge would still hold the pins at a width of 270 um, so the outline is set by
+area and not by pins.
+
+Bus routing
+-----------
+
+The long horizontal buses run on M4 and M6 in the band and on M6 over the
+macros, which block only M1 to M4. The widest cut is at the middle of the
+block, between banks 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - bus crossing the middle
+     - bits
+   * - requests to banks 2 and 3 (190 bits each)
+     - 380
+   * - read data from banks 2 and 3 (134 bits each)
+     - 268
+   * - tracker to banks and back (256 bits each way)
+     - 512
+   * - total
+     - 1,160
+
+The 62 um band alone offers 1,291 M4 tracks and 968 M6 tracks, 2,259 in all,
+so the buses use about half of its horizontal tracks at the worst cut, and M6
+over the macros adds 1,312 more. The longest request and response buses are
+those of bank 3, about 520 um from the west end of the NoC pins, and the
+longest tracker bus is that of bank 0.
+
+Timing budget
+-------------
+
+The estimates below take gate delays from the kit's SS LVT tables (about
+35 ps for a loaded gate, 70 ps for a flop from clock to output) and macro
+timing from the typical-only SRAM views, with a 10 % derate (clock to output
+240 ps, setup 55 ps). Wire delay uses the flow's layer resistance and
+capacitance for M6 with a buffer every 100 um, about 0.55 ps per um. The
+cycle is 1,176 ps, of which 1,141 ps remain after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item (ps)
+     - tag stage
+     - request leg
+     - response leg
+   * - launch (macro or flop)
+     - 240
+     - 70
+     - 70
+   * - logic
+     - 420
+     - 80
+     - 140
+   * - wire
+     - 30
+     - 290
+     - 290
+   * - setup at capture
+     - 55
+     - 55
+     - 20
+   * - total
+     - 745
+     - 495
+     - 520
+   * - margin of 1,141
+     - 396
+     - 646
+     - 621
+
+The tag stage runs from the tag macros' clock at edge 2 to the data macros'
+address at edge 3. Its logic is parity over 28 bits in parallel with the
+26-bit compare, the hit and one-hot checks, the way select and the address
+multiplexer, about 12 gate levels. After the flips the farthest data macro
+address pin of a bank is about 50 um from its lookup logic. In R0 it would be
+about 100 um further, which would cost about 55 ps and the wire's hold
+buffers. The request leg runs from the crossbar's output register to the tag
+macros of the far bank. The response leg runs from the bank's output register
+through the response multiplexer to a port's R output register or slot. The
+hold buffers that the macro inputs need (the macros' hold time is 50 ps at
+every corner) are placed on the short branches ahead of the address
+multiplexer, out of the tag stage's path.
+
+The tracker's snoop match is one cycle from the registered AC request, with a
+fan-out to every entry. Placing the tracker next to the ACE pins keeps that
+path local.
+
+IR-drop budget
+--------------
+
+The specification's limit is a static drop of 3 % on each rail, which is
+21 mV at the typical supply of 0.7 V. The grid is designed for 6 mW per data
+macro and 2 mW per tag macro, which add 112 mW, or 160 mA, to the workload's
+cell power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - share of the drop
+     - limit
+     - current
+   * - M8 and M9 mesh from the block's M9 pins
+     - 7 mV
+     - whole block
+   * - via stacks to a data macro's M4 pins
+     - 7 mV
+     - 8.6 mA each
+   * - M1 and M2 rails to the cells
+     - 7 mV
+     - per row
+
+A single via stack from M9 to M4 has about 46 ohm (V4 to V8 in the flow's
+resistance settings). To keep a data macro's 8.6 mA within 7 mV, each rail of
+each data macro needs at least 57 stacks, which its 110 M4 supply stripes
+allow. The workload run of the testbench gives the cell power and the grid
+run gives the drop (not run yet). The 3 % counts from the block's own M9 pins.
+The drop in the chip's grid above them adds to it and must fit in the chip's
+own share.
+
+Power grid
+==========
+
+Signals use M1 to M7. The grid is on M8 and M9, with M1 and M2 rails under
+the rows and via stacks down to the macros' M4 supply pins. The block is fed
+from above through its M9 straps, which are its supply pins.
+
+Cells and Vt
+============
+
+Synthesis is expected to give about 50,000 cells (estimate): the tracker about
+18,000, the write-back buffers 3,000, the four ports 10,000, the crossbars
+6,500, the four banks 11,000, the ACE master 4,500 and the registers 1,500.
+The specification's ceiling is 100,000 cells. LVT is the base library, and
+SLVT is at most 28 % of the cells.
+
+Memory organisation
+===================
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - use
+   * - [3:0]
+     - byte in a 16-byte beat
+   * - [5:4]
+     - beat in the line, which is the data macro (quarter) that holds it
+   * - [7:6]
+     - bank
+   * - [13:8]
+     - set (64 sets)
+   * - [39:14]
+     - tag (26 bits)
+
+Consecutive lines go to consecutive banks, so a stream spreads over all four.
+
+Data and tags
+-------------
+
+Each bank holds 256 lines of 64 bytes in four ways. Each of its four
+``fakeram_256x128`` macros holds one quarter of every line, addressed by
+{set, way}, so a beat touches one macro and a line touches all four. The
+macros have no write mask, so a beat with partial strobes is read, merged and
+written back.
+
+Two ``fakeregfile_64x64`` macros (one read port and one write port) are
+addressed by set. ``u_tag0`` holds ways 0 and 1 and ``u_tag1`` ways 2 and 3,
+each way in 32 bits of the 64-bit word. The write mask writes one way without
+the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits of a way
+     - field
+   * - [25:0]
+     - tag
+   * - [27:26]
+     - state: 0 invalid, 1 unique clean, 2 unique dirty, 3 pending
+   * - [28]
+     - even parity over tag and state
+   * - [31:29]
+     - zero
+
+The macro returns the old word on a read of an address that is written in the
+same cycle. The tag word written at the end of a lookup is therefore forwarded
+to a lookup of the same set in the next cycle, which is the only bypass in the
+bank. The kit's Verilog views of these macros are not usable for simulation,
+so the project keeps its own models with the LEF's pins (read-first on a
+same-cycle read and write of one address, outputs held when not enabled).
+
+Pseudo-LRU and in-flight ways
+-----------------------------
+
+Each set has a 3-bit tree pseudo-LRU in flops, 192 flops per bank. The hit
+way, or the way filled, becomes most recently used. Both the hit vector and
+the decoded victim are checked for being one-hot.
+
+Each bank keeps its own copy, in flops, of the {set, way} of every tracker
+entry in its range. A way in that copy is never chosen as a victim, whatever
+its tag word says. This also covers a pending way whose tag word fails parity
+and so reads as invalid, which otherwise a second miss could allocate.
