@@ -700,9 +700,9 @@ request the interconnect answered with an error. A write burst gets one B,
 which is SLVERR if any of its pieces was dropped with an error. The block
 never gives EXOKAY or DECERR.
 
-A write's B is sent only when every piece of the burst has committed: its
-bytes are in a line that the block holds unique, or were dropped with an
-error. When the B is seen, every later read of those bytes, by any port or by
+A write's B is sent only when every piece of the burst has committed, which
+means that its bytes are in a line that the block holds unique, or were
+dropped with an error. When the B is seen, every later read of those bytes, by any port or by
 any agent in the coherent domain, returns the written data or newer data.
 
 Pieces and lookup
@@ -718,8 +718,8 @@ younger of that channel goes ahead of it.
 Write order
 -----------
 
-Writes of one port become visible in arrival order: the order of the AW
-handshakes, and within a burst address order. A piece commits at lookup when
+Writes of one port become visible in arrival order, which is the order of
+the AW handshakes, and within a burst address order. A piece commits at lookup when
 it hits and every earlier write of its port has committed. Otherwise it is
 held by an ownership entry and commits when it holds ownership and every
 earlier write of its port has committed.
@@ -1000,13 +1000,13 @@ Error injection
 ERR_INJECT[5:4] selects a bank. A set injection bit clears itself once its
 injection has happened.
 
-* Parity: the next tag word written in that bank gets its parity bit
+* Parity. The next tag word written in that bank gets its parity bit
   inverted, so the next lookup of that set and way reports a parity error and
   the way reads as invalid.
-* Hit one-hot: the next lookup in that bank that hits gets a second way added
+* Hit one-hot. The next lookup in that bank that hits gets a second way added
   to its hit vector. The error is logged and the lowest way of the vector is
   used.
-* Victim one-hot: the next victim chosen in that bank gets a second bit. The
+* Victim one-hot. The next victim chosen in that bank gets a second bit. The
   error is logged and the lowest way not in flight is used.
 
 Register behaviour at reset
@@ -1131,8 +1131,8 @@ its ordering and reset behaviour, is settled by one rule of this interface.
    * - Every miss evicts a dirty line and the victim holds a second entry.
      - Victims go to four write-back buffers and take no entry.
    * - A ReadUnique snoop meets a line whose WriteBack is in flight.
-     - The snoop table's write-back rows: no PassDirty, and an invalidating
-       snoop waits for the WriteBack's B.
+     - The snoop table's write-back rows. No PassDirty is given, and an
+       invalidating snoop waits for the WriteBack's B.
    * - ``rst_n`` falls during a WriteBack, with a snoop accepted and a
        ReadUnique outstanding.
      - ``rst_n`` also resets the NoC and ACE interfaces. Readies and valids

@@ -18,13 +18,13 @@ it is laid out.
 
 The block's ordering scheme follows the DMA cache described in *Using a DMA
 cache and directory in NUMA systems to improve I/O subsystem performance*
-(Isaev and Polyakov), section "DMA cache": posted device writes are merged, in
+(Isaev and Polyakov), section "DMA cache". Posted device writes are merged, in
 arrival order, onto the data of the ownership response, and whole lines take
 ownership without data. The check on way selection follows *The automaton
 models and synthesis of monitoring means for hardware implementation of cache
 memory substitution algorithms* (Puidenko and Kharchenko), section "Synthesis
-of monitoring hardware without memory elements (q=4)" and its Table 1: a way
-select that is not one-hot is an error.
+of monitoring hardware without memory elements (q=4)" and its Table 1, in
+which a way select that is not one-hot is an error.
 
 Design
 ======
@@ -257,12 +257,12 @@ invalidating snoop of such a line waits for the WriteBack's B.
 Ordering
 --------
 
-Each port's writes become visible in arrival order: the order of the AW
-handshakes and, within a burst, address order. The order is kept at commit,
+Each port's writes become visible in arrival order, which is the order of
+the AW handshakes and, within a burst, address order. The order is kept at commit,
 not at issue, so ownership requests of one port go out in any order and in
 parallel, and an entry waits only on older entries of its own port. The oldest
 uncommitted write of a port waits only on the interconnect. Reads of a port
-are answered in request order. Nothing else is ordered: reads against writes
+are answered in request order. Nothing else is ordered. Reads against writes
 of one port, and any two requests of different ports, may complete in either
 order. The interface specification lists the outcome of every case in which
 requests meet on one address or resource.
@@ -651,9 +651,10 @@ from above through its M9 straps, which are its supply pins.
 Cells and Vt
 ============
 
-Synthesis is expected to give about 50,000 cells (estimate): the tracker about
-18,000, the write-back buffers 3,000, the four ports 10,000, the crossbars
-6,500, the four banks 11,000, the ACE master 4,500 and the registers 1,500.
+Synthesis is expected to give about 50,000 cells. The estimate per unit is
+the tracker 18,000, the write-back buffers 3,000, the four ports 10,000, the
+crossbars 6,500, the four banks 11,000, the ACE master 4,500 and the registers
+1,500.
 The specification's ceiling is 100,000 cells. LVT is the base library, and
 SLVT is at most 28 % of the cells.
 
