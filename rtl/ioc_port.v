@@ -1,0 +1,970 @@
+// NoC slave port
+
+module ioc_port #(
+  parameter PORT = 0,
+  parameter TRACKER_ENTRIES = 16
+) (
+  input                            clk,
+  input                            rst,
+  input                            scan_en,
+  input                            core_ready,
+
+  // AXI4 slave
+  input      [5:0]                 s_awid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input      [39:0]                s_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input      [7:0]                 s_awlen,
+  input      [2:0]                 s_awsize,
+  input      [1:0]                 s_awburst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input                            s_awlock,
+  input      [3:0]                 s_awcache,
+  input      [2:0]                 s_awprot,
+  input      [3:0]                 s_awqos,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input                            s_awvalid,
+  output reg                       s_awready,
+  input      [127:0]               s_wdata,
+  input      [15:0]                s_wstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input                            s_wlast,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input                            s_wvalid,
+  output reg                       s_wready,
+  output reg [5:0]                 s_bid,
+  output reg [1:0]                 s_bresp,
+  output reg                       s_bvalid,
+  input                            s_bready,
+  input      [5:0]                 s_arid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input      [39:0]                s_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input      [7:0]                 s_arlen,
+  input      [2:0]                 s_arsize,
+  input      [1:0]                 s_arburst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input                            s_arlock,
+  input      [3:0]                 s_arcache,
+  input      [2:0]                 s_arprot,
+  input      [3:0]                 s_arqos,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input                            s_arvalid,
+  output reg                       s_arready,
+  output reg [5:0]                 s_rid,
+  output reg [127:0]               s_rdata,
+  output reg [1:0]                 s_rresp,
+  output reg                       s_rlast,
+  output reg                       s_rvalid,
+  input                            s_rready,
+
+  // Request stream to the request crossbar
+  output reg                       req_valid,
+  input                            req_ready,
+  output     [1:0]                 req_bank,
+  output reg                       req_write,
+  output reg                       req_first,
+  output reg                       req_last,
+  output reg [39:4]                req_addr,
+  output     [127:0]               req_wdata,
+  output     [15:0]                req_wstrb,
+  output reg                       req_full_line,
+  output reg [2:0]                 req_slot,
+
+  // Outcome of each piece, from the banks
+  input      [3:0]                 out_valid,
+  input      [7:0]                 out_port,
+  input      [3:0]                 out_write,
+  input      [7:0]                 out_result,
+  input      [19:0]                out_entry,
+
+  // Write commits of this port
+  input                            commit_valid,
+  input                            commit_error,
+
+  // Read data of pieces held by entries
+  input      [TRACKER_ENTRIES:0]   entry_filled,
+  output reg                       miss_rd_valid,
+  output reg [4:0]                 miss_rd_entry,
+  output reg [1:0]                 miss_rd_beat,
+  input      [127:0]               miss_rd_data,
+  input                            miss_rd_error,
+  output                           miss_release,
+  output     [4:0]                 miss_release_entry,
+
+  // Hit read data from the response crossbar
+  input                            rsp_valid,
+  input      [2:0]                 rsp_slot,
+  input      [127:0]               rsp_data
+);
+
+  localparam [1:0] PORT_ID = PORT;
+  localparam [1:0] RESULT_HIT = 2'd0;
+  localparam [1:0] RESULT_ENTRY = 2'd1;
+  localparam [1:0] RESULT_REFUSED = 2'd2;
+  localparam [1:0] KIND_SLOT = 2'd0;
+  localparam [1:0] KIND_MISS = 2'd1;
+  localparam [1:0] KIND_ERROR = 2'd2;
+  localparam [1:0] RESP_OKAY = 2'b00;
+  localparam [1:0] RESP_SLVERR = 2'b10;
+  localparam       ORDER_DEPTH = 32;
+  localparam       BURST_DEPTH = 32;
+  localparam       HELD_DEPTH = 32;
+
+  integer bank;
+  integer index;
+  genvar  position;
+
+  // Outcomes for this port
+
+  reg       read_outcome_valid;
+  reg [1:0] read_outcome_result;
+  reg [4:0] read_outcome_entry;
+  reg       write_outcome_valid;
+  reg [1:0] write_outcome_result;
+
+  // Pick out the outcomes that belong to this port
+  always @* begin
+    read_outcome_valid = 1'b0;
+    read_outcome_result = 2'b0;
+    read_outcome_entry = 5'b0;
+    write_outcome_valid = 1'b0;
+    write_outcome_result = 2'b0;
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (out_valid[bank] && out_port[2*bank +: 2] == PORT_ID) begin
+        if (out_write[bank]) begin
+          write_outcome_valid = 1'b1;
+          write_outcome_result = write_outcome_result | out_result[2*bank +: 2];
+        end else begin
+          read_outcome_valid = 1'b1;
+          read_outcome_result = read_outcome_result | out_result[2*bank +: 2];
+          read_outcome_entry = read_outcome_entry | out_entry[5*bank +: 5];
+        end
+      end
+    end
+  end
+
+  // State
+
+  reg         read_burst_valid;
+  reg  [5:0]  read_burst_id;
+  reg  [39:4] read_burst_address;
+  reg  [7:0]  read_burst_length;
+  reg         read_burst_supported;
+
+  reg         read_active;
+  reg         read_sent;
+  reg         read_known;
+  reg         read_refused;
+  reg  [39:4] read_piece_address;
+  reg  [1:0]  read_piece_count;
+  reg  [5:0]  read_piece_id;
+  reg         read_piece_last;
+  reg  [2:0]  read_piece_slot;
+
+  reg         write_burst_valid;
+  reg  [5:0]  write_burst_id;
+  reg  [39:4] write_burst_address;
+  reg  [7:0]  write_burst_length;
+  reg         write_burst_supported;
+
+  reg         fill_valid;
+  reg  [39:4] fill_address;
+  reg  [7:0]  fill_length;
+  reg         fill_supported;
+  reg         fill_buffer;
+  reg  [1:0]  fill_beat;
+
+  reg  [1:0]  piece_used;
+  reg  [1:0]  piece_ready;
+  reg  [39:4] piece_address [0:1];
+  reg  [1:0]  piece_count [0:1];
+  reg  [1:0]  piece_supported;
+  reg  [1:0]  piece_last;
+  reg  [1:0]  piece_strobes_full;
+  reg  [1:0]  piece_full_line;
+  reg         present_buffer;
+
+  reg         write_active;
+  reg         write_sent;
+  reg         write_known;
+  reg         write_refused;
+
+  reg         incoming_valid;
+  reg  [2:0]  incoming_position;
+  reg  [127:0] incoming_data;
+  reg  [15:0] incoming_strobe;
+  wire [1023:0] beat_data;
+  wire [127:0] beat_strobe;
+
+  reg  [1:0]  request_left;
+  reg  [1:0]  request_beat;
+  reg         request_buffer;
+  reg         last_pick_read;
+
+  reg  [5:0]  burst_id [0:BURST_DEPTH-1];
+  reg  [BURST_DEPTH-1:0] burst_error;
+  reg  [BURST_DEPTH-1:0] burst_complete;
+  reg  [5:0]  burst_pending [0:BURST_DEPTH-1];
+  reg  [5:0]  burst_head;
+  reg  [5:0]  burst_tail;
+  reg  [4:0]  burst_present;
+
+  reg  [4:0]  held_burst [0:HELD_DEPTH-1];
+  reg  [4:0]  held_head;
+  reg  [4:0]  held_tail;
+
+  wire [18*ORDER_DEPTH-1:0] order_words;
+  reg  [5:0]  order_head;
+  reg  [5:0]  order_tail;
+  reg  [1:0]  head_beat;
+
+  wire [1023:0] slot_data;
+  reg  [7:0]  slot_valid;
+  reg  [2:0]  slot_head;
+  reg  [2:0]  slot_tail;
+  reg  [3:0]  slot_free;
+
+  reg  [1:0]  miss_pending;
+  reg  [5:0]  miss_issue_id;
+  reg         miss_issue_last;
+  reg         miss_issue_release;
+  reg         land_valid;
+  reg  [5:0]  land_id;
+  reg         land_last;
+  reg         land_release;
+  reg  [4:0]  land_entry;
+  wire [271:0] queue_words;
+  reg         queue_read;
+  reg         queue_write;
+  reg  [1:0]  queue_count;
+
+  // Request handshake
+
+  wire        request_fire = req_valid && req_ready;
+  wire        request_free = !req_valid || (request_fire && req_last);
+
+  assign req_bank = req_addr[7:6];
+  assign req_wdata = beat_data[128*{request_buffer, request_beat} +: 128];
+  assign req_wstrb = beat_strobe[16*{request_buffer, request_beat} +: 16];
+
+  // Next read piece, from the burst register or straight from the pins
+
+  wire        read_address_fire = s_arvalid && s_arready;
+  wire        read_source_valid = read_burst_valid || read_address_fire;
+  wire [39:4] read_source_address = read_burst_valid ? read_burst_address : s_araddr[39:4];
+  wire [7:0]  read_source_length = read_burst_valid ? read_burst_length : s_arlen;
+  wire [5:0]  read_source_id = read_burst_valid ? read_burst_id : s_arid;
+  wire        read_source_supported = read_burst_valid ? read_burst_supported : (s_arburst == 2'b01 && s_arsize == 3'b100);
+  wire [1:0]  read_source_span = read_source_supported ? ~read_source_address[5:4] : 2'b11;
+  wire        read_source_ends = read_source_length <= {6'b0, read_source_span};
+  wire [1:0]  read_source_count = read_source_ends ? read_source_length[1:0] : read_source_span;
+  wire [3:0]  read_source_beats = {2'b0, read_source_count} + 4'd1;
+
+  // Read channel: one piece in lookup at a time
+
+  wire        read_sending_last = request_fire && req_last && !req_write;
+  wire        read_arrival = read_active && !read_known && read_outcome_valid;
+  wire        read_done_sending = read_sent || read_sending_last;
+  wire        read_outcome_known = read_known || read_outcome_valid;
+  wire        read_outcome_refused = read_known ? read_refused : (read_outcome_result == RESULT_REFUSED);
+  wire        read_settled = read_active && read_done_sending && read_outcome_known;
+  wire        read_can_start = !read_active || (read_settled && !read_outcome_refused);
+  wire        read_must_replay = read_settled && read_outcome_refused;
+  wire [5:0]  order_count = order_tail - order_head;
+  wire        order_room = order_count <= ORDER_DEPTH - 2;
+  wire        read_slots_room = slot_free >= read_source_beats;
+  wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
+  wire        read_error_take = !read_active && read_source_valid && !read_source_supported && order_room;
+  wire        read_want = read_must_replay || read_new_ready;
+  wire        read_rollback = read_arrival && read_outcome_result == RESULT_ENTRY;
+  wire [2:0]  read_piece_beats = {1'b0, read_piece_count} + 3'd1;
+  wire [2:0]  read_new_slot = read_rollback ? slot_tail - read_piece_beats : slot_tail;
+
+  // Write fill and presentation
+
+  wire        write_address_fire = s_awvalid && s_awready;
+  wire        write_data_fire = s_wvalid && s_wready;
+  wire        fill_ends = fill_supported ? (fill_address[5:4] == 2'b11 || fill_length == 8'd0) : (fill_beat == 2'b11 || fill_length == 8'd0);
+  wire        fill_completes = write_data_fire && fill_ends;
+  wire        fill_frees = !fill_valid || (write_data_fire && fill_length == 8'd0);
+  wire [5:0]  burst_count = burst_tail - burst_head;
+  wire        fill_load = fill_frees && write_burst_valid && burst_count < BURST_DEPTH;
+  wire        strobes_full = &s_wstrb;
+
+  wire        write_sending_last = request_fire && req_last && req_write;
+  wire        write_arrival = write_active && !write_known && write_outcome_valid;
+  wire        write_done_sending = write_sent || write_sending_last;
+  wire        write_outcome_known = write_known || write_outcome_valid;
+  wire        write_outcome_refused = write_known ? write_refused : (write_outcome_result == RESULT_REFUSED);
+  wire        write_settled = write_active && write_done_sending && write_outcome_known;
+  wire        write_can_start = !write_active || (write_settled && !write_outcome_refused);
+  wire        write_must_replay = write_settled && write_outcome_refused;
+  wire        write_settle_keep = write_settled && !write_outcome_refused;
+  wire        active_buffer = !present_buffer;
+  wire        piece_completing = fill_completes && fill_buffer == present_buffer && fill_beat != 2'b00 && fill_supported;
+  wire        write_piece_ready = piece_ready[present_buffer] ? piece_supported[present_buffer] : piece_completing;
+  wire        write_new_ready = write_can_start && write_piece_ready;
+  wire        write_error_take = !write_active && piece_ready[present_buffer] && !piece_supported[present_buffer];
+  wire        write_want = write_must_replay || write_new_ready;
+
+  // Choose what enters the request register
+
+  wire        pick_read = request_free && read_want && (!write_want || !last_pick_read);
+  wire        pick_write = request_free && write_want && !pick_read;
+  wire        read_new_load = pick_read && !read_must_replay;
+  wire        read_replay_load = pick_read && read_must_replay;
+  wire        write_new_load = pick_write && !write_must_replay;
+  wire        write_replay_load = pick_write && write_must_replay;
+  wire        read_take = read_new_load || read_error_take;
+  wire        write_buffer_select = write_must_replay ? active_buffer : present_buffer;
+  wire [1:0]  write_load_count = piece_ready[write_buffer_select] ? piece_count[write_buffer_select] : fill_beat;
+  wire        write_load_full_line = piece_ready[write_buffer_select] ? piece_full_line[write_buffer_select] : (fill_beat == 2'b11 && piece_strobes_full[write_buffer_select] && strobes_full);
+
+  // Response order queue entries
+
+  wire        order_push = (read_arrival && read_outcome_result != RESULT_REFUSED) || read_error_take;
+  wire [4:0]  order_slot = order_tail[4:0];
+  wire [4:0]  head_index = order_head[4:0];
+  wire        head_valid = order_count != 6'd0;
+  wire [17:0] head_word = order_words[18*head_index +: 18];
+  wire [1:0]  head_kind = head_word[17:16];
+  wire [4:0]  head_entry = head_word[15:11];
+  wire [1:0]  head_quarter = head_word[10:9];
+  wire [1:0]  head_count = head_word[8:7];
+  wire [5:0]  head_id = head_word[6:1];
+  wire        head_last = head_word[0];
+  wire [17:0] order_new_word = read_error_take
+                             ? {KIND_ERROR, 5'b0, read_source_address[5:4], read_source_count, read_source_id, read_source_ends}
+                             : {(read_outcome_result == RESULT_HIT) ? KIND_SLOT : KIND_MISS, read_outcome_entry, read_piece_address[5:4], read_piece_count, read_piece_id, read_piece_last};
+  wire [135:0] queue_head = queue_words[136*queue_read +: 136];
+  wire        head_last_beat = head_beat == head_count;
+
+  // Read data out through the R register
+
+  wire        read_advance = !s_rvalid || s_rready;
+  wire        slot_arriving = rsp_valid && rsp_slot == slot_head;
+  wire        slot_ready = slot_valid[slot_head] || slot_arriving;
+  wire        miss_to_read = read_advance && (queue_count != 2'd0 || land_valid);
+  wire        slot_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_SLOT && slot_ready;
+  wire        error_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_ERROR;
+  wire        slot_direct = slot_to_read && !slot_valid[slot_head];
+  wire        queue_pop = read_advance && queue_count != 2'd0;
+  wire        queue_push = land_valid && !(read_advance && queue_count == 2'd0);
+  wire [1:0]  miss_left = miss_pending - {1'b0, miss_to_read};
+  wire        miss_issue = head_valid && head_kind == KIND_MISS && entry_ready(head_entry) && miss_left != 2'd2;
+  wire        head_step = slot_to_read || error_to_read || miss_issue;
+  wire        order_pop = head_step && head_last_beat;
+
+  // Burst bookkeeping for B
+
+  wire [4:0]  burst_head_index = burst_head[4:0];
+  wire        burst_send = burst_count != 6'd0 && burst_complete[burst_head_index] && burst_pending[burst_head_index] == 6'd0;
+  wire        write_advance = !s_bvalid || s_bready;
+  wire        burst_pop = burst_send && write_advance;
+  wire        held_push = write_arrival && write_outcome_result == RESULT_ENTRY;
+  wire [4:0]  commit_burst = held_burst[held_head];
+  wire        burst_close = (write_settle_keep && piece_last[active_buffer]) || (write_error_take && piece_last[present_buffer]);
+
+  // Next-cycle values for the ready outputs
+
+  reg         next_read_burst_valid;
+  reg         next_write_burst_valid;
+  reg         next_fill_valid;
+  reg         next_fill_buffer;
+  reg  [1:0]  next_fill_beat;
+  reg  [1:0]  next_piece_used;
+
+  always @* begin
+    next_read_burst_valid = read_burst_valid;
+    if (read_take) begin
+      next_read_burst_valid = !read_source_ends;
+    end else if (read_address_fire) begin
+      next_read_burst_valid = 1'b1;
+    end
+
+    next_write_burst_valid = fill_load ? 1'b0 : (write_burst_valid || write_address_fire);
+
+    next_fill_valid = fill_load || (fill_valid && !fill_frees);
+    next_fill_buffer = fill_completes ? !fill_buffer : fill_buffer;
+    next_fill_beat = fill_completes ? 2'b00 : (write_data_fire ? fill_beat + 2'd1 : fill_beat);
+
+    next_piece_used = piece_used;
+    if (write_settle_keep) begin
+      next_piece_used[active_buffer] = 1'b0;
+    end
+    if (write_error_take) begin
+      next_piece_used[present_buffer] = 1'b0;
+    end
+    if (write_data_fire && fill_beat == 2'b00) begin
+      next_piece_used[fill_buffer] = 1'b1;
+    end
+  end
+
+  // Readies
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s_arready <= 1'b0;
+      s_awready <= 1'b0;
+      s_wready <= 1'b0;
+    end else begin
+      s_arready <= core_ready && !next_read_burst_valid;
+      s_awready <= core_ready && !next_write_burst_valid;
+      s_wready <= core_ready && next_fill_valid && (next_fill_beat != 2'b00 || !next_piece_used[next_fill_buffer]);
+    end
+  end
+
+  // Read burst register, holding what is left of the burst
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_burst_valid <= 1'b0;
+    end else begin
+      read_burst_valid <= next_read_burst_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_take) begin
+      read_burst_id <= read_source_id;
+      read_burst_address <= {read_source_address[39:6] + 34'd1, 2'b00};
+      read_burst_length <= read_source_length - {6'b0, read_source_count} - 8'd1;
+      read_burst_supported <= read_source_supported;
+    end else if (read_address_fire) begin
+      read_burst_id <= s_arid;
+      read_burst_address <= s_araddr[39:4];
+      read_burst_length <= s_arlen;
+      read_burst_supported <= read_source_supported;
+    end
+  end
+
+  // Read piece in lookup
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_sent <= 1'b0;
+      read_known <= 1'b0;
+      read_refused <= 1'b0;
+    end else if (read_new_load || read_replay_load) begin
+      read_active <= 1'b1;
+      read_sent <= 1'b0;
+      read_known <= 1'b0;
+    end else begin
+      if (read_settled && !read_outcome_refused) begin
+        read_active <= 1'b0;
+      end
+      if (read_sending_last) begin
+        read_sent <= 1'b1;
+      end
+      if (read_arrival) begin
+        read_known <= 1'b1;
+        read_refused <= read_outcome_result == RESULT_REFUSED;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_new_load) begin
+      read_piece_address <= read_source_address;
+      read_piece_count <= read_source_count;
+      read_piece_id <= read_source_id;
+      read_piece_last <= read_source_ends;
+      read_piece_slot <= read_new_slot;
+    end
+  end
+
+  // Write burst register and the burst being filled
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_burst_valid <= 1'b0;
+      fill_valid <= 1'b0;
+      fill_buffer <= 1'b0;
+      fill_beat <= 2'b00;
+    end else begin
+      write_burst_valid <= next_write_burst_valid;
+      fill_valid <= next_fill_valid;
+      fill_buffer <= next_fill_buffer;
+      fill_beat <= next_fill_beat;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (write_address_fire) begin
+      write_burst_id <= s_awid;
+      write_burst_address <= s_awaddr[39:4];
+      write_burst_length <= s_awlen;
+      write_burst_supported <= s_awburst == 2'b01 && s_awsize == 3'b100;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fill_load) begin
+      fill_address <= write_burst_address;
+      fill_length <= write_burst_length;
+      fill_supported <= write_burst_supported;
+    end else if (write_data_fire) begin
+      fill_address <= fill_address + 36'd1;
+      fill_length <= fill_length - 8'd1;
+    end
+  end
+
+  // Capture W beats at the pins, and move them into the piece buffer a cycle later
+
+  always @(posedge clk) begin
+    if (rst) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= write_data_fire && fill_supported;
+    end
+  end
+
+  always @(posedge clk) begin
+    incoming_position <= {fill_buffer, fill_beat};
+    incoming_data <= s_wdata;
+    incoming_strobe <= s_wstrb;
+  end
+
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_beat
+      wire         beat_clock;
+      reg  [127:0] data;
+      reg  [15:0]  strobe;
+
+      ioc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (incoming_valid && incoming_position == position),
+        .scan_en (scan_en),
+        .gclk    (beat_clock)
+      );
+
+      always @(posedge beat_clock) begin
+        data <= incoming_data;
+        strobe <= incoming_strobe;
+      end
+
+      assign beat_data[128*position +: 128] = data;
+      assign beat_strobe[16*position +: 16] = strobe;
+    end
+  endgenerate
+
+  // Piece buffer state
+
+  always @(posedge clk) begin
+    if (rst) begin
+      piece_used <= 2'b00;
+      piece_ready <= 2'b00;
+      present_buffer <= 1'b0;
+    end else begin
+      piece_used <= next_piece_used;
+      if (write_settle_keep) begin
+        piece_ready[active_buffer] <= 1'b0;
+      end
+      if (write_error_take) begin
+        piece_ready[present_buffer] <= 1'b0;
+      end
+      if (fill_completes) begin
+        piece_ready[fill_buffer] <= 1'b1;
+      end
+      if (write_new_load || write_error_take) begin
+        present_buffer <= !present_buffer;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (write_data_fire) begin
+      piece_count[fill_buffer] <= fill_beat;
+      if (fill_beat == 2'b00) begin
+        piece_address[fill_buffer] <= fill_address;
+        piece_supported[fill_buffer] <= fill_supported;
+        piece_strobes_full[fill_buffer] <= strobes_full;
+      end else begin
+        piece_strobes_full[fill_buffer] <= piece_strobes_full[fill_buffer] && strobes_full;
+      end
+      if (fill_ends) begin
+        piece_last[fill_buffer] <= fill_length == 8'd0;
+        piece_full_line[fill_buffer] <= fill_beat == 2'b11 && piece_strobes_full[fill_buffer] && strobes_full;
+      end
+    end
+  end
+
+  // Write piece in lookup
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_active <= 1'b0;
+      write_sent <= 1'b0;
+      write_known <= 1'b0;
+      write_refused <= 1'b0;
+    end else if (write_new_load || write_replay_load) begin
+      write_active <= 1'b1;
+      write_sent <= 1'b0;
+      write_known <= 1'b0;
+    end else begin
+      if (write_settle_keep) begin
+        write_active <= 1'b0;
+      end
+      if (write_sending_last) begin
+        write_sent <= 1'b1;
+      end
+      if (write_arrival) begin
+        write_known <= 1'b1;
+        write_refused <= write_outcome_result == RESULT_REFUSED;
+      end
+    end
+  end
+
+  // Request register
+
+  always @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_first <= 1'b0;
+      req_last <= 1'b0;
+      req_full_line <= 1'b0;
+      req_slot <= 3'b0;
+      req_addr <= 36'b0;
+      request_left <= 2'b0;
+      request_beat <= 2'b0;
+      request_buffer <= 1'b0;
+      last_pick_read <= 1'b0;
+    end else if (request_fire && !req_last) begin
+      req_first <= 1'b0;
+      req_last <= request_left == 2'd1;
+      req_addr[5:4] <= req_addr[5:4] + 2'd1;
+      req_slot <= req_slot + 3'd1;
+      request_left <= request_left - 2'd1;
+      request_beat <= request_beat + 2'd1;
+    end else if (request_free) begin
+      req_valid <= pick_read || pick_write;
+      req_first <= 1'b1;
+      request_beat <= 2'b00;
+      if (pick_read || pick_write) begin
+        last_pick_read <= pick_read;
+      end
+      if (read_replay_load) begin
+        req_write <= 1'b0;
+        req_last <= read_piece_count == 2'd0;
+        req_addr <= read_piece_address;
+        req_slot <= read_piece_slot;
+        req_full_line <= 1'b0;
+        request_left <= read_piece_count;
+      end else if (read_new_load) begin
+        req_write <= 1'b0;
+        req_last <= read_source_count == 2'd0;
+        req_addr <= read_source_address;
+        req_slot <= read_new_slot;
+        req_full_line <= 1'b0;
+        request_left <= read_source_count;
+      end else if (pick_write) begin
+        req_write <= 1'b1;
+        req_last <= write_load_count == 2'd0;
+        req_addr <= piece_address[write_buffer_select];
+        req_slot <= 3'b0;
+        req_full_line <= write_load_full_line;
+        request_left <= write_load_count;
+        request_buffer <= write_buffer_select;
+      end
+    end
+  end
+
+  // Response slots
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 8'b0;
+      slot_head <= 3'b0;
+      slot_tail <= 3'b0;
+      slot_free <= 4'd8;
+    end else begin
+      if (rsp_valid && !slot_direct) begin
+        slot_valid[rsp_slot] <= 1'b1;
+      end
+      if (slot_to_read && !slot_direct) begin
+        slot_valid[slot_head] <= 1'b0;
+      end
+      if (slot_to_read) begin
+        slot_head <= slot_head + 3'd1;
+      end
+      if (read_new_load) begin
+        slot_tail <= read_new_slot + read_source_beats[2:0];
+      end else if (read_rollback) begin
+        slot_tail <= slot_tail - read_piece_beats;
+      end
+      slot_free <= slot_free
+                 - (read_new_load ? read_source_beats : 4'd0)
+                 + (read_rollback ? {1'b0, read_piece_beats} : 4'd0)
+                 + {3'b0, slot_to_read};
+    end
+  end
+
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_slot
+      wire         slot_clock;
+      reg  [127:0] data;
+
+      ioc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (rsp_valid && rsp_slot == position && !slot_direct),
+        .scan_en (scan_en),
+        .gclk    (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        data <= rsp_data;
+      end
+
+      assign slot_data[128*position +: 128] = data;
+    end
+  endgenerate
+
+  // Response order queue
+
+  always @(posedge clk) begin
+    if (rst) begin
+      order_head <= 6'b0;
+      order_tail <= 6'b0;
+      head_beat <= 2'b0;
+    end else begin
+      if (order_push) begin
+        order_tail <= order_tail + 6'd1;
+      end
+      if (order_pop) begin
+        order_head <= order_head + 6'd1;
+        head_beat <= 2'b0;
+      end else if (head_step) begin
+        head_beat <= head_beat + 2'd1;
+      end
+    end
+  end
+
+  generate
+    for (position = 0; position < ORDER_DEPTH; position = position + 1) begin : g_order
+      wire        order_clock;
+      reg  [17:0] word;
+
+      ioc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (order_push && order_slot == position),
+        .scan_en (scan_en),
+        .gclk    (order_clock)
+      );
+
+      always @(posedge order_clock) begin
+        word <= order_new_word;
+      end
+
+      assign order_words[18*position +: 18] = word;
+    end
+  endgenerate
+
+  // Requests for read data held by entries
+
+  always @(posedge clk) begin
+    if (rst) begin
+      miss_rd_valid <= 1'b0;
+      miss_rd_entry <= 5'b0;
+      miss_rd_beat <= 2'b0;
+      miss_pending <= 2'b0;
+      miss_issue_id <= 6'b0;
+      miss_issue_last <= 1'b0;
+      miss_issue_release <= 1'b0;
+      land_valid <= 1'b0;
+      land_id <= 6'b0;
+      land_last <= 1'b0;
+      land_release <= 1'b0;
+      land_entry <= 5'b0;
+    end else begin
+      miss_rd_valid <= miss_issue;
+      if (miss_issue) begin
+        miss_rd_entry <= head_entry;
+        miss_rd_beat <= head_quarter + head_beat;
+        miss_issue_id <= head_id;
+        miss_issue_last <= head_last && head_last_beat;
+        miss_issue_release <= head_last_beat;
+      end
+      miss_pending <= miss_left + {1'b0, miss_issue};
+      land_valid <= miss_rd_valid;
+      land_id <= miss_issue_id;
+      land_last <= miss_issue_last;
+      land_release <= miss_issue_release;
+      land_entry <= miss_rd_entry;
+    end
+  end
+
+  assign miss_release = land_valid && land_release;
+  assign miss_release_entry = land_entry;
+
+  // Queue miss beats that the R register cannot take yet
+
+  always @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+      queue_count <= 2'b0;
+    end else begin
+      if (queue_pop) begin
+        queue_read <= !queue_read;
+      end
+      if (queue_push) begin
+        queue_write <= !queue_write;
+      end
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  generate
+    for (position = 0; position < 2; position = position + 1) begin : g_queue
+      wire         queue_clock;
+      reg  [135:0] word;
+
+      ioc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (queue_push && queue_write == position),
+        .scan_en (scan_en),
+        .gclk    (queue_clock)
+      );
+
+      always @(posedge queue_clock) begin
+        word <= {miss_rd_error, land_id, land_last, miss_rd_data};
+      end
+
+      assign queue_words[136*position +: 136] = word;
+    end
+  endgenerate
+
+  // R output register
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s_rvalid <= 1'b0;
+      s_rid <= 6'b0;
+      s_rresp <= RESP_OKAY;
+      s_rlast <= 1'b0;
+    end else if (read_advance) begin
+      s_rvalid <= miss_to_read || slot_to_read || error_to_read;
+      if (queue_count != 2'd0) begin
+        s_rid <= queue_head[134:129];
+        s_rresp <= queue_head[135] ? RESP_SLVERR : RESP_OKAY;
+        s_rlast <= queue_head[128];
+      end else if (land_valid) begin
+        s_rid <= land_id;
+        s_rresp <= miss_rd_error ? RESP_SLVERR : RESP_OKAY;
+        s_rlast <= land_last;
+      end else if (slot_to_read || error_to_read) begin
+        s_rid <= head_id;
+        s_rresp <= error_to_read ? RESP_SLVERR : RESP_OKAY;
+        s_rlast <= head_last && head_last_beat;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_advance) begin
+      if (queue_count != 2'd0) begin
+        s_rdata <= queue_head[127:0];
+      end else if (land_valid) begin
+        s_rdata <= miss_rd_data;
+      end else if (slot_direct) begin
+        s_rdata <= rsp_data;
+      end else if (slot_to_read) begin
+        s_rdata <= slot_data[128*slot_head +: 128];
+      end else if (error_to_read) begin
+        s_rdata <= 128'b0;
+      end
+    end
+  end
+
+  // Bursts waiting for their B response
+
+  always @(posedge clk) begin
+    if (rst) begin
+      burst_head <= 6'b0;
+      burst_tail <= 6'b0;
+      burst_present <= 5'b0;
+      held_head <= 5'b0;
+      held_tail <= 5'b0;
+      burst_complete <= {BURST_DEPTH{1'b0}};
+      burst_error <= {BURST_DEPTH{1'b0}};
+      for (index = 0; index < BURST_DEPTH; index = index + 1) begin
+        burst_pending[index] <= 6'b0;
+      end
+    end else begin
+      if (fill_load) begin
+        burst_tail <= burst_tail + 6'd1;
+      end
+      if (burst_pop) begin
+        burst_head <= burst_head + 6'd1;
+      end
+      if (burst_close) begin
+        burst_present <= burst_present + 5'd1;
+      end
+      if (held_push) begin
+        held_tail <= held_tail + 5'd1;
+      end
+      if (commit_valid) begin
+        held_head <= held_head + 5'd1;
+      end
+      for (index = 0; index < BURST_DEPTH; index = index + 1) begin
+        if (fill_load && burst_tail[4:0] == index[4:0]) begin
+          burst_complete[index] <= 1'b0;
+          burst_error[index] <= !write_burst_supported;
+          burst_pending[index] <= 6'b0;
+        end else begin
+          if (burst_close && burst_present == index[4:0]) begin
+            burst_complete[index] <= 1'b1;
+          end
+          if (commit_valid && commit_error && commit_burst == index[4:0]) begin
+            burst_error[index] <= 1'b1;
+          end
+          burst_pending[index] <= burst_pending[index]
+                                + {5'b0, held_push && burst_present == index[4:0]}
+                                - {5'b0, commit_valid && commit_burst == index[4:0]};
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fill_load) begin
+      burst_id[burst_tail[4:0]] <= write_burst_id;
+    end
+    if (held_push) begin
+      held_burst[held_tail] <= burst_present;
+    end
+  end
+
+  // B output register
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s_bvalid <= 1'b0;
+      s_bid <= 6'b0;
+      s_bresp <= RESP_OKAY;
+    end else if (write_advance) begin
+      s_bvalid <= burst_send;
+      if (burst_send) begin
+        s_bid <= burst_id[burst_head_index];
+        s_bresp <= burst_error[burst_head_index] ? RESP_SLVERR : RESP_OKAY;
+      end
+    end
+  end
+
+  function entry_ready;
+    input [4:0] entry;
+    integer candidate;
+    begin
+      entry_ready = 1'b0;
+      for (candidate = 0; candidate <= TRACKER_ENTRIES; candidate = candidate + 1) begin
+        if (entry == candidate[4:0]) begin
+          entry_ready = entry_filled[candidate];
+        end
+      end
+    end
+  endfunction
+
+endmodule
