@@ -7,6 +7,8 @@ through it, by reading and calculation only. Nothing was simulated or run.
 The review showed ten faults (rows 1 to 10). A second review of the ordering
 and reset behaviour found five more cases (rows 11 to 15). Every fix is part
 of the specification. A row stays open until its test or run passes.
+Testbench runs are named by their ``+test`` argument, and the message model
+is the Murphi model of the ownership and snoop messages.
 
 The first review also recomputed, and found sound, the pin count and pin fit,
 the area, the long buses against the M4 and M6 tracks, the crossbar legs and
@@ -31,8 +33,9 @@ specification derives each of these.
      - serious
      - Order is kept at commit, not at issue. A port's pieces enter the
        banks back to back, and only commits wait.
-     - Testbench workload of bank-rotating write hits and misses, with the
-       hit and miss throughput figures and the scoreboard's order check.
+     - ``+test=workload`` (hit and miss throughput with whole-line write
+       misses rotating over the banks), ``+test=order`` (scoreboard order
+       check)
      - not run yet
    * - 2
      - Ports A and B write lines X and Y crosswise. Each has a write refused
@@ -42,8 +45,8 @@ specification derives each of these.
      - A port keeps one piece per channel in lookup and presents the next
        only after the outcome of the previous one. A refused piece is
        presented again before anything younger.
-     - Message model (deadlock). Directed testbench run of the crosswise
-       sequence.
+     - ``+test=hang`` (two ports on lines X and Y with two free entries),
+       message model (deadlock)
      - not run yet
    * - 3
      - Read misses hold their response slots for the round trip, so eight
@@ -51,8 +54,7 @@ specification derives each of these.
      - serious
      - A read miss holds no slot. Its fill stays in its entry's buffer and
        is sent when the port's response order reaches it.
-     - Testbench workload of read misses from one port and from four, with
-       the miss throughput figure.
+     - ``+test=workload`` (read misses from one port and from four)
      - not run yet
    * - 4
      - A CPU polls a line that a port reads. After each fill the CPU's snoop
@@ -60,17 +62,15 @@ specification derives each of these.
      - serious
      - The read is served from its entry's buffer, so losing the line does
        not affect it.
-     - Message model (its replay variant must fail). Directed testbench run
-       that snoops the line right after RACK, with a bound on the read's
-       completion.
+     - ``+test=snoop`` (a snoop after every RACK of a port's read), message
+       model (its replay variant must fail)
      - not run yet
    * - 5
      - With the cache full of dirty lines every miss evicts, and each victim
        holds a second entry through its WriteBack.
      - serious
      - Four write-back buffers, separate from the ownership entries.
-     - Testbench miss workload on a cache full of dirty lines, with the miss
-       throughput figure.
+     - ``+test=workload`` (read misses on sets full of dirty lines)
      - not run yet
    * - 6
      - A ReadUnique snoop meets a dirty line whose WriteBack is in flight.
@@ -78,8 +78,8 @@ specification derives each of these.
      - serious
      - Snoops that meet a WriteBack answer without PassDirty, and an
        invalidating one waits for the WriteBack's B.
-     - Message model (its no-wait variant must fail). Directed testbench run
-       of a snoop during a WriteBack.
+     - ``+test=snoop`` (every snoop kind during a WriteBack), message model
+       (its no-wait variant must fail)
      - not run yet
    * - 7
      - ``rst_n`` falls during a WriteBack, with a snoop accepted and a
@@ -90,8 +90,7 @@ specification derives each of these.
        stay low until the tags are invalidated. ``rst_reg_n`` resets the
        register interface in the same way. A flush command lets software
        save dirty lines first.
-     - Testbench runs that reset each domain alone in mid-traffic and access
-       the block in the first cycle after the reset ends.
+     - ``+test=reset_core``, ``+test=reset_reg``
      - not run yet
    * - 8
      - A pending way fails parity, reads as invalid and is allocated by a
@@ -101,8 +100,8 @@ specification derives each of these.
      - Each bank keeps the {set, way} of every entry in flight and never
        chooses them as victims. A miss to a fully pending set is refused.
        Parity errors are reported with bank, set and way and an interrupt.
-     - Directed testbench runs with parity and one-hot errors injected
-       through the registers, and with four aligned streams on one set.
+     - ``+test=errors`` (injected parity and one-hot errors, four aligned
+       streams and a fifth on one set)
      - not run yet
    * - 9
      - Gated response slots drive the R pins and arrive about 80 ps after
@@ -133,9 +132,8 @@ specification derives each of these.
      - serious
      - One piece per channel in lookup (row 2), so no younger read is looked
        up while an older one is refused.
-     - Directed testbench run with one port's writes holding a set and
-       another port's reads missing there and elsewhere, with a completion
-       bound.
+     - ``+test=hang`` (a refused read while four write misses hold every
+       way of its set)
      - not run yet
    * - 12
      - A write's B goes out when it takes its entry, long before ownership.
@@ -143,9 +141,9 @@ specification derives each of these.
        reads the old data.
      - serious
      - B is sent only when every piece of the burst has committed.
-     - Message model (its B-at-issue variant must fail). Directed testbench
-       run of a data write that misses and a flag write through another
-       port, checking that no B precedes visibility.
+     - ``+test=order`` (B of a missing write, a flag through another port,
+       then a CPU read of the data), message model (its B-at-issue variant
+       must fail)
      - not run yet
    * - 13
      - A partial write holds one bank for a cycle, so a port's next write
@@ -154,8 +152,8 @@ specification derives each of these.
      - serious
      - One piece per channel in lookup (row 2). The next write is not
        presented until the previous one's outcome is known.
-     - Directed testbench run of a partial write of another port ahead of
-       a port's two writes in two banks, with the scoreboard's order check.
+     - ``+test=order`` (a partial write holding bank 0 while a port writes
+       W1 in bank 0 and W2 in bank 1)
      - not run yet
    * - 14
      - A master holds RREADY low until its writes drain, while its read
@@ -165,8 +163,8 @@ specification derives each of these.
      - A reserve entry that only a port's oldest uncommitted write may
        take. A read entry whose fill is written no longer blocks its line
        or way.
-     - Message model (reserve entry invariant). Directed testbench run with
-       RREADY held low until the writes complete.
+     - ``+test=hang`` (reads waiting for RREADY hold every entry), message
+       model (reserve entry invariant)
      - not run yet
    * - 15
      - During a core reset the register port accepts a flush command and a
@@ -175,6 +173,6 @@ specification derives each of these.
      - serious
      - Accesses to core-side registers are held until the core is ready. A
        flush that a core reset ends sets ``flush_aborted``.
-     - Testbench run that pulses ``rst_n`` alone with a flush running and a
-       counter read and flush write pending.
+     - ``+test=reset_core`` (a flush running at the reset, then a flush
+       write and a counter read during it)
      - not run yet

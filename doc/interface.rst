@@ -687,7 +687,34 @@ is the master's obligation, and the block does not check it. Any other burst
 every beat. Such a read returns zero data on each of its beats, and such a
 write takes all its W beats and changes nothing. ``AxLOCK`` = 1 is treated as
 a normal access and answered OKAY, which AXI allows for a slave without
-exclusive access support.
+exclusive access support. Address bits [3:0] are ignored, so the first beat is
+the aligned 16-byte beat that holds the address, and a write's strobes select
+its bytes. The length comes from ``AxLEN`` alone, and ``wlast`` is not
+checked.
+
+Acceptance
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - channel
+     - the port accepts a transfer when
+   * - AR
+     - every piece of the previous read burst has been presented to a bank
+   * - AW
+     - the previous write burst has been moved to the W side, which happens
+       once the W beats of the burst before it have all arrived and fewer
+       than 32 write bursts wait for their B
+   * - W
+     - the AW of its burst has been accepted and a piece buffer is free (the
+       port has two, of one piece each)
+
+W beats that arrive ahead of their AW wait, because ``wready`` stays low
+until the AW is accepted. At most 31 read pieces wait for their R beats, and a
+port presents a read piece only when its eight response slots have room for
+all the piece's beats.
 
 Responses
 ---------
@@ -713,7 +740,12 @@ A burst is split into line pieces, the beats of the burst that fall in one
 and one write piece in lookup. It presents the next piece of a channel only
 after the bank has reported the outcome of the previous one (hit, held by an
 ownership entry, or refused). A refused piece is presented again, and nothing
-younger of that channel goes ahead of it.
+younger of that channel goes ahead of it. The first beats of two pieces of one
+channel are granted at least four cycles apart, so whole-line pieces follow
+each other without a gap. A port sends at most one beat per cycle to the
+banks, reads and writes together, and alternates between the channels when
+both have a piece ready. A write piece is presented once all its beats have
+arrived.
 
 Write order
 -----------
@@ -764,8 +796,9 @@ Behaviour during reset
 While the core domain is in reset, and during the 64 cycles in which it
 invalidates its tags after the reset ends, every NoC ready and valid output
 and every ACE valid and ready output is low. ``STATUS.core_ready`` is 0 for the
-same time. The first transfer can be accepted in the cycle after
-``core_ready`` becomes 1.
+same time. It rises 66 cycles after ``rst_n`` rises (two for the reset
+synchronizer and 64 for the invalidation), and the NoC ready outputs rise one
+cycle after it.
 
 ACE behaviour
 =============
@@ -854,9 +887,11 @@ Registers
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. Unmapped addresses read as 0
-and ignore writes, both with OKAY. The reset value of CONFIG is that of the
-default ``TRACKER_ENTRIES`` of 16.
+Addresses are byte addresses of 32-bit registers, and address bits [1:0] are
+ignored. Every writable field is in byte 0, so a write takes effect only when
+``csr_wstrb[0]`` is set. Unmapped addresses read as 0 and ignore writes, both
+with OKAY. The reset value of CONFIG is that of the default
+``TRACKER_ENTRIES`` of 16.
 
 .. list-table::
    :header-rows: 1
@@ -910,22 +945,23 @@ default ``TRACKER_ENTRIES`` of 16.
      - ERR_COUNT_PARITY
      - RO
      - 0
-     - tag parity errors, saturating
+     - tag parity errors, 32 bits, saturating
    * - 0x02C
      - ERR_COUNT_ONEHOT
      - RO
      - 0
-     - hit and victim one-hot errors, saturating
+     - hit and victim one-hot errors, 32 bits, saturating
    * - 0x030
      - ERR_COUNT_BUS
      - RO
      - 0
-     - interconnect error responses, saturating
+     - interconnect error responses, 32 bits, saturating
    * - 0x034
      - ERR_INJECT
      - RW
      - 0x0000_0000
-     - [0] parity, [1] hit one-hot, [2] victim one-hot, [5:4] bank
+     - [0] parity, [1] hit one-hot, [2] victim one-hot (each reads 1
+       until its injection has happened), [5:4] bank
    * - 0x100
      - CNT_READ_HIT
      - RO
@@ -967,9 +1003,15 @@ default ``TRACKER_ENTRIES`` of 16.
      - 0
      - lines filled from ownership data
 
-STATUS reads 0x0000_0001 once the core has finished its reset and tag
-invalidation. FLUSH reads as 0. A write to a read-only register is ignored
-with OKAY.
+The event counters at 0x100 to 0x11F are 32 bits wide and wrap. STATUS reads
+0x0000_0001 once the core has finished its reset and tag invalidation. FLUSH
+reads as 0. A write to a read-only register is ignored with OKAY.
+
+The port handles one read and one write at a time. ``csr_rvalid`` rises one
+``clk_reg`` cycle after the AR handshake, or two for FLUSH and the counters,
+and ``csr_arready`` rises again in the cycle after the R handshake.
+``csr_bvalid`` rises one cycle after the later of the AW and W handshakes,
+and ``csr_awready`` and ``csr_wready`` rise again after the B handshake.
 
 Flush
 -----
@@ -978,7 +1020,7 @@ Writing 1 to ``FLUSH[0]`` starts a flush, which writes back every dirty line
 and invalidates every line that is not in flight. ``flush_busy`` is 1 while it
 runs. At its end ``flush_done`` is set, and the next start clears it. A flush
 that a core reset ends sets ``flush_aborted``, which the next start also
-clears. Traffic may continue during a flush. A line written after the flush
+clears. A write to FLUSH while a flush runs is ignored. Traffic may continue during a flush. A line written after the flush
 has passed its set can be dirty again when ``flush_done`` is set, so software
 that needs every line clean must stop the traffic first.
 
@@ -988,24 +1030,34 @@ Errors and interrupt
 An error sets its bit in ERR_STATUS and increments its count. ERR_INFO records
 the first error that occurs while ERR_STATUS is 0. Writing 1 to a bit of
 ERR_STATUS clears it, and ERR_INFO records the next error once every bit is
-clear. The counts saturate at their maximum.
+clear. An error that arrives in the same cycle as the write that clears its
+bit leaves the bit set. When several errors arrive together, ERR_INFO keeps
+the one of the earliest core cycle, and within a cycle that of the lowest
+bank, with a bank error ahead of an interconnect error. For an interconnect
+error, the bank, set and way fields read 0.
+
+A tag parity error is reported by every lookup, snoop or flush step that
+reads a set in which a way fails parity, until that way is written again. The
+way given is the lowest failing way of the set.
 
 ``csr_irq`` is the OR of ERR_STATUS[0] and CONTROL[0], ERR_STATUS[1] or
-ERR_STATUS[2] and CONTROL[1], and ERR_STATUS[3] and CONTROL[2]. It stays high
-until software clears the error bits or the enables.
+ERR_STATUS[2] and CONTROL[1], and ERR_STATUS[3] and CONTROL[2]. It is registered
+on ``clk_reg``, so it follows ERR_STATUS by one cycle, and it stays high until
+software clears the error bits or the enables.
 
 Error injection
 ---------------
 
 ERR_INJECT[5:4] selects a bank. A set injection bit clears itself once its
-injection has happened.
+injection has happened. A write to ERR_INJECT replaces the pending bits, so
+writing 0 cancels an injection that has not happened yet.
 
 * Parity. The next tag word written in that bank gets its parity bit
   inverted, so the next lookup of that set and way reports a parity error and
   the way reads as invalid.
-* Hit one-hot. The next lookup in that bank that hits gets a second way added
-  to its hit vector. The error is logged and the lowest way of the vector is
-  used.
+* Hit one-hot. The next lookup in that bank that hits is reported as a hit
+  vector that is not one-hot, with its set and hit way. The access itself is
+  served from its hit way.
 * Victim one-hot. The next victim chosen in that bank gets a second bit. The
   error is logged and the lowest way not in flight is used.
 
@@ -1019,15 +1071,18 @@ Register behaviour at reset
    * - reset
      - effect on the register port
    * - ``rst_reg_n`` alone
-     - Every register returns to its reset value. The ``csr_*`` ready
-       outputs are low until the reset ends. The core runs on in the
-       meantime, with the reset values of CONTROL and ERR_INJECT.
+     - Every register of the register domain returns to its reset value.
+       The ``csr_*`` ready outputs are low until the reset ends. The core
+       runs on in the meantime, with the reset values of CONTROL and
+       ERR_INJECT. The event counters at 0x100 to 0x11F belong to the core
+       domain and keep counting.
    * - ``rst_n`` alone
      - Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
-       counts and ERR_INJECT) are kept. An access to FLUSH or to a counter
-       at 0x100 to 0x11F is held, its response not given, until
-       ``STATUS.core_ready`` is 1 again. A flush that was running ends with
-       ``flush_aborted`` set. The counters at 0x100 to 0x11F restart from 0.
+       counts and ERR_INJECT) are kept. A write to FLUSH, and a read of
+       FLUSH or of a counter at 0x100 to 0x11F, is held, its response not
+       given, until ``STATUS.core_ready`` is 1 again. A write to a counter
+       has no effect and is answered at once. A flush that was running ends
+       with ``flush_aborted`` set. The counters restart from 0.
 
 Requests that meet
 ==================
@@ -1084,8 +1139,16 @@ On one resource
    * - pieces of several ports for one bank
      - Round-robin among the ports, switching only at piece boundaries. A
        granted piece keeps the bank until its last beat.
-   * - a read hit with no free response slot and the R output register busy
-     - Refused and presented again.
+   * - a read piece when the port's response slots lack room for its beats
+     - Not presented until ``rready`` has moved enough beats out. A piece
+       that takes an entry gives its slots back.
+   * - a miss whose victim is dirty when every write-back buffer is busy
+     - Refused until a buffer is free.
+   * - a piece in a set in which a snoop is being answered
+     - Refused until the snoop is done.
+   * - a write hit behind an uncommitted write of its port
+     - Takes an entry and commits in turn, or is refused if no entry is
+       free.
    * - a miss when every ordinary entry is taken
      - A read is refused. The oldest uncommitted write of a port may take the
        reserve entry, and any other write is refused.

@@ -100,9 +100,16 @@ committed at lookup), entry (the piece is held by an ownership entry) or
 refused. Pieces of one channel may go to different banks with different
 delays, and a piece must never take an entry or commit ahead of an older piece
 that is refused. Waiting for the outcome guarantees this, because no younger
-piece of the channel is in any pipeline when an older one is refused. The rule
-costs nothing for whole-line pieces, because the outcome of a piece returns
-before its fourth beat has been granted.
+piece of the channel is in any pipeline when an older one is refused.
+
+The bank registers the outcome two cycles after the grant of the piece's
+first beat, and the port presents the next piece of the channel in the cycle
+after that. The first beats of two pieces of one channel are therefore granted
+at least four cycles apart. Whole-line pieces still follow each other back to back, and a channel
+of one-beat pieces moves one beat in four cycles. A port has one request
+register for both channels, so it sends at most one beat per cycle into the
+crossbar and alternates between reads and writes when both have a piece
+ready.
 
 Hit pipeline
 ------------
@@ -159,6 +166,47 @@ therefore cannot be pipelined away, and the floorplan places the two tag
 macros, the compare logic and the address pins of the four data macros of a
 bank together (see `Floorplan`_).
 
+Bank operations
+---------------
+
+Besides the pieces from the crossbar, a bank carries out the tracker's
+commands and the steps of a flush. Each passes the same tag and data stages
+as a piece.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - operation
+     - cycles
+     - work
+   * - fill
+     - 2
+     - writes the ownership data, half a line per cycle, and for a read entry
+       the final tag state
+   * - commit
+     - 3
+     - reads the line, merges the posted bytes by their mask, writes it back
+       and marks it unique dirty
+   * - line read
+     - 2
+     - reads a victim's line into a write-back buffer
+   * - snoop
+     - 2
+     - looks up the snooped line, reads it if it is dirty, and invalidates it
+   * - invalidate
+     - 1
+     - clears a way
+   * - flush step
+     - 1
+     - visits one way of the flush walk
+
+An operation enters the bank only between pieces, and a multi-cycle
+operation is never interleaved with anything else. A read piece, a fill and a
+commit each see or change the line at one instant. Commands take the bank
+ahead of new pieces, so fills, commits and snoops can add to the latency of a
+hit in the same bank.
+
 Normal operation
 ================
 
@@ -168,10 +216,13 @@ Reads
 A read piece that hits is read from the data macros and its beats go to the
 port through the response crossbar. Each port returns R in request order,
 whatever the ID. A hit beat that arrives while earlier beats of the port are
-still waiting is kept in one of the port's eight response slots. A read that
-hits needs a free slot or the free R output register, and it is refused
-without one. The port's oldest read always goes out through the R output
-register, so hits waiting in slots never block it.
+still waiting is kept in one of the port's eight response slots. A port
+presents a read piece only when the slots have room for all its beats, so a
+hit always finds its slot and is never refused for want of one. A piece that
+takes an entry gives its slots back. The beats of read misses go from the
+entry's buffer to the R output register, with a two-beat queue in front of
+it, and never through the slots, so hits waiting in slots never block the
+port's oldest read.
 
 A read piece that misses takes an ownership entry and issues ReadUnique. The
 ownership data is kept in the entry's buffer, and the read's beats are sent
@@ -291,11 +342,16 @@ A bank refuses a piece that it cannot serve now, and the port presents the
 same piece again. Nothing younger of that channel goes ahead of a refused
 piece. A piece is refused in these cases:
 
-* it meets a pending line (a line that an entry is filling or writing),
+* it meets a pending line, which is a line that an entry is filling or
+  writing,
 * it misses and no entry is free for it,
 * it misses in a set whose four ways are all in flight,
-* it is a read hit and the port has neither a free slot nor a free R output
-  register.
+* it misses, its victim is dirty and no write-back buffer is free,
+* it is a write hit behind an uncommitted write of its port, and no entry is
+  free,
+* a snoop is being answered in the same set of the bank,
+* a way of its set that an entry holds fails parity (until the entry rewrites
+  that way).
 
 A read piece can take only one of the ``TRACKER_ENTRIES`` ordinary entries.
 The reserve entry can be taken only by the oldest uncommitted write of a port.
