@@ -273,7 +273,7 @@ module ioc_port #(
   wire        read_must_replay = read_settled && read_outcome_refused;
   wire [5:0]  order_count = order_tail - order_head;
   wire        order_room = order_count <= ORDER_DEPTH - 2;
-  wire        read_slots_room = slot_free >= read_source_beats;
+  wire        read_slots_room = slot_free >= read_source_beats || (slot_to_read && slot_free + 4'd1 >= read_source_beats);
   wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
   wire        read_error_take = !read_active && read_source_valid && !read_source_supported && order_room;
   wire        read_want = read_must_replay || read_new_ready;
