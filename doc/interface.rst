@@ -776,7 +776,8 @@ Latency and throughput
        writes
    * - fills
      - 1 line per 2 cycles
-     - ACE R beats back to back
+     - ACE R beats back to back, read misses, no other tracker operation
+       between the fills
    * - misses, all ports together
      - about 4.6 bytes per cycle
      - 16 entries, 220-cycle round trip of the interconnect
@@ -809,30 +810,39 @@ Ownership requests
 A read miss, and a write that is not a whole line, issue ReadUnique
 (``arsnoop`` = 0111). A whole-line write (four beats, every strobe set) whose
 earlier uncommitted writes of its port all hold ownership issues MakeUnique
-(``arsnoop`` = 1100), which returns one R beat with no data. Any other
-whole-line write issues ReadUnique. ``arid`` is the index of the entry, so at
-most ``TRACKER_ENTRIES`` + 1 ownership requests are outstanding.
+(``arsnoop`` = 1100), which returns one R beat with no data. The condition
+is evaluated when the request is issued. Any other whole-line write issues
+ReadUnique. ``arid`` is the index of the entry, so at most
+``TRACKER_ENTRIES`` + 1 ownership requests are outstanding. Requests are
+issued one at a time, the lowest waiting entry first. A request for a line
+whose WriteBack has not had its B yet waits for that B.
 
-``rresp[1:0]`` other than OKAY (SLVERR or DECERR) on ReadUnique or MakeUnique
-means the line is not taken. The access is answered with SLVERR (its read
-beats, or the B of its write) and the error is logged as an interconnect
-error. ``rresp[2]`` (PassDirty) makes the filled line unique dirty, and
+``rresp[1]`` set (SLVERR or DECERR) on ReadUnique or MakeUnique means the
+line is not taken. The access is answered with SLVERR (its read beats, whose
+data is not defined, or the B of its write, whose bytes are dropped) and the
+error is logged as an interconnect error. ``rresp[2]`` (PassDirty) makes the filled line unique dirty, and
 ``rresp[3]`` (IsShared) is ignored. ``rack`` is high for one cycle, the cycle
 after the R handshake with ``rlast`` of a ReadUnique or MakeUnique.
 
 WriteBacks
 ----------
 
-A dirty victim is written back with WriteBack (``awsnoop`` = 011) from one of
-four write-back buffers, with two W beats. ``wack`` is high for one cycle, the
-cycle after the B handshake. The buffer keeps the line until that B.
+A dirty victim is written back with WriteBack (``awsnoop`` = 011) from the
+write-back buffer of its bank, with two W beats. ``awid`` is 28 plus the bank
+number. The buffer holds the line's data until its W beats have gone out, and
+the line's address until the WriteBack's B. A bank can have up to four
+WriteBacks waiting for their B. ``wack`` is high for one cycle, the cycle after
+the B handshake. ``bresp[1]`` set on a WriteBack is logged as an interconnect
+error, and the line's data is lost.
 
 Snoops
 ------
 
 Snoops are taken one at a time and answered in order, one CR response for
-each AC request. A snoop with data sends two CD beats after or with its CR
-response. Every snoop except DVM invalidates the line.
+each AC request. ``acready`` stays low from an AC handshake until the snoop's
+CR and CD transfers are done. A snoop with data offers its CR response and its
+first CD beat in the same cycle. Every snoop except DVM invalidates the line.
+While a snoop is held, lookups in the same set of its bank are refused.
 
 .. list-table::
    :header-rows: 1
@@ -853,23 +863,29 @@ response. Every snoop except DVM invalidates the line.
    * - held dirty, snoop is MakeInvalid
      - 10000
      - none, dirty data dropped
-   * - entry waiting for ownership
+   * - entry waiting for ownership, or answered with an error
      - 00000
      - none
-   * - entry holding ownership, not committed
-     - as a held line (dirty if the ownership came with PassDirty, else
-       clean)
-     - the ownership data, without the posted bytes
-   * - entry holding ownership, every earlier write of its port holding
-       ownership
+   * - write entry holding ownership, with an earlier write of its port
+       not holding ownership
+     - as a held line (dirty if the ownership came with PassDirty or the
+       line was dirty when the entry took it, else clean)
+     - the line in the bank, without the posted bytes
+   * - write entry holding ownership, every earlier write of its port
+       holding ownership
      - waits for the commit, then as held dirty
      - the committed line
-   * - in a write-back buffer, snoop ReadOnce, ReadShared, ReadClean,
-       ReadNotSharedDirty or CleanShared
+   * - write entry whose fill or commit is in progress
+     - waits until it is done, then as the row that applies
+     - as that row
+   * - read entry with its data, fill not yet written
+     - waits for the fill, then as a held line
+     - as a held line
+   * - WriteBack without B, data still in the buffer, snoop ReadOnce,
+       ReadShared, ReadClean, ReadNotSharedDirty or CleanShared
      - 10001
      - two CD beats, no PassDirty
-   * - in a write-back buffer, snoop ReadUnique, CleanInvalid or
-       MakeInvalid
+   * - WriteBack without B, any other snoop except DVM, or data already sent
      - waits for the WriteBack's B, then 00000
      - none
    * - any line, DVM (1110, 1111)
@@ -1016,13 +1032,18 @@ and ``csr_awready`` and ``csr_wready`` rise again after the B handshake.
 Flush
 -----
 
-Writing 1 to ``FLUSH[0]`` starts a flush, which writes back every dirty line
-and invalidates every line that is not in flight. ``flush_busy`` is 1 while it
-runs. At its end ``flush_done`` is set, and the next start clears it. A flush
-that a core reset ends sets ``flush_aborted``, which the next start also
-clears. A write to FLUSH while a flush runs is ignored. Traffic may continue during a flush. A line written after the flush
-has passed its set can be dirty again when ``flush_done`` is set, so software
-that needs every line clean must stop the traffic first.
+Writing 1 to ``FLUSH[0]`` starts a flush. Every bank visits each of its ways
+once. A dirty line that is not in flight is written back and invalidated, a
+clean line or a way that fails parity is invalidated, and a way in flight is
+left alone. ``flush_busy`` is 1 while the flush runs. It ends when every bank
+has visited every way and every WriteBack has had its B, and then
+``flush_done`` is set until the next start. A flush that a core reset ends
+sets ``flush_aborted``, which the next start also clears. A write to FLUSH
+while a flush runs is ignored.
+
+Traffic may continue during a flush. A line written after the flush has
+passed its way can be dirty again when ``flush_done`` is set, so software that
+needs every line written back must stop the traffic first.
 
 Errors and interrupt
 --------------------
@@ -1126,6 +1147,11 @@ On one address
    * - a snoop and a lookup of one line in the same bank
      - Order free. The lookup sees the line either before the snoop took it
        or after.
+   * - a miss on a line whose WriteBack has not had its B
+     - The miss takes its entry, and its ownership request waits for the B.
+   * - a piece meets a line that the flush is writing back
+     - The line is pending until its data has been read out, so the piece is
+       refused until then and misses afterwards.
 
 On one resource
 ---------------
@@ -1151,14 +1177,19 @@ On one resource
        free.
    * - a miss when every ordinary entry is taken
      - A read is refused. The oldest uncommitted write of a port may take the
-       reserve entry, and any other write is refused.
+       reserve entry, and any other write is refused. When the oldest writes
+       of two ports both need the reserve entry, one takes it and the other
+       is refused until it is free.
    * - a miss to a set whose four ways are all in flight
      - Refused until one of them commits.
    * - a read entry whose fill is written but whose beats wait for
        ``rready``
      - Keeps its entry, but does not block its line or way.
    * - ownership requests of several entries
-     - Issued in any order, and answered in any order.
+     - Issued one at a time, lowest entry first, and answered in any order.
+   * - fills, commits, snoops and flush steps against new pieces in one bank
+     - The bank's own operations go first, between pieces, so they can delay
+       a hit.
    * - a core-side register access during a core reset
      - Held until ``STATUS.core_ready`` is 1.
    * - a register access during a register-domain reset

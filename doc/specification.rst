@@ -252,10 +252,19 @@ the condition issues ReadUnique like any other write.
 Fills and commits
 -----------------
 
-Ownership data returns on the ACE R channel as two 256-bit beats. The tracker
-writes it into the allocated way at one line per two cycles, over the 256-bit
-bus from the tracker to the banks. PassDirty on the response makes the filled
-line unique dirty, and otherwise it is unique clean.
+Ownership data returns on the ACE R channel as two 256-bit beats. A read
+entry keeps it in its own buffer. A write entry passes it through one staging
+line, so the ownership data of a second write waits on the R channel until
+the first has been written into its bank. The tracker writes the data into
+the allocated way over the 256-bit bus from the tracker to the banks, half a
+line per cycle. PassDirty on the response makes the filled line unique dirty,
+and otherwise it is unique clean. A fill whose way still holds a dirty victim
+waits until the victim's line has been read out.
+
+The tracker sends one operation at a time to the banks, in this order of
+priority: a snoop's lookup or line read, a victim's line read, a fill, and a
+commit. The bus therefore carries one line per two cycles when only fills are
+waiting, and a commit leaves one idle cycle after it.
 
 A write entry commits when it holds ownership and every earlier write of its
 port has committed. At commit the posted bytes are merged onto the line by the
@@ -278,12 +287,20 @@ would also leave no way to report an error of the ownership request.
 Write-backs
 -----------
 
-When a miss allocates a way that holds a dirty line, the line is copied into
-one of the four write-back buffers and written out as a WriteBack. A victim
-takes no ownership entry. The buffer keeps the line until the WriteBack's B
-response, so that snoops to the line can still be answered. The victim is
-chosen by the tree pseudo-LRU of the set. A way in flight is never chosen,
-whatever its tag word says (see `Memory organisation`_).
+When a miss allocates a way that holds a dirty line, the victim's address is
+recorded at the lookup and its line is read into the write-back buffer of the
+bank before the fill can overwrite it. The line then goes out as a WriteBack.
+A victim takes no ownership entry. Each bank has one write-back buffer, which
+holds the line's data until its W beats have gone out and its address until
+the WriteBack's B, for up to four lines, so that snoops to the line can still
+be answered. A miss whose victim is dirty is refused while the bank's buffer
+still holds data or four addresses. An ownership request for a line whose
+WriteBack has not had its B waits for that B, because ACE does not allow both
+at once.
+
+The victim is chosen among the ways that are not in flight, using the tree
+pseudo-LRU of the set (see `Memory organisation`_). A way in flight is never
+chosen, whatever its tag word says.
 
 Snoops
 ------
@@ -296,14 +313,21 @@ its own WriteBacks, which the interconnect completes without a snoop response
 from this block. No wait can therefore close a loop. The answer in each state
 of the line is given in the interface specification.
 
-Two cases need care. An entry that holds ownership but has not committed
-answers with the line as it stands (the ownership data, without its posted
+Three cases need care. A write entry that holds ownership but has not
+committed answers with the line as it stands in the bank (without its posted
 bytes), gives the line up and asks for ownership again. The exception is an
 entry whose earlier writes of its port all hold ownership. It will commit
 within a few cycles, so the snoop waits for the commit and then sees the
-committed line. A line whose WriteBack is in flight is answered without
-PassDirty, as ACE requires while a WriteBack is outstanding, and an
-invalidating snoop of such a line waits for the WriteBack's B.
+committed line. A read entry that has its data waits until its fill is
+written, after which the snoop finds an ordinary held line, while the read
+itself is served from the entry's buffer. A line whose WriteBack has not had
+its B is answered without PassDirty, as ACE requires while a WriteBack is
+outstanding. A non-invalidating snoop gets the data while the write-back
+buffer still holds it, and any other snoop waits for the WriteBack's B.
+
+While a snoop is held, lookups and flush steps in the same set of its bank
+are refused or wait, so that the snoop's answer and the line's state cannot
+diverge.
 
 Ordering
 --------
@@ -346,7 +370,8 @@ piece. A piece is refused in these cases:
   writing,
 * it misses and no entry is free for it,
 * it misses in a set whose four ways are all in flight,
-* it misses, its victim is dirty and no write-back buffer is free,
+* it misses, its victim is dirty and the bank's write-back buffer is not
+  free,
 * it is a write hit behind an uncommitted write of its port, and no entry is
   free,
 * a snoop is being answered in the same set of the bank,
@@ -359,6 +384,8 @@ Without it, reads that wait for RREADY could hold every entry while the master
 holds RREADY low until its writes drain, and the write that would drain them
 could not take an entry. A read entry whose fill has been written does not
 block its line or way, so such reads never make a set fully pending either.
+The reserve entry is offered to the banks in turn, for 31 cycles each, so
+such a write can be refused a few times before the offer reaches its bank.
 
 A miss to a set whose four ways are all in flight waits until one of them
 commits. The oldest uncommitted write of each port waits only on the
@@ -374,20 +401,25 @@ its bank, set and way.
 
 * Tag parity. Each way's tag and state carry even parity. A way whose parity
   fails reads as invalid. A dirty line in it is lost, which is the reported
-  uncorrectable error.
+  uncorrectable error. The error is reported again by every lookup, snoop or
+  flush step that reads the set, until the way is written again by an
+  allocation or a flush.
 * Hit vector not one-hot. A hit vector with more than one bit uses its lowest
   way.
-* Victim not one-hot. A decoded victim that is not one-hot is replaced by the
-  lowest way that is not in flight.
+* Victim not one-hot. A victim that is not one-hot is replaced by the lowest
+  way that is not in flight.
 * Interconnect error. An error response to ReadUnique or MakeUnique means the
   line is not taken. The access that the entry served is answered with SLVERR
   (its read beats, or the B of its write).
 
 Each kind can be enabled to raise ``csr_irq``. Parity and the two one-hot
 errors can be injected through the registers, one bank at a time, to test the
-reporting path. The one-hot check compares the four select lines against the
-codes with exactly one bit set, as the combinational check of Puidenko and
-Kharchenko (Table 1) does for four ways.
+reporting path. The hit check compares the four hit lines against the codes
+with at most one bit set, as the combinational check of Puidenko and
+Kharchenko (Table 1) does for four ways, with the all-zero code being a miss.
+The victim is held as a two-bit way number, which cannot select two ways, so
+its check reports only injected errors. An injected hit error is logged with
+the real hit way and does not change the access.
 
 Resets
 ======
@@ -395,14 +427,18 @@ Resets
 Each domain has its own asynchronous active-low reset (``rst_n`` for the core
 domain, ``rst_reg_n`` for the register domain). Each is taken through a
 two-flop synchronizer into a synchronous active-high reset of its domain,
-because the scan flops have no asynchronous reset. In ``test_mode`` the
-synchronizer is bypassed, so the reset follows the pin.
+because the scan flops have no asynchronous reset. The reset of a domain
+therefore both starts and ends two clock edges after its pin changes, and
+the pin must be held low across at least one rising edge of a running clock.
+In ``test_mode`` the synchronizer is bypassed, so the reset follows the
+pin.
 
 ``rst_n`` is also the reset of the NoC and ACE interfaces, so the masters on
 the NoC and the interconnect are reset with the block, as AXI and ACE require.
 A reset of the core domain alone drops every line, entry and write-back
 buffer, so dirty data is lost unless software has flushed first. After the
-reset ends, the core invalidates its tags for 64 cycles. Until that is done
+reset ends, the core invalidates its tags for 64 cycles, one set per cycle in
+every bank. Until that is done
 every NoC ready and valid output and every ACE valid and ready output is low,
 and ``STATUS.core_ready`` reads 0. The register domain keeps its values.
 Accesses to the core-side registers (the flush command and the event counters)
@@ -778,9 +814,15 @@ same-cycle read and write of one address, outputs held when not enabled).
 Pseudo-LRU and in-flight ways
 -----------------------------
 
-Each set has a 3-bit tree pseudo-LRU in flops, 192 flops per bank. The hit
-way, or the way filled, becomes most recently used. Both the hit vector and
-the decoded victim are checked for being one-hot.
+Each set has a 3-bit tree pseudo-LRU in flops, 192 flops per bank. Bit 0
+chooses between ways 0 and 1 and ways 2 and 3, bit 1 chooses within ways 0
+and 1, and bit 2 within ways 2 and 3. A hit, and an allocation, turn the
+tree's bits on its path away from the way used. All bits are 0 after reset.
+
+The victim of a miss is the lowest invalid way that is not in flight. If
+every such way is valid, it is the tree's way, unless that way is in flight,
+in which case it is the lowest way that is not in flight. A way is in flight
+when it is pending in its tag word or held by an entry.
 
 Each bank keeps its own copy, in flops, of the {set, way} of every tracker
 entry in its range. A way in that copy is never chosen as a victim, whatever
