@@ -540,12 +540,51 @@ estimates until the placed and routed runs give them. Figures that use the
 macros' timing or power rest on the kit's typical-only SRAM views and remain
 estimates after those runs.
 
-Outline
--------
+Macros
+------
+
+The macros form one row along the north edge, flush with the north core
+edge. Banks 0 and 1 are west of the middle, banks 2 and 3 east of it, and a
+channel of 21.6 um in the middle holds the register block and the clock
+entry. The macros are placed by a script, with their pins on the M4 tracks,
+and cells are kept 1.08 um away from every macro.
+
+All signal pins of both macros are on their west edge in R0. The address,
+enable and clock pins of a data macro are at the top of that edge (78 to
+84 um). A bank's four data macros therefore stand as two mirrored pairs. The
+west macro of a pair is R180 and the east one MX, so that both pin edges face
+a logic channel of 12.04 um between them, and both flips bring the address
+pins to the bottom of the macros, next to the tag macros. The two pairs of a
+bank, and neighbouring banks, stand 2.16 um apart (twice the halo), so no row
+is left between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
+
+   * - item
+     - width
+   * - bank: 4 data macros of 16.72 um, 2 channels of 12.04 um, 2.16 um
+       between the pairs
+     - 93.12 um
+   * - four banks, 2.16 um between banks 0 and 1 and between banks 2 and 3,
+       21.6 um middle channel
+     - 398.4 um
+
+Each bank's two tag macros stand 2.16 um under its two inner data macros,
+``u_tag0`` in R180 and ``u_tag1`` in MX. Their pin edges face each other
+across the 18.9 um between them, where the bank's lookup logic sits, and the
+flips put their read data at the top, next to the data macros' address pins.
+
+Outline
+-------
+
+The core is as wide as the macro row, 398.4 um, and its height follows from
+the area at the starting utilization of 47 %.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
    * - item
      - area
@@ -553,45 +592,27 @@ Outline
      - 22,472 um\ :sup:`2`
    * - 8 tag macros, 8.36 x 28 um
      - 1,873 um\ :sup:`2`
-   * - standard cells (about 50,000 at 0.2 um\ :sup:`2`, estimate)
+   * - standard cells, about 50,000 at 0.2 um\ :sup:`2` (estimate)
      - 10,000 um\ :sup:`2`
    * - total
      - 34,345 um\ :sup:`2`
-   * - core at the starting utilization of 47 %
+   * - core at 47 %
      - 73,074 um\ :sup:`2`
 
-A core of 500 x 146 um gives that area. The depth of 146 um holds the 84 um
-data macros and the 62 um band under them. The cell area is not measured yet.
-The outline is fixed at RTL freeze from the first synthesis, at the same
-utilization, and only its width is adjusted, so that the macro row and the
-band keep their depths.
+With the estimated cell area, the core is 398.4 x 183.6 um (680 rows of
+0.27 um, raised if needed until the data macros' pins fall on the M4 tracks),
+and the die adds 1.08 um on each side. The band under the data macros is
+then 99.6 um deep. The cell area is not measured yet. The outline is fixed at
+RTL freeze from the first synthesis, which counts every flop at the area of
+its scan flop. Only the height changes with the cell area, because the width
+is set by the macro row.
 
 The utilization is kept low because the block is wire-bound. The free area
-must also take the hold buffers that the flow adds at the macro inputs, about
-five on each of some 2,800 inputs if the macros' clock arrival were left to
-the clock tree. At 0.058 um\ :sup:`2` per hold buffer that is about
-810 um\ :sup:`2`, about 2 % of the free area. Planning the macros' clock
-arrival keeps the real number far lower.
-
-Macros
-------
-
-The macros form one row along the north edge. Banks 0 and 1 are west of the
-middle, banks 2 and 3 east of it, and a channel in the middle holds the
-register block and the clock entry. The macros are placed by a script, on the
-track grid.
-
-All signal pins of both macros are on their west edge (R0). The address,
-enable and clock pins of a data macro are at the top of that edge (78 to
-84 um), so in R0 they would be 84 um from the tag macros below. A bank's four
-data macros therefore stand as two mirrored pairs. The west macro of a pair is
-R180 and the east one MX, so that both pin edges face a logic channel of about
-12 um between them, and both flips bring the address pins to the bottom, next
-to the tag macros. The pairs are flush with the north core edge. A bank is
-then 4 x 16.72 + 2 x 12 = 91 um wide, the four banks 364 um, and the middle
-channel and outer margins share the remaining 136 um of the 500 um width. The
-two tag macros of a bank sit under its pairs, with their pin edges toward the
-bank's lookup logic.
+must also take the hold buffers that the flow adds at the macro inputs. If
+the macros' clock arrival were left to the clock tree, they would be about
+five on each of the 3,344 macro inputs (2,208 on the data macros and 1,136 on
+the tag macros), or about 975 um\ :sup:`2`, which is 2.5 % of the free area.
+Planning the macros' clock arrival keeps the real number far lower.
 
 Band and pins
 -------------
@@ -603,42 +624,53 @@ banks 2 and 3, next to the ACE pins, so that the snoop match stays within one
 cycle.
 
 The south edge carries the 2,812 signals of the NoC and ACE ports (1,768 and
-1,044), the north edge the 145 clock, reset, scan and register pins. The order
-is given in the interface specification. South pins alternate between M5 and
-M7 at a step of 0.096 um. Each layer then has a pin every 0.192 um, which is 4
-M5 tracks (0.048 um pitch) and 3 M7 tracks (0.064 um pitch), so every pin sits
-on a track of its layer. The 2,812 pins take 270 um of the 500 um edge, the
-NoC pins 170 um from the west end and the ACE pins 100 um at the east end. The
-edge would still hold the pins at a width of 270 um, so the outline is set by
-area and not by pins.
+1,044), and the north edge the 145 clock, reset, scan and register pins. The
+order is given in the interface specification. The south pins are spread
+evenly over the whole edge, at a step of the core width divided by 2,813,
+alternately on M5 and M7, each on the nearest track of its layer. At a width
+of 398.4 um the step is 0.142 um, so pins on one layer are 0.283 um apart,
+which is 5.9 M5 tracks (0.048 um pitch) or 4.4 M7 tracks (0.064 um pitch).
+The NoC pins take the west 250 um and the ACE pins the east 148 um. Keeping
+one free M7 track between two pins on M7 needs a step of only 0.064 um, or
+180 um of edge, so the edge holds the pins with a margin of 2.2 times. The
+north pins are placed at 0.128 um, over 18.6 um in the middle of the north
+edge, above the middle channel.
 
 Bus routing
 -----------
 
 The long horizontal buses run on M4 and M6 in the band and on M6 over the
-macros, which block only M1 to M4. The widest cut is at the middle of the
-block, between banks 1 and 2.
+macros, which block only M1 to M4. The widest cut is in the middle of the
+block, between banks 1 and 2, with the NoC port slices on its west side and
+the tracker on its east side. The widths are those of the RTL's interfaces.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 70 30
 
-   * - bus crossing the middle
+   * - bus crossing the middle (upper bound)
      - bits
-   * - requests to banks 2 and 3 (190 bits each)
+   * - requests to banks 2 and 3 (190 each)
      - 380
-   * - read data from banks 2 and 3 (134 bits each)
+   * - read data from banks 2 and 3 (134 each)
      - 268
-   * - tracker to banks and back (256 bits each way)
+   * - tracker commands, line data and state to the banks
+     - 390
+   * - line data from banks 0 and 1 to the tracker (256 each)
+     - 512
+   * - posted beats, allocations, evictions and completions from banks 0
+       and 1
+     - 504
+   * - read data of entries to the four ports (128 each)
      - 512
    * - total
-     - 1,160
+     - 2,566
 
-The 62 um band alone offers 1,291 M4 tracks and 968 M6 tracks, 2,259 in all,
-so the buses use about half of its horizontal tracks at the worst cut, and M6
-over the macros adds 1,312 more. The longest request and response buses are
-those of bank 3, about 520 um from the west end of the NoC pins, and the
-longest tracker bus is that of bank 0.
+At the worst cut, through bank 1, the 99.6 um band offers 2,075 M4 tracks and
+1,556 M6 tracks, and M6 over the macros 1,312 more, 4,943 in all, so the buses
+use about half of the horizontal tracks there. The longest buses are the request
+and response buses of bank 3, about 460 um from the west end of the NoC pins,
+and the tracker's buses to bank 0, about 300 um.
 
 Timing budget
 -------------
@@ -667,30 +699,31 @@ cycle is 1,176 ps, of which 1,141 ps remain after the setup uncertainty.
      - 80
      - 140
    * - wire
-     - 30
-     - 290
-     - 290
+     - 20
+     - 250
+     - 250
    * - setup at capture
      - 55
      - 55
      - 20
    * - total
-     - 745
-     - 495
-     - 520
+     - 735
+     - 455
+     - 480
    * - margin of 1,141
-     - 396
-     - 646
-     - 621
+     - 406
+     - 686
+     - 661
 
 The tag stage runs from the tag macros' clock at edge 2 to the data macros'
 address at edge 3. Its logic is parity over 28 bits in parallel with the
 26-bit compare, the hit and one-hot checks, the way select and the address
 multiplexer, about 12 gate levels. After the flips the farthest data macro
-address pin of a bank is about 50 um from its lookup logic. In R0 it would be
-about 100 um further, which would cost about 55 ps and the wire's hold
-buffers. The request leg runs from the crossbar's output register to the tag
-macros of the far bank. The response leg runs from the bank's output register
+address pin of a bank is about 35 um from its lookup logic. Unflipped, the
+address pins would be at the top of the macros, about 80 um further, which
+would cost about 45 ps and more hold buffers on the longer wires. The request
+leg runs from the crossbar's output register to the tag macros of the far
+bank, about 460 um. The response leg runs from the bank's output register
 through the response multiplexer to a port's R output register or slot. The
 hold buffers that the macro inputs need (the macros' hold time is 50 ps at
 every corner) are placed on the short branches ahead of the address
@@ -725,20 +758,39 @@ cell power.
      - 7 mV
      - per row
 
-A single via stack from M9 to M4 has about 46 ohm (V4 to V8 in the flow's
-resistance settings). To keep a data macro's 8.6 mA within 7 mV, each rail of
-each data macro needs at least 57 stacks, which its 110 M4 supply stripes
-allow. The workload run of the testbench gives the cell power and the grid
-run gives the drop (not run yet). The 3 % counts from the block's own M9 pins.
+A single-cut via stack from M9 to M4 has about 46 ohm (V4 to V8 in the
+flow's resistance settings). To keep a data macro's 8.6 mA within 7 mV, each
+rail of each data macro needs at least 57 single-cut stacks. The grid below
+gives it at least one M9 strap per net with a stack on each of its 110 M4
+supply stripes. The workload run of the testbench gives the cell power and
+the grid run gives the drop (neither has been run yet). The 3 % counts from the block's own M9 pins.
 The drop in the chip's grid above them adds to it and must fit in the chip's
 own share.
 
 Power grid
 ==========
 
-Signals use M1 to M7. The grid is on M8 and M9, with M1 and M2 rails under
-the rows and via stacks down to the macros' M4 supply pins. The block is fed
-from above through its M9 straps, which are its supply pins.
+Signals use M1 to M7, and the grid uses M8 and M9 with rails on M1 and M2.
+The block is fed from above through its M9 straps, which are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - layer
+     - use
+   * - M1, M2
+     - rails under the rows, 0.018 um wide
+   * - M8
+     - horizontal straps, 1.6 um wide, 10.8 um apart for each net
+   * - M9
+     - vertical straps, 1.6 um wide, 10.8 um apart for each net, and the
+       block's supply pins
+
+Every M9 strap drops a via stack onto the rails it crosses, so no point of a
+rail is more than 5.4 um from its feed. Each macro's M4 supply stripes are
+tied straight up to the M9 straps that cross the macro. A data macro is
+16.72 um wide, so at least one strap of each net crosses it.
 
 Cells and Vt
 ============
@@ -819,9 +871,9 @@ chooses between ways 0 and 1 and ways 2 and 3, bit 1 chooses within ways 0
 and 1, and bit 2 within ways 2 and 3. A hit, and an allocation, turn the
 tree's bits on its path away from the way used. All bits are 0 after reset.
 
-The victim of a miss is the lowest invalid way that is not in flight. If
-every such way is valid, it is the tree's way, unless that way is in flight,
-in which case it is the lowest way that is not in flight. A way is in flight
+The victim of a miss is the lowest invalid way that is not in flight. When
+there is none, it is the tree's way, unless that way is in flight, in which
+case it is the lowest way that is not in flight. A way is in flight
 when it is pending in its tag word or held by an entry.
 
 Each bank keeps its own copy, in flops, of the {set, way} of every tracker
