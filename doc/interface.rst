@@ -55,7 +55,8 @@ Clock, reset and test pins
    * - ``scan_in``
      - 16
      - in
-     - scan chain inputs
+     - scan chain inputs, chains 0 to 14 on ``clk`` and chain 15 on
+       ``clk_reg``
    * - ``scan_out``
      - 16
      - out
@@ -668,11 +669,15 @@ are numbered in the order of the tables above, with every bus least
 significant bit first, and the edge takes signal 0 of ``noc0``, ``noc1``,
 ``noc2``, ``noc3``, then signal 1 of each, and so on to signal 441. The ACE
 port's 1,044 signals follow in the order of its tables, bus bits least
-significant first, ending at the east end. The pins alternate between M5 and
-M7 at a step of 0.096 um.
+significant first, ending at the east end. The pins are spread evenly over
+the edge and alternate between M5 and M7, starting with M5 at the west end.
 
-The north-edge pins (clocks, resets, scan, ``test_mode`` and the register
-port) sit in the middle of that edge, over the channel between banks 1 and 2.
+The north-edge pins sit in the middle of that edge, over the channel between
+banks 1 and 2, alternating between M5 and M7 in this order from the west: the
+register port in the order of its table with ``csr_irq`` last, then
+``clk_reg``, ``rst_reg_n``, ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``,
+then ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` and so on
+to chain 15.
 
 NoC port behaviour
 ==================
