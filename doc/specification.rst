@@ -61,9 +61,9 @@ Units
    * - ``u_tracker``
      - ``ioc_tracker``
      - Ownership entries with line address, bank, set, way, state, port
-       order, a 64-bit byte-valid mask and a 512-bit data buffer. Four
-       write-back buffers. Matches allocations and snoops against every
-       entry in one cycle.
+       order, a 64-bit byte-valid mask and a 512-bit data buffer. One
+       write-back buffer for each bank. Matches snoops against every entry
+       in one cycle.
    * - ``u_ace``
      - ``ioc_ace_master``
      - ReadUnique, MakeUnique, WriteBack, RACK, WACK, and the snoop channels
@@ -105,8 +105,8 @@ piece of the channel is in any pipeline when an older one is refused.
 The bank registers the outcome two cycles after the grant of the piece's
 first beat, and the port presents the next piece of the channel in the cycle
 after that. The first beats of two pieces of one channel are therefore granted
-at least four cycles apart. Whole-line pieces still follow each other back to back, and a channel
-of one-beat pieces moves one beat in four cycles. A port has one request
+at least four cycles apart. Whole-line pieces still follow each other back
+to back, and a channel of one-beat pieces moves one beat in four cycles. A port has one request
 register for both channels, so it sends at most one beat per cycle into the
 crossbar and alternates between reads and writes when both have a piece
 ready.
@@ -125,11 +125,11 @@ edge 0, and the figures assume RREADY high and no contention.
      - event
      - place
    * - 0
-     - AR handshake, request captured in the port's input register
+     - AR handshake, first piece and its response slots loaded into the
+       port's request register
      - port band, over the pins
    * - 1
-     - piece and response slot assigned, bank arbitration, grant registered
-       in ``u_req_xbar``
+     - bank arbitration, grant registered in ``u_req_xbar``
      - crossbar band
    * - 2
      - request crosses to the bank, both tag macros sample the set
@@ -190,7 +190,8 @@ as a piece.
        and marks it unique dirty
    * - line read
      - 2
-     - reads a victim's line into a write-back buffer
+     - reads a victim's line into its write-back buffer, or an entry's line
+       for a snoop
    * - snoop
      - 2
      - looks up the snooped line, reads it if it is dirty, and invalidates it
@@ -333,9 +334,9 @@ Ordering
 --------
 
 Each port's writes become visible in arrival order, which is the order of
-the AW handshakes and, within a burst, address order. The order is kept at commit,
-not at issue, so ownership requests of one port go out in any order and in
-parallel, and an entry waits only on older entries of its own port. The oldest
+the AW handshakes and, within a burst, address order. The order is kept at
+commit, not at issue, so ownership requests of one port go out in any order
+and in parallel, and an entry waits only on older entries of its own port. The oldest
 uncommitted write of a port waits only on the interconnect. Reads of a port
 are answered in request order. Nothing else is ordered. Reads against writes
 of one port, and any two requests of different ports, may complete in either
@@ -345,7 +346,7 @@ requests meet on one address or resource.
 Throughput
 ----------
 
-Hits sustain one 16-byte beat per port per cycle, for reads and for writes,
+Hits sustain one 16-byte beat per port per cycle, for reads or for writes,
 when the four ports use four different banks with whole-line pieces. Fills run
 at one line per two cycles, the rate of the 256-bit ACE R channel. Misses are
 limited by the ownership entries. An entry is held for the interconnect's
@@ -409,8 +410,10 @@ its bank, set and way.
 * Victim not one-hot. A victim that is not one-hot is replaced by the lowest
   way that is not in flight.
 * Interconnect error. An error response to ReadUnique or MakeUnique means the
-  line is not taken. The access that the entry served is answered with SLVERR
-  (its read beats, or the B of its write).
+  line is not taken. The entry invalidates its way, and the access that it
+  served is answered with SLVERR (its read beats, or the B of its write, whose
+  bytes are dropped). An error response to a WriteBack is logged the same
+  way, and the line's data is lost.
 
 Each kind can be enabled to raise ``csr_irq``. Parity and the two one-hot
 errors can be injected through the registers, one bank at a time, to test the
@@ -438,9 +441,8 @@ the NoC and the interconnect are reset with the block, as AXI and ACE require.
 A reset of the core domain alone drops every line, entry and write-back
 buffer, so dirty data is lost unless software has flushed first. After the
 reset ends, the core invalidates its tags for 64 cycles, one set per cycle in
-every bank. Until that is done
-every NoC ready and valid output and every ACE valid and ready output is low,
-and ``STATUS.core_ready`` reads 0. The register domain keeps its values.
+every bank. Until that is done every NoC ready and valid output and every ACE
+valid and ready output is low, and ``STATUS.core_ready`` reads 0. The register domain keeps its values.
 Accesses to the core-side registers (the flush command and the event counters)
 are held until ``STATUS.core_ready`` is 1 again, so a counter never returns a
 value that the core has not produced and a flush command never reaches logic
@@ -448,8 +450,9 @@ that is in reset. A flush that a core reset interrupts ends with
 ``STATUS.flush_aborted`` set. The event counters restart from 0.
 
 ``rst_reg_n`` is likewise the reset of the AXI4-Lite interface. A reset of the
-register domain alone returns every register to its reset value and holds the
-``csr_*`` ready outputs low until it ends. The core keeps running on the reset
+register domain alone returns every register of that domain to its reset
+value and holds the ``csr_*`` ready outputs low until it ends. The event
+counters belong to the core domain and keep counting. The core keeps running on the reset
 values (all error interrupts enabled, no injection).
 
 The exact register behaviour at each reset is given in the interface
@@ -527,8 +530,9 @@ chain (an estimate from the cell count), one pattern shifts in 1,430 cycles of
 
 Clock gates are the kit's ICG cells behind ``ioc_clock_gate``, with the test
 enable on ``scan_en``, so that every gated flop shifts in ``shift`` mode. They
-gate the tracker entries, the write-back buffers, the response slots and the
-bank pipeline registers. No register that captures or drives a pin is gated
+gate the tracker's entry buffers, the write-back buffers and the snoop data,
+the ports' write beat buffers, response slots and response order queues, and
+the banks' tag stage and output registers. No register that captures or drives a pin is gated
 (see `Port budgets`_).
 
 Floorplan
