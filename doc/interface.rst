@@ -734,8 +734,9 @@ never gives EXOKAY or DECERR.
 
 A write's B is sent only when every piece of the burst has committed, which
 means that its bytes are in a line that the block holds unique, or were
-dropped with an error. When the B is seen, every later read of those bytes, by any port or by
-any agent in the coherent domain, returns the written data or newer data.
+dropped with an error. When the B is seen, every later read of those bytes,
+by any port or by any agent in the coherent domain, returns the written data
+or newer data.
 
 Pieces and lookup
 -----------------
@@ -756,8 +757,8 @@ Write order
 -----------
 
 Writes of one port become visible in arrival order, which is the order of
-the AW handshakes, and within a burst address order. A piece commits at lookup when
-it hits and every earlier write of its port has committed. Otherwise it is
+the AW handshakes, and within a burst address order. A piece commits at
+lookup when it hits and every earlier write of its port has committed. Otherwise it is
 held by an ownership entry and commits when it holds ownership and every
 earlier write of its port has committed.
 
@@ -774,7 +775,7 @@ Latency and throughput
    * - read hit latency, AR handshake to first R handshake
      - 6 cycles (bound 7)
      - in every bank, ``rready`` high, no earlier read of the port waiting,
-       no other piece in the bank, line not pending
+       no other piece or operation in the bank, line not pending
    * - hit beats per port
      - 1 per cycle
      - four ports on four different banks, whole-line pieces, reads or
@@ -791,10 +792,8 @@ Latency and throughput
      - sustained workload run of the testbench
 
 The derivation of these figures is given in the specification (sections Hit
-pipeline and Throughput). A piece shorter than a line keeps its channel from
-presenting the next piece until its outcome returns, so a port of short
-pieces runs slower than one beat per cycle. A beat with partial strobes holds
-its bank for one extra cycle. None of these figures has been measured yet.
+pipeline and Throughput). A beat with partial strobes holds its bank for one
+extra cycle. None of these figures has been measured yet.
 
 Behaviour during reset
 ----------------------
@@ -1114,7 +1113,7 @@ Requests that meet
 ==================
 
 Unless a row below says otherwise, the order between requests of different
-ports, and between a read and a write of one port, is free. Each entry gives
+ports, and between a read and a write of one port, is free. Each row gives
 the outcome that the testbench can check.
 
 On one address
@@ -1143,7 +1142,7 @@ On one address
      - Order free, as AXI leaves the read and write channels independent.
    * - a piece meets a line that an entry is filling or writing (pending)
      - The piece is refused and presented again. It is served after the
-       entry commits.
+       entry has committed or written its fill.
    * - a piece meets a line whose read entry has written its fill
      - The line is held and the piece is looked up normally. The read entry
        still sends its own beats from its buffer.
@@ -1173,8 +1172,9 @@ On one resource
    * - a read piece when the port's response slots lack room for its beats
      - Not presented until ``rready`` has moved enough beats out. A piece
        that takes an entry gives its slots back.
-   * - a miss whose victim is dirty when every write-back buffer is busy
-     - Refused until a buffer is free.
+   * - a miss whose victim is dirty while its bank's write-back buffer
+       holds a line or four addresses waiting for B
+     - Refused until the buffer is free.
    * - a piece in a set in which a snoop is being answered
      - Refused until the snoop is done.
    * - a write hit behind an uncommitted write of its port
@@ -1228,7 +1228,7 @@ its ordering and reset behaviour, is settled by one rule of this interface.
      - The read is served from its entry's buffer, so losing the line does
        not affect it.
    * - Every miss evicts a dirty line and the victim holds a second entry.
-     - Victims go to four write-back buffers and take no entry.
+     - Victims go to the banks' write-back buffers and take no entry.
    * - A ReadUnique snoop meets a line whose WriteBack is in flight.
      - The snoop table's write-back rows. No PassDirty is given, and an
        invalidating snoop waits for the WriteBack's B.
