@@ -1,0 +1,1875 @@
+// BERNAU-IOC top-level testbench
+`timescale 1ns/1ps
+
+module bernau_ioc_tb;
+
+  import bernau_ioc_model_pkg::*;
+  import bernau_ioc_tb_pkg::*;
+
+  // Registers
+  localparam bit [11:0] R_ID = 12'h000;
+  localparam bit [11:0] R_CONFIG = 12'h004;
+  localparam bit [11:0] R_CONTROL = 12'h008;
+  localparam bit [11:0] R_STATUS = 12'h00c;
+  localparam bit [11:0] R_FLUSH = 12'h010;
+  localparam bit [11:0] R_ERR_STATUS = 12'h020;
+  localparam bit [11:0] R_ERR_INFO = 12'h024;
+  localparam bit [11:0] R_ERR_COUNT_PARITY = 12'h028;
+  localparam bit [11:0] R_ERR_COUNT_ONEHOT = 12'h02c;
+  localparam bit [11:0] R_ERR_COUNT_BUS = 12'h030;
+  localparam bit [11:0] R_ERR_INJECT = 12'h034;
+  localparam bit [11:0] R_CNT_READ_HIT = 12'h100;
+  localparam bit [11:0] R_CNT_READ_MISS = 12'h104;
+  localparam bit [11:0] R_CNT_WRITE_HIT = 12'h108;
+  localparam bit [11:0] R_CNT_WRITE_MISS = 12'h10c;
+  localparam bit [11:0] R_CNT_REFUSED = 12'h110;
+  localparam bit [11:0] R_CNT_SNOOP = 12'h114;
+  localparam bit [11:0] R_CNT_WRITEBACK = 12'h118;
+  localparam bit [11:0] R_CNT_FILL = 12'h11c;
+  localparam bit [31:0] ID_VALUE = 32'h10c0_0100;
+
+  // Clocks, resets and test pins
+  logic clk = 0;
+  logic clk_reg = 0;
+  logic rst_n = 0;
+  logic rst_reg_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  real period_ns = 1.176;
+
+  // Register port
+  logic [11:0] csr_awaddr = '0;
+  logic csr_awvalid = 0;
+  logic csr_awready;
+  logic [31:0] csr_wdata = '0;
+  logic [3:0] csr_wstrb = '0;
+  logic csr_wvalid = 0;
+  logic csr_wready;
+  logic [1:0] csr_bresp;
+  logic csr_bvalid;
+  logic csr_bready = 0;
+  logic [11:0] csr_araddr = '0;
+  logic csr_arvalid = 0;
+  logic csr_arready;
+  logic [31:0] csr_rdata;
+  logic [1:0] csr_rresp;
+  logic csr_rvalid;
+  logic csr_rready = 0;
+  logic csr_irq;
+
+  // NoC ports
+  logic [5:0] noc_awid [4];
+  logic [39:0] noc_awaddr [4];
+  logic [7:0] noc_awlen [4];
+  logic [2:0] noc_awsize [4];
+  logic [1:0] noc_awburst [4];
+  logic noc_awlock [4];
+  logic [3:0] noc_awcache [4];
+  logic [2:0] noc_awprot [4];
+  logic [3:0] noc_awqos [4];
+  logic noc_awvalid [4];
+  logic noc_awready [4];
+  logic [127:0] noc_wdata [4];
+  logic [15:0] noc_wstrb [4];
+  logic noc_wlast [4];
+  logic noc_wvalid [4];
+  logic noc_wready [4];
+  logic [5:0] noc_bid [4];
+  logic [1:0] noc_bresp [4];
+  logic noc_bvalid [4];
+  logic noc_bready [4];
+  logic [5:0] noc_arid [4];
+  logic [39:0] noc_araddr [4];
+  logic [7:0] noc_arlen [4];
+  logic [2:0] noc_arsize [4];
+  logic [1:0] noc_arburst [4];
+  logic noc_arlock [4];
+  logic [3:0] noc_arcache [4];
+  logic [2:0] noc_arprot [4];
+  logic [3:0] noc_arqos [4];
+  logic noc_arvalid [4];
+  logic noc_arready [4];
+  logic [5:0] noc_rid [4];
+  logic [127:0] noc_rdata [4];
+  logic [1:0] noc_rresp [4];
+  logic noc_rlast [4];
+  logic noc_rvalid [4];
+  logic noc_rready [4];
+
+
+  // ACE port
+  logic [4:0] ace_arid;
+  logic [39:0] ace_araddr;
+  logic [7:0] ace_arlen;
+  logic [2:0] ace_arsize;
+  logic [1:0] ace_arburst;
+  logic ace_arlock;
+  logic [3:0] ace_arcache;
+  logic [2:0] ace_arprot;
+  logic [3:0] ace_arqos;
+  logic [1:0] ace_ardomain;
+  logic [3:0] ace_arsnoop;
+  logic [1:0] ace_arbar;
+  logic ace_arvalid;
+  logic ace_arready;
+  logic [4:0] ace_rid;
+  logic [255:0] ace_rdata;
+  logic [3:0] ace_rresp;
+  logic ace_rlast;
+  logic ace_rvalid;
+  logic ace_rready;
+  logic ace_rack;
+  logic [4:0] ace_awid;
+  logic [39:0] ace_awaddr;
+  logic [7:0] ace_awlen;
+  logic [2:0] ace_awsize;
+  logic [1:0] ace_awburst;
+  logic ace_awlock;
+  logic [3:0] ace_awcache;
+  logic [2:0] ace_awprot;
+  logic [3:0] ace_awqos;
+  logic [1:0] ace_awdomain;
+  logic [2:0] ace_awsnoop;
+  logic [1:0] ace_awbar;
+  logic ace_awvalid;
+  logic ace_awready;
+  logic [255:0] ace_wdata;
+  logic [31:0] ace_wstrb;
+  logic ace_wlast;
+  logic ace_wvalid;
+  logic ace_wready;
+  logic [4:0] ace_bid;
+  logic [1:0] ace_bresp;
+  logic ace_bvalid;
+  logic ace_bready;
+  logic ace_wack;
+  logic [39:0] ace_acaddr;
+  logic [3:0] ace_acsnoop;
+  logic [2:0] ace_acprot;
+  logic ace_acvalid;
+  logic ace_acready;
+  logic [4:0] ace_crresp;
+  logic ace_crvalid;
+  logic ace_crready;
+  logic [255:0] ace_cddata;
+  logic ace_cdlast;
+  logic ace_cdvalid;
+  logic ace_cdready;
+
+  bernau_ioc dut (
+    .clk(clk),
+    .clk_reg(clk_reg),
+    .rst_n(rst_n),
+    .rst_reg_n(rst_reg_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .noc0_awid(noc_awid[0]),
+    .noc0_awaddr(noc_awaddr[0]),
+    .noc0_awlen(noc_awlen[0]),
+    .noc0_awsize(noc_awsize[0]),
+    .noc0_awburst(noc_awburst[0]),
+    .noc0_awlock(noc_awlock[0]),
+    .noc0_awcache(noc_awcache[0]),
+    .noc0_awprot(noc_awprot[0]),
+    .noc0_awqos(noc_awqos[0]),
+    .noc0_awvalid(noc_awvalid[0]),
+    .noc0_awready(noc_awready[0]),
+    .noc0_wdata(noc_wdata[0]),
+    .noc0_wstrb(noc_wstrb[0]),
+    .noc0_wlast(noc_wlast[0]),
+    .noc0_wvalid(noc_wvalid[0]),
+    .noc0_wready(noc_wready[0]),
+    .noc0_bid(noc_bid[0]),
+    .noc0_bresp(noc_bresp[0]),
+    .noc0_bvalid(noc_bvalid[0]),
+    .noc0_bready(noc_bready[0]),
+    .noc0_arid(noc_arid[0]),
+    .noc0_araddr(noc_araddr[0]),
+    .noc0_arlen(noc_arlen[0]),
+    .noc0_arsize(noc_arsize[0]),
+    .noc0_arburst(noc_arburst[0]),
+    .noc0_arlock(noc_arlock[0]),
+    .noc0_arcache(noc_arcache[0]),
+    .noc0_arprot(noc_arprot[0]),
+    .noc0_arqos(noc_arqos[0]),
+    .noc0_arvalid(noc_arvalid[0]),
+    .noc0_arready(noc_arready[0]),
+    .noc0_rid(noc_rid[0]),
+    .noc0_rdata(noc_rdata[0]),
+    .noc0_rresp(noc_rresp[0]),
+    .noc0_rlast(noc_rlast[0]),
+    .noc0_rvalid(noc_rvalid[0]),
+    .noc0_rready(noc_rready[0]),
+    .noc1_awid(noc_awid[1]),
+    .noc1_awaddr(noc_awaddr[1]),
+    .noc1_awlen(noc_awlen[1]),
+    .noc1_awsize(noc_awsize[1]),
+    .noc1_awburst(noc_awburst[1]),
+    .noc1_awlock(noc_awlock[1]),
+    .noc1_awcache(noc_awcache[1]),
+    .noc1_awprot(noc_awprot[1]),
+    .noc1_awqos(noc_awqos[1]),
+    .noc1_awvalid(noc_awvalid[1]),
+    .noc1_awready(noc_awready[1]),
+    .noc1_wdata(noc_wdata[1]),
+    .noc1_wstrb(noc_wstrb[1]),
+    .noc1_wlast(noc_wlast[1]),
+    .noc1_wvalid(noc_wvalid[1]),
+    .noc1_wready(noc_wready[1]),
+    .noc1_bid(noc_bid[1]),
+    .noc1_bresp(noc_bresp[1]),
+    .noc1_bvalid(noc_bvalid[1]),
+    .noc1_bready(noc_bready[1]),
+    .noc1_arid(noc_arid[1]),
+    .noc1_araddr(noc_araddr[1]),
+    .noc1_arlen(noc_arlen[1]),
+    .noc1_arsize(noc_arsize[1]),
+    .noc1_arburst(noc_arburst[1]),
+    .noc1_arlock(noc_arlock[1]),
+    .noc1_arcache(noc_arcache[1]),
+    .noc1_arprot(noc_arprot[1]),
+    .noc1_arqos(noc_arqos[1]),
+    .noc1_arvalid(noc_arvalid[1]),
+    .noc1_arready(noc_arready[1]),
+    .noc1_rid(noc_rid[1]),
+    .noc1_rdata(noc_rdata[1]),
+    .noc1_rresp(noc_rresp[1]),
+    .noc1_rlast(noc_rlast[1]),
+    .noc1_rvalid(noc_rvalid[1]),
+    .noc1_rready(noc_rready[1]),
+    .noc2_awid(noc_awid[2]),
+    .noc2_awaddr(noc_awaddr[2]),
+    .noc2_awlen(noc_awlen[2]),
+    .noc2_awsize(noc_awsize[2]),
+    .noc2_awburst(noc_awburst[2]),
+    .noc2_awlock(noc_awlock[2]),
+    .noc2_awcache(noc_awcache[2]),
+    .noc2_awprot(noc_awprot[2]),
+    .noc2_awqos(noc_awqos[2]),
+    .noc2_awvalid(noc_awvalid[2]),
+    .noc2_awready(noc_awready[2]),
+    .noc2_wdata(noc_wdata[2]),
+    .noc2_wstrb(noc_wstrb[2]),
+    .noc2_wlast(noc_wlast[2]),
+    .noc2_wvalid(noc_wvalid[2]),
+    .noc2_wready(noc_wready[2]),
+    .noc2_bid(noc_bid[2]),
+    .noc2_bresp(noc_bresp[2]),
+    .noc2_bvalid(noc_bvalid[2]),
+    .noc2_bready(noc_bready[2]),
+    .noc2_arid(noc_arid[2]),
+    .noc2_araddr(noc_araddr[2]),
+    .noc2_arlen(noc_arlen[2]),
+    .noc2_arsize(noc_arsize[2]),
+    .noc2_arburst(noc_arburst[2]),
+    .noc2_arlock(noc_arlock[2]),
+    .noc2_arcache(noc_arcache[2]),
+    .noc2_arprot(noc_arprot[2]),
+    .noc2_arqos(noc_arqos[2]),
+    .noc2_arvalid(noc_arvalid[2]),
+    .noc2_arready(noc_arready[2]),
+    .noc2_rid(noc_rid[2]),
+    .noc2_rdata(noc_rdata[2]),
+    .noc2_rresp(noc_rresp[2]),
+    .noc2_rlast(noc_rlast[2]),
+    .noc2_rvalid(noc_rvalid[2]),
+    .noc2_rready(noc_rready[2]),
+    .noc3_awid(noc_awid[3]),
+    .noc3_awaddr(noc_awaddr[3]),
+    .noc3_awlen(noc_awlen[3]),
+    .noc3_awsize(noc_awsize[3]),
+    .noc3_awburst(noc_awburst[3]),
+    .noc3_awlock(noc_awlock[3]),
+    .noc3_awcache(noc_awcache[3]),
+    .noc3_awprot(noc_awprot[3]),
+    .noc3_awqos(noc_awqos[3]),
+    .noc3_awvalid(noc_awvalid[3]),
+    .noc3_awready(noc_awready[3]),
+    .noc3_wdata(noc_wdata[3]),
+    .noc3_wstrb(noc_wstrb[3]),
+    .noc3_wlast(noc_wlast[3]),
+    .noc3_wvalid(noc_wvalid[3]),
+    .noc3_wready(noc_wready[3]),
+    .noc3_bid(noc_bid[3]),
+    .noc3_bresp(noc_bresp[3]),
+    .noc3_bvalid(noc_bvalid[3]),
+    .noc3_bready(noc_bready[3]),
+    .noc3_arid(noc_arid[3]),
+    .noc3_araddr(noc_araddr[3]),
+    .noc3_arlen(noc_arlen[3]),
+    .noc3_arsize(noc_arsize[3]),
+    .noc3_arburst(noc_arburst[3]),
+    .noc3_arlock(noc_arlock[3]),
+    .noc3_arcache(noc_arcache[3]),
+    .noc3_arprot(noc_arprot[3]),
+    .noc3_arqos(noc_arqos[3]),
+    .noc3_arvalid(noc_arvalid[3]),
+    .noc3_arready(noc_arready[3]),
+    .noc3_rid(noc_rid[3]),
+    .noc3_rdata(noc_rdata[3]),
+    .noc3_rresp(noc_rresp[3]),
+    .noc3_rlast(noc_rlast[3]),
+    .noc3_rvalid(noc_rvalid[3]),
+    .noc3_rready(noc_rready[3]),
+    .ace_arid(ace_arid),
+    .ace_araddr(ace_araddr),
+    .ace_arlen(ace_arlen),
+    .ace_arsize(ace_arsize),
+    .ace_arburst(ace_arburst),
+    .ace_arlock(ace_arlock),
+    .ace_arcache(ace_arcache),
+    .ace_arprot(ace_arprot),
+    .ace_arqos(ace_arqos),
+    .ace_ardomain(ace_ardomain),
+    .ace_arsnoop(ace_arsnoop),
+    .ace_arbar(ace_arbar),
+    .ace_arvalid(ace_arvalid),
+    .ace_arready(ace_arready),
+    .ace_rid(ace_rid),
+    .ace_rdata(ace_rdata),
+    .ace_rresp(ace_rresp),
+    .ace_rlast(ace_rlast),
+    .ace_rvalid(ace_rvalid),
+    .ace_rready(ace_rready),
+    .ace_rack(ace_rack),
+    .ace_awid(ace_awid),
+    .ace_awaddr(ace_awaddr),
+    .ace_awlen(ace_awlen),
+    .ace_awsize(ace_awsize),
+    .ace_awburst(ace_awburst),
+    .ace_awlock(ace_awlock),
+    .ace_awcache(ace_awcache),
+    .ace_awprot(ace_awprot),
+    .ace_awqos(ace_awqos),
+    .ace_awdomain(ace_awdomain),
+    .ace_awsnoop(ace_awsnoop),
+    .ace_awbar(ace_awbar),
+    .ace_awvalid(ace_awvalid),
+    .ace_awready(ace_awready),
+    .ace_wdata(ace_wdata),
+    .ace_wstrb(ace_wstrb),
+    .ace_wlast(ace_wlast),
+    .ace_wvalid(ace_wvalid),
+    .ace_wready(ace_wready),
+    .ace_bid(ace_bid),
+    .ace_bresp(ace_bresp),
+    .ace_bvalid(ace_bvalid),
+    .ace_bready(ace_bready),
+    .ace_wack(ace_wack),
+    .ace_acaddr(ace_acaddr),
+    .ace_acsnoop(ace_acsnoop),
+    .ace_acprot(ace_acprot),
+    .ace_acvalid(ace_acvalid),
+    .ace_acready(ace_acready),
+    .ace_crresp(ace_crresp),
+    .ace_crvalid(ace_crvalid),
+    .ace_crready(ace_crready),
+    .ace_cddata(ace_cddata),
+    .ace_cdlast(ace_cdlast),
+    .ace_cdvalid(ace_cdvalid),
+    .ace_cdready(ace_cdready),
+    .csr_awaddr(csr_awaddr),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_bresp(csr_bresp),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_araddr(csr_araddr),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_irq(csr_irq)
+  );
+
+  // NoC masters
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    tb_noc_master #(.PORT(p)) u_master (
+      .clk(clk),
+      .rst_n(rst_n),
+      .awid(noc_awid[p]),
+      .awaddr(noc_awaddr[p]),
+      .awlen(noc_awlen[p]),
+      .awsize(noc_awsize[p]),
+      .awburst(noc_awburst[p]),
+      .awlock(noc_awlock[p]),
+      .awcache(noc_awcache[p]),
+      .awprot(noc_awprot[p]),
+      .awqos(noc_awqos[p]),
+      .awvalid(noc_awvalid[p]),
+      .awready(noc_awready[p]),
+      .wdata(noc_wdata[p]),
+      .wstrb(noc_wstrb[p]),
+      .wlast(noc_wlast[p]),
+      .wvalid(noc_wvalid[p]),
+      .wready(noc_wready[p]),
+      .bid(noc_bid[p]),
+      .bresp(noc_bresp[p]),
+      .bvalid(noc_bvalid[p]),
+      .bready(noc_bready[p]),
+      .arid(noc_arid[p]),
+      .araddr(noc_araddr[p]),
+      .arlen(noc_arlen[p]),
+      .arsize(noc_arsize[p]),
+      .arburst(noc_arburst[p]),
+      .arlock(noc_arlock[p]),
+      .arcache(noc_arcache[p]),
+      .arprot(noc_arprot[p]),
+      .arqos(noc_arqos[p]),
+      .arvalid(noc_arvalid[p]),
+      .arready(noc_arready[p]),
+      .rid(noc_rid[p]),
+      .rdata(noc_rdata[p]),
+      .rresp(noc_rresp[p]),
+      .rlast(noc_rlast[p]),
+      .rvalid(noc_rvalid[p]),
+      .rready(noc_rready[p])
+    );
+  end
+
+  // Interconnect
+  tb_ace_model u_ace (
+    .clk(clk),
+    .rst_n(rst_n),
+    .arid(ace_arid),
+    .araddr(ace_araddr),
+    .arlen(ace_arlen),
+    .arsize(ace_arsize),
+    .arburst(ace_arburst),
+    .arlock(ace_arlock),
+    .arcache(ace_arcache),
+    .arprot(ace_arprot),
+    .arqos(ace_arqos),
+    .ardomain(ace_ardomain),
+    .arsnoop(ace_arsnoop),
+    .arbar(ace_arbar),
+    .arvalid(ace_arvalid),
+    .arready(ace_arready),
+    .rid(ace_rid),
+    .rdata(ace_rdata),
+    .rresp(ace_rresp),
+    .rlast(ace_rlast),
+    .rvalid(ace_rvalid),
+    .rready(ace_rready),
+    .rack(ace_rack),
+    .awid(ace_awid),
+    .awaddr(ace_awaddr),
+    .awlen(ace_awlen),
+    .awsize(ace_awsize),
+    .awburst(ace_awburst),
+    .awlock(ace_awlock),
+    .awcache(ace_awcache),
+    .awprot(ace_awprot),
+    .awqos(ace_awqos),
+    .awdomain(ace_awdomain),
+    .awsnoop(ace_awsnoop),
+    .awbar(ace_awbar),
+    .awvalid(ace_awvalid),
+    .awready(ace_awready),
+    .wdata(ace_wdata),
+    .wstrb(ace_wstrb),
+    .wlast(ace_wlast),
+    .wvalid(ace_wvalid),
+    .wready(ace_wready),
+    .bid(ace_bid),
+    .bresp(ace_bresp),
+    .bvalid(ace_bvalid),
+    .bready(ace_bready),
+    .wack(ace_wack),
+    .acaddr(ace_acaddr),
+    .acsnoop(ace_acsnoop),
+    .acprot(ace_acprot),
+    .acvalid(ace_acvalid),
+    .acready(ace_acready),
+    .crresp(ace_crresp),
+    .crvalid(ace_crvalid),
+    .crready(ace_crready),
+    .cddata(ace_cddata),
+    .cdlast(ace_cdlast),
+    .cdvalid(ace_cdvalid),
+    .cdready(ace_cdready)
+  );
+
+
+  // Clocks: clk_reg rises with every other rising edge of clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      now = now + 1;
+      clk = 1;
+      clk_reg = !clk_reg;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // Watchdog and failure limit
+  longint max_cycles = 100000;
+  bit finishing = 0;
+
+  always @(posedge clk) begin
+    if (!finishing && now > max_cycles) begin
+      fail($sformatf("watchdog: the run is still going after %0d cycles", max_cycles));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    if (!finishing && errors > 300) begin
+      $display("BENCH FAIL: stopped after %0d failed checks", errors);
+      $finish;
+    end
+  end
+
+  // Nothing may pass a port while its domain is in reset
+  int core_low = 0;
+  int core_since = 1000;
+  int reg_low = 0;
+  bit quiet_reported = 0;
+  bit csr_quiet_reported = 0;
+  longint core_rise_t = 0;
+
+  function automatic string loud_outputs();
+    string s;
+    s = "";
+    for (int p = 0; p < 4; p++) begin
+      if (noc_awready[p])
+        s = {s, $sformatf(" noc%0d_awready", p)};
+      if (noc_wready[p])
+        s = {s, $sformatf(" noc%0d_wready", p)};
+      if (noc_arready[p])
+        s = {s, $sformatf(" noc%0d_arready", p)};
+      if (noc_bvalid[p])
+        s = {s, $sformatf(" noc%0d_bvalid", p)};
+      if (noc_rvalid[p])
+        s = {s, $sformatf(" noc%0d_rvalid", p)};
+    end
+    if (ace_arvalid)
+      s = {s, " ace_arvalid"};
+    if (ace_rready)
+      s = {s, " ace_rready"};
+    if (ace_awvalid)
+      s = {s, " ace_awvalid"};
+    if (ace_wvalid)
+      s = {s, " ace_wvalid"};
+    if (ace_bready)
+      s = {s, " ace_bready"};
+    if (ace_acready)
+      s = {s, " ace_acready"};
+    if (ace_crvalid)
+      s = {s, " ace_crvalid"};
+    if (ace_cdvalid)
+      s = {s, " ace_cdvalid"};
+    return s;
+  endfunction
+
+  always @(posedge clk) begin
+    string loud;
+    if (!rst_n) begin
+      core_low = core_low + 1;
+      core_since = 0;
+    end else begin
+      if (core_low > 0)
+        core_rise_t = now;
+      core_low = 0;
+      if (core_since < 1000)
+        core_since = core_since + 1;
+    end
+    if (core_low >= 4 || (rst_n && core_since <= 64)) begin
+      loud = loud_outputs();
+      if (loud != "" && !quiet_reported) begin
+        fail($sformatf("core domain in reset (%0d cycles after rst_n rose): outputs high:%s",
+                       core_since, loud));
+        quiet_reported = 1;
+      end
+    end else begin
+      quiet_reported = 0;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n)
+      reg_low = reg_low + 1;
+    else
+      reg_low = 0;
+    if (reg_low >= 4 && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid)) begin
+      if (!csr_quiet_reported)
+        fail("register domain in reset: a csr ready or valid output is high");
+      csr_quiet_reported = 1;
+    end else if (reg_low == 0) begin
+      csr_quiet_reported = 0;
+    end
+  end
+
+  // Register accesses
+  // The port is driven from its own clocked process, so that every change
+  // is an update at a clk_reg edge; the tasks only post requests.
+  int csr_limit = 6000;
+  bit csr_req = 0;
+  bit csr_req_write = 0;
+  bit [11:0] csr_req_addr = '0;
+  bit [31:0] csr_req_data = '0;
+  bit csr_done = 0;
+  bit [31:0] csr_resp_data = '0;
+  bit [1:0] csr_resp = '0;
+  int csr_state = 0;
+  bit csr_aw_done = 0;
+  bit csr_w_done = 0;
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      csr_awvalid <= 0;
+      csr_wvalid <= 0;
+      csr_bready <= 0;
+      csr_arvalid <= 0;
+      csr_rready <= 0;
+      if (csr_state != 0) begin
+        csr_resp = 2'b11;
+        csr_resp_data = '0;
+        csr_done = 1;
+        csr_req = 0;
+      end
+      csr_state = 0;
+    end else begin
+      case (csr_state)
+        0: if (csr_req && !csr_done) begin
+          if (csr_req_write) begin
+            csr_awaddr <= csr_req_addr;
+            csr_awvalid <= 1;
+            csr_wdata <= csr_req_data;
+            csr_wstrb <= 4'hf;
+            csr_wvalid <= 1;
+            csr_bready <= 1;
+            csr_aw_done = 0;
+            csr_w_done = 0;
+            csr_state = 1;
+          end else begin
+            csr_araddr <= csr_req_addr;
+            csr_arvalid <= 1;
+            csr_rready <= 1;
+            csr_state = 3;
+          end
+        end
+        1: begin
+          if (csr_awvalid && csr_awready) begin
+            csr_aw_done = 1;
+            csr_awvalid <= 0;
+          end
+          if (csr_wvalid && csr_wready) begin
+            csr_w_done = 1;
+            csr_wvalid <= 0;
+          end
+          if (csr_aw_done && csr_w_done)
+            csr_state = 2;
+        end
+        2: if (csr_bvalid) begin
+          csr_bready <= 0;
+          csr_resp = csr_bresp;
+          csr_done = 1;
+          csr_req = 0;
+          csr_state = 0;
+        end
+        3: if (csr_arready) begin
+          csr_arvalid <= 0;
+          csr_state = 4;
+        end
+        4: if (csr_rvalid) begin
+          csr_rready <= 0;
+          csr_resp = csr_rresp;
+          csr_resp_data = csr_rdata;
+          csr_done = 1;
+          csr_req = 0;
+          csr_state = 0;
+        end
+        default: csr_state = 0;
+      endcase
+    end
+  end
+
+  task automatic csr_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit [1:0] resp, output bit ok);
+    int n;
+    csr_req_write = write;
+    csr_req_addr = addr;
+    csr_req_data = wdata;
+    csr_done = 0;
+    csr_req = 1;
+    n = 0;
+    while (!csr_done && n < csr_limit) begin
+      @(posedge clk_reg);
+      n = n + 1;
+    end
+    ok = csr_done && csr_resp != 2'b11;
+    rdata = csr_resp_data;
+    resp = csr_resp;
+    if (!csr_done) begin
+      csr_req = 0;
+      ok = 0;
+    end
+    csr_done = 0;
+  endtask
+
+  task automatic csr_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    bit [1:0] resp;
+    bit ok;
+    csr_access(1, addr, data, unused, resp, ok);
+    if (!ok)
+      fail($sformatf("csr write of %h to %h not completed", data, addr));
+    else if (resp != 2'b00)
+      fail($sformatf("csr write to %h answered %0d", addr, resp));
+  endtask
+
+  task automatic csr_read(input bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    bit ok;
+    csr_access(0, addr, 0, data, resp, ok);
+    if (!ok) begin
+      fail($sformatf("csr read of %h not completed", addr));
+      data = '0;
+    end else if (resp != 2'b00) begin
+      fail($sformatf("csr read of %h answered %0d", addr, resp));
+    end
+  endtask
+
+  task automatic csr_expect(input bit [11:0] addr, input bit [31:0] mask, input bit [31:0] want,
+                            input string what);
+    bit [31:0] v;
+    csr_read(addr, v);
+    if ((v & mask) != (want & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, v, want, mask));
+  endtask
+
+  // Waiting
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_tag(input int tag, input int limit, input string what);
+    int n;
+    n = 0;
+    while (!done_t.exists(tag) && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (!done_t.exists(tag))
+      fail($sformatf("%s: transfer %0d not complete after %0d cycles", what, tag, limit));
+  endtask
+
+  function automatic string progress();
+    string s;
+    s = "";
+    for (int p = 0; p < 4; p++)
+      s = {s, $sformatf(" port%0d rd %0d/%0d wr %0d/%0d", p, rd_done[p], rd_issued[p], wr_done[p],
+                        wr_issued[p])};
+    return {s, $sformatf(" ace ar %0d wb %0d snoops %0d+%0d", ace_ar_out, ace_wb_out,
+                         ace_snoop_out, snoop_q.size())};
+  endfunction
+
+  task automatic wait_idle(input int limit, input string what);
+    int n;
+    n = 0;
+    while (!(ports_idle() && ace_idle()) && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (!(ports_idle() && ace_idle()))
+      fail($sformatf("%s: not idle after %0d cycles:%s", what, limit, progress()));
+  endtask
+
+  task automatic wait_ports(input int limit, input string what);
+    int n;
+    n = 0;
+    while (!ports_idle() && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (!ports_idle())
+      fail($sformatf("%s: ports not done after %0d cycles:%s", what, limit, progress()));
+  endtask
+
+  int entries = 16;
+
+  task automatic wait_core_ready(input int limit);
+    bit [31:0] v;
+    int n;
+    n = 0;
+    do begin
+      csr_read(R_STATUS, v);
+      n = n + 1;
+    end while (!v[0] && n < limit);
+    if (!v[0])
+      fail("STATUS.core_ready never set after reset");
+  endtask
+
+  task automatic check_config();
+    bit [31:0] v;
+    csr_expect(R_ID, '1, ID_VALUE, "ID");
+    csr_read(R_CONFIG, v);
+    entries = int'(v[4:0]);
+    if (v[10:8] != 3'd4 || v[15:12] != 4'd4 || v[23:16] != 8'd64 || v[31:24] != 8'd4)
+      fail($sformatf("CONFIG reads %h", v));
+    if (entries < 12 || entries > 24)
+      fail($sformatf("CONFIG gives %0d tracker entries, outside 12 to 24", entries));
+  endtask
+
+  // Address of line index of a stream: consecutive lines rotate over the banks
+  function automatic bit [39:0] stream_addr(int tag, int index, int set_base = 0, int set_count = 64);
+    int set;
+    set = set_base + (index / 4) % set_count;
+    return make_addr(tag + index / (4 * set_count), set, index % 4);
+  endfunction
+
+  function automatic longint beats_sum(bit wr, int mask);
+    longint s;
+    s = 0;
+    for (int p = 0; p < 4; p++)
+      if (mask[p])
+        s = s + (wr ? w_beats[p] : r_beats[p]);
+    return s;
+  endfunction
+
+  // Rate in bytes per cycle between two counts of beats
+  task automatic measure(input bit wr, input int mask, input longint lo, input longint hi,
+                         input int limit, output real rate);
+    longint t0;
+    longint b0;
+    int n;
+    n = 0;
+    while (beats_sum(wr, mask) < lo && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    t0 = now;
+    b0 = beats_sum(wr, mask);
+    while (beats_sum(wr, mask) < hi && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (n >= limit || now == t0) begin
+      fail($sformatf("measure: traffic stopped at %0d of %0d beats", beats_sum(wr, mask), hi));
+      rate = 0.0;
+    end else begin
+      rate = 16.0 * real'(beats_sum(wr, mask) - b0) / real'(now - t0);
+    end
+  endtask
+
+  // Hit latency in every bank, from every port
+  task automatic test_latency();
+    int worst [4];
+    int tag;
+    int lat;
+    bit [39:0] a;
+    for (int b = 0; b < 4; b++)
+      worst[b] = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        a = make_addr(16 + p, 4 * p + b, b);
+        tag = read_burst(p, a, 4);
+        wait_tag(tag, 3000, "latency fill");
+        cycles(20);
+        for (int q = 0; q < 5; q++) begin
+          if (q == 4) begin
+            tag = write_burst(p, a + 40'(16 * (p % 4)), 1, 1);
+            wait_tag(tag, 3000, "latency write");
+            cycles(12);
+            tag = read_burst(p, a, 4);
+          end else begin
+            tag = read_burst(p, a + 40'(16 * q), 1);
+          end
+          wait_tag(tag, 3000, "latency read");
+          lat = int'(first_t[tag] - start_t[tag]);
+          if (lat > worst[b])
+            worst[b] = lat;
+          cycles(12);
+        end
+      end
+      $display("bank %0d: worst read-hit latency %0d cycles over 4 ports", b, worst[b]);
+    end
+    for (int b = 0; b < 4; b++)
+      $display("FIGURE hit_latency_bank%0d %0d", b, worst[b]);
+  endtask
+
+  // Sustained workload: hit, fill and miss throughput
+  task automatic test_workload();
+    int tag;
+    int n;
+    longint base [4];
+    longint b0 [4];
+    longint t0;
+    longint wb0;
+    real rate;
+    real hit_rate [2][4];
+    real hit_min;
+    real fill_worst;
+    real miss_rate [5];
+    real miss_min;
+    string miss_name [5];
+
+    // prefill 32 lines of bank p for port p
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 32; i++)
+        void'(read_burst(p, make_addr(32 + p, i, p), 4));
+    wait_idle(20000, "hit prefill");
+    cycles(20);
+
+    // hit reads, then hit writes, four ports on four banks
+    for (int wr = 0; wr < 2; wr++) begin
+      for (int p = 0; p < 4; p++) begin
+        base[p] = wr ? w_beats[p] : r_beats[p];
+        for (int i = 0; i < 128; i++)
+          if (wr)
+            void'(write_burst(p, make_addr(32 + p, i % 32, p), 4));
+          else
+            void'(read_burst(p, make_addr(32 + p, i % 32, p), 4));
+      end
+      n = 0;
+      while (n < 4000) begin
+        bit ready;
+        ready = 1;
+        for (int p = 0; p < 4; p++)
+          if ((wr ? w_beats[p] : r_beats[p]) - base[p] < 64)
+            ready = 0;
+        if (ready)
+          break;
+        @(posedge clk);
+        n = n + 1;
+      end
+      t0 = now;
+      for (int p = 0; p < 4; p++)
+        b0[p] = wr ? w_beats[p] : r_beats[p];
+      cycles(256);
+      for (int p = 0; p < 4; p++) begin
+        hit_rate[wr][p] = 16.0 * real'((wr ? w_beats[p] : r_beats[p]) - b0[p]) / real'(now - t0);
+        $display("hit %s port %0d: %0.2f bytes per cycle", wr ? "writes" : "reads", p, hit_rate[wr][p]);
+      end
+      wait_idle(20000, "hit phase");
+    end
+    hit_min = 16.0;
+    for (int wr = 0; wr < 2; wr++)
+      for (int p = 0; p < 4; p++)
+        if (hit_rate[wr][p] < hit_min)
+          hit_min = hit_rate[wr][p];
+
+    // fills: hold the ownership data of 16 misses, then release it at once
+    fill_worst = 0.0;
+    for (int k = 0; k < 3; k++) begin
+      ace_hold = 1;
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < 4; j++)
+          void'(read_burst(p, make_addr(64 + k, 40 + p, j), 4));
+      n = 0;
+      while (ace_ar_out < 16 && n < 800) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+      cycles(ace_latency + 10);
+      fill_beats = 0;
+      fill_first_t = -1;
+      ace_hold = 0;
+      wait_idle(5000, "fill batch");
+      if (fill_beats > 0) begin
+        rate = real'(fill_last_t - fill_first_t + 1) / (real'(fill_beats) / 2.0);
+        $display("fill batch %0d: %0d lines in %0d cycles, %0.2f cycles per line", k, fill_beats / 2,
+                 fill_last_t - fill_first_t + 1, rate);
+        if (rate > fill_worst)
+          fill_worst = rate;
+      end
+    end
+
+    // read misses from four ports, streams over every bank
+    miss_name[0] = "read misses, four ports";
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        void'(read_burst(p, stream_addr(256 + p, 4 * i), 16));
+    measure(0, 4'hf, beats_sum(0, 4'hf) + 128, beats_sum(0, 4'hf) + 896, 20000, miss_rate[0]);
+    wait_idle(20000, "read misses, four ports");
+
+    // read misses from one port
+    miss_name[1] = "read misses, one port";
+    for (int i = 0; i < 16; i++)
+      void'(read_burst(0, stream_addr(272, 4 * i), 16));
+    measure(0, 4'h1, beats_sum(0, 4'h1) + 48, beats_sum(0, 4'h1) + 224, 20000, miss_rate[1]);
+    wait_idle(20000, "read misses, one port");
+
+    // whole-line write misses from one port, rotating over the banks, on sets 0 to 15
+    miss_name[2] = "whole-line write misses, one port";
+    for (int i = 0; i < 64; i++)
+      void'(write_burst(0, stream_addr(288, 4 * i, 0, 16), 16));
+    measure(1, 4'h1, beats_sum(1, 4'h1) + 128, beats_sum(1, 4'h1) + 896, 20000, miss_rate[2]);
+    wait_idle(20000, "write misses, one port");
+
+    // partial write misses from four ports
+    miss_name[3] = "partial write misses, four ports";
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++)
+        void'(write_burst(p, stream_addr(320 + p, 4 * i, 16, 16), 16, 1));
+    measure(1, 4'hf, beats_sum(1, 4'hf) + 64, beats_sum(1, 4'hf) + 448, 20000, miss_rate[3]);
+    wait_idle(20000, "write misses, four ports");
+
+    // read misses on sets full of dirty lines: every miss evicts one
+    miss_name[4] = "read misses evicting dirty lines";
+    wb0 = wb_count;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        void'(read_burst(p, stream_addr(336 + 4 * p, 4 * i, 0, 16), 16));
+    measure(0, 4'hf, beats_sum(0, 4'hf) + 128, beats_sum(0, 4'hf) + 896, 20000, miss_rate[4]);
+    wait_idle(20000, "read misses evicting dirty lines");
+    $display("read misses on dirty sets caused %0d WriteBacks", wb_count - wb0);
+    if (wb_count - wb0 < 128)
+      fail($sformatf("read misses on dirty sets caused only %0d WriteBacks", wb_count - wb0));
+
+    // read back what was written back, from another port
+    for (int i = 0; i < 16; i++)
+      void'(read_burst(1 + i % 3, stream_addr(288, 4 * i, 0, 16), 16));
+    wait_idle(20000, "read back");
+
+    miss_min = 1.0e9;
+    for (int k = 0; k < 5; k++) begin
+      $display("%s: %0.2f bytes per cycle", miss_name[k], miss_rate[k]);
+      if (miss_rate[k] < miss_min)
+        miss_min = miss_rate[k];
+    end
+    $display("FIGURE hit_bytes_per_port_cycle %0.2f", hit_min);
+    $display("FIGURE fill_cycles_per_line %0.2f", fill_worst);
+    $display("FIGURE miss_bytes_per_cycle %0.2f", miss_min);
+    $display("FIGURE tracker_entries %0d", entries);
+  endtask
+
+  // Write order across banks with hits and misses, and B only after visibility
+  task automatic test_order();
+    int tags [$];
+    int tag;
+    int t_flag;
+    bit [39:0] a;
+    bit [39:0] d;
+    bit [39:0] f;
+    longint w0;
+    longint t0;
+
+    // half of a 4 KB stream is held before port 0 writes it
+    for (int i = 0; i < 64; i += 2)
+      void'(read_burst(1, stream_addr(400, i), 4));
+    wait_idle(20000, "order prefill");
+
+    // port 0 writes the stream twice (whole lines, then partial beats) while
+    // port 2 reads it backwards and the interconnect snoops after each B
+    for (int pass = 0; pass < 2; pass++) begin
+      tags.delete();
+      w0 = w_beats[0];
+      t0 = now;
+      for (int i = 0; i < 16; i++)
+        tags.push_back(write_burst(0, stream_addr(400, 4 * i), 16, pass));
+      for (int k = 0; k < 3; k++)
+        for (int i = 63; i >= 0; i--)
+          void'(read_burst(2, stream_addr(400, i), 4));
+      for (int i = 0; i < 16; i++) begin
+        wait_tag(tags[i], 20000, "order stream write");
+        void'(snoop(stream_addr(400, 4 * i + int'(rnd() % 4)), SN_READ_ONCE));
+      end
+      $display("order pass %0d: port 0 wrote 4 KB at %0.2f bytes per cycle", pass,
+               16.0 * real'(w_beats[0] - w0) / real'(now - t0));
+      wait_idle(30000, "order stream");
+    end
+
+    // B of a missing write, then a flag through another port, then a CPU
+    // read of the data: the snoop must see the data
+    ace_latency = 300;
+    for (int i = 0; i < 8; i++) begin
+      d = stream_addr(420 + i, 4 * i + i % 4);
+      f = make_addr(440, 50, (i + 1) % 4);
+      tag = read_burst(1, f, 4);
+      wait_tag(tag, 5000, "flag prefill");
+      if (i < 4)
+        tag = write_burst(0, d, 1 + i, 1);
+      else if (i < 6)
+        tag = write_burst(0, {d[39:6], 6'h0}, 4);
+      else
+        tag = write_burst(0, {d[39:6], 6'h0}, 8, 1);
+      wait_tag(tag, 5000, "data write");
+      t_flag = write_burst(1, f, 1, 1);
+      void'(snoop(d, SN_READ_SHARED));
+      if (!rack_t.exists(d[39:6]) || rack_t[d[39:6]] < start_t[tag] || rack_t[d[39:6]] >= done_t[tag])
+        fail($sformatf("B of the write to %h at cycle %0d came before its ownership response", d,
+                       done_t[tag]));
+      wait_tag(t_flag, 5000, "flag write");
+      wait_idle(5000, "flag");
+    end
+    ace_latency = 220;
+
+    // a partial write holds bank 0 while port 0 writes W1 (bank 0, miss)
+    // and W2 (bank 1, hit); port 2 reads W2's line, then W1's
+    for (int d_off = 0; d_off < 8; d_off++) begin
+      bit [39:0] p_line;
+      bit [39:0] x;
+      bit [39:0] y;
+      p_line = make_addr(460, 20 + d_off, 0);
+      x = make_addr(461, 30 + d_off, 0);
+      y = make_addr(462, 30 + d_off, 1);
+      tag = read_burst(1, p_line, 4);
+      void'(read_burst(2, y, 4));
+      wait_tag(tag, 5000, "hold prefill");
+      wait_idle(5000, "hold prefill");
+      for (int k = 0; k < 4; k++)
+        void'(write_burst(1, p_line + 40'(16 * k), 1, 1));
+      cycles(d_off % 4);
+      void'(write_burst(0, x, 1, 1));
+      tag = write_burst(0, y, 1, 1);
+      for (int k = 0; k < 40; k++) begin
+        void'(read_burst(2, y, 1));
+        void'(read_burst(2, x, 1));
+      end
+      wait_idle(10000, "partial-write hold");
+    end
+  endtask
+
+  // Snoops right after RACK, during WriteBacks, and in every line state
+  task automatic test_snoop();
+    int tags [$];
+    int tag;
+    int stag;
+    bit [39:0] a;
+    bit [3:0] kinds [8];
+    longint late;
+    longint ru_before;
+    int met;
+
+    kinds = '{SN_READ_ONCE, SN_READ_SHARED, SN_READ_CLEAN, SN_READ_NSD, SN_CLEAN_SHARED,
+              SN_READ_UNIQUE, SN_CLEAN_INVALID, SN_MAKE_INVALID};
+
+    // a core polls each line that a port reads: its snoop follows every RACK
+    snoop_after_rack = 1;
+    snoop_after_rack_kind = SN_READ_UNIQUE;
+    for (int p = 0; p < 4; p++) begin
+      tags.delete();
+      for (int i = 0; i < 6; i++)
+        tags.push_back(read_burst(p, make_addr(500 + p, 8 + i, (i + p) % 4), i < 3 ? 4 : 1 + i % 4));
+      for (int i = 0; i < 6; i++) begin
+        a = make_addr(500 + p, 8 + i, (i + p) % 4);
+        wait_tag(tags[i], 3000, "read racing a snoop after RACK");
+        if (done_t.exists(tags[i]) && rack_t.exists(a[39:6])) begin
+          late = done_t[tags[i]] - rack_t[a[39:6]];
+          if (late > 64 || late < -64)
+            fail($sformatf("read of %h done %0d cycles after the RACK of its fill (bound 64)", a, late));
+        end
+      end
+      // writes too: the snoop waits for the commit of the oldest entry
+      tag = write_burst(p, make_addr(510 + p, 9, p), 2, 1);
+      wait_tag(tag, 3000, "write racing a snoop after RACK");
+    end
+    wait_idle(10000, "snoop after RACK");
+    snoop_after_rack = 0;
+
+    // every snoop kind during a WriteBack, forced by a flush and by eviction
+    for (int k = 0; k < 8; k++) begin
+      snoop_on_wb = 1;
+      snoop_on_wb_kind = kinds[k];
+      snoop_on_wb_b_delay = 80;
+      wb_snoop_tags.delete();
+      for (int i = 0; i < 3; i++)
+        void'(write_burst(i, make_addr(520 + k, 12 + i, i), 4, i));
+      wait_idle(5000, "dirty lines");
+      csr_write(R_FLUSH, 1);
+      wait_flush(20000);
+      wait_idle(5000, "flush with snoops");
+      // eviction: five misses into the set of a dirty line
+      void'(write_burst(3, make_addr(530 + k, 14, 3), 4));
+      wait_idle(5000, "dirty line");
+      for (int i = 1; i <= 5; i++)
+        void'(read_burst(3, make_addr(530 + k + 16 * i, 14, 3), 4));
+      wait_idle(10000, "eviction with snoop");
+      snoop_on_wb = 0;
+      met = 0;
+      foreach (wb_snoop_tags[i]) begin
+        stag = wb_snoop_tags[i];
+        if (!snoop_mask.exists(stag) || !snoop_mask[stag][D_WB])
+          continue;
+        met = met + 1;
+        if (snoop_invalidating(kinds[k]))
+          expect_cr(stag, CR_NONE, "invalidating snoop during a WriteBack");
+        else if (!snoop_mask[stag][D_NONE] && !snoop_mask[stag][D_HELD])
+          expect_cr(stag, CR_WB, "snoop during a WriteBack");
+      end
+      $display("snoop %b: %0d of %0d WriteBacks met their snoop while outstanding", kinds[k], met,
+               wb_snoop_tags.size());
+      if (met < 3)
+        fail($sformatf("snoop %b: only %0d WriteBacks met a snoop", kinds[k], met));
+    end
+
+    // each kind on a line that is absent, clean, dirty, or waiting for ownership
+    for (int k = 0; k < 8; k++) begin
+      // absent
+      stag = snoop(make_addr(540 + k, 3, 0), kinds[k]);
+      wait_idle(3000, "snoop of an absent line");
+      expect_cr(stag, CR_NONE, "absent line");
+
+      // clean
+      tag = read_burst(0, make_addr(541 + k, 3, 1), 4);
+      wait_idle(3000, "clean line");
+      stag = snoop(make_addr(541 + k, 3, 1), kinds[k], 1);
+      wait_idle(3000, "snoop of a clean line");
+      expect_cr(stag, CR_CLEAN, "clean line");
+      tag = read_burst(1, make_addr(541 + k, 3, 1), 4);
+
+      // dirty
+      tag = write_burst(1, make_addr(542 + k, 3, 2), 4, 1);
+      wait_idle(3000, "dirty line");
+      stag = snoop(make_addr(542 + k, 3, 2), kinds[k], 1);
+      wait_idle(3000, "snoop of a dirty line");
+      expect_cr(stag, kinds[k] == SN_MAKE_INVALID ? CR_CLEAN : CR_DIRTY, "dirty line");
+      tag = read_burst(2, make_addr(542 + k, 3, 2), 4);
+
+      // waiting for ownership
+      hold_line[make_addr(543 + k, 3, 3) >> 6] = 1;
+      tag = write_burst(2, make_addr(543 + k, 3, 3), 1, 1);
+      wait_ar(make_addr(543 + k, 3, 3), 2000);
+      stag = snoop(make_addr(543 + k, 3, 3), kinds[k], 1);
+      cycles(40);
+      hold_line.delete(make_addr(543 + k, 3, 3) >> 6);
+      wait_idle(3000, "snoop of a pending line");
+      expect_cr(stag, CR_NONE, "line waiting for ownership");
+      tag = read_burst(3, make_addr(543 + k, 3, 3), 4);
+      wait_idle(3000, "after snoop");
+    end
+
+    // DVM leaves a held line in place
+    tag = read_burst(0, make_addr(560, 4, 0), 4);
+    wait_idle(3000, "DVM line");
+    stag = snoop(40'h0, SN_DVM_MESSAGE);
+    wait_idle(3000, "DVM");
+    expect_cr(stag, CR_NONE, "DVM message");
+    stag = snoop(40'h0, SN_DVM_COMPLETE);
+    wait_idle(3000, "DVM");
+    expect_cr(stag, CR_NONE, "DVM complete");
+    ru_before = ru_count;
+    tag = read_burst(1, make_addr(560, 4, 0), 4);
+    wait_idle(3000, "DVM line read");
+    if (ru_count != ru_before)
+      fail("a DVM snoop took a line from the cache");
+
+    // ownership data with PassDirty must come back as dirty data
+    pass_dirty_pct = 100;
+    for (int i = 0; i < 4; i++)
+      void'(read_burst(i, make_addr(570, 5, i), 4));
+    wait_idle(3000, "PassDirty fills");
+    pass_dirty_pct = 0;
+    for (int i = 0; i < 4; i++) begin
+      stag = snoop(make_addr(570, 5, i), i == 3 ? SN_MAKE_INVALID : kinds[i], 1);
+      wait_idle(3000, "snoop of a PassDirty line");
+      expect_cr(stag, i == 3 ? CR_CLEAN : CR_DIRTY, "line filled with PassDirty");
+    end
+    for (int i = 0; i < 4; i++)
+      void'(read_burst(i, make_addr(570, 5, i), 4));
+
+    // the same random mix with several snoops in flight
+    snoop_max_out = 4;
+    for (int i = 0; i < 200; i++) begin
+      a = make_addr(580 + int'(rnd() % 3), 6 + int'(rnd() % 2), int'(rnd() % 4));
+      case (rnd() % 4)
+        0: void'(read_burst(int'(rnd() % 4), a, 4));
+        1: void'(write_burst(int'(rnd() % 4), a, 1, 1));
+        2: void'(write_burst(int'(rnd() % 4), a, 4));
+        default: void'(snoop(a, kinds[rnd() % 8], chance(50)));
+      endcase
+      cycles(int'(rnd() % 12));
+    end
+    wait_idle(20000, "snoop mix");
+    snoop_max_out = 1;
+  endtask
+
+  task automatic expect_cr(input int tag, input bit [4:0] want, input string what);
+    if (!snoop_cr.exists(tag))
+      fail($sformatf("%s: snoop %0d not answered", what, tag));
+    else if (snoop_cr[tag] != want)
+      fail($sformatf("%s: snoop answered %b, expected %b", what, snoop_cr[tag], want));
+  endtask
+
+  task automatic wait_ar(input bit [39:0] a, input int limit);
+    int n;
+    n = 0;
+    while (dir_of(a[39:6]) != D_PEND && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (dir_of(a[39:6]) != D_PEND)
+      fail($sformatf("no ownership request for %h", a));
+  endtask
+
+  task automatic wait_flush(input int limit);
+    bit [31:0] v;
+    int n;
+    n = 0;
+    do begin
+      csr_read(R_STATUS, v);
+      n = n + 1;
+    end while (!v[2] && n < limit / 8);
+    if (!v[2])
+      fail($sformatf("flush not done, STATUS %h", v));
+    if (v[1])
+      fail($sformatf("STATUS %h: flush_busy with flush_done", v));
+  endtask
+
+  // Deadlock cases: two ports on two lines, refused reads, reads waiting for RREADY
+  task automatic test_hang();
+    int tag;
+    int tags [$];
+    bit [39:0] x;
+    bit [39:0] y;
+    bit [39:0] fill;
+    bit [39:0] a;
+    longint t_hold;
+
+    // two ports on lines X and Y with only two free entries
+    for (int round = 0; round < 6; round++) begin
+      x = make_addr(600 + round, 40, 0);
+      y = make_addr(600 + round, 40, round % 2 == 0 ? 1 : 0);
+      if (y == x)
+        y = make_addr(620 + round, 40, 0);
+      tag = read_burst(0, x, 4);
+      wait_idle(3000, "X prefill");
+      for (int i = 0; i < entries - 2; i++) begin
+        fill = make_addr(640 + round, i % 16, i / 16 + 2);
+        hold_line[fill >> 6] = 1;
+        void'(read_burst(2 + i % 2, fill, 1));
+      end
+      cycles(60);
+      void'(write_burst(1, y, 1, 1));
+      cycles(round % 3);
+      void'(write_burst(0, y, 1, 1));
+      void'(write_burst(0, x, round < 3 ? 1 : 4, round < 3 ? 1 : 0));
+      cycles(round % 2);
+      void'(write_burst(1, x, 1, 1));
+      void'(write_burst(1, y, 1, 1));
+      t_hold = now;
+      wait_ports_of(2'b11, 4000, "two-port sequence with two entries");
+      hold_line.delete();
+      wait_idle(6000, "two-port sequence");
+      void'(read_burst(2, x, 4));
+      void'(read_burst(3, y, 4));
+      void'(snoop(x, SN_READ_SHARED));
+      void'(snoop(y, SN_READ_ONCE));
+      wait_idle(3000, "two-port check");
+    end
+
+    // a refused read: four write misses hold every way of set 17 in bank 0
+    for (int i = 0; i < 4; i++) begin
+      a = make_addr(660 + i, 17, 0);
+      hold_line[a >> 6] = 1;
+      void'(write_burst(1, a, 1, 1));
+    end
+    cycles(80);
+    void'(read_burst(0, make_addr(670, 17, 0), 4));
+    for (int i = 0; i < 20; i++)
+      void'(read_burst(0, make_addr(671, i, 1 + i % 3), 4));
+    cycles(400);
+    for (int i = 0; i < 20; i++) begin
+      a = make_addr(671, i, 1 + i % 3);
+      if (ar_t.exists(a[39:6]))
+        fail($sformatf("read of %h took an entry while an older read of its port was refused", a));
+    end
+    hold_line.delete();
+    wait_idle(10000, "refused read");
+
+    // reads waiting for RREADY hold every entry; writes must still complete
+    rready_hold[0] = 1;
+    for (int i = 0; i < entries + 8; i++)
+      void'(read_burst(0, make_addr(680, i % 64, i / 64), 4));
+    cycles(ace_latency + 200);
+    tag = write_burst(0, make_addr(690, 1, 2), 1, 1);
+    wait_tag(tag, 2000, "write while reads wait for RREADY");
+    tag = write_burst(1, make_addr(691, 1, 3), 1, 1);
+    wait_tag(tag, 2000, "second port's write while reads wait for RREADY");
+    tag = write_burst(0, make_addr(692, 2, 2), 4);
+    wait_tag(tag, 2000, "whole-line write while reads wait for RREADY");
+    rready_hold[0] = 0;
+    wait_idle(10000, "reads after RREADY");
+  endtask
+
+  task automatic wait_ports_of(input bit [3:0] mask, input int limit, input string what);
+    int n;
+    bit busy;
+    n = 0;
+    do begin
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (mask[p] && (rd_done[p] != rd_issued[p] || wr_done[p] != wr_issued[p]))
+          busy = 1;
+      if (busy) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+    end while (busy && n < limit);
+    if (busy)
+      fail($sformatf("%s: not done after %0d cycles:%s", what, limit, progress()));
+  endtask
+
+  // Error reporting: injected parity and one-hot errors, interconnect errors,
+  // unsupported bursts, and four aligned streams on one set
+  task automatic check_error(input int bit_index, input int bank, input int set, input int kind,
+                             input string what);
+    bit [31:0] v;
+    csr_read(R_ERR_STATUS, v);
+    if (!v[bit_index])
+      fail($sformatf("%s: ERR_STATUS %h lacks bit %0d", what, v, bit_index));
+    csr_read(R_ERR_INFO, v);
+    if (int'(v[11:10]) != kind || (bank >= 0 && int'(v[1:0]) != bank) || (set >= 0 && int'(v[7:2]) != set))
+      fail($sformatf("%s: ERR_INFO %h, expected bank %0d set %0d kind %0d", what, v, bank, set, kind));
+    cycles(4);
+    if (!csr_irq)
+      fail($sformatf("%s: csr_irq low with the error enabled", what));
+  endtask
+
+  task automatic clear_errors();
+    csr_write(R_ERR_STATUS, 32'hf);
+    csr_expect(R_ERR_STATUS, 32'hf, 32'h0, "ERR_STATUS after clearing");
+    cycles(4);
+    if (csr_irq)
+      fail("csr_irq high with every error bit clear");
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] v;
+    bit [39:0] a;
+    int tag;
+    int tags [$];
+
+    clear_errors();
+
+    // parity on a pending way: the way must not be taken by another miss
+    a = make_addr(700, 21, 1);
+    csr_write(R_ERR_INJECT, 32'h1 | (1 << 4));
+    csr_expect(R_ERR_INJECT, 32'h31, 32'h11, "parity injection armed");
+    hold_line[a >> 6] = 1;
+    void'(read_burst(0, a, 4));
+    wait_ar(a, 2000);
+    cycles(20);
+    csr_expect(R_ERR_INJECT, 32'h1, 32'h0, "parity injection taken");
+    void'(read_burst(1, a, 4));
+    cycles(30);
+    for (int i = 1; i <= 4; i++)
+      void'(read_burst(2, make_addr(700 + i, 21, 1), 4));
+    cycles(300);
+    hold_line.delete();
+    wait_idle(10000, "parity on a pending way");
+    check_error(0, 1, 21, 0, "parity on a pending way");
+    csr_read(R_ERR_COUNT_PARITY, v);
+    if (v == 0)
+      fail("ERR_COUNT_PARITY is 0 after a parity error");
+    clear_errors();
+
+    // parity on a dirty line: the line reads as invalid and its data is lost
+    a = make_addr(705, 22, 2);
+    tag = read_burst(0, a, 4);
+    wait_idle(3000, "line for the parity loss");
+    csr_write(R_ERR_INJECT, 32'h1 | (2 << 4));
+    tag = write_burst(0, a, 4);
+    wait_tag(tag, 3000, "write with parity injection");
+    cycles(10);
+    csr_expect(R_ERR_INJECT, 32'h1, 32'h0, "parity injection on a write hit");
+    lose_line(a[39:6]);
+    tag = read_burst(1, a, 4);
+    wait_idle(3000, "read of the lost line");
+    check_error(0, 2, 22, 0, "parity on a dirty line");
+    clear_errors();
+
+    // hit vector with a second way: logged, and that one read is not checked
+    for (int i = 0; i < 4; i++)
+      void'(read_burst(i, make_addr(710 + i, 23, 3), 4));
+    wait_idle(3000, "set for the hit injection");
+    csr_write(R_ERR_INJECT, 32'h2 | (3 << 4));
+    nocheck_next = 1;
+    tag = read_burst(0, make_addr(712, 23, 3), 4);
+    nocheck_next = 0;
+    wait_idle(3000, "hit injection");
+    csr_expect(R_ERR_INJECT, 32'h2, 32'h0, "hit injection taken");
+    check_error(1, 3, 23, 1, "hit vector not one-hot");
+    clear_errors();
+
+    // victim with a second way: logged, and a legal victim is used
+    for (int i = 0; i < 4; i++)
+      void'(read_burst(i, make_addr(715 + i, 24, 0), 4));
+    wait_idle(3000, "set for the victim injection");
+    csr_write(R_ERR_INJECT, 32'h4);
+    tag = read_burst(1, make_addr(719, 24, 0), 4);
+    wait_idle(3000, "victim injection");
+    csr_expect(R_ERR_INJECT, 32'h4, 32'h0, "victim injection taken");
+    check_error(2, 0, 24, 2, "victim not one-hot");
+    csr_read(R_ERR_COUNT_ONEHOT, v);
+    if (v != 2)
+      fail($sformatf("ERR_COUNT_ONEHOT reads %0d after one hit and one victim error", v));
+    for (int i = 0; i < 5; i++)
+      void'(read_burst(2, make_addr(715 + i, 24, 0), 4));
+    wait_idle(3000, "set after the victim injection");
+    clear_errors();
+
+    // interconnect errors on ReadUnique and MakeUnique
+    for (int b = 0; b < 3; b++)
+      err_line[make_addr(720, 25, b) >> 6] = 1;
+    tags.push_back(read_burst(0, make_addr(720, 25, 0), 4));
+    tags.push_back(write_burst(1, make_addr(720, 25, 1), 1, 1));
+    tags.push_back(write_burst(2, make_addr(720, 25, 2), 4));
+    tags.push_back(write_burst(3, make_addr(720, 25, 2), 8, 1));
+    wait_idle(3000, "interconnect errors");
+    tags.push_back(read_burst(0, make_addr(720, 25, 2), 8));
+    wait_idle(3000, "interconnect errors");
+    check_error(3, -1, -1, 3, "interconnect error");
+    csr_read(R_ERR_COUNT_BUS, v);
+    if (v < 4)
+      fail($sformatf("ERR_COUNT_BUS reads %0d after at least 4 error responses", v));
+    csr_write(R_CONTROL, 32'h3);
+    cycles(4);
+    if (csr_irq)
+      fail("csr_irq high with the interconnect error disabled");
+    csr_write(R_CONTROL, 32'h7);
+    clear_errors();
+    err_line.delete();
+
+    // unsupported bursts change nothing and answer SLVERR on every beat
+    a = make_addr(730, 26, 1);
+    tag = write_burst(0, a, 4);
+    wait_idle(3000, "line for unsupported bursts");
+    void'(read_burst(0, a, 4, 6'd3, 3'd2, 2'b01));
+    void'(read_burst(1, a, 4, 6'd4, 3'd4, 2'b00));
+    void'(read_burst(2, a, 4, 6'd5, 3'd4, 2'b10));
+    void'(write_burst(3, a, 4, 0, 16'hffff, 6'd6, 3'd4, 2'b00));
+    void'(write_burst(0, a, 2, 0, 16'hffff, 6'd7, 3'd3, 2'b01));
+    void'(write_burst(1, a, 4, 0, 16'hffff, 6'd8, 3'd4, 2'b10));
+    wait_idle(3000, "unsupported bursts");
+    lock_next = 1;
+    void'(read_burst(2, a, 4, 6'd9));
+    void'(write_burst(2, a, 1, 1, 16'hffff, 6'd10));
+    lock_next = 0;
+    void'(read_burst(3, a, 4, 6'd11));
+    wait_idle(3000, "locked accesses");
+
+    // four ports stream from 16 KB aligned buffers, with a fifth stream
+    for (int i = 0; i < 16; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        void'(write_burst(p, stream_addr(800 + p, 4 * i), 16, p % 2));
+        void'(read_burst(p, stream_addr(800 + p, 4 * i), 16));
+      end
+      void'(read_burst(i % 4, stream_addr(804, 4 * i), 16));
+    end
+    wait_idle(60000, "aligned streams");
+    for (int p = 0; p < 5; p++)
+      void'(read_burst(p % 4, stream_addr(800 + p, 4 * int'(rnd() % 16)), 16));
+    wait_idle(5000, "aligned streams read back");
+    csr_expect(R_ERR_STATUS, 32'hf, 32'h0, "aligned streams");
+  endtask
+
+  // Core reset alone in mid-traffic, register accesses held across it
+  task automatic core_reset_episode(input int episode);
+    bit [31:0] v;
+    longint t_ack;
+    int n;
+
+    n = 0;
+    while (n < 4000 && !(ace_aw_waiting > 0 && ace_snoop_out > 0 && ace_ar_out > 0)) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    $display("core reset %0d at cycle %0d: WriteBacks waiting for data %0d, snoops %0d, requests %0d",
+             episode, now, ace_aw_waiting, ace_snoop_out, ace_ar_out);
+    @(negedge clk);
+    rst_n = 0;
+    cycles(3);
+    fork
+      begin
+        csr_expect(R_ID, '1, ID_VALUE, "ID during a core reset");
+        csr_read(R_STATUS, v);
+        if (v[0])
+          fail($sformatf("STATUS %h: core_ready during a core reset", v));
+        if (episode == 0 && !v[3])
+          fail($sformatf("STATUS %h: no flush_aborted after a core reset ended a flush", v));
+        csr_write(R_FLUSH, 1);
+        t_ack = now;
+        if (t_ack < core_rise_t + 64 || rst_n == 0)
+          fail($sformatf("FLUSH written during the core reset was answered at cycle %0d, before the core was ready",
+                         t_ack));
+        csr_read(R_CNT_READ_HIT, v);
+        if (v != 0)
+          fail($sformatf("CNT_READ_HIT reads %0d right after a core reset", v));
+        wait_flush(20000);
+      end
+      begin
+        cycles(24);
+        baseline();
+        for (int p = 0; p < 4; p++) begin
+          void'(read_burst(p, make_addr(980 + episode, 30 + p, p), 4));
+          void'(write_burst(p, make_addr(981 + episode, 30 + p, p), 1, 1));
+        end
+        @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    wait_idle(10000, "after the core reset");
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] v;
+
+    // dirty lines, then slow write-backs behind a flush and read misses
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++)
+        void'(write_burst(p, stream_addr(900 + p, 4 * i), 16, i % 2));
+    wait_idle(20000, "dirty lines before the core reset");
+    wready_pct = 15;
+    b_delay_min = 100;
+    b_delay_max = 200;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 8; i++)
+        void'(read_burst(p, stream_addr(910 + p, 4 * i, 0, 8), 16));
+    cycles(300);
+    csr_write(R_FLUSH, 1);
+    csr_expect(R_STATUS, 32'h2, 32'h2, "flush running before the core reset");
+    for (int i = 0; i < 6; i++)
+      void'(snoop(stream_addr(900 + i % 4, 4 * i), SN_READ_SHARED));
+    core_reset_episode(0);
+
+    // lines written before the reset read as memory holds them
+    wready_pct = 100;
+    b_delay_min = 8;
+    b_delay_max = 24;
+    for (int p = 0; p < 4; p++)
+      void'(read_burst(p, stream_addr(900 + (p + 1) % 4, 0), 16));
+    wait_idle(10000, "reads after the core reset");
+
+    // second reset with read data in flight on both sides
+    ace_jitter = 40;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++)
+        void'(read_burst(p, stream_addr(920 + p, 4 * i), 16));
+    for (int i = 0; i < 3; i++)
+      void'(write_burst(i, stream_addr(900 + i, 4), 8, 1));
+    cycles(ace_latency + 60);
+    void'(snoop(stream_addr(920, 0), SN_READ_UNIQUE, 1));
+    core_reset_episode(1);
+    ace_jitter = 0;
+    csr_read(R_CNT_READ_MISS, v);
+    if (v == 0 || v > 16)
+      fail($sformatf("CNT_READ_MISS reads %0d after the reset and four read misses", v));
+  endtask
+
+  // Register reset alone: the core keeps running on the reset values
+  task automatic reg_reset_pulse(input int clk_reg_cycles);
+    @(negedge clk_reg);
+    rst_reg_n = 0;
+    repeat (clk_reg_cycles) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1;
+  endtask
+
+  bit background_stop = 0;
+
+  task automatic background_traffic(input int tag_base);
+    bit [39:0] a;
+    int p;
+    while (!background_stop) begin
+      p = int'(rnd() % 4);
+      a = make_addr(tag_base + int'(rnd() % 6), 40 + int'(rnd() % 2), int'(rnd() % 4),
+                    int'(rnd() % 4));
+      if (rd_issued[p] - rd_done[p] < 8 && wr_issued[p] - wr_done[p] < 8) begin
+        case (rnd() % 5)
+          0, 1: void'(read_burst(p, a, 1 + int'(rnd() % (4 - int'(a[5:4])))));
+          2: void'(write_burst(p, a, 1, 1));
+          3: void'(write_burst(p, {a[39:6], 6'h0}, 4));
+          default: void'(snoop(a, SN_READ_SHARED, 0));
+        endcase
+      end
+      cycles(1 + int'(rnd() % 6));
+    end
+  endtask
+
+  task automatic test_reset_reg();
+    bit [31:0] v;
+    bit [1:0] resp;
+    bit ok;
+    background_stop = 0;
+    fork
+      background_traffic(1100);
+      begin
+        // a read cut by the reset, then a read in the first cycle after it
+        csr_write(R_CONTROL, 32'h0);
+        csr_expect(R_CONTROL, 32'h7, 32'h0, "CONTROL written");
+        fork
+          csr_access(0, R_CNT_READ_MISS, 0, v, resp, ok);
+          begin
+            cycles(3);
+            reg_reset_pulse(12);
+          end
+        join
+        csr_expect(R_CONTROL, 32'h7, 32'h7, "CONTROL in the first access after the register reset");
+        csr_expect(R_ERR_STATUS, 32'hf, 32'h0, "ERR_STATUS after the register reset");
+        csr_expect(R_ERR_INJECT, 32'h37, 32'h0, "ERR_INJECT after the register reset");
+        check_config();
+
+        // a write cut by the reset
+        fork
+          csr_access(1, R_CONTROL, 32'h0, v, resp, ok);
+          begin
+            cycles(1);
+            reg_reset_pulse(6);
+          end
+        join
+        csr_expect(R_CONTROL, 32'h7, 32'h7, "CONTROL after a write cut by the register reset");
+        cycles(2000);
+
+        // the core runs on the reset values: an interconnect error interrupts
+        err_line[make_addr(1120, 50, 2) >> 6] = 1;
+        void'(read_burst(2, make_addr(1120, 50, 2), 4));
+        cycles(ace_latency + 100);
+        check_error(3, -1, -1, 3, "interconnect error after the register reset");
+        clear_errors();
+        err_line.delete();
+        background_stop = 1;
+      end
+    join
+    wait_idle(10000, "register reset");
+  endtask
+
+  // Random traffic over a small set of lines with snoops and agent writes
+  task automatic test_random();
+    int n_ops;
+    int p;
+    int r;
+    int beats;
+    int room;
+    bit [39:0] a;
+    bit [3:0] kinds [8];
+    kinds = '{SN_READ_ONCE, SN_READ_SHARED, SN_READ_CLEAN, SN_READ_NSD, SN_CLEAN_SHARED,
+              SN_READ_UNIQUE, SN_CLEAN_INVALID, SN_MAKE_INVALID};
+
+    if (seed % 2 == 0) begin
+      for (int i = 0; i < 4; i++) begin
+        rready_pct[i] = 60;
+        bready_pct[i] = 70;
+        valid_pct[i] = 70;
+      end
+      arready_pct = 60;
+      awready_pct = 70;
+      wready_pct = 60;
+      crready_pct = 70;
+      cdready_pct = 60;
+      pass_dirty_pct = 40;
+      ace_jitter = 300;
+      ace_latency = 20;
+      snoop_max_out = 4;
+    end else begin
+      pass_dirty_pct = 10;
+      ace_jitter = 60;
+      ace_latency = 120;
+      snoop_max_out = 2;
+    end
+    err_line[make_addr(1210, 5, 0) >> 6] = 1;
+    err_line[make_addr(1210, 5, 1) >> 6] = 1;
+
+    n_ops = 1500;
+    for (int i = 0; i < n_ops; i++) begin
+      p = int'(rnd() % 4);
+      a = make_addr(1200 + int'(rnd() % 6), (rnd() % 2) ? 5 : 9, int'(rnd() % 4), int'(rnd() % 4));
+      room = (4 - int'(a[7:6])) * 4 - int'(a[5:4]);
+      beats = 1 + int'(rnd() % (room < 16 ? room : 16));
+      r = int'(rnd() % 100);
+      if (r < 34)
+        void'(read_burst(p, a, beats, 6'(rnd())));
+      else if (r < 52)
+        void'(write_burst(p, a, beats, 1, 16'hffff, 6'(rnd())));
+      else if (r < 66)
+        void'(write_burst(p, {a[39:6], 6'h0}, 4 * (1 + int'(rnd() % (4 - int'(a[7:6])))), 0,
+                          16'hffff, 6'(rnd())));
+      else if (r < 84)
+        void'(snoop(a, kinds[rnd() % 8], chance(60)));
+      else if (r < 86)
+        void'(read_burst(p, a, 2, 6'(rnd()), 3'd4, 2'b00));
+      else if (r < 88)
+        void'(write_burst(p, {a[39:6], 6'h0}, 2, 0, 16'hffff, 6'(rnd()), 3'd2, 2'b01));
+      else if (r < 90)
+        void'(read_burst(p, make_addr(1210, 5, int'(rnd() % 2)), 4));
+      else if (r < 91)
+        void'(write_burst(p, make_addr(1210, 5, int'(rnd() % 2)), 1, 1));
+      if (i == n_ops / 3 || i == 2 * n_ops / 3) begin
+        csr_write(R_FLUSH, 1);
+        wait_flush(20000);
+      end
+      while (rd_issued[p] - rd_done[p] > 12 || wr_issued[p] - wr_done[p] > 12)
+        @(posedge clk);
+      cycles(int'(rnd() % 4));
+    end
+    wait_idle(40000, "random traffic");
+
+    // every line once more, read and snooped
+    for (int t = 0; t < 6; t++)
+      for (int s = 0; s < 2; s++)
+        for (int b = 0; b < 4; b++) begin
+          a = make_addr(1200 + t, s == 0 ? 5 : 9, b);
+          void'(read_burst(b, a, 4));
+          void'(snoop(a, kinds[rnd() % 5]));
+        end
+    wait_idle(20000, "random traffic check");
+    err_line.delete();
+  endtask
+
+  // Run
+  string test_name = "workload";
+  int seed = 1;
+
+  task automatic start_block();
+    rst_n = 0;
+    rst_reg_n = 0;
+    cycles(16);
+    @(negedge clk);
+    rst_n = 1;
+    rst_reg_n = 1;
+    wait_core_ready(200);
+    check_config();
+    csr_expect(R_CONTROL, 32'h7, 32'h7, "CONTROL after reset");
+    csr_expect(R_ERR_STATUS, 32'hf, 32'h0, "ERR_STATUS after reset");
+  endtask
+
+  task automatic finish_run();
+    wait_idle(30000, "end of run");
+    cycles(20);
+    finishing = 1;
+    $display("run %s: %0d cycles, %0d beats and %0d snoop lines checked, %0d ReadUnique, %0d MakeUnique, %0d WriteBack",
+             test_name, now, checked_beats, checked_snoops, ru_count, mu_count, wb_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed", errors);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      seed_rng(seed);
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    start_block();
+    case (test_name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "order": test_order();
+      "snoop": test_snoop();
+      "hang": test_hang();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

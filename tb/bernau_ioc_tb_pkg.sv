@@ -1,0 +1,244 @@
+// BERNAU-IOC testbench shared state
+`timescale 1ns/1ps
+
+package bernau_ioc_tb_pkg;
+
+  import bernau_ioc_model_pkg::*;
+
+  // Random numbers of the bench
+  bit [63:0] rng_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic void seed_rng(int seed);
+    rng_state = 64'h2545_f491_4f6c_dd1d ^ {32'h9e37_79b9, seed[31:0]};
+    if (rng_state == 0)
+      rng_state = 1;
+  endfunction
+
+  function automatic bit [31:0] rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd_range(int lo, int hi);
+    if (hi <= lo)
+      return lo;
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int pct);
+    if (pct >= 100)
+      return 1;
+    if (pct <= 0)
+      return 0;
+    return (rnd() % 100) < pct;
+  endfunction
+
+  // NoC commands
+  typedef struct {
+    int        tag;
+    bit [5:0]  id;
+    bit [39:0] addr;
+    bit [7:0]  len;
+    bit [2:0]  size;
+    bit [1:0]  burst;
+    bit        lock;
+    bit        nocheck;
+    bit [1:0]  resp;
+    longint    last_seq;
+  } burst_t;
+
+  typedef struct {
+    bit [127:0] data;
+    bit [15:0]  strb;
+    bit         last;
+    bit [39:0]  addr;
+    longint     seq;
+    bit         record;
+  } wbeat_t;
+
+  burst_t ar_q [4][$];
+  burst_t aw_q [4][$];
+  wbeat_t w_q [4][$];
+
+  // Port behaviour
+  int rready_pct [4] = '{100, 100, 100, 100};
+  bit rready_hold [4] = '{0, 0, 0, 0};
+  int bready_pct [4] = '{100, 100, 100, 100};
+  int valid_pct [4] = '{100, 100, 100, 100};
+  int max_rd_out [4] = '{32, 32, 32, 32};
+  int max_wr_out [4] = '{32, 32, 32, 32};
+
+  // Port results
+  int rd_issued [4] = '{0, 0, 0, 0};
+  int rd_done [4] = '{0, 0, 0, 0};
+  int wr_issued [4] = '{0, 0, 0, 0};
+  int wr_done [4] = '{0, 0, 0, 0};
+  longint r_beats [4] = '{0, 0, 0, 0};
+  longint w_beats [4] = '{0, 0, 0, 0};
+  longint wseq [4] = '{0, 0, 0, 0};
+  longint start_t [int];
+  longint first_t [int];
+  longint done_t [int];
+  bit [1:0] resp_of [int];
+  int next_tag = 1;
+  int lat_count [4][4];
+  int lat_worst [4][4];
+
+  // Hit beats that the bench's own error injection may corrupt
+  bit nocheck_next = 0;
+
+  // Interconnect model settings
+  int ace_latency = 220;
+  int ace_jitter = 0;
+  bit ace_hold = 0;
+  bit hold_line [bit [33:0]];
+  bit err_line [bit [33:0]];
+  int pass_dirty_pct = 0;
+  int b_delay_min = 8;
+  int b_delay_max = 24;
+  int arready_pct = 100;
+  int awready_pct = 100;
+  int wready_pct = 100;
+  int crready_pct = 100;
+  int cdready_pct = 100;
+  int snoop_max_out = 1;
+
+  // Snoop the line in the cycle after RACK (reads that race a polling core)
+  bit snoop_after_rack = 0;
+  bit [3:0] snoop_after_rack_kind = SN_READ_UNIQUE;
+
+  // Snoop a line when its WriteBack address is accepted
+  bit snoop_on_wb = 0;
+  bit [3:0] snoop_on_wb_kind = SN_READ_ONCE;
+  int snoop_on_wb_b_delay = 60;
+
+  typedef struct {
+    bit [39:0] addr;
+    bit [3:0]  snoop;
+    bit        agent_write;
+    int        tag;
+  } snoop_t;
+
+  snoop_t snoop_q [$];
+  bit [4:0] snoop_cr [int];
+  int snoop_mask [int];
+
+  // Interconnect model results
+  longint ru_count = 0;
+  longint mu_count = 0;
+  longint wb_count = 0;
+  longint fill_beats = 0;
+  longint fill_first_t = -1;
+  longint fill_last_t = -1;
+  longint rack_t [bit [33:0]];
+  longint ar_t [bit [33:0]];
+  int wb_snoop_tags [$];
+  longint b_to_wb [bit [33:0]];
+  int ace_ar_out = 0;
+  int ace_wb_out = 0;
+  int ace_snoop_out = 0;
+  int ace_aw_waiting = 0;
+  bit lock_next = 0;
+
+  // Command helpers
+  function automatic int new_tag();
+    next_tag = next_tag + 1;
+    return next_tag;
+  endfunction
+
+  function automatic bit [127:0] write_data(int port, longint seq, bit [39:0] addr);
+    bit [127:0] d;
+    for (int w = 0; w < 4; w++)
+      d[w*32 +: 32] = mix32({port[1:0], seq[21:0], w[1:0], 6'h2a}) ^ mix32(addr[35:4]);
+    return d;
+  endfunction
+
+  function automatic bit supported(bit [2:0] size, bit [1:0] burst);
+    return size == 3'd4 && burst == 2'b01;
+  endfunction
+
+  function automatic bit line_error(bit [39:0] addr);
+    return err_line.exists(addr[39:6]);
+  endfunction
+
+  function automatic int read_burst(int port, bit [39:0] addr, int beats, bit [5:0] id = 0,
+                                    bit [2:0] size = 3'd4, bit [1:0] burst = 2'b01);
+    burst_t b;
+    b.tag = new_tag();
+    b.id = id;
+    b.addr = addr;
+    b.len = 8'(beats - 1);
+    b.size = size;
+    b.burst = burst;
+    b.lock = lock_next;
+    b.nocheck = nocheck_next;
+    b.resp = supported(size, burst) ? 2'b00 : 2'b10;
+    b.last_seq = 0;
+    ar_q[port].push_back(b);
+    rd_issued[port] = rd_issued[port] + 1;
+    return b.tag;
+  endfunction
+
+  // Strobe modes: 0 every byte, 1 random bytes, 2 the given mask
+  function automatic int write_burst(int port, bit [39:0] addr, int beats, int strb_mode = 0,
+                                     bit [15:0] strb_given = 16'hffff, bit [5:0] id = 0,
+                                     bit [2:0] size = 3'd4, bit [1:0] burst = 2'b01);
+    burst_t b;
+    wbeat_t w;
+    bit ok;
+    b.tag = new_tag();
+    b.id = id;
+    b.addr = addr;
+    b.len = 8'(beats - 1);
+    b.size = size;
+    b.burst = burst;
+    b.lock = lock_next;
+    b.nocheck = 0;
+    b.resp = 2'b00;
+    ok = supported(size, burst);
+    for (int i = 0; i < beats; i++) begin
+      w.addr = addr + 40'(i * 16);
+      wseq[port] = wseq[port] + 1;
+      w.seq = wseq[port];
+      w.data = write_data(port, w.seq, w.addr);
+      case (strb_mode)
+        0: w.strb = 16'hffff;
+        1: w.strb = 16'(rnd()) | 16'(1 << (rnd() % 16));
+        default: w.strb = strb_given;
+      endcase
+      w.last = (i == beats - 1);
+      w.record = ok && !line_error(w.addr);
+      if (!w.record)
+        b.resp = 2'b10;
+      w_q[port].push_back(w);
+    end
+    b.last_seq = wseq[port];
+    aw_q[port].push_back(b);
+    wr_issued[port] = wr_issued[port] + 1;
+    return b.tag;
+  endfunction
+
+  function automatic int snoop(bit [39:0] addr, bit [3:0] kind, bit agent_write = 0);
+    snoop_t s;
+    s.addr = {addr[39:6], 6'h0};
+    s.snoop = kind;
+    s.agent_write = agent_write;
+    s.tag = new_tag();
+    snoop_q.push_back(s);
+    return s.tag;
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++)
+      if (rd_done[p] != rd_issued[p] || wr_done[p] != wr_issued[p])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit ace_idle();
+    return ace_ar_out == 0 && ace_wb_out == 0 && ace_snoop_out == 0 && snoop_q.size() == 0;
+  endfunction
+
+endpackage
