@@ -205,14 +205,13 @@ module ioc_port #(
   reg  [5:0]  burst_id [0:BURST_DEPTH-1];
   reg  [BURST_DEPTH-1:0] burst_error;
   reg  [BURST_DEPTH-1:0] burst_complete;
-  reg  [5:0]  burst_pending [0:BURST_DEPTH-1];
   reg  [5:0]  burst_head;
   reg  [5:0]  burst_tail;
   reg  [4:0]  burst_present;
 
   reg  [4:0]  held_burst [0:HELD_DEPTH-1];
-  reg  [4:0]  held_head;
-  reg  [4:0]  held_tail;
+  reg  [5:0]  held_head;
+  reg  [5:0]  held_tail;
 
   wire [18*ORDER_DEPTH-1:0] order_words;
   reg  [5:0]  order_head;
@@ -238,6 +237,9 @@ module ioc_port #(
   reg         queue_read;
   reg         queue_write;
   reg  [1:0]  queue_count;
+
+  // Oldest hit beat moving to the R register, used ahead of its logic below
+  wire        slot_to_read;
 
   // Request handshake
 
@@ -269,8 +271,13 @@ module ioc_port #(
   wire        read_outcome_known = read_known || read_outcome_valid;
   wire        read_outcome_refused = read_known ? read_refused : (read_outcome_result == RESULT_REFUSED);
   wire        read_settled = read_active && read_done_sending && read_outcome_known;
-  wire        read_can_start = !read_active || (read_settled && !read_outcome_refused);
-  wire        read_must_replay = read_settled && read_outcome_refused;
+
+  // Assume the last beat in the request register goes now, because a new piece
+  // enters only when the register frees; this keeps req_ready out of the choice
+  wire        read_sent_assumed = read_sent || (req_valid && req_last && !req_write);
+  wire        read_settled_assumed = read_active && read_sent_assumed && read_outcome_known;
+  wire        read_can_start = !read_active || (read_settled_assumed && !read_outcome_refused);
+  wire        read_must_replay = read_settled_assumed && read_outcome_refused;
   wire [5:0]  order_count = order_tail - order_head;
   wire        order_room = order_count <= ORDER_DEPTH - 2;
   wire        read_slots_room = slot_free >= read_source_beats || (slot_to_read && slot_free + 4'd1 >= read_source_beats);
@@ -298,8 +305,10 @@ module ioc_port #(
   wire        write_outcome_known = write_known || write_outcome_valid;
   wire        write_outcome_refused = write_known ? write_refused : (write_outcome_result == RESULT_REFUSED);
   wire        write_settled = write_active && write_done_sending && write_outcome_known;
-  wire        write_can_start = !write_active || (write_settled && !write_outcome_refused);
-  wire        write_must_replay = write_settled && write_outcome_refused;
+  wire        write_sent_assumed = write_sent || (req_valid && req_last && req_write);
+  wire        write_settled_assumed = write_active && write_sent_assumed && write_outcome_known;
+  wire        write_can_start = !write_active || (write_settled_assumed && !write_outcome_refused);
+  wire        write_must_replay = write_settled_assumed && write_outcome_refused;
   wire        write_settle_keep = write_settled && !write_outcome_refused;
   wire        active_buffer = !present_buffer;
   wire        piece_completing = fill_completes && fill_buffer == present_buffer && fill_beat != 2'b00 && fill_supported;
@@ -346,7 +355,7 @@ module ioc_port #(
   wire        slot_arriving = rsp_valid && rsp_slot == slot_head;
   wire        slot_ready = slot_valid[slot_head] || slot_arriving;
   wire        miss_to_read = read_advance && (queue_count != 2'd0 || land_valid);
-  wire        slot_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_SLOT && slot_ready;
+  assign      slot_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_SLOT && slot_ready;
   wire        error_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_ERROR;
   wire        slot_direct = slot_to_read && !slot_valid[slot_head];
   wire        queue_pop = read_advance && queue_count != 2'd0;
@@ -359,11 +368,15 @@ module ioc_port #(
   // Burst bookkeeping for B
 
   wire [4:0]  burst_head_index = burst_head[4:0];
-  wire        burst_send = burst_count != 6'd0 && burst_complete[burst_head_index] && burst_pending[burst_head_index] == 6'd0;
+  wire        held_empty = held_head == held_tail;
+  wire [4:0]  commit_burst = held_burst[held_head[4:0]];
+
+  // Held pieces commit in order, so the head burst is done once the oldest
+  // uncommitted held piece belongs to a later burst
+  wire        burst_send = burst_count != 6'd0 && burst_complete[burst_head_index] && (held_empty || commit_burst != burst_head_index);
   wire        write_advance = !s_bvalid || s_bready;
   wire        burst_pop = burst_send && write_advance;
   wire        held_push = write_arrival && write_outcome_result == RESULT_ENTRY;
-  wire [4:0]  commit_burst = held_burst[held_head];
   wire        burst_close = (write_settle_keep && piece_last[active_buffer]) || (write_error_take && piece_last[present_buffer]);
 
   // Next-cycle values for the ready outputs
@@ -886,13 +899,10 @@ module ioc_port #(
       burst_head <= 6'b0;
       burst_tail <= 6'b0;
       burst_present <= 5'b0;
-      held_head <= 5'b0;
-      held_tail <= 5'b0;
+      held_head <= 6'b0;
+      held_tail <= 6'b0;
       burst_complete <= {BURST_DEPTH{1'b0}};
       burst_error <= {BURST_DEPTH{1'b0}};
-      for (index = 0; index < BURST_DEPTH; index = index + 1) begin
-        burst_pending[index] <= 6'b0;
-      end
     end else begin
       if (fill_load) begin
         burst_tail <= burst_tail + 6'd1;
@@ -904,16 +914,15 @@ module ioc_port #(
         burst_present <= burst_present + 5'd1;
       end
       if (held_push) begin
-        held_tail <= held_tail + 5'd1;
+        held_tail <= held_tail + 6'd1;
       end
       if (commit_valid) begin
-        held_head <= held_head + 5'd1;
+        held_head <= held_head + 6'd1;
       end
       for (index = 0; index < BURST_DEPTH; index = index + 1) begin
         if (fill_load && burst_tail[4:0] == index[4:0]) begin
           burst_complete[index] <= 1'b0;
           burst_error[index] <= !write_burst_supported;
-          burst_pending[index] <= 6'b0;
         end else begin
           if (burst_close && burst_present == index[4:0]) begin
             burst_complete[index] <= 1'b1;
@@ -921,9 +930,6 @@ module ioc_port #(
           if (commit_valid && commit_error && commit_burst == index[4:0]) begin
             burst_error[index] <= 1'b1;
           end
-          burst_pending[index] <= burst_pending[index]
-                                + {5'b0, held_push && burst_present == index[4:0]}
-                                - {5'b0, commit_valid && commit_burst == index[4:0]};
         end
       end
     end
@@ -934,7 +940,7 @@ module ioc_port #(
       burst_id[burst_tail[4:0]] <= write_burst_id;
     end
     if (held_push) begin
-      held_burst[held_tail] <= burst_present;
+      held_burst[held_tail[4:0]] <= burst_present;
     end
   end
 

@@ -122,16 +122,28 @@ module ioc_req_xbar (
       end
 
       always @(posedge clk) begin
-        if (|granted) begin
+        if (rst) begin
+          out_port <= 2'b0;
+          out_write <= 1'b0;
+          out_first <= 1'b0;
+          out_last <= 1'b0;
+          out_full_line <= 1'b0;
+          out_slot <= 3'b0;
+        end else if (|granted) begin
           out_port <= next_port;
           out_write <= next_write;
           out_first <= next_first;
           out_last <= next_last;
+          out_full_line <= next_full_line;
+          out_slot <= next_slot;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (|granted) begin
           out_addr <= next_addr;
           out_wdata <= next_wdata;
           out_wstrb <= next_wstrb;
-          out_full_line <= next_full_line;
-          out_slot <= next_slot;
         end
       end
 
