@@ -1,0 +1,922 @@
+// Cache bank
+
+module ioc_bank #(
+    parameter BANK = 0,
+    parameter ENTRIES = 17
+) (
+    input              clk,
+    input              rst,
+    input              scan_en,
+    output reg         ready,
+
+    // request beat from the crossbar
+    input              req_valid,
+    output reg         req_ready,
+    input  [1:0]       req_port,
+    input              req_write,
+    input              req_first,
+    input              req_last,
+    input  [39:4]      req_addr,
+    input  [127:0]     req_wdata,
+    input  [15:0]      req_wstrb,
+    input              req_full_line,
+    input  [2:0]       req_slot,
+
+    // piece outcome
+    output reg         out_valid,
+    output reg [1:0]   out_port,
+    output reg         out_write,
+    output reg [1:0]   out_result,
+    output reg [4:0]   out_entry,
+
+    // hit read data
+    output reg         rsp_valid,
+    output reg [1:0]   rsp_port,
+    output reg [2:0]   rsp_slot,
+    output [127:0]     rsp_data,
+
+    // entry offers and tracker state
+    input              offer_valid,
+    input  [4:0]       offer_entry,
+    input              reserve_offer,
+    input  [3:0]       port_write_busy,
+    input              wb_free,
+    input              snoop_active,
+    input  [5:0]       snoop_set,
+
+    // allocation record
+    output reg         alloc_valid,
+    output reg         alloc_reserve,
+    output reg [4:0]   alloc_entry,
+    output reg [39:6]  alloc_addr,
+    output reg [1:0]   alloc_way,
+    output reg [1:0]   alloc_port,
+    output reg         alloc_write,
+    output reg         alloc_full_line,
+    output reg         alloc_owned,
+    output reg         alloc_dirty,
+    output reg         evict_valid,
+    output reg [39:6]  evict_addr,
+    output reg [1:0]   evict_way,
+    output reg         evict_flush,
+
+    // posted write beats
+    output reg         post_valid,
+    output reg [4:0]   post_entry,
+    output reg [1:0]   post_quarter,
+    output reg         post_last,
+    output [127:0]     post_data,
+    output [15:0]      post_strobe,
+
+    // commands from the tracker
+    input              cmd_valid,
+    output reg         cmd_accept,
+    input  [2:0]       cmd_type,
+    input  [4:0]       cmd_entry,
+    input  [5:0]       cmd_set,
+    input  [1:0]       cmd_way,
+    input  [25:0]      cmd_tag,
+    input              cmd_dirty,
+    input              cmd_release,
+    input              cmd_invalidate,
+    input              cmd_nodata,
+    input  [255:0]     cmd_data,
+    input  [31:0]      cmd_mask,
+    output reg         cmd_done,
+    output reg [4:0]   done_entry,
+    output reg         snoop_done,
+    output reg         snoop_hit,
+    output reg         snoop_dirty,
+    output reg         line_valid,
+    output reg         line_half,
+    output reg         line_for_snoop,
+    output [255:0]     line_data,
+
+    // flush walk
+    input              flush_start,
+    output reg         flush_busy,
+
+    // error injection and reporting
+    input              inject_parity,
+    input              inject_hit,
+    input              inject_victim,
+    output reg         inject_parity_ack,
+    output reg         inject_hit_ack,
+    output reg         inject_victim_ack,
+    output reg         err_valid,
+    output reg [1:0]   err_kind,
+    output reg [5:0]   err_set,
+    output reg [1:0]   err_way
+);
+
+    localparam integer RESERVE_INDEX = ENTRIES - 1;
+    localparam [4:0] RESERVE = RESERVE_INDEX[4:0];
+    localparam [1:0] BANK_INDEX = BANK;
+
+    localparam [2:0] CMD_FILL       = 3'd0;
+    localparam [2:0] CMD_COMMIT     = 3'd1;
+    localparam [2:0] CMD_READ       = 3'd2;
+    localparam [2:0] CMD_SNOOP      = 3'd3;
+    localparam [2:0] CMD_INVALIDATE = 3'd4;
+
+    localparam [3:0] OP_NONE   = 4'd0;
+    localparam [3:0] OP_PORT   = 4'd1;
+    localparam [3:0] OP_FILL0  = 4'd2;
+    localparam [3:0] OP_FILL1  = 4'd3;
+    localparam [3:0] OP_MERGE0 = 4'd4;
+    localparam [3:0] OP_MERGE1 = 4'd5;
+    localparam [3:0] OP_COMMIT = 4'd6;
+    localparam [3:0] OP_READ0  = 4'd7;
+    localparam [3:0] OP_READ1  = 4'd8;
+    localparam [3:0] OP_SNOOP  = 4'd9;
+    localparam [3:0] OP_SNOOP1 = 4'd10;
+    localparam [3:0] OP_INVAL  = 4'd11;
+    localparam [3:0] OP_WALK   = 4'd12;
+
+    localparam [1:0] STATE_INVALID = 2'd0;
+    localparam [1:0] STATE_CLEAN   = 2'd1;
+    localparam [1:0] STATE_DIRTY   = 2'd2;
+    localparam [1:0] STATE_PENDING = 2'd3;
+
+    localparam [1:0] RESULT_HIT    = 2'd0;
+    localparam [1:0] RESULT_ENTRY  = 2'd1;
+    localparam [1:0] RESULT_REFUSE = 2'd2;
+
+    integer entry_index;
+
+    // tag invalidation after reset
+    reg         init_active;
+    reg [5:0]   init_set;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            init_active <= 1'b1;
+            init_set <= 6'd0;
+            ready <= 1'b0;
+        end else if (init_active) begin
+            init_set <= init_set + 6'd1;
+            if (init_set == 6'd63) begin
+                init_active <= 1'b0;
+                ready <= 1'b1;
+            end
+        end
+    end
+
+    // select stage state
+    reg         take_command;
+    reg         take_walk;
+    reg         sequence_valid;
+    reg [3:0]   sequence_op;
+    reg         piece_open;
+
+    // tag stage registers
+    reg [3:0]   t_op;
+    reg [1:0]   t_port;
+    reg         t_write;
+    reg         t_first;
+    reg         t_last;
+    reg [39:4]  t_addr;
+    reg [127:0] t_wdata;
+    reg [15:0]  t_wstrb;
+    reg         t_full_line;
+    reg [2:0]   t_slot;
+    reg [4:0]   t_entry;
+    reg [5:0]   t_set;
+    reg [1:0]   t_way;
+    reg [25:0]  t_tag;
+    reg         t_dirty;
+    reg         t_release;
+    reg         t_invalidate;
+    reg         t_nodata;
+
+    // walker position
+    reg         walk_active;
+    reg [5:0]   walk_set;
+    reg [1:0]   walk_way;
+
+    // pick the operation of the select stage
+    wire        select_port = req_ready & req_valid;
+    reg  [3:0]  s_op;
+    reg  [3:0]  command_first_op;
+
+    always @(*) begin
+        case (cmd_type)
+            CMD_FILL:       command_first_op = OP_FILL0;
+            CMD_COMMIT:     command_first_op = OP_MERGE0;
+            CMD_READ:       command_first_op = OP_READ0;
+            CMD_SNOOP:      command_first_op = OP_SNOOP;
+            CMD_INVALIDATE: command_first_op = OP_INVAL;
+            default:        command_first_op = OP_INVAL;
+        endcase
+    end
+
+    always @(*) begin
+        if (init_active) begin
+            s_op = OP_NONE;
+        end else if (sequence_valid) begin
+            s_op = sequence_op;
+        end else if (take_command) begin
+            s_op = command_first_op;
+        end else if (take_walk) begin
+            s_op = OP_WALK;
+        end else if (select_port) begin
+            s_op = OP_PORT;
+        end else begin
+            s_op = OP_NONE;
+        end
+    end
+
+    wire        s_valid = (s_op != OP_NONE);
+    wire        s_from_command = ~sequence_valid & take_command;
+    wire        s_from_walk = ~sequence_valid & ~take_command & take_walk;
+    wire        s_from_port = (s_op == OP_PORT);
+    wire [5:0]  s_set = s_from_port ? req_addr[13:8] : (s_from_command ? cmd_set : (s_from_walk ? walk_set : t_set));
+    wire        s_tag_read = (s_op == OP_PORT) | (s_op == OP_SNOOP) | (s_op == OP_WALK);
+
+    // plan the next select stage
+    reg  [3:0]  next_sequence_op;
+    reg         next_sequence_valid;
+
+    always @(*) begin
+        next_sequence_valid = 1'b1;
+        case (s_op)
+            OP_FILL0:  next_sequence_op = OP_FILL1;
+            OP_MERGE0: next_sequence_op = OP_MERGE1;
+            OP_MERGE1: next_sequence_op = OP_COMMIT;
+            OP_READ0:  next_sequence_op = OP_READ1;
+            OP_SNOOP:  next_sequence_op = OP_SNOOP1;
+            default: begin
+                next_sequence_op = OP_NONE;
+                next_sequence_valid = 1'b0;
+            end
+        endcase
+    end
+
+    wire        hold_next = select_port & req_write & ~(&req_wstrb);
+    wire        piece_open_next = select_port ? ~req_last : piece_open;
+    wire        busy_next = hold_next | next_sequence_valid;
+    wire        walk_blocked = snoop_active & (snoop_set == walk_set);
+    wire        wb_ok;
+    wire        take_command_next = ready & cmd_valid & ~take_command & ~busy_next & ~piece_open_next;
+    wire        take_walk_next = ready & walk_active & ~walk_blocked & wb_ok & ~take_walk & ~take_command_next & ~busy_next & ~piece_open_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            take_command <= 1'b0;
+            take_walk <= 1'b0;
+            sequence_valid <= 1'b0;
+            sequence_op <= OP_NONE;
+            piece_open <= 1'b0;
+            req_ready <= 1'b0;
+            cmd_accept <= 1'b0;
+            t_op <= OP_NONE;
+        end else begin
+            take_command <= take_command_next;
+            take_walk <= take_walk_next;
+            sequence_valid <= next_sequence_valid;
+            sequence_op <= next_sequence_op;
+            piece_open <= piece_open_next;
+            req_ready <= ~init_active & ~hold_next & ~next_sequence_valid & ~take_command_next & ~take_walk_next;
+            cmd_accept <= take_command_next;
+            t_op <= s_op;
+        end
+    end
+
+    // load the tag stage registers
+    wire        t_gated_clock;
+
+    ioc_clock_gate u_gate_tag_stage (
+        .clk     (clk),
+        .enable  (s_valid),
+        .scan_en (scan_en),
+        .gclk    (t_gated_clock)
+    );
+
+    always @(posedge t_gated_clock) begin
+        if (s_from_port) begin
+            t_port <= req_port;
+            t_write <= req_write;
+            t_first <= req_first;
+            t_last <= req_last;
+            t_addr <= req_addr;
+            t_wdata <= req_wdata;
+            t_wstrb <= req_wstrb;
+            t_full_line <= req_full_line;
+            t_slot <= req_slot;
+            t_set <= req_addr[13:8];
+            t_tag <= req_addr[39:14];
+        end else if (s_from_command) begin
+            t_write <= 1'b0;
+            t_first <= 1'b0;
+            t_entry <= cmd_entry;
+            t_set <= cmd_set;
+            t_way <= cmd_way;
+            t_tag <= cmd_tag;
+            t_dirty <= cmd_dirty;
+            t_release <= cmd_release;
+            t_invalidate <= cmd_invalidate;
+            t_nodata <= cmd_nodata;
+        end else if (s_from_walk) begin
+            t_write <= 1'b0;
+            t_first <= 1'b0;
+            t_set <= walk_set;
+            t_way <= walk_way;
+        end
+    end
+
+    // tag macros
+    wire [63:0] tag0_read_data;
+    wire [63:0] tag1_read_data;
+    reg         tag_write;
+    reg  [3:0]  tag_write_ways;
+    reg  [31:0] tag_write_word;
+    wire        tag0_write_enable = init_active | (tag_write & (tag_write_ways[0] | tag_write_ways[1]));
+    wire        tag1_write_enable = init_active | (tag_write & (tag_write_ways[2] | tag_write_ways[3]));
+    wire [5:0]  tag_write_set = init_active ? init_set : t_set;
+    wire [63:0] tag0_write_data = init_active ? 64'd0 : {tag_write_word, tag_write_word};
+    wire [63:0] tag1_write_data = init_active ? 64'd0 : {tag_write_word, tag_write_word};
+    wire [63:0] tag0_write_mask = init_active ? {64{1'b1}} : {{32{tag_write_ways[1]}}, {32{tag_write_ways[0]}}};
+    wire [63:0] tag1_write_mask = init_active ? {64{1'b1}} : {{32{tag_write_ways[3]}}, {32{tag_write_ways[2]}}};
+
+    ioc_tag_ram u_tag0 (
+        .clk           (clk),
+        .read_enable   (s_tag_read),
+        .read_address  (s_set),
+        .read_data     (tag0_read_data),
+        .write_enable  (tag0_write_enable),
+        .write_address (tag_write_set),
+        .write_data    (tag0_write_data),
+        .write_mask    (tag0_write_mask)
+    );
+
+    ioc_tag_ram u_tag1 (
+        .clk           (clk),
+        .read_enable   (s_tag_read),
+        .read_address  (s_set),
+        .read_data     (tag1_read_data),
+        .write_enable  (tag1_write_enable),
+        .write_address (tag_write_set),
+        .write_data    (tag1_write_data),
+        .write_mask    (tag1_write_mask)
+    );
+
+    // forward the word written last cycle, since the macro returns the old one
+    reg         bypass_valid;
+    reg  [5:0]  bypass_set;
+    reg  [3:0]  bypass_ways;
+    reg  [31:0] bypass_word;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bypass_valid <= 1'b0;
+        end else begin
+            bypass_valid <= tag_write & ~init_active;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tag_write) begin
+            bypass_set <= t_set;
+            bypass_ways <= tag_write_ways;
+            bypass_word <= tag_write_word;
+        end
+    end
+
+    wire        bypass_hit = bypass_valid & (bypass_set == t_set);
+    wire [31:0] way_word0 = (bypass_hit & bypass_ways[0]) ? bypass_word : tag0_read_data[31:0];
+    wire [31:0] way_word1 = (bypass_hit & bypass_ways[1]) ? bypass_word : tag0_read_data[63:32];
+    wire [31:0] way_word2 = (bypass_hit & bypass_ways[2]) ? bypass_word : tag1_read_data[31:0];
+    wire [31:0] way_word3 = (bypass_hit & bypass_ways[3]) ? bypass_word : tag1_read_data[63:32];
+    wire [127:0] way_words = {way_word3, way_word2, way_word1, way_word0};
+
+    // check parity and compare the tags
+    reg  [3:0]  parity_error;
+    reg  [3:0]  way_valid;
+    reg  [3:0]  way_pending;
+    reg  [3:0]  way_dirty;
+    reg  [3:0]  tag_match;
+    integer     way_index;
+
+    always @(*) begin
+        for (way_index = 0; way_index < 4; way_index = way_index + 1) begin
+            parity_error[way_index] = ^way_words[way_index * 32 +: 29];
+            way_valid[way_index] = ~parity_error[way_index] & (way_words[way_index * 32 + 26 +: 2] == STATE_CLEAN | way_words[way_index * 32 + 26 +: 2] == STATE_DIRTY);
+            way_dirty[way_index] = ~parity_error[way_index] & (way_words[way_index * 32 + 26 +: 2] == STATE_DIRTY);
+            way_pending[way_index] = ~parity_error[way_index] & (way_words[way_index * 32 + 26 +: 2] == STATE_PENDING);
+            tag_match[way_index] = (way_words[way_index * 32 +: 26] == t_tag);
+        end
+    end
+
+    // find the ways held by entries in flight
+    reg         copy_valid [0:ENTRIES-1];
+    reg  [5:0]  copy_set [0:ENTRIES-1];
+    reg  [1:0]  copy_way [0:ENTRIES-1];
+    reg  [3:0]  in_flight;
+
+    always @(*) begin
+        in_flight = 4'd0;
+        for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin
+            if (copy_valid[entry_index] & (copy_set[entry_index] == t_set)) begin
+                in_flight[copy_way[entry_index]] = 1'b1;
+            end
+        end
+    end
+
+    // hit vector and the way it selects
+    wire [3:0]  hit_vector = way_valid & tag_match;
+    wire        hit = |hit_vector;
+    wire [1:0]  hit_way = hit_vector[0] ? 2'd0 : (hit_vector[1] ? 2'd1 : (hit_vector[2] ? 2'd2 : 2'd3));
+    wire        hit_multiple = (hit_vector[0] & hit_vector[1]) | (hit_vector[0] & hit_vector[2]) | (hit_vector[0] & hit_vector[3]) | (hit_vector[1] & hit_vector[2]) | (hit_vector[1] & hit_vector[3]) | (hit_vector[2] & hit_vector[3]);
+    wire        pending_match = |(way_pending & tag_match);
+    wire        parity_in_flight = |(parity_error & in_flight);
+    wire [1:0]  hit_state = way_words[hit_way * 32 + 26 +: 2];
+
+    // choose the victim
+    wire [1:0]  plru_way;
+    wire [3:0]  victim_candidates = ~in_flight & ~way_pending;
+    wire [3:0]  invalid_candidates = victim_candidates & ~way_valid;
+    wire        no_victim = ~(|victim_candidates);
+    wire [1:0]  lowest_candidate = victim_candidates[0] ? 2'd0 : (victim_candidates[1] ? 2'd1 : (victim_candidates[2] ? 2'd2 : 2'd3));
+    wire [1:0]  lowest_invalid = invalid_candidates[0] ? 2'd0 : (invalid_candidates[1] ? 2'd1 : (invalid_candidates[2] ? 2'd2 : 2'd3));
+    wire [1:0]  decoded_victim = (|invalid_candidates) ? lowest_invalid : (victim_candidates[plru_way] ? plru_way : lowest_candidate);
+    wire [1:0]  victim_way = inject_victim_now ? lowest_candidate : decoded_victim;
+    wire        victim_dirty = way_dirty[victim_way];
+    wire [25:0] victim_tag = way_words[victim_way * 32 +: 26];
+
+    // use each injection once, until its request is withdrawn
+    reg         parity_injected;
+    reg         hit_injected;
+    reg         victim_injected;
+    wire        inject_parity_now = inject_parity & ~parity_injected;
+    wire        inject_hit_now = inject_hit & ~hit_injected;
+    wire        inject_victim_now = inject_victim & ~victim_injected;
+
+    // take an entry: the bank's own offer, or the reserve for a port's oldest write
+    wire        offer_usable = offer_valid & ~(alloc_valid & ~alloc_reserve);
+    wire        reserve_usable = reserve_offer & ~(alloc_valid & alloc_reserve) & t_write & ~port_write_busy[t_port];
+    wire        entry_available = offer_usable | reserve_usable;
+    wire [4:0]  new_entry = offer_usable ? offer_entry : RESERVE;
+    assign      wb_ok = wb_free & ~evict_valid;
+
+    // decide the outcome of a piece at its first beat
+    wire        lookup = (t_op == OP_PORT) & t_first;
+    wire        set_blocked = snoop_active & (snoop_set == t_set);
+    wire        refuse_always = set_blocked | pending_match | parity_in_flight;
+    wire        earlier_writes = port_write_busy[t_port];
+    wire        miss_allowed = entry_available & ~no_victim & (~victim_dirty | wb_ok);
+    reg  [1:0]  lookup_result;
+    reg         lookup_owned;
+
+    always @(*) begin
+        lookup_owned = 1'b0;
+        if (refuse_always) begin
+            lookup_result = RESULT_REFUSE;
+        end else if (hit) begin
+            if (~t_write | ~earlier_writes) begin
+                lookup_result = RESULT_HIT;
+            end else if (entry_available) begin
+                lookup_result = RESULT_ENTRY;
+                lookup_owned = 1'b1;
+            end else begin
+                lookup_result = RESULT_REFUSE;
+            end
+        end else if (miss_allowed) begin
+            lookup_result = RESULT_ENTRY;
+        end else begin
+            lookup_result = RESULT_REFUSE;
+        end
+    end
+
+    // remember the first beat's outcome for the rest of the piece
+    reg  [1:0]  piece_result;
+    reg  [1:0]  piece_way;
+    reg  [4:0]  piece_entry;
+
+    always @(posedge clk) begin
+        if (lookup) begin
+            piece_result <= lookup_result;
+            piece_way <= hit_way;
+            piece_entry <= new_entry;
+        end
+    end
+
+    wire        beat_port = (t_op == OP_PORT);
+    wire [1:0]  beat_result = t_first ? lookup_result : piece_result;
+    wire [1:0]  beat_way = t_first ? hit_way : piece_way;
+    wire [4:0]  beat_entry = t_first ? new_entry : piece_entry;
+    wire        beat_read_hit = beat_port & ~t_write & (beat_result == RESULT_HIT);
+    wire        beat_write_hit = beat_port & t_write & (beat_result == RESULT_HIT);
+    wire        beat_post = beat_port & t_write & (beat_result == RESULT_ENTRY);
+    wire        beat_full = &t_wstrb;
+    wire [1:0]  beat_quarter = t_addr[5:4];
+
+    // look up a snoop
+    wire        snoop_lookup = (t_op == OP_SNOOP);
+    wire [3:0]  snoop_vector = way_valid & tag_match;
+    wire        snoop_found = |snoop_vector;
+    wire [1:0]  snoop_way = snoop_vector[0] ? 2'd0 : (snoop_vector[1] ? 2'd1 : (snoop_vector[2] ? 2'd2 : 2'd3));
+    wire        snoop_found_dirty = way_dirty[snoop_way];
+    wire        snoop_read = snoop_found & snoop_found_dirty & ~t_nodata;
+    reg  [1:0]  snoop_read_way;
+    reg         snoop_read_second;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            snoop_read_second <= 1'b0;
+        end else if (snoop_lookup) begin
+            snoop_read_second <= snoop_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (snoop_lookup) begin
+            snoop_read_way <= snoop_way;
+        end
+    end
+
+    // visit one way of the flush walk
+    wire        walk_step = (t_op == OP_WALK);
+    wire [1:0]  walk_state = way_words[t_way * 32 + 26 +: 2];
+    wire [25:0] walk_tag = way_words[t_way * 32 +: 26];
+    wire        walk_parity = parity_error[t_way];
+    wire        walk_in_flight = in_flight[t_way];
+    wire        walk_dirty = ~walk_parity & (walk_state == STATE_DIRTY);
+    wire        walk_clean = ~walk_parity & (walk_state == STATE_CLEAN);
+    wire        walk_evict = walk_step & ~set_blocked & ~walk_in_flight & walk_dirty & wb_ok;
+    wire        walk_drop = walk_step & ~set_blocked & ~walk_in_flight & (walk_clean | walk_parity);
+    wire        walk_advance = walk_step & ~set_blocked & (walk_in_flight | ~walk_dirty | wb_ok);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walk_active <= 1'b0;
+            walk_set <= 6'd0;
+            walk_way <= 2'd0;
+            flush_busy <= 1'b0;
+        end else begin
+            if (flush_start & ~walk_active) begin
+                walk_active <= 1'b1;
+                walk_set <= 6'd0;
+                walk_way <= 2'd0;
+            end else if (walk_advance) begin
+                {walk_set, walk_way} <= {walk_set, walk_way} + 8'd1;
+                if (walk_set == 6'd63 & walk_way == 2'd3) begin
+                    walk_active <= 1'b0;
+                end
+            end
+            flush_busy <= walk_active | (flush_start & ~walk_active);
+        end
+    end
+
+    // tag word to write at the end of the tag stage
+    wire        lookup_allocate = lookup & (lookup_result == RESULT_ENTRY);
+    wire        lookup_miss = lookup_allocate & ~lookup_owned;
+    wire        lookup_dirty = lookup & t_write & (lookup_result == RESULT_HIT) & (hit_state == STATE_CLEAN);
+    wire [1:0]  lookup_way = lookup_owned ? hit_way : victim_way;
+    reg  [1:0]  write_state;
+    reg  [25:0] write_tag;
+
+    always @(*) begin
+        tag_write = 1'b0;
+        tag_write_ways = 4'd0;
+        write_state = STATE_INVALID;
+        write_tag = t_tag;
+        if (lookup_allocate) begin
+            tag_write = 1'b1;
+            tag_write_ways[lookup_way] = 1'b1;
+            write_state = STATE_PENDING;
+        end else if (lookup_dirty) begin
+            tag_write = 1'b1;
+            tag_write_ways[hit_way] = 1'b1;
+            write_state = STATE_DIRTY;
+        end else if (t_op == OP_FILL1 & t_release) begin
+            tag_write = 1'b1;
+            tag_write_ways[t_way] = 1'b1;
+            write_state = t_dirty ? STATE_DIRTY : STATE_CLEAN;
+        end else if (t_op == OP_COMMIT) begin
+            tag_write = 1'b1;
+            tag_write_ways[t_way] = 1'b1;
+            write_state = STATE_DIRTY;
+        end else if ((t_op == OP_READ1 & t_invalidate) | t_op == OP_INVAL) begin
+            tag_write = 1'b1;
+            tag_write_ways[t_way] = 1'b1;
+            write_tag = 26'd0;
+        end else if (snoop_lookup & snoop_found) begin
+            tag_write = 1'b1;
+            tag_write_ways[snoop_way] = 1'b1;
+            write_tag = 26'd0;
+        end else if (walk_evict) begin
+            tag_write = 1'b1;
+            tag_write_ways[t_way] = 1'b1;
+            write_state = STATE_PENDING;
+            write_tag = walk_tag;
+        end else if (walk_drop) begin
+            tag_write = 1'b1;
+            tag_write_ways[t_way] = 1'b1;
+            write_tag = 26'd0;
+        end
+        tag_write_word = {3'b000, (^{write_state, write_tag}) ^ inject_parity_now, write_state, write_tag};
+    end
+
+    // update the pseudo-LRU on a hit or an allocation
+    wire        plru_update = lookup & ((lookup_result == RESULT_HIT) | lookup_allocate);
+    wire [1:0]  plru_update_way = (lookup_result == RESULT_HIT) ? hit_way : lookup_way;
+
+    ioc_plru u_plru (
+        .clk          (clk),
+        .rst          (rst),
+        .read_set     (t_set),
+        .victim_way   (plru_way),
+        .update_valid (plru_update),
+        .update_set   (t_set),
+        .update_way   (plru_update_way)
+    );
+
+    // keep the ways of entries in flight
+    wire        copy_release = ((t_op == OP_FILL1) & t_release) | (t_op == OP_COMMIT) | ((t_op == OP_INVAL) & t_release);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin
+                copy_valid[entry_index] <= 1'b0;
+            end
+        end else begin
+            if (lookup_allocate) begin
+                copy_valid[new_entry] <= 1'b1;
+            end
+            if (copy_release) begin
+                copy_valid[t_entry] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lookup_allocate) begin
+            copy_set[new_entry] <= t_set;
+            copy_way[new_entry] <= lookup_way;
+        end
+    end
+
+    // data macros: merge writes of the cycle after the tag stage come first
+    reg         merge_port;
+    reg         merge_line;
+    reg         merge_half;
+    reg  [1:0]  merge_quarter;
+    reg  [7:0]  merge_address;
+    reg  [127:0] m_wdata;
+    reg  [15:0] m_wstrb;
+    wire [127:0] data_read [0:3];
+    reg  [3:0]  data_enable;
+    reg  [3:0]  data_write;
+    reg  [7:0]  data_address [0:3];
+    reg  [127:0] data_write_data [0:3];
+    integer     quarter_index;
+    integer     byte_index;
+
+    // stage the write beat for a merge or a post
+    wire        m_gated_clock;
+    wire        m_capture = beat_port & t_write;
+
+    ioc_clock_gate u_gate_merge (
+        .clk     (clk),
+        .enable  (m_capture),
+        .scan_en (scan_en),
+        .gclk    (m_gated_clock)
+    );
+
+    always @(posedge m_gated_clock) begin
+        m_wdata <= t_wdata;
+        m_wstrb <= t_wstrb;
+    end
+
+    assign post_data = m_wdata;
+    assign post_strobe = m_wstrb;
+
+    always @(*) begin
+        for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
+            data_enable[quarter_index] = 1'b0;
+            data_write[quarter_index] = 1'b0;
+            data_address[quarter_index] = {t_set, beat_way};
+            data_write_data[quarter_index] = t_wdata;
+            if (merge_port & (merge_quarter == quarter_index[1:0])) begin
+                data_enable[quarter_index] = 1'b1;
+                data_write[quarter_index] = 1'b1;
+                data_address[quarter_index] = merge_address;
+                for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+                    data_write_data[quarter_index][byte_index * 8 +: 8] = m_wstrb[byte_index] ? m_wdata[byte_index * 8 +: 8] : data_read[quarter_index][byte_index * 8 +: 8];
+                end
+            end else if (merge_line & (merge_half == quarter_index[1])) begin
+                data_enable[quarter_index] = 1'b1;
+                data_write[quarter_index] = 1'b1;
+                data_address[quarter_index] = merge_address;
+                for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+                    data_write_data[quarter_index][byte_index * 8 +: 8] = cmd_mask[quarter_index % 2 * 16 + byte_index] ? cmd_data[quarter_index % 2 * 128 + byte_index * 8 +: 8] : data_read[quarter_index][byte_index * 8 +: 8];
+                end
+            end else if (beat_port & (beat_quarter == quarter_index[1:0])) begin
+                data_enable[quarter_index] = ~t_write | beat_write_hit;
+                data_write[quarter_index] = beat_write_hit & beat_full;
+            end else if (t_op == OP_FILL0 | t_op == OP_FILL1) begin
+                data_enable[quarter_index] = ((t_op == OP_FILL1) == quarter_index[1]);
+                data_write[quarter_index] = 1'b1;
+                data_address[quarter_index] = {t_set, t_way};
+                data_write_data[quarter_index] = cmd_data[quarter_index % 2 * 128 +: 128];
+            end else if (t_op == OP_MERGE0 | t_op == OP_MERGE1 | t_op == OP_READ0 | t_op == OP_READ1) begin
+                data_enable[quarter_index] = ((t_op == OP_MERGE1 | t_op == OP_READ1) == quarter_index[1]);
+                data_address[quarter_index] = {t_set, t_way};
+            end else if (snoop_lookup) begin
+                data_enable[quarter_index] = snoop_read & ~quarter_index[1];
+                data_address[quarter_index] = {t_set, snoop_way};
+            end else if (t_op == OP_SNOOP1) begin
+                data_enable[quarter_index] = snoop_read_second & quarter_index[1];
+                data_address[quarter_index] = {t_set, snoop_read_way};
+            end
+        end
+    end
+
+    ioc_data_ram u_data0 (
+        .clk        (clk),
+        .enable     (data_enable[0]),
+        .write      (data_write[0]),
+        .address    (data_address[0]),
+        .write_data (data_write_data[0]),
+        .read_data  (data_read[0])
+    );
+
+    ioc_data_ram u_data1 (
+        .clk        (clk),
+        .enable     (data_enable[1]),
+        .write      (data_write[1]),
+        .address    (data_address[1]),
+        .write_data (data_write_data[1]),
+        .read_data  (data_read[1])
+    );
+
+    ioc_data_ram u_data2 (
+        .clk        (clk),
+        .enable     (data_enable[2]),
+        .write      (data_write[2]),
+        .address    (data_address[2]),
+        .write_data (data_write_data[2]),
+        .read_data  (data_read[2])
+    );
+
+    ioc_data_ram u_data3 (
+        .clk        (clk),
+        .enable     (data_enable[3]),
+        .write      (data_write[3]),
+        .address    (data_address[3]),
+        .write_data (data_write_data[3]),
+        .read_data  (data_read[3])
+    );
+
+    // schedule the merge writes and the output captures
+    wire        port_merge_next = beat_write_hit & ~beat_full;
+    wire        line_merge_next = (t_op == OP_MERGE0) | (t_op == OP_MERGE1);
+    wire        capture_beat_next = beat_read_hit;
+    wire        capture_line_next = (t_op == OP_READ0) | (t_op == OP_READ1) | (snoop_lookup & snoop_read) | ((t_op == OP_SNOOP1) & snoop_read_second);
+    wire        capture_half_next = (t_op == OP_READ1) | (t_op == OP_SNOOP1);
+    reg         capture_beat;
+    reg         capture_line;
+    reg         capture_half;
+    reg         capture_snoop;
+    reg  [1:0]  capture_quarter;
+    reg  [1:0]  capture_port;
+    reg  [2:0]  capture_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            merge_port <= 1'b0;
+            merge_line <= 1'b0;
+            capture_beat <= 1'b0;
+            capture_line <= 1'b0;
+        end else begin
+            merge_port <= port_merge_next;
+            merge_line <= line_merge_next;
+            capture_beat <= capture_beat_next;
+            capture_line <= capture_line_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        merge_half <= (t_op == OP_MERGE1);
+        merge_quarter <= beat_quarter;
+        merge_address <= line_merge_next ? {t_set, t_way} : {t_set, beat_way};
+        capture_half <= capture_half_next;
+        capture_snoop <= (t_entry == 5'd31);
+        capture_quarter <= beat_quarter;
+        capture_port <= t_port;
+        capture_slot <= t_slot;
+    end
+
+    // register the read data at the bank output
+    wire        out_gated_clock;
+    reg  [255:0] output_data;
+
+    ioc_clock_gate u_gate_output (
+        .clk     (clk),
+        .enable  (capture_beat | capture_line),
+        .scan_en (scan_en),
+        .gclk    (out_gated_clock)
+    );
+
+    always @(posedge out_gated_clock) begin
+        if (capture_beat) begin
+            output_data[127:0] <= data_read[capture_quarter];
+        end else begin
+            output_data[127:0] <= capture_half ? data_read[2] : data_read[0];
+            output_data[255:128] <= capture_half ? data_read[3] : data_read[1];
+        end
+    end
+
+    assign rsp_data = output_data[127:0];
+    assign line_data = output_data;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rsp_valid <= 1'b0;
+            line_valid <= 1'b0;
+        end else begin
+            rsp_valid <= capture_beat;
+            line_valid <= capture_line;
+        end
+    end
+
+    always @(posedge clk) begin
+        rsp_port <= capture_port;
+        rsp_slot <= capture_slot;
+        line_half <= capture_half;
+        line_for_snoop <= capture_snoop;
+    end
+
+    // report the outcome, the allocation and the posted beats
+    wire        report_parity = (lookup | snoop_lookup) ? (|parity_error) : (walk_step & walk_parity);
+    wire [1:0]  parity_way = walk_step ? t_way : (parity_error[0] ? 2'd0 : (parity_error[1] ? 2'd1 : (parity_error[2] ? 2'd2 : 2'd3)));
+    wire        report_hit = lookup & hit & (hit_multiple | inject_hit_now);
+    wire        report_victim = lookup_miss & inject_victim_now;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid <= 1'b0;
+            alloc_valid <= 1'b0;
+            evict_valid <= 1'b0;
+            post_valid <= 1'b0;
+            cmd_done <= 1'b0;
+            snoop_done <= 1'b0;
+            err_valid <= 1'b0;
+            inject_parity_ack <= 1'b0;
+            inject_hit_ack <= 1'b0;
+            inject_victim_ack <= 1'b0;
+        end else begin
+            out_valid <= lookup;
+            alloc_valid <= lookup_allocate;
+            evict_valid <= (lookup_miss & victim_dirty) | walk_evict;
+            post_valid <= beat_post;
+            cmd_done <= (t_op == OP_FILL1) | (t_op == OP_COMMIT) | (t_op == OP_READ1) | (t_op == OP_SNOOP1) | (t_op == OP_INVAL);
+            snoop_done <= snoop_lookup;
+            err_valid <= report_parity | report_hit | report_victim;
+            inject_parity_ack <= inject_parity_now & tag_write;
+            inject_hit_ack <= inject_hit_now & lookup & hit;
+            inject_victim_ack <= inject_victim_now & lookup_miss;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            parity_injected <= 1'b0;
+            hit_injected <= 1'b0;
+            victim_injected <= 1'b0;
+        end else begin
+            parity_injected <= inject_parity & (parity_injected | tag_write);
+            hit_injected <= inject_hit & (hit_injected | (lookup & hit));
+            victim_injected <= inject_victim & (victim_injected | lookup_miss);
+        end
+    end
+
+    always @(posedge clk) begin
+        out_port <= t_port;
+        out_write <= t_write;
+        out_result <= lookup_result;
+        out_entry <= new_entry;
+        alloc_reserve <= ~offer_usable;
+        alloc_entry <= new_entry;
+        alloc_addr <= t_addr[39:6];
+        alloc_way <= lookup_way;
+        alloc_port <= t_port;
+        alloc_write <= t_write;
+        alloc_full_line <= t_full_line;
+        alloc_owned <= lookup_owned;
+        alloc_dirty <= lookup_owned & (hit_state == STATE_DIRTY);
+        evict_addr <= walk_step ? {walk_tag, t_set, BANK_INDEX} : {victim_tag, t_set, BANK_INDEX};
+        evict_way <= walk_step ? t_way : victim_way;
+        evict_flush <= walk_step;
+        post_entry <= beat_entry;
+        done_entry <= t_entry;
+        post_quarter <= beat_quarter;
+        post_last <= t_last;
+        snoop_hit <= snoop_found;
+        snoop_dirty <= snoop_found_dirty;
+        err_kind <= report_parity ? 2'd0 : (report_hit ? 2'd1 : 2'd2);
+        err_set <= t_set;
+        err_way <= report_parity ? parity_way : (report_hit ? hit_way : victim_way);
+    end
+
+endmodule

@@ -1,0 +1,1202 @@
+// Ownership tracker and write-back buffers
+
+module ioc_tracker #(
+    parameter ENTRIES = 17
+) (
+    input                    clk,
+    input                    rst,
+    input                    scan_en,
+    input                    core_ready,
+
+    // entry offers and state for the banks
+    output reg [3:0]         offer_valid,
+    output [19:0]            offer_entry,
+    output reg [3:0]         reserve_offer,
+    output reg [3:0]         port_write_busy,
+    output [3:0]             wb_free,
+    output [3:0]             snoop_active,
+    output [5:0]             snoop_set,
+
+    // allocations, evictions and posted beats from the banks
+    input  [3:0]             alloc_valid,
+    input  [3:0]             alloc_reserve,
+    input  [19:0]            alloc_entry,
+    input  [4*34-1:0]        alloc_addr,
+    input  [7:0]             alloc_way,
+    input  [7:0]             alloc_port,
+    input  [3:0]             alloc_write,
+    input  [3:0]             alloc_full_line,
+    input  [3:0]             alloc_owned,
+    input  [3:0]             alloc_dirty,
+    input  [3:0]             evict_valid,
+    input  [4*34-1:0]        evict_addr,
+    input  [7:0]             evict_way,
+    input  [3:0]             evict_flush,
+    input  [3:0]             post_valid,
+    input  [19:0]            post_entry,
+    input  [7:0]             post_quarter,
+    input  [3:0]             post_last,
+    input  [4*128-1:0]       post_data,
+    input  [63:0]            post_strobe,
+
+    // commands to the banks
+    output reg [3:0]         cmd_valid,
+    output reg [2:0]         cmd_type,
+    output reg [4:0]         cmd_entry,
+    output reg [5:0]         cmd_set,
+    output reg [1:0]         cmd_way,
+    output reg [25:0]        cmd_tag,
+    output reg               cmd_dirty,
+    output reg               cmd_release,
+    output reg               cmd_invalidate,
+    output reg               cmd_nodata,
+    output [255:0]           cmd_data,
+    output [31:0]            cmd_mask,
+    input  [3:0]             cmd_accept,
+    input  [3:0]             cmd_done,
+    input  [19:0]            done_entry,
+    input  [3:0]             snoop_done,
+    input  [3:0]             snoop_hit,
+    input  [3:0]             snoop_dirty,
+    input  [3:0]             line_valid,
+    input  [3:0]             line_half,
+    input  [3:0]             line_for_snoop,
+    input  [4*256-1:0]       line_data,
+    input  [3:0]             bank_flush_busy,
+
+    // ports
+    output reg [3:0]         commit_valid,
+    output reg [3:0]         commit_error,
+    output [ENTRIES-1:0]     entry_filled,
+    input  [3:0]             miss_rd_valid,
+    input  [19:0]            miss_rd_entry,
+    input  [7:0]             miss_rd_beat,
+    output reg [4*128-1:0]   miss_rd_data,
+    output reg [3:0]         miss_rd_error,
+    input  [3:0]             miss_release,
+    input  [19:0]            miss_release_entry,
+
+    // registers
+    input                    flush_start,
+    output reg               flush_busy,
+    output reg               flush_done,
+    output reg               bus_err_valid,
+    output reg               ev_snoop,
+    output reg               ev_writeback,
+    output reg               ev_fill,
+
+    // ACE master
+    output                   ar_valid,
+    input                    ar_ready,
+    output [4:0]             ar_id,
+    output [39:6]            ar_line,
+    output                   ar_make_unique,
+    input                    r_valid,
+    output                   r_take,
+    input  [4:0]             r_id,
+    input  [255:0]           r_data,
+    input                    r_error,
+    input                    r_pass_dirty,
+    input                    r_last,
+    output                   aw_valid,
+    input                    aw_ready,
+    output [1:0]             aw_buffer,
+    output [39:6]            aw_line,
+    output                   w_valid,
+    input                    w_ready,
+    output [255:0]           w_data,
+    output                   w_last,
+    input                    b_valid,
+    input  [4:0]             b_id,
+    input                    b_error,
+    input                    ac_valid,
+    input  [39:6]            ac_line,
+    input  [3:0]             ac_snoop,
+    output reg               ac_done,
+    output                   cr_valid,
+    input                    cr_ready,
+    output [4:0]             cr_resp,
+    output                   cd_valid,
+    input                    cd_ready,
+    output [255:0]           cd_data,
+    output                   cd_last
+);
+
+    localparam REGULAR = ENTRIES - 1;
+    localparam integer RESERVE_INDEX = ENTRIES - 1;
+    localparam [4:0] RESERVE = RESERVE_INDEX[4:0];
+    localparam [4:0] TAG_EVICT = 5'd30;
+    localparam [4:0] TAG_SNOOP = 5'd31;
+
+    localparam [2:0] ST_ISSUE = 3'd0;
+    localparam [2:0] ST_WAIT  = 3'd1;
+    localparam [2:0] ST_FILL  = 3'd2;
+    localparam [2:0] ST_OWNED = 3'd3;
+    localparam [2:0] ST_DONE  = 3'd4;
+    localparam [2:0] ST_ERROR = 3'd5;
+
+    localparam [2:0] CMD_FILL       = 3'd0;
+    localparam [2:0] CMD_COMMIT     = 3'd1;
+    localparam [2:0] CMD_READ       = 3'd2;
+    localparam [2:0] CMD_SNOOP      = 3'd3;
+    localparam [2:0] CMD_INVALIDATE = 3'd4;
+
+    integer e;
+    integer j;
+    integer b;
+    integer k;
+
+    // entry state
+    reg  [ENTRIES-1:0]   entry_valid;
+    reg  [2:0]           entry_state [0:ENTRIES-1];
+    reg  [ENTRIES-1:0]   entry_write;
+    reg  [1:0]           entry_port [0:ENTRIES-1];
+    reg  [33:0]          entry_line [0:ENTRIES-1];
+    reg  [1:0]           entry_way [0:ENTRIES-1];
+    reg  [ENTRIES-1:0]   entry_full_line;
+    reg  [ENTRIES-1:0]   entry_dirty;
+    reg  [ENTRIES-1:0]   entry_posted;
+    reg  [ENTRIES-1:0]   entry_released;
+    reg  [ENTRIES-1:0]   entry_bank_done;
+    reg  [ENTRIES-1:0]   entry_filled_flag;
+    reg  [ENTRIES-1:0]   entry_error;
+    reg  [ENTRIES-1:0]   entry_busy;
+    reg  [ENTRIES-1:0]   entry_evict_wait;
+    reg  [ENTRIES-1:0]   entry_wb_block;
+    reg  [ENTRIES-1:0]   entry_make_unique;
+    reg  [ENTRIES-1:0]   entry_second_beat;
+    reg  [ENTRIES-1:0]   entry_older [0:ENTRIES-1];
+    wire [511:0]         entry_data [0:ENTRIES-1];
+    wire [63:0]          entry_mask [0:ENTRIES-1];
+
+    assign entry_filled = entry_filled_flag;
+
+    // completions from the banks
+    reg  [ENTRIES-1:0]   done_for_entry;
+    reg  [3:0]           done_for_evict;
+    reg                  done_for_snoop;
+
+    // summarize the entries
+    reg  [ENTRIES-1:0]   holds_ownership;
+    reg  [ENTRIES-1:0]   earlier_all_held;
+    reg  [ENTRIES-1:0]   entry_free_now;
+    reg  [3:0]           port_busy_now;
+
+    always @(*) begin
+        port_busy_now = 4'd0;
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            holds_ownership[e] = entry_valid[e] & entry_write[e] & (entry_state[e] == ST_FILL | entry_state[e] == ST_OWNED | entry_state[e] == ST_ERROR);
+            if (entry_valid[e] & entry_write[e]) begin
+                port_busy_now[entry_port[e]] = 1'b1;
+            end
+        end
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            earlier_all_held[e] = &(~entry_older[e] | holds_ownership);
+        end
+    end
+
+    always @(*) begin
+        port_write_busy = port_busy_now;
+    end
+
+    // offer one free regular entry to each bank
+    reg  [4:0]           offer_index [0:3];
+    reg  [ENTRIES-1:0]   offered;
+    reg  [3:0]           offer_keep;
+    reg                  free_found;
+    reg  [4:0]           free_index;
+    reg  [3:0]           offer_next;
+    reg                  offer_given;
+
+    always @(*) begin
+        offered = {ENTRIES{1'b0}};
+        for (b = 0; b < 4; b = b + 1) begin
+            offer_keep[b] = offer_valid[b] & ~(alloc_valid[b] & ~alloc_reserve[b]);
+            if (offer_valid[b]) begin
+                offered[offer_index[b]] = 1'b1;
+            end
+        end
+        free_found = 1'b0;
+        free_index = 5'd0;
+        for (e = REGULAR - 1; e >= 0; e = e - 1) begin
+            if (~entry_valid[e] & ~offered[e]) begin
+                free_found = 1'b1;
+                free_index = e[4:0];
+            end
+        end
+        offer_given = 1'b0;
+        for (b = 0; b < 4; b = b + 1) begin
+            offer_next[b] = offer_keep[b];
+            if (~offer_keep[b] & free_found & ~offer_given & core_ready) begin
+                offer_next[b] = 1'b1;
+                offer_given = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_valid <= 4'd0;
+        end else begin
+            offer_valid <= offer_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            if (~offer_keep[b]) begin
+                offer_index[b] <= free_index;
+            end
+        end
+    end
+
+    assign offer_entry = {offer_index[3], offer_index[2], offer_index[1], offer_index[0]};
+
+    // offer the reserve entry to each bank in turn, with one idle cycle between turns
+    reg  [4:0]           reserve_timer;
+    reg  [1:0]           reserve_bank;
+    wire                 reserve_taken = |(alloc_valid & alloc_reserve);
+    wire [4:0]           reserve_timer_next = reserve_timer + 5'd1;
+    wire [1:0]           reserve_bank_next = (reserve_timer == 5'd31) ? reserve_bank + 2'd1 : reserve_bank;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reserve_timer <= 5'd0;
+            reserve_bank <= 2'd0;
+            reserve_offer <= 4'd0;
+        end else begin
+            reserve_timer <= reserve_timer_next;
+            reserve_bank <= reserve_bank_next;
+            for (b = 0; b < 4; b = b + 1) begin
+                reserve_offer[b] <= core_ready & ~entry_valid[RESERVE] & ~reserve_taken & (reserve_timer_next != 5'd31) & (reserve_bank_next == b[1:0]);
+            end
+        end
+    end
+
+    // write-back buffers: one line each, with addresses kept until B
+    reg  [3:0]           wb_busy;
+    reg  [33:0]          wb_line [0:3];
+    reg  [1:0]           wb_way [0:3];
+    reg  [3:0]           wb_flush;
+    reg  [3:0]           wb_issued;
+    reg  [1:0]           wb_halves [0:3];
+    wire [511:0]         wb_data [0:3];
+    reg  [33:0]          wb_fifo_line [0:15];
+    reg  [2:0]           wb_count [0:3];
+    reg  [1:0]           wb_head [0:3];
+    reg  [1:0]           wb_tail [0:3];
+    reg  [15:0]          wb_fifo_valid;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            for (k = 0; k < 4; k = k + 1) begin
+                wb_fifo_valid[b * 4 + k] = ((k[1:0] - wb_head[b]) < wb_count[b][1:0]) | (wb_count[b] == 3'd4);
+            end
+        end
+    end
+
+    genvar buffer;
+    generate
+        for (buffer = 0; buffer < 4; buffer = buffer + 1) begin : g_wb_free
+            assign wb_free[buffer] = ~wb_busy[buffer] & (wb_count[buffer] != 3'd4);
+        end
+    endgenerate
+
+    // snoop address from the ACE master
+    wire [33:0]          snoop_line = ac_line;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_snoop_active
+            assign snoop_active[bank] = ac_valid & (ac_line[7:6] == bank);
+        end
+    endgenerate
+
+    assign snoop_set = ac_line[13:8];
+
+    // ACE R beats from the master's input queue
+    reg                  staging_valid;
+    reg  [4:0]           staging_entry;
+    reg  [511:0]         staging_data;
+    wire [4:0]           r_entry = r_id;
+    wire                 r_known = (r_entry < ENTRIES) && entry_valid[r_entry] && (entry_state[r_entry] == ST_WAIT);
+    wire                 r_write_fill = r_known & entry_write[r_entry] & ~entry_make_unique[r_entry];
+    wire                 r_second = r_known & entry_second_beat[r_entry];
+    assign r_take = r_valid & (~r_write_fill | r_second | ~staging_valid);
+    wire                 r_fire = r_valid & r_take & r_known;
+    wire                 r_read_data = r_fire & ~entry_write[r_entry];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            staging_valid <= 1'b0;
+        end else if (r_valid & r_take & r_write_fill & ~r_second) begin
+            staging_valid <= 1'b1;
+        end else if (r_valid & r_take & r_write_fill & r_last & r_error) begin
+            staging_valid <= 1'b0;
+        end else if (done_for_entry[staging_entry] & entry_write[staging_entry] & (entry_state[staging_entry] == ST_FILL)) begin
+            staging_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (r_valid & r_take & r_write_fill & ~r_second) begin
+            staging_entry <= r_entry;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (r_valid & r_take & r_write_fill) begin
+            if (r_second) begin
+                staging_data[511:256] <= r_data;
+            end else begin
+                staging_data[255:0] <= r_data;
+            end
+        end
+    end
+
+    // command selection state
+    reg                  cmd_pending;
+    reg                  cmd_gap;
+    reg                  bus_from_staging;
+    reg  [4:0]           bus_entry;
+    reg                  bus_half;
+    reg  [1:0]           bus_count;
+    wire                 cmd_accepted = |(cmd_accept & cmd_valid);
+
+    // snoop state
+    localparam [2:0] SN_IDLE    = 3'd0;
+    localparam [2:0] SN_MATCH   = 3'd1;
+    localparam [2:0] SN_COMMAND = 3'd2;
+    localparam [2:0] SN_WAIT    = 3'd3;
+    localparam [2:0] SN_RESPOND = 3'd4;
+
+    reg  [2:0]           snoop_state;
+    reg  [4:0]           snoop_response;
+    reg                  snoop_with_data;
+    reg                  snoop_lookup;
+    reg  [1:0]           snoop_bank;
+    reg  [1:0]           snoop_way;
+    reg  [1:0]           snoop_halves;
+    reg                  snoop_cr_sent;
+    reg  [1:0]           snoop_cd_sent;
+    reg  [511:0]         snoop_data;
+
+    wire                 snoop_dvm = (ac_snoop[3:1] == 3'b111);
+    wire                 snoop_make_invalid = (ac_snoop == 4'b1101);
+    wire                 snoop_keeps = (ac_snoop[3:2] == 2'b00) | (ac_snoop == 4'b1000);
+
+    // match the snoop against every entry and write-back line
+    reg  [ENTRIES-1:0]   snoop_entry_match;
+    reg                  snoop_entry_found;
+    reg  [4:0]           snoop_entry;
+    reg  [3:0]           snoop_wb_data_match;
+    reg                  snoop_wb_match;
+    reg  [1:0]           snoop_wb_buffer;
+
+    always @(*) begin
+        snoop_entry_found = 1'b0;
+        snoop_entry = 5'd0;
+        for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
+            snoop_entry_match[e] = entry_valid[e] & (entry_line[e] == snoop_line) & ~(~entry_write[e] & entry_state[e] == ST_DONE);
+            if (snoop_entry_match[e]) begin
+                snoop_entry_found = 1'b1;
+                snoop_entry = e[4:0];
+            end
+        end
+        snoop_wb_match = 1'b0;
+        for (k = 0; k < 16; k = k + 1) begin
+            if (wb_fifo_valid[k] & (wb_fifo_line[k] == snoop_line)) begin
+                snoop_wb_match = 1'b1;
+            end
+        end
+        snoop_wb_buffer = 2'd0;
+        for (b = 3; b >= 0; b = b - 1) begin
+            snoop_wb_data_match[b] = wb_busy[b] & (wb_line[b] == snoop_line);
+            if (snoop_wb_data_match[b]) begin
+                snoop_wb_buffer = b[1:0];
+            end
+        end
+    end
+
+    wire [2:0]           matched_state = entry_state[snoop_entry];
+    wire                 matched_write = entry_write[snoop_entry];
+    wire                 matched_waits = (matched_state == ST_FILL) | entry_busy[snoop_entry] | (matched_state == ST_OWNED & (earlier_all_held[snoop_entry] | ~matched_write));
+    wire                 matched_dirty = entry_dirty[snoop_entry] & ~snoop_make_invalid;
+    wire                 wb_data_ready = (wb_halves[snoop_wb_buffer] == 2'b11);
+
+    // decide the snoop answer in the match cycle
+    reg                  decide_respond;
+    reg                  decide_command;
+    reg                  decide_lookup;
+    reg                  decide_copy_wb;
+    reg                  decide_reissue;
+    reg  [4:0]           decide_response;
+    reg                  decide_data;
+
+    always @(*) begin
+        decide_respond = 1'b0;
+        decide_command = 1'b0;
+        decide_lookup = 1'b0;
+        decide_copy_wb = 1'b0;
+        decide_reissue = 1'b0;
+        decide_response = 5'b00000;
+        decide_data = 1'b0;
+        if (snoop_dvm) begin
+            decide_respond = 1'b1;
+        end else if (snoop_wb_match) begin
+            if ((|snoop_wb_data_match) & snoop_keeps & wb_data_ready) begin
+                decide_respond = 1'b1;
+                decide_copy_wb = 1'b1;
+                decide_response = 5'b10001;
+                decide_data = 1'b1;
+            end
+        end else if (snoop_entry_found) begin
+            if (matched_state == ST_ISSUE | matched_state == ST_WAIT | matched_state == ST_ERROR) begin
+                decide_respond = 1'b1;
+            end else if (~matched_waits) begin
+                decide_reissue = 1'b1;
+                if (matched_dirty) begin
+                    decide_command = 1'b1;
+                    decide_response = 5'b10101;
+                    decide_data = 1'b1;
+                end else begin
+                    decide_respond = 1'b1;
+                    decide_response = 5'b10000;
+                end
+            end
+        end else begin
+            decide_command = 1'b1;
+            decide_lookup = 1'b1;
+        end
+    end
+
+    // pick the next bank command
+    reg  [ENTRIES-1:0]   fill_ready;
+    reg  [ENTRIES-1:0]   finish_ready;
+    reg                  fill_found;
+    reg  [4:0]           fill_index;
+    reg                  finish_found;
+    reg  [4:0]           finish_index;
+    reg                  evict_found;
+    reg  [1:0]           evict_buffer;
+
+    always @(*) begin
+        fill_found = 1'b0;
+        fill_index = 5'd0;
+        finish_found = 1'b0;
+        finish_index = 5'd0;
+        for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
+            fill_ready[e] = entry_valid[e] & ~entry_busy[e] & ~entry_evict_wait[e] & (entry_state[e] == ST_FILL);
+            finish_ready[e] = entry_valid[e] & ~entry_busy[e] & ~entry_evict_wait[e] & ((entry_write[e] & entry_posted[e] & (entry_older[e] == {ENTRIES{1'b0}}) & (entry_state[e] == ST_OWNED | entry_state[e] == ST_ERROR)) | (~entry_write[e] & entry_state[e] == ST_ERROR & ~entry_bank_done[e]));
+            if (fill_ready[e]) begin
+                fill_found = 1'b1;
+                fill_index = e[4:0];
+            end
+            if (finish_ready[e]) begin
+                finish_found = 1'b1;
+                finish_index = e[4:0];
+            end
+        end
+        evict_found = 1'b0;
+        evict_buffer = 2'd0;
+        for (b = 3; b >= 0; b = b - 1) begin
+            if (wb_busy[b] & ~wb_issued[b]) begin
+                evict_found = 1'b1;
+                evict_buffer = b[1:0];
+            end
+        end
+    end
+
+    wire                 snoop_wants_command = (snoop_state == SN_COMMAND);
+    wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~cmd_gap & core_ready;
+    wire                 load_snoop = cmd_load & snoop_wants_command;
+    wire                 load_evict = cmd_load & ~snoop_wants_command & evict_found;
+    wire                 load_fill = cmd_load & ~snoop_wants_command & ~evict_found & fill_found;
+    wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & finish_found;
+    wire [33:0]          fill_line = entry_line[fill_index];
+    wire [33:0]          finish_line = entry_line[finish_index];
+    wire [33:2]          evict_line = wb_line[evict_buffer][33:2];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cmd_pending <= 1'b0;
+            cmd_valid <= 4'd0;
+            cmd_gap <= 1'b0;
+            bus_count <= 2'd0;
+        end else begin
+            cmd_gap <= cmd_accepted & (cmd_type == CMD_COMMIT);
+            if (load_snoop | load_evict | load_fill | load_finish) begin
+                cmd_pending <= 1'b1;
+            end else if (cmd_accepted) begin
+                cmd_pending <= 1'b0;
+            end
+            if (load_snoop) begin
+                cmd_valid <= 4'd1 << snoop_bank;
+            end else if (load_evict) begin
+                cmd_valid <= 4'd1 << evict_buffer;
+            end else if (load_fill) begin
+                cmd_valid <= 4'd1 << fill_line[1:0];
+            end else if (load_finish) begin
+                cmd_valid <= 4'd1 << finish_line[1:0];
+            end else if (cmd_accepted) begin
+                cmd_valid <= 4'd0;
+            end
+            if (cmd_accepted & (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT)) begin
+                bus_count <= (cmd_type == CMD_COMMIT) ? 2'd2 : 2'd1;
+            end else if (bus_count != 2'd0) begin
+                bus_count <= bus_count - 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cmd_accepted & (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT)) begin
+            bus_half <= 1'b0;
+            bus_from_staging <= (cmd_type == CMD_FILL) & ~cmd_release;
+            bus_entry <= cmd_entry;
+        end else if (bus_count == 2'd1) begin
+            bus_half <= 1'b1;
+        end
+        if (load_snoop) begin
+            cmd_type <= snoop_lookup ? CMD_SNOOP : CMD_READ;
+            cmd_entry <= TAG_SNOOP;
+            cmd_set <= snoop_line[7:2];
+            cmd_way <= snoop_way;
+            cmd_tag <= snoop_line[33:8];
+            cmd_dirty <= 1'b0;
+            cmd_release <= 1'b0;
+            cmd_invalidate <= 1'b0;
+            cmd_nodata <= snoop_make_invalid;
+        end else if (load_evict) begin
+            cmd_type <= CMD_READ;
+            cmd_entry <= TAG_EVICT;
+            cmd_set <= evict_line[7:2];
+            cmd_way <= wb_way[evict_buffer];
+            cmd_tag <= evict_line[33:8];
+            cmd_dirty <= 1'b0;
+            cmd_release <= 1'b0;
+            cmd_invalidate <= wb_flush[evict_buffer];
+            cmd_nodata <= 1'b0;
+        end else if (load_fill) begin
+            cmd_type <= CMD_FILL;
+            cmd_entry <= fill_index;
+            cmd_set <= fill_line[7:2];
+            cmd_way <= entry_way[fill_index];
+            cmd_tag <= fill_line[33:8];
+            cmd_dirty <= entry_dirty[fill_index];
+            cmd_release <= ~entry_write[fill_index];
+            cmd_invalidate <= 1'b0;
+            cmd_nodata <= 1'b0;
+        end else if (load_finish) begin
+            cmd_type <= (entry_state[finish_index] == ST_OWNED) ? CMD_COMMIT : CMD_INVALIDATE;
+            cmd_entry <= finish_index;
+            cmd_set <= finish_line[7:2];
+            cmd_way <= entry_way[finish_index];
+            cmd_tag <= finish_line[33:8];
+            cmd_dirty <= 1'b1;
+            cmd_release <= 1'b1;
+            cmd_invalidate <= 1'b0;
+            cmd_nodata <= 1'b0;
+        end
+    end
+
+    // drive the data bus from an entry buffer or the staging line
+    wire [511:0]         bus_line = bus_from_staging ? staging_data : entry_data[bus_entry];
+    wire [63:0]          bus_line_mask = bus_from_staging ? {64{1'b1}} : entry_mask[bus_entry];
+    assign cmd_data = bus_half ? bus_line[511:256] : bus_line[255:0];
+    assign cmd_mask = bus_half ? bus_line_mask[63:32] : bus_line_mask[31:0];
+
+    // decode the completions from the banks
+
+    always @(*) begin
+        done_for_entry = {ENTRIES{1'b0}};
+        done_for_evict = 4'd0;
+        done_for_snoop = 1'b0;
+        for (b = 0; b < 4; b = b + 1) begin
+            if (cmd_done[b]) begin
+                if (done_entry[b * 5 +: 5] == TAG_SNOOP) begin
+                    done_for_snoop = 1'b1;
+                end else if (done_entry[b * 5 +: 5] == TAG_EVICT) begin
+                    done_for_evict[b] = 1'b1;
+                end else begin
+                    for (e = 0; e < ENTRIES; e = e + 1) begin
+                        if (done_entry[b * 5 +: 5] == e[4:0]) begin
+                            done_for_entry[e] = 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // free entries: writes at commit, reads when released and written to the bank
+    reg  [ENTRIES-1:0]   entry_committed;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            entry_committed[e] = entry_valid[e] & entry_write[e] & done_for_entry[e] & (entry_state[e] == ST_OWNED | entry_state[e] == ST_ERROR);
+            entry_free_now[e] = entry_committed[e] | (entry_valid[e] & ~entry_write[e] & entry_released[e] & entry_bank_done[e]);
+        end
+    end
+
+    // AR issue: pick an entry, then check it against write-backs in flight
+    reg                  issue_valid;
+    reg  [4:0]           issue_entry;
+    reg                  issue_found;
+    reg  [4:0]           issue_pick;
+    reg                  issue_blocked;
+
+    always @(*) begin
+        issue_found = 1'b0;
+        issue_pick = 5'd0;
+        for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
+            if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[4:0])) begin
+                issue_found = 1'b1;
+                issue_pick = e[4:0];
+            end
+        end
+        issue_blocked = 1'b0;
+        for (k = 0; k < 16; k = k + 1) begin
+            if (wb_fifo_valid[k] & (wb_fifo_line[k] == entry_line[issue_entry])) begin
+                issue_blocked = 1'b1;
+            end
+        end
+    end
+
+    wire                 issue_current = issue_valid & entry_valid[issue_entry] & (entry_state[issue_entry] == ST_ISSUE);
+    assign ar_valid = issue_current & ~issue_blocked;
+    assign ar_id = issue_entry;
+    assign ar_line = entry_line[issue_entry];
+    assign ar_make_unique = entry_write[issue_entry] & entry_full_line[issue_entry] & earlier_all_held[issue_entry];
+    wire                 ar_fire = ar_valid & ar_ready;
+    wire                 b_pop = b_valid & (b_id[4:2] == 3'b111);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            issue_valid <= 1'b0;
+        end else if (~issue_current | issue_blocked | ar_fire) begin
+            issue_valid <= issue_found;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~issue_current | issue_blocked | ar_fire) begin
+            issue_entry <= issue_pick;
+        end
+    end
+
+    // list the older writes of each allocating port
+    reg  [ENTRIES-1:0]   same_port_writes [0:3];
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                same_port_writes[b][e] = entry_valid[e] & entry_write[e] & (entry_port[e] == alloc_port[b * 2 +: 2]) & ~entry_free_now[e];
+            end
+        end
+    end
+
+    // update the entries
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_valid <= {ENTRIES{1'b0}};
+            entry_busy <= {ENTRIES{1'b0}};
+            entry_filled_flag <= {ENTRIES{1'b0}};
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                entry_older[e] <= {ENTRIES{1'b0}};
+                entry_state[e] <= ST_ISSUE;
+            end
+        end else begin
+            // create entries from the banks' allocations
+            for (b = 0; b < 4; b = b + 1) begin
+                if (alloc_valid[b]) begin
+                    entry_valid[alloc_entry[b * 5 +: 5]] <= 1'b1;
+                    entry_state[alloc_entry[b * 5 +: 5]] <= alloc_owned[b] ? ST_OWNED : ST_ISSUE;
+                    entry_write[alloc_entry[b * 5 +: 5]] <= alloc_write[b];
+                    entry_port[alloc_entry[b * 5 +: 5]] <= alloc_port[b * 2 +: 2];
+                    entry_line[alloc_entry[b * 5 +: 5]] <= alloc_addr[b * 34 +: 34];
+                    entry_way[alloc_entry[b * 5 +: 5]] <= alloc_way[b * 2 +: 2];
+                    entry_full_line[alloc_entry[b * 5 +: 5]] <= alloc_full_line[b];
+                    entry_dirty[alloc_entry[b * 5 +: 5]] <= alloc_owned[b] & alloc_dirty[b];
+                    entry_posted[alloc_entry[b * 5 +: 5]] <= ~alloc_write[b];
+                    entry_released[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_bank_done[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_filled_flag[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_error[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_busy[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_evict_wait[alloc_entry[b * 5 +: 5]] <= evict_valid[b] & ~evict_flush[b];
+                    entry_wb_block[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_make_unique[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_second_beat[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_older[alloc_entry[b * 5 +: 5]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
+                end
+            end
+
+            // mark the last posted beat
+            for (b = 0; b < 4; b = b + 1) begin
+                if (post_valid[b] & post_last[b]) begin
+                    entry_posted[post_entry[b * 5 +: 5]] <= 1'b1;
+                end
+            end
+
+            // note the AR handshake
+            if (ar_fire) begin
+                entry_state[issue_entry] <= ST_WAIT;
+                entry_make_unique[issue_entry] <= ar_make_unique;
+                entry_second_beat[issue_entry] <= 1'b0;
+            end
+
+            // take the R beats
+            if (r_fire) begin
+                entry_second_beat[r_entry] <= 1'b1;
+                if (r_last) begin
+                    if (r_error) begin
+                        entry_state[r_entry] <= ST_ERROR;
+                        entry_error[r_entry] <= 1'b1;
+                        entry_filled_flag[r_entry] <= ~entry_write[r_entry];
+                    end else if (entry_write[r_entry] & entry_make_unique[r_entry]) begin
+                        entry_state[r_entry] <= ST_OWNED;
+                    end else begin
+                        entry_state[r_entry] <= ST_FILL;
+                        entry_dirty[r_entry] <= r_pass_dirty;
+                        entry_filled_flag[r_entry] <= ~entry_write[r_entry];
+                    end
+                end
+            end
+
+            // mark entries whose command was picked
+            if (load_fill) begin
+                entry_busy[fill_index] <= 1'b1;
+            end
+            if (load_finish) begin
+                entry_busy[finish_index] <= 1'b1;
+            end
+
+            // take the completions
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (done_for_entry[e]) begin
+                    entry_busy[e] <= 1'b0;
+                    if (entry_state[e] == ST_FILL) begin
+                        entry_state[e] <= entry_write[e] ? ST_OWNED : ST_DONE;
+                        entry_bank_done[e] <= ~entry_write[e];
+                    end else begin
+                        entry_bank_done[e] <= 1'b1;
+                    end
+                end
+                if (done_for_evict[entry_line[e][1:0]]) begin
+                    entry_evict_wait[e] <= 1'b0;
+                end
+                if (b_pop) begin
+                    entry_wb_block[e] <= 1'b0;
+                end
+            end
+            if (issue_current & issue_blocked) begin
+                entry_wb_block[issue_entry] <= 1'b1;
+            end
+
+            // give the line up to a snoop and ask again
+            if (snoop_state == SN_MATCH & decide_reissue) begin
+                entry_state[snoop_entry] <= ST_ISSUE;
+                entry_dirty[snoop_entry] <= 1'b0;
+            end
+
+            // release read entries once the port has sent their beats
+            for (j = 0; j < 4; j = j + 1) begin
+                if (miss_release[j]) begin
+                    entry_released[miss_release_entry[j * 5 +: 5]] <= 1'b1;
+                end
+            end
+
+            // free entries and clear their age bits
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (entry_free_now[e]) begin
+                    entry_valid[e] <= 1'b0;
+                    entry_filled_flag[e] <= 1'b0;
+                end
+                for (j = 0; j < ENTRIES; j = j + 1) begin
+                    if (entry_free_now[j]) begin
+                        entry_older[e][j] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // signal commits to the ports in order
+    always @(posedge clk) begin
+        if (rst) begin
+            commit_valid <= 4'd0;
+            commit_error <= 4'd0;
+        end else begin
+            commit_valid <= 4'd0;
+            commit_error <= 4'd0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (entry_committed[e]) begin
+                    commit_valid[entry_port[e]] <= 1'b1;
+                    commit_error[entry_port[e]] <= entry_state[e] == ST_ERROR;
+                end
+            end
+        end
+    end
+
+    // entry data buffers, each behind its own clock gate
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+            reg  [511:0] data;
+            reg  [63:0]  mask;
+            reg          post_hit;
+            reg          allocate_here;
+            reg  [1:0]   post_at;
+            reg  [127:0] post_beat;
+            reg  [15:0]  post_bytes;
+            wire         fill_write = r_read_data & (r_entry == entry);
+            wire         gated_clock;
+            integer      post_bank;
+            integer      byte_index;
+
+            always @(*) begin
+                post_hit = 1'b0;
+                post_at = 2'd0;
+                post_beat = post_data[127:0];
+                post_bytes = 16'd0;
+                allocate_here = 1'b0;
+                for (post_bank = 0; post_bank < 4; post_bank = post_bank + 1) begin
+                    if (post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)) begin
+                        post_hit = 1'b1;
+                        post_at = post_quarter[post_bank * 2 +: 2];
+                        post_beat = post_data[post_bank * 128 +: 128];
+                        post_bytes = post_strobe[post_bank * 16 +: 16];
+                    end
+                    if (alloc_valid[post_bank] & (alloc_entry[post_bank * 5 +: 5] == entry)) begin
+                        allocate_here = 1'b1;
+                    end
+                end
+            end
+
+            ioc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (fill_write | post_hit | allocate_here),
+                .scan_en (scan_en),
+                .gclk    (gated_clock)
+            );
+
+            always @(posedge gated_clock) begin
+                if (allocate_here) begin
+                    mask <= 64'd0;
+                end
+                if (fill_write) begin
+                    if (entry_second_beat[entry]) begin
+                        data[511:256] <= r_data;
+                    end else begin
+                        data[255:0] <= r_data;
+                    end
+                end
+                if (post_hit) begin
+                    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+                        if (post_bytes[byte_index]) begin
+                            data[post_at * 128 + byte_index * 8 +: 8] <= post_beat[byte_index * 8 +: 8];
+                            mask[post_at * 16 + byte_index] <= 1'b1;
+                        end
+                    end
+                end
+            end
+
+            assign entry_data[entry] = data;
+            assign entry_mask[entry] = mask;
+        end
+    endgenerate
+
+    // write-back buffer control
+    reg                  send_active;
+    reg  [1:0]           send_buffer;
+    reg  [1:0]           send_stage;
+    reg                  send_found;
+    reg  [1:0]           send_pick;
+
+    always @(*) begin
+        send_found = 1'b0;
+        send_pick = 2'd0;
+        for (b = 3; b >= 0; b = b - 1) begin
+            if (wb_busy[b] & (wb_halves[b] == 2'b11)) begin
+                send_found = 1'b1;
+                send_pick = b[1:0];
+            end
+        end
+    end
+
+    assign aw_valid = send_active & (send_stage == 2'd0);
+    assign aw_buffer = send_buffer;
+    assign aw_line = wb_line[send_buffer];
+    assign w_valid = send_active & (send_stage != 2'd0);
+    assign w_data = (send_stage == 2'd2) ? wb_data[send_buffer][511:256] : wb_data[send_buffer][255:0];
+    assign w_last = (send_stage == 2'd2);
+    wire                 aw_fire = aw_valid & aw_ready;
+    wire                 w_fire = w_valid & w_ready;
+    wire                 send_finish = w_fire & w_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            send_active <= 1'b0;
+            send_stage <= 2'd0;
+        end else if (~send_active) begin
+            send_active <= send_found;
+            send_stage <= 2'd0;
+        end else if (aw_fire | w_fire) begin
+            send_stage <= send_stage + 2'd1;
+            if (send_finish) begin
+                send_active <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~send_active) begin
+            send_buffer <= send_pick;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wb_busy <= 4'd0;
+            wb_issued <= 4'd0;
+            for (b = 0; b < 4; b = b + 1) begin
+                wb_count[b] <= 3'd0;
+                wb_head[b] <= 2'd0;
+                wb_tail[b] <= 2'd0;
+                wb_halves[b] <= 2'd0;
+            end
+        end else begin
+            for (b = 0; b < 4; b = b + 1) begin
+                if (evict_valid[b]) begin
+                    wb_busy[b] <= 1'b1;
+                    wb_issued[b] <= 1'b0;
+                    wb_halves[b] <= 2'd0;
+                    wb_tail[b] <= wb_tail[b] + 2'd1;
+                end
+                if (load_evict & (evict_buffer == b[1:0])) begin
+                    wb_issued[b] <= 1'b1;
+                end
+                if (line_valid[b] & ~line_for_snoop[b]) begin
+                    wb_halves[b][line_half[b]] <= 1'b1;
+                end
+                if (send_finish & (send_buffer == b[1:0])) begin
+                    wb_busy[b] <= 1'b0;
+                end
+                if (b_pop & (b_id[1:0] == b[1:0])) begin
+                    wb_head[b] <= wb_head[b] + 2'd1;
+                end
+                if (evict_valid[b] & ~(b_pop & (b_id[1:0] == b[1:0]))) begin
+                    wb_count[b] <= wb_count[b] + 3'd1;
+                end else if (~evict_valid[b] & b_pop & (b_id[1:0] == b[1:0]) & (wb_count[b] != 3'd0)) begin
+                    wb_count[b] <= wb_count[b] - 3'd1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            if (evict_valid[b]) begin
+                wb_line[b] <= evict_addr[b * 34 +: 34];
+                wb_way[b] <= evict_way[b * 2 +: 2];
+                wb_flush[b] <= evict_flush[b];
+                wb_fifo_line[b * 4 + {30'd0, wb_tail[b]}] <= evict_addr[b * 34 +: 34];
+            end
+        end
+    end
+
+    // write-back data, each buffer behind its own clock gate
+    generate
+        for (buffer = 0; buffer < 4; buffer = buffer + 1) begin : g_wb_data
+            wire         gated_clock;
+            wire         capture = line_valid[buffer] & ~line_for_snoop[buffer];
+            reg  [511:0] data;
+
+            ioc_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (capture),
+                .scan_en (scan_en),
+                .gclk    (gated_clock)
+            );
+
+            always @(posedge gated_clock) begin
+                if (line_half[buffer]) begin
+                    data[511:256] <= line_data[buffer * 256 +: 256];
+                end else begin
+                    data[255:0] <= line_data[buffer * 256 +: 256];
+                end
+            end
+
+            assign wb_data[buffer] = data;
+        end
+    endgenerate
+
+    // snoop sequence
+    wire                 cr_fire = cr_valid & cr_ready;
+    wire                 cd_fire = cd_valid & cd_ready;
+    wire                 snoop_cr_done = snoop_cr_sent | cr_fire;
+    wire                 snoop_cd_done = ~snoop_with_data | (snoop_cd_sent == 2'd2) | ((snoop_cd_sent == 2'd1) & cd_fire);
+    wire                 snoop_finish = (snoop_state == SN_RESPOND) & snoop_cr_done & snoop_cd_done;
+    reg                  snoop_command_done;
+
+    always @(*) begin
+        ac_done = snoop_finish;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            snoop_state <= SN_IDLE;
+            snoop_cr_sent <= 1'b0;
+            snoop_cd_sent <= 2'd0;
+            snoop_halves <= 2'd0;
+            snoop_command_done <= 1'b0;
+            snoop_with_data <= 1'b0;
+        end else begin
+            case (snoop_state)
+                SN_IDLE: begin
+                    snoop_cr_sent <= 1'b0;
+                    snoop_cd_sent <= 2'd0;
+                    snoop_halves <= 2'd0;
+                            snoop_command_done <= 1'b0;
+                    if (ac_valid) begin
+                        snoop_state <= SN_MATCH;
+                    end
+                end
+                SN_MATCH: begin
+                    snoop_response <= decide_response;
+                    snoop_with_data <= decide_data;
+                    snoop_lookup <= decide_lookup;
+                    snoop_bank <= snoop_line[1:0];
+                    snoop_way <= entry_way[snoop_entry];
+                    if (decide_respond) begin
+                        snoop_state <= SN_RESPOND;
+                    end else if (decide_command) begin
+                        snoop_state <= SN_COMMAND;
+                    end
+                end
+                SN_COMMAND: begin
+                    if (load_snoop) begin
+                        snoop_state <= SN_WAIT;
+                    end
+                end
+                SN_WAIT: begin
+                    if (snoop_lookup & snoop_done[snoop_bank]) begin
+                        if (snoop_hit[snoop_bank] & snoop_dirty[snoop_bank] & ~snoop_make_invalid) begin
+                            snoop_response <= 5'b10101;
+                            snoop_with_data <= 1'b1;
+                        end else if (snoop_hit[snoop_bank]) begin
+                            snoop_response <= 5'b10000;
+                        end
+                    end
+                    if (line_valid[snoop_bank] & line_for_snoop[snoop_bank]) begin
+                        snoop_halves[line_half[snoop_bank]] <= 1'b1;
+                    end
+                    if (done_for_snoop) begin
+                        snoop_command_done <= 1'b1;
+                    end
+                    if (snoop_command_done & (~snoop_with_data | snoop_halves == 2'b11)) begin
+                        snoop_state <= SN_RESPOND;
+                    end
+                end
+                default: begin
+                    if (cr_fire) begin
+                        snoop_cr_sent <= 1'b1;
+                    end
+                    if (cd_fire) begin
+                        snoop_cd_sent <= snoop_cd_sent + 2'd1;
+                    end
+                    if (snoop_finish) begin
+                        snoop_state <= SN_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // snoop data, from a bank or a write-back buffer
+    wire                 snoop_gated_clock;
+    wire                 snoop_copy = (snoop_state == SN_MATCH) & decide_copy_wb;
+    wire                 snoop_line_in = (snoop_state == SN_WAIT) & line_valid[snoop_bank] & line_for_snoop[snoop_bank];
+
+    ioc_clock_gate u_gate_snoop (
+        .clk     (clk),
+        .enable  (snoop_copy | snoop_line_in),
+        .scan_en (scan_en),
+        .gclk    (snoop_gated_clock)
+    );
+
+    always @(posedge snoop_gated_clock) begin
+        if (snoop_copy) begin
+            snoop_data <= wb_data[snoop_wb_buffer];
+        end else if (line_half[snoop_bank]) begin
+            snoop_data[511:256] <= line_data[snoop_bank * 256 +: 256];
+        end else begin
+            snoop_data[255:0] <= line_data[snoop_bank * 256 +: 256];
+        end
+    end
+
+    assign cr_valid = (snoop_state == SN_RESPOND) & ~snoop_cr_sent;
+    assign cr_resp = snoop_response;
+    assign cd_valid = (snoop_state == SN_RESPOND) & snoop_with_data & (snoop_cd_sent != 2'd2);
+    assign cd_data = snoop_cd_sent[0] ? snoop_data[511:256] : snoop_data[255:0];
+    assign cd_last = snoop_cd_sent[0];
+
+    // read data of entries for the ports
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            if (miss_rd_valid[j]) begin
+                miss_rd_data[j * 128 +: 128] <= entry_data[miss_rd_entry[j * 5 +: 5]][miss_rd_beat[j * 2 +: 2] * 128 +: 128];
+                miss_rd_error[j] <= entry_error[miss_rd_entry[j * 5 +: 5]];
+            end
+        end
+    end
+
+    // flush: done when the walks have ended and every write-back has its B
+    reg  [1:0]           flush_settle;
+    wire                 write_backs_idle = (wb_busy == 4'd0) & (wb_count[0] == 3'd0) & (wb_count[1] == 3'd0) & (wb_count[2] == 3'd0) & (wb_count[3] == 3'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            flush_busy <= 1'b0;
+            flush_done <= 1'b0;
+            flush_settle <= 2'd0;
+        end else begin
+            flush_done <= 1'b0;
+            if (flush_start) begin
+                flush_busy <= 1'b1;
+                flush_settle <= 2'd3;
+            end else if (flush_settle != 2'd0) begin
+                flush_settle <= flush_settle - 2'd1;
+            end else if (flush_busy & (bank_flush_busy == 4'd0) & write_backs_idle) begin
+                flush_busy <= 1'b0;
+                flush_done <= 1'b1;
+            end
+        end
+    end
+
+    // events and interconnect errors
+    reg  [ENTRIES-1:0]   filling;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            filling[e] = (entry_state[e] == ST_FILL);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bus_err_valid <= 1'b0;
+            ev_snoop <= 1'b0;
+            ev_writeback <= 1'b0;
+            ev_fill <= 1'b0;
+        end else begin
+            bus_err_valid <= (r_fire & r_last & r_error) | (b_pop & b_error);
+            ev_snoop <= snoop_finish;
+            ev_writeback <= aw_fire;
+            ev_fill <= |(done_for_entry & filling);
+        end
+    end
+
+endmodule
