@@ -1,0 +1,12 @@
+# ACE master port
+
+source /opt/signoff/sdc.tcl
+
+# Budget 470 ps outside the block, from the mean arrival of clk
+set ace_clock [at_mean_arrival clk]
+set ace_inputs [get_ports -filter "direction == input" ace_*]
+set ace_outputs [get_ports -filter "direction == output" ace_*]
+set_input_delay {*}$ace_clock -max 470 $ace_inputs
+set_input_delay {*}$ace_clock -min 0 $ace_inputs
+set_output_delay {*}$ace_clock -max 470 $ace_outputs
+set_output_delay {*}$ace_clock -min 0 $ace_outputs

@@ -1,0 +1,25 @@
+# Scan ports for the flow
+
+source /opt/signoff/sdc.tcl
+
+# The flow runs at the functional clocks with scan_en and test_mode free, so that shift paths
+# get hold repair too. Scale the 4 ns shift budget to the same share of these periods.
+set core_clock [at_mean_arrival clk]
+set core_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max $core_budget $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max $core_budget $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+
+set register_clock [at_mean_arrival clk_reg]
+set register_budget [expr {0.4 * [get_property [get_clocks clk_reg] period]}]
+set_input_delay {*}$register_clock -max $register_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_clock -max $register_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]

@@ -1,0 +1,53 @@
+# BERNAU-IOC flow settings for ORFS
+
+BERNAU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export PLATFORM    = asap7
+export DESIGN_NAME = bernau_ioc
+export DESIGN_NICKNAME = bernau_ioc
+export VERILOG_FILES ?= $(sort $(wildcard $(BERNAU_ROOT)/rtl/*.v))
+export SDC_FILE ?= $(WORK_HOME)/bernau_ioc.sdc
+
+# Macros: 16 data RAMs and 8 tag register files
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
+             $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries: LVT base, SLVT for repair only
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(BERNAU_ROOT)/flow/synth.tcl
+export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_DONT_USE_VT = *_ASAP7_75t_SL
+
+# Floorplan: outline, pins and macros come from the project's scripts
+export PRE_FLOORPLAN_TCL = $(BERNAU_ROOT)/flow/outline.tcl
+export FOOTPRINT_TCL = $(BERNAU_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(BERNAU_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(BERNAU_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(BERNAU_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(BERNAU_ROOT)/flow/pdn_m8.tcl
+export BERNAU_UTILIZATION = 47
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
+export BERNAU_SCAN_CHAINS = 16
+
+# Routing layers: signals M1 to M7, grid on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,88 @@
+# BERNAU-IOC physical flow targets, included by the project Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RUN ?= main
+FLOW_WORK = $(CURDIR)/build/flow/$(FLOW_RUN)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bernau_ioc/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/bernau_ioc/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/bernau_ioc/base
+FLOW_VERILOG ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+FLOW_CORES = 6
+
+# Constraints of the flow and of the two sign-off modes
+SDC_FLOW = constraints/clocks_func.sdc constraints/environment.sdc constraints/noc.sdc \
+           constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc constraints/scan_flow.sdc
+SDC_FUNC = constraints/clocks_func.sdc constraints/mode_func.sdc constraints/environment.sdc \
+           constraints/noc.sdc constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc
+SDC_SHIFT = constraints/clocks_shift.sdc constraints/mode_shift.sdc constraints/environment.sdc \
+            constraints/noc.sdc constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc \
+            constraints/scan_shift.sdc
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless it comes from the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_CORES) \
+       DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       VERILOG_FILES="$(FLOW_VERILOG)"
+
+FLOW_TIME = /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
+
+.PHONY: flow-sdc flow-synth flow-floorplan flow-place flow-gp flow-clean-from \
+        flow-check flow-check-bad flow-ci flow-early flow-image
+
+$(FLOW_WORK)/bernau_ioc.sdc: $(SDC_FLOW)
+	mkdir -p $(@D)
+	cat $(SDC_FLOW) > $@
+
+flow-sdc: $(FLOW_WORK)/bernau_ioc.sdc
+
+flow-synth: flow-sdc
+	$(FLOW_TIME) $(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(FLOW_TIME) $(ORFS) floorplan
+
+# Global placement with scan stitched, the stage that CI reaches
+flow-gp: flow-floorplan
+	$(FLOW_TIME) $(ORFS) 3_3_place_gp
+
+flow-place: flow-floorplan
+	$(FLOW_TIME) $(ORFS) place
+
+# Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan
+FLOW_FROM ?= place
+FLOW_LATER_floorplan = clean_floorplan clean_place clean_cts
+FLOW_LATER_place = clean_place clean_cts
+FLOW_LATER_synth = clean_synth clean_floorplan clean_place clean_cts
+flow-clean-from:
+	$(ORFS) $(FLOW_LATER_$(FLOW_FROM))
+
+# Floorplan and scan targets on the placed design
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+flow-check:
+	FLOW_ODB=$(FLOW_CHECK_ODB) FLOW_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl
+
+# The same check on a damaged copy must fail
+flow-check-bad:
+	FLOW_ODB=$(FLOW_CHECK_ODB) FLOW_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  FLOW_CONFIG=$(CURDIR)/flow/config.mk FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_floorplan.tcl \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "FAIL: check passed a damaged floorplan"; exit 1; fi; \
+	  echo "PASS: check refused the damaged floorplan (exit $$status)"
+
+# CI: the flow through global placement, then constraints, macros and supplies
+flow-ci: flow-gp
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_SDC_FUNC="$(SDC_FUNC)" FLOW_SDC_SHIFT="$(SDC_SHIFT)" \
+	  $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Early sign-off of constraints and taps on the placed design
+flow-early:
+	@test -f signoff/bernau_ioc.toml || { echo "FAIL: signoff/bernau_ioc.toml is missing"; exit 1; }
+	$(FLOW_TIME) signoff run signoff/bernau_ioc.toml --early $(FLOW_RESULTS)/3_place.odb

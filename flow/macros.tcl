@@ -1,0 +1,69 @@
+# Macro placement
+
+source [file join [file dirname [info script]] macro_row.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [m4_track_grid] m4_offset m4_pitch
+
+# Return y in DBU lowered until the macro's pins sit on M4 tracks in this orientation
+proc on_m4_tracks {master_name orientation y} {
+  lassign [m4_track_grid] offset pitch
+  set master [[ord::get_db] findMaster $master_name]
+  set pin_y [lowest_pin_center $master_name]
+  if {$orientation in {MX R180}} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+  set error [expr {($y + $pin_y - $offset) % $pitch}]
+  return [expr {$y - $error}]
+}
+
+# Return x in DBU lowered to the site grid
+proc on_sites {x} {
+  set core [[ord::get_db_block] getCoreArea]
+  set site_width [[core_site] getWidth]
+  return [expr {$x - ($x - [$core xMin]) % $site_width}]
+}
+
+proc place_fixed {inst orientation x y} {
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "Macro %s %s at %.3f %.3f" [$inst getName] $orientation [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Place the data macros flush with the north core edge
+lassign [macro_row_slots] slots row_width
+lassign [macro_master_size fakeram_256x128] data_width data_height
+set data_y [expr {[$core yMax] - [ord::microns_to_dbu $data_height]}]
+if {[on_m4_tracks fakeram_256x128 MX $data_y] != $data_y} {
+  utl::error FLW 921 "The north core edge leaves the data macros off the M4 tracks"
+}
+foreach slot $slots {
+  lassign $slot bank quarter orientation offset
+  set inst [find_bank_macro fakeram_256x128 data $bank $quarter]
+  set x [on_sites [expr {[$core xMin] + [ord::microns_to_dbu $offset]}]]
+  place_fixed $inst $orientation $x $data_y
+  set data_x($bank,$quarter) $x
+}
+
+# Place each bank's tag macros under its inner data macros, at the channel side, with their pins
+# facing the bank's lookup logic between them and their read data at the top
+lassign [macro_master_size fakeregfile_64x64] tag_width tag_height
+set tag_top [expr {$data_y - [ord::microns_to_dbu [expr {2 * $::macro_halo}]]}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set y [expr {$tag_top - [ord::microns_to_dbu $tag_height]}]
+  set tag0 [find_bank_macro fakeregfile_64x64 tag $bank 0]
+  place_fixed $tag0 R180 $data_x($bank,1) [on_m4_tracks fakeregfile_64x64 R180 $y]
+  set tag1 [find_bank_macro fakeregfile_64x64 tag $bank 1]
+  set x [on_sites [expr {$data_x($bank,2) + [ord::microns_to_dbu [expr {$data_width - $tag_width}]]}]]
+  place_fixed $tag1 MX $x [on_m4_tracks fakeregfile_64x64 MX $y]
+}
+
+# Keep cells a halo away from every macro
+set halo [ord::microns_to_dbu $::macro_halo]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}

@@ -1,0 +1,27 @@
+# Power grid: rails on M1 and M2, straps on M9 and M8, macros tied from their M4 pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The block is fed from above through its M9 straps, which are its supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+# Rails under the rows
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps down the block: 1.6 um wide, 8.64 um apart for each net, so that every tag macro
+# (8.36 um wide) is crossed by both nets. Every crossing with a rail of the same net gets a via
+# stack, so no point of a rail is more than 4.32 um from its feed.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16
+
+# Connect rails to straps; a wider cut pitch keeps the stacked cuts apart as the rules require
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+
+# Tie the macros' M4 supply pins straight up to the M9 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}

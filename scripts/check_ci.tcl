@@ -1,0 +1,127 @@
+# CI checks on the globally placed design: constraints, macros and supplies
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# Load both corners' libraries and the placed design
+set platform /opt/orfs/flow/platforms/asap7
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt {LVT SLVT} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_db $::env(FLOW_ODB)
+set block [ord::get_db_block]
+
+# Make every object query that matches nothing a failure
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command checked_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set found [checked_COMMAND {*}$args]
+    if {![llength $found]} {
+      fail "COMMAND $args matches nothing"
+    }
+    return $found
+  }]
+}
+
+# Read each mode's constraints and look for unconstrained endpoints
+foreach mode {func shift} {
+  puts "== Constraints of mode $mode"
+  sta::reset_sdc
+  foreach sdc $::env(FLOW_SDC_[string toupper $mode]) {
+    puts "read_sdc $sdc"
+    if {[catch {read_sdc $sdc} error]} {
+      fail "$sdc: $error"
+    }
+  }
+  set unconstrained [sta::unconstrained_endpoints]
+  if {[llength $unconstrained]} {
+    foreach pin [lrange $unconstrained 0 9] {
+      fail "unconstrained endpoint in $mode: [get_full_name $pin]"
+    }
+    fail "$mode has [llength $unconstrained] unconstrained endpoints"
+  }
+  check_setup -verbose
+}
+
+puts "== Macros"
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "[$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % 1 || [$box yMin] % 1} {
+    fail "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other == $inst} {
+      continue
+    }
+    set o [$other getBBox]
+    if {[$box xMin] < [$o xMax] && [$box xMax] > [$o xMin] && [$box yMin] < [$o yMax] && [$box yMax] > [$o yMin]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+puts "[llength $macros] macros checked"
+
+puts "== Supplies"
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+    }
+  }
+}
+if {$unplaced} {
+  fail "$unplaced instances are not placed"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} error]} {
+    fail "$net grid: $error"
+  }
+}
+
+if {$failures} {
+  puts "CI CHECK FAILED: $failures problems"
+  exit 1
+}
+puts "CI CHECK PASSED"
