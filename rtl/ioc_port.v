@@ -238,8 +238,8 @@ module ioc_port #(
   reg         queue_write;
   reg  [1:0]  queue_count;
 
-  // Oldest hit beat moving to the R register, used ahead of its logic below
-  wire        slot_to_read;
+  // The R register can take the oldest hit beat, used ahead of its logic below
+  wire        slot_will_drain;
 
   // Request handshake
 
@@ -280,7 +280,7 @@ module ioc_port #(
   wire        read_must_replay = read_settled_assumed && read_outcome_refused;
   wire [5:0]  order_count = order_tail - order_head;
   wire        order_room = order_count <= ORDER_DEPTH - 2;
-  wire        read_slots_room = slot_free >= read_source_beats || (slot_to_read && slot_free + 4'd1 >= read_source_beats);
+  wire        read_slots_room = slot_free >= read_source_beats || (slot_will_drain && slot_free + 4'd1 >= read_source_beats);
   wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
   wire        read_error_take = !read_active && read_source_valid && !read_source_supported && order_room;
   wire        read_want = read_must_replay || read_new_ready;
@@ -355,7 +355,10 @@ module ioc_port #(
   wire        slot_arriving = rsp_valid && rsp_slot == slot_head;
   wire        slot_ready = slot_valid[slot_head] || slot_arriving;
   wire        miss_to_read = read_advance && (queue_count != 2'd0 || land_valid);
-  assign      slot_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_SLOT && slot_ready;
+  // Count the oldest hit slot as free once the R register can take it: its data
+  // is due from a bank before any beat of a piece presented now
+  assign      slot_will_drain = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_SLOT;
+  wire        slot_to_read = slot_will_drain && slot_ready;
   wire        error_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_ERROR;
   wire        slot_direct = slot_to_read && !slot_valid[slot_head];
   wire        queue_pop = read_advance && queue_count != 2'd0;
