@@ -265,7 +265,7 @@ waits until the victim's line has been read out.
 The tracker sends one operation at a time to the banks, in this order of
 priority: a snoop's lookup or line read, a victim's line read, a fill, and a
 commit. The bus therefore carries one line per two cycles when only fills are
-waiting, and a commit leaves one idle cycle after it.
+waiting.
 
 A write entry commits when it holds ownership and every earlier write of its
 port has committed. At commit the posted bytes are merged onto the line by the
