@@ -393,6 +393,34 @@ commits. The oldest uncommitted write of each port waits only on the
 interconnect, and the outcome rule keeps younger pieces out of the pipeline,
 so every refusal ends.
 
+Protocol model
+==============
+
+The ownership, snoop and ordering rules of this document are checked by a
+Murphi model of the messages (``murphi/ioc_messages.m``), at the smallest size
+at which requests collide: two ports, two lines, one ordinary entry and the
+reserve entry, one write-back buffer, and one other coherent agent that reads,
+writes and evicts the lines and sends up to two snoops. Data is reduced to
+old and latest values. The model checks that a line has one owner and at
+most one pending entry, that every held copy and every answer carries the
+latest data, that each port's writes commit in arrival order, that no agent
+reads old data after the B of a write, that the reserve entry holds only its
+port's oldest write, and that every request, snoop and WriteBack can
+complete.
+
+Three variants of the model break one rule each and must give a
+counterexample: B sent when the write takes its entry, a read that is
+replayed after its fill instead of being served from its entry, and an
+invalidating snoop answered at once during a WriteBack. They correspond to
+rows 12, 4 and 6 of the design review.
+
+The model writes the fill and sends RACK in one step, which hides no
+interleaving because the interconnect keeps the line until RACK. It keeps the
+write-back data until the B, whereas the block sends it out earlier and then
+makes a non-invalidating snoop wait for the B as well, which is the safe
+side of the same rule. The bank pipeline and its timing are outside it. No
+result of the model has been recorded yet.
+
 Errors
 ======
 
