@@ -452,7 +452,7 @@ ruleset e: entry_t do
       cache_value[l] := entry[e].value;
       entry[e].dirty := false;
       if READ_REPLAY then
-        -- the plan's first scheme: the fill goes to the line and the read is replayed
+        -- broken variant: the fill goes to the line and the read is looked up again
         entry[e].state := E_REPLAY;
         undefine entry[e].value;
         entry[e].has_data := false;
