@@ -1,0 +1,29 @@
+# BERNAU-IOC build and test targets
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG = signoff/bernau_ioc.toml
+SIGNOFF_OUT = build/signoff
+
+include flow/flow.mk
+
+.PHONY: all ci test function model signoff clean
+
+all: flow-place
+
+# Checks run on every landing
+ci: test flow-ci flow-ci-early
+	$(MAKE) flow-check-bad FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_4_place_resized.odb
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# Early sign-off of constraints and taps on the globally placed design
+flow-ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(SIGNOFF_OUT)/early
+
+# Protocol models, outside CI
+model:
+	bash murphi/run.sh
+
+clean:
+	rm -rf build/flow build/signoff build/murphi
