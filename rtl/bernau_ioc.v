@@ -337,6 +337,7 @@ module bernau_ioc #(
     wire [3:0]       wb_free;
     wire [3:0]       snoop_active;
     wire [5:0]       snoop_set;
+    wire [3:0]       entry_wanted;
     wire [3:0]       alloc_valid;
     wire [3:0]       alloc_reserve;
     wire [19:0]      alloc_entry;
@@ -821,6 +822,7 @@ module bernau_ioc #(
         .wb_free           (wb_free[0]),
         .snoop_active      (snoop_active[0]),
         .snoop_set         (snoop_set),
+        .entry_wanted      (entry_wanted[0]),
         .alloc_valid       (alloc_valid[0]),
         .alloc_reserve     (alloc_reserve[0]),
         .alloc_entry       (alloc_entry[4:0]),
@@ -913,6 +915,7 @@ module bernau_ioc #(
         .wb_free           (wb_free[1]),
         .snoop_active      (snoop_active[1]),
         .snoop_set         (snoop_set),
+        .entry_wanted      (entry_wanted[1]),
         .alloc_valid       (alloc_valid[1]),
         .alloc_reserve     (alloc_reserve[1]),
         .alloc_entry       (alloc_entry[9:5]),
@@ -1005,6 +1008,7 @@ module bernau_ioc #(
         .wb_free           (wb_free[2]),
         .snoop_active      (snoop_active[2]),
         .snoop_set         (snoop_set),
+        .entry_wanted      (entry_wanted[2]),
         .alloc_valid       (alloc_valid[2]),
         .alloc_reserve     (alloc_reserve[2]),
         .alloc_entry       (alloc_entry[14:10]),
@@ -1097,6 +1101,7 @@ module bernau_ioc #(
         .wb_free           (wb_free[3]),
         .snoop_active      (snoop_active[3]),
         .snoop_set         (snoop_set),
+        .entry_wanted      (entry_wanted[3]),
         .alloc_valid       (alloc_valid[3]),
         .alloc_reserve     (alloc_reserve[3]),
         .alloc_entry       (alloc_entry[19:15]),
@@ -1180,6 +1185,7 @@ module bernau_ioc #(
         .wb_free            (wb_free),
         .snoop_active       (snoop_active),
         .snoop_set          (snoop_set),
+        .entry_wanted       (entry_wanted),
         .alloc_valid        (alloc_valid),
         .alloc_reserve      (alloc_reserve),
         .alloc_entry        (alloc_entry),

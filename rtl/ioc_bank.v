@@ -45,6 +45,7 @@ module ioc_bank #(
     input  [5:0]       snoop_set,
 
     // allocation record
+    output reg         entry_wanted,
     output reg         alloc_valid,
     output reg         alloc_reserve,
     output reg [4:0]   alloc_entry,
@@ -857,6 +858,7 @@ module ioc_bank #(
         if (rst) begin
             out_valid <= 1'b0;
             alloc_valid <= 1'b0;
+            entry_wanted <= 1'b0;
             evict_valid <= 1'b0;
             post_valid <= 1'b0;
             cmd_done <= 1'b0;
@@ -868,6 +870,7 @@ module ioc_bank #(
         end else begin
             out_valid <= lookup;
             alloc_valid <= lookup_allocate;
+            entry_wanted <= lookup & ~refuse_always & ~entry_available & ((hit & t_write & earlier_writes) | (~hit & ~no_victim & (~victim_dirty | wb_ok)));
             evict_valid <= (lookup_miss & victim_dirty) | walk_evict;
             post_valid <= beat_post;
             cmd_done <= (t_op == OP_FILL1) | (t_op == OP_COMMIT) | (t_op == OP_READ1) | (t_op == OP_SNOOP1) | (t_op == OP_INVAL);

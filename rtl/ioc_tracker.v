@@ -18,6 +18,7 @@ module ioc_tracker #(
     output [5:0]             snoop_set,
 
     // allocations, evictions and posted beats from the banks
+    input  [3:0]             entry_wanted,
     input  [3:0]             alloc_valid,
     input  [3:0]             alloc_reserve,
     input  [19:0]            alloc_entry,
@@ -207,13 +208,19 @@ module ioc_tracker #(
     reg  [4:0]           free_index;
     reg  [3:0]           offer_next;
     reg                  offer_given;
+    reg  [3:0]           offer_wanted;
+    reg                  revoke_given;
 
+    // a free entry is neither valid, offered, nor taken by last cycle's allocations
     always @(*) begin
         offered = {ENTRIES{1'b0}};
         for (b = 0; b < 4; b = b + 1) begin
             offer_keep[b] = offer_valid[b] & ~(alloc_valid[b] & ~alloc_reserve[b]);
             if (offer_valid[b]) begin
                 offered[offer_index[b]] = 1'b1;
+            end
+            if (alloc_valid[b]) begin
+                offered[alloc_entry[b * 5 +: 5]] = 1'b1;
             end
         end
         free_found = 1'b0;
@@ -225,12 +232,36 @@ module ioc_tracker #(
             end
         end
         offer_given = 1'b0;
+        revoke_given = 1'b0;
         for (b = 0; b < 4; b = b + 1) begin
             offer_next[b] = offer_keep[b];
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            if (~offer_keep[b] & offer_wanted[b] & free_found & ~offer_given & core_ready) begin
+                offer_next[b] = 1'b1;
+                offer_given = 1'b1;
+            end
+        end
+        for (b = 0; b < 4; b = b + 1) begin
             if (~offer_keep[b] & free_found & ~offer_given & core_ready) begin
                 offer_next[b] = 1'b1;
                 offer_given = 1'b1;
             end
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            if (offer_keep[b] & ~offer_wanted[b] & ~free_found & ~revoke_given & (|(offer_wanted & ~offer_keep))) begin
+                offer_next[b] = 1'b0;
+                revoke_given = 1'b1;
+            end
+        end
+    end
+
+    // remember which banks refused a miss for want of an entry
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_wanted <= 4'd0;
+        end else begin
+            offer_wanted <= (offer_wanted | entry_wanted) & ~(offer_next & ~offer_keep);
         end
     end
 
@@ -356,7 +387,6 @@ module ioc_tracker #(
 
     // command selection state
     reg                  cmd_pending;
-    reg                  cmd_gap;
     reg                  bus_from_staging;
     reg  [4:0]           bus_entry;
     reg                  bus_half;
@@ -508,7 +538,7 @@ module ioc_tracker #(
     end
 
     wire                 snoop_wants_command = (snoop_state == SN_COMMAND);
-    wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~cmd_gap & core_ready;
+    wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~(cmd_accepted & (cmd_type == CMD_COMMIT)) & core_ready;
     wire                 load_snoop = cmd_load & snoop_wants_command;
     wire                 load_evict = cmd_load & ~snoop_wants_command & evict_found;
     wire                 load_fill = cmd_load & ~snoop_wants_command & ~evict_found & fill_found;
@@ -521,10 +551,8 @@ module ioc_tracker #(
         if (rst) begin
             cmd_pending <= 1'b0;
             cmd_valid <= 4'd0;
-            cmd_gap <= 1'b0;
             bus_count <= 2'd0;
         end else begin
-            cmd_gap <= cmd_accepted & (cmd_type == CMD_COMMIT);
             if (load_snoop | load_evict | load_fill | load_finish) begin
                 cmd_pending <= 1'b1;
             end else if (cmd_accepted) begin
@@ -882,22 +910,20 @@ module ioc_tracker #(
                 .gclk    (gated_clock)
             );
 
+            integer      quarter_index;
+
             always @(posedge gated_clock) begin
                 if (allocate_here) begin
                     mask <= 64'd0;
                 end
-                if (fill_write) begin
-                    if (entry_second_beat[entry]) begin
-                        data[511:256] <= r_data;
-                    end else begin
-                        data[255:0] <= r_data;
+                for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
+                    if (fill_write & (entry_second_beat[entry] == quarter_index[1])) begin
+                        data[quarter_index * 128 +: 128] <= r_data[quarter_index % 2 * 128 +: 128];
                     end
-                end
-                if (post_hit) begin
                     for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
-                        if (post_bytes[byte_index]) begin
-                            data[post_at * 128 + byte_index * 8 +: 8] <= post_beat[byte_index * 8 +: 8];
-                            mask[post_at * 16 + byte_index] <= 1'b1;
+                        if (post_hit & (post_at == quarter_index[1:0]) & post_bytes[byte_index]) begin
+                            data[quarter_index * 128 + byte_index * 8 +: 8] <= post_beat[byte_index * 8 +: 8];
+                            mask[quarter_index * 16 + byte_index] <= 1'b1;
                         end
                     end
                 end
@@ -1144,10 +1170,23 @@ module ioc_tracker #(
     assign cd_last = snoop_cd_sent[0];
 
     // read data of entries for the ports
+    reg  [511:0]         read_line [0:3];
+
+    always @(*) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            read_line[j] = entry_data[miss_rd_entry[j * 5 +: 5]];
+        end
+    end
+
     always @(posedge clk) begin
         for (j = 0; j < 4; j = j + 1) begin
             if (miss_rd_valid[j]) begin
-                miss_rd_data[j * 128 +: 128] <= entry_data[miss_rd_entry[j * 5 +: 5]][miss_rd_beat[j * 2 +: 2] * 128 +: 128];
+                case (miss_rd_beat[j * 2 +: 2])
+                    2'd0:    miss_rd_data[j * 128 +: 128] <= read_line[j][127:0];
+                    2'd1:    miss_rd_data[j * 128 +: 128] <= read_line[j][255:128];
+                    2'd2:    miss_rd_data[j * 128 +: 128] <= read_line[j][383:256];
+                    default: miss_rd_data[j * 128 +: 128] <= read_line[j][511:384];
+                endcase
                 miss_rd_error[j] <= entry_error[miss_rd_entry[j * 5 +: 5]];
             end
         end
