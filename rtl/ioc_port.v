@@ -151,6 +151,8 @@ module ioc_port #(
   reg  [39:4] read_burst_address;
   reg  [7:0]  read_burst_length;
   reg         read_burst_supported;
+  reg  [1:0]  read_burst_count;
+  reg         read_burst_ends;
 
   reg         read_active;
   reg         read_sent;
@@ -216,6 +218,9 @@ module ioc_port #(
   wire [18*ORDER_DEPTH-1:0] order_words;
   reg  [5:0]  order_head;
   reg  [5:0]  order_tail;
+  reg  [17:0] head_word;
+  reg         head_valid;
+  reg         order_room;
   reg  [1:0]  head_beat;
 
   wire [1023:0] slot_data;
@@ -257,11 +262,16 @@ module ioc_port #(
   wire [39:4] read_source_address = read_burst_valid ? read_burst_address : s_araddr[39:4];
   wire [7:0]  read_source_length = read_burst_valid ? read_burst_length : s_arlen;
   wire [5:0]  read_source_id = read_burst_valid ? read_burst_id : s_arid;
-  wire        read_source_supported = read_burst_valid ? read_burst_supported : (s_arburst == 2'b01 && s_arsize == 3'b100);
-  wire [1:0]  read_source_span = read_source_supported ? ~read_source_address[5:4] : 2'b11;
-  wire        read_source_ends = read_source_length <= {6'b0, read_source_span};
-  wire [1:0]  read_source_count = read_source_ends ? read_source_length[1:0] : read_source_span;
+  wire        read_pins_supported = s_arburst == 2'b01 && s_arsize == 3'b100;
+  wire [1:0]  read_pins_span = read_pins_supported ? ~s_araddr[5:4] : 2'b11;
+  wire        read_pins_ends = s_arlen <= {6'b0, read_pins_span};
+  wire [1:0]  read_pins_count = read_pins_ends ? s_arlen[1:0] : read_pins_span;
+  wire        read_source_supported = read_burst_valid ? read_burst_supported : read_pins_supported;
+  wire        read_source_ends = read_burst_valid ? read_burst_ends : read_pins_ends;
+  wire [1:0]  read_source_count = read_burst_valid ? read_burst_count : read_pins_count;
   wire [3:0]  read_source_beats = {2'b0, read_source_count} + 4'd1;
+  wire [7:0]  read_remaining = read_source_length - {6'b0, read_source_count} - 8'd1;
+  wire        read_remaining_ends = read_remaining <= 8'd3;
 
   // Read channel: one piece in lookup at a time
 
@@ -279,8 +289,13 @@ module ioc_port #(
   wire        read_can_start = !read_active || (read_settled_assumed && !read_outcome_refused);
   wire        read_must_replay = read_settled_assumed && read_outcome_refused;
   wire [5:0]  order_count = order_tail - order_head;
-  wire        order_room = order_count <= ORDER_DEPTH - 2;
-  wire        read_slots_room = slot_free >= read_source_beats || (slot_will_drain && slot_free + 4'd1 >= read_source_beats);
+  wire [3:0]  read_burst_beats = {2'b0, read_burst_count} + 4'd1;
+  wire        read_burst_room = slot_free >= read_burst_beats || (slot_will_drain && slot_free + 4'd1 >= read_burst_beats);
+
+  // Ask for four slots when a piece comes straight from the pins, which keeps
+  // the piece length out of that path
+  wire        read_pins_room = slot_free[3:2] != 2'b00 || (slot_will_drain && slot_free == 4'd3);
+  wire        read_slots_room = read_burst_valid ? read_burst_room : read_pins_room;
   wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
   wire        read_error_take = !read_active && read_source_valid && !read_source_supported && order_room;
   wire        read_want = read_must_replay || read_new_ready;
@@ -334,9 +349,8 @@ module ioc_port #(
 
   wire        order_push = (read_arrival && read_outcome_result != RESULT_REFUSED) || read_error_take;
   wire [4:0]  order_slot = order_tail[4:0];
-  wire [4:0]  head_index = order_head[4:0];
-  wire        head_valid = order_count != 6'd0;
-  wire [17:0] head_word = order_words[18*head_index +: 18];
+  wire [4:0]  second_index = order_head[4:0] + 5'd1;
+  wire [17:0] second_word = order_words[18*second_index +: 18];
   wire [1:0]  head_kind = head_word[17:16];
   wire [4:0]  head_entry = head_word[15:11];
   wire [1:0]  head_quarter = head_word[10:9];
@@ -441,17 +455,22 @@ module ioc_port #(
     end
   end
 
+  // Keep the length of the next piece ready with the rest of the burst
   always @(posedge clk) begin
     if (read_take) begin
       read_burst_id <= read_source_id;
       read_burst_address <= {read_source_address[39:6] + 34'd1, 2'b00};
-      read_burst_length <= read_source_length - {6'b0, read_source_count} - 8'd1;
+      read_burst_length <= read_remaining;
       read_burst_supported <= read_source_supported;
+      read_burst_count <= read_remaining_ends ? read_remaining[1:0] : 2'b11;
+      read_burst_ends <= read_remaining_ends;
     end else if (read_address_fire) begin
       read_burst_id <= s_arid;
       read_burst_address <= s_araddr[39:4];
       read_burst_length <= s_arlen;
-      read_burst_supported <= read_source_supported;
+      read_burst_supported <= read_pins_supported;
+      read_burst_count <= read_pins_count;
+      read_burst_ends <= read_pins_ends;
     end
   end
 
@@ -740,21 +759,37 @@ module ioc_port #(
 
   // Response order queue
 
+  wire [5:0]  next_order_count = order_count + {5'b0, order_push} - {5'b0, order_pop};
+
   always @(posedge clk) begin
     if (rst) begin
       order_head <= 6'b0;
       order_tail <= 6'b0;
+      head_valid <= 1'b0;
+      order_room <= 1'b1;
       head_beat <= 2'b0;
     end else begin
       if (order_push) begin
         order_tail <= order_tail + 6'd1;
       end
+      head_valid <= next_order_count != 6'd0;
+      order_room <= next_order_count <= ORDER_DEPTH - 2;
       if (order_pop) begin
         order_head <= order_head + 6'd1;
         head_beat <= 2'b0;
       end else if (head_step) begin
         head_beat <= head_beat + 2'd1;
       end
+    end
+  end
+
+  // Hold the oldest entry in its own register, taking the next one or the
+  // entry being written when it leaves
+  always @(posedge clk) begin
+    if (order_pop) begin
+      head_word <= (order_count == 6'd1) ? order_new_word : second_word;
+    end else if (!head_valid) begin
+      head_word <= order_new_word;
     end
   end
 
