@@ -238,8 +238,8 @@ Writes
 A write piece that hits a held line commits at lookup if every earlier write
 of its port has committed. Its bytes are then written into the line, which
 becomes unique dirty. If an earlier write of the port has not committed yet,
-the piece takes an entry instead, keeps its beats and byte-valid mask there,
-and commits in turn.
+the piece takes an ordinary entry instead (never the reserve entry), keeps its
+beats and byte-valid mask there, and commits in turn.
 
 A write piece that misses allocates a way, marks it pending, takes an entry
 and keeps its beats and mask there. It issues ReadUnique, unless it is a whole
@@ -393,33 +393,30 @@ commits. The oldest uncommitted write of each port waits only on the
 interconnect, and the outcome rule keeps younger pieces out of the pipeline,
 so every refusal ends.
 
-Protocol model
-==============
+Protocol models
+===============
 
-The ownership, snoop and ordering rules of this document are checked by a
-Murphi model of the messages (``murphi/ioc_messages.m``), at the smallest size
-at which requests collide: two ports, two lines, one ordinary entry and the
-reserve entry, one write-back buffer, and one other coherent agent that reads,
-writes and evicts the lines and sends up to two snoops. Data is reduced to
-old and latest values. The model checks that a line has one owner and at
-most one pending entry, that every held copy and every answer carries the
-latest data, that each port's writes commit in arrival order, that no agent
-reads old data after the B of a write, that the reserve entry holds only its
-port's oldest write, and that every request, snoop and WriteBack can
-complete.
+Two Murphi models check the ownership, snoop and ordering rules of this
+document at the smallest size at which requests collide. The message model
+covers the ACE exchanges between the block, the interconnect and one other
+coherent agent. The pipeline model covers one bank cycle by cycle, with its
+tag array, in-flight table, pseudo-LRU and the single tag bypass. Both check
+ownership, data, order and deadlock. ``make model`` runs them outside CI, and
+``murphi/README.rst`` gives their sizes, run times, what they leave out and the
+points their writer had to settle.
 
-Three variants of the model break one rule each and must give a
-counterexample: B sent when the write takes its entry, a read that is
-replayed after its fill instead of being served from its entry, and an
-invalidating snoop answered at once during a WriteBack. They correspond to
-rows 12, 4 and 6 of the design review.
+Five variants each break one rule and must give a counterexample, and each
+counterexample is also a directed test case in ``tests/cases``: B sent when the
+write takes its entry (row 12 of the design review), a read replayed after its
+fill instead of being served from its entry (row 4), an invalidating snoop
+answered at once during a WriteBack (row 6), a lookup without the tag bypass,
+and a write hit that commits ahead of an older write of its port.
 
-The model writes the fill and sends RACK in one step, which hides no
-interleaving because the interconnect keeps the line until RACK. It keeps the
-write-back data until the B, whereas the block sends it out earlier and then
-makes a non-invalidating snoop wait for the B as well, which is the safe
-side of the same rule. The bank pipeline and its timing are outside it. No
-result of the model has been recorded yet.
+Every point that the models settle is part of this document. One differs in
+form only. The message model refuses a miss to a line whose WriteBack has not
+had its B, while the block takes the entry and holds back its ownership
+request until the B. Both keep to ACE's rule of one outstanding transaction
+per line.
 
 Errors
 ======
