@@ -719,7 +719,8 @@ Acceptance
 W beats that arrive ahead of their AW wait, because ``wready`` stays low
 until the AW is accepted. At most 31 read pieces wait for their R beats, and a
 port presents a read piece only when its eight response slots have room for
-all the piece's beats.
+all the piece's beats (for four beats when the piece is taken straight from
+the AR pins).
 
 Responses
 ---------
@@ -1180,8 +1181,8 @@ On one resource
    * - a write hit behind an uncommitted write of its port
      - Takes an entry and commits in turn, or is refused if no entry is
        free.
-   * - a miss when every ordinary entry is taken
-     - A read is refused. The oldest uncommitted write of a port may take the
+   * - a miss when no ordinary entry is offered to its bank
+     - A read is refused, and the bank is offered the next free entry first. The oldest uncommitted write of a port may take the
        reserve entry, and any other write is refused. When the oldest writes
        of two ports both need the reserve entry, one takes it and the other
        is refused until it is free.

@@ -369,7 +369,7 @@ piece. A piece is refused in these cases:
 
 * it meets a pending line, which is a line that an entry is filling or
   writing,
-* it misses and no entry is free for it,
+* it misses and no entry is offered to its bank,
 * it misses in a set whose four ways are all in flight,
 * it misses, its victim is dirty and the bank's write-back buffer is not
   free,
@@ -385,8 +385,13 @@ Without it, reads that wait for RREADY could hold every entry while the master
 holds RREADY low until its writes drain, and the write that would drain them
 could not take an entry. A read entry whose fill has been written does not
 block its line or way, so such reads never make a set fully pending either.
-The reserve entry is offered to the banks in turn, for 31 cycles each, so
-such a write can be refused a few times before the offer reaches its bank.
+The tracker offers each free ordinary entry to one bank ahead of the lookup
+that takes it. A bank that refuses a miss for want of an entry is offered the
+next free one first, and an unused offer is taken back from another bank for
+it, so a miss can be refused while an entry waits unused at another bank, but
+only until the offer moves. The reserve entry is offered to the banks in
+turn, for 31 cycles each, so a write that needs it can be refused a few times
+before the offer reaches its bank.
 
 A miss to a set whose four ways are all in flight waits until one of them
 commits. The oldest uncommitted write of each port waits only on the
