@@ -613,8 +613,10 @@ flips put their read data at the top, next to the data macros' address pins.
 Outline
 -------
 
-The core is as wide as the macro row, 398.4 um, and its height follows from
-the area at the starting utilization of 47 %.
+The core is as wide as the macro row, 398.4 um, unless the area would then
+make it deeper than half its width, in which case it is made wider and the
+extra width is spread over the three gaps between banks. Its height follows
+from the area at the starting utilization of 47 %.
 
 .. list-table::
    :header-rows: 1
@@ -638,8 +640,9 @@ With the estimated cell area, the core is 398.4 x 183.6 um (680 rows of
 and the die adds 1.08 um on each side. The band under the data macros is
 then 99.6 um deep. The cell area is not measured yet. The outline is fixed at
 RTL freeze from the first synthesis, which counts every flop at the area of
-its scan flop. Only the height changes with the cell area, because the width
-is set by the macro row.
+its scan flop. The estimate keeps the depth under half the width, so only the
+height would change, up to a core area of 79,400 um\ :sup:`2`, which is
+about 13,000 um\ :sup:`2` of cells.
 
 The utilization is kept low because the block is wire-bound. The free area
 must also take the hold buffers that the flow adds at the macro inputs. If
