@@ -825,9 +825,10 @@ whose WriteBack has not had its B yet waits for that B.
 ``rresp[1]`` set (SLVERR or DECERR) on ReadUnique or MakeUnique means the
 line is not taken. The access is answered with SLVERR (its read beats, whose
 data is not defined, or the B of its write, whose bytes are dropped) and the
-error is logged as an interconnect error. ``rresp[2]`` (PassDirty) makes the filled line unique dirty, and
-``rresp[3]`` (IsShared) is ignored. ``rack`` is high for one cycle, the cycle
-after the R handshake with ``rlast`` of a ReadUnique or MakeUnique.
+error is logged as an interconnect error. ``rresp[2]`` (PassDirty) makes the
+filled line unique dirty, and ``rresp[3]`` (IsShared) is ignored. ``rack`` is
+high for one cycle, the cycle after the R handshake with ``rlast`` of a
+ReadUnique or MakeUnique.
 
 WriteBacks
 ----------
