@@ -757,11 +757,11 @@ arrived.
 Write order
 -----------
 
-Writes of one port become visible in arrival order, which is the order of
-the AW handshakes, and within a burst address order. A piece commits at
-lookup when it hits and every earlier write of its port has committed. Otherwise it is
-held by an ownership entry and commits when it holds ownership and every
-earlier write of its port has committed.
+Writes of one port become visible in arrival order, which is the order of the
+AW handshakes, and within a burst address order. A piece commits at lookup when
+it hits and every earlier write of its port has committed. Otherwise it is held
+by an ownership entry and commits when it holds ownership and every earlier
+write of its port has committed.
 
 Latency and throughput
 ----------------------
@@ -1068,9 +1068,9 @@ reads a set in which a way fails parity, until that way is written again. The
 way given is the lowest failing way of the set.
 
 ``csr_irq`` is the OR of ERR_STATUS[0] and CONTROL[0], ERR_STATUS[1] or
-ERR_STATUS[2] and CONTROL[1], and ERR_STATUS[3] and CONTROL[2]. It is registered
-on ``clk_reg``, so it follows ERR_STATUS by one cycle, and it stays high until
-software clears the error bits or the enables.
+ERR_STATUS[2] and CONTROL[1], and ERR_STATUS[3] and CONTROL[2]. It is
+registered on ``clk_reg``, so it follows ERR_STATUS by one cycle, and it stays
+high until software clears the error bits or the enables.
 
 Error injection
 ---------------

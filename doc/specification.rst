@@ -102,14 +102,14 @@ delays, and a piece must never take an entry or commit ahead of an older piece
 that is refused. Waiting for the outcome guarantees this, because no younger
 piece of the channel is in any pipeline when an older one is refused.
 
-The bank registers the outcome two cycles after the grant of the piece's
-first beat, and the port presents the next piece of the channel in the cycle
-after that. The first beats of two pieces of one channel are therefore granted
-at least four cycles apart. Whole-line pieces still follow each other back
-to back, and a channel of one-beat pieces moves one beat in four cycles. A port has one request
-register for both channels, so it sends at most one beat per cycle into the
-crossbar and alternates between reads and writes when both have a piece
-ready.
+The bank registers the outcome two cycles after the grant of the piece's first
+beat, and the port presents the next piece of the channel in the cycle after
+that. The first beats of two pieces of one channel are therefore granted at
+least four cycles apart. Whole-line pieces still follow each other back to
+back, and a channel of one-beat pieces moves one beat in four cycles. A port
+has one request register for both channels, so it sends at most one beat per
+cycle into the crossbar and alternates between reads and writes when both have
+a piece ready.
 
 Hit pipeline
 ------------
@@ -333,15 +333,15 @@ diverge.
 Ordering
 --------
 
-Each port's writes become visible in arrival order, which is the order of
-the AW handshakes and, within a burst, address order. The order is kept at
-commit, not at issue, so ownership requests of one port go out in any order
-and in parallel, and an entry waits only on older entries of its own port. The oldest
-uncommitted write of a port waits only on the interconnect. Reads of a port
-are answered in request order. Nothing else is ordered. Reads against writes
-of one port, and any two requests of different ports, may complete in either
-order. The interface specification lists the outcome of every case in which
-requests meet on one address or resource.
+Each port's writes become visible in arrival order, which is the order of the
+AW handshakes and, within a burst, address order. The order is kept at commit,
+not at issue, so ownership requests of one port go out in any order and in
+parallel, and an entry waits only on older entries of its own port. The oldest
+uncommitted write of a port waits only on the interconnect. Reads of a port are
+answered in request order. Nothing else is ordered. Reads against writes of one
+port, and any two requests of different ports, may complete in either order.
+The interface specification lists the outcome of every case in which requests
+meet on one address or resource.
 
 Throughput
 ----------
@@ -468,22 +468,23 @@ pin.
 
 ``rst_n`` is also the reset of the NoC and ACE interfaces, so the masters on
 the NoC and the interconnect are reset with the block, as AXI and ACE require.
-A reset of the core domain alone drops every line, entry and write-back
-buffer, so dirty data is lost unless software has flushed first. After the
-reset ends, the core invalidates its tags for 64 cycles, one set per cycle in
-every bank. Until that is done every NoC ready and valid output and every ACE
-valid and ready output is low, and ``STATUS.core_ready`` reads 0. The register domain keeps its values.
-Accesses to the core-side registers (the flush command and the event counters)
-are held until ``STATUS.core_ready`` is 1 again, so a counter never returns a
-value that the core has not produced and a flush command never reaches logic
-that is in reset. A flush that a core reset interrupts ends with
-``STATUS.flush_aborted`` set. The event counters restart from 0.
+A reset of the core domain alone drops every line, entry and write-back buffer,
+so dirty data is lost unless software has flushed first. After the reset ends,
+the core invalidates its tags for 64 cycles, one set per cycle in every bank.
+Until that is done every NoC ready and valid output and every ACE valid and
+ready output is low, and ``STATUS.core_ready`` reads 0. The register domain
+keeps its values. Accesses to the core-side registers (the flush command and
+the event counters) are held until ``STATUS.core_ready`` is 1 again, so a
+counter never returns a value that the core has not produced and a flush
+command never reaches logic that is in reset. A flush that a core reset
+interrupts ends with ``STATUS.flush_aborted`` set. The event counters restart
+from 0.
 
 ``rst_reg_n`` is likewise the reset of the AXI4-Lite interface. A reset of the
-register domain alone returns every register of that domain to its reset
-value and holds the ``csr_*`` ready outputs low until it ends. The event
-counters belong to the core domain and keep counting. The core keeps running on the reset
-values (all error interrupts enabled, no injection).
+register domain alone returns every register of that domain to its reset value
+and holds the ``csr_*`` ready outputs low until it ends. The event counters
+belong to the core domain and keep counting. The core keeps running on the
+reset values (all error interrupts enabled, no injection).
 
 The exact register behaviour at each reset is given in the interface
 specification.
@@ -562,8 +563,8 @@ Clock gates are the kit's ICG cells behind ``ioc_clock_gate``, with the test
 enable on ``scan_en``, so that every gated flop shifts in ``shift`` mode. They
 gate the tracker's entry buffers, the write-back buffers and the snoop data,
 the ports' write beat buffers, response slots and response order queues, and
-the banks' tag stage and output registers. No register that captures or drives a pin is gated
-(see `Port budgets`_).
+the banks' tag stage and output registers. No register that captures or drives
+a pin is gated (see `Port budgets`_).
 
 Floorplan
 =========
@@ -705,9 +706,9 @@ the tracker on its east side. The widths are those of the RTL's interfaces.
 
 At the worst cut, through bank 1, the 99.6 um band offers 2,075 M4 tracks and
 1,556 M6 tracks, and M6 over the macros 1,312 more, 4,943 in all, so the buses
-use about half of the horizontal tracks there. The longest buses are the request
-and response buses of bank 3, about 460 um from the west end of the NoC pins,
-and the tracker's buses to bank 0, about 300 um.
+use about half of the horizontal tracks there. The longest buses are the
+request and response buses of bank 3, about 460 um from the west end of the NoC
+pins, and the tracker's buses to bank 0, about 300 um.
 
 Timing budget
 -------------
@@ -795,14 +796,14 @@ cell power.
      - 7 mV
      - per row
 
-A single-cut via stack from M9 to M4 has about 46 ohm (V4 to V8 in the
-flow's resistance settings). To keep a data macro's 8.6 mA within 7 mV, each
-rail of each data macro needs at least 57 single-cut stacks. The grid below
-gives it at least one M9 strap per net with a stack on each of its 110 M4
-supply stripes. The workload run of the testbench gives the cell power and
-the grid run gives the drop (neither has been run yet). The 3 % counts from the block's own M9 pins.
-The drop in the chip's grid above them adds to it and must fit in the chip's
-own share.
+A single-cut via stack from M9 to M4 has about 46 ohm (V4 to V8 in the flow's
+resistance settings). To keep a data macro's 8.6 mA within 7 mV, each rail of
+each data macro needs at least 57 single-cut stacks. The grid below gives it at
+least one M9 strap per net with a stack on each of its 110 M4 supply stripes.
+The workload run of the testbench gives the cell power and the grid run gives
+the drop (neither has been run yet). The 3 % counts from the block's own M9
+pins. The drop in the chip's grid above them adds to it and must fit in the
+chip's own share.
 
 Power grid
 ==========
