@@ -49,6 +49,7 @@ package bernau_ioc_model_pkg;
 
   function automatic bit [511:0] init_line(bit [33:0] line);
     bit [511:0] v;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 16; w++)
       v[w*32 +: 32] = mix32({line[27:0], w[3:0]} ^ 32'h5bd1_e995);
     return v;
@@ -103,6 +104,7 @@ package bernau_ioc_model_pkg;
 
   function automatic void baseline();
     hist.delete();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++)
       front[p].delete();
     base_mem = mem;
@@ -155,6 +157,7 @@ package bernau_ioc_model_pkg;
   function automatic longint open_floor();
     longint m;
     m = now;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++)
       if (open_start[i] < m)
         m = open_start[i];
@@ -171,16 +174,19 @@ package bernau_ioc_model_pkg;
       return;
     floor_t = open_floor();
     n = hist[beat].size();
+    /*verilator unroll_disable*/
     for (int i = 0; i < n; i++) begin
       v.push_back(vis_of(hist[beat][i]));
       drop.push_back(0);
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < n; i++)
       for (int j = 0; j < n; j++)
         if (j != i && !drop[j] && v[j] < floor_t
             && (hist[beat][j].strb & hist[beat][i].strb) == hist[beat][i].strb
             && ordered(hist[beat][i], v[i], hist[beat][j]))
           drop[i] = 1;
+    /*verilator unroll_disable*/
     for (int i = n - 1; i >= 0; i--)
       if (drop[i])
         hist[beat].delete(i);
@@ -213,6 +219,7 @@ package bernau_ioc_model_pkg;
   // A write by another agent after it took the line from the block
   function automatic void agent_write(bit [33:0] line, bit [511:0] data, bit [63:0] mask);
     agent_seq = agent_seq + 1;
+    /*verilator unroll_disable*/
     for (int q = 0; q < 4; q++)
       if (mask[q*16 +: 16] != 0)
         add_write(AGENT, agent_seq, {line, q[1:0]}, data[q*128 +: 128], mask[q*16 +: 16], now);
@@ -220,6 +227,7 @@ package bernau_ioc_model_pkg;
 
   // A line whose dirty data the block has lost: only memory can be seen
   function automatic void lose_line(bit [33:0] line);
+    /*verilator unroll_disable*/
     for (int q = 0; q < 4; q++)
       hist.delete({line, q[1:0]});
     base_mem[line] = mem_line(line);
@@ -246,13 +254,16 @@ package bernau_ioc_model_pkg;
     if (hist.exists(beat))
       h = hist[beat];
     n = h.size();
+    /*verilator unroll_disable*/
     for (int i = 0; i < n; i++)
       v.push_back(vis_of(h[i]));
     base = base_beat(beat);
     ok = 1;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       seen_seq[p] = -1;
 
+    /*verilator unroll_disable*/
     for (int b = 0; b < 16; b++) begin
       byte_seen = seen[b*8 +: 8];
       allowed = 0;
@@ -262,6 +273,7 @@ package bernau_ioc_model_pkg;
 
       // initial value, unless a write of this byte was visible before the start
       base_ok = 1;
+      /*verilator unroll_disable*/
       for (int j = 0; j < n; j++)
         if (h[j].strb[b] && v[j] < t_start)
           base_ok = 0;
@@ -272,10 +284,12 @@ package bernau_ioc_model_pkg;
       end
 
       // each write that may have been seen and was not overwritten in order
+      /*verilator unroll_disable*/
       for (int i = 0; i < n; i++) begin
         if (!h[i].strb[b] || h[i].t_issue > t_end)
           continue;
         sup = 0;
+        /*verilator unroll_disable*/
         for (int j = 0; j < n; j++)
           if (j != i && h[j].strb[b] && v[j] < t_start && ordered(h[i], v[i], h[j]))
             sup = 1;
@@ -301,6 +315,7 @@ package bernau_ioc_model_pkg;
     end
 
     // what was seen is visible, and so is every earlier write of its port
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       if (seen_seq[p] >= 0)
         add_front(p, seen_seq[p], t_end);
@@ -312,6 +327,7 @@ package bernau_ioc_model_pkg;
     bit ok;
     ok = 1;
     checked_snoops = checked_snoops + 1;
+    /*verilator unroll_disable*/
     for (int q = 0; q < 4; q++)
       if (!check_beat({line, q[1:0]}, seen[q*128 +: 128], t_start, t_end, who))
         ok = 0;

@@ -864,20 +864,26 @@ module bernau_ioc_tb;
     end
   endtask
 
+  // Loops are kept rolled, which holds the build time of the bench down
+
   // Hit latency in every bank, from every port
   task automatic test_latency();
     int worst [4];
     int tag;
     int lat;
     bit [39:0] a;
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++)
       worst[b] = 0;
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++) begin
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++) begin
         a = make_addr(16 + p, 4 * p + b, b);
         tag = read_burst(p, a, 4);
         wait_tag(tag, 3000, "latency fill");
         cycles(20);
+        /*verilator unroll_disable*/
         for (int q = 0; q < 5; q++) begin
           if (q == 4) begin
             tag = write_burst(p, a + 40'(16 * (p % 4)), 1, 1);
@@ -896,6 +902,7 @@ module bernau_ioc_tb;
       end
       $display("bank %0d: worst read-hit latency %0d cycles over 4 ports", b, worst[b]);
     end
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++)
       $display("FIGURE hit_latency_bank%0d %0d", b, worst[b]);
   endtask
@@ -915,8 +922,10 @@ module bernau_ioc_tb;
     real miss_rate [5];
     real miss_min;
     string miss_name [5];
+    int batch;
 
     // prefill 32 lines of bank p for port p
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 32; i++)
         void'(read_burst(p, make_addr(32 + p, i, p), 4));
@@ -924,9 +933,12 @@ module bernau_ioc_tb;
     cycles(20);
 
     // hit reads, then hit writes, four ports on four banks
+    /*verilator unroll_disable*/
     for (int wr = 0; wr < 2; wr++) begin
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++) begin
         base[p] = wr ? w_beats[p] : r_beats[p];
+        /*verilator unroll_disable*/
         for (int i = 0; i < 128; i++)
           if (wr)
             void'(write_burst(p, make_addr(32 + p, i % 32, p), 4));
@@ -937,6 +949,7 @@ module bernau_ioc_tb;
       while (n < 4000) begin
         bit ready;
         ready = 1;
+        /*verilator unroll_disable*/
         for (int p = 0; p < 4; p++)
           if ((wr ? w_beats[p] : r_beats[p]) - base[p] < 64)
             ready = 0;
@@ -946,16 +959,33 @@ module bernau_ioc_tb;
         n = n + 1;
       end
       t0 = now;
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++)
         b0[p] = wr ? w_beats[p] : r_beats[p];
       cycles(256);
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++) begin
         hit_rate[wr][p] = 16.0 * real'((wr ? w_beats[p] : r_beats[p]) - b0[p]) / real'(now - t0);
         $display("hit %s port %0d: %0.2f bytes per cycle", wr ? "writes" : "reads", p, hit_rate[wr][p]);
       end
       wait_idle(20000, "hit phase");
     end
+    // whole-line write hits from one port, rotating over the banks
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 64; i++)
+      void'(read_burst(i % 4, stream_addr(48, i, 0, 16), 4));
+    wait_idle(20000, "rotating prefill");
+    t0 = now;
+    b0[0] = w_beats[0];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++)
+      void'(write_burst(0, stream_addr(48, 4 * i, 0, 16), 16));
+    wait_idle(20000, "rotating write hits");
+    $display("hit writes of one port rotating over the banks: %0.2f bytes per cycle from AW to last B",
+             16.0 * real'(w_beats[0] - b0[0]) / real'(now - t0));
+
     hit_min = 16.0;
+    /*verilator unroll_disable*/
     for (int wr = 0; wr < 2; wr++)
       for (int p = 0; p < 4; p++)
         if (hit_rate[wr][p] < hit_min)
@@ -963,8 +993,10 @@ module bernau_ioc_tb;
 
     // fills: hold the ownership data of 16 misses, then release it at once
     fill_worst = 0.0;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 3; k++) begin
       ace_hold = 1;
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++)
         for (int j = 0; j < 4; j++)
           void'(read_burst(p, make_addr(64 + k, 40 + p, j), 4));
@@ -987,54 +1019,65 @@ module bernau_ioc_tb;
       end
     end
 
+    // Miss traffic moves in batches of one line per entry, so each window
+    // spans whole batches and starts and ends at the same point of one
+    batch = 4 * entries;
+
     // read misses from four ports, streams over every bank
     miss_name[0] = "read misses, four ports";
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < 20; i++)
         void'(read_burst(p, stream_addr(256 + p, 4 * i), 16));
-    measure(0, 4'hf, beats_sum(0, 4'hf) + 128, beats_sum(0, 4'hf) + 896, 20000, miss_rate[0]);
+    measure(0, 4'hf, beats_sum(0, 4'hf) + 192, beats_sum(0, 4'hf) + 192 + 16 * batch, 40000, miss_rate[0]);
     wait_idle(20000, "read misses, four ports");
 
     // read misses from one port
     miss_name[1] = "read misses, one port";
-    for (int i = 0; i < 16; i++)
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++)
       void'(read_burst(0, stream_addr(272, 4 * i), 16));
-    measure(0, 4'h1, beats_sum(0, 4'h1) + 48, beats_sum(0, 4'h1) + 224, 20000, miss_rate[1]);
+    measure(0, 4'h1, beats_sum(0, 4'h1) + 64, beats_sum(0, 4'h1) + 64 + 6 * batch, 40000, miss_rate[1]);
     wait_idle(20000, "read misses, one port");
 
     // whole-line write misses from one port, rotating over the banks, on sets 0 to 15
     miss_name[2] = "whole-line write misses, one port";
+    /*verilator unroll_disable*/
     for (int i = 0; i < 64; i++)
       void'(write_burst(0, stream_addr(288, 4 * i, 0, 16), 16));
-    measure(1, 4'h1, beats_sum(1, 4'h1) + 128, beats_sum(1, 4'h1) + 896, 20000, miss_rate[2]);
+    measure(1, 4'h1, beats_sum(1, 4'h1) + 128, beats_sum(1, 4'h1) + 128 + 13 * batch, 40000, miss_rate[2]);
     wait_idle(20000, "write misses, one port");
 
     // partial write misses from four ports
     miss_name[3] = "partial write misses, four ports";
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < 16; i++)
         void'(write_burst(p, stream_addr(320 + p, 4 * i, 16, 16), 16, 1));
-    measure(1, 4'hf, beats_sum(1, 4'hf) + 64, beats_sum(1, 4'hf) + 448, 20000, miss_rate[3]);
+    measure(1, 4'hf, beats_sum(1, 4'hf) + 128, beats_sum(1, 4'hf) + 128 + 13 * batch, 40000, miss_rate[3]);
     wait_idle(20000, "write misses, four ports");
 
     // read misses on sets full of dirty lines: every miss evicts one
     miss_name[4] = "read misses evicting dirty lines";
     wb0 = wb_count;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 16; i++)
         void'(read_burst(p, stream_addr(336 + 4 * p, 4 * i, 0, 16), 16));
-    measure(0, 4'hf, beats_sum(0, 4'hf) + 128, beats_sum(0, 4'hf) + 896, 20000, miss_rate[4]);
+    measure(0, 4'hf, beats_sum(0, 4'hf) + 192, beats_sum(0, 4'hf) + 192 + 12 * batch, 40000, miss_rate[4]);
     wait_idle(20000, "read misses evicting dirty lines");
     $display("read misses on dirty sets caused %0d WriteBacks", wb_count - wb0);
     if (wb_count - wb0 < 128)
       fail($sformatf("read misses on dirty sets caused only %0d WriteBacks", wb_count - wb0));
 
     // read back what was written back, from another port
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++)
       void'(read_burst(1 + i % 3, stream_addr(288, 4 * i, 0, 16), 16));
     wait_idle(20000, "read back");
 
     miss_min = 1.0e9;
+    /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++) begin
       $display("%s: %0.2f bytes per cycle", miss_name[k], miss_rate[k]);
       if (miss_rate[k] < miss_min)
@@ -1058,21 +1101,26 @@ module bernau_ioc_tb;
     longint t0;
 
     // half of a 4 KB stream is held before port 0 writes it
+    /*verilator unroll_disable*/
     for (int i = 0; i < 64; i += 2)
       void'(read_burst(1, stream_addr(400, i), 4));
     wait_idle(20000, "order prefill");
 
     // port 0 writes the stream twice (whole lines, then partial beats) while
     // port 2 reads it backwards and the interconnect snoops after each B
+    /*verilator unroll_disable*/
     for (int pass = 0; pass < 2; pass++) begin
       tags.delete();
       w0 = w_beats[0];
       t0 = now;
+      /*verilator unroll_disable*/
       for (int i = 0; i < 16; i++)
         tags.push_back(write_burst(0, stream_addr(400, 4 * i), 16, pass));
+      /*verilator unroll_disable*/
       for (int k = 0; k < 3; k++)
         for (int i = 63; i >= 0; i--)
           void'(read_burst(2, stream_addr(400, i), 4));
+      /*verilator unroll_disable*/
       for (int i = 0; i < 16; i++) begin
         wait_tag(tags[i], 20000, "order stream write");
         void'(snoop(stream_addr(400, 4 * i + int'(rnd() % 4)), SN_READ_ONCE));
@@ -1085,6 +1133,7 @@ module bernau_ioc_tb;
     // B of a missing write, then a flag through another port, then a CPU
     // read of the data: the snoop must see the data
     ace_latency = 300;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       d = stream_addr(420 + i, 4 * i + i % 4);
       f = make_addr(440, 50, (i + 1) % 4);
@@ -1109,6 +1158,7 @@ module bernau_ioc_tb;
 
     // a partial write holds bank 0 while port 0 writes W1 (bank 0, miss)
     // and W2 (bank 1, hit); port 2 reads W2's line, then W1's
+    /*verilator unroll_disable*/
     for (int d_off = 0; d_off < 8; d_off++) begin
       bit [39:0] p_line;
       bit [39:0] x;
@@ -1120,17 +1170,156 @@ module bernau_ioc_tb;
       void'(read_burst(2, y, 4));
       wait_tag(tag, 5000, "hold prefill");
       wait_idle(5000, "hold prefill");
+      /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++)
         void'(write_burst(1, p_line + 40'(16 * k), 1, 1));
       cycles(d_off % 4);
       void'(write_burst(0, x, 1, 1));
       tag = write_burst(0, y, 1, 1);
+      /*verilator unroll_disable*/
       for (int k = 0; k < 40; k++) begin
         void'(read_burst(2, y, 1));
         void'(read_burst(2, x, 1));
       end
       wait_idle(10000, "partial-write hold");
     end
+
+    test_b_at_commit();
+    test_hit_order();
+    test_tag_bypass();
+  endtask
+
+  task automatic wait_snoop(input int tag, input int limit);
+    int n;
+    n = 0;
+    while (!snoop_cr.exists(tag) && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+  endtask
+
+  task automatic counter(input bit [11:0] addr, output longint value);
+    bit [31:0] v;
+    csr_read(addr, v);
+    value = longint'(v);
+  endtask
+
+  // A write waiting for ownership answers a snoop without data, and its B
+  // follows the ownership response
+  task automatic test_b_at_commit();
+    bit [39:0] d;
+    int tag;
+    int stag;
+    d = make_addr(470, 12, 2);
+    hold_line[d >> 6] = 1;
+    tag = write_burst(0, d, 1, 1);
+    wait_ar(d, 2000);
+    stag = snoop(d, SN_READ_ONCE);
+    wait_snoop(stag, 500);
+    expect_cr(stag, CR_NONE, "snoop of a write waiting for ownership");
+    cycles(20);
+    if (done_t.exists(tag))
+      fail("B of a write before its ownership response");
+    hold_line.delete(d >> 6);
+    wait_tag(tag, 3000, "write after its ownership response");
+    if (!rack_t.exists(d[39:6]) || done_t[tag] <= rack_t[d[39:6]])
+      fail("B of a write not after the RACK of its ownership response");
+    stag = snoop(d, SN_READ_ONCE);
+    wait_idle(3000, "snoop after B");
+    expect_cr(stag, CR_DIRTY, "snoop after the B of a write");
+  endtask
+
+  // A write hit behind an older write of its port that waits for ownership
+  task automatic test_hit_order();
+    bit [39:0] x;
+    bit [39:0] y;
+    int tx;
+    int ty;
+    int stag;
+    longint hit0;
+    longint miss0;
+    longint hit1;
+    longint miss1;
+    longint t_snoop;
+    x = make_addr(0, 0, 0);
+    y = make_addr(1, 0, 0);
+    void'(read_burst(1, x, 4));
+    wait_idle(3000, "hit order setup");
+    counter(R_CNT_WRITE_HIT, hit0);
+    counter(R_CNT_WRITE_MISS, miss0);
+    hold_line[y >> 6] = 1;
+    ty = write_burst(1, y, 1, 1);
+    tx = write_burst(1, x, 1, 1);
+    wait_ar(y, 2000);
+    cycles(30);
+    t_snoop = now;
+    stag = snoop(x, SN_READ_ONCE);
+    wait_snoop(stag, 200);
+    if (!snoop_cr.exists(stag))
+      fail("snoop of a write hit held behind an older write not answered at once");
+    expect_cr(stag, CR_CLEAN, "snoop of a write hit held behind an older write");
+    cycles(20);
+    if (!ar_t.exists(x[39:6]) || ar_t[x[39:6]] < t_snoop)
+      fail("write hit gave up its line to a snoop but did not ask for it again");
+    hold_line.delete(y >> 6);
+    wait_idle(3000, "hit order");
+    counter(R_CNT_WRITE_HIT, hit1);
+    counter(R_CNT_WRITE_MISS, miss1);
+    if (hit1 != hit0 || miss1 - miss0 != 2)
+      fail($sformatf("write hit behind an older write: CNT_WRITE_HIT +%0d, CNT_WRITE_MISS +%0d, expected +0 and +2",
+                     hit1 - hit0, miss1 - miss0));
+    if (done_t[ty] >= done_t[tx])
+      fail("B of the younger write before the B of the older one");
+    void'(read_burst(2, x, 4));
+    void'(read_burst(2, y, 4));
+    wait_idle(3000, "hit order check");
+  endtask
+
+  // Two pieces for one missing line granted back to back in a bank
+  task automatic test_tag_bypass();
+    bit [39:0] x;
+    int tag;
+    int rtag;
+    longint ru0;
+    longint ref0;
+    longint ref1;
+    longint seq;
+    bit [127:0] want;
+    ace_latency = 40;
+    /*verilator unroll_disable*/
+    for (int v = 0; v < 2; v++) begin
+      x = make_addr(2 + v, 0, 0);
+      counter(R_CNT_REFUSED, ref0);
+      ru0 = ru_count;
+      @(posedge clk);
+      tag = write_burst(1, x, 1, v == 0 ? 1 : 0);
+      seq = wseq[1];
+      if (v == 0) begin
+        void'(write_burst(0, x + 40'h10, 1, 1));
+      end else begin
+        rtag = read_burst(0, x, 4);
+        keep_data[rtag] = 1;
+      end
+      wait_idle(3000, "two pieces on one missing line");
+      counter(R_CNT_REFUSED, ref1);
+      if (ru_count - ru0 != 1)
+        fail($sformatf("two pieces on one missing line issued %0d ownership requests", ru_count - ru0));
+      if (ref1 == ref0)
+        fail("the second piece on a pending line was not refused");
+      // the arbiter decides which piece goes first, so the read returns the
+      // written beat whole or not at all
+      if (v == 1) begin
+        want = write_data(1, seq, x);
+        if (kept_data[rtag].size() == 0
+            || (kept_data[rtag][0] != want && kept_data[rtag][0] != base_beat(x[39:4])))
+          fail($sformatf("read racing a write on its line returns %h, expected %h or %h",
+                         kept_data[rtag].size() > 0 ? kept_data[rtag][0] : 128'h0, want,
+                         base_beat(x[39:4])));
+      end
+      void'(read_burst(2, x, 4));
+      wait_idle(3000, "two pieces check");
+    end
+    ace_latency = 220;
   endtask
 
   // Snoops right after RACK, during WriteBacks, and in every line state
@@ -1150,10 +1339,13 @@ module bernau_ioc_tb;
     // a core polls each line that a port reads: its snoop follows every RACK
     snoop_after_rack = 1;
     snoop_after_rack_kind = SN_READ_UNIQUE;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++) begin
       tags.delete();
+      /*verilator unroll_disable*/
       for (int i = 0; i < 6; i++)
         tags.push_back(read_burst(p, make_addr(500 + p, 8 + i, (i + p) % 4), i < 3 ? 4 : 1 + i % 4));
+      /*verilator unroll_disable*/
       for (int i = 0; i < 6; i++) begin
         a = make_addr(500 + p, 8 + i, (i + p) % 4);
         wait_tag(tags[i], 3000, "read racing a snoop after RACK");
@@ -1170,12 +1362,53 @@ module bernau_ioc_tb;
     wait_idle(10000, "snoop after RACK");
     snoop_after_rack = 0;
 
+    // the line of a filled read is lost (snoop, flush, clean eviction) while
+    // RREADY is low: the beats still come from the fill, with no new request
+    /*verilator unroll_disable*/
+    for (int v = 0; v < 3; v++) begin
+      a = make_addr(590 + v, 7, 2);
+      rready_hold[0] = 1;
+      ru_before = ru_count;
+      snoop_after_rack = (v == 0);
+      last_rack_snoop = 0;
+      tag = read_burst(0, a, 4);
+      wait_ar(a, 2000);
+      late = 0;
+      while (!rack_t.exists(a[39:6]) && late < 2000) begin
+        @(posedge clk);
+        late = late + 1;
+      end
+      snoop_after_rack = 0;
+      if (v == 0) begin
+        cycles(4);
+        wait_snoop(last_rack_snoop, 500);
+        expect_cr(last_rack_snoop, CR_CLEAN, "snoop right after RACK of a read waiting for RREADY");
+      end else if (v == 1) begin
+        csr_write(R_FLUSH, 1);
+        wait_flush(20000);
+      end else begin
+        /*verilator unroll_disable*/
+        for (int i = 1; i <= 5; i++)
+          void'(read_burst(1, make_addr(590 + 16 * i, 7, 2), 4));
+        wait_ports_of(4'b0010, 5000, "clean eviction under a waiting read");
+      end
+      cycles(40);
+      rready_hold[0] = 0;
+      wait_tag(tag, 2000, "read served from its fill");
+      if (ru_count - ru_before != (v == 2 ? 6 : 1))
+        fail($sformatf("read whose line was lost issued %0d ownership requests", ru_count - ru_before));
+      wait_idle(3000, "read served from its fill");
+    end
+
     // every snoop kind during a WriteBack, forced by a flush and by eviction
+
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
       snoop_on_wb = 1;
       snoop_on_wb_kind = kinds[k];
       snoop_on_wb_b_delay = 80;
       wb_snoop_tags.delete();
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++)
         void'(write_burst(i, make_addr(520 + k, 12 + i, i), 4, i));
       wait_idle(5000, "dirty lines");
@@ -1185,6 +1418,7 @@ module bernau_ioc_tb;
       // eviction: five misses into the set of a dirty line
       void'(write_burst(3, make_addr(530 + k, 14, 3), 4));
       wait_idle(5000, "dirty line");
+      /*verilator unroll_disable*/
       for (int i = 1; i <= 5; i++)
         void'(read_burst(3, make_addr(530 + k + 16 * i, 14, 3), 4));
       wait_idle(10000, "eviction with snoop");
@@ -1207,6 +1441,7 @@ module bernau_ioc_tb;
     end
 
     // each kind on a line that is absent, clean, dirty, or waiting for ownership
+    /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
       // absent
       stag = snoop(make_addr(540 + k, 3, 0), kinds[k]);
@@ -1259,20 +1494,24 @@ module bernau_ioc_tb;
 
     // ownership data with PassDirty must come back as dirty data
     pass_dirty_pct = 100;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++)
       void'(read_burst(i, make_addr(570, 5, i), 4));
     wait_idle(3000, "PassDirty fills");
     pass_dirty_pct = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       stag = snoop(make_addr(570, 5, i), i == 3 ? SN_MAKE_INVALID : kinds[i], 1);
       wait_idle(3000, "snoop of a PassDirty line");
       expect_cr(stag, i == 3 ? CR_CLEAN : CR_DIRTY, "line filled with PassDirty");
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++)
       void'(read_burst(i, make_addr(570, 5, i), 4));
 
     // the same random mix with several snoops in flight
     snoop_max_out = 4;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 200; i++) begin
       a = make_addr(580 + int'(rnd() % 3), 6 + int'(rnd() % 2), int'(rnd() % 4));
       case (rnd() % 4)
@@ -1330,6 +1569,7 @@ module bernau_ioc_tb;
     longint t_hold;
 
     // two ports on lines X and Y with only two free entries
+    /*verilator unroll_disable*/
     for (int round = 0; round < 6; round++) begin
       x = make_addr(600 + round, 40, 0);
       y = make_addr(600 + round, 40, round % 2 == 0 ? 1 : 0);
@@ -1337,6 +1577,7 @@ module bernau_ioc_tb;
         y = make_addr(620 + round, 40, 0);
       tag = read_burst(0, x, 4);
       wait_idle(3000, "X prefill");
+      /*verilator unroll_disable*/
       for (int i = 0; i < entries - 2; i++) begin
         fill = make_addr(640 + round, i % 16, i / 16 + 2);
         hold_line[fill >> 6] = 1;
@@ -1362,6 +1603,7 @@ module bernau_ioc_tb;
     end
 
     // a refused read: four write misses hold every way of set 17 in bank 0
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       a = make_addr(660 + i, 17, 0);
       hold_line[a >> 6] = 1;
@@ -1369,9 +1611,11 @@ module bernau_ioc_tb;
     end
     cycles(80);
     void'(read_burst(0, make_addr(670, 17, 0), 4));
+    /*verilator unroll_disable*/
     for (int i = 0; i < 20; i++)
       void'(read_burst(0, make_addr(671, i, 1 + i % 3), 4));
     cycles(400);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 20; i++) begin
       a = make_addr(671, i, 1 + i % 3);
       if (ar_t.exists(a[39:6]))
@@ -1382,6 +1626,7 @@ module bernau_ioc_tb;
 
     // reads waiting for RREADY hold every entry; writes must still complete
     rready_hold[0] = 1;
+    /*verilator unroll_disable*/
     for (int i = 0; i < entries + 8; i++)
       void'(read_burst(0, make_addr(680, i % 64, i / 64), 4));
     cycles(ace_latency + 200);
@@ -1401,6 +1646,7 @@ module bernau_ioc_tb;
     n = 0;
     do begin
       busy = 0;
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++)
         if (mask[p] && (rd_done[p] != rd_issued[p] || wr_done[p] != wr_issued[p]))
           busy = 1;
@@ -1456,6 +1702,7 @@ module bernau_ioc_tb;
     csr_expect(R_ERR_INJECT, 32'h1, 32'h0, "parity injection taken");
     void'(read_burst(1, a, 4));
     cycles(30);
+    /*verilator unroll_disable*/
     for (int i = 1; i <= 4; i++)
       void'(read_burst(2, make_addr(700 + i, 21, 1), 4));
     cycles(300);
@@ -1482,20 +1729,20 @@ module bernau_ioc_tb;
     check_error(0, 2, 22, 0, "parity on a dirty line");
     clear_errors();
 
-    // hit vector with a second way: logged, and that one read is not checked
+    // hit vector with a second way: logged, and the read is served from its hit way
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++)
       void'(read_burst(i, make_addr(710 + i, 23, 3), 4));
     wait_idle(3000, "set for the hit injection");
     csr_write(R_ERR_INJECT, 32'h2 | (3 << 4));
-    nocheck_next = 1;
     tag = read_burst(0, make_addr(712, 23, 3), 4);
-    nocheck_next = 0;
     wait_idle(3000, "hit injection");
     csr_expect(R_ERR_INJECT, 32'h2, 32'h0, "hit injection taken");
     check_error(1, 3, 23, 1, "hit vector not one-hot");
     clear_errors();
 
     // victim with a second way: logged, and a legal victim is used
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++)
       void'(read_burst(i, make_addr(715 + i, 24, 0), 4));
     wait_idle(3000, "set for the victim injection");
@@ -1507,12 +1754,14 @@ module bernau_ioc_tb;
     csr_read(R_ERR_COUNT_ONEHOT, v);
     if (v != 2)
       fail($sformatf("ERR_COUNT_ONEHOT reads %0d after one hit and one victim error", v));
+    /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++)
       void'(read_burst(2, make_addr(715 + i, 24, 0), 4));
     wait_idle(3000, "set after the victim injection");
     clear_errors();
 
     // interconnect errors on ReadUnique and MakeUnique
+    /*verilator unroll_disable*/
     for (int b = 0; b < 3; b++)
       err_line[make_addr(720, 25, b) >> 6] = 1;
     tags.push_back(read_burst(0, make_addr(720, 25, 0), 4));
@@ -1522,7 +1771,7 @@ module bernau_ioc_tb;
     wait_idle(3000, "interconnect errors");
     tags.push_back(read_burst(0, make_addr(720, 25, 2), 8));
     wait_idle(3000, "interconnect errors");
-    check_error(3, -1, -1, 3, "interconnect error");
+    check_error(3, 0, 0, 3, "interconnect error");
     csr_read(R_ERR_COUNT_BUS, v);
     if (v < 4)
       fail($sformatf("ERR_COUNT_BUS reads %0d after at least 4 error responses", v));
@@ -1553,7 +1802,9 @@ module bernau_ioc_tb;
     wait_idle(3000, "locked accesses");
 
     // four ports stream from 16 KB aligned buffers, with a fifth stream
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++) begin
+      /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++) begin
         void'(write_burst(p, stream_addr(800 + p, 4 * i), 16, p % 2));
         void'(read_burst(p, stream_addr(800 + p, 4 * i), 16));
@@ -1561,6 +1812,7 @@ module bernau_ioc_tb;
       void'(read_burst(i % 4, stream_addr(804, 4 * i), 16));
     end
     wait_idle(60000, "aligned streams");
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++)
       void'(read_burst(p % 4, stream_addr(800 + p, 4 * int'(rnd() % 16)), 16));
     wait_idle(5000, "aligned streams read back");
@@ -1574,12 +1826,16 @@ module bernau_ioc_tb;
     int n;
 
     n = 0;
-    while (n < 4000 && !(ace_aw_waiting > 0 && ace_snoop_out > 0 && ace_ar_out > 0)) begin
+    while (n < 4000 && !(episode == 0 ? ace_aw_waiting > 0 && ace_snoop_out > 0 && ace_ar_out > 0
+                                       : ace_r_busy && (noc_r_mid[0] || noc_r_mid[1] || noc_r_mid[2] || noc_r_mid[3]))) begin
       @(posedge clk);
       n = n + 1;
     end
-    $display("core reset %0d at cycle %0d: WriteBacks waiting for data %0d, snoops %0d, requests %0d",
-             episode, now, ace_aw_waiting, ace_snoop_out, ace_ar_out);
+    $display("core reset %0d at cycle %0d: WriteBacks waiting for data %0d, snoops %0d, requests %0d, ACE R busy %0d, NoC R mid-burst %0d%0d%0d%0d",
+             episode, now, ace_aw_waiting, ace_snoop_out, ace_ar_out, ace_r_busy, noc_r_mid[0],
+             noc_r_mid[1], noc_r_mid[2], noc_r_mid[3]);
+    if (n >= 4000)
+      fail($sformatf("core reset %0d: the traffic never reached the state to reset in", episode));
     @(negedge clk);
     rst_n = 0;
     cycles(3);
@@ -1604,6 +1860,7 @@ module bernau_ioc_tb;
       begin
         cycles(24);
         baseline();
+        /*verilator unroll_disable*/
         for (int p = 0; p < 4; p++) begin
           void'(read_burst(p, make_addr(980 + episode, 30 + p, p), 4));
           void'(write_burst(p, make_addr(981 + episode, 30 + p, p), 1, 1));
@@ -1619,6 +1876,7 @@ module bernau_ioc_tb;
     bit [31:0] v;
 
     // dirty lines, then slow write-backs behind a flush and read misses
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 8; i++)
         void'(write_burst(p, stream_addr(900 + p, 4 * i), 16, i % 2));
@@ -1626,12 +1884,14 @@ module bernau_ioc_tb;
     wready_pct = 15;
     b_delay_min = 100;
     b_delay_max = 200;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < 8; i++)
         void'(read_burst(p, stream_addr(910 + p, 4 * i, 0, 8), 16));
     cycles(300);
     csr_write(R_FLUSH, 1);
     csr_expect(R_STATUS, 32'h2, 32'h2, "flush running before the core reset");
+    /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++)
       void'(snoop(stream_addr(900 + i % 4, 4 * i), SN_READ_SHARED));
     core_reset_episode(0);
@@ -1640,21 +1900,30 @@ module bernau_ioc_tb;
     wready_pct = 100;
     b_delay_min = 8;
     b_delay_max = 24;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       void'(read_burst(p, stream_addr(900 + (p + 1) % 4, 0), 16));
     wait_idle(10000, "reads after the core reset");
 
     // second reset with read data in flight on both sides
     ace_jitter = 40;
-    for (int p = 0; p < 4; p++)
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      rready_pct[p] = 50;
+      /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++)
         void'(read_burst(p, stream_addr(920 + p, 4 * i), 16));
+    end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++)
       void'(write_burst(i, stream_addr(900 + i, 4), 8, 1));
     cycles(ace_latency + 60);
     void'(snoop(stream_addr(920, 0), SN_READ_UNIQUE, 1));
     core_reset_episode(1);
     ace_jitter = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++)
+      rready_pct[p] = 100;
     csr_read(R_CNT_READ_MISS, v);
     if (v == 0 || v > 16)
       fail($sformatf("CNT_READ_MISS reads %0d after the reset and four read misses", v));
@@ -1691,6 +1960,7 @@ module bernau_ioc_tb;
   endtask
 
   task automatic test_reset_reg();
+    int tag;
     bit [31:0] v;
     bit [1:0] resp;
     bit ok;
@@ -1726,9 +1996,10 @@ module bernau_ioc_tb;
 
         // the core runs on the reset values: an interconnect error interrupts
         err_line[make_addr(1120, 50, 2) >> 6] = 1;
-        void'(read_burst(2, make_addr(1120, 50, 2), 4));
-        cycles(ace_latency + 100);
-        check_error(3, -1, -1, 3, "interconnect error after the register reset");
+        tag = read_burst(2, make_addr(1120, 50, 2), 4);
+        wait_tag(tag, 4000, "read of a line that the interconnect refuses");
+        cycles(8);
+        check_error(3, 0, 0, 3, "interconnect error after the register reset");
         clear_errors();
         err_line.delete();
         background_stop = 1;
@@ -1750,6 +2021,7 @@ module bernau_ioc_tb;
               SN_READ_UNIQUE, SN_CLEAN_INVALID, SN_MAKE_INVALID};
 
     if (seed % 2 == 0) begin
+      /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++) begin
         rready_pct[i] = 60;
         bready_pct[i] = 70;
@@ -1774,6 +2046,7 @@ module bernau_ioc_tb;
     err_line[make_addr(1210, 5, 1) >> 6] = 1;
 
     n_ops = 1500;
+    /*verilator unroll_disable*/
     for (int i = 0; i < n_ops; i++) begin
       p = int'(rnd() % 4);
       a = make_addr(1200 + int'(rnd() % 6), (rnd() % 2) ? 5 : 9, int'(rnd() % 4), int'(rnd() % 4));
@@ -1808,6 +2081,7 @@ module bernau_ioc_tb;
     wait_idle(40000, "random traffic");
 
     // every line once more, read and snooped
+    /*verilator unroll_disable*/
     for (int t = 0; t < 6; t++)
       for (int s = 0; s < 2; s++)
         for (int b = 0; b < 4; b++) begin
@@ -1837,8 +2111,14 @@ module bernau_ioc_tb;
   endtask
 
   task automatic finish_run();
+    bit [31:0] v [8];
     wait_idle(30000, "end of run");
     cycles(20);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      csr_read(R_CNT_READ_HIT + 12'(4 * i), v[i]);
+    $display("counters: read hit %0d, read miss %0d, write hit %0d, write miss %0d, refused %0d, snoop %0d, WriteBack %0d, fill %0d",
+             v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7]);
     finishing = 1;
     $display("run %s: %0d cycles, %0d beats and %0d snoop lines checked, %0d ReadUnique, %0d MakeUnique, %0d WriteBack",
              test_name, now, checked_beats, checked_snoops, ru_count, mu_count, wb_count);

@@ -58,9 +58,18 @@ package bernau_ioc_tb_pkg;
     bit         record;
   } wbeat_t;
 
+  typedef struct {
+    bit [39:0] addr;
+    int        beats;
+    int        strb_mode;
+    bit [15:0] strb_given;
+    longint    first_seq;
+    bit        ok;
+  } wburst_t;
+
   burst_t ar_q [4][$];
   burst_t aw_q [4][$];
-  wbeat_t w_q [4][$];
+  wburst_t w_q [4][$];
 
   // Port behaviour
   int rready_pct [4] = '{100, 100, 100, 100};
@@ -140,6 +149,11 @@ package bernau_ioc_tb_pkg;
   int ace_wb_out = 0;
   int ace_snoop_out = 0;
   int ace_aw_waiting = 0;
+  bit ace_r_busy = 0;
+  int last_rack_snoop = 0;
+  bit noc_r_mid [4] = '{0, 0, 0, 0};
+  bit keep_data [int];
+  bit [127:0] kept_data [int][$];
   bit lock_next = 0;
 
   // Command helpers
@@ -150,6 +164,7 @@ package bernau_ioc_tb_pkg;
 
   function automatic bit [127:0] write_data(int port, longint seq, bit [39:0] addr);
     bit [127:0] d;
+    /*verilator unroll_disable*/
     for (int w = 0; w < 4; w++)
       d[w*32 +: 32] = mix32({port[1:0], seq[21:0], w[1:0], 6'h2a}) ^ mix32(addr[35:4]);
     return d;
@@ -181,13 +196,14 @@ package bernau_ioc_tb_pkg;
     return b.tag;
   endfunction
 
-  // Strobe modes: 0 every byte, 1 random bytes, 2 the given mask
+  // Strobe modes: 0 every byte, 1 random bytes, 2 the given mask. The beats
+  // are made by the port driver as it sends them.
   function automatic int write_burst(int port, bit [39:0] addr, int beats, int strb_mode = 0,
                                      bit [15:0] strb_given = 16'hffff, bit [5:0] id = 0,
                                      bit [2:0] size = 3'd4, bit [1:0] burst = 2'b01);
     burst_t b;
-    wbeat_t w;
-    bit ok;
+    wburst_t w;
+    bit [33:0] last_line;
     b.tag = new_tag();
     b.id = id;
     b.addr = addr;
@@ -196,28 +212,40 @@ package bernau_ioc_tb_pkg;
     b.burst = burst;
     b.lock = lock_next;
     b.nocheck = 0;
-    b.resp = 2'b00;
-    ok = supported(size, burst);
-    for (int i = 0; i < beats; i++) begin
-      w.addr = addr + 40'(i * 16);
-      wseq[port] = wseq[port] + 1;
-      w.seq = wseq[port];
-      w.data = write_data(port, w.seq, w.addr);
-      case (strb_mode)
-        0: w.strb = 16'hffff;
-        1: w.strb = 16'(rnd()) | 16'(1 << (rnd() % 16));
-        default: w.strb = strb_given;
-      endcase
-      w.last = (i == beats - 1);
-      w.record = ok && !line_error(w.addr);
-      if (!w.record)
+    w.addr = addr;
+    w.beats = beats;
+    w.strb_mode = strb_mode;
+    w.strb_given = strb_given;
+    w.first_seq = wseq[port] + 1;
+    w.ok = supported(size, burst);
+    wseq[port] = wseq[port] + beats;
+    b.resp = w.ok ? 2'b00 : 2'b10;
+    last_line = 34'((addr + 40'(16 * (beats - 1))) >> 6);
+    /*verilator unroll_disable*/
+    for (bit [33:0] l = addr[39:6]; w.ok && l <= last_line; l++)
+      if (err_line.exists(l))
         b.resp = 2'b10;
-      w_q[port].push_back(w);
-    end
     b.last_seq = wseq[port];
+    w_q[port].push_back(w);
     aw_q[port].push_back(b);
     wr_issued[port] = wr_issued[port] + 1;
     return b.tag;
+  endfunction
+
+  // One W beat of a burst
+  function automatic wbeat_t make_beat(int port, wburst_t w, int i);
+    wbeat_t b;
+    b.addr = w.addr + 40'(i * 16);
+    b.seq = w.first_seq + i;
+    b.data = write_data(port, b.seq, b.addr);
+    case (w.strb_mode)
+      0: b.strb = 16'hffff;
+      1: b.strb = 16'(rnd()) | 16'(1 << (rnd() % 16));
+      default: b.strb = w.strb_given;
+    endcase
+    b.last = (i == w.beats - 1);
+    b.record = w.ok && !line_error(b.addr);
+    return b;
   endfunction
 
   function automatic int snoop(bit [39:0] addr, bit [3:0] kind, bit agent_write = 0);
@@ -231,6 +259,7 @@ package bernau_ioc_tb_pkg;
   endfunction
 
   function automatic bit ports_idle();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 4; p++)
       if (rd_done[p] != rd_issued[p] || wr_done[p] != wr_issued[p])
         return 0;

@@ -130,6 +130,9 @@ module tb_ace_model #(
   beat_t cd_in [$];
   bit was_in_reset = 1;
   bit snoop_late_reported = 0;
+  bit trace = 0;
+
+  initial trace = $test$plusargs("trace");
 
   initial begin
     arready = 0;
@@ -152,6 +155,7 @@ module tb_ace_model #(
   end
 
   function automatic bit snoop_open_on(bit [33:0] line);
+    /*verilator unroll_disable*/
     for (int i = 0; i < sn_open.size(); i++)
       if (!snoop_is_dvm(sn_open[i].s.snoop) && sn_open[i].s.addr[39:6] == line)
         return 1;
@@ -161,6 +165,7 @@ module tb_ace_model #(
   endfunction
 
   function automatic bit id_in_use(bit [4:0] id);
+    /*verilator unroll_disable*/
     for (int i = 0; i < ar_open.size(); i++)
       if (ar_open[i].id == id)
         return 1;
@@ -169,16 +174,20 @@ module tb_ace_model #(
     return 0;
   endfunction
 
-  function automatic bit wb_id_in_use(bit [4:0] id);
+  function automatic int wb_id_count(bit [4:0] id);
+    int n;
+    n = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < aw_open.size(); i++)
       if (aw_open[i].id == id)
-        return 1;
+        n = n + 1;
+    /*verilator unroll_disable*/
     for (int i = 0; i < b_open.size(); i++)
       if (b_open[i].id == id)
-        return 1;
+        n = n + 1;
     if (b_busy && b_cur.id == id)
-      return 1;
-    return 0;
+      n = n + 1;
+    return n;
   endfunction
 
   // Check the fields of a ReadUnique or MakeUnique
@@ -209,6 +218,8 @@ module tb_ace_model #(
       fail($sformatf("ACE AR: second request for line %h while one is outstanding", {a.line, 6'h0}));
     if (state == D_WB)
       fail($sformatf("ACE AR: request for line %h while its WriteBack is outstanding", {a.line, 6'h0}));
+    if (trace)
+      $display("%0d ACE AR id %0d line %h %s", now, a.id, {a.line, 6'h0}, a.make_unique ? "MakeUnique" : "ReadUnique");
     dir_set(a.line, D_PEND);
     ar_t[a.line] = now;
     if (a.make_unique)
@@ -224,6 +235,7 @@ module tb_ace_model #(
     best = -1;
     if (ace_hold)
       return -1;
+    /*verilator unroll_disable*/
     for (int i = 0; i < ar_open.size(); i++) begin
       if (ar_open[i].due - 1 > now)
         continue;
@@ -261,13 +273,15 @@ module tb_ace_model #(
                      awsnoop, awdomain, awlen, awsize, awburst, awcache, awbar, awlock));
     if (awaddr[5:0] != 0)
       fail($sformatf("ACE AW: address %h is not line aligned", awaddr));
-    if (awid < 5'd28)
-      fail($sformatf("ACE AW: awid %0d is not a write-back buffer", awid));
-    if (wb_id_in_use(awid))
-      fail($sformatf("ACE AW: awid %0d already outstanding", awid));
+    if (awid != 5'd28 + 5'(awaddr[7:6]))
+      fail($sformatf("ACE AW: awid %0d for a line of bank %0d", awid, awaddr[7:6]));
+    if (wb_id_count(awid) >= 4)
+      fail($sformatf("ACE AW: a fifth WriteBack of bank %0d without B", awaddr[7:6]));
     if (dir_of(a.line) != D_HELD)
       fail($sformatf("ACE AW: WriteBack of line %h, which the block does not hold (state %0d)",
                      {a.line, 6'h0}, dir_of(a.line)));
+    if (trace)
+      $display("%0d ACE AW id %0d line %h WriteBack", now, a.id, {a.line, 6'h0});
     dir_set(a.line, D_WB);
     wb_count = wb_count + 1;
     ace_wb_out = ace_wb_out + 1;
@@ -307,18 +321,28 @@ module tb_ace_model #(
     end
   endfunction
 
+  // B responses of one ID keep their order
   function automatic int pick_b();
     int best;
+    bit older;
     best = -1;
-    for (int i = 0; i < b_open.size(); i++)
-      if (b_open[i].due <= now && (best < 0 || b_open[i].due < b_open[best].due))
+    /*verilator unroll_disable*/
+    for (int i = 0; i < b_open.size(); i++) begin
+      older = 0;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < i; j++)
+        if (b_open[j].id == b_open[i].id)
+          older = 1;
+      if (!older && b_open[i].due <= now && (best < 0 || b_open[i].due < b_open[best].due))
         best = i;
+    end
     return best;
   endfunction
 
   function automatic void take_cr();
     int k;
     k = -1;
+    /*verilator unroll_disable*/
     for (int i = 0; i < sn_open.size(); i++)
       if (!sn_open[i].cr_done) begin
         k = i;
@@ -330,6 +354,8 @@ module tb_ace_model #(
     end
     sn_open[k].cr_done = 1;
     sn_open[k].cr = crresp;
+    if (trace)
+      $display("%0d ACE CR %b for snoop %b line %h", now, crresp, sn_open[k].s.snoop, sn_open[k].s.addr);
     if (!cr_allowed(sn_open[k].mask, sn_open[k].s.snoop, crresp))
       fail($sformatf("ACE CR: snoop %b of line %h answered %b, line states seen %b",
                      sn_open[k].s.snoop, sn_open[k].s.addr, crresp, sn_open[k].mask[4:0]));
@@ -341,6 +367,7 @@ module tb_ace_model #(
   // Hand data beats to snoops in order
   function automatic void match_cd();
     beat_t c;
+    /*verilator unroll_disable*/
     for (int i = 0; i < sn_open.size(); i++) begin
       if (!sn_open[i].cr_done)
         break;
@@ -367,8 +394,12 @@ module tb_ace_model #(
     ace_snoop_out = ace_snoop_out - 1;
     if (snoop_is_dvm(r.s.snoop))
       return;
+    // MakeInvalid reads nothing: the dirty data may be dropped, and the
+    // requester then writes the whole line
     seen = r.cr[0] ? r.cd : mem_line(line);
-    void'(check_line(line, seen, r.t_ac, now, $sformatf("snoop %b", r.s.snoop)));
+    if (r.s.snoop != SN_MAKE_INVALID)
+      void'(check_line(line, seen, r.t_ac, now, $sformatf("snoop %b answered %b%s", r.s.snoop, r.cr,
+                                                        r.cr[0] ? " with data" : ", memory")));
     if (r.cr[2])
       mem_write(line, r.cd);
     state = dir_of(line);
@@ -377,6 +408,7 @@ module tb_ace_model #(
 
     // the requesting agent may now change the line
     if (snoop_invalidating(r.s.snoop) && (r.s.agent_write || r.s.snoop == SN_MAKE_INVALID)) begin
+      /*verilator unroll_disable*/
       for (int w = 0; w < 16; w++)
         nd[w*32 +: 32] = rnd();
       if (r.s.snoop == SN_MAKE_INVALID)
@@ -384,6 +416,7 @@ module tb_ace_model #(
       else
         mask = {rnd(), rnd()};
       seen = mem_line(line);
+      /*verilator unroll_disable*/
       for (int b = 0; b < 64; b++)
         if (mask[b])
           seen[b*8 +: 8] = nd[b*8 +: 8];
@@ -442,6 +475,7 @@ module tb_ace_model #(
           s.agent_write = 1;
           s.tag = new_tag();
           snoop_q.push_front(s);
+          last_rack_snoop = s.tag;
         end
       end
       rack_expect = 0;
@@ -463,6 +497,8 @@ module tb_ace_model #(
           fill_first_t = now;
         fill_last_t = now;
         if (r_cur.make_unique || r_beat == 1) begin
+          if (trace)
+            $display("%0d ACE R last id %0d line %h resp %b", now, r_cur.id, {r_cur.line, 6'h0}, rresp);
           r_busy = 0;
           rack_expect = 1;
           rack_line = r_cur.line;
@@ -490,6 +526,18 @@ module tb_ace_model #(
         end
       end
 
+      if (bvalid && bready) begin
+        if (trace)
+          $display("%0d ACE B id %0d line %h", now, b_cur.id, {b_cur.line, 6'h0});
+        b_busy = 0;
+        wack_expect = 1;
+        if (dir_of(b_cur.line) == D_WB)
+          dir_set(b_cur.line, D_NONE);
+        b_to_wb[b_cur.line] = now;
+        ace_wb_out = ace_wb_out - 1;
+      end
+      ace_r_busy = r_busy;
+
       // write-backs
       if (awvalid && awready)
         take_aw();
@@ -507,14 +555,6 @@ module tb_ace_model #(
       awready <= chance(awready_pct);
       wready <= chance(wready_pct);
 
-      if (bvalid && bready) begin
-        b_busy = 0;
-        wack_expect = 1;
-        if (dir_of(b_cur.line) == D_WB)
-          dir_set(b_cur.line, D_NONE);
-        b_to_wb[b_cur.line] = now;
-        ace_wb_out = ace_wb_out - 1;
-      end
       if (!b_busy) begin
         int k;
         k = pick_b();
@@ -547,6 +587,7 @@ module tb_ace_model #(
         fail("ACE CD: data beat with no snoop that transfers data");
         cd_in.delete();
       end
+      /*verilator unroll_disable*/
       for (int i = 0; i < sn_open.size(); i++)
         if (!snoop_is_dvm(sn_open[i].s.snoop))
           sn_open[i].mask = sn_open[i].mask | (1 << dir_of(sn_open[i].s.addr[39:6]));
@@ -568,6 +609,8 @@ module tb_ace_model #(
         r.cr = '0;
         r.cd_got = 0;
         r.cd = '0;
+        if (trace)
+          $display("%0d ACE AC snoop %b line %h (state %0d)", now, ac_cur.snoop, ac_cur.addr, dir_of(ac_cur.addr[39:6]));
         sn_open.push_back(r);
         ac_busy = 0;
       end

@@ -57,6 +57,8 @@ module tb_noc_master #(
   open_t rd_open [$];
   open_t wr_open [$];
   wbeat_t w_cur;
+  wburst_t w_burst;
+  int w_index = -1;
   burst_t burst_cur;
   burst_t aw_hold;
   open_t o;
@@ -70,7 +72,10 @@ module tb_noc_master #(
   logic [5:0] b_prev_id = '0;
   logic [1:0] b_prev_resp = '0;
 
+  bit trace = 0;
+
   initial begin
+    trace = $test$plusargs("trace");
     awid = '0;
     awaddr = '0;
     awlen = '0;
@@ -132,6 +137,8 @@ module tb_noc_master #(
     end else if (want == 2'b00 && !o.b.nocheck) begin
       void'(check_beat(a[39:4], rdata, o.t_start, now, $sformatf("%s read", name())));
     end
+    if (keep_data.exists(o.b.tag))
+      kept_data[o.b.tag].push_back(rdata);
     if (o.beat == 0) begin
       first_t[o.b.tag] = now;
       bank = int'(o.b.addr[7:6]);
@@ -141,6 +148,8 @@ module tb_noc_master #(
     end
     r_beats[PORT] = r_beats[PORT] + 1;
     if (o.beat == int'(o.b.len) || rlast) begin
+      if (trace)
+        $display("%0d port %0d R done tag %0d address %h", now, PORT, o.b.tag, o.b.addr);
       done_t[o.b.tag] = now;
       resp_of[o.b.tag] = rresp;
       rd_done[PORT] = rd_done[PORT] + 1;
@@ -163,6 +172,8 @@ module tb_noc_master #(
       fail($sformatf("%s: bresp %0d, expected %0d, address %h (tag %0d)", name(), bresp, o.b.resp,
                      o.b.addr, o.b.tag));
     noc_visible(PORT, o.b.last_seq);
+    if (trace)
+      $display("%0d port %0d B tag %0d address %h resp %0d", now, PORT, o.b.tag, o.b.addr, bresp);
     done_t[o.b.tag] = now;
     resp_of[o.b.tag] = bresp;
     wr_done[PORT] = wr_done[PORT] + 1;
@@ -176,6 +187,7 @@ module tb_noc_master #(
         ar_q[PORT].delete();
         aw_q[PORT].delete();
         w_q[PORT].delete();
+        w_index = -1;
         rd_open.delete();
         wr_open.delete();
         rd_done[PORT] = rd_issued[PORT];
@@ -190,6 +202,7 @@ module tb_noc_master #(
       r_stall = 0;
       b_stall = 0;
       open_start[PORT] = NEVER;
+      noc_r_mid[PORT] = 0;
     end else begin
       was_in_reset = 0;
 
@@ -225,6 +238,8 @@ module tb_noc_master #(
         o.beat = 0;
         rd_open.push_back(o);
         start_t[burst_cur.tag] = now;
+        if (trace)
+          $display("%0d port %0d AR tag %0d address %h beats %0d", now, PORT, burst_cur.tag, burst_cur.addr, burst_cur.len + 1);
       end
       if (!arvalid || arready) begin
         if (ar_q[PORT].size() > 0 && rd_open.size() + 1 <= max_rd_out[PORT] && chance(valid_pct[PORT])) begin
@@ -248,6 +263,8 @@ module tb_noc_master #(
         o.beat = 0;
         wr_open.push_back(o);
         start_t[aw_hold.tag] = now;
+        if (trace)
+          $display("%0d port %0d AW tag %0d address %h beats %0d", now, PORT, aw_hold.tag, aw_hold.addr, aw_hold.len + 1);
       end
       if (!awvalid || awready) begin
         if (aw_q[PORT].size() > 0 && wr_open.size() + 1 <= max_wr_out[PORT] && chance(valid_pct[PORT])) begin
@@ -271,8 +288,13 @@ module tb_noc_master #(
         w_beats[PORT] = w_beats[PORT] + 1;
       end
       if (!wvalid || wready) begin
-        if (w_q[PORT].size() > 0 && chance(valid_pct[PORT])) begin
-          w_cur = w_q[PORT].pop_front();
+        if (w_index < 0 && w_q[PORT].size() > 0) begin
+          w_burst = w_q[PORT].pop_front();
+          w_index = 0;
+        end
+        if (w_index >= 0 && chance(valid_pct[PORT])) begin
+          w_cur = make_beat(PORT, w_burst, w_index);
+          w_index = (w_index + 1 < w_burst.beats) ? w_index + 1 : -1;
           wdata <= w_cur.data;
           wstrb <= w_cur.strb;
           wlast <= w_cur.last;
@@ -285,6 +307,7 @@ module tb_noc_master #(
       rready <= !rready_hold[PORT] && chance(rready_pct[PORT]);
       bready <= chance(bready_pct[PORT]);
       open_start[PORT] = rd_open.size() > 0 ? rd_open[0].t_start : NEVER;
+      noc_r_mid[PORT] = rd_open.size() > 0 && rd_open[0].beat > 0;
     end
   end
 
