@@ -297,7 +297,9 @@ module ioc_port #(
   wire        read_pins_room = slot_free[3:2] != 2'b00 || (slot_will_drain && slot_free == 4'd3);
   wire        read_slots_room = read_burst_valid ? read_burst_room : read_pins_room;
   wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
-  wire        read_error_take = !read_active && read_source_valid && !read_source_supported && order_room;
+  // Take pieces of unsupported bursts from the burst register only, so that the
+  // gated order queue never captures the AR pins
+  wire        read_error_take = !read_active && read_burst_valid && !read_burst_supported && order_room;
   wire        read_want = read_must_replay || read_new_ready;
   wire        read_rollback = read_arrival && read_outcome_result == RESULT_ENTRY;
   wire [2:0]  read_piece_beats = {1'b0, read_piece_count} + 3'd1;
