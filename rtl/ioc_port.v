@@ -154,6 +154,8 @@ module ioc_port #(
   reg  [1:0]  read_burst_count;
   reg         read_burst_ends;
 
+  reg         read_taken;
+  reg         read_piece_pending;
   reg         read_active;
   reg         read_sent;
   reg         read_known;
@@ -260,7 +262,6 @@ module ioc_port #(
   wire        read_address_fire = s_arvalid && s_arready;
   wire        read_source_valid = read_burst_valid || read_address_fire;
   wire [39:4] read_source_address = read_burst_valid ? read_burst_address : s_araddr[39:4];
-  wire [7:0]  read_source_length = read_burst_valid ? read_burst_length : s_arlen;
   wire [5:0]  read_source_id = read_burst_valid ? read_burst_id : s_arid;
   wire        read_pins_supported = s_arburst == 2'b01 && s_arsize == 3'b100;
   wire [1:0]  read_pins_span = read_pins_supported ? ~s_araddr[5:4] : 2'b11;
@@ -270,7 +271,7 @@ module ioc_port #(
   wire        read_source_ends = read_burst_valid ? read_burst_ends : read_pins_ends;
   wire [1:0]  read_source_count = read_burst_valid ? read_burst_count : read_pins_count;
   wire [3:0]  read_source_beats = {2'b0, read_source_count} + 4'd1;
-  wire [7:0]  read_remaining = read_source_length - {6'b0, read_source_count} - 8'd1;
+  wire [7:0]  read_remaining = read_burst_length - {6'b0, read_burst_count} - 8'd1;
   wire        read_remaining_ends = read_remaining <= 8'd3;
 
   // Read channel: one piece in lookup at a time
@@ -299,7 +300,7 @@ module ioc_port #(
   wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
   // Take pieces of unsupported bursts from the burst register only, so that the
   // gated order queue never captures the AR pins
-  wire        read_error_take = !read_active && read_burst_valid && !read_burst_supported && order_room;
+  wire        read_error_take = !read_active && !read_taken && read_burst_valid && !read_burst_supported && order_room;
   wire        read_want = read_must_replay || read_new_ready;
   wire        read_rollback = read_arrival && read_outcome_result == RESULT_ENTRY;
   wire [2:0]  read_piece_beats = {1'b0, read_piece_count} + 3'd1;
@@ -408,12 +409,7 @@ module ioc_port #(
   reg  [1:0]  next_piece_used;
 
   always @* begin
-    next_read_burst_valid = read_burst_valid;
-    if (read_take) begin
-      next_read_burst_valid = !read_source_ends;
-    end else if (read_address_fire) begin
-      next_read_burst_valid = 1'b1;
-    end
+    next_read_burst_valid = read_taken ? !read_burst_ends : (read_burst_valid || read_address_fire);
 
     next_write_burst_valid = fill_load ? 1'b0 : (write_burst_valid || write_address_fire);
 
@@ -457,13 +453,24 @@ module ioc_port #(
     end
   end
 
+  // Step past a taken piece one cycle later, which keeps the late choice of the
+  // next piece away from this register; the channel waits at least three cycles
+  // for the outcome before it takes another piece
+  always @(posedge clk) begin
+    if (rst) begin
+      read_taken <= 1'b0;
+      read_piece_pending <= 1'b0;
+    end else begin
+      read_taken <= read_take;
+      read_piece_pending <= read_new_load;
+    end
+  end
+
   // Keep the length of the next piece ready with the rest of the burst
   always @(posedge clk) begin
-    if (read_take) begin
-      read_burst_id <= read_source_id;
-      read_burst_address <= {read_source_address[39:6] + 34'd1, 2'b00};
+    if (read_taken) begin
+      read_burst_address <= {read_burst_address[39:6] + 34'd1, 2'b00};
       read_burst_length <= read_remaining;
-      read_burst_supported <= read_source_supported;
       read_burst_count <= read_remaining_ends ? read_remaining[1:0] : 2'b11;
       read_burst_ends <= read_remaining_ends;
     end else if (read_address_fire) begin
@@ -502,13 +509,14 @@ module ioc_port #(
     end
   end
 
+  // Copy the piece in lookup the cycle after it enters the request register
   always @(posedge clk) begin
-    if (read_new_load) begin
-      read_piece_address <= read_source_address;
-      read_piece_count <= read_source_count;
-      read_piece_id <= read_source_id;
-      read_piece_last <= read_source_ends;
-      read_piece_slot <= read_new_slot;
+    if (read_piece_pending) begin
+      read_piece_address <= read_burst_address;
+      read_piece_count <= read_burst_count;
+      read_piece_id <= read_burst_id;
+      read_piece_last <= read_burst_ends;
+      read_piece_slot <= req_slot;
     end
   end
 
