@@ -1,9 +1,9 @@
-# Scan ports for the flow
+# Scan ports at the functional clocks
 
 source /opt/signoff/sdc.tcl
 
-# The flow runs at the functional clocks with scan_en and test_mode free, so that shift paths
-# get hold repair too. Scale the 4 ns shift budget to the same share of these periods.
+# Give the scan ports the same share of the period as in shift mode (4 ns of 10). The flow reads
+# this with scan_en and test_mode free, so that shift paths get hold repair too.
 set core_clock [at_mean_arrival clk]
 set core_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set core_scan_in {}

@@ -32,6 +32,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_DONT_USE_VT = *_ASAP7_75t_SL
 
+# Map the ports, banks, tracker and the other large units one at a time, which keeps ABC's
+# run time in reach of CI at this size
+export SYNTH_HIERARCHICAL = 1
+
 # Floorplan: outline, pins and macros come from the project's scripts
 export PRE_FLOORPLAN_TCL = $(BERNAU_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(BERNAU_ROOT)/flow/pins.tcl
@@ -45,7 +49,9 @@ export BERNAU_UTILIZATION = 47
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export BERNAU_SCAN_CHAINS = 16
 
 # Routing layers: signals M1 to M7, grid on M8 and M9

@@ -11,9 +11,10 @@ FLOW_CORES = 6
 
 # Constraints of the flow and of the two sign-off modes
 SDC_FLOW = constraints/clocks_func.sdc constraints/environment.sdc constraints/noc.sdc \
-           constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc constraints/scan_flow.sdc
+           constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc constraints/scan_func.sdc
 SDC_FUNC = constraints/clocks_func.sdc constraints/mode_func.sdc constraints/environment.sdc \
-           constraints/noc.sdc constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc
+           constraints/noc.sdc constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc \
+           constraints/scan_func.sdc
 SDC_SHIFT = constraints/clocks_shift.sdc constraints/mode_shift.sdc constraints/environment.sdc \
             constraints/noc.sdc constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc \
             constraints/scan_shift.sdc
@@ -26,12 +27,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(FLOW_CORES) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-       VERILOG_FILES="$(FLOW_VERILOG)"
+       VERILOG_FILES="$(FLOW_VERILOG)" $(FLOW_ARGS)
 
 FLOW_TIME = /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
-.PHONY: flow-sdc flow-synth flow-floorplan flow-place flow-gp flow-clean-from \
-        flow-check flow-check-bad flow-ci flow-early flow-image
+.PHONY: flow-sdc flow-synth flow-floorplan flow-place flow-gp flow-clean-from flow-check \
+        flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
 
 $(FLOW_WORK)/bernau_ioc.sdc: $(SDC_FLOW)
 	mkdir -p $(@D)
@@ -47,15 +48,17 @@ flow-floorplan: flow-synth
 
 # Global placement with scan stitched, the stage that CI reaches
 flow-gp: flow-floorplan
-	$(FLOW_TIME) $(ORFS) 3_3_place_gp
+	$(FLOW_TIME) $(ORFS) 3_4_place_resized
 
 flow-place: flow-floorplan
 	$(FLOW_TIME) $(ORFS) place
 
-# Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan
+# Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan (or synth,
+# place, resize)
 FLOW_FROM ?= place
 FLOW_LATER_floorplan = clean_floorplan clean_place clean_cts
 FLOW_LATER_place = clean_place clean_cts
+FLOW_LATER_resize = clean_resize clean_cts
 FLOW_LATER_synth = clean_synth clean_floorplan clean_place clean_cts
 flow-clean-from:
 	$(ORFS) $(FLOW_LATER_$(FLOW_FROM))
@@ -67,22 +70,35 @@ flow-check:
 	  FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl
 
-# The same check on a damaged copy must fail
+# The same check on a damaged copy must fail, and say why
 flow-check-bad:
 	FLOW_ODB=$(FLOW_CHECK_ODB) FLOW_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
 	  FLOW_CONFIG=$(CURDIR)/flow/config.mk FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_floorplan.tcl \
-	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl; \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl > $(FLOW_WORK)/check_bad.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "FAIL: check passed a damaged floorplan"; exit 1; fi; \
-	  echo "PASS: check refused the damaged floorplan (exit $$status)"
+	  grep -E "^(FAIL|ok|CHECK)" $(FLOW_WORK)/check_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^CHECK FAILED" $(FLOW_WORK)/check_bad.log; then \
+	    echo "FAIL: the check did not refuse the damaged floorplan"; exit 1; fi; \
+	  echo "PASS: the check refused the damaged floorplan"
 
-# CI: the flow through global placement, then constraints, macros and supplies
-flow-ci: flow-gp
-	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_SDC_FUNC="$(SDC_FUNC)" FLOW_SDC_SHIFT="$(SDC_SHIFT)" \
+# CI: the flow through global placement and scan stitching, then constraints in both modes,
+# macros, supplies and the floorplan targets
+FLOW_CI_ODB = $(FLOW_RESULTS)/3_4_place_resized.odb
+flow-ci: flow-gp flow-ci-check
+
+flow-ci-check:
+	FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=shift FLOW_SDC="$(SDC_SHIFT)" \
 	  $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=func FLOW_SDC="$(SDC_FUNC)" \
+	  $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_ODB=$(FLOW_CI_ODB)
 
 # Early sign-off of constraints and taps on the placed design
 flow-early:
 	@test -f signoff/bernau_ioc.toml || { echo "FAIL: signoff/bernau_ioc.toml is missing"; exit 1; }
 	$(FLOW_TIME) signoff run signoff/bernau_ioc.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# Picture of the placed layout
+flow-image:
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui scripts/layout_image.tcl

@@ -17,16 +17,20 @@ proc macro_master_size {name} {
 }
 
 # Return {bank quarter orientation x} for the 16 data macros and the row width, in um from the
-# row's west end
-proc macro_row_slots {} {
+# row's west end. A core wider than the row spreads the extra width evenly over the three gaps
+# between banks.
+proc macro_row_slots {{core_width 0.0}} {
   lassign [macro_master_size fakeram_256x128] data_width data_height
+  set bank_width [expr {4 * $data_width + 2 * $::pair_channel + $::back_gap}]
+  set row_width [expr {4 * $bank_width + 2 * $::back_gap + $::middle_channel}]
+  set spread [expr {max(0.0, $core_width - $row_width) / 3}]
   set slots {}
   set x 0.0
   for {set bank 0} {$bank < 4} {incr bank} {
     if {$bank == 2} {
-      set x [expr {$x + $::middle_channel}]
+      set x [expr {$x + $::middle_channel + $spread}]
     } elseif {$bank > 0} {
-      set x [expr {$x + $::back_gap}]
+      set x [expr {$x + $::back_gap + $spread}]
     }
     lappend slots [list $bank 0 R180 $x]
     set x [expr {$x + $data_width + $::pair_channel}]

@@ -33,7 +33,7 @@ proc place_fixed {inst orientation x y} {
 }
 
 # Place the data macros flush with the north core edge
-lassign [macro_row_slots] slots row_width
+lassign [macro_row_slots [ord::dbu_to_microns [$core dx]]] slots row_width
 lassign [macro_master_size fakeram_256x128] data_width data_height
 set data_y [expr {[$core yMax] - [ord::microns_to_dbu $data_height]}]
 if {[on_m4_tracks fakeram_256x128 MX $data_y] != $data_y} {

@@ -28,12 +28,14 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 puts [format "Outline: %.0f um2 of cells (%d flops as scan flops), %.0f um2 of macros, core %.0f um2 at %.0f%%" \
   $cell_area $flops $macro_area $core_area [expr {100 * $utilization}]]
 
-# Take the width from the macro row, on the site grid
+# Take the width from the macro row, or wider where the area would make the core deeper than
+# half its width, on the site grid
 set site [core_site]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 lassign [macro_row_slots] slots row_width
-set core_width [expr {ceil($row_width / $site_width) * $site_width}]
+set core_width [expr {max($row_width, sqrt(2.0 * $core_area))}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
 # Take the height from the area, in whole rows, and raise it until a data macro flush with the
 # north edge has its pins on the M4 tracks

@@ -18,7 +18,7 @@ proc clock_source {iterm} {
     }
     set driver ""
     foreach term [$net getITerms] {
-      if {[$term isOutput]} {
+      if {[$term isOutputSignal]} {
         set driver $term
       }
     }
@@ -38,7 +38,7 @@ proc clock_source {iterm} {
 # Return the flop whose D the given net reaches through buffers and inverters only
 proc next_flop {net} {
   foreach term [$net getITerms] {
-    if {[$term isOutput]} {
+    if {[$term isOutputSignal]} {
       continue
     }
     set inst [$term getInst]
@@ -85,7 +85,7 @@ proc remove_unloaded {net} {
   }
   set driver ""
   foreach term [$net getITerms] {
-    if {![$term isOutput]} {
+    if {![$term isOutputSignal]} {
       return
     }
     set driver [$term getInst]

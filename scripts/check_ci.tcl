@@ -9,6 +9,7 @@ proc fail {message} {
 
 # Load both corners' libraries and the placed design
 set platform /opt/orfs/flow/platforms/asap7
+suppress_message STA 1212
 define_corners slow fast
 foreach corner {slow fast} process {SS FF} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -42,24 +43,40 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
-# Read each mode's constraints and look for unconstrained endpoints
-foreach mode {func shift} {
-  puts "== Constraints of mode $mode"
-  sta::reset_sdc
-  foreach sdc $::env(FLOW_SDC_[string toupper $mode]) {
-    puts "read_sdc $sdc"
-    if {[catch {read_sdc $sdc} error]} {
-      fail "$sdc: $error"
+# Read the mode's constraints and look for unconstrained endpoints, loops and clock faults
+set mode $::env(FLOW_MODE)
+puts "== Constraints of mode $mode"
+foreach sdc $::env(FLOW_SDC) {
+  puts "read_sdc $sdc"
+  if {[catch {read_sdc $sdc} error]} {
+    fail "$sdc: $error"
+  }
+}
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every
+# gated register unclocked in shift mode. Time them with the gate open, as sign-off does.
+if {$mode eq "shift"} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set_case_analysis 0 [checked_get_pins [$inst getName]/SE]
     }
   }
-  set unconstrained [sta::unconstrained_endpoints]
-  if {[llength $unconstrained]} {
-    foreach pin [lrange $unconstrained 0 9] {
-      fail "unconstrained endpoint in $mode: [get_full_name $pin]"
-    }
-    fail "$mode has [llength $unconstrained] unconstrained endpoints"
+}
+set unconstrained [lindex [sta::check_timing_cmd 0 0 0 0 1 0 0] 0]
+if {[llength $unconstrained] > 1} {
+  foreach pin [lrange $unconstrained 1 10] {
+    fail "unconstrained endpoint in $mode: $pin"
   }
-  check_setup -verbose
+}
+if {![check_setup -verbose]} {
+  fail "check_setup reports problems in mode $mode"
+}
+if {$mode ne "func"} {
+  if {$failures} {
+    puts "CI CHECK FAILED: $failures problems"
+    exit 1
+  }
+  puts "CI CHECK PASSED"
+  exit 0
 }
 
 puts "== Macros"

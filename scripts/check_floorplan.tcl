@@ -68,6 +68,7 @@ if {[$start_core dx] < 2 * [$start_core dy]} {
 }
 
 puts "== Macros"
+set section_failures $failures
 set macros {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
@@ -171,7 +172,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-if {$failures == 0} {
+if {$failures == $section_failures} {
   pass "24 macros placed, oriented, on track and kept out ($intruders cells in keep-outs)"
 }
 
@@ -225,9 +226,13 @@ foreach channel $ace_channels {
     }
   }
 }
+set section_failures $failures
 set south {}
 set north_x {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$bterm getName]
   set pins [$bterm getBPins]
   if {[llength $pins] != 1} {
@@ -279,11 +284,12 @@ set north_x [lsort -integer $north_x]
 if {[lindex $north_x 0] < [$die xMin] + $third || [lindex $north_x end] > [$die xMax] - $third} {
   fail "north pins spread from [um [lindex $north_x 0]] to [um [lindex $north_x end]] um, outside the middle third"
 }
-if {$misplaced == 0} {
+if {$failures == $section_failures} {
   pass "[llength $south] south pins in the neighbours' order, [llength $north_x] north pins in the middle"
 }
 
 puts "== Scan chains"
+set section_failures $failures
 # Return the clock port that reaches a pin through buffers, inverters and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -293,7 +299,7 @@ proc clock_source {iterm} {
     }
     set driver ""
     foreach term [$net getITerms] {
-      if {[$term isOutput]} {
+      if {[$term isOutputSignal]} {
         set driver [$term getInst]
       }
     }
@@ -313,7 +319,7 @@ proc scan_successor {net} {
     }
   }
   foreach term [$net getITerms] {
-    if {[$term isOutput]} {
+    if {[$term isOutputSignal]} {
       continue
     }
     set inst [$term getInst]
@@ -334,7 +340,7 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
-  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+  } elseif {![$inst isBlock] && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
     fail "[$inst getName] is a flop without scan"
   }
 }
@@ -375,16 +381,20 @@ set core_lengths [lsort -integer $core_lengths]
 if {[llength $core_lengths] && [lindex $core_lengths end] - [lindex $core_lengths 0] > 1} {
   fail "core chains range from [lindex $core_lengths 0] to [lindex $core_lengths end] flops"
 }
-if {$chained == $scan_flops && [llength $core_lengths] == $chains - 1} {
+if {$failures == $section_failures} {
   pass "$chains chains hold all $scan_flops scan flops, core chains of [lindex $core_lengths 0] to [lindex $core_lengths end]"
 }
 
 puts "== Routing layers"
+set section_failures $failures
 set top [dict get $settings MAX_ROUTING_LAYER]
 if {$top ne "M7"} {
   fail "signals may route up to $top, not M7"
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > 7} {
@@ -428,7 +438,7 @@ foreach net_name {VDD VSS} {
   }
   puts "$net_name shapes: $layers"
 }
-if {$failures == 0} {
+if {$failures == $section_failures} {
   pass "signals up to M7, rails on M1 and M2, straps and pins on M8 and M9"
 }
 
