@@ -164,7 +164,7 @@ module ioc_ace_master (
         end
     end
 
-    // R queue of two beats, so that RREADY can come from a register
+    // R queue of two beats, so that RREADY can come from a register; an empty queue passes the beat on
     reg  [1:0]   r_count;
     reg          r_read_slot;
     reg          r_write_slot;
@@ -173,15 +173,17 @@ module ioc_ace_master (
     reg  [2:1]   r_slot_resp [0:1];
     reg          r_slot_last [0:1];
     wire         r_arrive = ace_rvalid & ace_rready;
-    wire         r_leave = r_valid & r_take;
-    wire [1:0]   r_count_next = r_count + {1'b0, r_arrive} - {1'b0, r_leave};
+    wire         r_queued = (r_count != 2'd0);
+    wire         r_push = r_arrive & ~(~r_queued & r_take);
+    wire         r_pop = r_queued & r_take;
+    wire [1:0]   r_count_next = r_count + {1'b0, r_push} - {1'b0, r_pop};
 
-    assign r_valid = (r_count != 2'd0);
-    assign r_id = r_slot_id[r_read_slot];
-    assign r_data = r_slot_data[r_read_slot];
-    assign r_error = r_slot_resp[r_read_slot][1];
-    assign r_pass_dirty = r_slot_resp[r_read_slot][2];
-    assign r_last = r_slot_last[r_read_slot];
+    assign r_valid = r_queued | r_arrive;
+    assign r_id = r_queued ? r_slot_id[r_read_slot] : ace_rid;
+    assign r_data = r_queued ? r_slot_data[r_read_slot] : ace_rdata;
+    assign r_error = r_queued ? r_slot_resp[r_read_slot][1] : ace_rresp[1];
+    assign r_pass_dirty = r_queued ? r_slot_resp[r_read_slot][2] : ace_rresp[2];
+    assign r_last = r_queued ? r_slot_last[r_read_slot] : ace_rlast;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -192,10 +194,10 @@ module ioc_ace_master (
             ace_rack <= 1'b0;
         end else begin
             r_count <= r_count_next;
-            if (r_arrive) begin
+            if (r_push) begin
                 r_write_slot <= ~r_write_slot;
             end
-            if (r_leave) begin
+            if (r_pop) begin
                 r_read_slot <= ~r_read_slot;
             end
             ace_rready <= core_ready & (r_count_next != 2'd2);
@@ -204,7 +206,7 @@ module ioc_ace_master (
     end
 
     always @(posedge clk) begin
-        if (r_arrive) begin
+        if (r_push) begin
             r_slot_id[r_write_slot] <= ace_rid;
             r_slot_data[r_write_slot] <= ace_rdata;
             r_slot_resp[r_write_slot] <= ace_rresp[2:1];

@@ -227,7 +227,6 @@ module ioc_bank #(
         end
     end
 
-    wire        s_valid = (s_op != OP_NONE);
     wire        s_from_command = ~sequence_valid & take_command;
     wire        s_from_walk = ~sequence_valid & ~take_command & take_walk;
     wire        s_from_port = (s_op == OP_PORT);
@@ -283,46 +282,67 @@ module ioc_bank #(
         end
     end
 
-    // load the tag stage registers
-    wire        t_gated_clock;
+    // load the tag stage registers, each group only from its own source
+    wire        t_port_clock;
+    wire        t_command_clock;
+    wire        t_way_clock;
+    wire        t_line_clock;
 
-    ioc_clock_gate u_gate_tag_stage (
+    ioc_clock_gate u_gate_tag_port (
         .clk     (clk),
-        .enable  (s_valid),
+        .enable  (s_from_port),
         .scan_en (scan_en),
-        .gclk    (t_gated_clock)
+        .gclk    (t_port_clock)
     );
 
-    always @(posedge t_gated_clock) begin
-        if (s_from_port) begin
-            t_port <= req_port;
-            t_write <= req_write;
-            t_first <= req_first;
-            t_last <= req_last;
-            t_addr <= req_addr;
-            t_wdata <= req_wdata;
-            t_wstrb <= req_wstrb;
-            t_full_line <= req_full_line;
-            t_slot <= req_slot;
-            t_set <= req_addr[13:8];
-            t_tag <= req_addr[39:14];
-        end else if (s_from_command) begin
-            t_write <= 1'b0;
-            t_first <= 1'b0;
-            t_entry <= cmd_entry;
-            t_set <= cmd_set;
-            t_way <= cmd_way;
-            t_tag <= cmd_tag;
-            t_dirty <= cmd_dirty;
-            t_release <= cmd_release;
-            t_invalidate <= cmd_invalidate;
-            t_nodata <= cmd_nodata;
-        end else if (s_from_walk) begin
-            t_write <= 1'b0;
-            t_first <= 1'b0;
-            t_set <= walk_set;
-            t_way <= walk_way;
-        end
+    ioc_clock_gate u_gate_tag_command (
+        .clk     (clk),
+        .enable  (s_from_command),
+        .scan_en (scan_en),
+        .gclk    (t_command_clock)
+    );
+
+    ioc_clock_gate u_gate_tag_way (
+        .clk     (clk),
+        .enable  (s_from_command | s_from_walk),
+        .scan_en (scan_en),
+        .gclk    (t_way_clock)
+    );
+
+    ioc_clock_gate u_gate_tag_line (
+        .clk     (clk),
+        .enable  (s_from_port | s_from_command | s_from_walk),
+        .scan_en (scan_en),
+        .gclk    (t_line_clock)
+    );
+
+    always @(posedge t_port_clock) begin
+        t_port <= req_port;
+        t_write <= req_write;
+        t_first <= req_first;
+        t_last <= req_last;
+        t_addr <= req_addr;
+        t_wdata <= req_wdata;
+        t_wstrb <= req_wstrb;
+        t_full_line <= req_full_line;
+        t_slot <= req_slot;
+    end
+
+    always @(posedge t_command_clock) begin
+        t_entry <= cmd_entry;
+        t_dirty <= cmd_dirty;
+        t_release <= cmd_release;
+        t_invalidate <= cmd_invalidate;
+        t_nodata <= cmd_nodata;
+    end
+
+    always @(posedge t_way_clock) begin
+        t_way <= s_from_command ? cmd_way : walk_way;
+    end
+
+    always @(posedge t_line_clock) begin
+        t_set <= s_set;
+        t_tag <= s_from_port ? req_addr[39:14] : cmd_tag;
     end
 
     // tag macros
@@ -819,13 +839,11 @@ module ioc_bank #(
         .gclk    (out_gated_clock)
     );
 
+    wire [1:0]  capture_low = capture_beat ? capture_quarter : {capture_half, 1'b0};
+
     always @(posedge out_gated_clock) begin
-        if (capture_beat) begin
-            output_data[127:0] <= data_read[capture_quarter];
-        end else begin
-            output_data[127:0] <= capture_half ? data_read[2] : data_read[0];
-            output_data[255:128] <= capture_half ? data_read[3] : data_read[1];
-        end
+        output_data[127:0] <= data_read[capture_low];
+        output_data[255:128] <= capture_half ? data_read[3] : data_read[1];
     end
 
     assign rsp_data = output_data[127:0];

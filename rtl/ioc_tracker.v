@@ -166,6 +166,7 @@ module ioc_tracker #(
     reg  [ENTRIES-1:0]   entry_wb_block;
     reg  [ENTRIES-1:0]   entry_make_unique;
     reg  [ENTRIES-1:0]   entry_second_beat;
+    reg  [ENTRIES-1:0]   entry_merge;
     reg  [ENTRIES-1:0]   entry_older [0:ENTRIES-1];
     wire [511:0]         entry_data [0:ENTRIES-1];
     wire [63:0]          entry_mask [0:ENTRIES-1];
@@ -210,6 +211,7 @@ module ioc_tracker #(
     reg                  offer_given;
     reg  [3:0]           offer_wanted;
     reg                  revoke_given;
+    reg  [4:0]           free_count;
 
     // a free entry is neither valid, offered, nor taken by last cycle's allocations
     always @(*) begin
@@ -225,10 +227,12 @@ module ioc_tracker #(
         end
         free_found = 1'b0;
         free_index = 5'd0;
+        free_count = 5'd0;
         for (e = REGULAR - 1; e >= 0; e = e - 1) begin
             if (~entry_valid[e] & ~offered[e]) begin
                 free_found = 1'b1;
                 free_index = e[4:0];
+                free_count = free_count + 5'd1;
             end
         end
         offer_given = 1'b0;
@@ -243,7 +247,7 @@ module ioc_tracker #(
             end
         end
         for (b = 0; b < 4; b = b + 1) begin
-            if (~offer_keep[b] & free_found & ~offer_given & core_ready) begin
+            if (~offer_keep[b] & (free_count > 5'd3) & ~offer_given & core_ready) begin
                 offer_next[b] = 1'b1;
                 offer_given = 1'b1;
             end
@@ -351,11 +355,16 @@ module ioc_tracker #(
     reg  [511:0]         staging_data;
     wire [4:0]           r_entry = r_id;
     wire                 r_known = (r_entry < ENTRIES) && entry_valid[r_entry] && (entry_state[r_entry] == ST_WAIT);
-    wire                 r_write_fill = r_known & entry_write[r_entry] & ~entry_make_unique[r_entry];
     wire                 r_second = r_known & entry_second_beat[r_entry];
+    wire                 r_write_data = r_known & entry_write[r_entry] & ~entry_make_unique[r_entry];
+
+    // merge the ownership data under the posted bytes when the write is next to commit
+    wire                 r_merge_first = earlier_all_held[r_entry] & entry_posted[r_entry];
+    wire                 r_merge = r_write_data & (r_second ? entry_merge[r_entry] : r_merge_first);
+    wire                 r_write_fill = r_write_data & ~r_merge;
     assign r_take = r_valid & (~r_write_fill | r_second | ~staging_valid);
     wire                 r_fire = r_valid & r_take & r_known;
-    wire                 r_read_data = r_fire & ~entry_write[r_entry];
+    wire                 r_read_data = r_fire & (~entry_write[r_entry] | r_merge);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -501,6 +510,14 @@ module ioc_tracker #(
     end
 
     // pick the next bank command
+    reg  [ENTRIES-1:0]   mask_full;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            mask_full[e] = &entry_mask[e];
+        end
+    end
+
     reg  [ENTRIES-1:0]   fill_ready;
     reg  [ENTRIES-1:0]   finish_ready;
     reg                  fill_found;
@@ -616,7 +633,7 @@ module ioc_tracker #(
             cmd_invalidate <= 1'b0;
             cmd_nodata <= 1'b0;
         end else if (load_finish) begin
-            cmd_type <= (entry_state[finish_index] == ST_OWNED) ? CMD_COMMIT : CMD_INVALIDATE;
+            cmd_type <= (entry_state[finish_index] == ST_OWNED) ? (mask_full[finish_index] ? CMD_FILL : CMD_COMMIT) : CMD_INVALIDATE;
             cmd_entry <= finish_index;
             cmd_set <= finish_line[7:2];
             cmd_way <= entry_way[finish_index];
@@ -629,8 +646,17 @@ module ioc_tracker #(
     end
 
     // drive the data bus from an entry buffer or the staging line
-    wire [511:0]         bus_line = bus_from_staging ? staging_data : entry_data[bus_entry];
-    wire [63:0]          bus_line_mask = bus_from_staging ? {64{1'b1}} : entry_mask[bus_entry];
+    reg  [511:0]         bus_line;
+    reg  [63:0]          bus_line_mask;
+
+    always @(*) begin
+        bus_line = {512{bus_from_staging}} & staging_data;
+        bus_line_mask = {64{bus_from_staging}};
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            bus_line = bus_line | ({512{~bus_from_staging & (bus_entry == e[4:0])}} & entry_data[e]);
+            bus_line_mask = bus_line_mask | ({64{~bus_from_staging & (bus_entry == e[4:0])}} & entry_mask[e]);
+        end
+    end
     assign cmd_data = bus_half ? bus_line[511:256] : bus_line[255:0];
     assign cmd_mask = bus_half ? bus_line_mask[63:32] : bus_line_mask[31:0];
 
@@ -659,11 +685,21 @@ module ioc_tracker #(
 
     // free entries: writes at commit, reads when released and written to the bank
     reg  [ENTRIES-1:0]   entry_committed;
+    reg  [ENTRIES-1:0]   releasing;
+
+    always @(*) begin
+        releasing = {ENTRIES{1'b0}};
+        for (j = 0; j < 4; j = j + 1) begin
+            if (miss_release[j]) begin
+                releasing[miss_release_entry[j * 5 +: 5]] = 1'b1;
+            end
+        end
+    end
 
     always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
             entry_committed[e] = entry_valid[e] & entry_write[e] & done_for_entry[e] & (entry_state[e] == ST_OWNED | entry_state[e] == ST_ERROR);
-            entry_free_now[e] = entry_committed[e] | (entry_valid[e] & ~entry_write[e] & entry_released[e] & entry_bank_done[e]);
+            entry_free_now[e] = entry_committed[e] | (entry_valid[e] & ~entry_write[e] & (entry_released[e] | releasing[e]) & entry_bank_done[e]);
         end
     end
 
@@ -681,6 +717,16 @@ module ioc_tracker #(
             if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[4:0])) begin
                 issue_found = 1'b1;
                 issue_pick = e[4:0];
+            end
+        end
+        for (b = 3; b >= 0; b = b - 1) begin
+            if (~issue_found & alloc_valid[b] & ~alloc_owned[b] & ~(issue_valid & issue_entry == alloc_entry[b * 5 +: 5])) begin
+                issue_pick = alloc_entry[b * 5 +: 5];
+            end
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            if (alloc_valid[b] & ~alloc_owned[b]) begin
+                issue_found = 1'b1;
             end
         end
         issue_blocked = 1'b0;
@@ -756,6 +802,7 @@ module ioc_tracker #(
                     entry_evict_wait[alloc_entry[b * 5 +: 5]] <= evict_valid[b] & ~evict_flush[b];
                     entry_wb_block[alloc_entry[b * 5 +: 5]] <= 1'b0;
                     entry_make_unique[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_merge[alloc_entry[b * 5 +: 5]] <= 1'b0;
                     entry_second_beat[alloc_entry[b * 5 +: 5]] <= 1'b0;
                     entry_older[alloc_entry[b * 5 +: 5]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
                 end
@@ -778,12 +825,15 @@ module ioc_tracker #(
             // take the R beats
             if (r_fire) begin
                 entry_second_beat[r_entry] <= 1'b1;
+                if (~r_second) begin
+                    entry_merge[r_entry] <= r_merge;
+                end
                 if (r_last) begin
                     if (r_error) begin
                         entry_state[r_entry] <= ST_ERROR;
                         entry_error[r_entry] <= 1'b1;
                         entry_filled_flag[r_entry] <= ~entry_write[r_entry];
-                    end else if (entry_write[r_entry] & entry_make_unique[r_entry]) begin
+                    end else if (entry_write[r_entry] & (entry_make_unique[r_entry] | r_merge)) begin
                         entry_state[r_entry] <= ST_OWNED;
                     end else begin
                         entry_state[r_entry] <= ST_FILL;
@@ -880,6 +930,7 @@ module ioc_tracker #(
             reg  [127:0] post_beat;
             reg  [15:0]  post_bytes;
             wire         fill_write = r_read_data & (r_entry == entry);
+            wire         fill_merge = entry_write[entry];
             wire         gated_clock;
             integer      post_bank;
             integer      byte_index;
@@ -887,16 +938,16 @@ module ioc_tracker #(
             always @(*) begin
                 post_hit = 1'b0;
                 post_at = 2'd0;
-                post_beat = post_data[127:0];
+                post_beat = 128'd0;
                 post_bytes = 16'd0;
                 allocate_here = 1'b0;
                 for (post_bank = 0; post_bank < 4; post_bank = post_bank + 1) begin
                     if (post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)) begin
                         post_hit = 1'b1;
-                        post_at = post_quarter[post_bank * 2 +: 2];
-                        post_beat = post_data[post_bank * 128 +: 128];
-                        post_bytes = post_strobe[post_bank * 16 +: 16];
                     end
+                    post_at = post_at | ({2{post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)}} & post_quarter[post_bank * 2 +: 2]);
+                    post_beat = post_beat | ({128{post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)}} & post_data[post_bank * 128 +: 128]);
+                    post_bytes = post_bytes | ({16{post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)}} & post_strobe[post_bank * 16 +: 16]);
                     if (alloc_valid[post_bank] & (alloc_entry[post_bank * 5 +: 5] == entry)) begin
                         allocate_here = 1'b1;
                     end
@@ -911,22 +962,24 @@ module ioc_tracker #(
             );
 
             integer      quarter_index;
+            reg  [63:0]  fill_bytes;
+            reg  [63:0]  post_bytes_line;
+            reg  [511:0] data_next;
+
+            // select each byte from the R beat, the posted beat or itself
+            always @(*) begin
+                for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
+                    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+                        fill_bytes[quarter_index * 16 + byte_index] = fill_write & (entry_second_beat[entry] == quarter_index[1]) & ~(fill_merge & mask[quarter_index * 16 + byte_index]);
+                        post_bytes_line[quarter_index * 16 + byte_index] = post_hit & (post_at == quarter_index[1:0]) & post_bytes[byte_index];
+                        data_next[quarter_index * 128 + byte_index * 8 +: 8] = ({8{fill_bytes[quarter_index * 16 + byte_index]}} & r_data[quarter_index % 2 * 128 + byte_index * 8 +: 8]) | ({8{post_bytes_line[quarter_index * 16 + byte_index]}} & post_beat[byte_index * 8 +: 8]) | ({8{~fill_bytes[quarter_index * 16 + byte_index] & ~post_bytes_line[quarter_index * 16 + byte_index]}} & data[quarter_index * 128 + byte_index * 8 +: 8]);
+                    end
+                end
+            end
 
             always @(posedge gated_clock) begin
-                if (allocate_here) begin
-                    mask <= 64'd0;
-                end
-                for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
-                    if (fill_write & (entry_second_beat[entry] == quarter_index[1])) begin
-                        data[quarter_index * 128 +: 128] <= r_data[quarter_index % 2 * 128 +: 128];
-                    end
-                    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
-                        if (post_hit & (post_at == quarter_index[1:0]) & post_bytes[byte_index]) begin
-                            data[quarter_index * 128 + byte_index * 8 +: 8] <= post_beat[byte_index * 8 +: 8];
-                            mask[quarter_index * 16 + byte_index] <= 1'b1;
-                        end
-                    end
-                end
+                data <= data_next;
+                mask <= ({64{~allocate_here}} & mask) | fill_bytes | post_bytes_line;
             end
 
             assign entry_data[entry] = data;
@@ -956,7 +1009,16 @@ module ioc_tracker #(
     assign aw_buffer = send_buffer;
     assign aw_line = wb_line[send_buffer];
     assign w_valid = send_active & (send_stage != 2'd0);
-    assign w_data = (send_stage == 2'd2) ? wb_data[send_buffer][511:256] : wb_data[send_buffer][255:0];
+    reg  [255:0]         send_data;
+
+    always @(*) begin
+        send_data = 256'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            send_data = send_data | ({256{(send_buffer == b[1:0]) & (send_stage == 2'd2)}} & wb_data[b][511:256]) | ({256{(send_buffer == b[1:0]) & (send_stage != 2'd2)}} & wb_data[b][255:0]);
+        end
+    end
+
+    assign w_data = send_data;
     assign w_last = (send_stage == 2'd2);
     wire                 aw_fire = aw_valid & aw_ready;
     wire                 w_fire = w_valid & w_ready;
@@ -1142,6 +1204,15 @@ module ioc_tracker #(
     end
 
     // snoop data, from a bank or a write-back buffer
+    reg  [511:0]         snoop_wb_line;
+
+    always @(*) begin
+        snoop_wb_line = 512'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            snoop_wb_line = snoop_wb_line | ({512{snoop_wb_buffer == b[1:0]}} & wb_data[b]);
+        end
+    end
+
     wire                 snoop_gated_clock;
     wire                 snoop_copy = (snoop_state == SN_MATCH) & decide_copy_wb;
     wire                 snoop_line_in = (snoop_state == SN_WAIT) & line_valid[snoop_bank] & line_for_snoop[snoop_bank];
@@ -1155,7 +1226,7 @@ module ioc_tracker #(
 
     always @(posedge snoop_gated_clock) begin
         if (snoop_copy) begin
-            snoop_data <= wb_data[snoop_wb_buffer];
+            snoop_data <= snoop_wb_line;
         end else if (line_half[snoop_bank]) begin
             snoop_data[511:256] <= line_data[snoop_bank * 256 +: 256];
         end else begin
@@ -1170,23 +1241,23 @@ module ioc_tracker #(
     assign cd_last = snoop_cd_sent[0];
 
     // read data of entries for the ports
-    reg  [511:0]         read_line [0:3];
+    reg  [127:0]         read_beat [0:3];
 
     always @(*) begin
         for (j = 0; j < 4; j = j + 1) begin
-            read_line[j] = entry_data[miss_rd_entry[j * 5 +: 5]];
+            read_beat[j] = 128'd0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                for (k = 0; k < 4; k = k + 1) begin
+                    read_beat[j] = read_beat[j] | ({128{(miss_rd_entry[j * 5 +: 5] == e[4:0]) & (miss_rd_beat[j * 2 +: 2] == k[1:0])}} & entry_data[e][k * 128 +: 128]);
+                end
+            end
         end
     end
 
     always @(posedge clk) begin
         for (j = 0; j < 4; j = j + 1) begin
             if (miss_rd_valid[j]) begin
-                case (miss_rd_beat[j * 2 +: 2])
-                    2'd0:    miss_rd_data[j * 128 +: 128] <= read_line[j][127:0];
-                    2'd1:    miss_rd_data[j * 128 +: 128] <= read_line[j][255:128];
-                    2'd2:    miss_rd_data[j * 128 +: 128] <= read_line[j][383:256];
-                    default: miss_rd_data[j * 128 +: 128] <= read_line[j][511:384];
-                endcase
+                miss_rd_data[j * 128 +: 128] <= read_beat[j];
                 miss_rd_error[j] <= entry_error[miss_rd_entry[j * 5 +: 5]];
             end
         end
@@ -1220,7 +1291,7 @@ module ioc_tracker #(
 
     always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
-            filling[e] = (entry_state[e] == ST_FILL);
+            filling[e] = (entry_state[e] == ST_FILL) | ((entry_state[e] == ST_OWNED) & entry_merge[e]);
         end
     end
 
