@@ -769,7 +769,12 @@ module ioc_port #(
 
   // Response order queue
 
-  wire [5:0]  next_order_count = order_count + {5'b0, order_push} - {5'b0, order_pop};
+  // Prepare both outcomes of a pop, which depends on RREADY late in the cycle
+  wire [5:0]  pushed_order_count = order_count + {5'b0, order_push};
+  wire        head_valid_kept = pushed_order_count != 6'd0;
+  wire        head_valid_popped = pushed_order_count != 6'd1;
+  wire        order_room_kept = pushed_order_count <= ORDER_DEPTH - 2;
+  wire        order_room_popped = pushed_order_count <= ORDER_DEPTH - 1;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -782,8 +787,8 @@ module ioc_port #(
       if (order_push) begin
         order_tail <= order_tail + 6'd1;
       end
-      head_valid <= next_order_count != 6'd0;
-      order_room <= next_order_count <= ORDER_DEPTH - 2;
+      head_valid <= order_pop ? head_valid_popped : head_valid_kept;
+      order_room <= order_pop ? order_room_popped : order_room_kept;
       if (order_pop) begin
         order_head <= order_head + 6'd1;
         head_beat <= 2'b0;
