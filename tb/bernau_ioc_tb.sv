@@ -1070,10 +1070,16 @@ module bernau_ioc_tb;
     if (wb_count - wb0 < 128)
       fail($sformatf("read misses on dirty sets caused only %0d WriteBacks", wb_count - wb0));
 
-    // read back what was written back, from another port
+    // read back what was written back, from another port, and some of the
+    // partial writes, by reads and by snoops
     /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++)
       void'(read_burst(1 + i % 3, stream_addr(288, 4 * i, 0, 16), 16));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      void'(read_burst(i % 4, stream_addr(320 + i % 4, 4 * i, 16, 16), 16));
+      void'(snoop(stream_addr(320 + (i + 1) % 4, 4 * i + i % 4, 16, 16), SN_READ_SHARED));
+    end
     wait_idle(20000, "read back");
 
     miss_min = 1.0e9;
@@ -1509,8 +1515,10 @@ module bernau_ioc_tb;
     for (int i = 0; i < 4; i++)
       void'(read_burst(i, make_addr(570, 5, i), 4));
 
-    // the same random mix with several snoops in flight
+    // the same random mix with several snoops in flight and slow CR and CD
     snoop_max_out = 4;
+    crready_pct = 50;
+    cdready_pct = 50;
     /*verilator unroll_disable*/
     for (int i = 0; i < 200; i++) begin
       a = make_addr(580 + int'(rnd() % 3), 6 + int'(rnd() % 2), int'(rnd() % 4));
@@ -1524,6 +1532,8 @@ module bernau_ioc_tb;
     end
     wait_idle(20000, "snoop mix");
     snoop_max_out = 1;
+    crready_pct = 100;
+    cdready_pct = 100;
   endtask
 
   task automatic expect_cr(input int tag, input bit [4:0] want, input string what);
@@ -1760,6 +1770,16 @@ module bernau_ioc_tb;
     wait_idle(3000, "set after the victim injection");
     clear_errors();
 
+    // an injection that is replaced by 0 never happens
+    csr_write(R_ERR_INJECT, 32'h7 | (1 << 4));
+    csr_write(R_ERR_INJECT, 32'h0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++)
+      void'(read_burst(i % 4, make_addr(716 + i, 24 + i % 2, 1), 4));
+    void'(write_burst(0, make_addr(716, 24, 1), 1, 1));
+    wait_idle(3000, "cancelled injection");
+    csr_expect(R_ERR_STATUS, 32'hf, 32'h0, "after a cancelled injection");
+
     // interconnect errors on ReadUnique and MakeUnique
     /*verilator unroll_disable*/
     for (int b = 0; b < 3; b++)
@@ -1793,7 +1813,15 @@ module bernau_ioc_tb;
     void'(write_burst(3, a, 4, 0, 16'hffff, 6'd6, 3'd4, 2'b00));
     void'(write_burst(0, a, 2, 0, 16'hffff, 6'd7, 3'd3, 2'b01));
     void'(write_burst(1, a, 4, 0, 16'hffff, 6'd8, 3'd4, 2'b10));
+    void'(read_burst(3, a, 2, 6'd12, 3'd4, 2'b11));
+    void'(write_burst(2, a, 2, 0, 16'hffff, 6'd13, 3'd4, 2'b11));
     wait_idle(3000, "unsupported bursts");
+
+    // address bits [3:0] are ignored
+    void'(write_burst(0, a + 40'h1b, 2, 1));
+    void'(read_burst(1, a + 40'h07, 3));
+    void'(read_burst(2, a + 40'h3f, 1));
+    wait_idle(3000, "unaligned addresses");
     lock_next = 1;
     void'(read_burst(2, a, 4, 6'd9));
     void'(write_burst(2, a, 1, 1, 16'hffff, 6'd10));
@@ -1847,6 +1875,9 @@ module bernau_ioc_tb;
           fail($sformatf("STATUS %h: core_ready during a core reset", v));
         if (episode == 0 && !v[3])
           fail($sformatf("STATUS %h: no flush_aborted after a core reset ended a flush", v));
+        csr_write(R_CNT_READ_HIT, 32'h5);
+        if (rst_n)
+          fail("a write to a counter during the core reset was held");
         csr_write(R_FLUSH, 1);
         t_ack = now;
         if (t_ack < core_rise_t + 64 || rst_n == 0)
@@ -2052,6 +2083,8 @@ module bernau_ioc_tb;
       a = make_addr(1200 + int'(rnd() % 6), (rnd() % 2) ? 5 : 9, int'(rnd() % 4), int'(rnd() % 4));
       room = (4 - int'(a[7:6])) * 4 - int'(a[5:4]);
       beats = 1 + int'(rnd() % (room < 16 ? room : 16));
+      if (chance(10))
+        a[3:0] = 4'(rnd());
       r = int'(rnd() % 100);
       if (r < 34)
         void'(read_burst(p, a, beats, 6'(rnd())));

@@ -55,6 +55,7 @@ package bernau_ioc_tb_pkg;
     bit         last;
     bit [39:0]  addr;
     longint     seq;
+    longint     piece;
     bit         record;
   } wbeat_t;
 
@@ -237,6 +238,8 @@ package bernau_ioc_tb_pkg;
     wbeat_t b;
     b.addr = w.addr + 40'(i * 16);
     b.seq = w.first_seq + i;
+    // the piece is named by the seq of its first beat
+    b.piece = w.first_seq + ((int'(w.addr[5:4]) + i) / 4 == 0 ? 0 : 4 * ((int'(w.addr[5:4]) + i) / 4) - int'(w.addr[5:4]));
     b.data = write_data(port, b.seq, b.addr);
     case (w.strb_mode)
       0: b.strb = 16'hffff;

@@ -602,6 +602,10 @@ module tb_ace_model #(
       // snoop requests
       if (acvalid && acready) begin
         sn_rec_t r;
+        if (sn_open.size() > 0)
+          fail($sformatf("ACE AC: snoop of line %h taken while the snoop of line %h is not done (CR %0s, CD beats %0d)",
+                         ac_cur.addr, sn_open[0].s.addr, sn_open[0].cr_done ? "done" : "not given",
+                         sn_open[0].cd_got));
         r.s = ac_cur;
         r.t_ac = now;
         r.mask = snoop_is_dvm(ac_cur.snoop) ? 0 : (1 << dir_of(ac_cur.addr[39:6]));

@@ -55,6 +55,8 @@ module tb_noc_master #(
   } open_t;
 
   open_t rd_open [$];
+  bit [511:0] piece_seen = '0;
+  bit [63:0] piece_valid = '0;
   open_t wr_open [$];
   wbeat_t w_cur;
   wburst_t w_burst;
@@ -136,6 +138,12 @@ module tb_noc_master #(
         fail($sformatf("%s: unsupported read returns data %h", name(), rdata));
     end else if (want == 2'b00 && !o.b.nocheck) begin
       void'(check_beat(a[39:4], rdata, o.t_start, now, $sformatf("%s read", name())));
+      piece_seen[a[5:4]*128 +: 128] = rdata;
+      piece_valid[a[5:4]*16 +: 16] = '1;
+      if (a[5:4] == 2'd3 || o.beat == int'(o.b.len)) begin
+        void'(check_piece(a[39:6], piece_seen, piece_valid, o.t_start, now, $sformatf("%s read", name())));
+        piece_valid = '0;
+      end
     end
     if (keep_data.exists(o.b.tag))
       kept_data[o.b.tag].push_back(rdata);
@@ -203,6 +211,7 @@ module tb_noc_master #(
       b_stall = 0;
       open_start[PORT] = NEVER;
       noc_r_mid[PORT] = 0;
+      piece_valid = '0;
     end else begin
       was_in_reset = 0;
 
@@ -284,7 +293,7 @@ module tb_noc_master #(
       // write data, independent of AW as AXI requires
       if (wvalid && wready) begin
         if (w_cur.record)
-          noc_write(PORT, w_cur.seq, w_cur.addr[39:4], w_cur.data, w_cur.strb);
+          noc_write(PORT, w_cur.seq, w_cur.addr[39:4], w_cur.data, w_cur.strb, w_cur.piece);
         w_beats[PORT] = w_beats[PORT] + 1;
       end
       if (!wvalid || wready) begin
