@@ -85,6 +85,7 @@ package bernau_ioc_model_pkg;
     longint     seq;
     bit [127:0] data;
     bit [15:0]  strb;
+    longint     piece;
   } wrec_t;
 
   wrec_t hist [bit [35:0]][$];
@@ -193,7 +194,7 @@ package bernau_ioc_model_pkg;
   endfunction
 
   function automatic void add_write(int port, longint seq, bit [35:0] beat, bit [127:0] data,
-                                    bit [15:0] strb, longint t_vis);
+                                    bit [15:0] strb, longint t_vis, longint piece);
     wrec_t r;
     r.t_issue = now;
     r.t_vis = t_vis;
@@ -201,14 +202,15 @@ package bernau_ioc_model_pkg;
     r.seq = seq;
     r.data = data;
     r.strb = strb;
+    r.piece = piece;
     prune(beat);
     hist[beat].push_back(r);
   endfunction
 
-  // A NoC write beat handed over on W
+  // A NoC write beat handed over on W; piece names the line piece it belongs to
   function automatic void noc_write(int port, longint seq, bit [35:0] beat, bit [127:0] data,
-                                    bit [15:0] strb);
-    add_write(port, seq, beat, data, strb, NEVER);
+                                    bit [15:0] strb, longint piece);
+    add_write(port, seq, beat, data, strb, NEVER, (longint'(port) << 48) | piece);
   endfunction
 
   // A B response: every write of the port up to seq is visible
@@ -222,7 +224,8 @@ package bernau_ioc_model_pkg;
     /*verilator unroll_disable*/
     for (int q = 0; q < 4; q++)
       if (mask[q*16 +: 16] != 0)
-        add_write(AGENT, agent_seq, {line, q[1:0]}, data[q*128 +: 128], mask[q*16 +: 16], now);
+        add_write(AGENT, agent_seq, {line, q[1:0]}, data[q*128 +: 128], mask[q*16 +: 16], now,
+                  (longint'(AGENT) << 48) | agent_seq);
   endfunction
 
   // A line whose dirty data the block has lost: only memory can be seen
@@ -331,7 +334,92 @@ package bernau_ioc_model_pkg;
     for (int q = 0; q < 4; q++)
       if (!check_beat({line, q[1:0]}, seen[q*128 +: 128], t_start, t_end, who))
         ok = 0;
+    if (ok)
+      ok = check_piece(line, seen, '1, t_start, t_end, who);
     return ok;
+  endfunction
+
+  // A write piece is seen whole or not at all: where an observation shows
+  // one of its bytes, each other byte that it covers shows the piece or a
+  // write that may be newer, never the initial value or an older write
+  function automatic bit check_piece(bit [33:0] line, bit [511:0] seen, bit [63:0] valid,
+                                     longint t_start, longint t_end, string who);
+    wrec_t c [$];
+    longint v [$];
+    int quarter [$];
+    bit [511:0] base;
+    bit shown;
+    bit sup;
+    bit newer_ok;
+    bit unique_value;
+    int byte_index;
+    bit [7:0] value;
+
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 4; q++) begin
+      base[q*128 +: 128] = base_beat({line, q[1:0]});
+      if (hist.exists({line, q[1:0]}))
+        foreach (hist[{line, q[1:0]}][k]) begin
+          c.push_back(hist[{line, q[1:0]}][k]);
+          v.push_back(vis_of(hist[{line, q[1:0]}][k]));
+          quarter.push_back(q);
+        end
+    end
+
+    foreach (c[i]) begin
+      if (c[i].t_issue > t_end)
+        continue;
+
+      // shown somewhere by a value that no other write or the initial value has
+      shown = 0;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 16 && !shown; b++) begin
+        byte_index = quarter[i] * 16 + b;
+        if (!valid[byte_index] || !c[i].strb[b] || seen[byte_index*8 +: 8] != c[i].data[b*8 +: 8])
+          continue;
+        if (base[byte_index*8 +: 8] == c[i].data[b*8 +: 8])
+          continue;
+        sup = 0;
+        unique_value = 1;
+        foreach (c[j])
+          if (j != i && quarter[j] == quarter[i] && c[j].strb[b]) begin
+            if (v[j] < t_start && ordered(c[i], v[i], c[j]))
+              sup = 1;
+            if (c[j].data[b*8 +: 8] == c[i].data[b*8 +: 8])
+              unique_value = 0;
+          end
+        shown = !sup && unique_value;
+      end
+      if (!shown)
+        continue;
+
+      // every byte of the same piece
+      foreach (c[j]) begin
+        if (c[j].piece != c[i].piece)
+          continue;
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 16; b++) begin
+          byte_index = quarter[j] * 16 + b;
+          if (!valid[byte_index] || !c[j].strb[b])
+            continue;
+          value = seen[byte_index*8 +: 8];
+          if (value == c[j].data[b*8 +: 8])
+            continue;
+          newer_ok = 0;
+          foreach (c[k])
+            if (c[k].piece != c[i].piece && quarter[k] == quarter[j] && c[k].strb[b]
+                && c[k].data[b*8 +: 8] == value && c[k].t_issue <= t_end
+                && !ordered(c[k], v[k], c[i]))
+              newer_ok = 1;
+          if (!newer_ok) begin
+            fail($sformatf("%s: line %h shows part of the write piece of port %0d seq %0d: byte %0d reads %02h, the piece wrote %02h",
+                           who, {line, 6'h0}, c[i].port, c[i].seq, byte_index, value, c[j].data[b*8 +: 8]));
+            return 0;
+          end
+        end
+      end
+    end
+    return 1;
   endfunction
 
   // Line state as the interconnect sees it
