@@ -266,7 +266,7 @@ module ioc_ace_master (
         b_error <= ace_bresp[1];
     end
 
-    // take one snoop at a time and hold it until answered
+    // take one snoop at a time, and the next only once CR and CD have left the pins
     always @(posedge clk) begin
         if (rst) begin
             ac_valid <= 1'b0;
@@ -277,7 +277,7 @@ module ioc_ace_master (
             end else if (ac_done) begin
                 ac_valid <= 1'b0;
             end
-            ace_acready <= core_ready & ~ac_valid & ~(ace_acvalid & ace_acready);
+            ace_acready <= core_ready & ~ac_valid & ~(ace_acvalid & ace_acready) & ~ace_crvalid & ~ace_cdvalid & ~ac_done;
         end
     end
 

@@ -888,7 +888,11 @@ module ioc_bank #(
         end else begin
             out_valid <= lookup;
             alloc_valid <= lookup_allocate;
-            entry_wanted <= lookup & ~refuse_always & ~entry_available & ((hit & t_write & earlier_writes) | (~hit & ~no_victim & (~victim_dirty | wb_ok)));
+            if (lookup & ~refuse_always & ~entry_available & ((hit & t_write & earlier_writes) | (~hit & ~no_victim & (~victim_dirty | wb_ok)))) begin
+                entry_wanted <= 1'b1;
+            end else if (lookup & (lookup_result != RESULT_REFUSE)) begin
+                entry_wanted <= 1'b0;
+            end
             evict_valid <= (lookup_miss & victim_dirty) | walk_evict;
             post_valid <= beat_post;
             cmd_done <= (t_op == OP_FILL1) | (t_op == OP_COMMIT) | (t_op == OP_READ1) | (t_op == OP_SNOOP1) | (t_op == OP_INVAL);

@@ -209,7 +209,7 @@ module ioc_tracker #(
     reg  [4:0]           free_index;
     reg  [3:0]           offer_next;
     reg                  offer_given;
-    reg  [3:0]           offer_wanted;
+    wire [3:0]           offer_wanted = entry_wanted;
     reg                  revoke_given;
     reg  [4:0]           free_count;
 
@@ -260,14 +260,6 @@ module ioc_tracker #(
         end
     end
 
-    // remember which banks refused a miss for want of an entry
-    always @(posedge clk) begin
-        if (rst) begin
-            offer_wanted <= 4'd0;
-        end else begin
-            offer_wanted <= (offer_wanted | entry_wanted) & ~(offer_next & ~offer_keep);
-        end
-    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1241,15 +1233,23 @@ module ioc_tracker #(
     assign cd_last = snoop_cd_sent[0];
 
     // read data of entries for the ports
+    // each read entry belongs to one port, so it first picks the beat that its port asks for
+    reg  [127:0]         entry_beat [0:ENTRIES-1];
+    reg  [1:0]           owner_beat;
     reg  [127:0]         read_beat [0:3];
 
     always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            owner_beat = miss_rd_beat[entry_port[e] * 2 +: 2];
+            entry_beat[e] = 128'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                entry_beat[e] = entry_beat[e] | ({128{owner_beat == k[1:0]}} & entry_data[e][k * 128 +: 128]);
+            end
+        end
         for (j = 0; j < 4; j = j + 1) begin
             read_beat[j] = 128'd0;
             for (e = 0; e < ENTRIES; e = e + 1) begin
-                for (k = 0; k < 4; k = k + 1) begin
-                    read_beat[j] = read_beat[j] | ({128{(miss_rd_entry[j * 5 +: 5] == e[4:0]) & (miss_rd_beat[j * 2 +: 2] == k[1:0])}} & entry_data[e][k * 128 +: 128]);
-                end
+                read_beat[j] = read_beat[j] | ({128{(miss_rd_entry[j * 5 +: 5] == e[4:0]) & (entry_port[e] == j[1:0])}} & entry_beat[e]);
             end
         end
     end
