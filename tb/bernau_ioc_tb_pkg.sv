@@ -44,7 +44,6 @@ package bernau_ioc_tb_pkg;
     bit [2:0]  size;
     bit [1:0]  burst;
     bit        lock;
-    bit        nocheck;
     bit [1:0]  resp;
     longint    last_seq;
   } burst_t;
@@ -91,13 +90,8 @@ package bernau_ioc_tb_pkg;
   longint start_t [int];
   longint first_t [int];
   longint done_t [int];
-  bit [1:0] resp_of [int];
   int next_tag = 1;
-  int lat_count [4][4];
-  int lat_worst [4][4];
 
-  // Hit beats that the bench's own error injection may corrupt
-  bit nocheck_next = 0;
 
   // Interconnect model settings
   int ace_latency = 220;
@@ -145,7 +139,6 @@ package bernau_ioc_tb_pkg;
   longint rack_t [bit [33:0]];
   longint ar_t [bit [33:0]];
   int wb_snoop_tags [$];
-  longint b_to_wb [bit [33:0]];
   int ace_ar_out = 0;
   int ace_wb_out = 0;
   int ace_snoop_out = 0;
@@ -189,7 +182,6 @@ package bernau_ioc_tb_pkg;
     b.size = size;
     b.burst = burst;
     b.lock = lock_next;
-    b.nocheck = nocheck_next;
     b.resp = supported(size, burst) ? 2'b00 : 2'b10;
     b.last_seq = 0;
     ar_q[port].push_back(b);
@@ -212,7 +204,6 @@ package bernau_ioc_tb_pkg;
     b.size = size;
     b.burst = burst;
     b.lock = lock_next;
-    b.nocheck = 0;
     w.addr = addr;
     w.beats = beats;
     w.strb_mode = strb_mode;

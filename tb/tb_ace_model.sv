@@ -533,7 +533,6 @@ module tb_ace_model #(
         wack_expect = 1;
         if (dir_of(b_cur.line) == D_WB)
           dir_set(b_cur.line, D_NONE);
-        b_to_wb[b_cur.line] = now;
         ace_wb_out = ace_wb_out - 1;
       end
       ace_r_busy = r_busy;

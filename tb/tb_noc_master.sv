@@ -114,7 +114,6 @@ module tb_noc_master #(
   function automatic void check_r();
     bit [39:0] a;
     bit [1:0] want;
-    int bank;
     if (rd_open.size() == 0) begin
       fail($sformatf("%s: R beat with no read outstanding (rid %0d)", name(), rid));
       return;
@@ -136,7 +135,7 @@ module tb_noc_master #(
     if (o.b.resp != 2'b00) begin
       if (rdata != '0)
         fail($sformatf("%s: unsupported read returns data %h", name(), rdata));
-    end else if (want == 2'b00 && !o.b.nocheck) begin
+    end else if (want == 2'b00) begin
       void'(check_beat(a[39:4], rdata, o.t_start, now, $sformatf("%s read", name())));
       piece_seen[a[5:4]*128 +: 128] = rdata;
       piece_valid[a[5:4]*16 +: 16] = '1;
@@ -149,17 +148,12 @@ module tb_noc_master #(
       kept_data[o.b.tag].push_back(rdata);
     if (o.beat == 0) begin
       first_t[o.b.tag] = now;
-      bank = int'(o.b.addr[7:6]);
-      if (int'(now - o.t_start) > lat_worst[PORT][bank])
-        lat_worst[PORT][bank] = int'(now - o.t_start);
-      lat_count[PORT][bank] = lat_count[PORT][bank] + 1;
     end
     r_beats[PORT] = r_beats[PORT] + 1;
     if (o.beat == int'(o.b.len) || rlast) begin
       if (trace)
         $display("%0d port %0d R done tag %0d address %h", now, PORT, o.b.tag, o.b.addr);
       done_t[o.b.tag] = now;
-      resp_of[o.b.tag] = rresp;
       rd_done[PORT] = rd_done[PORT] + 1;
       void'(rd_open.pop_front());
     end else begin
@@ -183,7 +177,6 @@ module tb_noc_master #(
     if (trace)
       $display("%0d port %0d B tag %0d address %h resp %0d", now, PORT, o.b.tag, o.b.addr, bresp);
     done_t[o.b.tag] = now;
-    resp_of[o.b.tag] = bresp;
     wr_done[PORT] = wr_done[PORT] + 1;
     void'(wr_open.pop_front());
   endfunction
