@@ -619,6 +619,7 @@ module bernau_ioc_tb;
   bit csr_req_write = 0;
   bit [11:0] csr_req_addr = '0;
   bit [31:0] csr_req_data = '0;
+  bit [3:0] csr_req_strb = 4'hf;
   bit csr_done = 0;
   bit [31:0] csr_resp_data = '0;
   bit [1:0] csr_resp = '0;
@@ -647,7 +648,7 @@ module bernau_ioc_tb;
             csr_awaddr <= csr_req_addr;
             csr_awvalid <= 1;
             csr_wdata <= csr_req_data;
-            csr_wstrb <= 4'hf;
+            csr_wstrb <= csr_req_strb;
             csr_wvalid <= 1;
             csr_bready <= 1;
             csr_aw_done = 0;
@@ -719,11 +720,13 @@ module bernau_ioc_tb;
     csr_done = 0;
   endtask
 
-  task automatic csr_write(input bit [11:0] addr, input bit [31:0] data);
+  task automatic csr_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf);
     bit [31:0] unused;
     bit [1:0] resp;
     bit ok;
+    csr_req_strb = strb;
     csr_access(1, addr, data, unused, resp, ok);
+    csr_req_strb = 4'hf;
     if (!ok)
       fail($sformatf("csr write of %h to %h not completed", data, addr));
     else if (resp != 2'b00)
@@ -905,6 +908,22 @@ module bernau_ioc_tb;
     /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++)
       $display("FIGURE hit_latency_bank%0d %0d", b, worst[b]);
+
+    // every piece of this run is known: one miss, five read hits and a write
+    // hit for each port and bank
+    expect_counters('{80, 16, 16, 0, 0, 0, 0, 16});
+  endtask
+
+  task automatic expect_counters(input int want [8]);
+    bit [31:0] v;
+    string names [8];
+    names = '{"read hit", "read miss", "write hit", "write miss", "refused", "snoop", "WriteBack", "fill"};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      csr_read(R_CNT_READ_HIT + 12'(4 * i), v);
+      if (int'(v) != want[i])
+        fail($sformatf("counter %s reads %0d, expected %0d", names[i], v, want[i]));
+    end
   endtask
 
   // Sustained workload: hit, fill and miss throughput
@@ -1694,6 +1713,7 @@ module bernau_ioc_tb;
   endtask
 
   task automatic test_errors();
+    int stags [$];
     bit [31:0] v;
     bit [39:0] a;
     int tag;
@@ -1845,6 +1865,45 @@ module bernau_ioc_tb;
       void'(read_burst(p % 4, stream_addr(800 + p, 4 * int'(rnd() % 16)), 16));
     wait_idle(5000, "aligned streams read back");
     csr_expect(R_ERR_STATUS, 32'hf, 32'h0, "aligned streams");
+
+    // a flush with the traffic stopped leaves no line in the block
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      void'(write_burst(i % 4, make_addr(740 + i, 27, i % 4), 1 + i % 4, i % 2));
+      void'(read_burst((i + 1) % 4, make_addr(750 + i, 27, i % 4), 4));
+    end
+    wait_idle(5000, "lines before the flush");
+    csr_write(R_FLUSH, 1);
+    wait_flush(20000);
+    wait_idle(5000, "flush");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      stags.push_back(snoop(make_addr(740 + i, 27, i % 4), SN_READ_SHARED));
+      stags.push_back(snoop(make_addr(750 + i, 27, i % 4), SN_READ_ONCE));
+    end
+    wait_idle(5000, "snoops after the flush");
+    foreach (stags[i])
+      expect_cr(stags[i], CR_NONE, "snoop after a flush");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      void'(read_burst(i % 4, make_addr(740 + i, 27, i % 4), 4));
+    wait_idle(5000, "reads after the flush");
+
+    // unmapped addresses, read-only registers and byte 0 strobes
+    csr_expect(12'h040, '1, 32'h0, "unmapped address");
+    csr_expect(12'hffc, '1, 32'h0, "unmapped address");
+    csr_write(12'h040, 32'hffff_ffff);
+    csr_expect(12'h040, '1, 32'h0, "unmapped address after a write");
+    csr_write(R_ID, 32'h0);
+    csr_expect(R_ID, '1, ID_VALUE, "ID after a write");
+    csr_write(R_CONFIG, 32'h0);
+    csr_expect(R_CONFIG, 32'h1f, 32'(entries), "CONFIG after a write");
+    csr_write(R_CONTROL, 32'h2, 4'he);
+    csr_expect(R_CONTROL, '1, 32'h7, "CONTROL after a write without the byte 0 strobe");
+    csr_write(R_CONTROL, 32'h2);
+    csr_expect(R_CONTROL, '1, 32'h2, "CONTROL written");
+    csr_write(R_CONTROL, 32'h7);
+    csr_expect(R_FLUSH, '1, 32'h0, "FLUSH read");
   endtask
 
   // Core reset alone in mid-traffic, register accesses held across it
