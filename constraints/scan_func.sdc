@@ -18,7 +18,8 @@ set_output_delay {*}$core_clock -max $core_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 
 set register_clock [at_mean_arrival clk_reg]
-set register_budget [expr {0.4 * [get_property [get_clocks clk_reg] period]}]
+# clk_reg runs at half the rate of clk; a generated clock has no period before the timing graph
+set register_budget [expr {0.8 * [get_property [get_clocks clk] period]}]
 set_input_delay {*}$register_clock -max $register_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_clock -max $register_budget [get_ports {scan_out[15]}]

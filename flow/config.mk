@@ -7,7 +7,10 @@ export PLATFORM    = asap7
 export DESIGN_NAME = bernau_ioc
 export DESIGN_NICKNAME = bernau_ioc
 export VERILOG_FILES ?= $(sort $(wildcard $(BERNAU_ROOT)/rtl/*.v))
-export SDC_FILE ?= $(WORK_HOME)/bernau_ioc.sdc
+export SDC_FILE = $(BERNAU_ROOT)/constraints/clocks_func.sdc
+export POST_SYNTH_TCL = $(BERNAU_ROOT)/flow/constraints.tcl
+export BERNAU_SDC = $(addprefix $(BERNAU_ROOT)/constraints/,environment.sdc noc.sdc ace.sdc csr.sdc \
+                      resets.sdc scan_func.sdc)
 
 # Macros: 16 data RAMs and 8 tag register files
 MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -47,8 +50,9 @@ export PDN_TCL = $(BERNAU_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(BERNAU_ROOT)/flow/pdn_m8.tcl
 export BERNAU_UTILIZATION = 47
 
-# Placement
-export PLACE_DENSITY = 0.62
+# Placement: the block is wire-bound and its cells fill about a third of the area beside the
+# macros, so spread them with room left for repair
+export PLACE_DENSITY = 0.50
 export PRE_RESIZE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl

@@ -9,9 +9,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/bernau_ioc/base
 FLOW_VERILOG ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 FLOW_CORES = 6
 
-# Constraints of the flow and of the two sign-off modes
-SDC_FLOW = constraints/clocks_func.sdc constraints/environment.sdc constraints/noc.sdc \
-           constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc constraints/scan_func.sdc
+# Constraints of the two sign-off modes; the flow's own list is in flow/config.mk
 SDC_FUNC = constraints/clocks_func.sdc constraints/mode_func.sdc constraints/environment.sdc \
            constraints/noc.sdc constraints/ace.sdc constraints/csr.sdc constraints/resets.sdc \
            constraints/scan_func.sdc
@@ -31,16 +29,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_TIME = /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
-.PHONY: flow-sdc flow-synth flow-floorplan flow-place flow-gp flow-clean-from flow-check \
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-clean-from flow-check \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
 
-$(FLOW_WORK)/bernau_ioc.sdc: $(SDC_FLOW)
-	mkdir -p $(@D)
-	cat $(SDC_FLOW) > $@
-
-flow-sdc: $(FLOW_WORK)/bernau_ioc.sdc
-
-flow-synth: flow-sdc
+flow-synth:
 	$(FLOW_TIME) $(ORFS) synth
 
 flow-floorplan: flow-synth
@@ -54,13 +46,16 @@ flow-place: flow-floorplan
 	$(FLOW_TIME) $(ORFS) place
 
 # Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan (or synth,
-# place, resize)
+# constraints, place, resize)
 FLOW_FROM ?= place
 FLOW_LATER_floorplan = clean_floorplan clean_place clean_cts
 FLOW_LATER_place = clean_place clean_cts
 FLOW_LATER_resize = clean_resize clean_cts
 FLOW_LATER_synth = clean_synth clean_floorplan clean_place clean_cts
+FLOW_LATER_constraints = clean_floorplan clean_place clean_cts
+FLOW_LATER_constraints_files = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 flow-clean-from:
+	rm -f $(FLOW_LATER_$(FLOW_FROM)_files)
 	$(ORFS) $(FLOW_LATER_$(FLOW_FROM))
 
 # Floorplan and scan targets on the placed design

@@ -12,10 +12,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps down the block: 1.6 um wide, 8.64 um apart for each net, so that every tag macro
-# (8.36 um wide) is crossed by both nets. Every crossing with a rail of the same net gets a via
-# stack, so no point of a rail is more than 4.32 um from its feed.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16
+# Straps down the block: 0.8 um wide, 4.32 um apart for each net. A strap that lands on a
+# macro's pin edge loses its vias, so every tag macro (8.36 um wide) must be crossed twice by
+# each net. Every crossing with a rail of the same net gets a via stack, so no point of a rail
+# is more than 2.16 um from its feed.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
 
 # Connect rails to straps; a wider cut pitch keeps the stacked cuts apart as the rules require
 add_pdn_connect -grid core -layers {M1 M2}
