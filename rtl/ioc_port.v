@@ -98,6 +98,18 @@ module ioc_port #(
   input      [127:0]               rsp_data
 );
 
+  // Count the index bits of a queue
+  function integer index_bits;
+    input integer depth;
+    integer count;
+    begin
+      index_bits = 1;
+      for (count = 2; count < depth; count = count * 2) begin
+        index_bits = index_bits + 1;
+      end
+    end
+  endfunction
+
   localparam [1:0] PORT_ID = PORT;
   localparam [1:0] RESULT_HIT = 2'd0;
   localparam [1:0] RESULT_ENTRY = 2'd1;
@@ -107,42 +119,45 @@ module ioc_port #(
   localparam [1:0] KIND_ERROR = 2'd2;
   localparam [1:0] RESP_OKAY = 2'b00;
   localparam [1:0] RESP_SLVERR = 2'b10;
-  localparam       ORDER_DEPTH = 32;
-  localparam       BURST_DEPTH = 32;
-  localparam       HELD_DEPTH = 32;
 
-  integer bank;
+  // Response order words. Reads can hold every entry except the reserve one,
+  // and one more word covers the piece in lookup, so read misses are limited
+  // by the entries. Hit pieces take a slot each, so they never need more.
+  localparam       ORDER_DEPTH = TRACKER_ENTRIES + 1;
+
+  // Write bursts waiting for B. B goes out only at commit, so every waiting
+  // burst holds an entry (the reserve one included), apart from the bursts of
+  // the piece in lookup, the other piece buffer and the fill.
+  localparam       BURST_DEPTH = TRACKER_ENTRIES + 4;
+
+  // Held write pieces, one per entry including the reserve one
+  localparam       HELD_DEPTH = TRACKER_ENTRIES + 1;
+
+  localparam       ORDER_BITS = index_bits(ORDER_DEPTH);
+  localparam       BURST_BITS = index_bits(BURST_DEPTH);
+  localparam       HELD_BITS = index_bits(HELD_DEPTH);
+
+  localparam       ORDER_LAST_VALUE = ORDER_DEPTH - 1;
+  localparam       BURST_LAST_VALUE = BURST_DEPTH - 1;
+  localparam       HELD_LAST_VALUE = HELD_DEPTH - 1;
+  localparam [ORDER_BITS-1:0] ORDER_LAST = ORDER_LAST_VALUE[ORDER_BITS-1:0];
+  localparam [ORDER_BITS:0]   ORDER_FULL = ORDER_DEPTH[ORDER_BITS:0];
+  localparam [BURST_BITS-1:0] BURST_LAST = BURST_LAST_VALUE[BURST_BITS-1:0];
+  localparam [BURST_BITS:0]   BURST_FULL = BURST_DEPTH[BURST_BITS:0];
+  localparam [HELD_BITS-1:0]  HELD_LAST = HELD_LAST_VALUE[HELD_BITS-1:0];
+
   integer index;
   genvar  position;
 
-  // Outcomes for this port
-
-  reg       read_outcome_valid;
-  reg [1:0] read_outcome_result;
-  reg [4:0] read_outcome_entry;
-  reg       write_outcome_valid;
-  reg [1:0] write_outcome_result;
-
   // Pick out the outcomes that belong to this port
-  always @* begin
-    read_outcome_valid = 1'b0;
-    read_outcome_result = 2'b0;
-    read_outcome_entry = 5'b0;
-    write_outcome_valid = 1'b0;
-    write_outcome_result = 2'b0;
-    for (bank = 0; bank < 4; bank = bank + 1) begin
-      if (out_valid[bank] && out_port[2*bank +: 2] == PORT_ID) begin
-        if (out_write[bank]) begin
-          write_outcome_valid = 1'b1;
-          write_outcome_result = write_outcome_result | out_result[2*bank +: 2];
-        end else begin
-          read_outcome_valid = 1'b1;
-          read_outcome_result = read_outcome_result | out_result[2*bank +: 2];
-          read_outcome_entry = read_outcome_entry | out_entry[5*bank +: 5];
-        end
-      end
-    end
-  end
+  wire [3:0]  outcome_mine = out_valid & {out_port[7:6] == PORT_ID, out_port[5:4] == PORT_ID, out_port[3:2] == PORT_ID, out_port[1:0] == PORT_ID};
+  wire [3:0]  outcome_read = outcome_mine & ~out_write;
+  wire [3:0]  outcome_write = outcome_mine & out_write;
+  wire        read_outcome_valid = |outcome_read;
+  wire [1:0]  read_outcome_result = bank_result(out_result, outcome_read);
+  wire [4:0]  read_outcome_entry = bank_entry(out_entry, outcome_read);
+  wire        write_outcome_valid = |outcome_write;
+  wire [1:0]  write_outcome_result = bank_result(out_result, outcome_write);
 
   // State
 
@@ -206,20 +221,23 @@ module ioc_port #(
   reg         request_buffer;
   reg         last_pick_read;
 
-  reg  [5:0]  burst_id [0:BURST_DEPTH-1];
+  reg  [6*BURST_DEPTH-1:0] burst_ids;
   reg  [BURST_DEPTH-1:0] burst_error;
   reg  [BURST_DEPTH-1:0] burst_complete;
-  reg  [5:0]  burst_head;
-  reg  [5:0]  burst_tail;
-  reg  [4:0]  burst_present;
+  reg  [BURST_BITS-1:0] burst_head;
+  reg  [BURST_BITS-1:0] burst_tail;
+  reg  [BURST_BITS:0] burst_count;
+  reg  [BURST_BITS-1:0] burst_present;
 
-  reg  [4:0]  held_burst [0:HELD_DEPTH-1];
-  reg  [5:0]  held_head;
-  reg  [5:0]  held_tail;
+  reg  [BURST_BITS*HELD_DEPTH-1:0] held_bursts;
+  reg  [HELD_BITS-1:0] held_head;
+  reg  [HELD_BITS-1:0] held_tail;
+  reg  [HELD_BITS:0] held_count;
 
   wire [18*ORDER_DEPTH-1:0] order_words;
-  reg  [5:0]  order_head;
-  reg  [5:0]  order_tail;
+  reg  [ORDER_BITS-1:0] order_head;
+  reg  [ORDER_BITS-1:0] order_tail;
+  reg  [ORDER_BITS:0] order_count;
   reg  [17:0] head_word;
   reg         head_valid;
   reg         order_room;
@@ -254,8 +272,8 @@ module ioc_port #(
   wire        request_free = !req_valid || (request_fire && req_last);
 
   assign req_bank = req_addr[7:6];
-  assign req_wdata = beat_data[128*{request_buffer, request_beat} +: 128];
-  assign req_wstrb = beat_strobe[16*{request_buffer, request_beat} +: 16];
+  assign req_wdata = select_data(beat_data, {request_buffer, request_beat});
+  assign req_wstrb = select_strobe(beat_strobe, {request_buffer, request_beat});
 
   // Next read piece, from the burst register or straight from the pins
 
@@ -289,7 +307,6 @@ module ioc_port #(
   wire        read_settled_assumed = read_active && read_sent_assumed && read_outcome_known;
   wire        read_can_start = !read_active || (read_settled_assumed && !read_outcome_refused);
   wire        read_must_replay = read_settled_assumed && read_outcome_refused;
-  wire [5:0]  order_count = order_tail - order_head;
   wire [3:0]  read_burst_beats = {2'b0, read_burst_count} + 4'd1;
   wire        read_burst_room = slot_free >= read_burst_beats || (slot_will_drain && slot_free + 4'd1 >= read_burst_beats);
 
@@ -313,8 +330,7 @@ module ioc_port #(
   wire        fill_ends = fill_supported ? (fill_address[5:4] == 2'b11 || fill_length == 8'd0) : (fill_beat == 2'b11 || fill_length == 8'd0);
   wire        fill_completes = write_data_fire && fill_ends;
   wire        fill_frees = !fill_valid || (write_data_fire && fill_length == 8'd0);
-  wire [5:0]  burst_count = burst_tail - burst_head;
-  wire        fill_load = fill_frees && write_burst_valid && burst_count < BURST_DEPTH;
+  wire        fill_load = fill_frees && write_burst_valid && burst_count != BURST_FULL;
   wire        strobes_full = &s_wstrb;
 
   wire        write_sending_last = request_fire && req_last && req_write;
@@ -351,9 +367,8 @@ module ioc_port #(
   // Response order queue entries
 
   wire        order_push = (read_arrival && read_outcome_result != RESULT_REFUSED) || read_error_take;
-  wire [4:0]  order_slot = order_tail[4:0];
-  wire [4:0]  second_index = order_head[4:0] + 5'd1;
-  wire [17:0] second_word = order_words[18*second_index +: 18];
+  wire [ORDER_BITS-1:0] second_index = (order_head == ORDER_LAST) ? {ORDER_BITS{1'b0}} : order_head + 1'b1;
+  wire [17:0] second_word = select_order(order_words, second_index);
   wire [1:0]  head_kind = head_word[17:16];
   wire [4:0]  head_entry = head_word[15:11];
   wire [1:0]  head_quarter = head_word[10:9];
@@ -387,13 +402,16 @@ module ioc_port #(
 
   // Burst bookkeeping for B
 
-  wire [4:0]  burst_head_index = burst_head[4:0];
-  wire        held_empty = held_head == held_tail;
-  wire [4:0]  commit_burst = held_burst[held_head[4:0]];
+  wire        held_empty = held_count == {(HELD_BITS+1){1'b0}};
+  wire [BURST_BITS-1:0] commit_burst = select_held(held_bursts, held_head);
+  wire [7:0]  head_burst = select_burst({burst_ids, burst_error, burst_complete}, burst_head);
+  wire [5:0]  head_burst_id = head_burst[7:2];
+  wire        head_burst_error = head_burst[1];
+  wire        head_burst_complete = head_burst[0];
 
   // Held pieces commit in order, so the head burst is done once the oldest
   // uncommitted held piece belongs to a later burst
-  wire        burst_send = burst_count != 6'd0 && burst_complete[burst_head_index] && (held_empty || commit_burst != burst_head_index);
+  wire        burst_send = burst_count != {(BURST_BITS+1){1'b0}} && head_burst_complete && (held_empty || commit_burst != burst_head);
   wire        write_advance = !s_bvalid || s_bready;
   wire        burst_pop = burst_send && write_advance;
   wire        held_push = write_arrival && write_outcome_result == RESULT_ENTRY;
@@ -770,27 +788,29 @@ module ioc_port #(
   // Response order queue
 
   // Prepare both outcomes of a pop, which depends on RREADY late in the cycle
-  wire [5:0]  pushed_order_count = order_count + {5'b0, order_push};
-  wire        head_valid_kept = pushed_order_count != 6'd0;
-  wire        head_valid_popped = pushed_order_count != 6'd1;
-  wire        order_room_kept = pushed_order_count <= ORDER_DEPTH - 2;
-  wire        order_room_popped = pushed_order_count <= ORDER_DEPTH - 1;
+  wire [ORDER_BITS:0] pushed_order_count = order_count + order_push;
+  wire        head_valid_kept = pushed_order_count != 0;
+  wire        head_valid_popped = pushed_order_count != 1;
+  wire        order_room_kept = pushed_order_count < ORDER_FULL - 1'b1;
+  wire        order_room_popped = pushed_order_count < ORDER_FULL;
 
   always @(posedge clk) begin
     if (rst) begin
-      order_head <= 6'b0;
-      order_tail <= 6'b0;
+      order_head <= {ORDER_BITS{1'b0}};
+      order_tail <= {ORDER_BITS{1'b0}};
+      order_count <= {(ORDER_BITS+1){1'b0}};
       head_valid <= 1'b0;
       order_room <= 1'b1;
       head_beat <= 2'b0;
     end else begin
       if (order_push) begin
-        order_tail <= order_tail + 6'd1;
+        order_tail <= (order_tail == ORDER_LAST) ? {ORDER_BITS{1'b0}} : order_tail + 1'b1;
       end
+      order_count <= pushed_order_count - order_pop;
       head_valid <= order_pop ? head_valid_popped : head_valid_kept;
       order_room <= order_pop ? order_room_popped : order_room_kept;
       if (order_pop) begin
-        order_head <= order_head + 6'd1;
+        order_head <= second_index;
         head_beat <= 2'b0;
       end else if (head_step) begin
         head_beat <= head_beat + 2'd1;
@@ -802,7 +822,7 @@ module ioc_port #(
   // entry being written when it leaves
   always @(posedge clk) begin
     if (order_pop) begin
-      head_word <= (order_count == 6'd1) ? order_new_word : second_word;
+      head_word <= (order_count == 1) ? order_new_word : second_word;
     end else if (!head_valid) begin
       head_word <= order_new_word;
     end
@@ -815,7 +835,7 @@ module ioc_port #(
 
       ioc_clock_gate u_gate (
         .clk     (clk),
-        .enable  (order_push && order_slot == position),
+        .enable  (order_push && order_tail == position),
         .scan_en (scan_en),
         .gclk    (order_clock)
       );
@@ -929,19 +949,21 @@ module ioc_port #(
     end
   end
 
+  // Select the next R beat with the priority of the R register above. An
+  // error beat selects nothing, so zero is loaded.
+  wire        rdata_from_queue = queue_count != 2'd0;
+  wire        rdata_from_land = !rdata_from_queue && land_valid;
+  wire        rdata_from_bank = !rdata_from_queue && !land_valid && slot_direct;
+  wire        rdata_from_slot = !rdata_from_queue && !land_valid && slot_to_read && !slot_direct;
+  wire        rdata_load = read_advance && (rdata_from_queue || land_valid || slot_to_read || error_to_read);
+  wire [127:0] rdata_next = ({128{rdata_from_queue}} & queue_head[127:0])
+                          | ({128{rdata_from_land}} & miss_rd_data)
+                          | ({128{rdata_from_bank}} & rsp_data)
+                          | ({128{rdata_from_slot}} & select_data(slot_data, slot_head));
+
   always @(posedge clk) begin
-    if (read_advance) begin
-      if (queue_count != 2'd0) begin
-        s_rdata <= queue_head[127:0];
-      end else if (land_valid) begin
-        s_rdata <= miss_rd_data;
-      end else if (slot_direct) begin
-        s_rdata <= rsp_data;
-      end else if (slot_to_read) begin
-        s_rdata <= slot_data[128*slot_head +: 128];
-      end else if (error_to_read) begin
-        s_rdata <= 128'b0;
-      end
+    if (rdata_load) begin
+      s_rdata <= rdata_next;
     end
   end
 
@@ -949,38 +971,42 @@ module ioc_port #(
 
   always @(posedge clk) begin
     if (rst) begin
-      burst_head <= 6'b0;
-      burst_tail <= 6'b0;
-      burst_present <= 5'b0;
-      held_head <= 6'b0;
-      held_tail <= 6'b0;
+      burst_head <= {BURST_BITS{1'b0}};
+      burst_tail <= {BURST_BITS{1'b0}};
+      burst_count <= {(BURST_BITS+1){1'b0}};
+      burst_present <= {BURST_BITS{1'b0}};
+      held_head <= {HELD_BITS{1'b0}};
+      held_tail <= {HELD_BITS{1'b0}};
+      held_count <= {(HELD_BITS+1){1'b0}};
       burst_complete <= {BURST_DEPTH{1'b0}};
       burst_error <= {BURST_DEPTH{1'b0}};
     end else begin
       if (fill_load) begin
-        burst_tail <= burst_tail + 6'd1;
+        burst_tail <= (burst_tail == BURST_LAST) ? {BURST_BITS{1'b0}} : burst_tail + 1'b1;
       end
       if (burst_pop) begin
-        burst_head <= burst_head + 6'd1;
+        burst_head <= (burst_head == BURST_LAST) ? {BURST_BITS{1'b0}} : burst_head + 1'b1;
       end
+      burst_count <= burst_count + fill_load - burst_pop;
       if (burst_close) begin
-        burst_present <= burst_present + 5'd1;
+        burst_present <= (burst_present == BURST_LAST) ? {BURST_BITS{1'b0}} : burst_present + 1'b1;
       end
       if (held_push) begin
-        held_tail <= held_tail + 6'd1;
+        held_tail <= (held_tail == HELD_LAST) ? {HELD_BITS{1'b0}} : held_tail + 1'b1;
       end
       if (commit_valid) begin
-        held_head <= held_head + 6'd1;
+        held_head <= (held_head == HELD_LAST) ? {HELD_BITS{1'b0}} : held_head + 1'b1;
       end
+      held_count <= held_count + held_push - commit_valid;
       for (index = 0; index < BURST_DEPTH; index = index + 1) begin
-        if (fill_load && burst_tail[4:0] == index[4:0]) begin
+        if (fill_load && burst_tail == index[BURST_BITS-1:0]) begin
           burst_complete[index] <= 1'b0;
           burst_error[index] <= !write_burst_supported;
         end else begin
-          if (burst_close && burst_present == index[4:0]) begin
+          if (burst_close && burst_present == index[BURST_BITS-1:0]) begin
             burst_complete[index] <= 1'b1;
           end
-          if (commit_valid && commit_error && commit_burst == index[4:0]) begin
+          if (commit_valid && commit_error && commit_burst == index[BURST_BITS-1:0]) begin
             burst_error[index] <= 1'b1;
           end
         end
@@ -989,11 +1015,15 @@ module ioc_port #(
   end
 
   always @(posedge clk) begin
-    if (fill_load) begin
-      burst_id[burst_tail[4:0]] <= write_burst_id;
+    for (index = 0; index < BURST_DEPTH; index = index + 1) begin
+      if (fill_load && burst_tail == index[BURST_BITS-1:0]) begin
+        burst_ids[6*index +: 6] <= write_burst_id;
+      end
     end
-    if (held_push) begin
-      held_burst[held_tail[4:0]] <= burst_present;
+    for (index = 0; index < HELD_DEPTH; index = index + 1) begin
+      if (held_push && held_tail == index[HELD_BITS-1:0]) begin
+        held_bursts[BURST_BITS*index +: BURST_BITS] <= burst_present;
+      end
     end
   end
 
@@ -1007,11 +1037,98 @@ module ioc_port #(
     end else if (write_advance) begin
       s_bvalid <= burst_send;
       if (burst_send) begin
-        s_bid <= burst_id[burst_head_index];
-        s_bresp <= burst_error[burst_head_index] ? RESP_SLVERR : RESP_OKAY;
+        s_bid <= head_burst_id;
+        s_bresp <= head_burst_error ? RESP_SLVERR : RESP_OKAY;
       end
     end
   end
+
+  // Select wide words as one-hot AND-OR terms, which synthesis would
+  // otherwise build as shifters
+
+  function [1:0] bank_result;
+    input [7:0] results;
+    input [3:0] banks;
+    begin
+      bank_result = ({2{banks[0]}} & results[1:0])
+                  | ({2{banks[1]}} & results[3:2])
+                  | ({2{banks[2]}} & results[5:4])
+                  | ({2{banks[3]}} & results[7:6]);
+    end
+  endfunction
+
+  function [4:0] bank_entry;
+    input [19:0] entries;
+    input [3:0]  banks;
+    begin
+      bank_entry = ({5{banks[0]}} & entries[4:0])
+                 | ({5{banks[1]}} & entries[9:5])
+                 | ({5{banks[2]}} & entries[14:10])
+                 | ({5{banks[3]}} & entries[19:15]);
+    end
+  endfunction
+
+  function [127:0] select_data;
+    input [1023:0] words;
+    input [2:0]    pick;
+    integer        candidate;
+    begin
+      select_data = 128'b0;
+      for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
+        select_data = select_data | ({128{pick == candidate[2:0]}} & words[128*candidate +: 128]);
+      end
+    end
+  endfunction
+
+  function [15:0] select_strobe;
+    input [127:0] words;
+    input [2:0]   pick;
+    integer       candidate;
+    begin
+      select_strobe = 16'b0;
+      for (candidate = 0; candidate < 8; candidate = candidate + 1) begin
+        select_strobe = select_strobe | ({16{pick == candidate[2:0]}} & words[16*candidate +: 16]);
+      end
+    end
+  endfunction
+
+  function [17:0] select_order;
+    input [18*ORDER_DEPTH-1:0] words;
+    input [ORDER_BITS-1:0]     pick;
+    integer                    candidate;
+    begin
+      select_order = 18'b0;
+      for (candidate = 0; candidate < ORDER_DEPTH; candidate = candidate + 1) begin
+        select_order = select_order | ({18{pick == candidate[ORDER_BITS-1:0]}} & words[18*candidate +: 18]);
+      end
+    end
+  endfunction
+
+  function [BURST_BITS-1:0] select_held;
+    input [BURST_BITS*HELD_DEPTH-1:0] words;
+    input [HELD_BITS-1:0]             pick;
+    integer                           candidate;
+    begin
+      select_held = {BURST_BITS{1'b0}};
+      for (candidate = 0; candidate < HELD_DEPTH; candidate = candidate + 1) begin
+        select_held = select_held | ({BURST_BITS{pick == candidate[HELD_BITS-1:0]}} & words[BURST_BITS*candidate +: BURST_BITS]);
+      end
+    end
+  endfunction
+
+  // Words are {ID, error, complete}, from the three per-burst vectors
+  function [7:0] select_burst;
+    input [8*BURST_DEPTH-1:0] words;
+    input [BURST_BITS-1:0]    pick;
+    integer                   candidate;
+    begin
+      select_burst = 8'b0;
+      for (candidate = 0; candidate < BURST_DEPTH; candidate = candidate + 1) begin
+        select_burst = select_burst | ({8{pick == candidate[BURST_BITS-1:0]}}
+                     & {words[2*BURST_DEPTH+6*candidate +: 6], words[BURST_DEPTH+candidate], words[candidate]});
+      end
+    end
+  endfunction
 
   function entry_ready;
     input [4:0] entry;
