@@ -711,16 +711,16 @@ Acceptance
    * - AW
      - the previous write burst has been moved to the W side, which happens
        once the W beats of the burst before it have all arrived and fewer
-       than 32 write bursts wait for their B
+       than ``TRACKER_ENTRIES`` + 4 write bursts wait for their B
    * - W
      - the AW of its burst has been accepted and a piece buffer is free (the
        port has two, of one piece each)
 
 W beats that arrive ahead of their AW wait, because ``wready`` stays low
-until the AW is accepted. At most 31 read pieces wait for their R beats, and a
-port presents a read piece only when its eight response slots have room for
-all the piece's beats (for four beats when the piece is taken straight from
-the AR pins).
+until the AW is accepted. At most ``TRACKER_ENTRIES`` + 1 read pieces wait for
+their R beats, and a port presents a read piece only when its eight response
+slots have room for all the piece's beats (for four beats when the piece is
+taken straight from the AR pins).
 
 Responses
 ---------
