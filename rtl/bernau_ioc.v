@@ -1,7 +1,7 @@
 // BERNAU-IOC coherent I/O cache bridge
 
 module bernau_ioc #(
-    parameter TRACKER_ENTRIES = 16
+    parameter TRACKER_ENTRIES = 12
 ) (
     input            clk,
     input            clk_reg,
