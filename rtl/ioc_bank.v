@@ -693,7 +693,7 @@ module ioc_bank #(
     integer     quarter_index;
     integer     byte_index;
 
-    // stage the write beat for a merge or a post
+    // stage the write beat of a post
     wire        m_gated_clock;
     wire        m_capture = beat_port & t_write;
 
@@ -709,29 +709,43 @@ module ioc_bank #(
         m_wstrb <= t_wstrb;
     end
 
+
     assign post_data = m_wdata;
     assign post_strobe = m_wstrb;
+
+    // write port data or command data, keeping the read bytes outside the strobes of a merge;
+    // a port merge reads the tag stage register, which holds its beat through the merge cycle
+    reg  [3:0]  take_port_data;
+    reg  [15:0] keep_bytes [0:3];
+
+    always @(*) begin
+        for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
+            take_port_data[quarter_index] = merge_port | beat_port;
+            keep_bytes[quarter_index] = 16'd0;
+            if (merge_port & (merge_quarter == quarter_index[1:0])) begin
+                keep_bytes[quarter_index] = ~t_wstrb;
+            end else if (merge_line & (merge_half == quarter_index[1])) begin
+                keep_bytes[quarter_index] = ~cmd_mask[quarter_index % 2 * 16 +: 16];
+            end
+            for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+                data_write_data[quarter_index][byte_index * 8 +: 8] = keep_bytes[quarter_index][byte_index] ? data_read[quarter_index][byte_index * 8 +: 8] : (take_port_data[quarter_index] ? t_wdata[byte_index * 8 +: 8] : cmd_data[quarter_index % 2 * 128 + byte_index * 8 +: 8]);
+            end
+        end
+    end
 
     always @(*) begin
         for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
             data_enable[quarter_index] = 1'b0;
             data_write[quarter_index] = 1'b0;
             data_address[quarter_index] = {t_set, beat_way};
-            data_write_data[quarter_index] = t_wdata;
             if (merge_port & (merge_quarter == quarter_index[1:0])) begin
                 data_enable[quarter_index] = 1'b1;
                 data_write[quarter_index] = 1'b1;
                 data_address[quarter_index] = merge_address;
-                for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
-                    data_write_data[quarter_index][byte_index * 8 +: 8] = m_wstrb[byte_index] ? m_wdata[byte_index * 8 +: 8] : data_read[quarter_index][byte_index * 8 +: 8];
-                end
             end else if (merge_line & (merge_half == quarter_index[1])) begin
                 data_enable[quarter_index] = 1'b1;
                 data_write[quarter_index] = 1'b1;
                 data_address[quarter_index] = merge_address;
-                for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
-                    data_write_data[quarter_index][byte_index * 8 +: 8] = cmd_mask[quarter_index % 2 * 16 + byte_index] ? cmd_data[quarter_index % 2 * 128 + byte_index * 8 +: 8] : data_read[quarter_index][byte_index * 8 +: 8];
-                end
             end else if (beat_port & (beat_quarter == quarter_index[1:0])) begin
                 data_enable[quarter_index] = ~t_write | beat_write_hit;
                 data_write[quarter_index] = beat_write_hit & beat_full;
@@ -739,7 +753,6 @@ module ioc_bank #(
                 data_enable[quarter_index] = ((t_op == OP_FILL1) == quarter_index[1]);
                 data_write[quarter_index] = 1'b1;
                 data_address[quarter_index] = {t_set, t_way};
-                data_write_data[quarter_index] = cmd_data[quarter_index % 2 * 128 +: 128];
             end else if (t_op == OP_MERGE0 | t_op == OP_MERGE1 | t_op == OP_READ0 | t_op == OP_READ1) begin
                 data_enable[quarter_index] = ((t_op == OP_MERGE1 | t_op == OP_READ1) == quarter_index[1]);
                 data_address[quarter_index] = {t_set, t_way};

@@ -72,8 +72,8 @@ module ioc_tracker #(
     input  [3:0]             miss_rd_valid,
     input  [19:0]            miss_rd_entry,
     input  [7:0]             miss_rd_beat,
-    output reg [4*128-1:0]   miss_rd_data,
-    output reg [3:0]         miss_rd_error,
+    output [4*128-1:0]       miss_rd_data,
+    output [3:0]             miss_rd_error,
     input  [3:0]             miss_release,
     input  [19:0]            miss_release_entry,
 
@@ -229,7 +229,7 @@ module ioc_tracker #(
         free_index = 5'd0;
         free_count = 5'd0;
         for (e = REGULAR - 1; e >= 0; e = e - 1) begin
-            if (~entry_valid[e] & ~offered[e]) begin
+            if ((~entry_valid[e] | entry_free_now[e]) & ~offered[e]) begin
                 free_found = 1'b1;
                 free_index = e[4:0];
                 free_count = free_count + 5'd1;
@@ -695,12 +695,24 @@ module ioc_tracker #(
         end
     end
 
+    // list the older writes of each allocating port
+    reg  [ENTRIES-1:0]   same_port_writes [0:3];
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                same_port_writes[b][e] = entry_valid[e] & entry_write[e] & (entry_port[e] == alloc_port[b * 2 +: 2]) & ~entry_free_now[e];
+            end
+        end
+    end
+
     // AR issue: pick an entry, then check it against write-backs in flight
     reg                  issue_valid;
     reg  [4:0]           issue_entry;
     reg                  issue_found;
     reg  [4:0]           issue_pick;
     reg                  issue_blocked;
+    wire                 direct_fire;
 
     always @(*) begin
         issue_found = 1'b0;
@@ -712,12 +724,12 @@ module ioc_tracker #(
             end
         end
         for (b = 3; b >= 0; b = b - 1) begin
-            if (~issue_found & alloc_valid[b] & ~alloc_owned[b] & ~(issue_valid & issue_entry == alloc_entry[b * 5 +: 5])) begin
+            if (~issue_found & alloc_valid[b] & ~alloc_owned[b] & ~(direct_fire & (direct_bank == b[1:0]))) begin
                 issue_pick = alloc_entry[b * 5 +: 5];
             end
         end
         for (b = 0; b < 4; b = b + 1) begin
-            if (alloc_valid[b] & ~alloc_owned[b]) begin
+            if (alloc_valid[b] & ~alloc_owned[b] & ~(direct_fire & (direct_bank == b[1:0]))) begin
                 issue_found = 1'b1;
             end
         end
@@ -730,11 +742,54 @@ module ioc_tracker #(
     end
 
     wire                 issue_current = issue_valid & entry_valid[issue_entry] & (entry_state[issue_entry] == ST_ISSUE);
-    assign ar_valid = issue_current & ~issue_blocked;
-    assign ar_id = issue_entry;
-    assign ar_line = entry_line[issue_entry];
-    assign ar_make_unique = entry_write[issue_entry] & entry_full_line[issue_entry] & earlier_all_held[issue_entry];
+
+    // issue a new allocation at once when no picked entry waits
+    reg                  direct_found;
+    reg  [1:0]           direct_bank;
+    reg  [33:0]          direct_line;
+    reg  [4:0]           direct_entry;
+    reg                  direct_write;
+    reg                  direct_full_line;
+    reg  [ENTRIES-1:0]   direct_older;
+    reg                  direct_blocked;
+
+    always @(*) begin
+        direct_found = 1'b0;
+        direct_bank = 2'd0;
+        for (b = 3; b >= 0; b = b - 1) begin
+            if (alloc_valid[b] & ~alloc_owned[b]) begin
+                direct_found = 1'b1;
+                direct_bank = b[1:0];
+            end
+        end
+        direct_line = 34'd0;
+        direct_entry = 5'd0;
+        direct_write = 1'b0;
+        direct_full_line = 1'b0;
+        direct_older = {ENTRIES{1'b0}};
+        for (b = 0; b < 4; b = b + 1) begin
+            direct_line = direct_line | ({34{direct_bank == b[1:0]}} & alloc_addr[b * 34 +: 34]);
+            direct_entry = direct_entry | ({5{direct_bank == b[1:0]}} & alloc_entry[b * 5 +: 5]);
+            direct_write = direct_write | ((direct_bank == b[1:0]) & alloc_write[b]);
+            direct_full_line = direct_full_line | ((direct_bank == b[1:0]) & alloc_full_line[b]);
+            direct_older = direct_older | ({ENTRIES{direct_bank == b[1:0]}} & same_port_writes[b]);
+        end
+        direct_blocked = 1'b0;
+        for (k = 0; k < 16; k = k + 1) begin
+            if (wb_fifo_valid[k] & (wb_fifo_line[k] == direct_line)) begin
+                direct_blocked = 1'b1;
+            end
+        end
+    end
+
+    wire                 use_direct = ~issue_current & direct_found & ~direct_blocked;
+    wire                 direct_make_unique = direct_write & direct_full_line & (&(~direct_older | holds_ownership));
+    assign ar_valid = issue_current ? ~issue_blocked : use_direct;
+    assign ar_id = issue_current ? issue_entry : direct_entry;
+    assign ar_line = issue_current ? entry_line[issue_entry] : direct_line;
+    assign ar_make_unique = issue_current ? (entry_write[issue_entry] & entry_full_line[issue_entry] & earlier_all_held[issue_entry]) : direct_make_unique;
     wire                 ar_fire = ar_valid & ar_ready;
+    assign direct_fire = ar_fire & ~issue_current;
     wire                 b_pop = b_valid & (b_id[4:2] == 3'b111);
 
     always @(posedge clk) begin
@@ -748,17 +803,6 @@ module ioc_tracker #(
     always @(posedge clk) begin
         if (~issue_current | issue_blocked | ar_fire) begin
             issue_entry <= issue_pick;
-        end
-    end
-
-    // list the older writes of each allocating port
-    reg  [ENTRIES-1:0]   same_port_writes [0:3];
-
-    always @(*) begin
-        for (b = 0; b < 4; b = b + 1) begin
-            for (e = 0; e < ENTRIES; e = e + 1) begin
-                same_port_writes[b][e] = entry_valid[e] & entry_write[e] & (entry_port[e] == alloc_port[b * 2 +: 2]) & ~entry_free_now[e];
-            end
         end
     end
 
@@ -778,7 +822,7 @@ module ioc_tracker #(
             for (b = 0; b < 4; b = b + 1) begin
                 if (alloc_valid[b]) begin
                     entry_valid[alloc_entry[b * 5 +: 5]] <= 1'b1;
-                    entry_state[alloc_entry[b * 5 +: 5]] <= alloc_owned[b] ? ST_OWNED : ST_ISSUE;
+                    entry_state[alloc_entry[b * 5 +: 5]] <= alloc_owned[b] ? ST_OWNED : ((direct_fire & (direct_bank == b[1:0])) ? ST_WAIT : ST_ISSUE);
                     entry_write[alloc_entry[b * 5 +: 5]] <= alloc_write[b];
                     entry_port[alloc_entry[b * 5 +: 5]] <= alloc_port[b * 2 +: 2];
                     entry_line[alloc_entry[b * 5 +: 5]] <= alloc_addr[b * 34 +: 34];
@@ -793,7 +837,7 @@ module ioc_tracker #(
                     entry_busy[alloc_entry[b * 5 +: 5]] <= 1'b0;
                     entry_evict_wait[alloc_entry[b * 5 +: 5]] <= evict_valid[b] & ~evict_flush[b];
                     entry_wb_block[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_make_unique[alloc_entry[b * 5 +: 5]] <= 1'b0;
+                    entry_make_unique[alloc_entry[b * 5 +: 5]] <= direct_fire & (direct_bank == b[1:0]) & direct_make_unique;
                     entry_merge[alloc_entry[b * 5 +: 5]] <= 1'b0;
                     entry_second_beat[alloc_entry[b * 5 +: 5]] <= 1'b0;
                     entry_older[alloc_entry[b * 5 +: 5]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
@@ -808,7 +852,7 @@ module ioc_tracker #(
             end
 
             // note the AR handshake
-            if (ar_fire) begin
+            if (ar_fire & issue_current) begin
                 entry_state[issue_entry] <= ST_WAIT;
                 entry_make_unique[issue_entry] <= ar_make_unique;
                 entry_second_beat[issue_entry] <= 1'b0;
@@ -1233,14 +1277,27 @@ module ioc_tracker #(
     assign cd_last = snoop_cd_sent[0];
 
     // read data of entries for the ports
-    // each read entry belongs to one port, so it first picks the beat that its port asks for
+    // register the request, then select the beat in the next cycle; each read entry belongs to
+    // one port, so it first picks the beat that its port asks for
+    reg  [19:0]          read_entry;
+    reg  [7:0]           read_beat_index;
     reg  [127:0]         entry_beat [0:ENTRIES-1];
     reg  [1:0]           owner_beat;
     reg  [127:0]         read_beat [0:3];
+    reg  [3:0]           read_error;
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            if (miss_rd_valid[j]) begin
+                read_entry[j * 5 +: 5] <= miss_rd_entry[j * 5 +: 5];
+                read_beat_index[j * 2 +: 2] <= miss_rd_beat[j * 2 +: 2];
+            end
+        end
+    end
 
     always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
-            owner_beat = miss_rd_beat[entry_port[e] * 2 +: 2];
+            owner_beat = read_beat_index[entry_port[e] * 2 +: 2];
             entry_beat[e] = 128'd0;
             for (k = 0; k < 4; k = k + 1) begin
                 entry_beat[e] = entry_beat[e] | ({128{owner_beat == k[1:0]}} & entry_data[e][k * 128 +: 128]);
@@ -1249,19 +1306,17 @@ module ioc_tracker #(
         for (j = 0; j < 4; j = j + 1) begin
             read_beat[j] = 128'd0;
             for (e = 0; e < ENTRIES; e = e + 1) begin
-                read_beat[j] = read_beat[j] | ({128{(miss_rd_entry[j * 5 +: 5] == e[4:0]) & (entry_port[e] == j[1:0])}} & entry_beat[e]);
+                read_beat[j] = read_beat[j] | ({128{(read_entry[j * 5 +: 5] == e[4:0]) & (entry_port[e] == j[1:0])}} & entry_beat[e]);
+            end
+            read_error[j] = 1'b0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                read_error[j] = read_error[j] | ((read_entry[j * 5 +: 5] == e[4:0]) & entry_error[e]);
             end
         end
     end
 
-    always @(posedge clk) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            if (miss_rd_valid[j]) begin
-                miss_rd_data[j * 128 +: 128] <= read_beat[j];
-                miss_rd_error[j] <= entry_error[miss_rd_entry[j * 5 +: 5]];
-            end
-        end
-    end
+    assign miss_rd_data = {read_beat[3], read_beat[2], read_beat[1], read_beat[0]};
+    assign miss_rd_error = read_error;
 
     // flush: done when the walks have ended and every write-back has its B
     reg  [1:0]           flush_settle;
