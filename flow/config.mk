@@ -34,9 +34,7 @@ export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_DONT_USE_VT = *_ASAP7_75t_SL
-
-# Map the ports, banks, tracker and the other large units one at a time, which keeps ABC's
-# run time in reach of CI at this size
+# Map modules above the platform's 1,000 gate equivalents on their own, keeping their names
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan: outline, pins and macros come from the project's scripts

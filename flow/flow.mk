@@ -32,8 +32,19 @@ FLOW_TIME = /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 .PHONY: flow-synth flow-floorplan flow-place flow-gp flow-clean-from flow-check \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
 
+# Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
+# which would make ORFS synthesize again): mark the kept results as newer than their sources
+FLOW_SYNTH_KEY = $(shell { cat $(FLOW_VERILOG) flow/synth.tcl constraints/clocks_func.sdc; \
+                   sed -n '/^\# Libraries/,/^$$/p; /^\# Synthesis/,/^$$/p' flow/config.mk; } | sha1sum | cut -c1-16)
+FLOW_SYNTH_FILES = clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc
+
 flow-synth:
+	if [ -f $(FLOW_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(FLOW_RESULTS)/synth_key.txt 2>/dev/null)" = "$(FLOW_SYNTH_KEY)" ]; then \
+	  echo "Synthesis $(FLOW_SYNTH_KEY) is current"; \
+	  cd $(FLOW_RESULTS) && for file in $(FLOW_SYNTH_FILES); do touch $$file; sleep 1; done; \
+	fi
 	$(FLOW_TIME) $(ORFS) synth
+	echo $(FLOW_SYNTH_KEY) > $(FLOW_RESULTS)/synth_key.txt
 
 flow-floorplan: flow-synth
 	$(FLOW_TIME) $(ORFS) floorplan
@@ -97,3 +108,8 @@ flow-early:
 flow-image:
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui scripts/layout_image.tcl
+
+# Figures of the placed run: cells, area, Vt mix, setup at SS and hold at FF
+flow-report:
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/placed_report.tcl | tee $(FLOW_WORK)/placed_report.txt

@@ -56,7 +56,6 @@ puts [format "cell area %.0f um2, macros %.0f um2, core %.0f um2, utilization %.
   $area $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
 
 # Timing at the slow corner for setup and the fast corner for hold
-puts "setup WNS slow [format %.1f [sta::worst_slack_cmd max]] ps"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
