@@ -1702,6 +1702,22 @@ module bernau_ioc_tb;
     cycles(4);
     if (!csr_irq)
       fail($sformatf("%s: csr_irq low with the error enabled", what));
+    check_irq_enable(bit_index, what);
+  endtask
+
+  // The interrupt follows the enable of its own kind only
+  task automatic check_irq_enable(input int bit_index, input string what);
+    bit [2:0] enable;
+    enable = bit_index == 0 ? 3'b001 : (bit_index == 3 ? 3'b100 : 3'b010);
+    csr_write(R_CONTROL, 32'(~enable & 3'b111));
+    cycles(6);
+    if (csr_irq)
+      fail($sformatf("%s: csr_irq high with CONTROL %b", what, ~enable & 3'b111));
+    csr_write(R_CONTROL, 32'(enable));
+    cycles(6);
+    if (!csr_irq)
+      fail($sformatf("%s: csr_irq low with CONTROL %b", what, enable));
+    csr_write(R_CONTROL, 32'h7);
   endtask
 
   task automatic clear_errors();
@@ -1769,7 +1785,6 @@ module bernau_ioc_tb;
     wait_idle(3000, "hit injection");
     csr_expect(R_ERR_INJECT, 32'h2, 32'h0, "hit injection taken");
     check_error(1, 3, 23, 1, "hit vector not one-hot");
-    clear_errors();
 
     // victim with a second way: logged, and a legal victim is used
     /*verilator unroll_disable*/
@@ -1780,10 +1795,25 @@ module bernau_ioc_tb;
     tag = read_burst(1, make_addr(719, 24, 0), 4);
     wait_idle(3000, "victim injection");
     csr_expect(R_ERR_INJECT, 32'h4, 32'h0, "victim injection taken");
+
+    // ERR_INFO keeps the first error until every bit is clear
+    csr_expect(R_ERR_STATUS, 32'hf, 32'h6, "hit and victim errors");
+    csr_read(R_ERR_INFO, v);
+    if (v[11:10] != 2'd1 || v[1:0] != 2'd3 || v[7:2] != 6'd23)
+      fail($sformatf("ERR_INFO %h after a second error, expected the first (bank 3, set 23, hit)", v));
+    csr_write(R_ERR_STATUS, 32'h2);
+    csr_expect(R_ERR_STATUS, 32'hf, 32'h4, "victim error after clearing the hit error");
+    csr_read(R_ERR_INFO, v);
+    if (v[11:10] != 2'd1)
+      fail($sformatf("ERR_INFO %h changed while an error bit was still set", v));
+    clear_errors();
+    csr_write(R_ERR_INJECT, 32'h4);
+    void'(read_burst(1, make_addr(720, 24, 0), 4));
+    wait_idle(3000, "second victim injection");
     check_error(2, 0, 24, 2, "victim not one-hot");
     csr_read(R_ERR_COUNT_ONEHOT, v);
-    if (v != 2)
-      fail($sformatf("ERR_COUNT_ONEHOT reads %0d after one hit and one victim error", v));
+    if (v != 3)
+      fail($sformatf("ERR_COUNT_ONEHOT reads %0d after one hit and two victim errors", v));
     /*verilator unroll_disable*/
     for (int i = 0; i < 5; i++)
       void'(read_burst(2, make_addr(715 + i, 24, 0), 4));
