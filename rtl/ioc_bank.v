@@ -112,6 +112,7 @@ module ioc_bank #(
 
     localparam integer RESERVE_INDEX = ENTRIES - 1;
     localparam [4:0] RESERVE = RESERVE_INDEX[4:0];
+    localparam integer INDEX_BITS = (ENTRIES > 16) ? 5 : 4;
     localparam [1:0] BANK_INDEX = BANK;
 
     localparam [2:0] CMD_FILL       = 3'd0;
@@ -654,6 +655,8 @@ module ioc_bank #(
 
     // keep the ways of entries in flight
     wire        copy_release = ((t_op == OP_FILL1) & t_release) | (t_op == OP_COMMIT) | ((t_op == OP_INVAL) & t_release);
+    wire [INDEX_BITS-1:0] new_index = new_entry[INDEX_BITS-1:0];
+    wire [INDEX_BITS-1:0] release_index = t_entry[INDEX_BITS-1:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -662,18 +665,18 @@ module ioc_bank #(
             end
         end else begin
             if (lookup_allocate) begin
-                copy_valid[new_entry] <= 1'b1;
+                copy_valid[new_index] <= 1'b1;
             end
             if (copy_release) begin
-                copy_valid[t_entry] <= 1'b0;
+                copy_valid[release_index] <= 1'b0;
             end
         end
     end
 
     always @(posedge clk) begin
         if (lookup_allocate) begin
-            copy_set[new_entry] <= t_set;
-            copy_way[new_entry] <= lookup_way;
+            copy_set[new_index] <= t_set;
+            copy_way[new_index] <= lookup_way;
         end
     end
 

@@ -125,7 +125,7 @@ module ioc_tracker #(
 
     localparam REGULAR = ENTRIES - 1;
     localparam integer RESERVE_INDEX = ENTRIES - 1;
-    localparam [4:0] RESERVE = RESERVE_INDEX[4:0];
+    localparam integer INDEX_BITS = (ENTRIES > 16) ? 5 : 4;
     localparam [4:0] TAG_EVICT = 5'd30;
     localparam [4:0] TAG_SNOOP = 5'd31;
 
@@ -173,6 +173,19 @@ module ioc_tracker #(
 
     assign entry_filled = entry_filled_flag;
 
+    // entry indices from the banks and ports, cut to the width of the entry vectors
+    reg  [INDEX_BITS-1:0] alloc_index [0:3];
+    reg  [INDEX_BITS-1:0] post_index [0:3];
+    reg  [INDEX_BITS-1:0] release_index [0:3];
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            alloc_index[b] = alloc_entry[b * 5 +: INDEX_BITS];
+            post_index[b] = post_entry[b * 5 +: INDEX_BITS];
+            release_index[b] = miss_release_entry[b * 5 +: INDEX_BITS];
+        end
+    end
+
     // completions from the banks
     reg  [ENTRIES-1:0]   done_for_entry;
     reg  [3:0]           done_for_evict;
@@ -218,11 +231,13 @@ module ioc_tracker #(
         offered = {ENTRIES{1'b0}};
         for (b = 0; b < 4; b = b + 1) begin
             offer_keep[b] = offer_valid[b] & ~(alloc_valid[b] & ~alloc_reserve[b]);
-            if (offer_valid[b]) begin
-                offered[offer_index[b]] = 1'b1;
-            end
             if (alloc_valid[b]) begin
-                offered[alloc_entry[b * 5 +: 5]] = 1'b1;
+                offered[alloc_index[b]] = 1'b1;
+            end
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (offer_valid[b] & (offer_index[b] == e[4:0])) begin
+                    offered[e] = 1'b1;
+                end
             end
         end
         free_found = 1'b0;
@@ -295,7 +310,7 @@ module ioc_tracker #(
             reserve_timer <= reserve_timer_next;
             reserve_bank <= reserve_bank_next;
             for (b = 0; b < 4; b = b + 1) begin
-                reserve_offer[b] <= core_ready & ~entry_valid[RESERVE] & ~reserve_taken & (reserve_timer_next != 5'd31) & (reserve_bank_next == b[1:0]);
+                reserve_offer[b] <= core_ready & ~entry_valid[RESERVE_INDEX] & ~reserve_taken & (reserve_timer_next != 5'd31) & (reserve_bank_next == b[1:0]);
             end
         end
     end
@@ -343,10 +358,10 @@ module ioc_tracker #(
 
     // ACE R beats from the master's input queue
     reg                  staging_valid;
-    reg  [4:0]           staging_entry;
+    reg  [INDEX_BITS-1:0] staging_entry;
     reg  [511:0]         staging_data;
-    wire [4:0]           r_entry = r_id;
-    wire                 r_known = (r_entry < ENTRIES) && entry_valid[r_entry] && (entry_state[r_entry] == ST_WAIT);
+    wire [INDEX_BITS-1:0] r_entry = r_id[INDEX_BITS-1:0];
+    wire                 r_known = ({27'd0, r_id} < ENTRIES) && entry_valid[r_entry] && (entry_state[r_entry] == ST_WAIT);
     wire                 r_second = r_known & entry_second_beat[r_entry];
     wire                 r_write_data = r_known & entry_write[r_entry] & ~entry_make_unique[r_entry];
 
@@ -419,19 +434,19 @@ module ioc_tracker #(
     // match the snoop against every entry and write-back line
     reg  [ENTRIES-1:0]   snoop_entry_match;
     reg                  snoop_entry_found;
-    reg  [4:0]           snoop_entry;
+    reg  [INDEX_BITS-1:0] snoop_entry;
     reg  [3:0]           snoop_wb_data_match;
     reg                  snoop_wb_match;
     reg  [1:0]           snoop_wb_buffer;
 
     always @(*) begin
         snoop_entry_found = 1'b0;
-        snoop_entry = 5'd0;
+        snoop_entry = {INDEX_BITS{1'b0}};
         for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
             snoop_entry_match[e] = entry_valid[e] & (entry_line[e] == snoop_line) & ~(~entry_write[e] & entry_state[e] == ST_DONE);
             if (snoop_entry_match[e]) begin
                 snoop_entry_found = 1'b1;
-                snoop_entry = e[4:0];
+                snoop_entry = e[INDEX_BITS-1:0];
             end
         end
         snoop_wb_match = 1'b0;
@@ -513,27 +528,33 @@ module ioc_tracker #(
     reg  [ENTRIES-1:0]   fill_ready;
     reg  [ENTRIES-1:0]   finish_ready;
     reg                  fill_found;
-    reg  [4:0]           fill_index;
+    reg  [INDEX_BITS-1:0] fill_index;
+    reg  [4:0]           fill_entry;
     reg                  finish_found;
-    reg  [4:0]           finish_index;
+    reg  [INDEX_BITS-1:0] finish_index;
+    reg  [4:0]           finish_entry;
     reg                  evict_found;
     reg  [1:0]           evict_buffer;
 
     always @(*) begin
         fill_found = 1'b0;
-        fill_index = 5'd0;
+        fill_index = {INDEX_BITS{1'b0}};
+        fill_entry = 5'd0;
         finish_found = 1'b0;
-        finish_index = 5'd0;
+        finish_index = {INDEX_BITS{1'b0}};
+        finish_entry = 5'd0;
         for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
             fill_ready[e] = entry_valid[e] & ~entry_busy[e] & ~entry_evict_wait[e] & (entry_state[e] == ST_FILL);
             finish_ready[e] = entry_valid[e] & ~entry_busy[e] & ~entry_evict_wait[e] & ((entry_write[e] & entry_posted[e] & (entry_older[e] == {ENTRIES{1'b0}}) & (entry_state[e] == ST_OWNED | entry_state[e] == ST_ERROR)) | (~entry_write[e] & entry_state[e] == ST_ERROR & ~entry_bank_done[e]));
             if (fill_ready[e]) begin
                 fill_found = 1'b1;
-                fill_index = e[4:0];
+                fill_index = e[INDEX_BITS-1:0];
+                fill_entry = e[4:0];
             end
             if (finish_ready[e]) begin
                 finish_found = 1'b1;
-                finish_index = e[4:0];
+                finish_index = e[INDEX_BITS-1:0];
+                finish_entry = e[4:0];
             end
         end
         evict_found = 1'b0;
@@ -616,7 +637,7 @@ module ioc_tracker #(
             cmd_nodata <= 1'b0;
         end else if (load_fill) begin
             cmd_type <= CMD_FILL;
-            cmd_entry <= fill_index;
+            cmd_entry <= fill_entry;
             cmd_set <= fill_line[7:2];
             cmd_way <= entry_way[fill_index];
             cmd_tag <= fill_line[33:8];
@@ -626,7 +647,7 @@ module ioc_tracker #(
             cmd_nodata <= 1'b0;
         end else if (load_finish) begin
             cmd_type <= (entry_state[finish_index] == ST_OWNED) ? (mask_full[finish_index] ? CMD_FILL : CMD_COMMIT) : CMD_INVALIDATE;
-            cmd_entry <= finish_index;
+            cmd_entry <= finish_entry;
             cmd_set <= finish_line[7:2];
             cmd_way <= entry_way[finish_index];
             cmd_tag <= finish_line[33:8];
@@ -683,7 +704,7 @@ module ioc_tracker #(
         releasing = {ENTRIES{1'b0}};
         for (j = 0; j < 4; j = j + 1) begin
             if (miss_release[j]) begin
-                releasing[miss_release_entry[j * 5 +: 5]] = 1'b1;
+                releasing[release_index[j]] = 1'b1;
             end
         end
     end
@@ -708,24 +729,29 @@ module ioc_tracker #(
 
     // AR issue: pick an entry, then check it against write-backs in flight
     reg                  issue_valid;
-    reg  [4:0]           issue_entry;
+    reg  [INDEX_BITS-1:0] issue_entry;
+    reg  [4:0]           issue_id;
     reg                  issue_found;
-    reg  [4:0]           issue_pick;
+    reg  [INDEX_BITS-1:0] issue_pick;
+    reg  [4:0]           issue_pick_id;
     reg                  issue_blocked;
     wire                 direct_fire;
 
     always @(*) begin
         issue_found = 1'b0;
-        issue_pick = 5'd0;
+        issue_pick = {INDEX_BITS{1'b0}};
+        issue_pick_id = 5'd0;
         for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
-            if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[4:0])) begin
+            if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[INDEX_BITS-1:0])) begin
                 issue_found = 1'b1;
-                issue_pick = e[4:0];
+                issue_pick = e[INDEX_BITS-1:0];
+                issue_pick_id = e[4:0];
             end
         end
         for (b = 3; b >= 0; b = b - 1) begin
             if (~issue_found & alloc_valid[b] & ~alloc_owned[b] & ~(direct_fire & (direct_bank == b[1:0]))) begin
-                issue_pick = alloc_entry[b * 5 +: 5];
+                issue_pick = alloc_index[b];
+                issue_pick_id = alloc_entry[b * 5 +: 5];
             end
         end
         for (b = 0; b < 4; b = b + 1) begin
@@ -785,7 +811,7 @@ module ioc_tracker #(
     wire                 use_direct = ~issue_current & direct_found & ~direct_blocked;
     wire                 direct_make_unique = direct_write & direct_full_line & (&(~direct_older | holds_ownership));
     assign ar_valid = issue_current ? ~issue_blocked : use_direct;
-    assign ar_id = issue_current ? issue_entry : direct_entry;
+    assign ar_id = issue_current ? issue_id : direct_entry;
     assign ar_line = issue_current ? entry_line[issue_entry] : direct_line;
     assign ar_make_unique = issue_current ? (entry_write[issue_entry] & entry_full_line[issue_entry] & earlier_all_held[issue_entry]) : direct_make_unique;
     wire                 ar_fire = ar_valid & ar_ready;
@@ -803,6 +829,7 @@ module ioc_tracker #(
     always @(posedge clk) begin
         if (~issue_current | issue_blocked | ar_fire) begin
             issue_entry <= issue_pick;
+            issue_id <= issue_pick_id;
         end
     end
 
@@ -821,33 +848,33 @@ module ioc_tracker #(
             // create entries from the banks' allocations
             for (b = 0; b < 4; b = b + 1) begin
                 if (alloc_valid[b]) begin
-                    entry_valid[alloc_entry[b * 5 +: 5]] <= 1'b1;
-                    entry_state[alloc_entry[b * 5 +: 5]] <= alloc_owned[b] ? ST_OWNED : ((direct_fire & (direct_bank == b[1:0])) ? ST_WAIT : ST_ISSUE);
-                    entry_write[alloc_entry[b * 5 +: 5]] <= alloc_write[b];
-                    entry_port[alloc_entry[b * 5 +: 5]] <= alloc_port[b * 2 +: 2];
-                    entry_line[alloc_entry[b * 5 +: 5]] <= alloc_addr[b * 34 +: 34];
-                    entry_way[alloc_entry[b * 5 +: 5]] <= alloc_way[b * 2 +: 2];
-                    entry_full_line[alloc_entry[b * 5 +: 5]] <= alloc_full_line[b];
-                    entry_dirty[alloc_entry[b * 5 +: 5]] <= alloc_owned[b] & alloc_dirty[b];
-                    entry_posted[alloc_entry[b * 5 +: 5]] <= ~alloc_write[b];
-                    entry_released[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_bank_done[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_filled_flag[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_error[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_busy[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_evict_wait[alloc_entry[b * 5 +: 5]] <= evict_valid[b] & ~evict_flush[b];
-                    entry_wb_block[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_make_unique[alloc_entry[b * 5 +: 5]] <= direct_fire & (direct_bank == b[1:0]) & direct_make_unique;
-                    entry_merge[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_second_beat[alloc_entry[b * 5 +: 5]] <= 1'b0;
-                    entry_older[alloc_entry[b * 5 +: 5]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
+                    entry_valid[alloc_index[b]] <= 1'b1;
+                    entry_state[alloc_index[b]] <= alloc_owned[b] ? ST_OWNED : ((direct_fire & (direct_bank == b[1:0])) ? ST_WAIT : ST_ISSUE);
+                    entry_write[alloc_index[b]] <= alloc_write[b];
+                    entry_port[alloc_index[b]] <= alloc_port[b * 2 +: 2];
+                    entry_line[alloc_index[b]] <= alloc_addr[b * 34 +: 34];
+                    entry_way[alloc_index[b]] <= alloc_way[b * 2 +: 2];
+                    entry_full_line[alloc_index[b]] <= alloc_full_line[b];
+                    entry_dirty[alloc_index[b]] <= alloc_owned[b] & alloc_dirty[b];
+                    entry_posted[alloc_index[b]] <= ~alloc_write[b];
+                    entry_released[alloc_index[b]] <= 1'b0;
+                    entry_bank_done[alloc_index[b]] <= 1'b0;
+                    entry_filled_flag[alloc_index[b]] <= 1'b0;
+                    entry_error[alloc_index[b]] <= 1'b0;
+                    entry_busy[alloc_index[b]] <= 1'b0;
+                    entry_evict_wait[alloc_index[b]] <= evict_valid[b] & ~evict_flush[b];
+                    entry_wb_block[alloc_index[b]] <= 1'b0;
+                    entry_make_unique[alloc_index[b]] <= direct_fire & (direct_bank == b[1:0]) & direct_make_unique;
+                    entry_merge[alloc_index[b]] <= 1'b0;
+                    entry_second_beat[alloc_index[b]] <= 1'b0;
+                    entry_older[alloc_index[b]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
                 end
             end
 
             // mark the last posted beat
             for (b = 0; b < 4; b = b + 1) begin
                 if (post_valid[b] & post_last[b]) begin
-                    entry_posted[post_entry[b * 5 +: 5]] <= 1'b1;
+                    entry_posted[post_index[b]] <= 1'b1;
                 end
             end
 
@@ -918,7 +945,7 @@ module ioc_tracker #(
             // release read entries once the port has sent their beats
             for (j = 0; j < 4; j = j + 1) begin
                 if (miss_release[j]) begin
-                    entry_released[miss_release_entry[j * 5 +: 5]] <= 1'b1;
+                    entry_released[release_index[j]] <= 1'b1;
                 end
             end
 
@@ -954,72 +981,36 @@ module ioc_tracker #(
         end
     end
 
-    // entry data buffers, each behind its own clock gate
+    // entry data buffers
     genvar entry;
     generate
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
-            reg  [511:0] data;
-            reg  [63:0]  mask;
-            reg          post_hit;
+            reg  [3:0]   post_select;
             reg          allocate_here;
-            reg  [1:0]   post_at;
-            reg  [127:0] post_beat;
-            reg  [15:0]  post_bytes;
-            wire         fill_write = r_read_data & (r_entry == entry);
-            wire         fill_merge = entry_write[entry];
-            wire         gated_clock;
-            integer      post_bank;
-            integer      byte_index;
 
             always @(*) begin
-                post_hit = 1'b0;
-                post_at = 2'd0;
-                post_beat = 128'd0;
-                post_bytes = 16'd0;
                 allocate_here = 1'b0;
-                for (post_bank = 0; post_bank < 4; post_bank = post_bank + 1) begin
-                    if (post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)) begin
-                        post_hit = 1'b1;
-                    end
-                    post_at = post_at | ({2{post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)}} & post_quarter[post_bank * 2 +: 2]);
-                    post_beat = post_beat | ({128{post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)}} & post_data[post_bank * 128 +: 128]);
-                    post_bytes = post_bytes | ({16{post_valid[post_bank] & (post_entry[post_bank * 5 +: 5] == entry)}} & post_strobe[post_bank * 16 +: 16]);
-                    if (alloc_valid[post_bank] & (alloc_entry[post_bank * 5 +: 5] == entry)) begin
-                        allocate_here = 1'b1;
-                    end
+                for (b = 0; b < 4; b = b + 1) begin
+                    post_select[b] = post_valid[b] & (post_entry[b * 5 +: 5] == entry);
+                    allocate_here = allocate_here | (alloc_valid[b] & (alloc_entry[b * 5 +: 5] == entry));
                 end
             end
 
-            ioc_clock_gate u_gate (
-                .clk     (clk),
-                .enable  (fill_write | post_hit | allocate_here),
-                .scan_en (scan_en),
-                .gclk    (gated_clock)
+            ioc_entry_buffer u_buffer (
+                .clk             (clk),
+                .scan_en         (scan_en),
+                .allocate        (allocate_here),
+                .fill_write      (r_read_data & (r_entry == entry)),
+                .fill_half       (entry_second_beat[entry]),
+                .fill_under_mask (entry_write[entry]),
+                .fill_data       (r_data),
+                .post_select     (post_select),
+                .post_quarter    (post_quarter),
+                .post_data       (post_data),
+                .post_strobe     (post_strobe),
+                .data            (entry_data[entry]),
+                .mask            (entry_mask[entry])
             );
-
-            integer      quarter_index;
-            reg  [63:0]  fill_bytes;
-            reg  [63:0]  post_bytes_line;
-            reg  [511:0] data_next;
-
-            // select each byte from the R beat, the posted beat or itself
-            always @(*) begin
-                for (quarter_index = 0; quarter_index < 4; quarter_index = quarter_index + 1) begin
-                    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
-                        fill_bytes[quarter_index * 16 + byte_index] = fill_write & (entry_second_beat[entry] == quarter_index[1]) & ~(fill_merge & mask[quarter_index * 16 + byte_index]);
-                        post_bytes_line[quarter_index * 16 + byte_index] = post_hit & (post_at == quarter_index[1:0]) & post_bytes[byte_index];
-                        data_next[quarter_index * 128 + byte_index * 8 +: 8] = ({8{fill_bytes[quarter_index * 16 + byte_index]}} & r_data[quarter_index % 2 * 128 + byte_index * 8 +: 8]) | ({8{post_bytes_line[quarter_index * 16 + byte_index]}} & post_beat[byte_index * 8 +: 8]) | ({8{~fill_bytes[quarter_index * 16 + byte_index] & ~post_bytes_line[quarter_index * 16 + byte_index]}} & data[quarter_index * 128 + byte_index * 8 +: 8]);
-                    end
-                end
-            end
-
-            always @(posedge gated_clock) begin
-                data <= data_next;
-                mask <= ({64{~allocate_here}} & mask) | fill_bytes | post_bytes_line;
-            end
-
-            assign entry_data[entry] = data;
-            assign entry_mask[entry] = mask;
         end
     endgenerate
 
