@@ -585,7 +585,8 @@ module bernau_ioc_tb;
       if (core_since < 1000)
         core_since = core_since + 1;
     end
-    if (core_low >= 4 || (rst_n && core_since <= 64)) begin
+    // the synchronizer takes two edges, or none in test_mode
+    if (core_low >= (test_mode ? 2 : 4) || (rst_n && core_since <= 64)) begin
       loud = loud_outputs();
       if (loud != "" && !quiet_reported) begin
         fail($sformatf("core domain in reset (%0d cycles after rst_n rose): outputs high:%s",
@@ -1944,7 +1945,8 @@ module bernau_ioc_tb;
 
     n = 0;
     while (n < 4000 && !(episode == 0 ? ace_aw_waiting > 0 && ace_snoop_out > 0 && ace_ar_out > 0
-                                       : ace_r_busy && (noc_r_mid[0] || noc_r_mid[1] || noc_r_mid[2] || noc_r_mid[3]))) begin
+                       : episode == 1 ? ace_r_busy && (noc_r_mid[0] || noc_r_mid[1] || noc_r_mid[2] || noc_r_mid[3])
+                       : ace_ar_out > 0)) begin
       @(posedge clk);
       n = n + 1;
     end
@@ -1964,9 +1966,10 @@ module bernau_ioc_tb;
           fail($sformatf("STATUS %h: core_ready during a core reset", v));
         if (episode == 0 && !v[3])
           fail($sformatf("STATUS %h: no flush_aborted after a core reset ended a flush", v));
+        t_ack = now;
         csr_write(R_CNT_READ_HIT, 32'h5);
-        if (rst_n)
-          fail("a write to a counter during the core reset was held");
+        if (now - t_ack > 24)
+          fail($sformatf("a write to a counter during the core reset took %0d cycles", now - t_ack));
         csr_write(R_FLUSH, 1);
         t_ack = now;
         if (t_ack < core_rise_t + 64 || rst_n == 0)
@@ -1978,7 +1981,7 @@ module bernau_ioc_tb;
         wait_flush(20000);
       end
       begin
-        cycles(24);
+        cycles(40);
         baseline();
         /*verilator unroll_disable*/
         for (int p = 0; p < 4; p++) begin
@@ -2047,6 +2050,22 @@ module bernau_ioc_tb;
     csr_read(R_CNT_READ_MISS, v);
     if (v == 0 || v > 16)
       fail($sformatf("CNT_READ_MISS reads %0d after the reset and four read misses", v));
+
+    // third reset in test_mode, which takes the reset pin past the synchronizer
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 2; i++) begin
+        void'(read_burst(p, stream_addr(930 + p, 4 * i), 16));
+        void'(write_burst((p + 1) % 4, stream_addr(934 + p, 4 * i), 8, 1));
+      end
+    cycles(ace_latency + 30);
+    test_mode = 1;
+    core_reset_episode(2);
+    test_mode = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++)
+      void'(read_burst(p, stream_addr(934 + (p + 3) % 4, 0), 8));
+    wait_idle(10000, "reads after the test_mode reset");
   endtask
 
   // Register reset alone: the core keeps running on the reset values
