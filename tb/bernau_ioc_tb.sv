@@ -1011,17 +1011,16 @@ module bernau_ioc_tb;
         if (hit_rate[wr][p] < hit_min)
           hit_min = hit_rate[wr][p];
 
-    // fills: hold the ownership data of 16 misses, then release it at once
+    // fills: hold the ownership data of one miss per entry, then release it at once
     fill_worst = 0.0;
     /*verilator unroll_disable*/
     for (int k = 0; k < 3; k++) begin
       ace_hold = 1;
       /*verilator unroll_disable*/
-      for (int p = 0; p < 4; p++)
-        for (int j = 0; j < 4; j++)
-          void'(read_burst(p, make_addr(64 + k, 40 + p, j), 4));
+      for (int j = 0; j < entries; j++)
+        void'(read_burst(j % 4, make_addr(64 + k, 40 + j / 4, (j + j / 4) % 4), 4));
       n = 0;
-      while (ace_ar_out < 16 && n < 800) begin
+      while (ace_ar_out < entries && n < 800) begin
         @(posedge clk);
         n = n + 1;
       end
