@@ -207,7 +207,7 @@ package bernau_ioc_model_pkg;
     hist[beat].push_back(r);
   endfunction
 
-  // A NoC write beat handed over on W; piece names the line piece it belongs to
+  // A NoC write beat handed over on W, with the line piece it belongs to
   function automatic void noc_write(int port, longint seq, bit [35:0] beat, bit [127:0] data,
                                     bit [15:0] strb, longint piece);
     add_write(port, seq, beat, data, strb, NEVER, (longint'(port) << 48) | piece);

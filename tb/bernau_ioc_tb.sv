@@ -614,7 +614,7 @@ module bernau_ioc_tb;
 
   // Register accesses
   // The port is driven from its own clocked process, so that every change
-  // is an update at a clk_reg edge; the tasks only post requests.
+  // is an update at a clk_reg edge. The tasks only post requests.
   int csr_limit = 6000;
   bit csr_req = 0;
   bit csr_req_write = 0;
@@ -1653,7 +1653,7 @@ module bernau_ioc_tb;
     hold_line.delete();
     wait_idle(10000, "refused read");
 
-    // reads waiting for RREADY hold every entry; writes must still complete
+    // reads waiting for RREADY hold every entry, and writes must still complete
     rready_hold[0] = 1;
     /*verilator unroll_disable*/
     for (int i = 0; i < entries + 8; i++)
