@@ -1,8 +1,8 @@
-# Port environment and on-chip variation
+# Control pins and on-chip variation
 
-# Drive every input, clocks too, from the neighbours' buffer
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# Drive the clock, reset and test pins from the neighbours' buffer; each interface file drives
+# and loads its own pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk clk_reg rst_n rst_reg_n scan_en test_mode}]
 
 # Derate cells and nets by 5% both ways
 set_timing_derate -early -cell_delay 0.95

@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Give the scan ports the same share of the period as in shift mode (4 ns of 10). The flow reads
-# this with scan_en and test_mode free, so that shift paths get hold repair too.
+# Give the scan ports the share of the period they have in shift mode (4 ns of 10), with the
+# tester's driver and load. The flow reads this too, with scan_en and test_mode free, so that
+# shift paths get hold repair.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_in*]
+set_load 5 [get_ports scan_out*]
 set core_clock [at_mean_arrival clk]
 set core_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set core_scan_in {}

@@ -2,6 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
+# Drive the scan inputs from the tester's buffer and load the scan outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_in*]
+set_load 5 [get_ports scan_out*]
+
 # Budget chains 0 to 14 on clk and chain 15 on clk_reg, 4 ns outside the block
 set core_clock [at_mean_arrival clk]
 set core_scan_in {}
