@@ -359,7 +359,7 @@ module ioc_tracker #(
     // ACE R beats from the master's input queue
     reg                  staging_valid;
     reg  [INDEX_BITS-1:0] staging_entry;
-    reg  [511:0]         staging_data;
+    wire [511:0]         staging_data;
     wire [INDEX_BITS-1:0] r_entry = r_id[INDEX_BITS-1:0];
     wire                 r_known = ({27'd0, r_id} < ENTRIES) && entry_valid[r_entry] && (entry_state[r_entry] == ST_WAIT);
     wire                 r_second = r_known & entry_second_beat[r_entry];
@@ -391,15 +391,15 @@ module ioc_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (r_valid & r_take & r_write_fill) begin
-            if (r_second) begin
-                staging_data[511:256] <= r_data;
-            end else begin
-                staging_data[255:0] <= r_data;
-            end
-        end
-    end
+    ioc_line_register u_staging (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .write_low  (r_valid & r_take & r_write_fill & ~r_second),
+        .write_high (r_valid & r_take & r_write_fill & r_second),
+        .low_data   (r_data),
+        .high_data  (r_data),
+        .line       (staging_data)
+    );
 
     // command selection state
     reg                  cmd_pending;
@@ -425,7 +425,7 @@ module ioc_tracker #(
     reg  [1:0]           snoop_halves;
     reg                  snoop_cr_sent;
     reg  [1:0]           snoop_cd_sent;
-    reg  [511:0]         snoop_data;
+    wire [511:0]         snoop_data;
 
     wire                 snoop_dvm = (ac_snoop[3:1] == 3'b111);
     wire                 snoop_make_invalid = (ac_snoop == 4'b1101);
@@ -1125,26 +1125,17 @@ module ioc_tracker #(
     // write-back data, each buffer behind its own clock gate
     generate
         for (buffer = 0; buffer < 4; buffer = buffer + 1) begin : g_wb_data
-            wire         gated_clock;
             wire         capture = line_valid[buffer] & ~line_for_snoop[buffer];
-            reg  [511:0] data;
 
-            ioc_clock_gate u_gate (
-                .clk     (clk),
-                .enable  (capture),
-                .scan_en (scan_en),
-                .gclk    (gated_clock)
+            ioc_line_register u_data (
+                .clk        (clk),
+                .scan_en    (scan_en),
+                .write_low  (capture & ~line_half[buffer]),
+                .write_high (capture & line_half[buffer]),
+                .low_data   (line_data[buffer * 256 +: 256]),
+                .high_data  (line_data[buffer * 256 +: 256]),
+                .line       (wb_data[buffer])
             );
-
-            always @(posedge gated_clock) begin
-                if (line_half[buffer]) begin
-                    data[511:256] <= line_data[buffer * 256 +: 256];
-                end else begin
-                    data[255:0] <= line_data[buffer * 256 +: 256];
-                end
-            end
-
-            assign wb_data[buffer] = data;
         end
     endgenerate
 
@@ -1240,26 +1231,26 @@ module ioc_tracker #(
         end
     end
 
-    wire                 snoop_gated_clock;
     wire                 snoop_copy = (snoop_state == SN_MATCH) & decide_copy_wb;
     wire                 snoop_line_in = (snoop_state == SN_WAIT) & line_valid[snoop_bank] & line_for_snoop[snoop_bank];
+    reg  [255:0]         snoop_bank_line;
 
-    ioc_clock_gate u_gate_snoop (
-        .clk     (clk),
-        .enable  (snoop_copy | snoop_line_in),
-        .scan_en (scan_en),
-        .gclk    (snoop_gated_clock)
-    );
-
-    always @(posedge snoop_gated_clock) begin
-        if (snoop_copy) begin
-            snoop_data <= snoop_wb_line;
-        end else if (line_half[snoop_bank]) begin
-            snoop_data[511:256] <= line_data[snoop_bank * 256 +: 256];
-        end else begin
-            snoop_data[255:0] <= line_data[snoop_bank * 256 +: 256];
+    always @(*) begin
+        snoop_bank_line = 256'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            snoop_bank_line = snoop_bank_line | ({256{snoop_bank == b[1:0]}} & line_data[b * 256 +: 256]);
         end
     end
+
+    ioc_line_register u_snoop_data (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .write_low  (snoop_copy | (snoop_line_in & ~line_half[snoop_bank])),
+        .write_high (snoop_copy | (snoop_line_in & line_half[snoop_bank])),
+        .low_data   (snoop_copy ? snoop_wb_line[255:0] : snoop_bank_line),
+        .high_data  (snoop_copy ? snoop_wb_line[511:256] : snoop_bank_line),
+        .line       (snoop_data)
+    );
 
     assign cr_valid = (snoop_state == SN_RESPOND) & ~snoop_cr_sent;
     assign cr_resp = snoop_response;
