@@ -164,7 +164,7 @@ module ioc_ace_master (
         end
     end
 
-    // R queue of two beats, so that RREADY can come from a register; an empty queue passes the beat on
+    // queue two R beats so that RREADY comes from a register, and pass a beat on when the queue is empty
     reg  [1:0]   r_count;
     reg          r_read_slot;
     reg          r_write_slot;

@@ -146,7 +146,7 @@ module ioc_bank #(
 
     integer entry_index;
 
-    // tag invalidation after reset
+    // invalidate the tags after reset
     reg         init_active;
     reg [5:0]   init_set;
 
@@ -346,7 +346,7 @@ module ioc_bank #(
         t_tag <= s_from_port ? req_addr[39:14] : cmd_tag;
     end
 
-    // tag macros
+    // read and write the tag macros
     wire [63:0] tag0_read_data;
     wire [63:0] tag1_read_data;
     reg         tag_write;
@@ -453,6 +453,14 @@ module ioc_bank #(
     wire        parity_in_flight = |(parity_error & in_flight);
     wire [1:0]  hit_state = way_words[hit_way * 32 + 26 +: 2];
 
+    // use each injection once, until its request is withdrawn
+    reg         parity_injected;
+    reg         hit_injected;
+    reg         victim_injected;
+    wire        inject_parity_now = inject_parity & ~parity_injected;
+    wire        inject_hit_now = inject_hit & ~hit_injected;
+    wire        inject_victim_now = inject_victim & ~victim_injected;
+
     // choose the victim
     wire [1:0]  plru_way;
     wire [3:0]  victim_candidates = ~in_flight & ~way_pending;
@@ -464,14 +472,6 @@ module ioc_bank #(
     wire [1:0]  victim_way = inject_victim_now ? lowest_candidate : decoded_victim;
     wire        victim_dirty = way_dirty[victim_way];
     wire [25:0] victim_tag = way_words[victim_way * 32 +: 26];
-
-    // use each injection once, until its request is withdrawn
-    reg         parity_injected;
-    reg         hit_injected;
-    reg         victim_injected;
-    wire        inject_parity_now = inject_parity & ~parity_injected;
-    wire        inject_hit_now = inject_hit & ~hit_injected;
-    wire        inject_victim_now = inject_victim & ~victim_injected;
 
     // take an entry: the bank's own offer, or the reserve for a port's oldest write
     wire        offer_usable = offer_valid & ~(alloc_valid & ~alloc_reserve);
@@ -589,7 +589,7 @@ module ioc_bank #(
         end
     end
 
-    // tag word to write at the end of the tag stage
+    // build the tag word written at the end of the tag stage
     wire        lookup_allocate = lookup & (lookup_result == RESULT_ENTRY);
     wire        lookup_miss = lookup_allocate & ~lookup_owned;
     wire        lookup_dirty = lookup & t_write & (lookup_result == RESULT_HIT) & (hit_state == STATE_CLEAN);
@@ -680,7 +680,7 @@ module ioc_bank #(
         end
     end
 
-    // data macros: merge writes of the cycle after the tag stage come first
+    // drive the data macros, merge writes first
     reg         merge_port;
     reg         merge_line;
     reg         merge_half;
@@ -716,8 +716,8 @@ module ioc_bank #(
     assign post_data = m_wdata;
     assign post_strobe = m_wstrb;
 
-    // write port data or command data, keeping the read bytes outside the strobes of a merge;
-    // a port merge reads the tag stage register, which holds its beat through the merge cycle
+    // Write port or command data, and keep the read bytes outside the strobes of a merge. A port
+    // merge reads the tag stage register, which holds its beat through the merge cycle.
     reg  [3:0]  take_port_data;
     reg  [15:0] keep_bytes [0:3];
 

@@ -38,7 +38,7 @@ module ioc_entry_buffer (
         end
     end
 
-    // select each byte from the R beat, the posted beat or itself; a merging fill keeps posted bytes
+    // select each byte from the R beat, the posted beat or itself, and keep posted bytes under a merging fill
     reg  [63:0]  fill_bytes;
     reg  [63:0]  post_bytes_line;
     reg  [511:0] data_next;

@@ -226,7 +226,7 @@ module ioc_tracker #(
     reg                  revoke_given;
     reg  [4:0]           free_count;
 
-    // a free entry is neither valid, offered, nor taken by last cycle's allocations
+    // find free entries, neither valid, offered nor just allocated
     always @(*) begin
         offered = {ENTRIES{1'b0}};
         for (b = 0; b < 4; b = b + 1) begin
@@ -315,7 +315,7 @@ module ioc_tracker #(
         end
     end
 
-    // write-back buffers: one line each, with addresses kept until B
+    // keep write-back lines, and their addresses until B
     reg  [3:0]           wb_busy;
     reg  [33:0]          wb_line [0:3];
     reg  [1:0]           wb_way [0:3];
@@ -727,7 +727,7 @@ module ioc_tracker #(
         end
     end
 
-    // AR issue: pick an entry, then check it against write-backs in flight
+    // pick an entry for AR, then check it against write-backs in flight
     reg                  issue_valid;
     reg  [INDEX_BITS-1:0] issue_entry;
     reg  [4:0]           issue_id;
@@ -736,6 +736,14 @@ module ioc_tracker #(
     reg  [4:0]           issue_pick_id;
     reg                  issue_blocked;
     wire                 direct_fire;
+    reg                  direct_found;
+    reg  [1:0]           direct_bank;
+    reg  [33:0]          direct_line;
+    reg  [4:0]           direct_entry;
+    reg                  direct_write;
+    reg                  direct_full_line;
+    reg  [ENTRIES-1:0]   direct_older;
+    reg                  direct_blocked;
 
     always @(*) begin
         issue_found = 1'b0;
@@ -770,14 +778,6 @@ module ioc_tracker #(
     wire                 issue_current = issue_valid & entry_valid[issue_entry] & (entry_state[issue_entry] == ST_ISSUE);
 
     // issue a new allocation at once when no picked entry waits
-    reg                  direct_found;
-    reg  [1:0]           direct_bank;
-    reg  [33:0]          direct_line;
-    reg  [4:0]           direct_entry;
-    reg                  direct_write;
-    reg                  direct_full_line;
-    reg  [ENTRIES-1:0]   direct_older;
-    reg                  direct_blocked;
 
     always @(*) begin
         direct_found = 1'b0;
@@ -1258,9 +1258,8 @@ module ioc_tracker #(
     assign cd_data = snoop_cd_sent[0] ? snoop_data[511:256] : snoop_data[255:0];
     assign cd_last = snoop_cd_sent[0];
 
-    // read data of entries for the ports
-    // register the request, then select the beat in the next cycle; each read entry belongs to
-    // one port, so it first picks the beat that its port asks for
+    // Register the request and select the beat in the next cycle. A read entry belongs to one
+    // port, so it first picks the beat that its own port asks for.
     reg  [19:0]          read_entry;
     reg  [7:0]           read_beat_index;
     reg  [127:0]         entry_beat [0:ENTRIES-1];
@@ -1300,7 +1299,7 @@ module ioc_tracker #(
     assign miss_rd_data = {read_beat[3], read_beat[2], read_beat[1], read_beat[0]};
     assign miss_rd_error = read_error;
 
-    // flush: done when the walks have ended and every write-back has its B
+    // end a flush when the walks are over and every write-back has its B
     reg  [1:0]           flush_settle;
     wire                 write_backs_idle = (wb_busy == 4'd0) & (wb_count[0] == 3'd0) & (wb_count[1] == 3'd0) & (wb_count[2] == 3'd0) & (wb_count[3] == 3'd0);
 
