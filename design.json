@@ -7,6 +7,8 @@
     "rtl/ioc_tag_ram.v",
     "rtl/ioc_plru.v",
     "rtl/ioc_bank.v",
+    "rtl/ioc_entry_buffer.v",
+    "rtl/ioc_line_register.v",
     "rtl/ioc_tracker.v",
     "rtl/ioc_ace_master.v",
     "rtl/ioc_port.v",
