@@ -71,7 +71,7 @@ module ioc_bank #(
 
     // commands from the tracker
     input              cmd_valid,
-    output reg         cmd_accept,
+    output             cmd_accept,
     input  [2:0]       cmd_type,
     input  [4:0]       cmd_entry,
     input  [5:0]       cmd_set,
@@ -196,8 +196,10 @@ module ioc_bank #(
     reg [5:0]   walk_set;
     reg [1:0]   walk_way;
 
-    // pick the operation of the select stage
+    // pick the operation of the select stage; an idle bank takes a command at once
+    reg         hold;
     wire        select_port = req_ready & req_valid;
+    wire        take_now = ~init_active & cmd_valid & ~sequence_valid & ~take_command & ~take_walk & ~hold & ~piece_open & ~req_valid;
     reg  [3:0]  s_op;
     reg  [3:0]  command_first_op;
 
@@ -217,7 +219,7 @@ module ioc_bank #(
             s_op = OP_NONE;
         end else if (sequence_valid) begin
             s_op = sequence_op;
-        end else if (take_command) begin
+        end else if (take_command | take_now) begin
             s_op = command_first_op;
         end else if (take_walk) begin
             s_op = OP_WALK;
@@ -228,10 +230,11 @@ module ioc_bank #(
         end
     end
 
-    wire        s_from_command = ~sequence_valid & take_command;
+    wire        s_from_command = ~sequence_valid & (take_command | take_now);
     wire        s_from_walk = ~sequence_valid & ~take_command & take_walk;
     wire        s_from_port = (s_op == OP_PORT);
     wire [5:0]  s_set = s_from_port ? req_addr[13:8] : (s_from_command ? cmd_set : (s_from_walk ? walk_set : t_set));
+    assign      cmd_accept = s_from_command;
     wire        s_tag_read = (s_op == OP_PORT) | (s_op == OP_SNOOP) | (s_op == OP_WALK);
 
     // plan the next select stage
@@ -258,7 +261,7 @@ module ioc_bank #(
     wire        busy_next = hold_next | next_sequence_valid;
     wire        walk_blocked = snoop_active & (snoop_set == walk_set);
     wire        wb_ok;
-    wire        take_command_next = ready & cmd_valid & ~take_command & ~busy_next & ~piece_open_next;
+    wire        take_command_next = ready & cmd_valid & ~s_from_command & ~busy_next & ~piece_open_next;
     wire        take_walk_next = ready & walk_active & ~walk_blocked & wb_ok & ~take_walk & ~take_command_next & ~busy_next & ~piece_open_next;
 
     always @(posedge clk) begin
@@ -269,7 +272,7 @@ module ioc_bank #(
             sequence_op <= OP_NONE;
             piece_open <= 1'b0;
             req_ready <= 1'b0;
-            cmd_accept <= 1'b0;
+            hold <= 1'b0;
             t_op <= OP_NONE;
         end else begin
             take_command <= take_command_next;
@@ -278,7 +281,7 @@ module ioc_bank #(
             sequence_op <= next_sequence_op;
             piece_open <= piece_open_next;
             req_ready <= ~init_active & ~hold_next & ~next_sequence_valid & ~take_command_next & ~take_walk_next;
-            cmd_accept <= take_command_next;
+            hold <= hold_next;
             t_op <= s_op;
         end
     end

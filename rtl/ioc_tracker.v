@@ -568,7 +568,11 @@ module ioc_tracker #(
     end
 
     wire                 snoop_wants_command = (snoop_state == SN_COMMAND);
-    wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~(cmd_accepted & (cmd_type == CMD_COMMIT)) & core_ready;
+    // keep the data bus to one command: a fill holds it for two cycles, a commit for three, and an
+    // idle bank can take the next command in the cycle it appears
+    reg                  cmd_gap;
+    wire                 gap_block = cmd_accepted ? (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT) : cmd_gap;
+    wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~gap_block & core_ready;
     wire                 load_snoop = cmd_load & snoop_wants_command;
     wire                 load_evict = cmd_load & ~snoop_wants_command & evict_found;
     wire                 load_fill = cmd_load & ~snoop_wants_command & ~evict_found & fill_found;
@@ -582,7 +586,9 @@ module ioc_tracker #(
             cmd_pending <= 1'b0;
             cmd_valid <= 4'd0;
             bus_count <= 2'd0;
+            cmd_gap <= 1'b0;
         end else begin
+            cmd_gap <= cmd_accepted & (cmd_type == CMD_COMMIT);
             if (load_snoop | load_evict | load_fill | load_finish) begin
                 cmd_pending <= 1'b1;
             end else if (cmd_accepted) begin
