@@ -1186,6 +1186,7 @@ module bernau_ioc #(
         .snoop_active       (snoop_active),
         .snoop_set          (snoop_set),
         .entry_wanted       (entry_wanted),
+        .lookup_coming      (b_req_valid & b_req_first),
         .alloc_valid        (alloc_valid),
         .alloc_reserve      (alloc_reserve),
         .alloc_entry        (alloc_entry),

@@ -256,8 +256,6 @@ module ioc_port #(
   reg         land_valid;
   reg  [5:0]  land_id;
   reg         land_last;
-  reg         land_release;
-  reg  [4:0]  land_entry;
   wire [271:0] queue_words;
   reg         queue_read;
   reg         queue_write;
@@ -862,8 +860,6 @@ module ioc_port #(
       land_valid <= 1'b0;
       land_id <= 6'b0;
       land_last <= 1'b0;
-      land_release <= 1'b0;
-      land_entry <= 5'b0;
     end else begin
       miss_rd_valid <= miss_issue;
       if (miss_issue) begin
@@ -877,13 +873,13 @@ module ioc_port #(
       land_valid <= miss_rd_valid;
       land_id <= miss_issue_id;
       land_last <= miss_issue_last;
-      land_release <= miss_issue_release;
-      land_entry <= miss_rd_entry;
     end
   end
 
-  assign miss_release = land_valid && land_release;
-  assign miss_release_entry = land_entry;
+  // Release the entry as its last beat is asked for. The tracker reads the beat
+  // in the next cycle, before an allocation of the freed entry can land.
+  assign miss_release = miss_rd_valid && miss_issue_release;
+  assign miss_release_entry = miss_rd_entry;
 
   // Queue miss beats that the R register cannot take yet
 

@@ -19,6 +19,7 @@ module ioc_tracker #(
 
     // allocations, evictions and posted beats from the banks
     input  [3:0]             entry_wanted,
+    input  [3:0]             lookup_coming,
     input  [3:0]             alloc_valid,
     input  [3:0]             alloc_reserve,
     input  [19:0]            alloc_entry,
@@ -261,6 +262,13 @@ module ioc_tracker #(
                 offer_given = 1'b1;
             end
         end
+        // offer ahead of a piece about to be looked up, so that a miss finds its entry at once
+        for (b = 0; b < 4; b = b + 1) begin
+            if (~offer_keep[b] & lookup_coming[b] & free_found & ~offer_given & core_ready) begin
+                offer_next[b] = 1'b1;
+                offer_given = 1'b1;
+            end
+        end
         for (b = 0; b < 4; b = b + 1) begin
             if (~offer_keep[b] & (free_count > 5'd3) & ~offer_given & core_ready) begin
                 offer_next[b] = 1'b1;
@@ -268,7 +276,7 @@ module ioc_tracker #(
             end
         end
         for (b = 0; b < 4; b = b + 1) begin
-            if (offer_keep[b] & ~offer_wanted[b] & ~free_found & ~revoke_given & (|(offer_wanted & ~offer_keep))) begin
+            if (offer_keep[b] & ~offer_wanted[b] & ~lookup_coming[b] & ~free_found & ~revoke_given & (|(offer_wanted & ~offer_keep))) begin
                 offer_next[b] = 1'b0;
                 revoke_given = 1'b1;
             end
@@ -718,7 +726,7 @@ module ioc_tracker #(
     always @(*) begin
         for (e = 0; e < ENTRIES; e = e + 1) begin
             entry_committed[e] = entry_valid[e] & entry_write[e] & done_for_entry[e] & (entry_state[e] == ST_OWNED | entry_state[e] == ST_ERROR);
-            entry_free_now[e] = entry_committed[e] | (entry_valid[e] & ~entry_write[e] & (entry_released[e] | releasing[e]) & entry_bank_done[e]);
+            entry_free_now[e] = entry_committed[e] | (entry_valid[e] & ~entry_write[e] & (entry_released[e] | releasing[e]) & (entry_bank_done[e] | done_for_entry[e]));
         end
     end
 
