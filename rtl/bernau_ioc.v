@@ -338,6 +338,7 @@ module bernau_ioc #(
     wire [3:0]       snoop_active;
     wire [5:0]       snoop_set;
     wire [3:0]       entry_wanted;
+    wire [3:0]       entry_wake;
     wire [3:0]       alloc_valid;
     wire [3:0]       alloc_reserve;
     wire [19:0]      alloc_entry;
@@ -504,6 +505,7 @@ module bernau_ioc #(
         .out_write          (out_write),
         .out_result         (out_result),
         .out_entry          (out_entry),
+        .entry_wake         (entry_wake),
         .commit_valid       (commit_valid[0]),
         .commit_error       (commit_error[0]),
         .entry_filled       (entry_filled),
@@ -580,6 +582,7 @@ module bernau_ioc #(
         .out_write          (out_write),
         .out_result         (out_result),
         .out_entry          (out_entry),
+        .entry_wake         (entry_wake),
         .commit_valid       (commit_valid[1]),
         .commit_error       (commit_error[1]),
         .entry_filled       (entry_filled),
@@ -656,6 +659,7 @@ module bernau_ioc #(
         .out_write          (out_write),
         .out_result         (out_result),
         .out_entry          (out_entry),
+        .entry_wake         (entry_wake),
         .commit_valid       (commit_valid[2]),
         .commit_error       (commit_error[2]),
         .entry_filled       (entry_filled),
@@ -732,6 +736,7 @@ module bernau_ioc #(
         .out_write          (out_write),
         .out_result         (out_result),
         .out_entry          (out_entry),
+        .entry_wake         (entry_wake),
         .commit_valid       (commit_valid[3]),
         .commit_error       (commit_error[3]),
         .entry_filled       (entry_filled),
@@ -1166,7 +1171,7 @@ module bernau_ioc #(
             assign ev_read_miss[bank] = out_valid[bank] & ~out_write[bank] & (out_result[bank * 2 +: 2] == 2'd1);
             assign ev_write_hit[bank] = out_valid[bank] & out_write[bank] & (out_result[bank * 2 +: 2] == 2'd0);
             assign ev_write_miss[bank] = out_valid[bank] & out_write[bank] & (out_result[bank * 2 +: 2] == 2'd1);
-            assign ev_refused[bank] = out_valid[bank] & (out_result[bank * 2 +: 2] == 2'd2);
+            assign ev_refused[bank] = out_valid[bank] & out_result[bank * 2 + 1];
         end
     endgenerate
 
@@ -1187,6 +1192,7 @@ module bernau_ioc #(
         .snoop_set          (snoop_set),
         .entry_wanted       (entry_wanted),
         .lookup_coming      (b_req_valid & b_req_first),
+        .entry_wake         (entry_wake),
         .alloc_valid        (alloc_valid),
         .alloc_reserve      (alloc_reserve),
         .alloc_entry        (alloc_entry),

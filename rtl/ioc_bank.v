@@ -143,6 +143,7 @@ module ioc_bank #(
     localparam [1:0] RESULT_HIT    = 2'd0;
     localparam [1:0] RESULT_ENTRY  = 2'd1;
     localparam [1:0] RESULT_REFUSE = 2'd2;
+    localparam [1:0] RESULT_WAIT   = 2'd3;
 
     integer entry_index;
 
@@ -491,6 +492,9 @@ module ioc_bank #(
     wire        miss_allowed = entry_available & ~no_victim & (~victim_dirty | wb_ok);
     reg  [1:0]  lookup_result;
     reg         lookup_owned;
+
+    // a piece refused only for want of an entry waits for the tracker's wake-up
+    wire        want_entry = ~refuse_always & ~entry_available & ((hit & t_write & earlier_writes) | (~hit & ~no_victim & (~victim_dirty | wb_ok)));
 
     always @(*) begin
         lookup_owned = 1'b0;
@@ -907,7 +911,7 @@ module ioc_bank #(
         end else begin
             out_valid <= lookup;
             alloc_valid <= lookup_allocate;
-            if (lookup & ~refuse_always & ~entry_available & ((hit & t_write & earlier_writes) | (~hit & ~no_victim & (~victim_dirty | wb_ok)))) begin
+            if (lookup & want_entry) begin
                 entry_wanted <= 1'b1;
             end else if (lookup & (lookup_result != RESULT_REFUSE)) begin
                 entry_wanted <= 1'b0;
@@ -938,7 +942,7 @@ module ioc_bank #(
     always @(posedge clk) begin
         out_port <= t_port;
         out_write <= t_write;
-        out_result <= lookup_result;
+        out_result <= want_entry ? RESULT_WAIT : lookup_result;
         out_entry <= new_entry;
         alloc_reserve <= ~offer_usable;
         alloc_entry <= new_entry;

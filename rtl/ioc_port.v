@@ -77,6 +77,7 @@ module ioc_port #(
   input      [3:0]                 out_write,
   input      [7:0]                 out_result,
   input      [19:0]                out_entry,
+  input      [3:0]                 entry_wake,
 
   // Write commits of this port
   input                            commit_valid,
@@ -114,6 +115,8 @@ module ioc_port #(
   localparam [1:0] RESULT_HIT = 2'd0;
   localparam [1:0] RESULT_ENTRY = 2'd1;
   localparam [1:0] RESULT_REFUSED = 2'd2;
+  localparam [1:0] RESULT_WAIT = 2'd3;
+  localparam [5:0] WAIT_LIMIT = 6'd63;
   localparam [1:0] KIND_SLOT = 2'd0;
   localparam [1:0] KIND_MISS = 2'd1;
   localparam [1:0] KIND_ERROR = 2'd2;
@@ -175,6 +178,8 @@ module ioc_port #(
   reg         read_sent;
   reg         read_known;
   reg         read_refused;
+  reg         read_waits;
+  reg  [5:0]  read_wait_count;
   reg  [39:4] read_piece_address;
   reg  [1:0]  read_piece_count;
   reg  [5:0]  read_piece_id;
@@ -208,6 +213,9 @@ module ioc_port #(
   reg         write_sent;
   reg         write_known;
   reg         write_refused;
+  reg         write_waits;
+  reg  [5:0]  write_wait_count;
+  reg  [3:0]  wake;
 
   reg         incoming_valid;
   reg  [2:0]  incoming_position;
@@ -296,7 +304,9 @@ module ioc_port #(
   wire        read_arrival = read_active && !read_known && read_outcome_valid;
   wire        read_done_sending = read_sent || read_sending_last;
   wire        read_outcome_known = read_known || read_outcome_valid;
-  wire        read_outcome_refused = read_known ? read_refused : (read_outcome_result == RESULT_REFUSED);
+  wire        read_outcome_refused = read_known ? read_refused : read_outcome_result[1];
+  wire        read_outcome_waits = read_known ? read_waits : (read_outcome_result == RESULT_WAIT);
+  wire        read_wake = !read_outcome_waits || (read_known && read_wait_count == 6'd0) || wake[read_piece_address[7:6]];
   wire        read_settled = read_active && read_done_sending && read_outcome_known;
 
   // Assume the last beat in the request register goes now, because a new piece
@@ -304,7 +314,7 @@ module ioc_port #(
   wire        read_sent_assumed = read_sent || (req_valid && req_last && !req_write);
   wire        read_settled_assumed = read_active && read_sent_assumed && read_outcome_known;
   wire        read_can_start = !read_active || (read_settled_assumed && !read_outcome_refused);
-  wire        read_must_replay = read_settled_assumed && read_outcome_refused;
+  wire        read_must_replay = read_settled_assumed && read_outcome_refused && read_wake;
   wire [3:0]  read_burst_beats = {2'b0, read_burst_count} + 4'd1;
   wire        read_burst_room = slot_free >= read_burst_beats || (slot_will_drain && slot_free + 4'd1 >= read_burst_beats);
 
@@ -335,12 +345,14 @@ module ioc_port #(
   wire        write_arrival = write_active && !write_known && write_outcome_valid;
   wire        write_done_sending = write_sent || write_sending_last;
   wire        write_outcome_known = write_known || write_outcome_valid;
-  wire        write_outcome_refused = write_known ? write_refused : (write_outcome_result == RESULT_REFUSED);
+  wire        write_outcome_refused = write_known ? write_refused : write_outcome_result[1];
+  wire        write_outcome_waits = write_known ? write_waits : (write_outcome_result == RESULT_WAIT);
+  wire        write_wake = !write_outcome_waits || (write_known && write_wait_count == 6'd0) || wake[piece_address[active_buffer][7:6]];
   wire        write_settled = write_active && write_done_sending && write_outcome_known;
   wire        write_sent_assumed = write_sent || (req_valid && req_last && req_write);
   wire        write_settled_assumed = write_active && write_sent_assumed && write_outcome_known;
   wire        write_can_start = !write_active || (write_settled_assumed && !write_outcome_refused);
-  wire        write_must_replay = write_settled_assumed && write_outcome_refused;
+  wire        write_must_replay = write_settled_assumed && write_outcome_refused && write_wake;
   wire        write_settle_keep = write_settled && !write_outcome_refused;
   wire        active_buffer = !present_buffer;
   wire        piece_completing = fill_completes && fill_buffer == present_buffer && fill_beat != 2'b00 && fill_supported;
@@ -364,7 +376,7 @@ module ioc_port #(
 
   // Response order queue entries
 
-  wire        order_push = (read_arrival && read_outcome_result != RESULT_REFUSED) || read_error_take;
+  wire        order_push = (read_arrival && !read_outcome_result[1]) || read_error_take;
   wire [ORDER_BITS-1:0] second_index = (order_head == ORDER_LAST) ? {ORDER_BITS{1'b0}} : order_head + 1'b1;
   wire [17:0] second_word = select_order(order_words, second_index);
   wire [1:0]  head_kind = head_word[17:16];
@@ -507,6 +519,7 @@ module ioc_port #(
       read_sent <= 1'b0;
       read_known <= 1'b0;
       read_refused <= 1'b0;
+      read_waits <= 1'b0;
     end else if (read_new_load || read_replay_load) begin
       read_active <= 1'b1;
       read_sent <= 1'b0;
@@ -520,7 +533,31 @@ module ioc_port #(
       end
       if (read_arrival) begin
         read_known <= 1'b1;
-        read_refused <= read_outcome_result == RESULT_REFUSED;
+        read_refused <= read_outcome_result[1];
+        read_waits <= read_outcome_result == RESULT_WAIT;
+      end
+    end
+  end
+
+  // Hold a piece refused for want of an entry until the tracker expects one for
+  // its bank, so that it leaves the bank to fills and commits meanwhile. The
+  // count bounds the wait in case the wake-up goes to another bank.
+  always @(posedge clk) begin
+    if (rst) begin
+      wake <= 4'b0;
+      read_wait_count <= 6'b0;
+      write_wait_count <= 6'b0;
+    end else begin
+      wake <= entry_wake;
+      if (read_arrival) begin
+        read_wait_count <= WAIT_LIMIT;
+      end else if (read_wait_count != 6'd0) begin
+        read_wait_count <= read_wait_count - 6'd1;
+      end
+      if (write_arrival) begin
+        write_wait_count <= WAIT_LIMIT;
+      end else if (write_wait_count != 6'd0) begin
+        write_wait_count <= write_wait_count - 6'd1;
       end
     end
   end
@@ -660,6 +697,7 @@ module ioc_port #(
       write_sent <= 1'b0;
       write_known <= 1'b0;
       write_refused <= 1'b0;
+      write_waits <= 1'b0;
     end else if (write_new_load || write_replay_load) begin
       write_active <= 1'b1;
       write_sent <= 1'b0;
@@ -673,7 +711,8 @@ module ioc_port #(
       end
       if (write_arrival) begin
         write_known <= 1'b1;
-        write_refused <= write_outcome_result == RESULT_REFUSED;
+        write_refused <= write_outcome_result[1];
+        write_waits <= write_outcome_result == RESULT_WAIT;
       end
     end
   end

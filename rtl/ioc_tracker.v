@@ -20,6 +20,7 @@ module ioc_tracker #(
     // allocations, evictions and posted beats from the banks
     input  [3:0]             entry_wanted,
     input  [3:0]             lookup_coming,
+    output reg [3:0]         entry_wake,
     input  [3:0]             alloc_valid,
     input  [3:0]             alloc_reserve,
     input  [19:0]            alloc_entry,
@@ -289,6 +290,25 @@ module ioc_tracker #(
             offer_valid <= 4'd0;
         end else begin
             offer_valid <= offer_next;
+        end
+    end
+
+    // Wake the pieces that wait for an entry a few cycles before one frees: a
+    // read entry frees once its beats are read, and a port's oldest write once
+    // it commits. The lookup then arrives as the entry is offered.
+    reg  [ENTRIES-1:0]   frees_soon;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            frees_soon[e] = entry_valid[e] & (entry_write[e] ? (holds_ownership[e] & (entry_older[e] == {ENTRIES{1'b0}})) : entry_filled_flag[e]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_wake <= 4'd0;
+        end else begin
+            entry_wake <= offer_next | reserve_offer | {4{free_found | (|frees_soon)}};
         end
     end
 
