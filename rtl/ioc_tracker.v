@@ -602,8 +602,8 @@ module ioc_tracker #(
     wire                 gap_block = cmd_accepted ? (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT) : cmd_gap;
     wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~gap_block & core_ready;
     wire                 load_snoop = cmd_load & snoop_wants_command;
-    wire                 load_evict = cmd_load & ~snoop_wants_command & evict_found;
-    wire                 load_fill = cmd_load & ~snoop_wants_command & ~evict_found & fill_found;
+    wire                 load_fill = cmd_load & ~snoop_wants_command & fill_found;
+    wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & evict_found;
     wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & finish_found;
     wire [33:0]          fill_line = entry_line[fill_index];
     wire [33:0]          finish_line = entry_line[finish_index];
