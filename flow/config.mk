@@ -56,6 +56,10 @@ export POST_RESIZE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export BERNAU_SCAN_CHAINS = 16
 
+# Skip the stock metrics reports, which take minutes a stage at this size; scripts/placed_report.tcl
+# gives the placed figures
+export SKIP_REPORT_METRICS = 1
+
 # Routing layers: signals M1 to M7, grid on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

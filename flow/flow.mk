@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_TIME = /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-clean-from flow-check \
+.PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
@@ -55,6 +55,10 @@ flow-gp: flow-floorplan
 
 flow-place: flow-floorplan
 	$(FLOW_TIME) $(ORFS) place
+
+# Setup and hold repair on the placed design, the stock step after detailed placement
+flow-place-repair: flow-place
+	$(FLOW_TIME) $(ORFS) place_repair_timing
 
 # Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan (or synth,
 # constraints, place, resize)

@@ -52,6 +52,9 @@ while {1} {
   incr rows
 }
 set core_height [expr {$rows * $row_height}]
+
+# Widen the core if the raised height made it deeper than half its width
+set core_width [expr {max($core_width, ceil(2 * $core_height / $site_width) * $site_width)}]
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]
