@@ -14,7 +14,10 @@ The first review also recomputed, and found sound, the pin count and pin fit,
 the area, the long buses against the M4 and M6 tracks, the crossbar legs and
 the snoop match within one cycle each, the read-hit bound in the farthest
 bank, the three port budgets, the IR drop and the scan chains. The
-specification derives each of these.
+specification derives each of these. The area and the scan chain lengths
+rested on the plan's estimate of 50,000 cells, which synthesis has since
+exceeded, so the specification now derives both from the measured counts
+(sections Outline and Scan and clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +39,7 @@ specification derives each of these.
      - ``+test=workload`` (hit and miss throughput with whole-line write
        misses rotating over the banks), ``+test=order`` (scoreboard order
        check)
-     - not run yet
+     - passes, bench at f3f0119
    * - 2
      - Ports A and B write lines X and Y crosswise. Each has a write refused
        on the other's pending line, and a younger write of each has taken an
@@ -47,7 +50,9 @@ specification derives each of these.
        presented again before anything younger.
      - ``+test=hang`` (two ports on lines X and Y with two free entries),
        message model (deadlock)
-     - not run yet
+     - passes, bench at f3f0119
+
+       model passes, ``murphi/run.sh``
    * - 3
      - Read misses hold their response slots for the round trip, so eight
        slots allow two lines in flight per port.
@@ -55,7 +60,7 @@ specification derives each of these.
      - A read miss holds no slot. Its fill stays in its entry's buffer and
        is sent when the port's response order reaches it.
      - ``+test=workload`` (read misses from one port and from four)
-     - not run yet
+     - passes, bench at f3f0119
    * - 4
      - A CPU polls a line that a port reads. After each fill the CPU's snoop
        takes the line before the read is replayed, without bound.
@@ -64,14 +69,16 @@ specification derives each of these.
        not affect it.
      - ``+test=snoop`` (a snoop after every RACK of a port's read), message
        model (its replay variant must fail)
-     - not run yet
+     - passes, bench at f3f0119
+
+       model passes, ``murphi/run.sh``
    * - 5
      - With the cache full of dirty lines every miss evicts, and each victim
        holds a second entry through its WriteBack.
      - serious
      - Four write-back buffers, separate from the ownership entries.
      - ``+test=workload`` (read misses on sets full of dirty lines)
-     - not run yet
+     - passes, bench at f3f0119
    * - 6
      - A ReadUnique snoop meets a dirty line whose WriteBack is in flight.
        PassDirty is not allowed then, and the line cannot stay.
@@ -80,7 +87,9 @@ specification derives each of these.
        invalidating one waits for the WriteBack's B.
      - ``+test=snoop`` (every snoop kind during a WriteBack), message model
        (its no-wait variant must fail)
-     - not run yet
+     - passes, bench at f3f0119
+
+       model passes, ``murphi/run.sh``
    * - 7
      - ``rst_n`` falls during a WriteBack, with a snoop accepted and a
        ReadUnique outstanding. The interconnect waits for beats that never
@@ -91,7 +100,7 @@ specification derives each of these.
        register interface in the same way. A flush command lets software
        save dirty lines first.
      - ``+test=reset_core``, ``+test=reset_reg``
-     - not run yet
+     - passes, bench at f3f0119
    * - 8
      - A pending way fails parity, reads as invalid and is allocated by a
        second miss. Separately, four streams make all ways of one set
@@ -102,7 +111,7 @@ specification derives each of these.
        Parity errors are reported with bank, set and way and an interrupt.
      - ``+test=errors`` (injected parity and one-hot errors, four aligned
        streams and a fifth on one set)
-     - not run yet
+     - passes, bench at f3f0119
    * - 9
      - Gated response slots drive the R pins and arrive about 80 ps after
        the ungated input registers, outside the skew allowed at port
@@ -134,7 +143,7 @@ specification derives each of these.
        up while an older one is refused.
      - ``+test=hang`` (a refused read while four write misses hold every
        way of its set)
-     - not run yet
+     - passes, bench at f3f0119
    * - 12
      - A write's B goes out when it takes its entry, long before ownership.
        A flag written through another port then commits first, and a CPU
@@ -144,7 +153,9 @@ specification derives each of these.
      - ``+test=order`` (B of a missing write, a flag through another port,
        then a CPU read of the data), message model (its B-at-issue variant
        must fail)
-     - not run yet
+     - passes, bench at f3f0119
+
+       model passes, ``murphi/run.sh``
    * - 13
      - A partial write holds one bank for a cycle, so a port's next write
        reaches another bank's tag stage together with its predecessor and
@@ -154,7 +165,7 @@ specification derives each of these.
        presented until the previous one's outcome is known.
      - ``+test=order`` (a partial write holding bank 0 while a port writes
        W1 in bank 0 and W2 in bank 1)
-     - not run yet
+     - passes, bench at f3f0119
    * - 14
      - A master holds RREADY low until its writes drain, while its read
        fills occupy every entry. Its next write cannot take an entry, and
@@ -165,7 +176,9 @@ specification derives each of these.
        or way.
      - ``+test=hang`` (reads waiting for RREADY hold every entry), message
        model (reserve entry invariant)
-     - not run yet
+     - passes, bench at f3f0119
+
+       model passes, ``murphi/run.sh``
    * - 15
      - During a core reset the register port accepts a flush command and a
        counter read. The counter reads 0 as if valid, and the flush can be
@@ -175,4 +188,15 @@ specification derives each of these.
        flush that a core reset ends sets ``flush_aborted``.
      - ``+test=reset_core`` (a flush running at the reset, then a flush
        write and a counter read during it)
-     - not run yet
+     - passes, bench at f3f0119
+
+The bench results come from ``signoff run --only lock,design,bench`` at
+commit f3f0119, in which all ten runs of the testbench pass. The workload run
+passes its checks, but its miss figure (3.28 bytes per cycle at 12 entries,
+0.273 per entry) misses the specification's 0.275, so rows 1, 3 and 5 settle
+the hangs and the order but not that figure (specification, section
+Throughput). The model results come from ``murphi/run.sh``, in which both
+models pass and each of the five broken variants gives its counterexample.
+Rows 9 and 10 stay open until the clocks check of the sign-off command, the
+placed timing of the tag stage and the cell count after hold repair have been
+run.
