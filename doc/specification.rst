@@ -12,9 +12,10 @@ block answers the interconnect's snoops for the lines it holds.
 
 The block is one flat level, ``bernau_ioc``, in ASAP7. Its 24 SRAM macros are
 placed at that level. The core clock runs at 850 MHz and the register clock at
-425 MHz. Everything seen at the pins and in the registers is given in the
-interface specification. This document describes how the block works and how
-it is laid out.
+425 MHz. This document describes how the block works and how it is laid out.
+You will find everything seen at the pins and in the registers in the
+interface specification, and the clocks, resets, port budgets and hand-off
+views in the integration notes.
 
 The block's ordering scheme follows the DMA cache described in *Using a DMA
 cache and directory in NUMA systems to improve I/O subsystem performance*
@@ -82,8 +83,10 @@ wrappers: ``ioc_data_ram`` (``fakeram_256x128``), ``ioc_tag_ram``
 and ``ioc_reset_sync``. Each wrapper holds its macro as ``u_ram``, so the
 macros are ``u_bankB/u_dataQ/u_ram`` and ``u_bankB/u_tagT/u_ram``.
 
-The tracker size is the parameter ``TRACKER_ENTRIES`` (default 16, legal 12
-to 24). One further reserve entry is always present (see `Refusals and
+The tracker size is the parameter ``TRACKER_ENTRIES`` (default 12, legal 12
+to 24). The default is the accepted size nearest the planned cell count,
+because every accepted size gives more cells than the plan (see `Cells and
+Vt`_). One further reserve entry is always present (see `Refusals and
 replays`_), so the tracker has ``TRACKER_ENTRIES`` + 1 entries.
 
 Line pieces
@@ -96,8 +99,8 @@ one bank. Pieces are the unit of arbitration, lookup, refusal and commit.
 A port keeps at most one read piece and one write piece in lookup. It presents
 the next piece of a channel only after the bank has reported the outcome of
 the previous one. The outcome is one of hit (a read hit, or a write that
-committed at lookup), entry (the piece is held by an ownership entry) or
-refused. Pieces of one channel may go to different banks with different
+committed at lookup), entry (the piece is held by an ownership entry),
+refused, or refused for want of an entry. Pieces of one channel may go to different banks with different
 delays, and a piece must never take an entry or commit ahead of an older piece
 that is refused. Waiting for the outcome guarantees this, because no younger
 piece of the channel is in any pipeline when an older one is refused.
@@ -106,10 +109,10 @@ The bank registers the outcome two cycles after the grant of the piece's first
 beat, and the port presents the next piece of the channel in the cycle after
 that. The first beats of two pieces of one channel are therefore granted at
 least four cycles apart. Whole-line pieces still follow each other back to
-back, and a channel of one-beat pieces moves one beat in four cycles. A port
-has one request register for both channels, so it sends at most one beat per
-cycle into the crossbar and alternates between reads and writes when both have
-a piece ready.
+back, and a channel of one-beat pieces moves one beat in four cycles. A port's
+reads and writes share one request stream, so it sends at most one beat per
+cycle into the crossbar and alternates between reads and writes at piece
+boundaries when both have a piece ready.
 
 Hit pipeline
 ------------
@@ -150,7 +153,8 @@ edge 0, and the figures assume RREADY high and no contention.
      - pins
 
 The latency is therefore 6 cycles in every bank, against the specification's
-bound of 7. The spare cycle is kept for a register on the longest request or
+bound of 7. The latency run of the testbench measures it in every bank, and
+the floorplan note gives the result. The spare cycle is kept for a register on the longest request or
 response leg in case placed timing asks for one. It would then be added for
 every bank alike, so that the latency stays the same in all four.
 
@@ -184,6 +188,9 @@ as a piece.
      - 2
      - writes the ownership data, half a line per cycle, and for a read entry
        the final tag state
+   * - commit of a merged line
+     - 2
+     - writes the line merged in the entry's buffer and marks it unique dirty
    * - commit
      - 3
      - reads the line, merges the posted bytes by their mask, writes it back
@@ -200,13 +207,16 @@ as a piece.
      - clears a way
    * - flush step
      - 1
-     - visits one way of the flush walk
+     - visits one way of the flush walk, at most every other cycle
 
 An operation enters the bank only between pieces, and a multi-cycle
 operation is never interleaved with anything else. A read piece, a fill and a
-commit each see or change the line at one instant. Commands take the bank
-ahead of new pieces, so fills, commits and snoops can add to the latency of a
-hit in the same bank.
+commit each see or change the line at one instant. An idle bank takes a
+tracker command in the cycle it appears, and a busy one at the next boundary
+between pieces. Commands take the bank ahead of new pieces, so fills, commits
+and snoops can add to the latency of a hit in the same bank. After a fill the
+tracker skips one command load, and after a commit two, so that only one
+command uses the data bus at a time.
 
 Normal operation
 ================
@@ -229,8 +239,8 @@ A read piece that misses takes an ownership entry and issues ReadUnique. The
 ownership data is kept in the entry's buffer, and the read's beats are sent
 from that buffer when the port's response order reaches them. A read miss
 therefore holds no response slot, and a snoop that takes the line after the
-fill cannot starve the read. The entry is freed when the last beat of its
-piece has been sent.
+fill cannot starve the read. The entry is freed once its fill has been
+written and the port has asked for the last beat of its piece.
 
 Writes
 ------
@@ -238,8 +248,10 @@ Writes
 A write piece that hits a held line commits at lookup if every earlier write
 of its port has committed. Its bytes are then written into the line, which
 becomes unique dirty. If an earlier write of the port has not committed yet,
-the piece takes an ordinary entry instead (never the reserve entry), keeps its
-beats and byte-valid mask there, and commits in turn.
+the piece instead takes an ordinary entry (never the reserve entry), which
+holds ownership from the start. The line is marked pending, its dirty state
+is kept for snoop answers, and the piece's beats and byte-valid mask stay in
+the entry until it commits in turn.
 
 A write piece that misses allocates a way, marks it pending, takes an entry
 and keeps its beats and mask there. It issues ReadUnique, unless it is a whole
@@ -254,25 +266,30 @@ Fills and commits
 -----------------
 
 Ownership data returns on the ACE R channel as two 256-bit beats. A read
-entry keeps it in its own buffer. A write entry passes it through one staging
-line, so the ownership data of a second write waits on the R channel until
-the first has been written into its bank. The tracker writes the data into
-the allocated way over the 256-bit bus from the tracker to the banks, half a
-line per cycle. PassDirty on the response makes the filled line unique dirty,
-and otherwise it is unique clean. A fill whose way still holds a dirty victim
-waits until the victim's line has been read out.
+entry keeps it in its own buffer, and the tracker writes it into the
+allocated way over the 256-bit bus from the tracker to the banks, half a line
+per cycle. A write entry takes one of two paths. If every earlier write of
+its port holds ownership when the data arrives, the data is merged under the
+posted bytes in the entry's own buffer, and the commit later writes the whole
+line in one two-cycle write. Otherwise the data passes through a single
+staging line and is filled into the way, and the ACE R channel is held while
+the staging line is busy. PassDirty on the response makes the filled line
+unique dirty, and otherwise it is unique clean. A fill whose way still holds
+a dirty victim waits until the victim's line has been read out.
 
-The tracker sends one operation at a time to the banks, in this order of
-priority: a snoop's lookup or line read, a victim's line read, a fill, and a
+The tracker sends one command at a time to the banks, in this order of
+priority: a snoop's lookup or line read, a fill, a victim's line read, and a
 commit. The bus therefore carries one line per two cycles when only fills are
 waiting.
 
-A write entry commits when it holds ownership and every earlier write of its
-port has committed. At commit the posted bytes are merged onto the line by the
-byte-valid mask, the line becomes unique dirty, the entry is freed and the
-port is told. A read entry commits when its fill has been written. From then on
-it no longer blocks its line or way, although it stays allocated until its
-beats have been sent.
+Commits follow an age vector kept for every entry, which holds each port's
+writes in arrival order. A write entry commits when it holds ownership, all
+its beats have been posted, and every earlier write of its port has
+committed. At commit the posted bytes are merged onto the line by the
+byte-valid mask (or the merged line is written), the line becomes unique
+dirty, the entry is freed and the port is told. A read entry commits when its
+fill has been written. From then on it no longer blocks its line or way,
+although it stays allocated until it is freed (see `Reads`_).
 
 The port sends the B of a burst only when every piece of the burst has
 committed, that is, when its bytes are in a line that the block holds unique,
@@ -291,13 +308,14 @@ Write-backs
 When a miss allocates a way that holds a dirty line, the victim's address is
 recorded at the lookup and its line is read into the write-back buffer of the
 bank before the fill can overwrite it. The line then goes out as a WriteBack.
-A victim takes no ownership entry. Each bank has one write-back buffer, which
+A victim takes no ownership entry. Each bank has its own write-back buffer
+(buffer b belongs to bank b, and its WriteBacks carry ``awid`` 28 + b), which
 holds the line's data until its W beats have gone out and its address until
 the WriteBack's B, for up to four lines, so that snoops to the line can still
 be answered. A miss whose victim is dirty is refused while the bank's buffer
-still holds data or four addresses. An ownership request for a line whose
-WriteBack has not had its B waits for that B, because ACE does not allow both
-at once.
+still holds data or four addresses. A ReadUnique or MakeUnique for a line
+whose WriteBack has not had its B waits for that B, because ACE does not
+allow both at once.
 
 The victim is chosen among the ways that are not in flight, using the tree
 pseudo-LRU of the set (see `Memory organisation`_). A way in flight is never
@@ -306,29 +324,36 @@ chosen, whatever its tag word says.
 Snoops
 ------
 
-Snoops are taken one at a time and answered in order. Every snoop except DVM
-invalidates the line. The block keeps no shared state, so a line that another
-master reads cannot remain here, and the line is given up even on a
-non-invalidating snoop. A snoop waits only for the block's own commits and for
-its own WriteBacks, which the interconnect completes without a snoop response
-from this block. No wait can therefore close a loop. The answer in each state
-of the line is given in the interface specification.
+Snoops are taken one at a time and answered in order. The block takes the
+next snoop only when the CR and CD transfers of the previous one have left the
+pins. Every snoop except DVM invalidates the line. The block keeps no shared
+state, so a line that another master reads cannot remain here, and the line is
+given up even on a non-invalidating snoop. A snoop waits only for the block's
+own commits and for its own WriteBacks, which the interconnect completes
+without a snoop response from this block. No wait can therefore close a loop.
+The answer in each state of the line is given in the interface specification.
 
-Three cases need care. A write entry that holds ownership but has not
-committed answers with the line as it stands in the bank (without its posted
-bytes), gives the line up and asks for ownership again. The exception is an
-entry whose earlier writes of its port all hold ownership. It will commit
-within a few cycles, so the snoop waits for the commit and then sees the
-committed line. A read entry that has its data waits until its fill is
-written, after which the snoop finds an ordinary held line, while the read
-itself is served from the entry's buffer. A line whose WriteBack has not had
-its B is answered without PassDirty, as ACE requires while a WriteBack is
-outstanding. A non-invalidating snoop gets the data while the write-back
-buffer still holds it, and any other snoop waits for the WriteBack's B.
+Several cases need care. A write entry that holds ownership but has not
+committed, and is not next to commit, gives the line up and asks for
+ownership again. With clean ownership it answers without data. With dirty
+ownership (PassDirty, or a write hit on a dirty line) it answers with the
+line as it stands in the bank, without its posted bytes. An entry whose
+earlier writes of its port all hold ownership is next to commit, so the snoop
+waits for the commit and then sees the committed line. A read entry that has
+its data waits until its fill is written, after which the snoop finds an
+ordinary held line, while the read itself is served from the entry's buffer.
+MakeInvalid on a dirty held line or on an entry that holds ownership is
+answered without reading data, and the dirty data is dropped.
 
-While a snoop is held, lookups and flush steps in the same set of its bank
-are refused or wait, so that the snoop's answer and the line's state cannot
-diverge.
+A line whose WriteBack has not had its B is answered without PassDirty, as
+ACE requires while a WriteBack is outstanding. A non-invalidating snoop gets
+the data while the write-back buffer still holds it. Any other snoop, and any
+snoop after the data has left, waits for the WriteBack's B and is then
+answered as a line not held.
+
+While a snoop is active, the first beat of any piece to the snooped set of
+that bank is refused, and the flush walk pauses on that set, so that the
+snoop's answer and the line's state cannot diverge.
 
 Ordering
 --------
@@ -350,15 +375,44 @@ Hits sustain one 16-byte beat per port per cycle, for reads or for writes,
 when the four ports use four different banks with whole-line pieces. Fills run
 at one line per two cycles, the rate of the 256-bit ACE R channel. Misses are
 limited by the ownership entries. An entry is held for the interconnect's
-round trip of about 220 cycles, so 16 entries carry about
-16 x 64 B / 220 = 4.6 bytes per cycle, from one port or from four. Dirty
-evictions do not lower this, because write-backs use their own buffers.
+round trip of 220 cycles plus about 12 cycles in the block (the AR register,
+the second R beat, the fill, the reading of the beats and the next lookup), so
+12 entries carry about 12 x 64 B / 232 = 3.3 bytes per cycle and 16 entries
+about 4.4, from one port or from four. Dirty evictions do not lower this,
+because write-backs use their own buffers.
+
+The workload run of the testbench measures these figures. Its miss figure is
+the lowest of its miss phases (read misses from one port and from four,
+whole-line and partial write misses, and read misses that evict dirty lines).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - specification
+     - measured (``+test=workload``, commit f3f0119)
+   * - hit bytes per port and cycle
+     - 16
+     - 16.0
+   * - cycles per fill
+     - 2 at most
+     - 2.0
+   * - miss bytes per cycle per entry
+     - 0.275 at least
+     - 0.273 (3.28 bytes per cycle at 12 entries)
+
+The miss figure is a listed miss against the specification's 0.275. Two
+losses account for the remaining cycles. The fill is accepted by its bank 4.3
+cycles after the last R beat on average instead of 2, because the bank is busy
+with other ports' pieces, or the tracker's single command slot is held by a
+command for another busy bank. A woken piece also sometimes reaches its lookup
+a cycle before its entry is freed, and is refused once more.
 
 For a workload whose read pieces hit with probability P, the mean read latency
 is 6P + t(1 - P) cycles, where t is the miss latency, as in formula (1) of
 *Cache-memory of microinstructions in compositional microprogram control
-units* (Barkalov, Kovalyov and Babakov). The workload run of the testbench
-measures the hit, fill and miss figures (not run yet).
+units* (Barkalov, Kovalyov and Babakov).
 
 Refusals and replays
 ====================
@@ -369,29 +423,42 @@ piece. A piece is refused in these cases:
 
 * it meets a pending line, which is a line that an entry is filling or
   writing,
-* it misses and no entry is offered to its bank,
-* it misses in a set whose four ways are all in flight,
-* it misses, its victim is dirty and the bank's write-back buffer is not
-  free,
+* it misses and its bank holds no offered entry, or used its offer in the
+  previous cycle (refused for want of an entry),
+* it misses in a set whose four ways are all in flight or pending,
+* it misses, its victim is dirty and the bank's write-back buffer is busy,
 * it is a write hit behind an uncommitted write of its port, and no entry is
   free,
-* a snoop is being answered in the same set of the bank,
-* a way of its set that an entry holds fails parity (until the entry rewrites
-  that way).
+* its first beat arrives while a snoop is active in the same set of the
+  bank,
+* a way of its set that is in flight fails parity.
+
+A piece refused only for want of an entry is presented again when the tracker
+wakes its bank, or after 63 cycles. The tracker wakes every bank when an
+entry is free, when a read entry has its ownership data, or when a port's
+oldest write holds ownership, and it wakes one bank when it offers that bank
+an entry or the reserve entry.
+
+The tracker offers each free ordinary entry to one bank ahead of the lookup
+that takes it, and each bank holds at most one offered entry. A bank that
+refused a miss for want of an entry wants one until a lookup there succeeds.
+A bank that wants an entry is served first, then a bank whose crossbar output
+holds the first beat of a piece, so that a miss can find the entry at its
+lookup. While fewer than four entries are free, only banks that want one get
+offers, and an idle offer in another bank is taken back for them. A bank can
+use its offer at most every other cycle, so a second miss in the next cycle
+is refused and presented again.
 
 A read piece can take only one of the ``TRACKER_ENTRIES`` ordinary entries.
-The reserve entry can be taken only by the oldest uncommitted write of a port.
-Without it, reads that wait for RREADY could hold every entry while the master
-holds RREADY low until its writes drain, and the write that would drain them
-could not take an entry. A read entry whose fill has been written does not
-block its line or way, so such reads never make a set fully pending either.
-The tracker offers each free ordinary entry to one bank ahead of the lookup
-that takes it. A bank that refuses a miss for want of an entry is offered the
-next free one first, and an unused offer is taken back from another bank for
-it, so a miss can be refused while an entry waits unused at another bank, but
-only until the offer moves. The reserve entry is offered to the banks in
-turn, for 31 cycles each, so a write that needs it can be refused a few times
-before the offer reaches its bank.
+The reserve entry can be taken only by a write whose port holds no write
+entry, which is the port's oldest uncommitted write. Without it, reads that
+wait for RREADY could hold every entry while the master holds RREADY low until
+its writes drain, and the write that would drain them could not take an
+entry. A read entry whose fill has been written does not block its line or
+way, so such reads never make a set fully pending either. The reserve entry
+is offered to the banks in turn, for 31 cycles each with one idle cycle
+between turns, so a write that needs it can be refused a few times before the
+offer reaches its bank.
 
 A miss to a set whose four ways are all in flight waits until one of them
 commits. The oldest uncommitted write of each port waits only on the
@@ -430,29 +497,30 @@ The block detects four kinds of error and reports each with an error bit, a
 saturating count and, for the first error after the error bits were cleared,
 its bank, set and way.
 
-* Tag parity. Each way's tag and state carry even parity. A way whose parity
-  fails reads as invalid. A dirty line in it is lost, which is the reported
-  uncorrectable error. The error is reported again by every lookup, snoop or
-  flush step that reads the set, until the way is written again by an
-  allocation or a flush.
+* Tag parity. Each way's tag and state carry even parity. A parity error on a
+  way that is in flight refuses the lookup (see `Refusals and replays`_). Any
+  other failing way reads as invalid, and a dirty line in it is lost, which
+  is the reported uncorrectable error. Every lookup that sees a failing way
+  reports it again, the lowest failing way first, until the way is written
+  again by an allocation. The flush walk writes it invalid.
 * Hit vector not one-hot. A hit vector with more than one bit uses its lowest
   way.
-* Victim not one-hot. A victim that is not one-hot is replaced by the lowest
-  way that is not in flight.
+* Victim not one-hot. The check is made on the final victim vector (see
+  `Pseudo-LRU and in-flight ways`_). When it fails, the lowest way that is
+  neither in flight nor pending is used.
 * Interconnect error. An error response to ReadUnique or MakeUnique means the
-  line is not taken. The entry invalidates its way, and the access that it
-  served is answered with SLVERR (its read beats, or the B of its write, whose
-  bytes are dropped). An error response to a WriteBack is logged the same
-  way, and the line's data is lost.
+  line is not taken. A read gets SLVERR on its beats. A write commits in its
+  turn with SLVERR, and its bytes are dropped. The pending way is
+  invalidated. An error response to a WriteBack counts as an interconnect
+  error, and the line's data is lost.
 
-Each kind can be enabled to raise ``csr_irq``. Parity and the two one-hot
-errors can be injected through the registers, one bank at a time, to test the
-reporting path. The hit check compares the four hit lines against the codes
-with at most one bit set, as the combinational check of Puidenko and
-Kharchenko (Table 1) does for four ways, with the all-zero code being a miss.
-The victim is held as a two-bit way number, which cannot select two ways, so
-its check reports only injected errors. An injected hit error is logged with
-the real hit way and does not change the access.
+R beats whose ID no entry is waiting for are taken and dropped. Each kind of
+error can be enabled to raise ``csr_irq``. Parity and the two one-hot errors
+can be injected through the registers, one bank at a time, to test the
+reporting path (interface specification, section Error injection). The hit
+check compares the four hit lines against the codes with at most one bit set,
+as the combinational check of Puidenko and Kharchenko (Table 1) does for four
+ways, with the all-zero code being a miss.
 
 Resets
 ======
@@ -520,44 +588,26 @@ the register domain samples it on one of its edges whatever the phase.
 Port budgets
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - interface
-     - clock
-     - input and output delay
-     - left inside the block
-   * - NoC ports (``noc*``)
-     - ``clk``
-     - 530 ps
-     - 611 ps
-   * - ACE port (``ace_*``)
-     - ``clk``
-     - 470 ps
-     - 671 ps
-   * - register port (``csr_*``)
-     - ``clk_reg``
-     - 1,180 ps
-     - 1,137 ps
-
-The time left inside the block is the period less the external delay and the
-35 ps setup uncertainty. Every pin is captured or driven by a register placed
-over it, so each of these paths is one register and a short wire, well inside
-the time left. Registers that capture or drive pins are never gated, because
-sign-off holds port registers to their mean clock arrival, and a gated
-register arrives later than that.
+The integration notes give the input and output delay of each interface, as
+the constraints set it, and the time that it leaves inside the block. Every
+pin is meant to be captured or driven by a register placed over it, so that
+each of these paths is one register and a short wire. Registers that capture
+or drive pins are never gated, because sign-off holds port registers to their
+mean clock arrival, and a gated register arrives later than that. Placed
+timing with repair has not been run on the current RTL, so these paths are
+not yet shown to close.
 
 Scan and clock gating
 =====================
 
 Every flop is a scan flop (ASAP7 ``SDFH``, which has only QN and no
 asynchronous reset). There are 16 chains, each in one clock domain, stitched
-by the flow after placement. Fifteen chains carry the core domain, with equal
-lengths, and one carries the register domain. At about 1,430 flops per core
-chain (an estimate from the cell count), one pattern shifts in 1,430 cycles of
-10 ns, or 14.3 us. The RTL has the scan ports, with ``scan_out`` tied low and
-``scan_in`` unread until the flow stitches the chains.
+by the flow after global placement. Fifteen chains carry the core domain,
+with equal lengths, and one carries the register domain. Run r2 has 34,122
+flops, so a core chain holds about 2,250 of them, and one pattern shifts in
+about 2,250 cycles of 10 ns, or 22.5 us. The RTL has the scan ports, with
+``scan_out`` tied low and ``scan_in`` unread until the flow stitches the
+chains.
 
 Clock gates are the kit's ICG cells behind ``ioc_clock_gate``, with the test
 enable on ``scan_en``, so that every gated flop shifts in ``shift`` mode. They
@@ -570,10 +620,12 @@ Floorplan
 =========
 
 The block is a wide, shallow rectangle whose south edge carries the NoC and ACE
-pins in the order of the neighbouring channel. All figures in this section are
-estimates until the placed and routed runs give them. Figures that use the
-macros' timing or power rest on the kit's typical-only SRAM views and remain
-estimates after those runs.
+pins in the order of the neighbouring channel. The outline comes from the
+synthesis of run r2, and the floorplan note gives it with the placed macro
+positions. Timing and IR-drop figures in this section are estimates until the
+placed and routed runs give them. Figures that use the macros' timing or
+power rest on the kit's typical-only SRAM views and remain estimates after
+those runs.
 
 Macros
 ------
@@ -616,41 +668,46 @@ Outline
 
 The core is as wide as the macro row, 398.4 um, unless the area would then
 make it deeper than half its width, in which case it is made wider and the
-extra width is spread over the three gaps between banks. Its height follows
-from the area at the starting utilization of 47 %.
+extra width is spread evenly over the three gaps between banks. Its height
+follows from the area at the starting utilization of 47 %, in whole rows of
+0.27 um, raised until the data macros' pins fall on the M4 tracks. The
+outline script measures the synthesized cells and counts every flop at the
+area of its scan flop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - item
-     - area
-   * - 16 data macros, 16.72 x 84 um
-     - 22,472 um\ :sup:`2`
-   * - 8 tag macros, 8.36 x 28 um
-     - 1,873 um\ :sup:`2`
-   * - standard cells, about 50,000 at 0.2 um\ :sup:`2` (estimate)
-     - 10,000 um\ :sup:`2`
-   * - total
-     - 34,345 um\ :sup:`2`
-   * - core at 47 %
+     - plan (estimate)
+     - run r2
+   * - standard cells
+     - 10,000 um\ :sup:`2` (50,000 cells)
+     - 26,785 um\ :sup:`2`
+   * - 16 data macros (16.72 x 84 um) and 8 tag macros (8.36 x 28 um)
+     - 24,345 um\ :sup:`2`
+     - 24,344 um\ :sup:`2`
+   * - core area at 47 %
      - 73,074 um\ :sup:`2`
+     - 108,787 um\ :sup:`2`
+   * - core
+     - 398.4 x 183.6 um
+     - 466.452 x 233.280 um
 
-With the estimated cell area, the core is 398.4 x 183.6 um (680 rows of
-0.27 um, raised if needed until the data macros' pins fall on the M4 tracks),
-and the die adds 1.08 um on each side. The band under the data macros is
-then 99.6 um deep. The cell area is not measured yet. The outline is fixed at
-RTL freeze from the first synthesis, which counts every flop at the area of
-its scan flop. The estimate keeps the depth under half the width, so only the
-height would change, up to a core area of 79,400 um\ :sup:`2`, which is
-about 13,000 um\ :sup:`2` of cells.
+At run r2's area a core as wide as the macro row would be deeper than half its
+width, so the core is widened to 466.452 um and 22.7 um are added to each of
+the three gaps between banks. Its 864 rows give 233.28 um, which puts the
+data macros' pins on the M4 tracks, at 46.99 % utilization. The die adds
+1.08 um on each side. The band under the data macros is 149.28 um deep. This
+outline is the one fixed at RTL freeze.
 
 The utilization is kept low because the block is wire-bound. The free area
 must also take the hold buffers that the flow adds at the macro inputs. If
 the macros' clock arrival were left to the clock tree, they would be about
 five on each of the 3,344 macro inputs (2,208 on the data macros and 1,136 on
-the tag macros), or about 975 um\ :sup:`2`, which is 2.5 % of the free area.
-Planning the macros' clock arrival keeps the real number far lower.
+the tag macros), or about 975 um\ :sup:`2`, which is 1.7 % of the free area
+of run r2's outline. Planning the macros' clock arrival keeps the real number
+far lower.
 
 Band and pins
 -------------
@@ -665,14 +722,14 @@ The south edge carries the 2,812 signals of the NoC and ACE ports (1,768 and
 1,044), and the north edge the 145 clock, reset, scan and register pins. The
 order is given in the interface specification. The south pins are spread
 evenly over the whole edge, at a step of the core width divided by 2,813,
-alternately on M5 and M7, each on the nearest track of its layer. At a width
-of 398.4 um the step is 0.142 um, so pins on one layer are 0.283 um apart,
-which is 5.9 M5 tracks (0.048 um pitch) or 4.4 M7 tracks (0.064 um pitch).
-The NoC pins take the west 250 um and the ACE pins the east 148 um. Keeping
-one free M7 track between two pins on M7 needs a step of only 0.064 um, or
-180 um of edge, so the edge holds the pins with a margin of 2.2 times. The
-north pins are placed at 0.128 um, over 18.6 um in the middle of the north
-edge, above the middle channel.
+alternately on M5 and M7, each on the nearest track of its layer. At run r2's
+width of 466.452 um the step is 0.166 um, so pins on one layer are 0.332 um
+apart, which is 6.9 M5 tracks (0.048 um pitch) or 5.2 M7 tracks (0.064 um
+pitch). The NoC pins take the west 293 um and the ACE pins the east 173 um.
+Keeping one free M7 track between two pins on M7 needs a step of only
+0.064 um, or 180 um of edge, so the edge holds the pins with a margin of 2.6
+times. The north pins are placed at 0.128 um, over about 18.5 um in the
+middle of the north edge, above the middle channel.
 
 Bus routing
 -----------
@@ -704,11 +761,12 @@ the tracker on its east side. The widths are those of the RTL's interfaces.
    * - total
      - 2,566
 
-At the worst cut, through bank 1, the 99.6 um band offers 2,075 M4 tracks and
-1,556 M6 tracks, and M6 over the macros 1,312 more, 4,943 in all, so the buses
-use about half of the horizontal tracks there. The longest buses are the
-request and response buses of bank 3, about 460 um from the west end of the NoC
-pins, and the tracker's buses to bank 0, about 300 um.
+At the worst cut, through bank 1, the 149.28 um band of run r2's outline
+offers about 3,110 M4 tracks and 2,330 M6 tracks, and M6 over the macros 1,312
+more, about 6,750 in all, so the buses use under two fifths of the horizontal
+tracks there. The longest buses are the request and response buses of bank 3,
+whose lookup logic lies about 420 um from the west end of the NoC pins, and
+the tracker's buses to bank 0, about 300 um.
 
 Timing budget
 -------------
@@ -738,20 +796,20 @@ cycle is 1,176 ps, of which 1,141 ps remain after the setup uncertainty.
      - 140
    * - wire
      - 20
-     - 250
-     - 250
+     - 230
+     - 230
    * - setup at capture
      - 55
      - 55
      - 20
    * - total
      - 735
-     - 455
-     - 480
+     - 435
+     - 460
    * - margin of 1,141
      - 406
-     - 686
-     - 661
+     - 706
+     - 681
 
 The tag stage runs from the tag macros' clock at edge 2 to the data macros'
 address at edge 3. Its logic is parity over 28 bits in parallel with the
@@ -761,7 +819,7 @@ address pin of a bank is about 35 um from its lookup logic. Unflipped, the
 address pins would be at the top of the macros, about 80 um further, which
 would cost about 45 ps and more hold buffers on the longer wires. The request
 leg runs from the crossbar's output register to the tag macros of the far
-bank, about 460 um. The response leg runs from the bank's output register
+bank, about 420 um. The response leg runs from the bank's output register
 through the response multiplexer to a port's R output register or slot. The
 hold buffers that the macro inputs need (the macros' hold time is 50 ps at
 every corner) are placed on the short branches ahead of the address
@@ -800,8 +858,9 @@ A single-cut via stack from M9 to M4 has about 46 ohm (V4 to V8 in the flow's
 resistance settings). To keep a data macro's 8.6 mA within 7 mV, each rail of
 each data macro needs at least 57 single-cut stacks. The grid below gives it at
 least one M9 strap per net with a stack on each of its 110 M4 supply stripes.
-The workload run of the testbench gives the cell power and the grid run gives
-the drop (neither has been run yet). The 3 % counts from the block's own M9
+The cell power is to come from the activity of the workload run of the
+testbench, and the drop from the grid run. Neither the power analysis nor the
+grid run has been made yet. The 3 % counts from the block's own M9
 pins. The drop in the chip's grid above them adds to it and must fit in the
 chip's own share.
 
@@ -833,12 +892,67 @@ tied straight up to the M9 straps that cross the macro. A data macro is
 Cells and Vt
 ============
 
-Synthesis is expected to give about 50,000 cells. The estimate per unit is
-the tracker 18,000, the write-back buffers 3,000, the four ports 10,000, the
-crossbars 6,500, the four banks 11,000, the ACE master 4,500 and the registers
-1,500.
-The specification's ceiling is 100,000 cells. LVT is the base library, and
-SLVT is at most 28 % of the cells.
+The plan estimated about 50,000 cells. Synthesis gives far more, and the
+plan's figure cannot be reached, because the storage that the function needs
+is itself about 20,000 flops (the entry buffers, the write-back lines, the
+port slots and the W buffers), and every flop comes with the multiplexers
+that load and select it. The estimates per unit below come from synthesis of
+each unit alone, at 12 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - unit
+     - plan
+     - unit synthesis (estimate)
+   * - tracker with the write-back buffers
+     - 21,000
+     - about 67,000 (13 entry buffers of about 2,200 each)
+   * - four ports
+     - 10,000
+     - about 33,200 (8,300 each)
+   * - four banks
+     - 11,000
+     - about 24,000 (6,000 each)
+   * - ACE master
+     - 4,500
+     - about 4,900
+   * - crossbars and registers
+     - 8,000
+     - not counted alone
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 16 18
+
+   * - run
+     - RTL commit
+     - ``TRACKER_ENTRIES``
+     - cells
+     - flops
+     - area with macros
+   * - r1
+     - a5c7c95
+     - 16
+     - 266,328
+     - 40,124
+     - 57,794 um\ :sup:`2`
+   * - r2
+     - 858531a
+     - 12
+     - 176,904
+     - 34,122
+     - 48,148 um\ :sup:`2`
+
+Both runs are flow synthesis of the whole block, and the macros make up
+24,345 um\ :sup:`2` of each area. Every accepted tracker size gives more cells
+than the plan, so ``TRACKER_ENTRIES`` is 12, the accepted size nearest the
+planned count. Run r2 is still above the specification's ceiling of 100,000
+cells, which is therefore not met. LVT is the base library, and SLVT is at
+most 28 % of the cells. Synthesis maps to LVT only, and SLVT enters with
+timing repair, which has not been run on the current RTL, so the share is not
+measured yet.
 
 Memory organisation
 ===================
@@ -909,10 +1023,11 @@ chooses between ways 0 and 1 and ways 2 and 3, bit 1 chooses within ways 0
 and 1, and bit 2 within ways 2 and 3. A hit, and an allocation, turn the
 tree's bits on its path away from the way used. All bits are 0 after reset.
 
-The victim of a miss is the lowest invalid way that is not in flight. When
-there is none, it is the tree's way, unless that way is in flight, in which
-case it is the lowest way that is not in flight. A way is in flight
-when it is pending in its tag word or held by an entry.
+A way may be chosen as a victim when it is neither in flight (held by an
+entry) nor pending in its tag word. The victim of a miss is the lowest invalid
+way of those. When there is none, it is the tree's way if that way may be
+chosen, and otherwise the lowest way that may. The one-hot check of `Errors`_
+is made on this final victim vector.
 
 Each bank keeps its own copy, in flops, of the {set, way} of every tracker
 entry in its range. A way in that copy is never chosen as a victim, whatever
