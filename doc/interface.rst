@@ -2,7 +2,7 @@
 BERNAU-IOC interface
 ======================
 
-This document gives everything that can be seen at the pins and in the
+This document gives everything that you can see at the pins and in the
 registers of ``bernau_ioc``, fully enough to verify the block from. The block
 has four AXI4 slave ports from the I/O NoC (``noc0_*`` to ``noc3_*``), one ACE
 master to the coherent interconnect (``ace_*``), an AXI4-Lite register port
@@ -84,7 +84,7 @@ R and in the signal order of the tables below.
    * - ``awaddr``
      - 40
      - in
-     - byte address of the first beat
+     - byte address of the first beat, bits [3:0] not read
    * - ``awlen``
      - 8
      - in
@@ -100,19 +100,19 @@ R and in the signal order of the tables below.
    * - ``awlock``
      - 1
      - in
-     - treated as a normal access
+     - not read, every access is normal
    * - ``awcache``
      - 4
      - in
-     - ignored
+     - not read
    * - ``awprot``
      - 3
      - in
-     - ignored
+     - not read
    * - ``awqos``
      - 4
      - in
-     - ignored
+     - not read
    * - ``awvalid``
      - 1
      - in
@@ -141,7 +141,7 @@ R and in the signal order of the tables below.
    * - ``wlast``
      - 1
      - in
-     - last beat of the burst
+     - not read, ``awlen`` gives the length
    * - ``wvalid``
      - 1
      - in
@@ -191,7 +191,7 @@ R and in the signal order of the tables below.
    * - ``araddr``
      - 40
      - in
-     - byte address of the first beat
+     - byte address of the first beat, bits [3:0] not read
    * - ``arlen``
      - 8
      - in
@@ -207,19 +207,19 @@ R and in the signal order of the tables below.
    * - ``arlock``
      - 1
      - in
-     - treated as a normal access
+     - not read, every access is normal
    * - ``arcache``
      - 4
      - in
-     - ignored
+     - not read
    * - ``arprot``
      - 3
      - in
-     - ignored
+     - not read
    * - ``arqos``
      - 4
      - in
-     - ignored
+     - not read
    * - ``arvalid``
      - 1
      - in
@@ -347,7 +347,8 @@ given in the tables.
    * - ``rid``
      - 5
      - in
-     - entry index of the request
+     - entry index of the request (beats with an ID that no entry waits
+       for are taken and dropped)
    * - ``rdata``
      - 256
      - in
@@ -384,7 +385,7 @@ given in the tables.
    * - ``awid``
      - 5
      - out
-     - 28 + write-back buffer index (28 to 31)
+     - 28 + bank of the write-back buffer (28 to 31)
    * - ``awaddr``
      - 40
      - out
@@ -515,7 +516,7 @@ given in the tables.
    * - ``acprot``
      - 3
      - in
-     - ignored
+     - not read
    * - ``acvalid``
      - 1
      - in
@@ -590,7 +591,7 @@ signals, and with ``csr_irq`` the register group has 107 pins.
    * - ``csr_awaddr``
      - 12
      - in
-     - byte address
+     - byte address, bits [1:0] not read
    * - ``csr_awvalid``
      - 1
      - in
@@ -602,11 +603,11 @@ signals, and with ``csr_irq`` the register group has 107 pins.
    * - ``csr_wdata``
      - 32
      - in
-     -
+     - bits [31:6] not read
    * - ``csr_wstrb``
      - 4
      - in
-     -
+     - only bit 0 is read
    * - ``csr_wvalid``
      - 1
      - in
@@ -630,7 +631,7 @@ signals, and with ``csr_irq`` the register group has 107 pins.
    * - ``csr_araddr``
      - 12
      - in
-     - byte address
+     - byte address, bits [1:0] not read
    * - ``csr_arvalid``
      - 1
      - in
@@ -687,18 +688,23 @@ Bursts
 
 A supported burst is INCR with a beat size of 16 bytes (``AxSIZE`` = 4) and
 any length from 1 to 256 beats. A burst must not cross a 4 KB boundary, which
-is the master's obligation, and the block does not check it. Any other burst
-(FIXED, WRAP, the reserved type or a narrow size) is answered with SLVERR on
-every beat. Such a read returns zero data on each of its beats, and such a
-write takes all its W beats and changes nothing. ``AxLOCK`` = 1 is treated as
-a normal access and answered OKAY, which AXI allows for a slave without
-exclusive access support. Address bits [3:0] are ignored, so the first beat is
-the aligned 16-byte beat that holds the address, and a write's strobes select
-its bytes. The length comes from ``AxLEN`` alone, and ``wlast`` is not
-checked.
+is the master's obligation, and the block does not check it. ``AxLOCK`` = 1 is
+treated as a normal access and answered OKAY, which AXI allows for a slave
+without exclusive access support. Address bits [3:0] are not read, so the
+first beat is the aligned 16-byte beat that holds the address, and a write's
+strobes select its bytes. The length comes from ``AxLEN`` alone, and
+``wlast`` is not read.
+
+Any other burst (FIXED, WRAP, the reserved type or a narrow size) is answered
+with SLVERR on every beat. The port still cuts it into pieces of up to four
+beats, but none of them reaches a bank. Such a read returns zero data on each
+of its beats. Such a write takes all its W beats, changes nothing, and gets
+its B after its last W beat.
 
 Acceptance
 ----------
+
+You can rely on these acceptance rules.
 
 .. list-table::
    :header-rows: 1
@@ -717,10 +723,24 @@ Acceptance
        port has two, of one piece each)
 
 W beats that arrive ahead of their AW wait, because ``wready`` stays low
-until the AW is accepted. At most ``TRACKER_ENTRIES`` + 1 read pieces wait for
-their R beats, and a port presents a read piece only when its eight response
-slots have room for all the piece's beats (for four beats when the piece is
-taken straight from the AR pins).
+until the AW is accepted. A port presents a read piece only when its eight
+response slots have room for all the piece's beats. A piece taken straight
+from the AR pins needs four free slots, and otherwise waits one cycle.
+
+The port's queues are sized to the tracker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - queue
+     - depth
+   * - read pieces waiting for their R beats (response order)
+     - ``TRACKER_ENTRIES`` + 1
+   * - write bursts waiting for their B
+     - ``TRACKER_ENTRIES`` + 4
+   * - write pieces held by entries, waiting to commit
+     - ``TRACKER_ENTRIES`` + 1
 
 Responses
 ---------
@@ -746,12 +766,12 @@ A burst is split into line pieces, the beats of the burst that fall in one
 64-byte line, so a piece has 1 to 4 beats. A port keeps at most one read piece
 and one write piece in lookup. It presents the next piece of a channel only
 after the bank has reported the outcome of the previous one (hit, held by an
-ownership entry, or refused). A refused piece is presented again, and nothing
+ownership entry, refused, or refused for want of an entry). A refused piece is presented again, and nothing
 younger of that channel goes ahead of it. The first beats of two pieces of one
 channel are granted at least four cycles apart, so whole-line pieces follow
 each other without a gap. A port sends at most one beat per cycle to the
-banks, reads and writes together, and alternates between the channels when
-both have a piece ready. A write piece is presented once all its beats have
+banks, reads and writes together in one request stream, and alternates
+between the channels at piece boundaries when both have a piece ready. A write piece is presented once all its beats have
 arrived.
 
 Write order
@@ -786,15 +806,18 @@ Latency and throughput
      - ACE R beats back to back, read misses, no other tracker operation
        between the fills
    * - misses, all ports together
-     - about 4.6 bytes per cycle
-     - 16 entries, 220-cycle round trip of the interconnect
+     - about 3.3 bytes per cycle
+     - 12 entries, 220-cycle round trip of the interconnect
    * - misses, the specification's limit
      - 0.275 bytes per cycle per entry
      - sustained workload run of the testbench
 
 The derivation of these figures is given in the specification (sections Hit
 pipeline and Throughput). A beat with partial strobes holds its bank for one
-extra cycle. None of these figures has been measured yet.
+extra cycle. The latency and workload runs of the testbench measure the
+figures. The floorplan note gives the measured latency of each bank, and the
+specification's Throughput section gives the rest, including the miss figure,
+which falls short of the limit.
 
 Behaviour during reset
 ----------------------
@@ -823,9 +846,10 @@ issued one at a time, the lowest waiting entry first. A request for a line
 whose WriteBack has not had its B yet waits for that B.
 
 ``rresp[1]`` set (SLVERR or DECERR) on ReadUnique or MakeUnique means the
-line is not taken. The access is answered with SLVERR (its read beats, whose
-data is not defined, or the B of its write, whose bytes are dropped) and the
-error is logged as an interconnect error. ``rresp[2]`` (PassDirty) makes the
+line is not taken. A read is answered with SLVERR on its beats, whose data is
+not defined. A write commits in its turn with SLVERR, so its burst's B is
+SLVERR, and its bytes are dropped. The way allocated for the line is
+invalidated, and the error is logged as an interconnect error. ``rresp[2]`` (PassDirty) makes the
 filled line unique dirty, and ``rresp[3]`` (IsShared) is ignored. ``rack`` is
 high for one cycle, the cycle after the R handshake with ``rlast`` of a
 ReadUnique or MakeUnique.
@@ -848,7 +872,8 @@ Snoops are taken one at a time and answered in order, one CR response for
 each AC request. ``acready`` stays low from an AC handshake until the snoop's
 CR and CD transfers are done. A snoop with data offers its CR response and its
 first CD beat in the same cycle. Every snoop except DVM invalidates the line.
-While a snoop is held, lookups in the same set of its bank are refused.
+While a snoop is active, the first beat of any piece to the same set of its
+bank is refused, and the flush walk pauses on that set.
 
 .. list-table::
    :header-rows: 1
@@ -866,16 +891,19 @@ While a snoop is held, lookups in the same set of its bank are refused.
    * - held dirty
      - 10101
      - two CD beats
-   * - held dirty, snoop is MakeInvalid
+   * - held dirty, or an entry holding ownership, snoop is MakeInvalid
      - 10000
      - none, dirty data dropped
    * - entry waiting for ownership, or answered with an error
      - 00000
      - none
-   * - write entry holding ownership, with an earlier write of its port
-       not holding ownership
-     - as a held line (dirty if the ownership came with PassDirty or the
-       line was dirty when the entry took it, else clean)
+   * - write entry holding clean ownership, with an earlier write of its
+       port not holding ownership
+     - 10000
+     - none
+   * - write entry holding dirty ownership (PassDirty, or a write hit on a
+       dirty line), with an earlier write of its port not holding ownership
+     - 10101
      - the line in the bank, without the posted bytes
    * - write entry holding ownership, every earlier write of its port
        holding ownership
@@ -899,7 +927,8 @@ While a snoop is held, lookups in the same set of its bank are refused.
      - none
 
 An entry that answers while holding ownership without having committed gives
-up the line and asks for ownership again. The snoop codes are ReadOnce 0000,
+up the line and asks for ownership again. A WriteBack whose data has already
+left is answered as a line not held once its B has arrived. The snoop codes are ReadOnce 0000,
 ReadShared 0001, ReadClean 0010, ReadNotSharedDirty 0011, ReadUnique 0111,
 CleanShared 1000, CleanInvalid 1001 and MakeInvalid 1101.
 
@@ -913,7 +942,7 @@ Addresses are byte addresses of 32-bit registers, and address bits [1:0] are
 ignored. Every writable field is in byte 0, so a write takes effect only when
 ``csr_wstrb[0]`` is set. Unmapped addresses read as 0 and ignore writes, both
 with OKAY. The reset value of CONFIG is that of the default
-``TRACKER_ENTRIES`` of 16.
+``TRACKER_ENTRIES`` of 12.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +961,7 @@ with OKAY. The reset value of CONFIG is that of the default
    * - 0x004
      - CONFIG
      - RO
-     - 0x0440_4410
+     - 0x0440_440C
      - [4:0] ``TRACKER_ENTRIES``, [10:8] write-back buffers (4), [15:12]
        ways (4), [23:16] sets (64), [31:24] banks (4)
    * - 0x008
@@ -1008,7 +1037,7 @@ with OKAY. The reset value of CONFIG is that of the default
      - CNT_REFUSED
      - RO
      - 0
-     - refused pieces, each refusal counted
+     - refused pieces of both kinds, each refusal counted
    * - 0x114
      - CNT_SNOOP
      - RO
@@ -1025,9 +1054,14 @@ with OKAY. The reset value of CONFIG is that of the default
      - 0
      - lines filled from ownership data
 
-The event counters at 0x100 to 0x11F are 32 bits wide and wrap. STATUS reads
-0x0000_0001 once the core has finished its reset and tag invalidation. FLUSH
-reads as 0. A write to a read-only register is ignored with OKAY.
+The event counters at 0x100 to 0x11F are 32 bits wide and wrap. They lag
+their events by 2 to 4 core cycles, so you must allow that much before you
+compare a count with traffic that has just finished. STATUS reads
+0x0000_0001 once the core has finished its reset and tag invalidation.
+``flush_busy`` reads 1 while a flush has been requested and has not finished,
+or while the core reports a flush running. FLUSH reads as 0. A write to a
+read-only register is ignored with OKAY. ``csr_bresp`` and ``csr_rresp`` are
+always OKAY.
 
 The port handles one read and one write at a time. ``csr_rvalid`` rises one
 ``clk_reg`` cycle after the AR handshake, or two for FLUSH and the counters,
@@ -1038,10 +1072,12 @@ and ``csr_awready`` and ``csr_wready`` rise again after the B handshake.
 Flush
 -----
 
-Writing 1 to ``FLUSH[0]`` starts a flush. Every bank visits each of its ways
-once. A dirty line that is not in flight is written back and invalidated, a
-clean line or a way that fails parity is invalidated, and a way in flight is
-left alone. ``flush_busy`` is 1 while the flush runs. It ends when every bank
+Writing 1 to ``FLUSH[0]`` starts a flush. Every bank walks each of its sets
+and ways once, one step per two cycles and only while its write-back buffer is
+free, and it pauses on a set while a snoop is active there. A dirty line that
+is neither in flight nor pending is written back and invalidated, a clean
+line or a way that fails parity is invalidated, and a way in flight or
+pending is left alone. ``flush_busy`` is 1 while the flush runs. It ends when every bank
 has visited every way and every WriteBack has had its B, and then
 ``flush_done`` is set until the next start. A flush that a core reset ends
 sets ``flush_aborted``, which the next start also clears. A write to FLUSH
@@ -1065,7 +1101,8 @@ error, the bank, set and way fields read 0.
 
 A tag parity error is reported by every lookup, snoop or flush step that
 reads a set in which a way fails parity, until that way is written again. The
-way given is the lowest failing way of the set.
+way given is the lowest failing way of the set. A lookup whose failing way is
+in flight is refused, and the flush walk writes a failing way invalid.
 
 ``csr_irq`` is the OR of ERR_STATUS[0] and CONTROL[0], ERR_STATUS[1] or
 ERR_STATUS[2] and CONTROL[1], and ERR_STATUS[3] and CONTROL[2]. It is
@@ -1077,16 +1114,20 @@ Error injection
 
 ERR_INJECT[5:4] selects a bank. A set injection bit clears itself once its
 injection has happened. A write to ERR_INJECT replaces the pending bits, so
-writing 0 cancels an injection that has not happened yet.
+writing 0 cancels an injection that has not happened yet. When an injection
+happens in the cycle of a write to ERR_INJECT, the injection wins and its bit
+is cleared.
 
-* Parity. The next tag word written in that bank gets its parity bit
-  inverted, so the next lookup of that set and way reports a parity error and
-  the way reads as invalid.
-* Hit one-hot. The next lookup in that bank that hits is reported as a hit
-  vector that is not one-hot, with its set and hit way. The access itself is
-  served from its hit way.
+* Parity. The next tag word written in that bank, whatever the cause of the
+  write, gets its parity bit inverted, so the next lookup of that set and way
+  reports a parity error and the way reads as invalid.
+* Hit one-hot. The next lookup in that bank that hits gets a second way, the
+  one after its lowest hit way, added to its hit vector. The error is logged
+  with its set and hit way, and the access itself is served from its hit
+  way.
 * Victim one-hot. The next victim chosen in that bank gets a second bit. The
-  error is logged and the lowest way not in flight is used.
+  error is logged, and the lowest way that is neither in flight nor pending
+  is used.
 
 Register behaviour at reset
 ---------------------------
@@ -1183,12 +1224,20 @@ On one resource
      - Takes an entry and commits in turn, or is refused if no entry is
        free.
    * - a miss when no ordinary entry is offered to its bank
-     - A read is refused, and the bank is offered the next free entry first. The oldest uncommitted write of a port may take the
-       reserve entry, and any other write is refused. When the oldest writes
-       of two ports both need the reserve entry, one takes it and the other
-       is refused until it is free.
-   * - a miss to a set whose four ways are all in flight
+     - A read is refused for want of an entry, and the bank is offered the
+       next free entry first. A write whose port holds no write entry may
+       take the reserve entry while it is offered to its bank, and any other
+       write is refused. When the oldest writes of two ports both need the
+       reserve entry, one takes it and the other is refused until it is
+       free.
+   * - two misses in one bank in consecutive cycles
+     - The second is refused for want of an entry and presented again,
+       because a bank uses its offer at most every other cycle.
+   * - a miss to a set whose four ways are all in flight or pending
      - Refused until one of them commits.
+   * - ownership data for a write while the staging line is busy (an
+       earlier write of its port does not hold ownership)
+     - ``ace_rready`` stays low until the staging line is free.
    * - a read entry whose fill is written but whose beats wait for
        ``rready``
      - Keeps its entry, but does not block its line or way.
