@@ -1,0 +1,351 @@
+==============================
+BERNAU-IOC integration notes
+==============================
+
+``bernau_ioc`` is one flat hard block in ASAP7 that sits between the I/O NoC
+and the coherent interconnect, under the channel that they share. Its four
+AXI4 slave ports and its ACE master use the south edge, and its register
+port, clocks, resets and scan pins use the north edge. These notes give what
+you need to place it in the chip: its clocks and resets, the state of its
+ports during a reset, the constraints it is built against, the pin order, the
+views it hands off, its scan chains, what it assumes of the interconnect, and
+what is not signed off yet. The pins and registers themselves are specified
+in the interface specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - pin
+     - period
+     - domain
+     - relation
+   * - ``clk``
+     - 1.176 ns
+     - core, NoC and ACE ports
+     - the reference of the block
+   * - ``clk_reg``
+     - 2.352 ns
+     - register port and ``csr_irq``
+     - divided by two from ``clk`` outside the block, its rising edges
+       aligned with every other rising edge of ``clk``
+
+The two clocks are synchronous, and the block has no synchronizer between
+them. The functional constraints define ``clk_reg`` as a clock generated from
+the ``clk`` port (``constraints/clocks_func.sdc``), so you must deliver both
+to the block's pins balanced, as one divided tree. In scan shift mode both
+pins take 10 ns clocks from the tester, in phase. The uncertainty is 35 ps
+for setup and 10 ps for hold in both modes.
+
+Resets
+======
+
+Each domain has its own asynchronous active-low reset pin. Inside, each pin
+goes through a two-flop synchronizer on its own clock and becomes a
+synchronous reset, because the scan flops have no asynchronous reset. A reset
+therefore starts and ends two clock edges after its pin changes, and you must
+hold the pin low across at least one rising edge of a running clock. In
+``test_mode`` the synchronizers are bypassed and the reset follows the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - pin
+     - resets
+     - keeps
+   * - ``rst_n``
+     - the core domain and the NoC and ACE interfaces: every line, entry and
+       write-back buffer is dropped, a running flush ends with
+       ``STATUS.flush_aborted``, and the event counters restart from 0
+     - the register domain (control, error status, error counts and
+       injection settings)
+   * - ``rst_reg_n``
+     - the register domain and the AXI4-Lite interface: every register of
+       that domain returns to its reset value
+     - the core, which runs on with the reset values (every error interrupt
+       enabled, no injection), and the event counters
+
+``rst_n`` is the reset of the NoC and ACE interfaces, so the NoC masters and
+the interconnect must be reset together with it, as AXI and ACE require for
+an interface reset. Dirty lines are lost on a core reset. If their data must
+survive, software stops the traffic, writes ``FLUSH`` and waits for
+``STATUS.flush_done`` first. The interface specification gives the register
+behaviour at each reset.
+
+Ports during a core reset
+-------------------------
+
+From two ``clk`` edges after ``rst_n`` falls until ``STATUS.core_ready`` is
+1 again, the block drives these outputs low. ``STATUS.core_ready`` rises 66
+cycles after ``rst_n`` rises (two for the synchronizer and 64 for the tag
+invalidation), and the NoC ready outputs rise one cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - port
+     - outputs held low
+   * - NoC ports
+     - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
+   * - ACE port
+     - ``arvalid``, ``awvalid``, ``wvalid``, ``crvalid``, ``cdvalid``,
+       ``rready``, ``bready``, ``acready``, ``rack``, ``wack``
+   * - register port
+     - nothing, but a write to ``FLUSH`` and a read of ``FLUSH`` or of an
+       event counter get no response until ``STATUS.core_ready`` is 1
+
+No transfer is therefore accepted or offered on the NoC or ACE ports while
+the logic behind them is in reset. Transactions that were open when
+``rst_n`` fell are abandoned, which is why the other side of each interface
+must be reset with the block. During a register-domain reset the ``csr_*``
+ready outputs are low until the reset ends.
+
+Port budgets
+============
+
+Each interface has its own constraint file. The delays are taken from the
+mean clock arrival at the block's registers (the helper ``at_mean_arrival``
+of the sign-off package's ``sdc.tcl``, which the files source, picks the
+reference register). If your chip constraints do not have that package, you
+must replace the reference with a register clock pin of your own. The minimum
+delay is 0 on every port. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
+outputs see a 5 fF load. The time left inside is the period less the
+external delay and the 35 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 12 14 12
+
+   * - ports
+     - file
+     - clock
+     - input and output delay
+     - left inside
+   * - ``noc*``
+     - ``constraints/noc.sdc``
+     - ``clk``
+     - 530 ps
+     - 611 ps
+   * - ``ace_*``
+     - ``constraints/ace.sdc``
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``csr_*``
+     - ``constraints/csr.sdc``
+     - ``clk_reg``
+     - 1,180 ps
+     - 1,137 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, functional mode
+     - ``constraints/scan_func.sdc``
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``scan_in[15]``, ``scan_out[15]``, functional mode
+     - ``constraints/scan_func.sdc``
+     - ``clk_reg``
+     - 941 ps
+     - 1,376 ps
+   * - ``scan_in``, ``scan_out``, shift mode
+     - ``constraints/scan_shift.sdc``
+     - both
+     - 4,000 ps
+     - 5,965 ps
+
+The clock, reset and test pins are driven by the same buffer
+(``constraints/environment.sdc``). The two modes are put together from these
+files in ``flow/flow.mk`` (``SDC_FUNC`` and ``SDC_SHIFT``), which you can take
+as the list of files for each mode.
+
+Timing exceptions
+=================
+
+The constraints contain no false path between clocks and no multicycle path.
+The exceptions are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - exception
+     - file
+     - reason
+   * - maximum delay of one ``clk`` period from ``rst_n`` and
+       ``rst_reg_n``, ignoring clock latency
+     - ``constraints/resets.sdc``
+     - Each reset enters through a synchronizer, or in ``test_mode``
+       reaches the flops directly while the tester holds it steady, so only
+       a bound on its wire is needed.
+   * - no hold check from ``rst_n`` and ``rst_reg_n``
+     - ``constraints/resets.sdc``
+     - the same reason
+   * - ``scan_en`` and ``test_mode`` set to 0
+     - ``constraints/mode_func.sdc``
+     - Every flop takes D, every clock gate follows its enable, and the
+       resets pass through their synchronizers.
+   * - ``scan_en`` and ``test_mode`` set to 1
+     - ``constraints/mode_shift.sdc``
+     - Every flop takes SI, every clock gate is open, and the resets follow
+       the tester.
+   * - derate of 10 % on the SRAM macros, beside the 5 % on every cell and
+       net
+     - ``constraints/environment.sdc``
+     - The kit has only a typical view of the macros.
+
+The flow reads the functional files with ``scan_en`` and ``test_mode`` left
+free (``flow/config.mk``), so that the shift paths also get hold repair.
+
+Pin order
+=========
+
+The pin order follows the channel under the block. The four NoC ports
+interleave signal by signal from the west end of the south edge, the ACE port
+takes the east end, and the register, clock, reset and scan pins sit in the
+middle of the north edge. The rule is given in the interface specification
+(section Pin order), and the floorplan note gives the pitches of run r2.
+``flow/pins.tcl`` is the one script that places the pins. It finds every port
+by name, and it stops if a port is missing from its lists or listed twice.
+
+Hand-off views
+==============
+
+The Makefile builds the views below into
+``build/flow/main/results/asap7/bernau_ioc/base/``. Its flow targets stop at
+placement, so the routed views are not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - view
+     - make target
+     - state
+   * - synthesized netlist (``1_2_yosys.v``)
+     - ``flow-synth``
+     - built, before scan insertion
+   * - constraints (``constraints/*.sdc``, and the flow's ``1_synth.sdc``
+       and ``3_place.sdc``)
+     - ``flow-synth``, ``flow-place``
+     - the source files are in the repository, the flow copies are built
+   * - placed database with scan stitched (``3_place.odb``)
+     - ``flow-place``
+     - built, before timing repair
+   * - placed database after setup and hold repair
+     - ``flow-place-repair``
+     - target present, not run on the current RTL
+   * - picture of the placed layout
+     - ``flow-image``
+     - built by the target from the placed database
+   * - scan-inserted netlist (Verilog)
+     - none
+     - not built
+   * - GDS, LEF, Liberty and SPEF
+     - none
+     - not built, because the Makefile has no clock tree, routing,
+       extraction or finishing target yet
+
+``make test`` runs the testbench through the sign-off command, ``make model``
+runs the protocol models, and ``make ci`` runs what every landing runs. The
+Makefile declares a ``signoff`` target but has no rule for it yet.
+
+Scan
+====
+
+Every flop is a scan flop, and clock gates take ``scan_en`` as their test
+enable, so every gated flop shifts. The flow replaces the flops after the
+floorplan (``flow/scan_replace.tcl``) and stitches 16 chains after global
+placement (``flow/scan_stitch.tcl``). Each chain stays in one clock domain.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - pins
+     - clock
+     - chains
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - chains 0 to 14, the core domain, equal lengths, each over one
+       vertical slice of the core
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - chain 15, the register domain
+   * - ``scan_en``
+     - none
+     - 1 to shift, 0 in functional mode
+   * - ``test_mode``
+     - none
+     - 1 in test, which bypasses the reset synchronizers
+
+The chain lengths and the shift time are derived in the specification
+(section Scan and clock gating). No scan shift simulation through the chains
+has been run yet.
+
+Interconnect assumptions
+========================
+
+The protocol model of the ACE messages checks the block against an
+interconnect that behaves as follows, and the block relies on it.
+
+* The interconnect orders the requests of each line one at a time, and it
+  sends no snoop for a line to this block before the block's RACK for that
+  line.
+* It completes a WriteBack without waiting for any snoop response of this
+  block. An invalidating snoop to a line whose WriteBack is outstanding waits
+  for that WriteBack's B, so an interconnect that held the B for the snoop
+  response would deadlock.
+* It takes the line from other masters for a ReadUnique, and drops their
+  copies for a MakeUnique.
+* It keeps to ACE's rule of one open transaction per line, as the block
+  does. The block sends a ReadUnique or MakeUnique for a line only after the
+  B of that line's WriteBack.
+
+The miss throughput of the specification also assumes a round trip of about
+220 cycles for an ownership request.
+
+Not signed off yet
+==================
+
+The block is not signed off. These checks pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - result
+   * - testbench, all ten runs (``signoff run --only lock,design,bench``,
+       commit f3f0119)
+     - pass
+   * - mutants on the control logic (commit b614ef8)
+     - pass, above the bar of 14 of 20
+   * - coverage
+     - pass, lines and branches at least 90 %
+   * - protocol models (``murphi/run.sh``)
+     - both models pass, and each of the five broken variants gives its
+       counterexample
+
+These items are open or have not been run:
+
+* the mutants over all modules, 25 of 30 caught against a bar of 26
+  (commit b614ef8),
+* the miss throughput, 0.273 bytes per cycle per entry against the
+  specification's 0.275 (specification, section Throughput),
+* the cell count, 176,904 in run r2 against the specification's ceiling of
+  100,000 (specification, section Cells and Vt),
+* setup and hold with timing repair on the current RTL, the clock tree,
+  routing and extraction. The only placed figure, from run r1 (RTL a5c7c95,
+  16 entries, before repair, ideal clocks), is a worst setup slack of
+  -149.3 ps,
+* the clocks check of the sign-off command and the skew at the port
+  registers, the placed timing of the tag stage, and the cell count after
+  hold repair (design review rows 9 and 10),
+* the SLVT share, the power analysis and the static IR drop,
+* DRC, LVS and antenna checks, and the scan shift simulation,
+* every hand-off view listed as not built above.
