@@ -7,4 +7,6 @@ BERNAU-IOC
 
    specification
    interface
+   integration
+   floorplan
    design_review

@@ -1,0 +1,153 @@
+===========================
+BERNAU-IOC floorplan note
+===========================
+
+The block is a wide, shallow rectangle. Its 24 macros form one row along the
+north edge, the logic fills the band under them, and the NoC and ACE pins
+line the south edge in the order of the channel below. The figures here are
+those of the floorplan of run r2 (RTL of commit 858531a, ``TRACKER_ENTRIES`` =
+12). The specification derives the outline, the pin fit and the bus plan
+(sections Floorplan and Timing budget), and ``make flow-check`` holds the
+placed design to them.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - run r2
+   * - die
+     - 468.612 x 235.440 um
+   * - core
+     - 466.452 x 233.280 um (864 rows of 0.27 um), 1.08 um inside the die
+   * - utilization
+     - 46.99 %, with every flop counted at the area of its scan flop
+
+The outline is fixed at RTL freeze. The core is wider than the 398.4 um macro
+row, because at this cell area a core that narrow would be deeper than half
+its width.
+
+Macros
+======
+
+The 16 data macros (``fakeram_256x128``) stand flush with the north core
+edge, from 150.36 um to 234.36 um. Each bank's four data macros form two
+mirrored pairs, R180 on the west and MX on the east, whose pin edges face a
+12.04 um logic channel and whose address pins are at the bottom. The two tag
+macros (``fakeregfile_64x64``) of a bank stand under its two inner data
+macros, from 120.2 um to 148.2 um, ``u_tag0`` in R180 and ``u_tag1`` in MX,
+with their pins facing the bank's lookup logic between them. Every macro has
+a keep-out of 1.08 um.
+
+.. list-table:: Lower left x of each macro in um (run r2)
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - bank
+     - ``u_data0`` R180
+     - ``u_data1`` MX
+     - ``u_data2`` R180
+     - ``u_data3`` MX
+     - ``u_tag0`` R180
+     - ``u_tag1`` MX
+   * - 0
+     - 1.080
+     - 29.808
+     - 48.708
+     - 77.436
+     - 29.808
+     - 57.024
+   * - 1
+     - 119.016
+     - 147.798
+     - 166.644
+     - 195.426
+     - 147.798
+     - 174.960
+   * - 2
+     - 256.392
+     - 285.174
+     - 304.074
+     - 332.802
+     - 285.174
+     - 312.390
+   * - 3
+     - 374.382
+     - 403.164
+     - 422.010
+     - 450.792
+     - 403.164
+     - 430.326
+
+The gap between banks 0 and 1, and between banks 2 and 3, is 24.9 um. The
+middle channel between banks 1 and 2 is 44.2 um wide and holds the register
+block and the clock entry. ``flow/macros.tcl`` places the macros, with their
+pins on the M4 tracks.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - edge
+     - pins
+     - placement (run r2)
+   * - south
+     - 2,812 signals of the NoC ports (west, 1,768) and the ACE port (east,
+       1,044)
+     - spread over the whole edge at 0.166 um, alternately on M5 and M7, the
+       NoC ports over about 293 um and the ACE port over about 173 um
+   * - north
+     - 145 register, clock, reset and scan pins
+     - at 0.128 um, alternately on M5 and M7, centred over the middle
+       channel
+
+The order is set by ``flow/pins.tcl`` (see the integration notes). The supply
+pins are the block's M9 straps.
+
+Bus plan
+========
+
+The band under the macros holds, from south to north, the port registers in
+bit slices over their pins, the request and response crossbars with the
+arbiter of each bank, and each bank's pipeline under its own macros. The
+tracker and the ACE master sit under banks 2 and 3, next to the ACE pins, so
+that the snoop match stays within one cycle. The long horizontal buses run on
+M4 and M6 in the band and on M6 over the macros, which block only M1 to M4.
+The widest cut, between banks 1 and 2, carries at most 2,566 bits against
+about 6,750 horizontal tracks. The longest buses are those of bank 3, whose
+lookup logic lies about 420 um from the west end of the NoC pins.
+
+Read-hit latency
+================
+
+.. list-table:: Worst read-hit latency, AR handshake to first R handshake
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bank
+     - measured (``+test=latency``, commit f3f0119)
+     - specification
+   * - 0
+     - 6 cycles
+     - 7 cycles at most
+   * - 1
+     - 6 cycles
+     - 7 cycles at most
+   * - 2
+     - 6 cycles
+     - 7 cycles at most
+   * - 3
+     - 6 cycles
+     - 7 cycles at most
+
+The latency run measures every bank from every port, with ``rready`` high
+and no other traffic, on the RTL. The hit pipeline has the same number of
+stages in every bank, so the figure holds for the placed block only if the
+tag stage and the crossbar legs meet the clock there. Their placed timing has
+not been run yet.
