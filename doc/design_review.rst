@@ -197,6 +197,7 @@ passes its checks, but its miss figure (3.28 bytes per cycle at 12 entries,
 the hangs and the order but not that figure (specification, section
 Throughput). The model results come from ``murphi/run.sh``, in which both
 models pass and each of the five broken variants gives its counterexample.
-Rows 9 and 10 stay open until the clocks check of the sign-off command, the
+You can repeat the bench results with ``make test`` and the model results
+with ``make model``. Rows 9 and 10 stay open until the clocks check of the sign-off command, the
 placed timing of the tag stage and the cell count after hold repair have been
 run.

@@ -500,9 +500,10 @@ its bank, set and way.
 * Tag parity. Each way's tag and state carry even parity. A parity error on a
   way that is in flight refuses the lookup (see `Refusals and replays`_). Any
   other failing way reads as invalid, and a dirty line in it is lost, which
-  is the reported uncorrectable error. Every lookup that sees a failing way
-  reports it again, the lowest failing way first, until the way is written
-  again by an allocation. The flush walk writes it invalid.
+  is the reported uncorrectable error. Every lookup, snoop or flush step that
+  sees a failing way reports it again, the lowest failing way first, until
+  the way is written again by an allocation. The flush walk writes it
+  invalid.
 * Hit vector not one-hot. A hit vector with more than one bit uses its lowest
   way.
 * Victim not one-hot. The check is made on the final victim vector (see
