@@ -109,7 +109,7 @@ Port budgets
 ============
 
 Each interface has its own constraint file. The delays are taken from the
-mean clock arrival at the block's registers (the helper ``at_mean_arrival``
+mean clock arrival at the block's registers (the procedure ``at_mean_arrival``
 of the sign-off package's ``sdc.tcl``, which the files source, picks the
 reference register). If your chip constraints do not have that package, you
 must replace the reference with a register clock pin of your own. The minimum
