@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 
-.PHONY: all ci test function model signoff clean
+.PHONY: all ci test model flow-finish signoff clean
 
 all: flow-place
 
@@ -20,6 +20,14 @@ test:
 # Early sign-off of constraints and taps on the globally placed design
 flow-ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(SIGNOFF_OUT)/early
+
+# Clock tree, routing and GDS, from the placed design
+flow-finish: flow-place
+	$(FLOW_TIME) $(ORFS) finish
+
+# Every stage to GDS, then the complete sign-off run
+signoff: flow-finish
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
 # Protocol models, outside CI
 model:
