@@ -1820,6 +1820,30 @@ module bernau_ioc_tb;
     wait_idle(3000, "set after the victim injection");
     clear_errors();
 
+    // inject a hit error in each bank: only the next hit is reported, with its
+    // set and the way that the line took in an empty set
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      a = make_addr(760 + b, 28, b);
+      void'(read_burst(b, a, 4));
+      wait_idle(3000, "line for the hit injection");
+      csr_write(R_ERR_INJECT, 32'h2 | (b << 4));
+      void'(read_burst((b + 1) % 4, a, 4));
+      wait_idle(3000, "hit injection");
+      csr_expect(R_ERR_INJECT, 32'h2, 32'h0, $sformatf("hit injection taken in bank %0d", b));
+      check_error(1, b, 28, 1, $sformatf("hit injection in bank %0d", b));
+      csr_read(R_ERR_INFO, v);
+      if (v[9:8] != 2'd0)
+        fail($sformatf("hit injection in bank %0d: ERR_INFO %h gives way %0d, expected 0", b, v, v[9:8]));
+      clear_errors();
+      void'(read_burst((b + 2) % 4, a, 4));
+      wait_idle(3000, "hit after the hit injection");
+      csr_expect(R_ERR_STATUS, 32'hf, 32'h0, $sformatf("second hit after the injection in bank %0d", b));
+      csr_read(R_ERR_COUNT_ONEHOT, v);
+      if (v != 32'(4 + b))
+        fail($sformatf("ERR_COUNT_ONEHOT reads %0d after hit injection in bank %0d, expected %0d", v, b, 4 + b));
+    end
+
     // an injection that is replaced by 0 never happens
     csr_write(R_ERR_INJECT, 32'h7 | (1 << 4));
     csr_write(R_ERR_INJECT, 32'h0);
@@ -1866,6 +1890,19 @@ module bernau_ioc_tb;
     void'(read_burst(3, a, 2, 6'd12, 3'd4, 2'b11));
     void'(write_burst(2, a, 2, 0, 16'hffff, 6'd13, 3'd4, 2'b11));
     wait_idle(3000, "unsupported bursts");
+
+    // send unsupported bursts of one to three pieces on every port, so that
+    // either piece buffer holds the last piece of a burst
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      void'(write_burst(p, a + 40'h20, 6, 0, 16'hffff, 6'(20 + p), 3'd4, 2'b00));
+      void'(write_burst(p, a, 1, 0, 16'hffff, 6'(24 + p), 3'd3, 2'b01));
+      void'(write_burst(p, a + 40'h10, 9, 0, 16'hffff, 6'(28 + p), 3'd2, 2'b01));
+      void'(write_burst(p, a + 40'h30, 2, 1, 16'hffff, 6'(32 + p)));
+      void'(write_burst(p, a + 40'h30, 5, 0, 16'hffff, 6'(36 + p), 3'd4, 2'b10));
+      void'(write_burst(p, a, 4, 0, 16'hffff, 6'(40 + p), 3'd4, 2'b00));
+    end
+    wait_idle(3000, "unsupported bursts of several pieces");
 
     // address bits [3:0] are ignored
     void'(write_burst(0, a + 40'h1b, 2, 1));
