@@ -913,6 +913,65 @@ module bernau_ioc_tb;
     // every piece of this run is known: one miss, five read hits and a write
     // hit for each port and bank
     expect_counters('{80, 16, 16, 0, 0, 0, 0, 16});
+    test_victim_choice();
+  endtask
+
+  // Victims of an empty set in every bank against a tree pseudo-LRU model
+  task automatic test_victim_choice();
+    int order [16];
+    int way_line [4][4];
+    bit [2:0] tree [4];
+    bit [39:0] a;
+    bit hit;
+    int way;
+    longint t_step;
+    order = '{0, 1, 2, 3, 0, 4, 1, 5, 2, 0, 3, 4, 5, 1, 2, 0};
+    ace_latency = 40;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      tree[b] = 3'b000;
+      for (int w = 0; w < 4; w++)
+        way_line[b][w] = -1;
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      t_step = now;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++)
+        void'(read_burst(b, make_addr(40 + order[(k + 2 * b) % 16], 44, b), 4));
+      wait_idle(3000, "victim choice step");
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        a = make_addr(40 + order[(k + 2 * b) % 16], 44, b);
+
+        // predict: a hit, else the lowest invalid way, else the tree's way
+        hit = 0;
+        way = -1;
+        for (int w = 0; w < 4; w++)
+          if (way_line[b][w] == order[(k + 2 * b) % 16]) begin
+            hit = 1;
+            way = w;
+          end
+        if (!hit) begin
+          for (int w = 3; w >= 0; w--)
+            if (way_line[b][w] < 0)
+              way = w;
+          if (way < 0)
+            way = tree[b][0] ? (tree[b][2] ? 3 : 2) : (tree[b][1] ? 1 : 0);
+          way_line[b][way] = order[(k + 2 * b) % 16];
+        end
+        tree[b][0] = !way[1];
+        if (way[1])
+          tree[b][2] = !way[0];
+        else
+          tree[b][1] = !way[0];
+
+        if (hit == (ar_t.exists(a[39:6]) && ar_t[a[39:6]] >= t_step))
+          fail($sformatf("bank %0d step %0d: read of %h %s, expected the pseudo-LRU victim choice to %s it",
+                         b, k, a, hit ? "missed" : "hit", hit ? "keep" : "drop"));
+      end
+    end
+    ace_latency = 220;
   endtask
 
   task automatic expect_counters(input int want [8]);
