@@ -1420,6 +1420,17 @@ module bernau_ioc_tb;
     kinds = '{SN_READ_ONCE, SN_READ_SHARED, SN_READ_CLEAN, SN_READ_NSD, SN_CLEAN_SHARED,
               SN_READ_UNIQUE, SN_CLEAN_INVALID, SN_MAKE_INVALID};
 
+    // snoop each bank and flush before any piece has reached a bank: nothing
+    // waits, so each must finish at once
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      stag = snoop(make_addr(495, 2, b), kinds[b]);
+      wait_snoop(stag, 200);
+      expect_cr(stag, CR_NONE, $sformatf("snoop of bank %0d before any traffic", b));
+    end
+    csr_write(R_FLUSH, 1);
+    wait_flush(2000);
+
     // a core polls each line that a port reads: its snoop follows every RACK
     snoop_after_rack = 1;
     snoop_after_rack_kind = SN_READ_UNIQUE;
