@@ -1737,6 +1737,121 @@ module bernau_ioc_tb;
     wait_tag(tag, 2000, "whole-line write while reads wait for RREADY");
     rready_hold[0] = 0;
     wait_idle(10000, "reads after RREADY");
+
+    test_replay_with_entries_taken();
+  endtask
+
+  // Wait until the interconnect has a given number of requests open
+  task automatic wait_requests(input int count, input int limit, input string what);
+    int n;
+    n = 0;
+    while (ace_ar_out < count && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (ace_ar_out < count)
+      fail($sformatf("%s: %0d of %0d ownership requests after %0d cycles", what, ace_ar_out, count, limit));
+  endtask
+
+  // Refusals with every entry taken, the reserve one too. A refused piece is
+  // presented again in the cycle after its outcome, and a bank that refused a
+  // miss for want of an entry is offered the next one freed. So a hit behind a
+  // snoop returns within a presentation round (4 cycles) and its hit latency
+  // (6) of the snoop's end, and a waiting miss is looked up and issued within
+  // a few cycles of an entry freeing. The bound leaves margin on both.
+  localparam int REPLAY_BOUND = 16;
+
+  task automatic test_replay_with_entries_taken();
+    bit [39:0] dirty;
+    bit [39:0] held;
+    bit [39:0] miss;
+    bit [39:0] fillers [$];
+    int filler_tags [$];
+    int stag;
+    int rtag;
+    int wtag;
+    longint late;
+    string kind;
+    ace_latency = 60;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) begin
+      // make a dirty and a clean line in one set of bank r
+      dirty = make_addr(1300 + r, 50, r);
+      held = make_addr(1304 + r, 50, r);
+      void'(write_burst(r, dirty, 4));
+      void'(read_burst(r, held, 4));
+      wait_idle(3000, "lines for the replay checks");
+
+      // take every entry: reads of the other ports, then the reserve entry
+      // by the oldest write of one of them
+      fillers.delete();
+      filler_tags.delete();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < entries; i++) begin
+        fillers.push_back(make_addr(1310 + r, 51 + i / 4, i % 4));
+        hold_line[fillers[i] >> 6] = 1;
+        filler_tags.push_back(read_burst((r + 1 + i % 3) % 4, fillers[i], 1));
+      end
+      wait_requests(entries, 1000, "reads taking every entry");
+      miss = make_addr(1320 + r, 52, (r + 1) % 4);
+      hold_line[miss >> 6] = 1;
+      void'(write_burst((r + 1) % 4, miss, 1, 1));
+      wait_requests(entries + 1, 1000, "write taking the reserve entry");
+
+      // hold a read hit and a write hit behind a snoop whose data waits
+      cdready_pct = 0;
+      stag = snoop(dirty, SN_READ_SHARED);
+      cycles(30);
+      rtag = read_burst(r, held, 4);
+      wtag = write_burst(r, held + 40'h10, 1, 1);
+      cycles(20);
+      cdready_pct = 100;
+      wait_tag(rtag, 1000, "read hit behind a snoop");
+      wait_tag(wtag, 1000, "write hit behind a snoop");
+      if (!done_t.exists(stag)) begin
+        fail("snoop of a dirty line not done with its data taken");
+      end else begin
+        late = first_t[rtag] - done_t[stag];
+        $display("port %0d: read hit %0d cycles after the snoop it waited for", r, late);
+        if (late > REPLAY_BOUND)
+          fail($sformatf("port %0d: read hit behind a snoop returned %0d cycles after the snoop (bound %0d)", r,
+                         late, REPLAY_BOUND));
+        late = done_t[wtag] - done_t[stag];
+        $display("port %0d: write hit %0d cycles after the snoop it waited for", r, late);
+        if (late > REPLAY_BOUND)
+          fail($sformatf("port %0d: write hit behind a snoop answered %0d cycles after the snoop (bound %0d)", r,
+                         late, REPLAY_BOUND));
+      end
+
+      // free one filler for a waiting write miss, then one for a waiting read miss
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        kind = k == 0 ? "write" : "read";
+        miss = make_addr(1330 + r, 53 + k, (r + 2 + k) % 4);
+        hold_line[miss >> 6] = 1;
+        if (k == 0)
+          void'(write_burst(r, miss, 1, 1));
+        else
+          void'(read_burst(r, miss, 1));
+        cycles(8);
+        hold_line.delete(fillers[k] >> 6);
+        wait_tag(filler_tags[k], 1000, "filler read");
+        late = 0;
+        while (!ar_t.exists(miss[39:6]) && late < 1000) begin
+          @(posedge clk);
+          late = late + 1;
+        end
+        late = ar_t.exists(miss[39:6]) ? ar_t[miss[39:6]] - done_t[filler_tags[k]] : 1000;
+        $display("port %0d: %s miss took a freed entry after %0d cycles", r, kind, late);
+        if (late > REPLAY_BOUND)
+          fail($sformatf("port %0d: %s miss took a freed entry %0d cycles after it was freed (bound %0d)", r,
+                         kind, late, REPLAY_BOUND));
+      end
+
+      hold_line.delete();
+      wait_idle(5000, "replays with every entry taken");
+    end
+    ace_latency = 220;
   endtask
 
   task automatic wait_ports_of(input bit [3:0] mask, input int limit, input string what);
