@@ -1415,6 +1415,7 @@ module bernau_ioc_tb;
     bit [3:0] kinds [8];
     longint late;
     longint ru_before;
+    longint t_filled;
     int met;
 
     kinds = '{SN_READ_ONCE, SN_READ_SHARED, SN_READ_CLEAN, SN_READ_NSD, SN_CLEAN_SHARED,
@@ -1430,6 +1431,35 @@ module bernau_ioc_tb;
     end
     csr_write(R_FLUSH, 1);
     wait_flush(2000);
+
+    // hold the write-back of the flush's only dirty line, the last way of its
+    // set, and read a line into the empty set after it meanwhile. The walk
+    // steps one way per cycle and takes that set's first way before the
+    // write-back buffer fills, so the line lands behind the walk and must stay.
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      void'(read_burst(1, make_addr(496 + i, 10, 1), 4));
+    wait_idle(3000, "clean lines ahead of the walk");
+    void'(write_burst(1, make_addr(499, 10, 1), 4));
+    wait_idle(3000, "dirty line ahead of the walk");
+    wready_pct = 0;
+    csr_write(R_FLUSH, 1);
+    late = 0;
+    while (ace_wb_out == 0 && late < 2000) begin
+      @(posedge clk);
+      late = late + 1;
+    end
+    a = make_addr(500, 11, 1);
+    tag = read_burst(2, a, 4);
+    wait_tag(tag, 2000, "read behind a held write-back");
+    t_filled = now;
+    wready_pct = 100;
+    wait_flush(2000);
+    wait_idle(3000, "flush after the held write-back");
+    tag = read_burst(3, a, 4);
+    wait_idle(3000, "line read in behind the walk");
+    if (ar_t[a[39:6]] > t_filled)
+      fail("the flush dropped a line read in after its walk had passed the way");
 
     // a core polls each line that a port reads: its snoop follows every RACK
     snoop_after_rack = 1;
