@@ -1449,6 +1449,8 @@ module bernau_ioc_tb;
       @(posedge clk);
       late = late + 1;
     end
+    if (ace_wb_out == 0)
+      fail("the flush wrote back no dirty line");
     a = make_addr(500, 11, 1);
     tag = read_burst(2, a, 4);
     wait_tag(tag, 2000, "read behind a held write-back");
