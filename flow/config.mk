@@ -51,6 +51,9 @@ export BERNAU_UTILIZATION = 47
 # Placement: the block is wire-bound and its cells fill about a third of the area beside the
 # macros, so spread them with room left for repair
 export PLACE_DENSITY = 0.50
+# Place for timing only: the routability loop did not reach its target on a 35,000-cell stand-in
+# in 15 minutes, and congestion is judged at global routing
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl

@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        VERILOG_FILES="$(FLOW_VERILOG)" $(FLOW_ARGS)
 
-FLOW_TIME = /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
+FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
@@ -49,9 +49,9 @@ flow-synth:
 flow-floorplan: flow-synth
 	$(FLOW_TIME) $(ORFS) floorplan
 
-# Global placement with scan stitched, the stage that CI reaches
+# Global placement with scan stitched and legalized, the stage that CI reaches
 flow-gp: flow-floorplan
-	$(FLOW_TIME) $(ORFS) 3_4_place_resized
+	$(FLOW_TIME) $(ORFS) 3_5_place_dp
 
 flow-place: flow-floorplan
 	$(FLOW_TIME) $(ORFS) place
@@ -91,16 +91,16 @@ flow-check-bad:
 	    echo "FAIL: the check did not refuse the damaged floorplan"; exit 1; fi; \
 	  echo "PASS: the check refused the damaged floorplan"
 
-# CI: the flow through global placement and scan stitching, then constraints in both modes,
-# macros, supplies and the floorplan targets
-FLOW_CI_ODB = $(FLOW_RESULTS)/3_4_place_resized.odb
+# CI: the flow through global placement, scan stitching and legalization, then constraints in
+# both modes, macros, supplies and the floorplan targets
+FLOW_CI_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
 flow-ci: flow-gp flow-ci-check
 
 flow-ci-check:
-	FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=shift FLOW_SDC="$(SDC_SHIFT)" \
-	  $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
-	FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=func FLOW_SDC="$(SDC_FUNC)" \
-	  $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
+	$(FLOW_TIME) env FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=shift FLOW_SDC="$(SDC_SHIFT)" \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
+	$(FLOW_TIME) env FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=func FLOW_SDC="$(SDC_FUNC)" \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_ODB=$(FLOW_CI_ODB)
 
 # Early sign-off of constraints and taps on the placed design
@@ -114,6 +114,7 @@ flow-image:
 	  openroad -no_init -gui scripts/layout_image.tcl
 
 # Figures of the placed run: cells, area, Vt mix, setup at SS and hold at FF
+FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb
 flow-report:
-	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(FLOW_RESULTS)/3_place.sdc \
-	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/placed_report.tcl | tee $(FLOW_WORK)/placed_report.txt
+	FLOW_ODB=$(FLOW_REPORT_ODB) FLOW_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/placed_report.tcl | tee $(FLOW_WORK)/$(notdir $(basename $(FLOW_REPORT_ODB)))_report.txt

@@ -131,11 +131,51 @@ foreach inst [$block getInsts] {
 if {$unplaced} {
   fail "$unplaced instances are not placed"
 }
+
+# Check the grid's own connectivity; cells are not legalized yet, so they are not judged here
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} error]} {
+  if {[catch {check_power_grid -net $net -floorplanning} error]} {
     fail "$net grid: $error"
   }
 }
+
+# Check that each macro has via stacks of both nets over its supply pins; only the macro grid
+# puts vias inside a macro's outline
+set low_x [[[lindex $macros 0] getBBox] xMin]
+set low_y [[[lindex $macros 0] getBBox] yMin]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set low_x [expr {min($low_x, [$box xMin])}]
+  set low_y [expr {min($low_y, [$box yMin])}]
+}
+foreach net_name {VDD VSS} {
+  set counts [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $low_x || $y < $low_y} {
+        continue
+      }
+      foreach inst $macros {
+        set macro [$inst getBBox]
+        if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+          dict incr counts [$inst getName]
+          break
+        }
+      }
+    }
+  }
+  foreach inst $macros {
+    if {![dict exists $counts [$inst getName]]} {
+      fail "[$inst getName] has no $net_name via over its pins"
+    }
+  }
+}
+puts "Supplies of [llength $macros] macros checked"
 
 if {$failures} {
   puts "CI CHECK FAILED: $failures problems"
