@@ -11,6 +11,10 @@ gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4
 gui::set_heatmap Placement rebuild
 set die [[ord::get_db_block] getDieArea]
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+  set width $::env(FLOW_IMAGE_WIDTH)
+}
+save_image -width $width \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $::env(FLOW_IMAGE)
 exit

@@ -1,0 +1,50 @@
+==========
+Flow runs
+==========
+
+Each row is one run of the flow from synthesis, with the RTL of the commit
+given. Times are setup at the SS corner with ideal clocks and placement
+parasitics, and hold at the FF corner, both from the flow's constraints
+(``constraints/``). Overflow is the global placer's density overflow, since no
+run has reached global routing. The records beside this file give the cause
+and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - entries
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells (synthesis / placed)
+     - cell area (um2)
+     - record
+   * - r1
+     - a5c7c95
+     - 16
+     - placement with setup and hold repair
+     - -77.9
+     - -33.6
+     - met
+     - 0.181
+     - not run
+     - 266,328 / 290,455
+     - 38,800
+     - r1.rst
+   * - r2
+     - 858531a
+     - 12
+     - detailed placement, before repair
+     - -1,155
+     - -5,644
+     - -11.5
+     - 0.194
+     - not run
+     - 176,904 / 226,172
+     - 32,373
+     - r2.rst
