@@ -387,10 +387,23 @@ module ioc_bank #(
     );
 
     // forward the word written last cycle, since the macro returns the old one
+    // The forwarded word is rebuilt from its registered parts, so that the compare of this cycle reaches only the few select bits.
     reg         bypass_valid;
     reg  [5:0]  bypass_set;
     reg  [3:0]  bypass_ways;
-    reg  [31:0] bypass_word;
+    reg  [1:0]  bypass_state;
+    reg         bypass_clear;
+    reg         bypass_walk;
+    reg         bypass_inject;
+    reg  [25:0] bypass_lookup_tag;
+    reg         bypass_lookup_parity;
+    reg  [25:0] bypass_walk_tag;
+    reg         bypass_walk_parity;
+    reg  [1:0]  write_state;
+    reg         write_clear;
+    reg         write_walk;
+    wire        inject_parity_now;
+    wire [25:0] walk_tag;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -400,13 +413,25 @@ module ioc_bank #(
         end
     end
 
+    // capture every candidate, whether or not the tags are written
     always @(posedge clk) begin
-        if (tag_write) begin
-            bypass_set <= t_set;
-            bypass_ways <= tag_write_ways;
-            bypass_word <= tag_write_word;
-        end
+        bypass_set <= t_set;
+        bypass_ways <= tag_write_ways;
+        bypass_state <= write_state;
+        bypass_clear <= write_clear;
+        bypass_walk <= write_walk;
+        bypass_inject <= inject_parity_now;
+        bypass_lookup_tag <= t_tag;
+        bypass_lookup_parity <= ^t_tag;
+        bypass_walk_tag <= walk_tag;
+        bypass_walk_parity <= ^walk_tag;
     end
+
+    // rebuild the forwarded word
+    wire [25:0] bypass_tag = bypass_clear ? 26'd0 : (bypass_walk ? bypass_walk_tag : bypass_lookup_tag);
+    wire        bypass_tag_parity = ~bypass_clear & (bypass_walk ? bypass_walk_parity : bypass_lookup_parity);
+    wire        bypass_parity = bypass_tag_parity ^ bypass_state[1] ^ bypass_state[0] ^ bypass_inject;
+    wire [31:0] bypass_word = {3'b000, bypass_parity, bypass_state, bypass_tag};
 
     wire        bypass_hit = bypass_valid & (bypass_set == t_set);
     wire [31:0] way_word0 = (bypass_hit & bypass_ways[0]) ? bypass_word : tag0_read_data[31:0];
@@ -461,7 +486,7 @@ module ioc_bank #(
     reg         parity_injected;
     reg         hit_injected;
     reg         victim_injected;
-    wire        inject_parity_now = inject_parity & ~parity_injected;
+    assign      inject_parity_now = inject_parity & ~parity_injected;
     wire        inject_hit_now = inject_hit & ~hit_injected;
     wire        inject_victim_now = inject_victim & ~victim_injected;
 
@@ -566,7 +591,7 @@ module ioc_bank #(
     // visit one way of the flush walk
     wire        walk_step = (t_op == OP_WALK);
     wire [1:0]  walk_state = way_words[t_way * 32 + 26 +: 2];
-    wire [25:0] walk_tag = way_words[t_way * 32 +: 26];
+    assign      walk_tag = way_words[t_way * 32 +: 26];
     wire        walk_parity = parity_error[t_way];
     wire        walk_in_flight = in_flight[t_way];
     wire        walk_dirty = ~walk_parity & (walk_state == STATE_DIRTY);
@@ -601,7 +626,6 @@ module ioc_bank #(
     wire        lookup_miss = lookup_allocate & ~lookup_owned;
     wire        lookup_dirty = lookup & t_write & (lookup_result == RESULT_HIT) & (hit_state == STATE_CLEAN);
     wire [1:0]  lookup_way = lookup_owned ? hit_way : victim_way;
-    reg  [1:0]  write_state;
     reg  [25:0] write_tag;
 
     always @(*) begin
@@ -609,6 +633,8 @@ module ioc_bank #(
         tag_write_ways = 4'd0;
         write_state = STATE_INVALID;
         write_tag = t_tag;
+        write_clear = 1'b0;
+        write_walk = 1'b0;
         if (lookup_allocate) begin
             tag_write = 1'b1;
             tag_write_ways[lookup_way] = 1'b1;
@@ -629,19 +655,23 @@ module ioc_bank #(
             tag_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_tag = 26'd0;
+            write_clear = 1'b1;
         end else if (snoop_lookup & snoop_found) begin
             tag_write = 1'b1;
             tag_write_ways[snoop_way] = 1'b1;
             write_tag = 26'd0;
+            write_clear = 1'b1;
         end else if (walk_evict) begin
             tag_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_state = STATE_PENDING;
             write_tag = walk_tag;
+            write_walk = 1'b1;
         end else if (walk_drop) begin
             tag_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_tag = 26'd0;
+            write_clear = 1'b1;
         end
         tag_write_word = {3'b000, (^{write_state, write_tag}) ^ inject_parity_now, write_state, write_tag};
     end
