@@ -138,12 +138,19 @@ module ioc_ace_master (
     assign ace_awbar = 2'b00;
     assign ace_wstrb = {32{1'b1}};
 
-    // AR register
+    // AR register and skid slot
+    // A request that meets a low ARREADY waits in the skid slot, so that the pin reaches only these registers and the tracker sees a registered ready.
     reg  [4:0]   ar_id_q;
     reg  [33:0]  ar_line_q;
     reg          ar_make_unique_q;
+    reg          ar_skid_valid;
+    reg  [4:0]   ar_skid_id;
+    reg  [33:0]  ar_skid_line;
+    reg          ar_skid_make_unique;
+    wire         ar_out_free = ~ace_arvalid | ace_arready;
+    wire         ar_load = ar_valid & ~ar_skid_valid;
 
-    assign ar_ready = ~ace_arvalid | ace_arready;
+    assign ar_ready = ~ar_skid_valid;
     assign ace_arid = ar_id_q;
     assign ace_araddr = {ar_line_q, 6'd0};
     assign ace_arsnoop = ar_make_unique_q ? 4'b1100 : 4'b0111;
@@ -151,20 +158,54 @@ module ioc_ace_master (
     always @(posedge clk) begin
         if (rst) begin
             ace_arvalid <= 1'b0;
-        end else if (ar_ready) begin
-            ace_arvalid <= ar_valid;
+            ar_skid_valid <= 1'b0;
+        end else begin
+            if (ar_out_free) begin
+                ace_arvalid <= ar_skid_valid | ar_load;
+            end
+            ar_skid_valid <= ~ar_out_free & (ar_skid_valid | ar_load);
         end
     end
 
     always @(posedge clk) begin
-        if (ar_ready & ar_valid) begin
-            ar_id_q <= ar_id;
-            ar_line_q <= ar_line;
-            ar_make_unique_q <= ar_make_unique;
+        if (ar_out_free) begin
+            ar_id_q <= ar_skid_valid ? ar_skid_id : ar_id;
+            ar_line_q <= ar_skid_valid ? ar_skid_line : ar_line;
+            ar_make_unique_q <= ar_skid_valid ? ar_skid_make_unique : ar_make_unique;
+        end
+        if (~ar_skid_valid) begin
+            ar_skid_id <= ar_id;
+            ar_skid_line <= ar_line;
+            ar_skid_make_unique <= ar_make_unique;
         end
     end
 
-    // queue two R beats so that RREADY comes from a register, and pass a beat on when the queue is empty
+    // capture R beats at the pins
+    reg          r_in_valid;
+    reg  [4:0]   r_in_id;
+    reg  [255:0] r_in_data;
+    reg  [2:1]   r_in_resp;
+    reg          r_in_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            r_in_valid <= 1'b0;
+        end else begin
+            r_in_valid <= ace_rvalid & ace_rready;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ace_rready) begin
+            r_in_id <= ace_rid;
+            r_in_data <= ace_rdata;
+            r_in_resp <= ace_rresp[2:1];
+            r_in_last <= ace_rlast;
+        end
+    end
+
+    // queue two R beats behind the pin register, and pass a beat on when the queue is empty
+    // RREADY is raised only when the queue can also hold the beat in the pin register and one arriving in the cycle after, because both are on their way before the queue count shows them.
     reg  [1:0]   r_count;
     reg          r_read_slot;
     reg          r_write_slot;
@@ -172,18 +213,18 @@ module ioc_ace_master (
     reg  [255:0] r_slot_data [0:1];
     reg  [2:1]   r_slot_resp [0:1];
     reg          r_slot_last [0:1];
-    wire         r_arrive = ace_rvalid & ace_rready;
+    wire         r_arrive = r_in_valid;
     wire         r_queued = (r_count != 2'd0);
     wire         r_push = r_arrive & ~(~r_queued & r_take);
     wire         r_pop = r_queued & r_take;
     wire [1:0]   r_count_next = r_count + {1'b0, r_push} - {1'b0, r_pop};
 
     assign r_valid = r_queued | r_arrive;
-    assign r_id = r_queued ? r_slot_id[r_read_slot] : ace_rid;
-    assign r_data = r_queued ? r_slot_data[r_read_slot] : ace_rdata;
-    assign r_error = r_queued ? r_slot_resp[r_read_slot][1] : ace_rresp[1];
-    assign r_pass_dirty = r_queued ? r_slot_resp[r_read_slot][2] : ace_rresp[2];
-    assign r_last = r_queued ? r_slot_last[r_read_slot] : ace_rlast;
+    assign r_id = r_queued ? r_slot_id[r_read_slot] : r_in_id;
+    assign r_data = r_queued ? r_slot_data[r_read_slot] : r_in_data;
+    assign r_error = r_queued ? r_slot_resp[r_read_slot][1] : r_in_resp[1];
+    assign r_pass_dirty = r_queued ? r_slot_resp[r_read_slot][2] : r_in_resp[2];
+    assign r_last = r_queued ? r_slot_last[r_read_slot] : r_in_last;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -200,26 +241,36 @@ module ioc_ace_master (
             if (r_pop) begin
                 r_read_slot <= ~r_read_slot;
             end
-            ace_rready <= core_ready & (r_count_next != 2'd2);
-            ace_rack <= r_arrive & ace_rlast;
+            ace_rready <= core_ready & (r_count_next == 2'd0 | (r_count_next == 2'd1 & ~ace_rready));
+            ace_rack <= r_in_valid & r_in_last;
         end
     end
 
     always @(posedge clk) begin
         if (r_push) begin
-            r_slot_id[r_write_slot] <= ace_rid;
-            r_slot_data[r_write_slot] <= ace_rdata;
-            r_slot_resp[r_write_slot] <= ace_rresp[2:1];
-            r_slot_last[r_write_slot] <= ace_rlast;
+            r_slot_id[r_write_slot] <= r_in_id;
+            r_slot_data[r_write_slot] <= r_in_data;
+            r_slot_resp[r_write_slot] <= r_in_resp;
+            r_slot_last[r_write_slot] <= r_in_last;
         end
     end
 
-    // AW and W registers
+    // AW and W registers and skid slots
     reg  [1:0]   aw_buffer_q;
     reg  [33:0]  aw_line_q;
+    reg          aw_skid_valid;
+    reg  [1:0]   aw_skid_buffer;
+    reg  [33:0]  aw_skid_line;
+    reg          w_skid_valid;
+    reg  [255:0] w_skid_data;
+    reg          w_skid_last;
+    wire         aw_out_free = ~ace_awvalid | ace_awready;
+    wire         aw_load = aw_valid & ~aw_skid_valid;
+    wire         w_out_free = ~ace_wvalid | ace_wready;
+    wire         w_load = w_valid & ~w_skid_valid;
 
-    assign aw_ready = ~ace_awvalid | ace_awready;
-    assign w_ready = ~ace_wvalid | ace_wready;
+    assign aw_ready = ~aw_skid_valid;
+    assign w_ready = ~w_skid_valid;
     assign ace_awid = {3'b111, aw_buffer_q};
     assign ace_awaddr = {aw_line_q, 6'd0};
 
@@ -227,24 +278,36 @@ module ioc_ace_master (
         if (rst) begin
             ace_awvalid <= 1'b0;
             ace_wvalid <= 1'b0;
+            aw_skid_valid <= 1'b0;
+            w_skid_valid <= 1'b0;
         end else begin
-            if (aw_ready) begin
-                ace_awvalid <= aw_valid;
+            if (aw_out_free) begin
+                ace_awvalid <= aw_skid_valid | aw_load;
             end
-            if (w_ready) begin
-                ace_wvalid <= w_valid;
+            if (w_out_free) begin
+                ace_wvalid <= w_skid_valid | w_load;
             end
+            aw_skid_valid <= ~aw_out_free & (aw_skid_valid | aw_load);
+            w_skid_valid <= ~w_out_free & (w_skid_valid | w_load);
         end
     end
 
     always @(posedge clk) begin
-        if (aw_ready & aw_valid) begin
-            aw_buffer_q <= aw_buffer;
-            aw_line_q <= aw_line;
+        if (aw_out_free) begin
+            aw_buffer_q <= aw_skid_valid ? aw_skid_buffer : aw_buffer;
+            aw_line_q <= aw_skid_valid ? aw_skid_line : aw_line;
         end
-        if (w_ready & w_valid) begin
-            ace_wdata <= w_data;
-            ace_wlast <= w_last;
+        if (~aw_skid_valid) begin
+            aw_skid_buffer <= aw_buffer;
+            aw_skid_line <= aw_line;
+        end
+        if (w_out_free) begin
+            ace_wdata <= w_skid_valid ? w_skid_data : w_data;
+            ace_wlast <= w_skid_valid ? w_skid_last : w_last;
+        end
+        if (~w_skid_valid) begin
+            w_skid_data <= w_data;
+            w_skid_last <= w_last;
         end
     end
 
@@ -288,31 +351,52 @@ module ioc_ace_master (
         end
     end
 
-    // CR and CD registers
-    assign cr_ready = ~ace_crvalid | ace_crready;
-    assign cd_ready = ~ace_cdvalid | ace_cdready;
+    // CR and CD registers and skid slots
+    reg          cr_skid_valid;
+    reg  [4:0]   cr_skid_resp;
+    reg          cd_skid_valid;
+    reg  [255:0] cd_skid_data;
+    reg          cd_skid_last;
+    wire         cr_out_free = ~ace_crvalid | ace_crready;
+    wire         cr_load = cr_valid & ~cr_skid_valid;
+    wire         cd_out_free = ~ace_cdvalid | ace_cdready;
+    wire         cd_load = cd_valid & ~cd_skid_valid;
+
+    assign cr_ready = ~cr_skid_valid;
+    assign cd_ready = ~cd_skid_valid;
 
     always @(posedge clk) begin
         if (rst) begin
             ace_crvalid <= 1'b0;
             ace_cdvalid <= 1'b0;
+            cr_skid_valid <= 1'b0;
+            cd_skid_valid <= 1'b0;
         end else begin
-            if (cr_ready) begin
-                ace_crvalid <= cr_valid;
+            if (cr_out_free) begin
+                ace_crvalid <= cr_skid_valid | cr_load;
             end
-            if (cd_ready) begin
-                ace_cdvalid <= cd_valid;
+            if (cd_out_free) begin
+                ace_cdvalid <= cd_skid_valid | cd_load;
             end
+            cr_skid_valid <= ~cr_out_free & (cr_skid_valid | cr_load);
+            cd_skid_valid <= ~cd_out_free & (cd_skid_valid | cd_load);
         end
     end
 
     always @(posedge clk) begin
-        if (cr_ready & cr_valid) begin
-            ace_crresp <= cr_resp;
+        if (cr_out_free) begin
+            ace_crresp <= cr_skid_valid ? cr_skid_resp : cr_resp;
         end
-        if (cd_ready & cd_valid) begin
-            ace_cddata <= cd_data;
-            ace_cdlast <= cd_last;
+        if (~cr_skid_valid) begin
+            cr_skid_resp <= cr_resp;
+        end
+        if (cd_out_free) begin
+            ace_cddata <= cd_skid_valid ? cd_skid_data : cd_data;
+            ace_cdlast <= cd_skid_valid ? cd_skid_last : cd_last;
+        end
+        if (~cd_skid_valid) begin
+            cd_skid_data <= cd_data;
+            cd_skid_last <= cd_last;
         end
     end
 
