@@ -217,6 +217,17 @@ module ioc_port #(
   reg  [5:0]  write_wait_count;
   reg  [3:0]  wake;
 
+  reg         w_in_valid;
+  reg  [127:0] w_in_data;
+  reg  [15:0] w_in_strobe;
+  reg  [1:0]  w_count;
+  reg         aw_taken;
+  reg  [9:0]  w_owed;
+  reg         w_read_slot;
+  reg         w_write_slot;
+  reg  [127:0] w_slot_data [0:1];
+  reg  [15:0] w_slot_strobe [0:1];
+
   reg         incoming_valid;
   reg  [2:0]  incoming_position;
   reg  [127:0] incoming_data;
@@ -268,6 +279,8 @@ module ioc_port #(
   reg         queue_read;
   reg         queue_write;
   reg  [1:0]  queue_count;
+  reg         r_skid_valid;
+  reg         b_skid_valid;
 
   // The R register can take the oldest hit beat, used ahead of its logic below
   wire        slot_will_drain;
@@ -334,12 +347,17 @@ module ioc_port #(
   // Write fill and presentation
 
   wire        write_address_fire = s_awvalid && s_awready;
-  wire        write_data_fire = s_wvalid && s_wready;
+  wire        w_queued = w_count != 2'd0;
+  wire        w_head_valid = w_queued || w_in_valid;
+  wire [127:0] w_head_data = w_queued ? w_slot_data[w_read_slot] : w_in_data;
+  wire [15:0] w_head_strobe = w_queued ? w_slot_strobe[w_read_slot] : w_in_strobe;
+  wire        fill_accept = fill_valid && (fill_beat != 2'b00 || !piece_used[fill_buffer]);
+  wire        write_data_fire = w_head_valid && fill_accept;
   wire        fill_ends = fill_supported ? (fill_address[5:4] == 2'b11 || fill_length == 8'd0) : (fill_beat == 2'b11 || fill_length == 8'd0);
   wire        fill_completes = write_data_fire && fill_ends;
   wire        fill_frees = !fill_valid || (write_data_fire && fill_length == 8'd0);
   wire        fill_load = fill_frees && write_burst_valid && burst_count != BURST_FULL;
-  wire        strobes_full = &s_wstrb;
+  wire        strobes_full = &w_head_strobe;
 
   wire        write_sending_last = request_fire && req_last && req_write;
   wire        write_arrival = write_active && !write_known && write_outcome_valid;
@@ -393,7 +411,7 @@ module ioc_port #(
 
   // Read data out through the R register
 
-  wire        read_advance = !s_rvalid || s_rready;
+  wire        read_advance = !r_skid_valid;
   wire        slot_arriving = rsp_valid && rsp_slot == slot_head;
   wire        slot_ready = slot_valid[slot_head] || slot_arriving;
   wire        miss_to_read = read_advance && (queue_count != 2'd0 || land_valid);
@@ -422,10 +440,19 @@ module ioc_port #(
   // Held pieces commit in order, so the head burst is done once the oldest
   // uncommitted held piece belongs to a later burst
   wire        burst_send = burst_count != {(BURST_BITS+1){1'b0}} && head_burst_complete && (held_empty || commit_burst != burst_head);
-  wire        write_advance = !s_bvalid || s_bready;
+  wire        write_advance = !b_skid_valid;
   wire        burst_pop = burst_send && write_advance;
   wire        held_push = write_arrival && write_outcome_result == RESULT_ENTRY;
   wire        burst_close = (write_settle_keep && piece_last[active_buffer]) || (write_error_take && piece_last[present_buffer]);
+
+  // W queue steps
+  wire        w_push = w_in_valid && !(!w_queued && write_data_fire);
+  wire        w_pop = w_queued && write_data_fire;
+  wire [1:0]  w_count_next = w_count + {1'b0, w_push} - {1'b0, w_pop};
+  wire [9:0]  w_credit = aw_taken ? {2'b0, write_burst_length} + 10'd1 : 10'd0;
+  wire [9:0]  w_owed_next = w_owed + w_credit - {9'b0, w_in_valid};
+  wire        w_room = w_count_next == 2'd0 || (w_count_next == 2'd1 && !s_wready);
+  wire        w_expected = w_owed_next > {9'b0, s_wready};
 
   // Next-cycle values for the ready outputs
 
@@ -467,7 +494,7 @@ module ioc_port #(
     end else begin
       s_arready <= core_ready && !next_read_burst_valid;
       s_awready <= core_ready && !next_write_burst_valid;
-      s_wready <= core_ready && next_fill_valid && (next_fill_beat != 2'b00 || !next_piece_used[next_fill_buffer]);
+      s_wready <= core_ready && w_room && w_expected && next_fill_valid && (next_fill_beat != 2'b00 || !next_piece_used[next_fill_buffer]);
     end
   end
 
@@ -609,7 +636,45 @@ module ioc_port #(
     end
   end
 
-  // Capture W beats at the pins, and move them into the piece buffer a cycle later
+  // Capture W beats at the pins, and queue two beats behind the pin register
+  // WREADY is raised only when the queue can also hold the beat in the pin
+  // register and one arriving in the cycle after, so the fill logic works from
+  // registers only. The count of beats owed by accepted AW bursts keeps WREADY
+  // low ahead of the AW, as before, although the fill state now lags the pins.
+  always @(posedge clk) begin
+    if (rst) begin
+      aw_taken <= 1'b0;
+      w_owed <= 10'd0;
+      w_in_valid <= 1'b0;
+      w_count <= 2'd0;
+      w_read_slot <= 1'b0;
+      w_write_slot <= 1'b0;
+    end else begin
+      aw_taken <= write_address_fire;
+      w_owed <= w_owed_next;
+      w_in_valid <= s_wvalid && s_wready;
+      w_count <= w_count_next;
+      if (w_push) begin
+        w_write_slot <= !w_write_slot;
+      end
+      if (w_pop) begin
+        w_read_slot <= !w_read_slot;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s_wready) begin
+      w_in_data <= s_wdata;
+      w_in_strobe <= s_wstrb;
+    end
+    if (w_push) begin
+      w_slot_data[w_write_slot] <= w_in_data;
+      w_slot_strobe[w_write_slot] <= w_in_strobe;
+    end
+  end
+
+  // Move W beats into the piece buffer a cycle after the fill takes them
 
   always @(posedge clk) begin
     if (rst) begin
@@ -621,8 +686,8 @@ module ioc_port #(
 
   always @(posedge clk) begin
     incoming_position <= {fill_buffer, fill_beat};
-    incoming_data <= s_wdata;
-    incoming_strobe <= s_wstrb;
+    incoming_data <= w_head_data;
+    incoming_strobe <= w_head_strobe;
   end
 
   generate
@@ -958,7 +1023,48 @@ module ioc_port #(
     end
   endgenerate
 
-  // R output register
+  // Choose the next R beat: queued miss beat, landing miss beat, then hit slot
+  // or error. An error beat selects nothing, so zero is loaded.
+  reg  [5:0]  r_next_id;
+  reg  [1:0]  r_next_resp;
+  reg         r_next_last;
+  wire        r_next_valid = miss_to_read || slot_to_read || error_to_read;
+
+  always @* begin
+    if (queue_count != 2'd0) begin
+      r_next_id = queue_head[134:129];
+      r_next_resp = queue_head[135] ? RESP_SLVERR : RESP_OKAY;
+      r_next_last = queue_head[128];
+    end else if (land_valid) begin
+      r_next_id = land_id;
+      r_next_resp = miss_rd_error ? RESP_SLVERR : RESP_OKAY;
+      r_next_last = land_last;
+    end else begin
+      r_next_id = head_id;
+      r_next_resp = error_to_read ? RESP_SLVERR : RESP_OKAY;
+      r_next_last = head_last && head_last_beat;
+    end
+  end
+
+  wire        rdata_from_queue = queue_count != 2'd0;
+  wire        rdata_from_land = !rdata_from_queue && land_valid;
+  wire        rdata_from_bank = !rdata_from_queue && !land_valid && slot_direct;
+  wire        rdata_from_slot = !rdata_from_queue && !land_valid && slot_to_read && !slot_direct;
+  wire [127:0] rdata_next = ({128{rdata_from_queue}} & queue_head[127:0])
+                          | ({128{rdata_from_land}} & miss_rd_data)
+                          | ({128{rdata_from_bank}} & rsp_data)
+                          | ({128{rdata_from_slot}} & select_data(slot_data, slot_head));
+
+  // R output register and skid slot
+  // RREADY moves beats only between these two registers. The beat logic above
+  // sees the skid slot empty as its ready, so the slot credit and the request
+  // choice never wait for the pin.
+  reg  [5:0]  r_skid_id;
+  reg  [1:0]  r_skid_resp;
+  reg         r_skid_last;
+  reg  [127:0] r_skid_data;
+  wire        r_out_free = !s_rvalid || s_rready;
+  wire        r_out_load = r_out_free && (r_skid_valid || r_next_valid);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -966,39 +1072,29 @@ module ioc_port #(
       s_rid <= 6'b0;
       s_rresp <= RESP_OKAY;
       s_rlast <= 1'b0;
-    end else if (read_advance) begin
-      s_rvalid <= miss_to_read || slot_to_read || error_to_read;
-      if (queue_count != 2'd0) begin
-        s_rid <= queue_head[134:129];
-        s_rresp <= queue_head[135] ? RESP_SLVERR : RESP_OKAY;
-        s_rlast <= queue_head[128];
-      end else if (land_valid) begin
-        s_rid <= land_id;
-        s_rresp <= miss_rd_error ? RESP_SLVERR : RESP_OKAY;
-        s_rlast <= land_last;
-      end else if (slot_to_read || error_to_read) begin
-        s_rid <= head_id;
-        s_rresp <= error_to_read ? RESP_SLVERR : RESP_OKAY;
-        s_rlast <= head_last && head_last_beat;
+      r_skid_valid <= 1'b0;
+    end else begin
+      if (r_out_free) begin
+        s_rvalid <= r_skid_valid || r_next_valid;
       end
+      if (r_out_load) begin
+        s_rid <= r_skid_valid ? r_skid_id : r_next_id;
+        s_rresp <= r_skid_valid ? r_skid_resp : r_next_resp;
+        s_rlast <= r_skid_valid ? r_skid_last : r_next_last;
+      end
+      r_skid_valid <= !r_out_free && (r_skid_valid || r_next_valid);
     end
   end
 
-  // Select the next R beat with the priority of the R register above. An
-  // error beat selects nothing, so zero is loaded.
-  wire        rdata_from_queue = queue_count != 2'd0;
-  wire        rdata_from_land = !rdata_from_queue && land_valid;
-  wire        rdata_from_bank = !rdata_from_queue && !land_valid && slot_direct;
-  wire        rdata_from_slot = !rdata_from_queue && !land_valid && slot_to_read && !slot_direct;
-  wire        rdata_load = read_advance && (rdata_from_queue || land_valid || slot_to_read || error_to_read);
-  wire [127:0] rdata_next = ({128{rdata_from_queue}} & queue_head[127:0])
-                          | ({128{rdata_from_land}} & miss_rd_data)
-                          | ({128{rdata_from_bank}} & rsp_data)
-                          | ({128{rdata_from_slot}} & select_data(slot_data, slot_head));
-
   always @(posedge clk) begin
-    if (rdata_load) begin
-      s_rdata <= rdata_next;
+    if (r_out_load) begin
+      s_rdata <= r_skid_valid ? r_skid_data : rdata_next;
+    end
+    if (!r_skid_valid) begin
+      r_skid_id <= r_next_id;
+      r_skid_resp <= r_next_resp;
+      r_skid_last <= r_next_last;
+      r_skid_data <= rdata_next;
     end
   end
 
@@ -1062,19 +1158,37 @@ module ioc_port #(
     end
   end
 
-  // B output register
+  // B output register and skid slot
+  reg  [5:0]  b_skid_id;
+  reg  [1:0]  b_skid_resp;
+  wire        b_out_free = !s_bvalid || s_bready;
+  wire [1:0]  b_next_resp = head_burst_error ? RESP_SLVERR : RESP_OKAY;
 
   always @(posedge clk) begin
     if (rst) begin
       s_bvalid <= 1'b0;
       s_bid <= 6'b0;
       s_bresp <= RESP_OKAY;
-    end else if (write_advance) begin
-      s_bvalid <= burst_send;
-      if (burst_send) begin
-        s_bid <= head_burst_id;
-        s_bresp <= head_burst_error ? RESP_SLVERR : RESP_OKAY;
+      b_skid_valid <= 1'b0;
+    end else begin
+      if (b_out_free) begin
+        s_bvalid <= b_skid_valid || burst_send;
+        if (b_skid_valid) begin
+          s_bid <= b_skid_id;
+          s_bresp <= b_skid_resp;
+        end else if (burst_send) begin
+          s_bid <= head_burst_id;
+          s_bresp <= b_next_resp;
+        end
       end
+      b_skid_valid <= !b_out_free && (b_skid_valid || burst_send);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!b_skid_valid) begin
+      b_skid_id <= head_burst_id;
+      b_skid_resp <= b_next_resp;
     end
   end
 
