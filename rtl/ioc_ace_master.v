@@ -242,7 +242,7 @@ module ioc_ace_master (
                 r_read_slot <= ~r_read_slot;
             end
             ace_rready <= core_ready & (r_count_next == 2'd0 | (r_count_next == 2'd1 & ~ace_rready));
-            ace_rack <= r_in_valid & r_in_last;
+            ace_rack <= ace_rvalid & ace_rready & ace_rlast;
         end
     end
 
