@@ -351,35 +351,23 @@ module ioc_ace_master (
         end
     end
 
-    // CR and CD registers and skid slots
+    // CR register and skid slot
     reg          cr_skid_valid;
     reg  [4:0]   cr_skid_resp;
-    reg          cd_skid_valid;
-    reg  [255:0] cd_skid_data;
-    reg          cd_skid_last;
     wire         cr_out_free = ~ace_crvalid | ace_crready;
     wire         cr_load = cr_valid & ~cr_skid_valid;
-    wire         cd_out_free = ~ace_cdvalid | ace_cdready;
-    wire         cd_load = cd_valid & ~cd_skid_valid;
 
     assign cr_ready = ~cr_skid_valid;
-    assign cd_ready = ~cd_skid_valid;
 
     always @(posedge clk) begin
         if (rst) begin
             ace_crvalid <= 1'b0;
-            ace_cdvalid <= 1'b0;
             cr_skid_valid <= 1'b0;
-            cd_skid_valid <= 1'b0;
         end else begin
             if (cr_out_free) begin
                 ace_crvalid <= cr_skid_valid | cr_load;
             end
-            if (cd_out_free) begin
-                ace_cdvalid <= cd_skid_valid | cd_load;
-            end
             cr_skid_valid <= ~cr_out_free & (cr_skid_valid | cr_load);
-            cd_skid_valid <= ~cd_out_free & (cd_skid_valid | cd_load);
         end
     end
 
@@ -390,13 +378,28 @@ module ioc_ace_master (
         if (~cr_skid_valid) begin
             cr_skid_resp <= cr_resp;
         end
-        if (cd_out_free) begin
-            ace_cddata <= cd_skid_valid ? cd_skid_data : cd_data;
-            ace_cdlast <= cd_skid_valid ? cd_skid_last : cd_last;
+    end
+
+    // CD register
+    // A CD beat is taken only into an empty register. A skid slot would let the
+    // snoop finish, and release its set, while its last beat still waits at the
+    // pins, so the beats of a line go out a cycle apart instead.
+    wire         cd_load = cd_valid & ~ace_cdvalid;
+
+    assign cd_ready = ~ace_cdvalid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ace_cdvalid <= 1'b0;
+        end else begin
+            ace_cdvalid <= cd_load | (ace_cdvalid & ~ace_cdready);
         end
-        if (~cd_skid_valid) begin
-            cd_skid_data <= cd_data;
-            cd_skid_last <= cd_last;
+    end
+
+    always @(posedge clk) begin
+        if (cd_load) begin
+            ace_cddata <= cd_data;
+            ace_cdlast <= cd_last;
         end
     end
 
