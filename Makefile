@@ -15,7 +15,7 @@ ci: test flow-ci flow-ci-early
 	$(MAKE) flow-check-bad FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_4_place_resized.odb
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 # Early sign-off of constraints and taps on the globally placed design
 flow-ci-early:
