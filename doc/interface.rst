@@ -719,11 +719,16 @@ You can rely on these acceptance rules.
        once the W beats of the burst before it have all arrived and fewer
        than ``TRACKER_ENTRIES`` + 4 write bursts wait for their B
    * - W
-     - the AW of its burst has been accepted and a piece buffer is free (the
-       port has two, of one piece each)
+     - the AW of its burst has been accepted, a piece buffer is free (the
+       port has two, of one piece each), and the W queue has room
 
 W beats that arrive ahead of their AW wait, because ``wready`` stays low
-until the AW is accepted. A port presents a read piece only when its eight
+until the AW is accepted. W data, strobes and valid are captured in a register
+at the pins with a two-beat queue behind it, and ``wready`` is raised only
+when the queue can take both the beat in that register and the next one. The
+register and queue add one cycle before a write reaches its bank, and one
+cycle to the time until its B. The AR
+inputs have no pin register, because one would add a cycle to the read hit. A port presents a read piece only when its eight
 response slots have room for all the piece's beats. A piece taken straight
 from the AR pins needs four free slots, and otherwise waits one cycle.
 
@@ -752,6 +757,11 @@ unsupported burst, and for the beats or the B of an access whose ownership
 request the interconnect answered with an error. A write burst gets one B,
 which is SLVERR if any of its pieces was dropped with an error. The block
 never gives EXOKAY or DECERR.
+
+R and B each leave through an output register with a skid register beside it.
+``rready`` and ``bready`` move beats only between these two registers, so the
+port's response order, slot credit and request choice work from the
+registered skid state and never wait on the pin.
 
 A write's B is sent only when every piece of the burst has committed, which
 means that its bytes are in a line that the block holds unique, or were
@@ -832,6 +842,22 @@ cycle after it.
 ACE behaviour
 =============
 
+Channel registers
+-----------------
+
+Every ACE input is captured in a register at the pins. R beats go into a pin
+register and then a two-beat queue, and ``rready`` is lowered one beat earlier
+than the queue alone would need, to cover the beat in the pin register. ``rack`` is
+driven from its own output register and is still high in the cycle after the
+R handshake with ``rlast``. B and AC are captured at the pins in the same way.
+
+AR, AW, W and CR each have an output register and a skid register beside it.
+The ready input reaches only these two registers, and the tracker sees the
+skid register empty as its ready. CD has its output register only, and the
+tracker hands over a beat only when that register is empty. The two CD beats
+of a snoop answer therefore leave one cycle apart, with ``cdvalid`` low for
+one cycle between them, and a line takes three cycles on CD.
+
 Ownership requests
 ------------------
 
@@ -871,7 +897,9 @@ Snoops
 Snoops are taken one at a time and answered in order, one CR response for
 each AC request. ``acready`` stays low from an AC handshake until the snoop's
 CR and CD transfers are done. A snoop with data offers its CR response and its
-first CD beat in the same cycle. Every snoop except DVM invalidates the line.
+first CD beat in the same cycle. After the first beat's handshake ``cdvalid``
+is low for one cycle before the second beat is offered (see `Channel
+registers`_). Every snoop except DVM invalidates the line.
 While a snoop is active, the first beat of any piece to the same set of its
 bank is refused, and the flush walk pauses on that set.
 

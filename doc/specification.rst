@@ -262,6 +262,10 @@ the entry before it commits, and only an entry with ownership data can answer
 such a snoop with a line (see `Snoops`_). A whole-line write that does not meet
 the condition issues ReadUnique like any other write.
 
+The W beats pass a pin register and a two-beat queue in the port before they
+reach the piece buffer. This adds one cycle before a write reaches its bank,
+and one cycle before its B.
+
 Fills and commits
 -----------------
 
@@ -326,7 +330,10 @@ Snoops
 
 Snoops are taken one at a time and answered in order. The block takes the
 next snoop only when the CR and CD transfers of the previous one have left the
-pins. Every snoop except DVM invalidates the line. The block keeps no shared
+pins. The tracker hands a CD beat to the ACE master only when the CD register
+is empty, so the two data beats of an answer leave one cycle apart and take
+three cycles per line. A skid register on CD would let the snoop end, and a
+hit on its set go ahead, while the last beat still waited at the pins. Every snoop except DVM invalidates the line. The block keeps no shared
 state, so a line that another master reads cannot remain here, and the line is
 given up even on a non-invalidating snoop. A snoop waits only for the block's
 own commits and for its own WriteBacks, which the interconnect completes
@@ -375,9 +382,10 @@ Hits sustain one 16-byte beat per port per cycle, for reads or for writes,
 when the four ports use four different banks with whole-line pieces. Fills run
 at one line per two cycles, the rate of the 256-bit ACE R channel. Misses are
 limited by the ownership entries. An entry is held for the interconnect's
-round trip of 220 cycles plus about 12 cycles in the block (the AR register,
-the second R beat, the fill, the reading of the beats and the next lookup), so
-12 entries carry about 12 x 64 B / 232 = 3.3 bytes per cycle and 16 entries
+round trip of 220 cycles plus about 13 cycles in the block (the AR register,
+the R pin register, the second R beat, the fill, the reading of the beats and
+the next lookup), so 12 entries carry about 12 x 64 B / 233 = 3.3 bytes per
+cycle and 16 entries
 about 4.4, from one port or from four. Dirty evictions do not lower this,
 because write-backs use their own buffers.
 
@@ -391,7 +399,7 @@ whole-line and partial write misses, and read misses that evict dirty lines).
 
    * - figure
      - specification
-     - measured (``+test=workload``, commit f3f0119)
+     - measured (``+test=workload``, commit 397a373)
    * - hit bytes per port and cycle
      - 16
      - 16.0
@@ -400,14 +408,16 @@ whole-line and partial write misses, and read misses that evict dirty lines).
      - 2.0
    * - miss bytes per cycle per entry
      - 0.275 at least
-     - 0.273 (3.28 bytes per cycle at 12 entries)
+     - 0.2725 (3.27 bytes per cycle at 12 entries)
 
-The miss figure is a listed miss against the specification's 0.275. Two
-losses account for the remaining cycles. The fill is accepted by its bank 4.3
-cycles after the last R beat on average instead of 2, because the bank is busy
-with other ports' pieces, or the tracker's single command slot is held by a
-command for another busy bank. A woken piece also sometimes reaches its lookup
-a cycle before its entry is freed, and is refused once more.
+The miss figure is a listed miss against the specification's 0.275. The R pin
+register of the ACE master holds every entry one cycle longer than at commit
+f3f0119, which gave 3.28 bytes per cycle. The run at that commit showed two
+further losses. The fill was accepted by its bank 4.3 cycles after the last R
+beat on average instead of 2, because the bank was busy with other ports'
+pieces, or the tracker's single command slot was held by a command for
+another busy bank. A woken piece also sometimes reached its lookup a cycle
+before its entry was freed, and was refused once more.
 
 For a workload whose read pieces hit with probability P, the mean read latency
 is 6P + t(1 - P) cycles, where t is the miss latency, as in formula (1) of
@@ -592,7 +602,17 @@ Port budgets
 The integration notes give the input and output delay of each interface, as
 the constraints set it, and the time that it leaves inside the block. Every
 pin is meant to be captured or driven by a register placed over it, so that
-each of these paths is one register and a short wire. Registers that capture
+each of these paths is one register and a short wire. Every ACE input is
+captured in a register at the pins. R beats go into a pin register and then
+a two-beat queue, and ``ace_rready`` is lowered one beat early to cover the
+beat in the pin register. AR, AW, W and CR each have an output register and a
+skid register beside it, so the tracker sees a registered ready, and CD has
+its output register only (see `Snoops`_). On a NoC port, ``rready`` and
+``bready`` move beats only between the output register and a skid register
+beside it, and W data, strobes and valid are captured in a pin register with
+a two-beat queue behind it. The NoC AR inputs feed the piece split ahead of
+the request register directly, because a pin register there would add a
+cycle to the read hit. Registers that capture
 or drive pins are never gated, because sign-off holds port registers to their
 mean clock arrival, and a gated register arrives later than that. Placed
 timing with repair has not been run on the current RTL, so these paths are
@@ -1012,7 +1032,10 @@ the other.
 The macro returns the old word on a read of an address that is written in the
 same cycle. The tag word written at the end of a lookup is therefore forwarded
 to a lookup of the same set in the next cycle, which is the only bypass in the
-bank. The kit's Verilog views of these macros are not usable for simulation,
+bank. The bypass register holds the registered parts of that word (the lookup
+tag, the walked tag, their parity bits and a few select bits), and the next
+lookup rebuilds the word from them. The compare and way select of one lookup
+therefore never reach the register's inputs, and no cycle is added. The kit's Verilog views of these macros are not usable for simulation,
 so the project keeps its own models with the LEF's pins (read-first on a
 same-cycle read and write of one address, outputs held when not enabled).
 
