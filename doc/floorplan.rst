@@ -131,7 +131,7 @@ Read-hit latency
    :widths: 20 40 40
 
    * - bank
-     - measured (``+test=latency``, commit f3f0119)
+     - measured (``+test=latency``, commit 397a373)
      - specification
    * - 0
      - 6 cycles

@@ -112,7 +112,14 @@ Each interface has its own constraint file. The delays are taken from the
 mean clock arrival at the block's registers (the procedure ``at_mean_arrival``
 of the sign-off package's ``sdc.tcl``, which the files source, picks the
 reference register). If your chip constraints do not have that package, you
-must replace the reference with a register clock pin of your own. The minimum
+must replace the reference with a register clock pin of your own. Every ACE
+input is captured in a register at the pins, and every ACE output is driven
+by one. On the NoC ports the same holds for every pin except the AR inputs,
+which feed the piece split ahead of the request register, because a pin
+register there would add a cycle to the read hit. ``rready`` and ``bready``
+on the NoC ports, and every ready input of the ACE port, reach only an output
+register and the skid register beside it (on CD only the output register).
+The minimum
 delay is 0 on every port. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
 outputs see a 5 fF load. The time left inside is the period less the
 external delay and the 35 ps setup uncertainty.
@@ -321,22 +328,23 @@ The block is not signed off. These checks pass:
    * - check
      - result
    * - testbench, all ten runs (``signoff run --only lock,design,bench``,
-       commit f3f0119)
+       commit 397a373)
      - pass
-   * - mutants on the control logic (commit b614ef8)
-     - pass, above the bar of 14 of 20
-   * - coverage
-     - pass, lines and branches at least 90 %
+   * - mutants over all modules (``signoff --only mutants``, commit 2e9f804)
+     - pass, 29 of 30 caught against a bar of 26
+   * - mutants on the control logic (same run)
+     - pass, 19 of 20 caught against a bar of 14
+   * - coverage of the control logic (same run)
+     - pass, lines 99.9 % and branches 99.5 %, against 90 %
    * - protocol models (``murphi/run.sh``)
      - both models pass, and each of the five broken variants gives its
        counterexample
 
 These items are open or have not been run:
 
-* the mutants over all modules, 25 of 30 caught against a bar of 26
-  (commit b614ef8),
-* the miss throughput, 0.273 bytes per cycle per entry against the
-  specification's 0.275 (specification, section Throughput),
+* the miss throughput, 0.2725 bytes per cycle per entry (3.27 bytes per
+  cycle at 12 entries, commit 397a373) against the specification's 0.275
+  (specification, section Throughput),
 * the cell count, 176,904 in run r2 against the specification's ceiling of
   100,000 (specification, section Cells and Vt),
 * setup and hold with timing repair on the current RTL, the clock tree,
