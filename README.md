@@ -20,7 +20,7 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 
 ## Targets and results
 
-The design is **not signed off**. Bench figures come from commit `f3f0119`
+The design is **not signed off**. Bench figures come from commit `397a373`
 (`signoff run --only lock,design,bench`), flow figures from run r2 on the RTL
 of commit `858531a`; the runs are recorded in [runs/](runs/README.rst).
 
@@ -29,7 +29,7 @@ of commit `858531a`; the runs are recorded in [runs/](runs/README.rst).
 | read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency` |
 | hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload` |
 | fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload` |
-| miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.273 (3.28 at 12 entries), **missed** | bench `+test=workload` |
+| miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2725 (3.27 at 12 entries), **missed** | bench `+test=workload` |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 50,000 planned, 100,000 ceiling | 176,904, **missed** | flow r2, synthesis |
 | starting utilization | 47% | 46.99% (core 466.452 x 233.280 um) | flow r2, floorplan |
@@ -49,7 +49,11 @@ Closed:
 - Both protocol models pass (`make model`), and each of their five broken
   variants gives its counterexample; the counterexamples are bench tests.
 - The full RTL at full size, and the self-checking testbench: all ten runs
-  pass, with line and branch coverage above 90%.
+  pass (commit `397a373`); at commit `2e9f804` the bench catches 29 of 30
+  mutants over all modules and 19 of 20 in control logic, and covers 99.9% of
+  lines and 99.5% of branches.
+- The second review's five cases, each with a directed bench test that
+  passes (doc/design_review.rst).
 - The flow through placement on the designed floorplan: outline from the
   measured cell area at 47%, the macro row with its flips, the pin order of
   the neighbours on the south edge, the grid on M8 and M9, scan flops and 16
@@ -60,12 +64,11 @@ Open:
   the ACE R pins, the NoC RREADY and WVALID pins, and the bank's bypass word
   (see runs/r2.rst). The first run, r1, on older RTL without those paths,
   reached -77.9 ps after repair.
-- Miss throughput per entry: 0.273 against 0.275 (see the specification,
-  Throughput, for the cause).
+- Miss throughput per entry: 0.2725 against 0.275 (see the specification,
+  Throughput, for the cause). It stands in signoff/pending.
 - Size: the design maps to about 180,000 cells, against 50,000 planned and the
   100,000 ceiling. The storage that the function needs (entry buffers,
   write-back lines, port slots and write buffers) is about 20,000 flops alone.
-- Mutants: 25 of 30 caught over all modules at commit `b614ef8` (bar 26).
 - Clock tree, routing, GDS, ECO, the hand-off views and a complete sign-off run
   are not done yet; `make signoff` is defined but has not been run.
 
@@ -73,7 +76,7 @@ Open:
 
     make ci
 
-This runs `signoff run signoff/bernau_ioc.toml --only lock,design,bench`, the
+This runs `signoff run signoff/bernau_ioc.toml --only lock,design,bench,mutants`, the
 flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 early sign-off on the globally placed database, the floorplan and scan check,
@@ -111,7 +114,7 @@ The project needs these installed tools:
 | target | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make test` | the function checks of `signoff` (lock, design, bench) |
+| `make test` | the function checks of `signoff` (lock, design, bench, mutants) |
 | `make model` | the protocol models |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | the flow by stage, into build/flow/main |
 | `make flow-check` | the floorplan and scan check on the placed design |
