@@ -1,8 +1,9 @@
 # Scan chain stitching by placement
 
-# Chains 0 to 14 take the clk domain in equal lengths, chain 15 the clk_reg domain. Each core
+# The last chain takes the clk_reg domain, all others the clk domain in equal lengths. Each core
 # chain covers one vertical slice of the core and snakes through bands of rows in it.
 set ::scan_band [ord::microns_to_dbu 2.7]
+set core_chains [expr {$::env(BERNAU_SCAN_CHAINS) - 1}]
 
 set block [ord::get_db_block]
 
@@ -146,7 +147,7 @@ proc join_stages {flops} {
 }
 set ::synchronizer_pairs $synchronizers
 
-# Cut the core domain into 15 slices of equal count by x, never between the two stages of a
+# Cut the core domain into slices of equal count by x, never between the two stages of a
 # synchronizer
 set core_flops {}
 foreach inst [dict get $domains clk] {
@@ -158,8 +159,8 @@ foreach item [lsort -integer -index 0 $core_flops] {
 }
 set sorted [join_stages $sorted]
 set count [llength $sorted]
-for {set chain 1} {$chain < 15} {incr chain} {
-  set boundary [expr {$chain * $count / 15}]
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+  set boundary [expr {$chain * $count / $core_chains}]
   set before [lindex $sorted [expr {$boundary - 1}]]
   if {[dict exists $synchronizers $before]} {
     set sorted [lreplace $sorted [expr {$boundary - 2}] $boundary \
@@ -167,8 +168,8 @@ for {set chain 1} {$chain < 15} {incr chain} {
   }
 }
 set chains {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  set slice [lrange $sorted [expr {$chain * $count / 15}] [expr {($chain + 1) * $count / 15 - 1}]]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set slice [lrange $sorted [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
   lappend chains [join_stages [snake $slice]]
 }
 lappend chains [join_stages [snake [dict get $domains clk_reg]]]
