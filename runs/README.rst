@@ -48,3 +48,15 @@ and the fix of each run that decided something.
      - 176,904 / 226,172
      - 32,373
      - r2.rst
+   * - r4
+     - 397a373
+     - 12
+     - global placement (running when this table was written)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 191,545 / not placed
+     - not measured
+     - none yet

@@ -63,7 +63,8 @@ Open:
 - Placed timing: run r2 reached -1,155 ps at SS, from paths that start at
   the ACE R pins, the NoC RREADY and WVALID pins, and the bank's bypass word
   (see runs/r2.rst). The first run, r1, on older RTL without those paths,
-  reached -77.9 ps after repair.
+  reached -77.9 ps after repair. The RTL of commit `397a373` registers those
+  pins and the bypass word; its placement (run r4) has no figure yet.
 - Miss throughput per entry: 0.2725 against 0.275 (see the specification,
   Throughput, for the cause). It stands in signoff/pending.
 - Size: the design maps to about 180,000 cells, against 50,000 planned and the
