@@ -78,7 +78,14 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mode_func.sdc"
+      "constraints/clocks_func.sdc",
+      "constraints/mode_func.sdc",
+      "constraints/environment.sdc",
+      "constraints/noc.sdc",
+      "constraints/ace.sdc",
+      "constraints/csr.sdc",
+      "constraints/resets.sdc",
+      "constraints/scan_func.sdc"
     ]
   },
   "goal": {
