@@ -92,16 +92,25 @@ flow-check-bad:
 	  echo "PASS: the check refused the damaged floorplan"
 
 # CI: the flow through global placement, scan stitching and legalization, then constraints in
-# both modes, macros, supplies and the floorplan targets
-FLOW_CI_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
-flow-ci: flow-gp flow-ci-check
+# both modes, macros, supplies and the floorplan targets. CI runs in its own folder and places
+# for wire length only, without the floorplan's timing repair, which takes the placement steps
+# from 33 to 16 minutes; the checks don't judge timing.
+FLOW_CI_RUN = ci
+FLOW_CI_ARGS = GPL_TIMING_DRIVEN=0 SETUP_SLACK_MARGIN=-10000
+FLOW_CI_RESULTS = $(CURDIR)/build/flow/$(FLOW_CI_RUN)/results/asap7/bernau_ioc/base
+FLOW_CI_ODB = $(FLOW_CI_RESULTS)/3_5_place_dp.odb
+
+flow-ci:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-gp FLOW_RUN=$(FLOW_CI_RUN) FLOW_ARGS="$(FLOW_CI_ARGS)"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-ci-check FLOW_RUN=$(FLOW_CI_RUN)
 
 flow-ci-check:
 	$(FLOW_TIME) env FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=shift FLOW_SDC="$(SDC_SHIFT)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
 	$(FLOW_TIME) env FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=func FLOW_SDC="$(SDC_FUNC)" \
 	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_ci.tcl
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_ODB=$(FLOW_CI_ODB)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check FLOW_CHECK_ODB=$(FLOW_CI_ODB) \
+	  FLOW_RESULTS=$(FLOW_CI_RESULTS)
 
 # Early sign-off of constraints and taps on the placed design
 flow-early:
