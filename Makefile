@@ -12,14 +12,14 @@ all: flow-place
 
 # Checks run on every landing
 ci: test flow-ci flow-ci-early
-	$(MAKE) flow-check-bad FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_4_place_resized.odb
+	$(MAKE) flow-check-bad FLOW_RUN=$(FLOW_CI_RUN) FLOW_CHECK_ODB=$(FLOW_CI_ODB)
 
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 # Early sign-off of constraints and taps on the globally placed design
 flow-ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_ODB) --out $(SIGNOFF_OUT)/early
 
 # Clock tree, routing and GDS, from the placed design
 flow-finish: flow-place
