@@ -1,0 +1,78 @@
+# Timing view of one corner
+
+set design $::env(DESIGN_NAME)
+set corner $::env(VIEWS_CORNER)
+set views $::env(VIEWS_DIR)
+
+# Stop on a view that is missing or empty
+proc check_written {path} {
+  if {![file exists $path] || [file size $path] == 0} {
+    error "Views: $path was not written"
+  }
+  puts [format "Views: wrote %s (%.1f MB)" $path [expr {[file size $path] / 1e6}]]
+}
+
+# Load the database and this corner's libraries only. With two corners in one session the fast
+# model was given the slow clock-to-output delay.
+puts "Views: $corner corner from $::env(VIEWS_ODB)"
+read_db $::env(VIEWS_ODB)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires, or estimate them on a database that has no routing yet
+file mkdir $views
+cd $views
+set spef $views/${design}_$corner.spef
+if {$::env(VIEWS_PARASITICS) eq "extract"} {
+  # The platform's rules hold one process corner, so both corners extract with model 0
+  puts "Views: extracting with $::env(RCX_RULES)"
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  check_written $spef
+  file delete $views/$design.totCap
+  read_spef $spef
+} else {
+  puts "Views: no routing, estimating parasitics from placement; SPEF skipped"
+  estimate_parasitics -placement
+}
+
+# Drop set_driving_cell while the constraints are read. The timing model counts a port's driver
+# into every arc (about 25 ps on the clock port), and the chip times its own drivers.
+rename ::set_driving_cell ::views_set_driving_cell
+proc ::set_driving_cell {args} {
+  incr ::views_drivers_dropped
+}
+set ::views_drivers_dropped 0
+
+# Read the functional constraints so that port budgets count from the built tree
+set ::clock_tree_built $::env(VIEWS_CLOCK_TREE)
+foreach sdc $::env(VIEWS_SDC) {
+  puts "Views: reading $sdc"
+  read_sdc $sdc
+}
+rename ::set_driving_cell {}
+rename ::views_set_driving_cell ::set_driving_cell
+puts "Views: $::views_drivers_dropped set_driving_cell commands left out"
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Annotate again, because a load set after the parasitics is timed wrongly until they are read
+if {$::env(VIEWS_PARASITICS) eq "extract"} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Report the corner's slack, for the log
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Write the model
+set liberty $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+check_written $liberty
