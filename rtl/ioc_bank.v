@@ -404,6 +404,8 @@ module ioc_bank #(
     reg         write_walk;
     wire        inject_parity_now;
     wire [25:0] walk_tag;
+    wire        lookup_tag_parity = ^t_tag;
+    wire        walk_tag_parity = ^walk_tag;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -422,9 +424,9 @@ module ioc_bank #(
         bypass_walk <= write_walk;
         bypass_inject <= inject_parity_now;
         bypass_lookup_tag <= t_tag;
-        bypass_lookup_parity <= ^t_tag;
+        bypass_lookup_parity <= lookup_tag_parity;
         bypass_walk_tag <= walk_tag;
-        bypass_walk_parity <= ^walk_tag;
+        bypass_walk_parity <= walk_tag_parity;
     end
 
     // rebuild the forwarded word
@@ -458,19 +460,37 @@ module ioc_bank #(
         end
     end
 
-    // find the ways held by entries in flight
+    // find the ways in flight in the set of the next tag stage
+    // The copy is written a cycle after its lookup, so the allocation record and the
+    // lookup of this cycle are added here, and a release of this cycle is left out.
     reg         copy_valid [0:ENTRIES-1];
     reg  [5:0]  copy_set [0:ENTRIES-1];
     reg  [1:0]  copy_way [0:ENTRIES-1];
     reg  [3:0]  in_flight;
+    reg  [3:0]  next_in_flight;
+    wire        copy_release = ((t_op == OP_FILL1) & t_release) | (t_op == OP_COMMIT) | ((t_op == OP_INVAL) & t_release);
+    wire [INDEX_BITS-1:0] release_index = t_entry[INDEX_BITS-1:0];
+    wire [INDEX_BITS-1:0] alloc_index = alloc_entry[INDEX_BITS-1:0];
+    wire        lookup_allocate;
+    wire [1:0]  lookup_way;
 
     always @(*) begin
-        in_flight = 4'd0;
+        next_in_flight = 4'd0;
         for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin
-            if (copy_valid[entry_index] & (copy_set[entry_index] == t_set)) begin
-                in_flight[copy_way[entry_index]] = 1'b1;
+            if (copy_valid[entry_index] & ~(copy_release & (release_index == entry_index)) & (copy_set[entry_index] == s_set)) begin
+                next_in_flight[copy_way[entry_index]] = 1'b1;
             end
         end
+        if (alloc_valid & (alloc_addr[13:8] == s_set)) begin
+            next_in_flight[alloc_way] = 1'b1;
+        end
+        if (lookup_allocate & (t_set == s_set)) begin
+            next_in_flight[lookup_way] = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        in_flight <= next_in_flight;
     end
 
     // hit vector and the way it selects
@@ -510,12 +530,16 @@ module ioc_bank #(
     assign      wb_ok = wb_free & ~evict_valid;
 
     // decide the outcome of a piece at its first beat
+    // An active snoop on the set arrives late from the tracker, so the outcome is first decided
+    // without it and the snoop only blocks the enables at the end.
     wire        lookup = (t_op == OP_PORT) & t_first;
     wire        set_blocked = snoop_active & (snoop_set == t_set);
-    wire        refuse_always = set_blocked | pending_match | parity_in_flight;
+    wire        refuse_local = pending_match | parity_in_flight;
+    wire        refuse_always = set_blocked | refuse_local;
     wire        earlier_writes = port_write_busy[t_port];
     wire        miss_allowed = entry_available & ~no_victim & (~victim_dirty | wb_ok);
-    reg  [1:0]  lookup_result;
+    wire        unblocked_hit = ~refuse_local & hit & (~t_write | ~earlier_writes);
+    reg  [1:0]  unblocked_result;
     reg         lookup_owned;
 
     // a piece refused only for want of an entry waits for the tracker's wake-up
@@ -523,23 +547,25 @@ module ioc_bank #(
 
     always @(*) begin
         lookup_owned = 1'b0;
-        if (refuse_always) begin
-            lookup_result = RESULT_REFUSE;
+        if (refuse_local) begin
+            unblocked_result = RESULT_REFUSE;
         end else if (hit) begin
             if (~t_write | ~earlier_writes) begin
-                lookup_result = RESULT_HIT;
+                unblocked_result = RESULT_HIT;
             end else if (entry_available) begin
-                lookup_result = RESULT_ENTRY;
+                unblocked_result = RESULT_ENTRY;
                 lookup_owned = 1'b1;
             end else begin
-                lookup_result = RESULT_REFUSE;
+                unblocked_result = RESULT_REFUSE;
             end
         end else if (miss_allowed) begin
-            lookup_result = RESULT_ENTRY;
+            unblocked_result = RESULT_ENTRY;
         end else begin
-            lookup_result = RESULT_REFUSE;
+            unblocked_result = RESULT_REFUSE;
         end
     end
+
+    wire [1:0]  lookup_result = set_blocked ? RESULT_REFUSE : unblocked_result;
 
     // remember the first beat's outcome for the rest of the piece
     reg  [1:0]  piece_result;
@@ -558,8 +584,9 @@ module ioc_bank #(
     wire [1:0]  beat_result = t_first ? lookup_result : piece_result;
     wire [1:0]  beat_way = t_first ? hit_way : piece_way;
     wire [4:0]  beat_entry = t_first ? new_entry : piece_entry;
-    wire        beat_read_hit = beat_port & ~t_write & (beat_result == RESULT_HIT);
-    wire        beat_write_hit = beat_port & t_write & (beat_result == RESULT_HIT);
+    wire        beat_hit = t_first ? (unblocked_hit & ~set_blocked) : (piece_result == RESULT_HIT);
+    wire        beat_read_hit = beat_port & ~t_write & beat_hit;
+    wire        beat_write_hit = beat_port & t_write & beat_hit;
     wire        beat_post = beat_port & t_write & (beat_result == RESULT_ENTRY);
     wire        beat_full = &t_wstrb;
     wire [1:0]  beat_quarter = t_addr[5:4];
@@ -596,8 +623,9 @@ module ioc_bank #(
     wire        walk_in_flight = in_flight[t_way];
     wire        walk_dirty = ~walk_parity & (walk_state == STATE_DIRTY);
     wire        walk_clean = ~walk_parity & (walk_state == STATE_CLEAN);
-    wire        walk_evict = walk_step & ~set_blocked & ~walk_in_flight & walk_dirty & wb_ok;
-    wire        walk_drop = walk_step & ~set_blocked & ~walk_in_flight & (walk_clean | walk_parity);
+    wire        walk_evict_unblocked = walk_step & ~walk_in_flight & walk_dirty & wb_ok;
+    wire        walk_drop_unblocked = walk_step & ~walk_in_flight & (walk_clean | walk_parity);
+    wire        walk_evict = walk_evict_unblocked & ~set_blocked;
     wire        walk_advance = walk_step & ~set_blocked & (walk_in_flight | ~walk_dirty | wb_ok);
 
     always @(posedge clk) begin
@@ -622,63 +650,77 @@ module ioc_bank #(
     end
 
     // build the tag word written at the end of the tag stage
-    wire        lookup_allocate = lookup & (lookup_result == RESULT_ENTRY);
+    // Its parity is built from the parities of the candidate tags, so that only the choice
+    // among them comes late.
+    wire        unblocked_allocate = lookup & (unblocked_result == RESULT_ENTRY);
+    assign      lookup_allocate = unblocked_allocate & ~set_blocked;
     wire        lookup_miss = lookup_allocate & ~lookup_owned;
-    wire        lookup_dirty = lookup & t_write & (lookup_result == RESULT_HIT) & (hit_state == STATE_CLEAN);
-    wire [1:0]  lookup_way = lookup_owned ? hit_way : victim_way;
+    wire        unblocked_dirty = lookup & t_write & unblocked_hit & (hit_state == STATE_CLEAN);
+    assign      lookup_way = lookup_owned ? hit_way : victim_way;
     reg  [25:0] write_tag;
+    reg         write_tag_parity;
+    reg         unblocked_write;
 
     always @(*) begin
-        tag_write = 1'b0;
+        unblocked_write = 1'b0;
         tag_write_ways = 4'd0;
         write_state = STATE_INVALID;
         write_tag = t_tag;
+        write_tag_parity = lookup_tag_parity;
         write_clear = 1'b0;
         write_walk = 1'b0;
-        if (lookup_allocate) begin
-            tag_write = 1'b1;
+        if (unblocked_allocate) begin
+            unblocked_write = 1'b1;
             tag_write_ways[lookup_way] = 1'b1;
             write_state = STATE_PENDING;
-        end else if (lookup_dirty) begin
-            tag_write = 1'b1;
+        end else if (unblocked_dirty) begin
+            unblocked_write = 1'b1;
             tag_write_ways[hit_way] = 1'b1;
             write_state = STATE_DIRTY;
         end else if (t_op == OP_FILL1 & t_release) begin
-            tag_write = 1'b1;
+            unblocked_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_state = t_dirty ? STATE_DIRTY : STATE_CLEAN;
         end else if (t_op == OP_COMMIT) begin
-            tag_write = 1'b1;
+            unblocked_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_state = STATE_DIRTY;
         end else if ((t_op == OP_READ1 & t_invalidate) | t_op == OP_INVAL) begin
-            tag_write = 1'b1;
+            unblocked_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_tag = 26'd0;
+            write_tag_parity = 1'b0;
             write_clear = 1'b1;
         end else if (snoop_lookup & snoop_found) begin
-            tag_write = 1'b1;
+            unblocked_write = 1'b1;
             tag_write_ways[snoop_way] = 1'b1;
             write_tag = 26'd0;
+            write_tag_parity = 1'b0;
             write_clear = 1'b1;
-        end else if (walk_evict) begin
-            tag_write = 1'b1;
+        end else if (walk_evict_unblocked) begin
+            unblocked_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_state = STATE_PENDING;
             write_tag = walk_tag;
+            write_tag_parity = walk_tag_parity;
             write_walk = 1'b1;
-        end else if (walk_drop) begin
-            tag_write = 1'b1;
+        end else if (walk_drop_unblocked) begin
+            unblocked_write = 1'b1;
             tag_write_ways[t_way] = 1'b1;
             write_tag = 26'd0;
+            write_tag_parity = 1'b0;
             write_clear = 1'b1;
         end
-        tag_write_word = {3'b000, (^{write_state, write_tag}) ^ inject_parity_now, write_state, write_tag};
+        tag_write_word = {3'b000, write_tag_parity ^ write_state[1] ^ write_state[0] ^ inject_parity_now, write_state, write_tag};
+    end
+
+    always @(*) begin
+        tag_write = unblocked_write & ~(set_blocked & (lookup | walk_step));
     end
 
     // update the pseudo-LRU on a hit or an allocation
-    wire        plru_update = lookup & ((lookup_result == RESULT_HIT) | lookup_allocate);
-    wire [1:0]  plru_update_way = (lookup_result == RESULT_HIT) ? hit_way : lookup_way;
+    wire        plru_update = lookup & ~set_blocked & (unblocked_hit | unblocked_allocate);
+    wire [1:0]  plru_update_way = unblocked_hit ? hit_way : lookup_way;
 
     ioc_plru u_plru (
         .clk          (clk),
@@ -690,19 +732,15 @@ module ioc_bank #(
         .update_way   (plru_update_way)
     );
 
-    // keep the ways of entries in flight
-    wire        copy_release = ((t_op == OP_FILL1) & t_release) | (t_op == OP_COMMIT) | ((t_op == OP_INVAL) & t_release);
-    wire [INDEX_BITS-1:0] new_index = new_entry[INDEX_BITS-1:0];
-    wire [INDEX_BITS-1:0] release_index = t_entry[INDEX_BITS-1:0];
-
+    // keep the ways of entries in flight, from the allocation record
     always @(posedge clk) begin
         if (rst) begin
             for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1) begin
                 copy_valid[entry_index] <= 1'b0;
             end
         end else begin
-            if (lookup_allocate) begin
-                copy_valid[new_index] <= 1'b1;
+            if (alloc_valid) begin
+                copy_valid[alloc_index] <= 1'b1;
             end
             if (copy_release) begin
                 copy_valid[release_index] <= 1'b0;
@@ -711,9 +749,9 @@ module ioc_bank #(
     end
 
     always @(posedge clk) begin
-        if (lookup_allocate) begin
-            copy_set[new_index] <= t_set;
-            copy_way[new_index] <= lookup_way;
+        if (alloc_valid) begin
+            copy_set[alloc_index] <= alloc_addr[13:8];
+            copy_way[alloc_index] <= alloc_way;
         end
     end
 

@@ -12,10 +12,34 @@ module ioc_plru (
 
     // bit 0 picks the pair, bit 1 the way in pair 0, bit 2 the way in pair 1
     reg [2:0] tree [0:63];
-    wire [2:0] read_tree;
     integer set_index;
 
-    assign read_tree = tree[read_set];
+    // hold the update for a cycle, so that the late way choice reaches only these flops
+    reg       pending_valid;
+    reg [5:0] pending_set;
+    reg [1:0] pending_way;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending_valid <= 1'b0;
+        end else begin
+            pending_valid <= update_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        pending_set <= update_set;
+        pending_way <= update_way;
+    end
+
+    // read the set with the held update applied
+    wire [2:0] stored_tree = tree[read_set];
+    wire       pending_hit = pending_valid & (pending_set == read_set);
+    wire [2:0] read_tree;
+
+    assign read_tree[0] = pending_hit ? ~pending_way[1] : stored_tree[0];
+    assign read_tree[1] = (pending_hit & ~pending_way[1]) ? ~pending_way[0] : stored_tree[1];
+    assign read_tree[2] = (pending_hit & pending_way[1]) ? ~pending_way[0] : stored_tree[2];
     assign victim_way[1] = read_tree[0];
     assign victim_way[0] = read_tree[0] ? read_tree[2] : read_tree[1];
 
@@ -25,12 +49,12 @@ module ioc_plru (
             for (set_index = 0; set_index < 64; set_index = set_index + 1) begin
                 tree[set_index] <= 3'b000;
             end
-        end else if (update_valid) begin
-            tree[update_set][0] <= ~update_way[1];
-            if (update_way[1]) begin
-                tree[update_set][2] <= ~update_way[0];
+        end else if (pending_valid) begin
+            tree[pending_set][0] <= ~pending_way[1];
+            if (pending_way[1]) begin
+                tree[pending_set][2] <= ~pending_way[0];
             end else begin
-                tree[update_set][1] <= ~update_way[0];
+                tree[pending_set][1] <= ~pending_way[0];
             end
         end
     end
