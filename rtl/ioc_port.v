@@ -297,17 +297,14 @@ module ioc_port #(
   // Next read piece, from the burst register or straight from the pins
 
   wire        read_address_fire = s_arvalid && s_arready;
-  wire        read_source_valid = read_burst_valid || read_address_fire;
   wire [39:4] read_source_address = read_burst_valid ? read_burst_address : s_araddr[39:4];
   wire [5:0]  read_source_id = read_burst_valid ? read_burst_id : s_arid;
   wire        read_pins_supported = s_arburst == 2'b01 && s_arsize == 3'b100;
   wire [1:0]  read_pins_span = read_pins_supported ? ~s_araddr[5:4] : 2'b11;
   wire        read_pins_ends = s_arlen <= {6'b0, read_pins_span};
   wire [1:0]  read_pins_count = read_pins_ends ? s_arlen[1:0] : read_pins_span;
-  wire        read_source_supported = read_burst_valid ? read_burst_supported : read_pins_supported;
   wire        read_source_ends = read_burst_valid ? read_burst_ends : read_pins_ends;
   wire [1:0]  read_source_count = read_burst_valid ? read_burst_count : read_pins_count;
-  wire [3:0]  read_source_beats = {2'b0, read_source_count} + 4'd1;
   wire [7:0]  read_remaining = read_burst_length - {6'b0, read_burst_count} - 8'd1;
   wire        read_remaining_ends = read_remaining <= 8'd3;
 
@@ -334,15 +331,16 @@ module ioc_port #(
   // Ask for four slots when a piece comes straight from the pins, which keeps
   // the piece length out of that path
   wire        read_pins_room = slot_free[3:2] != 2'b00 || (slot_will_drain && slot_free == 4'd3);
-  wire        read_slots_room = read_burst_valid ? read_burst_room : read_pins_room;
-  wire        read_new_ready = read_can_start && read_source_valid && read_source_supported && read_slots_room && order_room;
+  wire        read_burst_ready = read_can_start && read_burst_valid && read_burst_supported && read_burst_room && order_room;
+  wire        read_pins_open = read_can_start && !read_burst_valid && read_pins_room && order_room;
+  wire        read_pins_accept = read_address_fire && read_pins_supported;
   // Take pieces of unsupported bursts from the burst register only, so that the
   // gated order queue never captures the AR pins
   wire        read_error_take = !read_active && !read_taken && read_burst_valid && !read_burst_supported && order_room;
-  wire        read_want = read_must_replay || read_new_ready;
   wire        read_rollback = read_arrival && read_outcome_result == RESULT_ENTRY;
   wire [2:0]  read_piece_beats = {1'b0, read_piece_count} + 3'd1;
   wire [2:0]  read_new_slot = read_rollback ? slot_tail - read_piece_beats : slot_tail;
+  wire [3:0]  slot_free_kept = slot_free + (read_rollback ? {1'b0, read_piece_beats} : 4'd0) + {3'b0, slot_to_read};
 
   // Write fill and presentation
 
@@ -381,8 +379,15 @@ module ioc_port #(
 
   // Choose what enters the request register
 
-  wire        pick_read = request_free && read_want && (!write_want || !last_pick_read);
-  wire        pick_write = request_free && write_want && !pick_read;
+  // The pins decide only the last choice, whether a piece is taken straight from them; every
+  // other choice is made without them, so that the pins stay a few gates from the registers.
+  wire        read_turn = request_free && (!write_want || !last_pick_read);
+  wire        pick_replay = read_turn && read_must_replay;
+  wire        pick_burst = read_turn && !read_must_replay && read_burst_ready;
+  wire        take_pins = read_turn && !read_must_replay && read_pins_open && read_pins_accept;
+  wire        pick_read = pick_replay || pick_burst || take_pins;
+  wire        write_open = request_free && write_want && !pick_replay && !pick_burst;
+  wire        pick_write = write_open && !take_pins;
   wire        read_new_load = pick_read && !read_must_replay;
   wire        read_replay_load = pick_read && read_must_replay;
   wire        write_new_load = pick_write && !write_must_replay;
@@ -804,12 +809,23 @@ module ioc_port #(
       req_slot <= req_slot + 3'd1;
       request_left <= request_left - 2'd1;
       request_beat <= request_beat + 2'd1;
-    end else if (request_free) begin
-      req_valid <= pick_read || pick_write;
+    end else if (take_pins) begin
+      req_valid <= 1'b1;
       req_first <= 1'b1;
       request_beat <= 2'b00;
-      if (pick_read || pick_write) begin
-        last_pick_read <= pick_read;
+      last_pick_read <= 1'b1;
+      req_write <= 1'b0;
+      req_last <= read_pins_count == 2'd0;
+      req_addr <= s_araddr[39:4];
+      req_slot <= read_new_slot;
+      req_full_line <= 1'b0;
+      request_left <= read_pins_count;
+    end else if (request_free) begin
+      req_valid <= pick_replay || pick_burst || write_open;
+      req_first <= 1'b1;
+      request_beat <= 2'b00;
+      if (pick_replay || pick_burst || write_open) begin
+        last_pick_read <= !write_open;
       end
       if (read_replay_load) begin
         req_write <= 1'b0;
@@ -818,14 +834,14 @@ module ioc_port #(
         req_slot <= read_piece_slot;
         req_full_line <= 1'b0;
         request_left <= read_piece_count;
-      end else if (read_new_load) begin
+      end else if (pick_burst) begin
         req_write <= 1'b0;
-        req_last <= read_source_count == 2'd0;
-        req_addr <= read_source_address;
+        req_last <= read_burst_count == 2'd0;
+        req_addr <= read_burst_address;
         req_slot <= read_new_slot;
         req_full_line <= 1'b0;
-        request_left <= read_source_count;
-      end else if (pick_write) begin
+        request_left <= read_burst_count;
+      end else if (write_open) begin
         req_write <= 1'b1;
         req_last <= write_load_count == 2'd0;
         req_addr <= piece_address[write_buffer_select];
@@ -855,15 +871,14 @@ module ioc_port #(
       if (slot_to_read) begin
         slot_head <= slot_head + 3'd1;
       end
-      if (read_new_load) begin
-        slot_tail <= read_new_slot + read_source_beats[2:0];
+      if (take_pins) begin
+        slot_tail <= read_new_slot + {1'b0, read_pins_count} + 3'd1;
+      end else if (pick_burst) begin
+        slot_tail <= read_new_slot + read_burst_beats[2:0];
       end else if (read_rollback) begin
         slot_tail <= slot_tail - read_piece_beats;
       end
-      slot_free <= slot_free
-                 - (read_new_load ? read_source_beats : 4'd0)
-                 + (read_rollback ? {1'b0, read_piece_beats} : 4'd0)
-                 + {3'b0, slot_to_read};
+      slot_free <= take_pins ? slot_free_kept - {2'b0, read_pins_count} - 4'd1 : slot_free_kept - (pick_burst ? read_burst_beats : 4'd0);
     end
   end
 
