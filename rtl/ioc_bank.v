@@ -388,9 +388,7 @@ module ioc_bank #(
 
     // forward the word written last cycle, since the macro returns the old one
     // The forwarded word is rebuilt from its registered parts, so that the compare of this cycle reaches only the few select bits.
-    reg         bypass_valid;
-    reg  [5:0]  bypass_set;
-    reg  [3:0]  bypass_ways;
+    reg  [3:0]  bypass_select;
     reg  [1:0]  bypass_state;
     reg         bypass_clear;
     reg         bypass_walk;
@@ -407,18 +405,17 @@ module ioc_bank #(
     wire        lookup_tag_parity = ^t_tag;
     wire        walk_tag_parity = ^walk_tag;
 
+    // select the forwarded ways for the set of the next tag stage
     always @(posedge clk) begin
         if (rst) begin
-            bypass_valid <= 1'b0;
+            bypass_select <= 4'd0;
         end else begin
-            bypass_valid <= tag_write & ~init_active;
+            bypass_select <= {4{tag_write & ~init_active & (t_set == s_set)}} & tag_write_ways;
         end
     end
 
     // capture every candidate, whether or not the tags are written
     always @(posedge clk) begin
-        bypass_set <= t_set;
-        bypass_ways <= tag_write_ways;
         bypass_state <= write_state;
         bypass_clear <= write_clear;
         bypass_walk <= write_walk;
@@ -435,11 +432,10 @@ module ioc_bank #(
     wire        bypass_parity = bypass_tag_parity ^ bypass_state[1] ^ bypass_state[0] ^ bypass_inject;
     wire [31:0] bypass_word = {3'b000, bypass_parity, bypass_state, bypass_tag};
 
-    wire        bypass_hit = bypass_valid & (bypass_set == t_set);
-    wire [31:0] way_word0 = (bypass_hit & bypass_ways[0]) ? bypass_word : tag0_read_data[31:0];
-    wire [31:0] way_word1 = (bypass_hit & bypass_ways[1]) ? bypass_word : tag0_read_data[63:32];
-    wire [31:0] way_word2 = (bypass_hit & bypass_ways[2]) ? bypass_word : tag1_read_data[31:0];
-    wire [31:0] way_word3 = (bypass_hit & bypass_ways[3]) ? bypass_word : tag1_read_data[63:32];
+    wire [31:0] way_word0 = bypass_select[0] ? bypass_word : tag0_read_data[31:0];
+    wire [31:0] way_word1 = bypass_select[1] ? bypass_word : tag0_read_data[63:32];
+    wire [31:0] way_word2 = bypass_select[2] ? bypass_word : tag1_read_data[31:0];
+    wire [31:0] way_word3 = bypass_select[3] ? bypass_word : tag1_read_data[63:32];
     wire [127:0] way_words = {way_word3, way_word2, way_word1, way_word0};
 
     // check parity and compare the tags

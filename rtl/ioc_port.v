@@ -379,8 +379,8 @@ module ioc_port #(
 
   // Choose what enters the request register
 
-  // The pins decide only the last choice, whether a piece is taken straight from them; every
-  // other choice is made without them, so that the pins stay a few gates from the registers.
+  // Only the last choice, whether a piece is taken straight from the pins, depends on them.
+  // Every other choice is made without the pins, which keeps them a few gates from the registers.
   wire        read_turn = request_free && (!write_want || !last_pick_read);
   wire        pick_replay = read_turn && read_must_replay;
   wire        pick_burst = read_turn && !read_must_replay && read_burst_ready;
