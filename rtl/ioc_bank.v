@@ -721,7 +721,7 @@ module ioc_bank #(
     ioc_plru u_plru (
         .clk          (clk),
         .rst          (rst),
-        .read_set     (t_set),
+        .next_set     (s_set),
         .victim_way   (plru_way),
         .update_valid (plru_update),
         .update_set   (t_set),

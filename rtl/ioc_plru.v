@@ -3,7 +3,7 @@
 module ioc_plru (
     input            clk,
     input            rst,
-    input  [5:0]     read_set,
+    input  [5:0]     next_set,
     output [1:0]     victim_way,
     input            update_valid,
     input  [5:0]     update_set,
@@ -32,14 +32,25 @@ module ioc_plru (
         pending_way <= update_way;
     end
 
-    // read the set with the held update applied
-    wire [2:0] stored_tree = tree[read_set];
-    wire       pending_hit = pending_valid & (pending_set == read_set);
-    wire [2:0] read_tree;
+    // read the set of the next cycle now, with the held and the new update applied
+    wire [2:0] stored_tree = tree[next_set];
+    wire       pending_hit = pending_valid & (pending_set == next_set);
+    wire       update_hit = update_valid & (update_set == next_set);
+    wire [2:0] held_tree;
+    wire [2:0] next_tree;
+    reg  [2:0] read_tree;
 
-    assign read_tree[0] = pending_hit ? ~pending_way[1] : stored_tree[0];
-    assign read_tree[1] = (pending_hit & ~pending_way[1]) ? ~pending_way[0] : stored_tree[1];
-    assign read_tree[2] = (pending_hit & pending_way[1]) ? ~pending_way[0] : stored_tree[2];
+    assign held_tree[0] = pending_hit ? ~pending_way[1] : stored_tree[0];
+    assign held_tree[1] = (pending_hit & ~pending_way[1]) ? ~pending_way[0] : stored_tree[1];
+    assign held_tree[2] = (pending_hit & pending_way[1]) ? ~pending_way[0] : stored_tree[2];
+    assign next_tree[0] = update_hit ? ~update_way[1] : held_tree[0];
+    assign next_tree[1] = (update_hit & ~update_way[1]) ? ~update_way[0] : held_tree[1];
+    assign next_tree[2] = (update_hit & update_way[1]) ? ~update_way[0] : held_tree[2];
+
+    always @(posedge clk) begin
+        read_tree <= next_tree;
+    end
+
     assign victim_way[1] = read_tree[0];
     assign victim_way[0] = read_tree[0] ? read_tree[2] : read_tree[1];
 
