@@ -139,7 +139,7 @@ edge 0, and the figures assume RREADY high and no contention.
      - bank
    * - 3
      - tag read, parity, compare, way select, data macro address sampled, tag
-       and PLRU update, outcome registered
+       and PLRU update (PLRU flops written at edge 4), outcome registered
      - bank
    * - 4
      - data macro read, beat registered at the bank output
@@ -1031,8 +1031,9 @@ the other.
 
 The macro returns the old word on a read of an address that is written in the
 same cycle. The tag word written at the end of a lookup is therefore forwarded
-to a lookup of the same set in the next cycle, which is the only bypass in the
-bank. The bypass register holds the registered parts of that word (the lookup
+to a lookup of the same set in the next cycle. This is the only bypass of
+macro data in the bank (the PLRU bits and the in-flight ways are forwarded
+between flops, as `Pseudo-LRU and in-flight ways`_ describes). The bypass register holds the registered parts of that word (the lookup
 tag, the walked tag, their parity bits and a few select bits), and the next
 lookup rebuilds the word from them. The compare and way select of one lookup
 therefore never reach the register's inputs, and no cycle is added. The kit's Verilog views of these macros are not usable for simulation,
@@ -1047,6 +1048,12 @@ chooses between ways 0 and 1 and ways 2 and 3, bit 1 chooses within ways 0
 and 1, and bit 2 within ways 2 and 3. A hit, and an allocation, turn the
 tree's bits on its path away from the way used. All bits are 0 after reset.
 
+The tree of the next lookup's set is read one cycle ahead, with the update of
+the lookup in progress applied, and registered. The update itself is held for
+one cycle and written into the set's flops at edge 4, so the late way select
+reaches only the held update and not the 192 flops. Neither changes what the
+ports or registers show.
+
 A way may be chosen as a victim when it is neither in flight (held by an
 entry) nor pending in its tag word. The victim of a miss is the lowest invalid
 way of those. When there is none, it is the tree's way if that way may be
@@ -1055,5 +1062,9 @@ is made on this final victim vector.
 
 Each bank keeps its own copy, in flops, of the {set, way} of every tracker
 entry in its range. A way in that copy is never chosen as a victim, whatever
-its tag word says. This also covers a pending way whose tag word fails parity
+its tag word says. The copy is written from the bank's allocation record one
+cycle after the lookup, and the in-flight ways of the next lookup's set are
+compared one cycle ahead, with the pending allocation record and the current
+lookup's allocation included, so that a way is blocked from the cycle after it
+is allocated. This also covers a pending way whose tag word fails parity
 and so reads as invalid, which otherwise a second miss could allocate.
