@@ -206,7 +206,10 @@ module ioc_ace_master (
 
     // queue two R beats behind the pin register, and pass a beat on when the queue is empty
     // RREADY is raised only when the queue can also hold the beat in the pin register and one arriving in the cycle after, because both are on their way before the queue count shows them.
+    // A register of its own selects the beat's ID and flags, which the tracker decodes in the
+    // same cycle, so that the select of the 256 data bits does not load it.
     reg  [1:0]   r_count;
+    reg          r_queued;
     reg          r_read_slot;
     reg          r_write_slot;
     reg  [4:0]   r_slot_id [0:1];
@@ -214,14 +217,13 @@ module ioc_ace_master (
     reg  [2:1]   r_slot_resp [0:1];
     reg          r_slot_last [0:1];
     wire         r_arrive = r_in_valid;
-    wire         r_queued = (r_count != 2'd0);
     wire         r_push = r_arrive & ~(~r_queued & r_take);
     wire         r_pop = r_queued & r_take;
     wire [1:0]   r_count_next = r_count + {1'b0, r_push} - {1'b0, r_pop};
 
     assign r_valid = r_queued | r_arrive;
     assign r_id = r_queued ? r_slot_id[r_read_slot] : r_in_id;
-    assign r_data = r_queued ? r_slot_data[r_read_slot] : r_in_data;
+    assign r_data = (r_count != 2'd0) ? r_slot_data[r_read_slot] : r_in_data;
     assign r_error = r_queued ? r_slot_resp[r_read_slot][1] : r_in_resp[1];
     assign r_pass_dirty = r_queued ? r_slot_resp[r_read_slot][2] : r_in_resp[2];
     assign r_last = r_queued ? r_slot_last[r_read_slot] : r_in_last;
@@ -229,12 +231,14 @@ module ioc_ace_master (
     always @(posedge clk) begin
         if (rst) begin
             r_count <= 2'd0;
+            r_queued <= 1'b0;
             r_read_slot <= 1'b0;
             r_write_slot <= 1'b0;
             ace_rready <= 1'b0;
             ace_rack <= 1'b0;
         end else begin
             r_count <= r_count_next;
+            r_queued <= (r_count_next != 2'd0);
             if (r_push) begin
                 r_write_slot <= ~r_write_slot;
             end
@@ -246,8 +250,9 @@ module ioc_ace_master (
         end
     end
 
+    // write every arriving beat into the free slot, and count it only when it is pushed
     always @(posedge clk) begin
-        if (r_push) begin
+        if (r_arrive) begin
             r_slot_id[r_write_slot] <= r_in_id;
             r_slot_data[r_write_slot] <= r_in_data;
             r_slot_resp[r_write_slot] <= r_in_resp;

@@ -389,24 +389,50 @@ module ioc_tracker #(
     reg  [INDEX_BITS-1:0] staging_entry;
     wire [511:0]         staging_data;
     wire [INDEX_BITS-1:0] r_entry = r_id[INDEX_BITS-1:0];
-    wire                 r_known = ({27'd0, r_id} < ENTRIES) && entry_valid[r_entry] && (entry_state[r_entry] == ST_WAIT);
-    wire                 r_second = r_known & entry_second_beat[r_entry];
-    wire                 r_write_data = r_known & entry_write[r_entry] & ~entry_make_unique[r_entry];
 
-    // merge the ownership data under the posted bytes when the write is next to commit
-    wire                 r_merge_first = earlier_all_held[r_entry] & entry_posted[r_entry];
-    wire                 r_merge = r_write_data & (r_second ? entry_merge[r_entry] : r_merge_first);
-    wire                 r_write_fill = r_write_data & ~r_merge;
-    assign r_take = r_valid & (~r_write_fill | r_second | ~staging_valid);
-    wire                 r_fire = r_valid & r_take & r_known;
-    wire                 r_read_data = r_fire & (~entry_write[r_entry] | r_merge);
+    // Decide per entry what its next R beat does, from registers only, so that the beat's ID
+    // just selects an entry. A write merges the ownership data under the posted bytes when it
+    // is next to commit, and otherwise fills through the staging line.
+    reg  [ENTRIES-1:0]   r_select;
+    reg  [ENTRIES-1:0]   r_waiting;
+    reg  [ENTRIES-1:0]   r_merge_here;
+    reg  [ENTRIES-1:0]   r_to_buffer;
+    reg  [ENTRIES-1:0]   r_to_staging;
+    reg  [ENTRIES-1:0]   r_staging_first;
+    reg  [ENTRIES-1:0]   r_fire_here;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            r_select[e] = (r_id == e[4:0]);
+            r_waiting[e] = entry_valid[e] & (entry_state[e] == ST_WAIT);
+            r_merge_here[e] = entry_write[e] & ~entry_make_unique[e] & (entry_second_beat[e] ? entry_merge[e] : (earlier_all_held[e] & entry_posted[e]));
+            r_to_buffer[e] = r_waiting[e] & (~entry_write[e] | r_merge_here[e]);
+            r_to_staging[e] = r_waiting[e] & entry_write[e] & ~entry_make_unique[e] & ~r_merge_here[e];
+            r_staging_first[e] = r_to_staging[e] & ~entry_second_beat[e];
+        end
+    end
+
+    // hold R while the staging line is busy
+    wire                 r_stall = staging_valid & (|(r_select & r_staging_first));
+    assign r_take = r_valid & ~r_stall;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            r_fire_here[e] = r_valid & r_select[e] & r_waiting[e] & ~(staging_valid & r_staging_first[e]);
+        end
+    end
+
+    wire                 r_fire = |r_fire_here;
+    wire                 r_staging_low = r_valid & ~staging_valid & (|(r_select & r_staging_first));
+    wire                 r_staging_high = |(r_fire_here & r_to_staging & entry_second_beat);
+    wire                 r_staging_error = |(r_fire_here & r_to_staging) & r_last & r_error;
 
     always @(posedge clk) begin
         if (rst) begin
             staging_valid <= 1'b0;
-        end else if (r_valid & r_take & r_write_fill & ~r_second) begin
+        end else if (r_staging_low) begin
             staging_valid <= 1'b1;
-        end else if (r_valid & r_take & r_write_fill & r_last & r_error) begin
+        end else if (r_staging_error) begin
             staging_valid <= 1'b0;
         end else if (done_for_entry[staging_entry] & entry_write[staging_entry] & (entry_state[staging_entry] == ST_FILL)) begin
             staging_valid <= 1'b0;
@@ -414,7 +440,7 @@ module ioc_tracker #(
     end
 
     always @(posedge clk) begin
-        if (r_valid & r_take & r_write_fill & ~r_second) begin
+        if (r_staging_low) begin
             staging_entry <= r_entry;
         end
     end
@@ -422,8 +448,8 @@ module ioc_tracker #(
     ioc_line_register u_staging (
         .clk        (clk),
         .scan_en    (scan_en),
-        .write_low  (r_valid & r_take & r_write_fill & ~r_second),
-        .write_high (r_valid & r_take & r_write_fill & r_second),
+        .write_low  (r_staging_low),
+        .write_high (r_staging_high),
         .low_data   (r_data),
         .high_data  (r_data),
         .line       (staging_data)
@@ -920,22 +946,24 @@ module ioc_tracker #(
             end
 
             // take the R beats
-            if (r_fire) begin
-                entry_second_beat[r_entry] <= 1'b1;
-                if (~r_second) begin
-                    entry_merge[r_entry] <= r_merge;
-                end
-                if (r_last) begin
-                    if (r_error) begin
-                        entry_state[r_entry] <= ST_ERROR;
-                        entry_error[r_entry] <= 1'b1;
-                        entry_filled_flag[r_entry] <= ~entry_write[r_entry];
-                    end else if (entry_write[r_entry] & (entry_make_unique[r_entry] | r_merge)) begin
-                        entry_state[r_entry] <= ST_OWNED;
-                    end else begin
-                        entry_state[r_entry] <= ST_FILL;
-                        entry_dirty[r_entry] <= r_pass_dirty;
-                        entry_filled_flag[r_entry] <= ~entry_write[r_entry];
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (r_fire_here[e]) begin
+                    entry_second_beat[e] <= 1'b1;
+                    if (~entry_second_beat[e]) begin
+                        entry_merge[e] <= r_merge_here[e];
+                    end
+                    if (r_last) begin
+                        if (r_error) begin
+                            entry_state[e] <= ST_ERROR;
+                            entry_error[e] <= 1'b1;
+                            entry_filled_flag[e] <= ~entry_write[e];
+                        end else if (entry_write[e] & (entry_make_unique[e] | r_merge_here[e])) begin
+                            entry_state[e] <= ST_OWNED;
+                        end else begin
+                            entry_state[e] <= ST_FILL;
+                            entry_dirty[e] <= r_pass_dirty;
+                            entry_filled_flag[e] <= ~entry_write[e];
+                        end
                     end
                 end
             end
@@ -1034,7 +1062,7 @@ module ioc_tracker #(
                 .clk             (clk),
                 .scan_en         (scan_en),
                 .allocate        (allocate_here),
-                .fill_write      (r_read_data & (r_entry == entry)),
+                .fill_write      (r_valid & r_select[entry] & r_to_buffer[entry]),
                 .fill_half       (entry_second_beat[entry]),
                 .fill_under_mask (entry_write[entry]),
                 .fill_data       (r_data),
