@@ -485,43 +485,90 @@ module ioc_tracker #(
     wire                 snoop_make_invalid = (ac_snoop == 4'b1101);
     wire                 snoop_keeps = (ac_snoop[3:2] == 2'b00) | (ac_snoop == 4'b1000);
 
-    // match the snoop against every entry and write-back line
+    // Compare the snoop address with every entry and write-back line in the cycle before the
+    // match, against the lines as they stand after that cycle's allocations and evictions. The
+    // address holds from the cycle in which ac_valid rises until the snoop ends.
+    reg  [3:0]           snoop_alloc_equal;
+    reg  [3:0]           snoop_evict_equal;
+    reg  [ENTRIES-1:0]   snoop_entry_equal;
+    reg  [3:0]           snoop_wb_equal;
+    reg  [15:0]          snoop_fifo_equal;
+
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            snoop_alloc_equal[b] = (alloc_addr[b * 34 +: 34] == snoop_line);
+            snoop_evict_equal[b] = (evict_addr[b * 34 +: 34] == snoop_line);
+        end
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            snoop_entry_equal[e] <= (entry_line[e] == snoop_line);
+            for (b = 0; b < 4; b = b + 1) begin
+                if (alloc_valid[b] & (alloc_index[b] == e[INDEX_BITS-1:0])) begin
+                    snoop_entry_equal[e] <= snoop_alloc_equal[b];
+                end
+            end
+        end
+        for (b = 0; b < 4; b = b + 1) begin
+            snoop_wb_equal[b] <= evict_valid[b] ? snoop_evict_equal[b] : (wb_line[b] == snoop_line);
+            for (k = 0; k < 4; k = k + 1) begin
+                if (evict_valid[b] & (wb_tail[b] == k[1:0])) begin
+                    snoop_fifo_equal[b * 4 + k] <= snoop_evict_equal[b];
+                end else begin
+                    snoop_fifo_equal[b * 4 + k] <= (wb_fifo_line[b * 4 + k] == snoop_line);
+                end
+            end
+        end
+    end
+
+    // match the snoop against every entry and write-back line, keeping the lowest entry
     reg  [ENTRIES-1:0]   snoop_entry_match;
+    reg  [ENTRIES-1:0]   snoop_entry_first;
     reg                  snoop_entry_found;
-    reg  [INDEX_BITS-1:0] snoop_entry;
     reg  [3:0]           snoop_wb_data_match;
     reg                  snoop_wb_match;
     reg  [1:0]           snoop_wb_buffer;
+    reg  [2:0]           matched_state;
+    reg                  matched_write;
+    reg                  matched_busy;
+    reg                  matched_held;
+    reg                  matched_line_dirty;
+    reg  [1:0]           matched_way;
 
     always @(*) begin
         snoop_entry_found = 1'b0;
-        snoop_entry = {INDEX_BITS{1'b0}};
-        for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
-            snoop_entry_match[e] = entry_valid[e] & (entry_line[e] == snoop_line) & ~(~entry_write[e] & entry_state[e] == ST_DONE);
-            if (snoop_entry_match[e]) begin
-                snoop_entry_found = 1'b1;
-                snoop_entry = e[INDEX_BITS-1:0];
-            end
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            snoop_entry_match[e] = entry_valid[e] & snoop_entry_equal[e] & ~(~entry_write[e] & entry_state[e] == ST_DONE);
+            snoop_entry_first[e] = snoop_entry_match[e] & ~snoop_entry_found;
+            snoop_entry_found = snoop_entry_found | snoop_entry_match[e];
         end
-        snoop_wb_match = 1'b0;
-        for (k = 0; k < 16; k = k + 1) begin
-            if (wb_fifo_valid[k] & (wb_fifo_line[k] == snoop_line)) begin
-                snoop_wb_match = 1'b1;
-            end
+        matched_state = 3'd0;
+        matched_write = 1'b0;
+        matched_busy = 1'b0;
+        matched_held = 1'b0;
+        matched_line_dirty = 1'b0;
+        matched_way = 2'd0;
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            matched_state = matched_state | ({3{snoop_entry_first[e]}} & entry_state[e]);
+            matched_write = matched_write | (snoop_entry_first[e] & entry_write[e]);
+            matched_busy = matched_busy | (snoop_entry_first[e] & entry_busy[e]);
+            matched_held = matched_held | (snoop_entry_first[e] & earlier_all_held[e]);
+            matched_line_dirty = matched_line_dirty | (snoop_entry_first[e] & entry_dirty[e]);
+            matched_way = matched_way | ({2{snoop_entry_first[e]}} & entry_way[e]);
         end
+        snoop_wb_match = |(wb_fifo_valid & snoop_fifo_equal);
         snoop_wb_buffer = 2'd0;
         for (b = 3; b >= 0; b = b - 1) begin
-            snoop_wb_data_match[b] = wb_busy[b] & (wb_line[b] == snoop_line);
+            snoop_wb_data_match[b] = wb_busy[b] & snoop_wb_equal[b];
             if (snoop_wb_data_match[b]) begin
                 snoop_wb_buffer = b[1:0];
             end
         end
     end
 
-    wire [2:0]           matched_state = entry_state[snoop_entry];
-    wire                 matched_write = entry_write[snoop_entry];
-    wire                 matched_waits = (matched_state == ST_FILL) | entry_busy[snoop_entry] | (matched_state == ST_OWNED & (earlier_all_held[snoop_entry] | ~matched_write));
-    wire                 matched_dirty = entry_dirty[snoop_entry] & ~snoop_make_invalid;
+    wire                 matched_waits = (matched_state == ST_FILL) | matched_busy | (matched_state == ST_OWNED & (matched_held | ~matched_write));
+    wire                 matched_dirty = matched_line_dirty & ~snoop_make_invalid;
     wire                 wb_data_ready = (wb_halves[snoop_wb_buffer] == 2'b11);
 
     // decide the snoop answer in the match cycle
@@ -999,9 +1046,11 @@ module ioc_tracker #(
             end
 
             // give the line up to a snoop and ask again
-            if (snoop_state == SN_MATCH & decide_reissue) begin
-                entry_state[snoop_entry] <= ST_ISSUE;
-                entry_dirty[snoop_entry] <= 1'b0;
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (snoop_state == SN_MATCH & decide_reissue & snoop_entry_first[e]) begin
+                    entry_state[e] <= ST_ISSUE;
+                    entry_dirty[e] <= 1'b0;
+                end
             end
 
             // release read entries once the port has sent their beats
@@ -1237,7 +1286,7 @@ module ioc_tracker #(
                     snoop_with_data <= decide_data;
                     snoop_lookup <= decide_lookup;
                     snoop_bank <= snoop_line[1:0];
-                    snoop_way <= entry_way[snoop_entry];
+                    snoop_way <= matched_way;
                     if (decide_respond) begin
                         snoop_state <= SN_RESPOND;
                     end else if (decide_command) begin
