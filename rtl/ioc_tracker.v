@@ -669,18 +669,83 @@ module ioc_tracker #(
     end
 
     wire                 snoop_wants_command = (snoop_state == SN_COMMAND);
-    // keep the data bus to one command: a fill holds it for two cycles, a commit for three, and an
-    // idle bank can take the next command in the cycle it appears
+    wire [33:0]          fill_line = entry_line[fill_index];
+    wire [33:0]          finish_line = entry_line[finish_index];
+    wire [33:2]          evict_line = wb_line[evict_buffer][33:2];
+
+    // prepare the next command by priority
+    reg  [1:0]           next_bank;
+    reg  [2:0]           next_type;
+    reg  [4:0]           next_entry;
+    reg  [5:0]           next_set;
+    reg  [1:0]           next_way;
+    reg  [25:0]          next_tag;
+    reg                  next_dirty;
+    reg                  next_release;
+    reg                  next_invalidate;
+    reg                  next_nodata;
+
+    always @(*) begin
+        if (snoop_wants_command) begin
+            next_bank = snoop_bank;
+            next_type = snoop_lookup ? CMD_SNOOP : CMD_READ;
+            next_entry = TAG_SNOOP;
+            next_set = snoop_line[7:2];
+            next_way = snoop_way;
+            next_tag = snoop_line[33:8];
+            next_dirty = 1'b0;
+            next_release = 1'b0;
+            next_invalidate = 1'b0;
+            next_nodata = snoop_make_invalid;
+        end else if (fill_found) begin
+            next_bank = fill_line[1:0];
+            next_type = CMD_FILL;
+            next_entry = fill_entry;
+            next_set = fill_line[7:2];
+            next_way = entry_way[fill_index];
+            next_tag = fill_line[33:8];
+            next_dirty = entry_dirty[fill_index];
+            next_release = ~entry_write[fill_index];
+            next_invalidate = 1'b0;
+            next_nodata = 1'b0;
+        end else if (evict_found) begin
+            next_bank = evict_buffer;
+            next_type = CMD_READ;
+            next_entry = TAG_EVICT;
+            next_set = evict_line[7:2];
+            next_way = wb_way[evict_buffer];
+            next_tag = evict_line[33:8];
+            next_dirty = 1'b0;
+            next_release = 1'b0;
+            next_invalidate = wb_flush[evict_buffer];
+            next_nodata = 1'b0;
+        end else begin
+            next_bank = finish_line[1:0];
+            next_type = (entry_state[finish_index] == ST_OWNED) ? (mask_full[finish_index] ? CMD_FILL : CMD_COMMIT) : CMD_INVALIDATE;
+            next_entry = finish_entry;
+            next_set = finish_line[7:2];
+            next_way = entry_way[finish_index];
+            next_tag = finish_line[33:8];
+            next_dirty = 1'b1;
+            next_release = 1'b1;
+            next_invalidate = 1'b0;
+            next_nodata = 1'b0;
+        end
+    end
+
+    // Keep the data bus to one command: a fill holds it for two cycles, a commit for three, and an
+    // idle bank can take the next command in the cycle it appears. The bank's accept arrives late
+    // in the cycle, so it only picks between two load conditions prepared from registers.
     reg                  cmd_gap;
-    wire                 gap_block = cmd_accepted ? (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT) : cmd_gap;
-    wire                 cmd_load = (~cmd_pending | cmd_accepted) & ~gap_block & core_ready;
+    wire                 load_after_accept = (cmd_type != CMD_FILL) & (cmd_type != CMD_COMMIT);
+    wire                 load_when_idle = ~cmd_pending & ~cmd_gap;
+    wire                 cmd_load = core_ready & (cmd_accepted ? load_after_accept : load_when_idle);
+    wire                 cmd_waiting = snoop_wants_command | fill_found | evict_found | finish_found;
+    wire                 load_command = cmd_load & cmd_waiting;
     wire                 load_snoop = cmd_load & snoop_wants_command;
     wire                 load_fill = cmd_load & ~snoop_wants_command & fill_found;
     wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & evict_found;
     wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & finish_found;
-    wire [33:0]          fill_line = entry_line[fill_index];
-    wire [33:0]          finish_line = entry_line[finish_index];
-    wire [33:2]          evict_line = wb_line[evict_buffer][33:2];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -690,20 +755,11 @@ module ioc_tracker #(
             cmd_gap <= 1'b0;
         end else begin
             cmd_gap <= cmd_accepted & (cmd_type == CMD_COMMIT);
-            if (load_snoop | load_evict | load_fill | load_finish) begin
+            if (load_command) begin
                 cmd_pending <= 1'b1;
+                cmd_valid <= 4'd1 << next_bank;
             end else if (cmd_accepted) begin
                 cmd_pending <= 1'b0;
-            end
-            if (load_snoop) begin
-                cmd_valid <= 4'd1 << snoop_bank;
-            end else if (load_evict) begin
-                cmd_valid <= 4'd1 << evict_buffer;
-            end else if (load_fill) begin
-                cmd_valid <= 4'd1 << fill_line[1:0];
-            end else if (load_finish) begin
-                cmd_valid <= 4'd1 << finish_line[1:0];
-            end else if (cmd_accepted) begin
                 cmd_valid <= 4'd0;
             end
             if (cmd_accepted & (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT)) begin
@@ -722,46 +778,16 @@ module ioc_tracker #(
         end else if (bus_count == 2'd1) begin
             bus_half <= 1'b1;
         end
-        if (load_snoop) begin
-            cmd_type <= snoop_lookup ? CMD_SNOOP : CMD_READ;
-            cmd_entry <= TAG_SNOOP;
-            cmd_set <= snoop_line[7:2];
-            cmd_way <= snoop_way;
-            cmd_tag <= snoop_line[33:8];
-            cmd_dirty <= 1'b0;
-            cmd_release <= 1'b0;
-            cmd_invalidate <= 1'b0;
-            cmd_nodata <= snoop_make_invalid;
-        end else if (load_evict) begin
-            cmd_type <= CMD_READ;
-            cmd_entry <= TAG_EVICT;
-            cmd_set <= evict_line[7:2];
-            cmd_way <= wb_way[evict_buffer];
-            cmd_tag <= evict_line[33:8];
-            cmd_dirty <= 1'b0;
-            cmd_release <= 1'b0;
-            cmd_invalidate <= wb_flush[evict_buffer];
-            cmd_nodata <= 1'b0;
-        end else if (load_fill) begin
-            cmd_type <= CMD_FILL;
-            cmd_entry <= fill_entry;
-            cmd_set <= fill_line[7:2];
-            cmd_way <= entry_way[fill_index];
-            cmd_tag <= fill_line[33:8];
-            cmd_dirty <= entry_dirty[fill_index];
-            cmd_release <= ~entry_write[fill_index];
-            cmd_invalidate <= 1'b0;
-            cmd_nodata <= 1'b0;
-        end else if (load_finish) begin
-            cmd_type <= (entry_state[finish_index] == ST_OWNED) ? (mask_full[finish_index] ? CMD_FILL : CMD_COMMIT) : CMD_INVALIDATE;
-            cmd_entry <= finish_entry;
-            cmd_set <= finish_line[7:2];
-            cmd_way <= entry_way[finish_index];
-            cmd_tag <= finish_line[33:8];
-            cmd_dirty <= 1'b1;
-            cmd_release <= 1'b1;
-            cmd_invalidate <= 1'b0;
-            cmd_nodata <= 1'b0;
+        if (load_command) begin
+            cmd_type <= next_type;
+            cmd_entry <= next_entry;
+            cmd_set <= next_set;
+            cmd_way <= next_way;
+            cmd_tag <= next_tag;
+            cmd_dirty <= next_dirty;
+            cmd_release <= next_release;
+            cmd_invalidate <= next_invalidate;
+            cmd_nodata <= next_nodata;
         end
     end
 
