@@ -864,40 +864,22 @@ module ioc_tracker #(
     reg                  issue_valid;
     reg  [INDEX_BITS-1:0] issue_entry;
     reg  [4:0]           issue_id;
-    reg                  issue_found;
-    reg  [INDEX_BITS-1:0] issue_pick;
-    reg  [4:0]           issue_pick_id;
+    reg  [ENTRIES-1:0]   direct_sent;
+    reg                  direct_sent_make_unique;
+    reg                  waiting_found;
+    reg  [INDEX_BITS-1:0] waiting_pick;
+    reg  [4:0]           waiting_pick_id;
     reg                  issue_blocked;
-    wire                 direct_fire;
-    reg                  direct_found;
-    reg  [1:0]           direct_bank;
-    reg  [33:0]          direct_line;
-    reg  [4:0]           direct_entry;
-    reg                  direct_write;
-    reg                  direct_full_line;
-    reg  [ENTRIES-1:0]   direct_older;
-    reg                  direct_blocked;
 
     always @(*) begin
-        issue_found = 1'b0;
-        issue_pick = {INDEX_BITS{1'b0}};
-        issue_pick_id = 5'd0;
+        waiting_found = 1'b0;
+        waiting_pick = {INDEX_BITS{1'b0}};
+        waiting_pick_id = 5'd0;
         for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
-            if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[INDEX_BITS-1:0])) begin
-                issue_found = 1'b1;
-                issue_pick = e[INDEX_BITS-1:0];
-                issue_pick_id = e[4:0];
-            end
-        end
-        for (b = 3; b >= 0; b = b - 1) begin
-            if (~issue_found & alloc_valid[b] & ~alloc_owned[b] & ~(direct_fire & (direct_bank == b[1:0]))) begin
-                issue_pick = alloc_index[b];
-                issue_pick_id = alloc_entry[b * 5 +: 5];
-            end
-        end
-        for (b = 0; b < 4; b = b + 1) begin
-            if (alloc_valid[b] & ~alloc_owned[b] & ~(direct_fire & (direct_bank == b[1:0]))) begin
-                issue_found = 1'b1;
+            if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[INDEX_BITS-1:0]) & ~direct_sent[e]) begin
+                waiting_found = 1'b1;
+                waiting_pick = e[INDEX_BITS-1:0];
+                waiting_pick_id = e[4:0];
             end
         end
         issue_blocked = 1'b0;
@@ -910,60 +892,111 @@ module ioc_tracker #(
 
     wire                 issue_current = issue_valid & entry_valid[issue_entry] & (entry_state[issue_entry] == ST_ISSUE);
 
-    // issue a new allocation at once when no picked entry waits
+    // Rank the banks' new allocations and check each against the write-back lines of its own
+    // bank in parallel, which are the only ones that can carry its line. A write of the port
+    // that frees in this cycle has committed and so holds ownership.
+    reg  [3:0]           alloc_wants_ar;
+    reg  [3:0]           alloc_first;
+    reg  [3:0]           alloc_second;
+    reg                  alloc_seen_one;
+    reg                  alloc_seen_two;
+    reg  [3:0]           alloc_blocked;
+    reg  [3:0]           alloc_make_unique;
 
     always @(*) begin
-        direct_found = 1'b0;
-        direct_bank = 2'd0;
-        for (b = 3; b >= 0; b = b - 1) begin
-            if (alloc_valid[b] & ~alloc_owned[b]) begin
-                direct_found = 1'b1;
-                direct_bank = b[1:0];
-            end
-        end
-        direct_line = 34'd0;
-        direct_entry = 5'd0;
-        direct_write = 1'b0;
-        direct_full_line = 1'b0;
-        direct_older = {ENTRIES{1'b0}};
+        alloc_seen_one = 1'b0;
+        alloc_seen_two = 1'b0;
         for (b = 0; b < 4; b = b + 1) begin
-            direct_line = direct_line | ({34{direct_bank == b[1:0]}} & alloc_addr[b * 34 +: 34]);
-            direct_entry = direct_entry | ({5{direct_bank == b[1:0]}} & alloc_entry[b * 5 +: 5]);
-            direct_write = direct_write | ((direct_bank == b[1:0]) & alloc_write[b]);
-            direct_full_line = direct_full_line | ((direct_bank == b[1:0]) & alloc_full_line[b]);
-            direct_older = direct_older | ({ENTRIES{direct_bank == b[1:0]}} & same_port_writes[b]);
-        end
-        direct_blocked = 1'b0;
-        for (k = 0; k < 16; k = k + 1) begin
-            if (wb_fifo_valid[k] & (wb_fifo_line[k] == direct_line)) begin
-                direct_blocked = 1'b1;
+            alloc_wants_ar[b] = alloc_valid[b] & ~alloc_owned[b];
+            alloc_first[b] = alloc_wants_ar[b] & ~alloc_seen_one;
+            alloc_second[b] = alloc_wants_ar[b] & alloc_seen_one & ~alloc_seen_two;
+            alloc_seen_two = alloc_seen_two | (alloc_wants_ar[b] & alloc_seen_one);
+            alloc_seen_one = alloc_seen_one | alloc_wants_ar[b];
+            alloc_blocked[b] = 1'b0;
+            for (k = 0; k < 4; k = k + 1) begin
+                if (wb_fifo_valid[b * 4 + k] & (wb_fifo_line[b * 4 + k][33:2] == alloc_addr[b * 34 + 2 +: 32])) begin
+                    alloc_blocked[b] = 1'b1;
+                end
+            end
+            alloc_make_unique[b] = alloc_write[b] & alloc_full_line[b];
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (entry_valid[e] & entry_write[e] & (entry_port[e] == alloc_port[b * 2 +: 2]) & ~holds_ownership[e]) begin
+                    alloc_make_unique[b] = 1'b0;
+                end
             end
         end
     end
 
-    wire                 use_direct = ~issue_current & direct_found & ~direct_blocked;
-    wire                 direct_make_unique = direct_write & direct_full_line & (&(~direct_older | holds_ownership));
+    // issue the first new allocation at once when no picked entry waits
+    reg  [33:0]          direct_line;
+    reg  [4:0]           direct_entry;
+    reg  [INDEX_BITS-1:0] second_index;
+    reg  [4:0]           second_entry;
+
+    always @(*) begin
+        direct_line = 34'd0;
+        direct_entry = 5'd0;
+        second_index = {INDEX_BITS{1'b0}};
+        second_entry = 5'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            direct_line = direct_line | ({34{alloc_first[b]}} & alloc_addr[b * 34 +: 34]);
+            direct_entry = direct_entry | ({5{alloc_first[b]}} & alloc_entry[b * 5 +: 5]);
+            second_index = second_index | ({INDEX_BITS{alloc_second[b]}} & alloc_index[b]);
+            second_entry = second_entry | ({5{alloc_second[b]}} & alloc_entry[b * 5 +: 5]);
+        end
+    end
+
+    wire                 direct_blocked = |(alloc_first & alloc_blocked);
+    wire                 direct_make_unique = |(alloc_first & alloc_make_unique);
+    wire                 use_direct = ~issue_current & (|alloc_wants_ar) & ~direct_blocked;
     assign ar_valid = issue_current ? ~issue_blocked : use_direct;
     assign ar_id = issue_current ? issue_id : direct_entry;
     assign ar_line = issue_current ? entry_line[issue_entry] : direct_line;
     assign ar_make_unique = issue_current ? (entry_write[issue_entry] & entry_full_line[issue_entry] & earlier_all_held[issue_entry]) : direct_make_unique;
     wire                 ar_fire = ar_valid & ar_ready;
-    assign direct_fire = ar_fire & ~issue_current;
+    wire                 direct_fire = use_direct & ar_ready;
     wire                 b_pop = b_valid & (b_id[4:2] == 3'b111);
+
+    // pick a waiting entry first, else the first allocation that did not go out at once
+    wire                 issue_advance = ~issue_current | issue_blocked | ar_ready;
+    wire                 alloc_found = direct_fire ? (|alloc_second) : (|alloc_wants_ar);
+    wire [INDEX_BITS-1:0] alloc_pick = direct_fire ? second_index : direct_entry[INDEX_BITS-1:0];
+    wire [4:0]           alloc_pick_id = direct_fire ? second_entry : direct_entry;
 
     always @(posedge clk) begin
         if (rst) begin
             issue_valid <= 1'b0;
-        end else if (~issue_current | issue_blocked | ar_fire) begin
-            issue_valid <= issue_found;
+        end else if (issue_advance) begin
+            issue_valid <= waiting_found | alloc_found;
         end
     end
 
     always @(posedge clk) begin
-        if (~issue_current | issue_blocked | ar_fire) begin
-            issue_entry <= issue_pick;
-            issue_id <= issue_pick_id;
+        if (issue_advance) begin
+            issue_entry <= waiting_found ? waiting_pick : alloc_pick;
+            issue_id <= waiting_found ? waiting_pick_id : alloc_pick_id;
         end
+    end
+
+    // An allocation whose AR went out at once is marked as waiting in the next cycle, so that
+    // the AR handshake does not reach the entry state. Until then it is kept out of the pick.
+    always @(posedge clk) begin
+        if (rst) begin
+            direct_sent <= {ENTRIES{1'b0}};
+        end else begin
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                direct_sent[e] <= 1'b0;
+                for (b = 0; b < 4; b = b + 1) begin
+                    if (direct_fire & alloc_first[b] & (alloc_index[b] == e[INDEX_BITS-1:0])) begin
+                        direct_sent[e] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        direct_sent_make_unique <= direct_make_unique;
     end
 
     // update the entries
@@ -982,7 +1015,7 @@ module ioc_tracker #(
             for (b = 0; b < 4; b = b + 1) begin
                 if (alloc_valid[b]) begin
                     entry_valid[alloc_index[b]] <= 1'b1;
-                    entry_state[alloc_index[b]] <= alloc_owned[b] ? ST_OWNED : ((direct_fire & (direct_bank == b[1:0])) ? ST_WAIT : ST_ISSUE);
+                    entry_state[alloc_index[b]] <= alloc_owned[b] ? ST_OWNED : ST_ISSUE;
                     entry_write[alloc_index[b]] <= alloc_write[b];
                     entry_port[alloc_index[b]] <= alloc_port[b * 2 +: 2];
                     entry_line[alloc_index[b]] <= alloc_addr[b * 34 +: 34];
@@ -997,7 +1030,7 @@ module ioc_tracker #(
                     entry_busy[alloc_index[b]] <= 1'b0;
                     entry_evict_wait[alloc_index[b]] <= evict_valid[b] & ~evict_flush[b];
                     entry_wb_block[alloc_index[b]] <= 1'b0;
-                    entry_make_unique[alloc_index[b]] <= direct_fire & (direct_bank == b[1:0]) & direct_make_unique;
+                    entry_make_unique[alloc_index[b]] <= 1'b0;
                     entry_merge[alloc_index[b]] <= 1'b0;
                     entry_second_beat[alloc_index[b]] <= 1'b0;
                     entry_older[alloc_index[b]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
@@ -1016,6 +1049,12 @@ module ioc_tracker #(
                 entry_state[issue_entry] <= ST_WAIT;
                 entry_make_unique[issue_entry] <= ar_make_unique;
                 entry_second_beat[issue_entry] <= 1'b0;
+            end
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                if (direct_sent[e]) begin
+                    entry_state[e] <= ST_WAIT;
+                    entry_make_unique[e] <= direct_sent_make_unique;
+                end
             end
 
             // take the R beats
