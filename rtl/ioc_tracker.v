@@ -457,9 +457,8 @@ module ioc_tracker #(
 
     // command selection state
     reg                  cmd_pending;
-    reg                  bus_from_staging;
-    reg  [4:0]           bus_entry;
-    reg                  bus_half;
+    reg  [ENTRIES:0]     bus_low_select;
+    reg  [ENTRIES:0]     bus_high_select;
     reg  [1:0]           bus_count;
     wire                 cmd_accepted = |(cmd_accept & cmd_valid);
 
@@ -770,14 +769,29 @@ module ioc_tracker #(
         end
     end
 
+    // Select the source of each half of the data bus with a one-hot register, the staging
+    // line being the top bit, so that the bus needs no decode after the clock edge.
+    reg  [ENTRIES:0]     bus_source;
+    wire                 bus_staging = (cmd_type == CMD_FILL) & ~cmd_release;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            bus_source[e] = ~bus_staging & (cmd_entry == e[4:0]);
+        end
+        bus_source[ENTRIES] = bus_staging;
+    end
+
     always @(posedge clk) begin
         if (cmd_accepted & (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT)) begin
-            bus_half <= 1'b0;
-            bus_from_staging <= (cmd_type == CMD_FILL) & ~cmd_release;
-            bus_entry <= cmd_entry;
+            bus_low_select <= bus_source;
+            bus_high_select <= {(ENTRIES + 1){1'b0}};
         end else if (bus_count == 2'd1) begin
-            bus_half <= 1'b1;
+            bus_low_select <= {(ENTRIES + 1){1'b0}};
+            bus_high_select <= bus_low_select;
         end
+    end
+
+    always @(posedge clk) begin
         if (load_command) begin
             cmd_type <= next_type;
             cmd_entry <= next_entry;
@@ -792,19 +806,20 @@ module ioc_tracker #(
     end
 
     // drive the data bus from an entry buffer or the staging line
-    reg  [511:0]         bus_line;
-    reg  [63:0]          bus_line_mask;
+    reg  [255:0]         bus_data;
+    reg  [31:0]          bus_mask;
 
     always @(*) begin
-        bus_line = {512{bus_from_staging}} & staging_data;
-        bus_line_mask = {64{bus_from_staging}};
+        bus_data = ({256{bus_low_select[ENTRIES]}} & staging_data[255:0]) | ({256{bus_high_select[ENTRIES]}} & staging_data[511:256]);
+        bus_mask = {32{bus_low_select[ENTRIES] | bus_high_select[ENTRIES]}};
         for (e = 0; e < ENTRIES; e = e + 1) begin
-            bus_line = bus_line | ({512{~bus_from_staging & (bus_entry == e[4:0])}} & entry_data[e]);
-            bus_line_mask = bus_line_mask | ({64{~bus_from_staging & (bus_entry == e[4:0])}} & entry_mask[e]);
+            bus_data = bus_data | ({256{bus_low_select[e]}} & entry_data[e][255:0]) | ({256{bus_high_select[e]}} & entry_data[e][511:256]);
+            bus_mask = bus_mask | ({32{bus_low_select[e]}} & entry_mask[e][31:0]) | ({32{bus_high_select[e]}} & entry_mask[e][63:32]);
         end
     end
-    assign cmd_data = bus_half ? bus_line[511:256] : bus_line[255:0];
-    assign cmd_mask = bus_half ? bus_line_mask[63:32] : bus_line_mask[31:0];
+
+    assign cmd_data = bus_data;
+    assign cmd_mask = bus_mask;
 
     // decode the completions from the banks
 
