@@ -51,12 +51,12 @@ and the fix of each run that decided something.
    * - r4
      - 397a373
      - 12
-     - global placement (running when this table was written)
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - detailed placement, before repair
+     - -175.1
+     - -288.9
+     - -12.8
+     - 0.0998
      - not run
-     - 191,545 / not placed
-     - not measured
-     - none yet
+     - 191,545 / 197,089
+     - 29,756
+     - r4.rst
