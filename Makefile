@@ -23,7 +23,7 @@ flow-ci-early:
 
 # Clock tree, routing and GDS, from the placed design
 flow-finish: flow-place
-	$(FLOW_TIME) $(ORFS) finish
+	$(MAKE) flow-after-place
 
 # Every stage to GDS, then the complete sign-off run
 signoff: flow-finish

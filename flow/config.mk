@@ -66,3 +66,15 @@ export SKIP_REPORT_METRICS = 1
 # Routing layers: signals M1 to M7, grid on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree: the macros join the register tree, and the constraints are read again after the
+# tree so that port budgets count from its mean arrival; the hook then repairs both corners
+export PRE_CTS_TCL = $(BERNAU_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(BERNAU_ROOT)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BERNAU_CLOCK_SDC = $(BERNAU_ROOT)/constraints/clocks_func.sdc
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 10
+
+# Final report: M8 and M9 carry the grid, and the platform gives them no resistance
+export PRE_FINAL_REPORT_TCL = $(BERNAU_ROOT)/flow/final_report.tcl

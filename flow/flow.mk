@@ -30,6 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
+        flow-cts flow-grt flow-route flow-eco flow-final flow-after-place \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
@@ -59,6 +60,35 @@ flow-place: flow-floorplan
 # Setup and hold repair on the placed design, the stock step after detailed placement
 flow-place-repair: flow-place
 	$(FLOW_TIME) $(ORFS) place_repair_timing
+
+# Clock tree, global route, detailed route and the final stage, each from the saved database of
+# the stage before it, so that a changed stage is run again without the ones ahead of it
+flow-cts:
+	$(FLOW_TIME) $(ORFS) do-cts
+
+flow-grt:
+	$(FLOW_TIME) $(ORFS) do-grt
+
+flow-route:
+	$(FLOW_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Timing ECO on the routed database (flow/eco.tcl), which reads 5_3_fillcell.odb and writes
+# 5_route.odb. ORFS's run target pipes through tee, so the log is checked for the last step.
+flow-eco:
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^ECO: routed timing after repair" $(FLOW_LOGS)/5_4_eco.log || \
+	  { echo "FAIL: the ECO stage did not finish, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }
+
+flow-final:
+	$(FLOW_TIME) $(ORFS) do-finish do-gds
+
+# Every stage after placement, in order
+flow-after-place:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-grt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
 
 # Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan (or synth,
 # constraints, place, resize)

@@ -1,0 +1,135 @@
+# Macro clocks, port budgets and repair after the clock tree
+
+set block [ord::get_db_block]
+
+# Return the instance that drives a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Return 1 if the net is reached from the clock pin through buffers and inverters only
+proc ungated {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Collect the leaf nets of the ungated core clock: driven by a tree buffer and clocking flops
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && [ungated $net]} {
+    lappend leaves [list $net [$driver getLocation]]
+  }
+}
+puts "Clock tree: [llength $leaves] ungated leaf nets"
+
+# Hang each macro clock pin on the nearest ungated leaf, so that the macro is clocked with the
+# registers around it
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm original
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net location
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 932 "No ungated clock leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# Measure the trees as built
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Delay the register clock's tree to the core clock's mean arrival. clk_reg is divided outside
+# the block with its edges on those of clk, and its tree of about 200 registers is far shorter
+# than the core's, so the crossings between the two would otherwise need hold buffers on every
+# path.
+set core_arrival [mean_clock_arrival clk slow]
+set register_arrival [mean_clock_arrival clk_reg slow]
+puts [format "Clock tree: mean arrival at SS, clk %.1f ps, clk_reg %.1f ps" $core_arrival $register_arrival]
+set root [[$block findBTerm clk_reg] getNet]
+
+# Return the mean clk_reg arrival at SS after adding count buffers at the clk_reg pin
+proc delay_register_clock {root count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_reg_delay_[incr ::clock_delays]
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name $name -net_name ${name}_net
+  }
+  estimate_parasitics -placement
+  return [mean_clock_arrival clk_reg slow]
+}
+
+# Size the delay from one buffer, then add the rest at once
+set ::clock_delays 0
+if {$core_arrival - $register_arrival > 15} {
+  set first [delay_register_clock $root 1]
+  set step [expr {max(5.0, $first - $register_arrival)}]
+  set count [expr {int(round(($core_arrival - $first) / $step))}]
+  set register_arrival [delay_register_clock $root $count]
+}
+set delays $::clock_delays
+puts [format "Clock tree: %d delay buffers on clk_reg, mean arrival at SS now clk %.1f ps, clk_reg %.1f ps, at FF clk %.1f ps, clk_reg %.1f ps" \
+  $delays $core_arrival $register_arrival [mean_clock_arrival clk fast] [mean_clock_arrival clk_reg fast]]
+
+# Read the constraints again, so that port budgets count from the balanced trees' mean arrival
+foreach sdc [concat $::env(BERNAU_CLOCK_SDC) $::env(BERNAU_SDC)] {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+
+# Repair setup and hold at both corners, then legalize
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew

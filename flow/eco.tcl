@@ -1,0 +1,80 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and annotate both corners; the kit has one set of extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+puts "ECO: routed timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Record every placed cell, so that the nets of changed cells can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair setup, then hold, by sizing and buffering only. Buffer removal and pin swaps would
+# change nets of cells that stay in place, which the wire cleanup below does not see.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+detailed_placement
+
+# Take the wires off every net of a new, resized or moved cell, so that the router draws them again
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again"
+
+# Route the changed nets, then fill the rows again
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the routed timing after repair
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+puts "ECO: routed timing after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
