@@ -2,6 +2,10 @@
 include = "signoff/bernau_ioc.limits.toml"
 design = "design.json"
 
+# Flow run whose results are judged (make signoff uses main)
+[vars]
+run = "main"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clocks_func.sdc", "constraints/mode_func.sdc", "constraints/environment.sdc", "constraints/noc.sdc", "constraints/ace.sdc", "constraints/csr.sdc", "constraints/resets.sdc", "constraints/scan_func.sdc"]
@@ -17,9 +21,9 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches 16 chains after global placement"
 
 [files]
-synth = "build/flow/main/results/asap7/bernau_ioc/base/1_2_yosys.v"
-odb = "build/flow/main/results/asap7/bernau_ioc/base/6_final.odb"
-gds = "build/flow/main/results/asap7/bernau_ioc/base/6_final.gds"
+synth = "build/flow/$run/results/asap7/bernau_ioc/base/1_2_yosys.v"
+odb = "build/flow/$run/results/asap7/bernau_ioc/base/6_final.odb"
+gds = "build/flow/$run/results/asap7/bernau_ioc/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
