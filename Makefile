@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/bernau_ioc.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci test model flow-finish signoff clean
 
@@ -27,7 +28,10 @@ flow-finish: flow-place
 
 # Every stage to GDS, then the complete sign-off run
 signoff: flow-finish
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) --out $(SIGNOFF_OUT)/full; \
+	  status=$$?; \
+	  $(MAKE) check-scan check-x check-final || status=1; \
+	  exit $$status
 
 # Protocol models, outside CI
 model:
