@@ -396,15 +396,18 @@ module ioc_ace_master (
     always @(posedge clk) begin
         if (rst) begin
             ace_cdvalid <= 1'b0;
+            ace_cdlast <= 1'b0;
         end else begin
             ace_cdvalid <= cd_load | (ace_cdvalid & ~ace_cdready);
+            if (cd_load) begin
+                ace_cdlast <= cd_last;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (cd_load) begin
             ace_cddata <= cd_data;
-            ace_cdlast <= cd_last;
         end
     end
 

@@ -340,6 +340,8 @@ module ioc_port #(
   wire        read_rollback = read_arrival && read_outcome_result == RESULT_ENTRY;
   wire [2:0]  read_piece_beats = {1'b0, read_piece_count} + 3'd1;
   wire [2:0]  read_new_slot = read_rollback ? slot_tail - read_piece_beats : slot_tail;
+  wire        slot_to_read;
+  wire        active_buffer;
   wire [3:0]  slot_free_kept = slot_free + (read_rollback ? {1'b0, read_piece_beats} : 4'd0) + {3'b0, slot_to_read};
 
   // Write fill and presentation
@@ -370,7 +372,7 @@ module ioc_port #(
   wire        write_can_start = !write_active || (write_settled_assumed && !write_outcome_refused);
   wire        write_must_replay = write_settled_assumed && write_outcome_refused && write_wake;
   wire        write_settle_keep = write_settled && !write_outcome_refused;
-  wire        active_buffer = !present_buffer;
+  assign active_buffer = !present_buffer;
   wire        piece_completing = fill_completes && fill_buffer == present_buffer && fill_beat != 2'b00 && fill_supported;
   wire        write_piece_ready = piece_ready[present_buffer] ? piece_supported[present_buffer] : piece_completing;
   wire        write_new_ready = write_can_start && write_piece_ready;
@@ -423,7 +425,7 @@ module ioc_port #(
   // Count the oldest hit slot as free once the R register can take it: its data
   // is due from a bank before any beat of a piece presented now
   assign      slot_will_drain = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_SLOT;
-  wire        slot_to_read = slot_will_drain && slot_ready;
+  assign slot_to_read = slot_will_drain && slot_ready;
   wire        error_to_read = read_advance && miss_pending == 2'd0 && head_valid && head_kind == KIND_ERROR;
   wire        slot_direct = slot_to_read && !slot_valid[slot_head];
   wire        queue_pop = read_advance && queue_count != 2'd0;
