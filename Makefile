@@ -12,7 +12,7 @@ include scripts/checks.mk
 all: flow-place
 
 # Checks run on every landing
-ci: test flow-ci flow-ci-early
+ci: test check-x check-x-bad flow-ci flow-ci-early
 	$(MAKE) flow-check-bad FLOW_RUN=$(FLOW_CI_RUN) FLOW_CHECK_ODB=$(FLOW_CI_ODB)
 
 test:
