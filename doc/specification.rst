@@ -610,13 +610,13 @@ skid register beside it, so the tracker sees a registered ready, and CD has
 its output register only (see `Snoops`_). On a NoC port, ``rready`` and
 ``bready`` move beats only between the output register and a skid register
 beside it, and W data, strobes and valid are captured in a pin register with
-a two-beat queue behind it. The NoC AR inputs feed the piece split ahead of
-the request register directly, because a pin register there would add a
-cycle to the read hit. Registers that capture
-or drive pins are never gated, because sign-off holds port registers to their
-mean clock arrival, and a gated register arrives later than that. Placed
-timing with repair has not been run on the current RTL, so these paths are
-not yet shown to close.
+a two-beat queue behind it. The NoC AR inputs are not registered at the
+pins, because a pin register there would add a cycle to the read hit. Only
+one decision uses them, whether a piece is taken straight from the pins, and
+the request register, the slot count and the slot tail get the pin values
+through one final multiplexer. Registers that capture or drive pins are never
+gated, because sign-off holds port registers to their mean clock arrival, and
+a gated register arrives later than that.
 
 Scan and clock gating
 =====================
@@ -846,8 +846,11 @@ hold buffers that the macro inputs need (the macros' hold time is 50 ps at
 every corner) are placed on the short branches ahead of the address
 multiplexer, out of the tag stage's path.
 
-The tracker's snoop match is one cycle from the registered AC request, with a
-fan-out to every entry. Placing the tracker next to the ACE pins keeps that
+The tracker compares the snoop address with every entry, queued request and
+write-back line in the cycle after the AC request is taken, and registers the
+compares. The answer is decided from those registers in the next cycle, which
+is the cycle in which it was decided before, so the snoop's timing at the pins
+does not change. Placing the tracker next to the ACE pins keeps that
 path local.
 
 IR-drop budget
