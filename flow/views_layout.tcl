@@ -115,14 +115,16 @@ foreach bterm $signal_pins {
 set csv $views/${design}_pins.csv
 set file [open $csv w]
 puts $file "pin,direction,edge,layer,x_um,y_um,rank"
-set counts {}
+set ranks {}
+set layers {}
 foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
   lassign $pin edge position name direction layer x y
-  dict incr counts $edge
-  puts $file [format "%s,%s,%s,%s,%.3f,%.3f,%d" $name $direction $edge $layer $x $y [dict get $counts $edge]]
+  dict incr ranks $edge
+  dict incr layers "$edge edge on $layer"
+  puts $file [format "%s,%s,%s,%s,%.3f,%.3f,%d" $name $direction $edge $layer $x $y [dict get $ranks $edge]]
 }
 close $file
 check_written $csv
-dict for {edge count} $counts {
-  puts "Views: $count pins on the $edge edge"
+dict for {place count} $layers {
+  puts "Views: $count pins on the $place"
 }
