@@ -49,10 +49,12 @@ views-layout:
 
 # GDS, the committed constraints and the checksums
 views-files:
-	if [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
+	if [ "$(VIEWS_STAGE)" != 6_final ]; then \
+	  echo "Views: no GDS before the final stage, skipped"; \
+	elif [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
 	  cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/bernau_ioc.gds; \
 	else \
-	  echo "Views: no 6_final.gds in $(FLOW_RESULTS), GDS skipped"; \
+	  echo "FAIL: $(FLOW_RESULTS)/6_final.gds does not exist"; exit 1; \
 	fi
 	mkdir -p $(VIEWS_DIR)/source
 	cp $(sort $(SDC_FUNC) $(SDC_SHIFT)) $(VIEWS_DIR)/source/
