@@ -16,7 +16,7 @@ ci: test check-x check-x-bad flow-ci flow-ci-early
 	$(MAKE) flow-check-bad FLOW_RUN=$(FLOW_CI_RUN) FLOW_CHECK_ODB=$(FLOW_CI_ODB)
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # Early sign-off of constraints and taps on the globally placed design
 flow-ci-early:
