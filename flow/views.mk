@@ -9,7 +9,7 @@ VIEWS_DIR = $(FLOW_WORK)/views
 VIEWS_PARASITICS ?= $(if $(filter 5_% 6_%,$(VIEWS_STAGE)),extract,placement)
 VIEWS_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
 
-# Each view is written in an openroad session of its own, in the flow's environment, on 2 threads
+# Run each step in an openroad session of its own, in the flow's environment, on 2 threads
 VIEWS_RUN = $(FLOW_TIME) $(ORFS) NUM_CORES=2 \
             VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
             VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_CLOCK_TREE=$(VIEWS_CLOCK_TREE) run

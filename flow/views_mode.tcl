@@ -52,7 +52,7 @@ if {![file exists $sdc_out] || [file size $sdc_out] == 0} {
   error "Views: $sdc_out was not written"
 }
 
-# Check that every port delay names its reference register once the tree is built
+# Check that the port budgets name their reference registers once the tree is built
 set file [open $sdc_out]
 set delays 0
 set referenced 0
