@@ -39,8 +39,9 @@ if {$::env(VIEWS_PARASITICS) eq "extract"} {
   estimate_parasitics -placement
 }
 
-# Drop set_driving_cell while the constraints are read. The timing model counts a port's driver
-# into every arc (about 25 ps on the clock port), and the chip times its own drivers.
+# Drop set_driving_cell while the constraints are read. The timing model would count the driver's
+# delay into every arc of the port, the clock port's into all of them, and the chip times its own
+# drivers.
 rename ::set_driving_cell ::views_set_driving_cell
 proc ::set_driving_cell {args} {
   incr ::views_drivers_dropped
