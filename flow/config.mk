@@ -74,7 +74,10 @@ export POST_CTS_TCL = $(BERNAU_ROOT)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BERNAU_CLOCK_SDC = $(BERNAU_ROOT)/constraints/clocks_func.sdc
 export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 10
+# Repair the worst 5% of violating endpoints and skip the last-gasp pass: at 200,000 cells each
+# repair move costs seconds, and run f1 spent over 45 minutes after the tree on 10% with it
+export TNS_END_PERCENT = 5
+export SKIP_LAST_GASP = 1
 
 # Final report: M8 and M9 carry the grid, and the platform gives them no resistance
 export PRE_FINAL_REPORT_TCL = $(BERNAU_ROOT)/flow/final_report.tcl
