@@ -1945,6 +1945,45 @@ module bernau_ioc_tb;
       fail("csr_irq high with every error bit clear");
   endtask
 
+  // Three B responses wait for BREADY on every port, so that the second sits
+  // in the skid register while the third burst is at the head of the queue.
+  // Each must leave with its own code, an SLVERR between two OKAYs and an
+  // SLVERR behind two.
+  task automatic test_held_b_codes();
+    bit [39:0] a;
+    int tags [$];
+    /*verilator unroll_disable*/
+    for (int order = 0; order < 2; order++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++)
+        void'(read_burst(p, make_addr(732 + p, 26, p), 4));
+      wait_idle(3000, "lines for the held B responses");
+      tags.delete();
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++) begin
+        a = make_addr(732 + p, 26, p);
+        bready_pct[p] = 0;
+        tags.push_back(write_burst(p, a, 1, 1, 16'hffff, 6'(48 + p)));
+        if (order == 0) begin
+          tags.push_back(write_burst(p, a, 2, 0, 16'hffff, 6'(52 + p), 3'd3, 2'b01));
+          tags.push_back(write_burst(p, a + 40'h10, 1, 1, 16'hffff, 6'(56 + p)));
+        end else begin
+          tags.push_back(write_burst(p, a + 40'h10, 1, 1, 16'hffff, 6'(52 + p)));
+          tags.push_back(write_burst(p, a, 2, 0, 16'hffff, 6'(56 + p), 3'd4, 2'b00));
+        end
+      end
+      cycles(120);
+      foreach (tags[i])
+        if (done_t.exists(tags[i]))
+          fail("a B response passed with BREADY low");
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++)
+        bready_pct[p] = 100;
+      $display("held B responses, %s: BREADY raised at cycle %0d", order == 0 ? "SLVERR between OKAYs" : "SLVERR last", now);
+      wait_idle(3000, "held B responses");
+    end
+  endtask
+
   task automatic test_errors();
     int stags [$];
     bit [31:0] v;
@@ -2120,6 +2159,7 @@ module bernau_ioc_tb;
       void'(write_burst(p, a, 4, 0, 16'hffff, 6'(40 + p), 3'd4, 2'b00));
     end
     wait_idle(3000, "unsupported bursts of several pieces");
+    test_held_b_codes();
 
     // address bits [3:0] are ignored
     void'(write_burst(0, a + 40'h1b, 2, 1));
