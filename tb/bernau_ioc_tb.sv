@@ -914,6 +914,72 @@ module bernau_ioc_tb;
     // hit for each port and bank
     expect_counters('{80, 16, 16, 0, 0, 0, 0, 16});
     test_victim_choice();
+    test_fill_count();
+  endtask
+
+  // A whole-line write miss with no older write of its port takes MakeUnique,
+  // which brings no data, and the partial write right behind it takes
+  // ReadUnique. CNT_FILL counts only the lines that came with data. Reads held
+  // at the interconnect take the low entries first, so that over the rounds
+  // the MakeUnique writes move through the entries.
+  task automatic test_fill_count();
+    bit [31:0] start_count [8];
+    bit [31:0] end_count [8];
+    bit [39:0] a;
+    longint ru0;
+    longint mu0;
+    int reads;
+    int want [8];
+    string names [8];
+    string ids;
+    names = '{"read hit", "read miss", "write hit", "write miss", "refused", "snoop", "WriteBack", "fill"};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      csr_read(R_CNT_READ_HIT + 12'(4 * i), start_count[i]);
+    ru0 = ru_count;
+    mu0 = mu_count;
+    mu_ids.delete();
+
+    reads = 0;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3 * round; i++) begin
+        a = make_addr(64 + round, 52 + i / 4, i % 4);
+        hold_line[a >> 6] = 1;
+        void'(read_burst(i % 4, a, 4));
+      end
+      reads = reads + 3 * round;
+      wait_requests(3 * round, 1000, "reads held ahead of the write misses");
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++) begin
+        void'(write_burst(p, make_addr(68 + round, 48 + p, (p + 1) % 4), 4));
+        void'(write_burst(p, make_addr(72 + round, 48 + p, (p + 2) % 4), 1, 1));
+      end
+      cycles(40);
+      hold_line.delete();
+      wait_idle(5000, "whole-line and partial write misses");
+    end
+    cycles(8);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      csr_read(R_CNT_READ_HIT + 12'(4 * i), end_count[i]);
+
+    ids = "";
+    foreach (mu_ids[id])
+      ids = {ids, $sformatf(" %0d", id)};
+    $display("fill count: %0d MakeUnique (entries%s) and %0d ReadUnique gave %0d fills", mu_count - mu0, ids,
+             ru_count - ru0, end_count[7] - start_count[7]);
+    if (mu_count - mu0 != 16 || ru_count - ru0 != 16 + reads)
+      fail($sformatf("16 whole-line and 16 partial write misses and %0d read misses issued %0d MakeUnique and %0d ReadUnique, expected 16 and %0d",
+                     reads, mu_count - mu0, ru_count - ru0, 16 + reads));
+    // refusals depend on how the ports meet in the banks, so they are not counted
+    want = '{0, reads, 0, 32, 0, 0, 0, 16 + reads};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      if (i != 4 && int'(end_count[i] - start_count[i]) != want[i])
+        fail($sformatf("counter %s rose by %0d over 16 MakeUnique and %0d ReadUnique misses, expected %0d",
+                       names[i], end_count[i] - start_count[i], 16 + reads, want[i]));
   endtask
 
   // Victims of an empty set in every bank against a tree pseudo-LRU model

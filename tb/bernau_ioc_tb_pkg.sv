@@ -133,6 +133,7 @@ package bernau_ioc_tb_pkg;
   longint ru_count = 0;
   longint mu_count = 0;
   longint wb_count = 0;
+  bit mu_ids [int];
   longint fill_beats = 0;
   longint fill_first_t = -1;
   longint fill_last_t = -1;

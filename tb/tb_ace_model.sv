@@ -222,8 +222,10 @@ module tb_ace_model #(
       $display("%0d ACE AR id %0d line %h %s", now, a.id, {a.line, 6'h0}, a.make_unique ? "MakeUnique" : "ReadUnique");
     dir_set(a.line, D_PEND);
     ar_t[a.line] = now;
-    if (a.make_unique)
+    if (a.make_unique) begin
       mu_count = mu_count + 1;
+      mu_ids[int'(a.id)] = 1;
+    end
     else
       ru_count = ru_count + 1;
     ar_open.push_back(a);
