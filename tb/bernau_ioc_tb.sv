@@ -1528,6 +1528,7 @@ module bernau_ioc_tb;
     wait_idle(3000, "line read in behind the walk");
     if (ar_t[a[39:6]] > t_filled)
       fail("the flush dropped a line read in after its walk had passed the way");
+    test_flush_passes_in_flight();
 
     // a core polls each line that a port reads: its snoop follows every RACK
     snoop_after_rack = 1;
@@ -1721,6 +1722,61 @@ module bernau_ioc_tb;
     snoop_max_out = 1;
     crready_pct = 100;
     cdready_pct = 100;
+  endtask
+
+  // Four dirty lines fill the write-back addresses of every bank, their B held
+  // back, and the next way of the walk is in flight for a read. The walk must
+  // leave that way alone and go on, so the line stays held once its fill is
+  // written, although the walk waits for a B before the way after it.
+  task automatic test_flush_passes_in_flight();
+    bit [39:0] lines [4];
+    int tags [4];
+    longint wb0;
+    longint t_filled;
+    int n;
+    b_delay_min = 400;
+    b_delay_max = 400;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++)
+        void'(write_burst(b, make_addr(600 + w, 30, b), 4));
+    wait_idle(3000, "dirty set ahead of the walk");
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = make_addr(610, 31, b);
+      hold_line[lines[b] >> 6] = 1;
+      tags[b] = read_burst((b + 1) % 4, lines[b], 4);
+    end
+    wait_requests(4, 1000, "reads in flight ahead of the walk");
+    wb0 = wb_count;
+    csr_write(R_FLUSH, 1);
+    n = 0;
+    while (wb_count - wb0 < 16 && n < 2000) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (wb_count - wb0 < 16)
+      fail($sformatf("the flush wrote back %0d of 16 dirty lines", wb_count - wb0));
+    cycles(40);
+    $display("flush over in-flight ways: %0d WriteBacks wait for B, reads released at cycle %0d", ace_wb_out, now);
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      hold_line.delete(lines[b] >> 6);
+      wait_tag(tags[b], 1000, "read in flight during the flush");
+    end
+    t_filled = now;
+    wait_flush(20000);
+    b_delay_min = 8;
+    b_delay_max = 24;
+    wait_idle(3000, "flush over in-flight ways");
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++)
+      void'(read_burst((b + 2) % 4, lines[b], 4));
+    wait_idle(3000, "lines in flight during the flush");
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++)
+      if (ar_t[lines[b] >> 6] > t_filled)
+        fail($sformatf("bank %0d: the flush dropped a line that was in flight when its walk passed the way", b));
   endtask
 
   task automatic expect_cr(input int tag, input bit [4:0] want, input string what);
