@@ -596,6 +596,35 @@ The two domains are synchronous, so no crossing needs a synchronizer. A signal
 that crosses from ``clk`` to ``clk_reg`` is held for two core cycles, so that
 the register domain samples it on one of its edges whatever the phase.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder from ``clk`` and ``clk_reg``,
+with the project's hooks before and after it (``flow/clock_tree.tcl`` and
+``flow/clock_tree_repair.tcl``):
+
+* The 32 clock pins of the macros (one on each data macro, ``rclk`` and
+  ``wclk`` on each tag macro) are taken off the clock net before the tree is
+  built, and each is then joined to the nearest leaf net of the ungated core
+  tree. The builder would otherwise give them a tree of their own, clocked
+  well ahead of the registers that feed them, and every macro input would
+  need hold buffers.
+* ``clk_reg`` reaches about 200 registers and its own tree is far shorter than
+  the core's. Buffers are added at the ``clk_reg`` pin until its mean arrival
+  at SS is within 15 ps of that of ``clk``, because the two clocks have their
+  edges together at the pins and the crossings between them are timed as
+  synchronous.
+* The constraints are then read again, so that the port budgets count from
+  the mean arrival of each built tree, and setup and hold are repaired at
+  both corners.
+
+Run f1 (placement of run r4) gave a mean arrival of 466 ps for ``clk`` at SS
+and 87 ps for ``clk_reg`` before the delay, and 476 ps with 16 BUFx4 cells
+(312 ps and 281 ps at FF). Clock gates sit at the top of their gated
+branches, so a gate's enable is due earlier than a register's input by the
+latency of the branch below it. The enables must come from registers through
+a few gates only.
+
 Port budgets
 ------------
 
