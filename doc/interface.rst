@@ -1080,7 +1080,9 @@ with OKAY. The reset value of CONFIG is that of the default
      - CNT_FILL
      - RO
      - 0
-     - lines filled from ownership data
+     - lines filled from ownership data, once per line, including a line whose
+       posted write bytes are merged onto its ownership data (MakeUnique
+       brings no data and is not counted)
 
 The event counters at 0x100 to 0x11F are 32 bits wide and wrap. They lag
 their events by 2 to 4 core cycles, so you must allow that much before you
@@ -1102,7 +1104,9 @@ Flush
 
 Writing 1 to ``FLUSH[0]`` starts a flush. Every bank walks each of its sets
 and ways once, one step per two cycles and only while its write-back buffer is
-free, and it pauses on a set while a snoop is active there. A dirty line that
+free, and it pauses on a set while a snoop is active there. A step that has
+started when the buffer fills still finishes, and the walk waits before its
+next step. A dirty line that
 is neither in flight nor pending is written back and invalidated, a clean
 line or a way that fails parity is invalidated, and a way in flight or
 pending is left alone. ``flush_busy`` is 1 while the flush runs. It ends when every bank
