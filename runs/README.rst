@@ -60,3 +60,15 @@ and the fix of each run that decided something.
      - 191,545 / 197,089
      - 29,756
      - r4.rst
+   * - r6
+     - 9d29e86
+     - 12
+     - detailed placement, before repair (full pass continuing)
+     - -52.9
+     - -0.13
+     - -11.5
+     - 0.0986
+     - not run
+     - 190,581 / 193,268
+     - 29,346
+     - r6.rst
