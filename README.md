@@ -11,7 +11,7 @@ AXI4-Lite port on a clock of half the core rate. The block is one flat level,
 `bernau_ioc`, in ASAP7 with its 24 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks, for 850 MHz.
 
-![Placed layout, run r2](runs/r2_placed.png)
+![Placed layout, run r6](runs/r6_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's
@@ -20,9 +20,11 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 
 ## Targets and results
 
-The design is **not signed off**. Bench figures come from commit `397a373`
-(`signoff run --only lock,design,bench`), flow figures from run r2 on the RTL
-of commit `858531a`; the runs are recorded in [runs/](runs/README.rst).
+The design is **not signed off**. Bench figures come from commit `9d29e86`
+(`signoff run --only lock,design,bench,mutants,coverage` on a clean clone),
+flow figures from run r6 (`make signoff` in a clean clone of `9d29e86`) and
+the clock tree figures from run f1 (the placement of run r4 through the tree);
+the runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,47 +33,19 @@ of commit `858531a`; the runs are recorded in [runs/](runs/README.rst).
 | fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload` |
 | miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2725 (3.27 at 12 entries), **missed** | bench `+test=workload` |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
-| cells | about 50,000 planned, 100,000 ceiling | 176,904, **missed** | flow r2, synthesis |
-| starting utilization | 47% | 46.99% (core 466.452 x 233.280 um) | flow r2, floorplan |
-| core clock, SS, placed | 1.176 ns, WNS about -60 ps or better at placement | -1,155 ps before repair, **missed** | flow r2, placement |
-| SLVT share | at most 28% of cells | 0.5% before repair | flow r2, placement |
-| register clock | 2.352 ns, generated from `clk` | constrained | constraints/clocks_func.sdc |
-| scan shift | 10 ns, 16 chains | chains stitched at placement, shift not simulated yet | flow r2 |
+| cells | about 50,000 planned, 100,000 ceiling | 190,581, **missed** | flow r6, synthesis |
+| starting utilization | 47% | 46.26% (core 479.520 x 239.760 um) | flow r6, floorplan |
+| core clock, SS, placed | 1.176 ns, WNS about -60 ps or better at placement | -52.9 ps before repair, 6 endpoints | flow r6, placement |
+| core clock, SS, after the clock tree | 1.176 ns | -61.9 ps (RTL of r4) | flow f1, clock tree with repair |
+| SLVT share | at most 28% of cells | 0.1% placed (r6), 1.2% after the tree (f1) | flows r6, f1 |
+| register clock | 2.352 ns, generated from `clk` | mean arrival within 10 ps of `clk` at SS after 16 delay buffers | flow f1, clock tree |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,470 to 2,471 flops and one `clk_reg` chain of 195 shift a pattern through (`make check-scan` on r4 placed) | flow r4 |
+| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `ced04c8` |
+| coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `9d29e86` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `bab026f` |
 | static IR drop | 3% per rail | not run yet | |
 | setup and hold, both modes, SS and FF, extracted | no violation | not run yet (no routed database) | |
 | DRC, LVS, antennas | clean | not run yet | |
-
-## What is closed and what is open
-
-Closed:
-- The specification, interface, integration notes, floorplan note and the
-  review table ([doc/design_review.rst](doc/design_review.rst)).
-- Both protocol models pass (`make model`), and each of their five broken
-  variants gives its counterexample; the counterexamples are bench tests.
-- The full RTL at full size, and the self-checking testbench: all ten runs
-  pass (commit `397a373`); at commit `2e9f804` the bench catches 29 of 30
-  mutants over all modules and 19 of 20 in control logic, and covers 99.9% of
-  lines and 99.5% of branches.
-- The second review's five cases, each with a directed bench test that
-  passes (doc/design_review.rst).
-- The flow through placement on the designed floorplan: outline from the
-  measured cell area at 47%, the macro row with its flips, the pin order of
-  the neighbours on the south edge, the grid on M8 and M9, scan flops and 16
-  chains stitched by placement.
-
-Open:
-- Placed timing: run r2 reached -1,155 ps at SS, from paths that start at
-  the ACE R pins, the NoC RREADY and WVALID pins, and the bank's bypass word
-  (see runs/r2.rst). The first run, r1, on older RTL without those paths,
-  reached -77.9 ps after repair. The RTL of commit `397a373` registers those
-  pins and the bypass word; its placement (run r4) has no figure yet.
-- Miss throughput per entry: 0.2725 against 0.275 (see the specification,
-  Throughput, for the cause). It stands in signoff/pending.
-- Size: the design maps to about 180,000 cells, against 50,000 planned and the
-  100,000 ceiling. The storage that the function needs (entry buffers,
-  write-back lines, port slots and write buffers) is about 20,000 flops alone.
-- Clock tree, routing, GDS, ECO, the hand-off views and a complete sign-off run
-  are not done yet; `make signoff` is defined but has not been run.
 
 ## Test command
 
