@@ -47,6 +47,38 @@ the runs are recorded in [runs/](runs/README.rst).
 | setup and hold, both modes, SS and FF, extracted | no violation | not run yet (no routed database) | |
 | DRC, LVS, antennas | clean | not run yet | |
 
+## What is closed and what is open
+
+Closed:
+- The specification, interface, integration notes, floorplan note and the
+  review table ([doc/design_review.rst](doc/design_review.rst)).
+- Both protocol models pass (`make model`), and each of their five broken
+  variants gives its counterexample; the counterexamples are bench tests.
+- The full RTL at full size, and the self-checking testbench: all ten runs
+  pass, coverage is 99.95% of lines and 99.02% of branches (commit `9d29e86`),
+  and the bench catches 28 of 30 mutants over all modules and 19 of 20 in
+  control logic (commit `bab026f`).
+- The second review's five cases, each with a directed bench test that
+  passes (doc/design_review.rst).
+- The flow through placement on the designed floorplan, with placed timing at
+  SS of -52.9 ps before repair (run r6), within the aim of about -60 ps.
+- The four-state reset check and the scan shift check, each also run on a
+  damaged input that it refuses.
+
+Open:
+- Size: the design maps to 190,581 cells, against 50,000 planned and the
+  100,000 ceiling. The storage that the function needs (entry buffers,
+  write-back lines, port slots and write buffers) is about 20,000 flops alone,
+  and the netlist has 37,357.
+- Miss throughput per entry: 0.2725 against 0.275 (see the specification,
+  Throughput, for the cause). It stands in signoff/pending.
+- Three mutants survive; no test can catch them, because each changes a bit
+  that is never read where it differs (see the testbench notes in
+  doc/integration.rst).
+- Clock tree, routing, GDS, ECO and a complete sign-off run: run r6 is on its
+  way through them; the clock tree stage has run on the older placement of
+  run r4 (run f1), with -61.9 ps at SS and hold not yet met after repair.
+
 ## Test command
 
     make ci
