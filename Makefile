@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/bernau_ioc.toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 .PHONY: all ci test model flow-finish signoff clean
@@ -26,7 +27,7 @@ flow-ci-early:
 flow-finish: flow-place
 	$(MAKE) flow-after-place
 
-# Every stage to GDS, then the complete sign-off run
+# Every stage to GDS, the complete sign-off run, the project's own checks and the hand-off views
 signoff: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) --out $(SIGNOFF_OUT)/full; \
 	  status=$$?; \

@@ -221,44 +221,109 @@ by name, and it stops if a port is missing from its lists or listed twice.
 Hand-off views
 ==============
 
-The Makefile builds the views below into
-``build/flow/main/results/asap7/bernau_ioc/base/``. Its flow targets stop at
-placement, so the routed views are not built yet.
+``make views`` writes the views of a run into ``build/flow/RUN/views/`` from
+the run's final database (``6_final.odb``), for example
+``make views FLOW_RUN=f1``. Each step runs in an openroad session of its own
+on two threads, and the target stops at the first view that can't be
+written. The sessions log to the run's log folder (``views_*.log``), and
+``SHA256SUMS`` lists a checksum of every file in the folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 34 66
 
-   * - view
-     - make target
-     - state
-   * - synthesized netlist (``1_2_yosys.v``)
-     - ``flow-synth``
-     - built, before scan insertion
-   * - constraints (``constraints/*.sdc``, and the flow's ``1_synth.sdc``
-       and ``3_place.sdc``)
-     - ``flow-synth``, ``flow-place``
-     - the source files are in the repository, the flow copies are built
-   * - placed database with scan stitched (``3_place.odb``)
-     - ``flow-place``
-     - built, before timing repair
-   * - placed database after setup and hold repair
-     - ``flow-place-repair``
-     - target present, not run on the current RTL
-   * - picture of the placed layout
-     - ``flow-image``
-     - built by the target from the placed database
-   * - scan-inserted netlist (Verilog)
-     - none
-     - not built
-   * - GDS, LEF, Liberty and SPEF
-     - none
-     - not built, because the Makefile has no clock tree, routing,
-       extraction or finishing target yet
+   * - file
+     - contents
+   * - ``bernau_ioc.gds``
+     - the layout, copied from the flow's ``6_final.gds``
+   * - ``bernau_ioc.lef``
+     - abstract with the signal pins on M5 and M7 along the south and north
+       edges, the supply pins on the M9 straps, and M1 to M9 obstructed over
+       the core
+   * - ``bernau_ioc_slow.lib``, ``bernau_ioc_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, in functional mode
+   * - ``bernau_ioc_slow.spef``, ``bernau_ioc_fast.spef``
+     - parasitics extracted by OpenRCX with the platform's rules
+   * - ``bernau_ioc.v``
+     - gate netlist with scan flops and chains, without fill, tap and decap
+       cells
+   * - ``bernau_ioc_power.v``
+     - the same netlist with supply pins, for power-aware simulation
+   * - ``bernau_ioc_func.sdc``, ``bernau_ioc_shift.sdc``
+     - constraints of each mode, with the port budgets resolved
+   * - ``source/*.sdc``
+     - the constraint files of the repository that make up both modes
+   * - ``bernau_ioc_pins.csv``
+     - every signal pin with its direction, edge, layer, centre and rank
+       along the edge
+
+Timing models
+-------------
+
+Each model is written in a session that has only its own corner loaded,
+because OpenSTA gives the fast model the slow clock-to-output delay when both
+corners are loaded. The corner's parasitics are extracted first, and the
+functional constraints are read after ``set ::clock_tree_built 1``. The
+models leave out every ``set_driving_cell`` of the constraints, because the
+model would otherwise count the driver's delay into every arc of the port,
+and the clock port's into all of them. Your own drivers apply at the chip.
+The setup and hold values of each input are scalars, taken at an ideal input
+slew.
+
+The models carry no derate, so the 5 % on cells and nets and the 10 % on the
+SRAM macros are not in their arcs. Time the paths across the block's edge
+flat, with ``bernau_ioc.v`` and the SPEF, before you sign off the chip.
+
+The platform has one set of extraction rules, so the two SPEF files have the
+same resistance and capacitance.
+
+Constraints
+-----------
+
+``bernau_ioc_func.sdc`` and ``bernau_ioc_shift.sdc`` are written by the
+timer after it has read the files of ``SDC_FUNC`` or ``SDC_SHIFT``
+(``flow/flow.mk``) with the clock tree built and both corners loaded. Every
+port delay of the NoC, ACE, register and scan ports then names the clock pin
+of the register nearest the mean clock arrival at both corners
+(``-reference_pin``), so you can read these files without the sign-off
+package that the source files source. The driving cells and loads of the
+sources are kept.
+
+Pin order
+---------
+
+``bernau_ioc_pins.csv`` has one line for each signal pin, read from the
+database: name, direction, edge, layer, the x and y of the pin's centre in
+micrometres, and its rank along the edge. Pins on the south and north edges
+are ranked from the west end, starting at 1. The rule behind the order is in
+the interface specification (section Pin order).
+
+Views of an earlier stage
+-------------------------
+
+``make views FLOW_RUN=r4 VIEWS_STAGE=3_place`` writes the views from a
+placed database. Parasitics are then estimated from placement, the clocks
+are ideal, and the SPEF and GDS are skipped. Such views are only for trying
+out scripts at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - database
+     - views written
+   * - run r4, placed (``3_place.odb``)
+     - every view except the SPEF and GDS, in 11 minutes
+   * - run f1, clock tree (``4_cts.odb``)
+     - the functional constraints (5,902 of 5,904 port delays against a
+       reference register, the two reset delays without) and the slow model
+   * - run f1, final (``6_final.odb``)
+     - not written yet
 
 ``make test`` runs the testbench through the sign-off command, ``make model``
-runs the protocol models, and ``make ci`` runs what every landing runs. The
-Makefile declares a ``signoff`` target but has no rule for it yet.
+runs the protocol models, ``make ci`` runs what every landing runs, and
+``make signoff`` builds every stage to GDS, runs the sign-off command, the
+project's own checks and ``make views``.
 
 Scan
 ====
