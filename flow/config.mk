@@ -66,6 +66,10 @@ export SKIP_REPORT_METRICS = 1
 # Routing layers: signals M1 to M7, grid on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
+# Stop the overflow rounds after 15: each takes about 3.5 minutes at this size, and a design
+# that still overflows then needs a placement change, not more rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the
 # tree so that port budgets count from its mean arrival; the hook then repairs both corners
