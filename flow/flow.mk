@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
-        flow-cts flow-grt flow-route flow-eco flow-final flow-after-place \
+        flow-cts flow-grt flow-route flow-eco flow-final flow-after-place flow-route-probe \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
@@ -89,6 +89,12 @@ flow-after-place:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-final
+
+# Global routing probe of the placed design, to judge a placement by its overflow
+flow-route-probe:
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_probe.tcl RUN_LOG_NAME_STEM=3_route_probe
+	grep -q "^Route probe: done" $(FLOW_LOGS)/3_route_probe.log || \
+	  { echo "FAIL: the route probe did not finish, see $(FLOW_LOGS)/3_route_probe.log"; exit 1; }
 
 # Restart from a stage whose scripts changed: make flow-clean-from FLOW_FROM=floorplan (or synth,
 # constraints, place, resize)
