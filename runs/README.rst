@@ -72,3 +72,15 @@ and the fix of each run that decided something.
      - 190,581 / 193,268
      - 29,346
      - r6.rst
+   * - f1
+     - 397a373
+     - 12
+     - clock tree with repair; global routing stopped in overflow
+     - -61.9
+     - -132.2
+     - -119.4
+     - 10,858 gcells (global routing, round 5)
+     - not run
+     - 191,545 / 231,499
+     - 33,854
+     - f1.rst
