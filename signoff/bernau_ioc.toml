@@ -2,9 +2,10 @@
 include = "signoff/bernau_ioc.limits.toml"
 design = "design.json"
 
-# Flow run whose results are judged (make signoff uses main)
+# Flow run and stage whose results are judged (make signoff uses main and 6_final)
 [vars]
 run = "main"
+stage = "6_final"
 
 [[mode]]
 name = "func"
@@ -22,7 +23,7 @@ reason = "the flow swaps every flop for its scan twin and stitches 16 chains aft
 
 [files]
 synth = "build/flow/$run/results/asap7/bernau_ioc/base/1_2_yosys.v"
-odb = "build/flow/$run/results/asap7/bernau_ioc/base/6_final.odb"
+odb = "build/flow/$run/results/asap7/bernau_ioc/base/$stage.odb"
 gds = "build/flow/$run/results/asap7/bernau_ioc/base/6_final.gds"
 
 [[macro]]
