@@ -121,9 +121,13 @@ The project needs these installed tools:
 | target | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make test` | the function checks of `signoff` (lock, design, bench, mutants) |
+| `make test` | the function checks of `signoff` (lock, design, bench, mutants, coverage) |
 | `make model` | the protocol models |
-| `make flow-synth`, `flow-floorplan`, `flow-place` | the flow by stage, into build/flow/main |
+| `make flow-synth`, `flow-floorplan`, `flow-place` | the flow by stage, into build/flow/main (`FLOW_RUN` names another folder) |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the stages after placement, each from the saved database of the one before |
+| `make flow-route-probe` | global routing of the placed design, to judge a placement by its overflow |
 | `make flow-check` | the floorplan and scan check on the placed design |
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
-| `make signoff` | the whole flow and the complete sign-off run (not run yet) |
+| `make check-scan`, `check-x`, `check-final` | scan shift through every chain, four-state reset, SLVT share and utilization; each has a `-bad` target that must fail |
+| `make views` | the hand-off views of a finished run (GDS, LEF, Liberty, SPEF, netlists, SDC, pin order) |
+| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (run r6 is its first run) |
