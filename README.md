@@ -83,12 +83,15 @@ Open:
 
     make ci
 
-This runs `signoff run signoff/bernau_ioc.toml --only lock,design,bench,mutants`, the
-flow through global placement with its checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies), the
-early sign-off on the globally placed database, the floorplan and scan check,
-and that check on a damaged copy, which must fail. `.ci/run` calls it with an
-empty home folder.
+This runs `signoff run signoff/bernau_ioc.toml --only
+lock,design,bench,mutants,coverage`, the four-state reset check and its
+damaged case (which must fail), the flow through global placement with its
+checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), the early sign-off on the globally placed
+database, the floorplan and scan check, and that check on a damaged copy,
+which must fail. `.ci/run` calls it with an empty home folder. The last CI
+run took 46 minutes, against an aim of 20, because synthesis and global
+placement of 190,000 cells take most of it.
 
 ## Tools
 
