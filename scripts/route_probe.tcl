@@ -5,6 +5,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+
+# Leave out the clock nets, which have no tree yet and reach thousands of registers each
+global_route -congestion_iterations 5 -allow_congestion -verbose -skip_large_fanout_nets 1000 \
   -congestion_report_file $::env(REPORTS_DIR)/route_probe_congestion.rpt
 puts "Route probe: done"
