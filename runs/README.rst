@@ -2,12 +2,14 @@
 Flow runs
 ==========
 
-Each row is one run of the flow from synthesis, with the RTL of the commit
-given. Times are setup at the SS corner with ideal clocks and placement
-parasitics, and hold at the FF corner, both from the flow's constraints
-(``constraints/``). Overflow is the global placer's density overflow, since no
-run has reached global routing. The records beside this file give the cause
-and the fix of each run that decided something.
+Each row is one run of the flow, with the RTL of the commit given. A run
+starts from synthesis unless its record names the database it continues.
+Times are setup at the SS corner and hold at the FF corner, from the flow's
+constraints (``constraints/``), with placement parasitics; they are taken
+with ideal clocks up to placement and with the built tree after it. Overflow
+is the global placer's density overflow, or the count of overflowing gcells
+where the row says global routing. The records beside this file give the
+cause and the fix of each run that decided something.
 
 .. list-table::
    :header-rows: 1
