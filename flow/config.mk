@@ -51,9 +51,10 @@ export BERNAU_UTILIZATION = 47
 # Placement: the block is wire-bound and its cells fill about a third of the area beside the
 # macros, so spread them with room left for repair
 export PLACE_DENSITY = 0.50
-# Place for timing only: the routability loop did not reach its target on a 35,000-cell stand-in
-# in 15 minutes, and congestion is judged at global routing
-export GPL_ROUTABILITY_DRIVEN = 0
+# Place for timing and routability. Run r6, placed for timing only, overflowed over the macro row
+# at global routing, and its route probe stopped on GRT-0229; run r7, placed with the routability
+# loop (30 minutes of global placement, cells inflated by 12%), probed at 315 overflows.
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl

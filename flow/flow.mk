@@ -130,9 +130,10 @@ flow-check-bad:
 # CI: the flow through global placement, scan stitching and legalization, then constraints in
 # both modes, macros, supplies and the floorplan targets. CI runs in its own folder and places
 # for wire length only, without the floorplan's timing repair, which took floorplan and
-# placement from 41 to 16 minutes at 180,000 cells; the checks don't judge timing.
+# placement from 41 to 16 minutes at 180,000 cells; the checks don't judge timing or routing, so
+# the routability loop is left out too.
 FLOW_CI_RUN = ci
-FLOW_CI_ARGS = GPL_TIMING_DRIVEN=0 SETUP_SLACK_MARGIN=-10000
+FLOW_CI_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SETUP_SLACK_MARGIN=-10000
 FLOW_CI_RESULTS = $(CURDIR)/build/flow/$(FLOW_CI_RUN)/results/asap7/bernau_ioc/base
 FLOW_CI_ODB = $(FLOW_CI_RESULTS)/3_5_place_dp.odb
 
