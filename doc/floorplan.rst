@@ -5,7 +5,7 @@ BERNAU-IOC floorplan note
 The block is a wide, shallow rectangle. Its 24 macros form one row along the
 north edge, the logic fills the band under them, and the NoC and ACE pins
 line the south edge in the order of the channel below. The figures here are
-those of the floorplan of run r2 (RTL of commit 858531a, ``TRACKER_ENTRIES`` =
+those of the floorplan of run r6 (RTL of commit 9d29e86, ``TRACKER_ENTRIES`` =
 12). The specification derives the outline, the pin fit and the bus plan
 (sections Floorplan and Timing budget), and ``make flow-check`` holds the
 placed design to them.
@@ -18,31 +18,32 @@ Outline
    :widths: 40 60
 
    * - item
-     - run r2
+     - run r6
    * - die
-     - 468.612 x 235.440 um
+     - 481.680 x 241.920 um (116,528 um2)
    * - core
-     - 466.452 x 233.280 um (864 rows of 0.27 um), 1.08 um inside the die
+     - 479.520 x 239.760 um (888 rows of 0.27 um, 114,970 um2), 1.08 um
+       inside the die
    * - utilization
-     - 46.99 %, with every flop counted at the area of its scan flop
+     - 46.26 %, with every flop counted at the area of its scan flop
 
-The outline is fixed at RTL freeze. The core is wider than the 398.4 um macro
-row, because at this cell area a core that narrow would be deeper than half
+The outline is fixed at RTL freeze, which has not been declared. The core is
+wider than the 398.4 um macro row, because at this cell area a core that narrow would be deeper than half
 its width.
 
 Macros
 ======
 
 The 16 data macros (``fakeram_256x128``) stand flush with the north core
-edge, from 150.36 um to 234.36 um. Each bank's four data macros form two
+edge, from 156.84 um to 240.84 um. Each bank's four data macros form two
 mirrored pairs, R180 on the west and MX on the east, whose pin edges face a
 12.04 um logic channel and whose address pins are at the bottom. The two tag
 macros (``fakeregfile_64x64``) of a bank stand under its two inner data
-macros, from 120.2 um to 148.2 um, ``u_tag0`` in R180 and ``u_tag1`` in MX,
+macros, from 126.68 um to 154.68 um, ``u_tag0`` in R180 and ``u_tag1`` in MX,
 with their pins facing the bank's lookup logic between them. Every macro has
 a keep-out of 1.08 um.
 
-.. list-table:: Lower left x of each macro in um (run r2)
+.. list-table:: Lower left x of each macro in um (run r6)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -61,29 +62,29 @@ a keep-out of 1.08 um.
      - 29.808
      - 57.024
    * - 1
-     - 119.016
-     - 147.798
-     - 166.644
-     - 195.426
-     - 147.798
-     - 174.960
+     - 123.390
+     - 152.118
+     - 171.018
+     - 199.800
+     - 152.118
+     - 179.334
    * - 2
-     - 256.392
-     - 285.174
-     - 304.074
-     - 332.802
-     - 285.174
-     - 312.390
+     - 265.140
+     - 293.868
+     - 312.768
+     - 341.550
+     - 293.868
+     - 321.084
    * - 3
-     - 374.382
-     - 403.164
-     - 422.010
-     - 450.792
-     - 403.164
-     - 430.326
+     - 387.450
+     - 416.232
+     - 435.078
+     - 463.860
+     - 416.232
+     - 443.394
 
-The gap between banks 0 and 1, and between banks 2 and 3, is 24.9 um. The
-middle channel between banks 1 and 2 is 44.2 um wide and holds the register
+The gap between banks 0 and 1, and between banks 2 and 3, is 29.2 um. The
+middle channel between banks 1 and 2 is 48.6 um wide and holds the register
 block and the clock entry. ``flow/macros.tcl`` places the macros, with their
 pins on the M4 tracks.
 
@@ -96,7 +97,7 @@ Pins
 
    * - edge
      - pins
-     - placement (run r2)
+     - placement (run r6)
    * - south
      - 2,812 signals of the NoC ports (west, 1,768) and the ACE port (east,
        1,044)
@@ -123,6 +124,13 @@ The widest cut, between banks 1 and 2, carries at most 2,566 bits against
 about 6,750 horizontal tracks. The longest buses are those of bank 3, whose
 lookup logic lies about 420 um from the west end of the NoC pins.
 
+Global routing of a placement made for timing alone overflowed over the macro
+row of banks 1 and 2 (run f1), where M1 to M4 are blocked and only M6 runs
+horizontally: the placer had filled the channels and gaps between the macros
+with logic whose wires then cross the macros. Placement with the routability
+loop (run r7) moves that logic out, and its global routing probe ended at 315
+overflows against none reached by the timing-only placement of run r6.
+
 Read-hit latency
 ================
 
@@ -131,7 +139,7 @@ Read-hit latency
    :widths: 20 40 40
 
    * - bank
-     - measured (``+test=latency``, commit 397a373)
+     - measured (``+test=latency``, commit 9d29e86)
      - specification
    * - 0
      - 6 cycles
@@ -148,6 +156,8 @@ Read-hit latency
 
 The latency run measures every bank from every port, with ``rready`` high
 and no other traffic, on the RTL. The hit pipeline has the same number of
-stages in every bank, so the figure holds for the placed block only if the
-tag stage and the crossbar legs meet the clock there. Their placed timing has
-not been run yet.
+stages in every bank, so the figure holds for the placed block when the tag
+stage and the crossbar legs meet the clock there. In run r6 the tag stage is
+the worst placed path, at -52.9 ps before repair with ideal clocks, and after
+the clock tree and its repair the worst setup slack of the block is -7.7 ps.
+Routed timing has not been run yet.
