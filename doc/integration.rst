@@ -392,33 +392,40 @@ The block is not signed off. These checks pass:
 
    * - check
      - result
-   * - testbench, all ten runs (``signoff run --only lock,design,bench``,
-       commit 397a373)
+   * - testbench, all ten runs (``signoff run --only
+       lock,design,bench,mutants,coverage``, clean clone of commit 9d29e86)
      - pass
-   * - mutants over all modules (``signoff --only mutants``, commit 2e9f804)
-     - pass, 29 of 30 caught against a bar of 26
-   * - mutants on the control logic (same run)
-     - pass, 19 of 20 caught against a bar of 14
-   * - coverage of the control logic (same run)
-     - pass, lines 99.9 % and branches 99.5 %, against 90 %
+   * - coverage (same run)
+     - pass, lines 99.95 % and branches 99.02 %, against 90 %
+   * - mutants over all modules and on the control logic (commit bab026f)
+     - pass, 28 of 30 and 19 of 20 caught, against bars of 26 and 14
+   * - structure, crossings, placement, macros and grid (``signoff run
+       --only`` on the clock tree database of run r6, ``-D run=r6 -D
+       stage=4_cts``)
+     - pass
+   * - four-state reset simulation (``make check-x``), scan shift through
+       every chain (``make check-scan``, placed database of run r4)
+     - pass, and each refuses its damaged input
    * - protocol models (``murphi/run.sh``)
      - both models pass, and each of the five broken variants gives its
        counterexample
 
+Three mutants survive. Each changes a bit that no input can make visible:
+the dirty bit of the reserve entry on an R beat (that entry is always its
+port's oldest write, which a snoop waits for), the bank of a snoop loaded one
+state earlier (the snoop address holds still until the snoop ends), and the
+write flag of a matched entry forced to 1 (only write entries reach the state
+in which it is read).
+
 These items are open or have not been run:
 
+* the cell count, 173,390 logic cells in the netlist (190,581 with buffers)
+  against at most 150,000 (the size check of the sign-off command, run r6),
 * the miss throughput, 0.2725 bytes per cycle per entry (3.27 bytes per
-  cycle at 12 entries, commit 397a373) against the specification's 0.275
-  (specification, section Throughput),
-* the cell count, 176,904 in run r2 against the specification's ceiling of
-  100,000 (specification, section Cells and Vt),
-* setup and hold with timing repair on the current RTL, the clock tree,
-  routing and extraction. The only placed figure, from run r1 (RTL a5c7c95,
-  16 entries, before repair, ideal clocks), is a worst setup slack of
-  -149.3 ps,
-* the clocks check of the sign-off command and the skew at the port
-  registers, the placed timing of the tag stage, and the cell count after
-  hold repair (design review rows 9 and 10),
-* the SLVT share, the power analysis and the static IR drop,
-* DRC, LVS and antenna checks, and the scan shift simulation,
-* every hand-off view listed as not built above.
+  cycle at 12 entries) against the specification's 0.275,
+* routing: global routing of run r6 overflowed over the macro row; run r7,
+  placed with the routability loop, is the next candidate,
+* everything that needs a routed database: timing with extracted parasitics
+  in both modes (``sdc``, ``constrained``, ``exceptions``, ``slack``,
+  ``clocks``, ``electrical``), antennas, power and IR drop, DRC, LVS,
+  equivalence and the gate-level bench, and the final hand-off views.
