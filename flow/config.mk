@@ -67,7 +67,10 @@ export SKIP_REPORT_METRICS = 1
 # Routing layers: signals M1 to M7, grid on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# ORFS sources this at the floorplan only, and the database keeps the settings; it is sourced
+# again before global routing, so that a change reaches a run that is past its floorplan
 export FASTROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
 # Stop the overflow rounds after 15: each takes about 3.5 minutes at this size, and a design
 # that still overflows then needs a placement change, not more rounds
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
