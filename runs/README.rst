@@ -65,14 +65,15 @@ cause and the fix of each run that decided something.
    * - r6
      - 9d29e86
      - 12
-     - detailed placement, before repair (full pass continuing)
-     - -52.9
-     - -0.13
-     - -11.5
-     - 0.0986
+     - detailed placement before repair; clock tree with repair; global
+       routing stopped in overflow
+     - -52.9 placed, -6.3 after the tree
+     - -0.13 placed, -0.19 after the tree
+     - -11.5 placed, -113.7 after the tree
+     - 0.0986 (placement); 10,872 gcells (global routing, round 10)
      - not run
-     - 190,581 / 193,268
-     - 29,346
+     - 190,581 / 193,268 placed
+     - 29,346 placed
      - r6.rst
    * - f1
      - 397a373

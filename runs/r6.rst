@@ -55,5 +55,50 @@ The worst path is the bank's tag stage: the tag macro's read data through
 the compare and way select into the registered in-flight ways of the next
 lookup. Every group of run r4 is gone.
 
-The run goes on through the clock tree, routing, the ECO stage and the
-sign-off run; its later stages are recorded below as they finish.
+Clock tree
+----------
+
+The clone was pulled to ``ac371f9`` before global routing, which changed the
+global routing settings and documents only. From the clock tree stage's log
+(59 minutes)::
+
+    Clock tree: 752 ungated leaf nets
+    Clock tree: mean arrival at SS, clk 481.8 ps, clk_reg 83.3 ps
+    Clock tree: 16 delay buffers on clk_reg, mean arrival at SS now clk 481.8 ps, clk_reg 472.4 ps, at FF clk 318.7 ps, clk_reg 278.5 ps
+    worst slack max -176.12
+    worst slack min -135.02
+    [INFO RSZ-0032] Inserted 26872 hold buffers.
+    Took 2527 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 5 -skip_last_gasp -verbose
+    worst slack max -6.33
+    worst slack min -113.68
+    tns max -188.76
+
+With the built tree, setup is -6.3 ps at SS after repair (TNS -0.19 ns).
+Hold is not met: the repair stopped at -113.7 ps with 26,872 hold buffers,
+and the endpoints left are scan inputs where a flop on a gated branch
+follows one on the ungated tree, and the crossings of the register
+interface. The chains are stitched by place alone, so consecutive flops can
+sit on branches whose arrival differs by over 100 ps at FF.
+
+Global routing
+--------------
+
+Global routing overflowed over the macro row, as in run f1: 12,371 gcells
+(total overflow 32,901) after five rounds and 10,872 (21,842) after ten, the
+horizontal ones over banks 1 and 2. After fifteen rounds the router relaxed
+the clock nets' spacing rule and started again, and the run was stopped
+there by hand. The new layer settings of ``ac371f9`` did not reach this run:
+ORFS sources ``FASTROUTE_TCL`` at the floorplan only, and the database keeps
+what it set then, so commit ``ddb72c9`` sources the settings again before
+global routing. The route probe of this placement, with the new settings and
+without the clock nets, stopped on the router's own limit (``GRT-0229``, an
+edge usage of 65,535 at one gcell) in its fourth round, three times.
+
+Run r7 places the same netlist with the routability loop.
+
+Not reached: detailed routing, the ECO stage, GDS and the sign-off run
+(``make signoff`` stopped in global routing). ``signoff run --only
+size,structure,crossings,placement,macros,grid`` on this run's clock tree
+database: placement, macros and grid pass; size fails (173,390 logic cells
+against 150,000); structure and crossings failed on ports and resets that
+were not yet listed and pass with the entries of commit ``008f9a3``.
