@@ -128,8 +128,9 @@ Global routing of a placement made for timing alone overflowed over the macro
 row of banks 1 and 2 (run f1), where M1 to M4 are blocked and only M6 runs
 horizontally: the placer had filled the channels and gaps between the macros
 with logic whose wires then cross the macros. Placement with the routability
-loop (run r7) moves that logic out, and its global routing probe ended at 315
-overflows against none reached by the timing-only placement of run r6.
+loop (run r7) moves that logic out: its global routing probe, without the
+clock nets, ended at 315 overflows, where the probe of the timing-only
+placement of run r6 stopped on the router's limit of edge usage.
 
 Read-hit latency
 ================
