@@ -653,9 +653,9 @@ Scan and clock gating
 Every flop is a scan flop (ASAP7 ``SDFH``, which has only QN and no
 asynchronous reset). There are 16 chains, each in one clock domain, stitched
 by the flow after global placement. Fifteen chains carry the core domain,
-with equal lengths, and one carries the register domain. Run r2 has 34,122
-flops, so a core chain holds about 2,250 of them, and one pattern shifts in
-about 2,250 cycles of 10 ns, or 22.5 us. The RTL has the scan ports, with
+with equal lengths, and one carries the register domain. Run r6 has 37,357
+flops, so a core chain holds about 2,477 of them, and one pattern shifts in
+about 2,480 cycles of 10 ns, or 24.8 us. The RTL has the scan ports, with
 ``scan_out`` tied low and ``scan_in`` unread until the flow stitches the
 chains.
 
@@ -671,7 +671,7 @@ Floorplan
 
 The block is a wide, shallow rectangle whose south edge carries the NoC and ACE
 pins in the order of the neighbouring channel. The outline comes from the
-synthesis of run r2, and the floorplan note gives it with the placed macro
+synthesis of run r6, and the floorplan note gives it with the placed macro
 positions. Timing and IR-drop figures in this section are estimates until the
 placed and routed runs give them. Figures that use the macros' timing or
 power rest on the kit's typical-only SRAM views and remain estimates after
@@ -730,33 +730,34 @@ area of its scan flop.
 
    * - item
      - plan (estimate)
-     - run r2
+     - run r6
    * - standard cells
      - 10,000 um\ :sup:`2` (50,000 cells)
-     - 26,785 um\ :sup:`2`
+     - 28,841 um\ :sup:`2`
    * - 16 data macros (16.72 x 84 um) and 8 tag macros (8.36 x 28 um)
      - 24,345 um\ :sup:`2`
      - 24,344 um\ :sup:`2`
    * - core area at 47 %
      - 73,074 um\ :sup:`2`
-     - 108,787 um\ :sup:`2`
+     - 113,161 um\ :sup:`2`
    * - core
      - 398.4 x 183.6 um
-     - 466.452 x 233.280 um
+     - 479.520 x 239.760 um
 
-At run r2's area a core as wide as the macro row would be deeper than half its
-width, so the core is widened to 466.452 um and 22.7 um are added to each of
-the three gaps between banks. Its 864 rows give 233.28 um, which puts the
-data macros' pins on the M4 tracks, at 46.99 % utilization. The die adds
-1.08 um on each side. The band under the data macros is 149.28 um deep. This
-outline is the one fixed at RTL freeze.
+At run r6's area a core as wide as the macro row would be deeper than half its
+width, so the core is widened to 479.520 um and 27.04 um are added to each of
+the three gaps between banks. Its 888 rows give 239.76 um, which puts the
+data macros' pins on the M4 tracks, at 46.26 % utilization. The die adds
+1.08 um on each side (481.680 x 241.920 um). The band under the data macros
+is 155.76 um deep. The outline is fixed at RTL freeze, which has not been
+declared.
 
 The utilization is kept low because the block is wire-bound. The free area
 must also take the hold buffers that the flow adds at the macro inputs. If
 the macros' clock arrival were left to the clock tree, they would be about
 five on each of the 3,344 macro inputs (2,208 on the data macros and 1,136 on
-the tag macros), or about 975 um\ :sup:`2`, which is 1.7 % of the free area
-of run r2's outline. Planning the macros' clock arrival keeps the real number
+the tag macros), or about 975 um\ :sup:`2`, which is 1.6 % of the free area
+of run r6's outline. Planning the macros' clock arrival keeps the real number
 far lower.
 
 Band and pins
@@ -772,12 +773,12 @@ The south edge carries the 2,812 signals of the NoC and ACE ports (1,768 and
 1,044), and the north edge the 145 clock, reset, scan and register pins. The
 order is given in the interface specification. The south pins are spread
 evenly over the whole edge, at a step of the core width divided by 2,813,
-alternately on M5 and M7, each on the nearest track of its layer. At run r2's
-width of 466.452 um the step is 0.166 um, so pins on one layer are 0.332 um
-apart, which is 6.9 M5 tracks (0.048 um pitch) or 5.2 M7 tracks (0.064 um
-pitch). The NoC pins take the west 293 um and the ACE pins the east 173 um.
+alternately on M5 and M7, each on the nearest track of its layer. At run r6's
+width of 479.520 um the step is 0.170 um, so pins on one layer are 0.341 um
+apart, which is 7.1 M5 tracks (0.048 um pitch) or 5.3 M7 tracks (0.064 um
+pitch). The NoC pins take the west 301 um and the ACE pins the east 178 um.
 Keeping one free M7 track between two pins on M7 needs a step of only
-0.064 um, or 180 um of edge, so the edge holds the pins with a margin of 2.6
+0.064 um, or 180 um of edge, so the edge holds the pins with a margin of 2.7
 times. The north pins are placed at 0.128 um, over about 18.5 um in the
 middle of the north edge, above the middle channel.
 
@@ -811,10 +812,14 @@ the tracker on its east side. The widths are those of the RTL's interfaces.
    * - total
      - 2,566
 
-At the worst cut, through bank 1, the 149.28 um band of run r2's outline
-offers about 3,110 M4 tracks and 2,330 M6 tracks, and M6 over the macros 1,312
-more, about 6,750 in all, so the buses use under two fifths of the horizontal
-tracks there. The longest buses are the request and response buses of bank 3,
+At the worst cut, through bank 1, the 155.76 um band of run r6's outline
+offers about 3,240 M4 tracks and 2,430 M6 tracks, and M6 over the macros 1,312
+more, about 6,990 in all, so these buses use under two fifths of the
+horizontal tracks there. This count leaves out the local wiring of the logic
+that the placer puts in the channels and gaps of the macro row, which can
+only cross the macros on M6. Global routing of a placement made for timing
+alone overflowed there, over banks 1 and 2 (runs f1 and r6), and the
+placement now uses the routability loop (run r7). The longest buses are the request and response buses of bank 3,
 whose lookup logic lies about 420 um from the west end of the NoC pins, and
 the tracker's buses to bank 0, about 300 um.
 
@@ -997,15 +1002,22 @@ each unit alone, at 12 entries.
      - 176,904
      - 34,122
      - 48,148 um\ :sup:`2`
+   * - r6
+     - 9d29e86
+     - 12
+     - 190,581
+     - 37,357
+     - 49,967 um\ :sup:`2`
 
 Both runs are flow synthesis of the whole block, and the macros make up
 24,345 um\ :sup:`2` of each area. Every accepted tracker size gives more cells
 than the plan, so ``TRACKER_ENTRIES`` is 12, the accepted size nearest the
-planned count. Run r2 is still above the specification's ceiling of 100,000
-cells, which is therefore not met. LVT is the base library, and SLVT is at
+planned count. Run r6 is still above the specification's ceiling of 100,000
+cells, which is therefore not met, and the size check of the sign-off command
+counts 173,390 cells without buffers and ties against its bar of 150,000. LVT is the base library, and SLVT is at
 most 28 % of the cells. Synthesis maps to LVT only, and SLVT enters with
-timing repair, which has not been run on the current RTL, so the share is not
-measured yet.
+timing repair: 0.1 % of the cells placed in run r6 and 1.2 % after the clock
+tree and its repair in run f1 (``make check-final`` measures the share).
 
 Memory organisation
 ===================
