@@ -1009,7 +1009,7 @@ each unit alone, at 12 entries.
      - 37,357
      - 49,967 um\ :sup:`2`
 
-Both runs are flow synthesis of the whole block, and the macros make up
+Each run is flow synthesis of the whole block, and the macros make up
 24,345 um\ :sup:`2` of each area. Every accepted tracker size gives more cells
 than the plan, so ``TRACKER_ENTRIES`` is 12, the accepted size nearest the
 planned count. Run r6 is still above the specification's ceiling of 100,000
