@@ -87,3 +87,16 @@ cause and the fix of each run that decided something.
      - 191,545 / 231,499
      - 33,854
      - f1.rst
+   * - r7
+     - 9d29e86
+     - 12
+     - detailed placement with the routability loop, before repair; clock
+       tree running
+     - -243.1 placed
+     - -5.78 placed
+     - not measured
+     - 0.0985 (placement); route probe 315 overflows
+     - not run
+     - 190,581 / 195,707 placed
+     - 29,630 placed
+     - r7.rst

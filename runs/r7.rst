@@ -1,0 +1,62 @@
+===============================================
+Run r7: placement with the routability loop
+===============================================
+
+Run r7 places the synthesized netlist and floorplan of run r6 (RTL
+``9d29e86``, copied from that run) again, with ``GPL_ROUTABILITY_DRIVEN=1``
+and the layer settings of commit ``ac371f9``, 6 threads, to find out whether
+the overflow over the macro row of runs f1 and r6 comes from the placement.
+
+.. image:: r7_placed.png
+   :width: 600
+
+From the logs and the placed report, SS with ideal clocks and placement
+parasitics::
+
+    [INFO GPL-0057] Target density at minimum routing congestion: 0.5180
+    [INFO GPL-1012] Total routability artificial inflation: 3721.14 (+12.00%)
+    cells 195707 (flops 37357, buffers 22147), SLVT 0.1%
+    cell area 29630 um2, macros 24344 um2, core 114970 um2, utilization 46.9%
+
+Global placement took 31 minutes (against 20 in run r6) and ended at an
+overflow of 0.0985. The logic in the middle of the band is spread thinner
+than in run r6, and less of it stays in the gaps of the macro row.
+
+Route probe
+-----------
+
+``make flow-route-probe`` routes the placed design globally with the layer
+settings of ``flow/global_route.tcl``, without the clock nets, which have no
+tree yet. For run r7, after five rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2164794        842513           38.92%             2 /  0 / 11
+    M3             2192688       1129481           51.51%             0 /  2 /  9
+    M4             2433699        928869           38.17%             2 /  0 / 71
+    M5             2110823        819176           38.81%             0 /  1 /  4
+    M6             2677539        899738           33.60%             2 /  0 / 217
+    M7             1860383        270210           14.52%             0 /  1 /  3
+    Total         13439926       4889987           36.38%             6 /  4 / 315
+    [INFO GRT-0018] Total wirelength: 3278027 um
+
+The same probe of run r6's placement stopped in its fourth round on the
+router's limit of edge usage (``GRT-0229``). The routability loop is
+therefore the flow's setting from commit ``71f3221`` on.
+
+Timing
+------
+
+Placed timing is worse than run r6's: -243.1 ps with 203 violating
+endpoints (TNS -5.78 ns) before repair. The worst paths start at the bank's
+``init_active`` register, which selects the operation of the select stage
+first and so reaches the set multiplexer and the in-flight compare through
+28 cells (-243 ps to ``u_bankB.in_flight``, -123 ps to the PLRU read
+register); the next group, from the bank's response register to the ports'
+R registers, is -49 ps. ``init_active`` is high only for the 64 cycles of tag
+invalidation after a core reset, when no other operation can be selected, so
+this path can be taken out of the chain in the RTL without a change of
+function.
+
+The clock tree stage of this run was started with the settings of commit
+``71f3221``; before its repair it read -298.4 ps of setup and -182.3 ps of
+hold.
