@@ -5,17 +5,20 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and annotate both corners; the kit has one set of extraction rules
+# Extract the routed wires, annotate both corners and report; the kit has one set of rules
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-puts "ECO: routed timing before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc report_routed {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "ECO: routed timing $name repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+report_routed before
 
 # Record every placed cell, so that the nets of changed cells can be found afterwards
 set before [dict create]
@@ -66,15 +69,7 @@ global_connect
 check_placement
 
 # Report the routed timing after repair
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-puts "ECO: routed timing after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_routed after
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
