@@ -21,10 +21,11 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 ## Targets and results
 
 The design is **not signed off**. Bench figures come from commit `9d29e86`
-(`signoff run --only lock,design,bench,mutants,coverage` on a clean clone),
-flow figures from run r6 (`make signoff` in a clean clone of `9d29e86`) and
-the clock tree figures from run f1 (the placement of run r4 through the tree);
-the runs are recorded in [runs/](runs/README.rst).
+(`signoff run --only lock,design,bench,mutants,coverage` on a clean clone,
+repeated in a CI run at `fe73bd8`), flow figures from run r6 (`make signoff`
+in a clean clone of `9d29e86`, stopped in global routing) and run r7 (the
+same netlist placed with the routability loop), and the first clock tree
+figures from run f1; the runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,16 +37,18 @@ the runs are recorded in [runs/](runs/README.rst).
 | cells | about 50,000 planned, 100,000 ceiling | 190,581, **missed** | flow r6, synthesis |
 | starting utilization | 47% | 46.26% (core 479.520 x 239.760 um) | flow r6, floorplan |
 | core clock, SS, placed | 1.176 ns, WNS about -60 ps or better at placement | -52.9 ps before repair, 6 endpoints | flow r6, placement |
-| core clock, SS, after the clock tree | 1.176 ns | -61.9 ps (RTL of r4) | flow f1, clock tree with repair |
+| core clock, SS, after the clock tree | 1.176 ns | -6.3 ps setup; hold -113.7 ps at FF, **missed** (scan inputs) | flow r6, clock tree with repair |
+| global routing | no overflow | 10,872 gcells overflowed after ten rounds (r6), **missed**; route probe of r7 at 315 overflows without clock nets | flows r6, r7 |
 | SLVT share | at most 28% of cells | 0.1% placed (r6), 1.2% after the tree (f1) | flows r6, f1 |
-| register clock | 2.352 ns, generated from `clk` | mean arrival within 10 ps of `clk` at SS after 16 delay buffers | flow f1, clock tree |
+| register clock | 2.352 ns, generated from `clk` | mean arrival 472.4 ps against 481.8 ps for `clk` at SS, with 16 delay buffers | flow r6, clock tree |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,470 to 2,471 flops and one `clk_reg` chain of 195 shift a pattern through (`make check-scan` on r4 placed) | flow r4 |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `ced04c8` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `9d29e86` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `bab026f` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `fe73bd8` |
+| structure, crossings, placement, macros, grid | sign-off checks | pass on the clock tree database | flow r6, `signoff run --only` |
 | static IR drop | 3% per rail | not run yet | |
 | setup and hold, both modes, SS and FF, extracted | no violation | not run yet (no routed database) | |
-| DRC, LVS, antennas | clean | not run yet | |
+| DRC, LVS, antennas | clean | not run yet (no routed database) | |
 
 ## What is closed and what is open
 
@@ -66,18 +69,29 @@ Closed:
   damaged input that it refuses.
 
 Open:
+- Routing: global routing of run r6 overflowed over the macro row of banks 1
+  and 2, where only M6 runs horizontally over the macros, and the run was
+  stopped there. Run r7 places with the routability loop (route probe 315
+  overflows without clock nets) and was in its clock tree stage at this
+  commit. No routed database, GDS, ECO run, extracted timing, IR drop, power,
+  DRC, LVS or final views exist yet, so `make signoff` has not reached the
+  sign-off run.
+- Hold after the clock tree: -113.7 ps at FF in run r6, on scan inputs where
+  a flop on a gated branch follows one on the ungated tree; the chains are
+  stitched by place only.
+- Placed timing of run r7: -243 ps from the bank's `init_active` register,
+  which selects the operation before the set multiplexer.
 - Size: the design maps to 190,581 cells, against 50,000 planned and the
-  100,000 ceiling. The storage that the function needs (entry buffers,
-  write-back lines, port slots and write buffers) is about 20,000 flops alone,
-  and the netlist has 37,357.
+  100,000 ceiling; the sign-off size check counts 173,390 against its bar of
+  150,000 (signoff/pending). The storage that the function needs (entry
+  buffers, write-back lines, port slots and write buffers) is about 20,000
+  flops alone, and the netlist has 37,357.
 - Miss throughput per entry: 0.2725 against 0.275 (see the specification,
   Throughput, for the cause). It stands in signoff/pending.
 - Three mutants survive; no test can catch them, because each changes a bit
-  that is never read where it differs (see the testbench notes in
-  doc/integration.rst).
-- Clock tree, routing, GDS, ECO and a complete sign-off run: run r6 is on its
-  way through them; the clock tree stage has run on the older placement of
-  run r4 (run f1), with -61.9 ps at SS and hold not yet met after repair.
+  that is never read where it differs (doc/integration.rst).
+- RTL freeze is not declared, and CI takes about 50 minutes against an aim
+  of 20.
 
 ## Test command
 
