@@ -90,8 +90,7 @@ Open:
   Throughput, for the cause). It stands in signoff/pending.
 - Three mutants survive; no test can catch them, because each changes a bit
   that is never read where it differs (doc/integration.rst).
-- RTL freeze is not declared, and CI takes about 50 minutes against an aim
-  of 20.
+- RTL freeze is not declared, and CI takes 57 minutes against an aim of 20.
 
 ## Test command
 
@@ -103,9 +102,11 @@ damaged case (which must fail), the flow through global placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the early sign-off on the globally placed
 database, the floorplan and scan check, and that check on a damaged copy,
-which must fail. `.ci/run` calls it with an empty home folder. The last CI
-run took 46 minutes, against an aim of 20, because synthesis and global
-placement of 190,000 cells take most of it.
+which must fail. `.ci/run` calls it with an empty home folder. A run of
+`.ci/run` on a clean clone of `fe73bd8` passed in 57 minutes (function checks
+11, synthesis 14, floorplan 4, global placement 16, early sign-off 10),
+against an aim of 20, because synthesis and global placement of 190,000
+cells take most of it.
 
 ## Tools
 
