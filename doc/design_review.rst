@@ -134,9 +134,10 @@ exceeded, so the specification now derives both from the measured counts
        arrival planned.
      - Placed timing report of the tag stage, and the cell count after clock
        tree and hold repair, in ``runs/``.
-     - tag stage -52.9 ps placed before repair, the worst path (run r6); after
-       the clock tree 231,499 cells with 27,966 hold buffers, most of them on
-       scan paths (run f1, RTL of r4)
+     - tag stage -52.9 ps placed before repair, the worst path, and -6.3 ps
+       for the block after the clock tree and its repair (run r6); 26,872
+       hold buffers after the tree, most of them on scan inputs, with hold
+       still -113.7 ps there (run r6), so the row stays open
    * - 11
      - A port's oldest read is refused while its younger reads take every
        free entry. Their beats must wait for the refused read, which needs
