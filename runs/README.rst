@@ -90,11 +90,11 @@ cause and the fix of each run that decided something.
    * - r7
      - 9d29e86
      - 12
-     - detailed placement with the routability loop, before repair; clock
-       tree running
-     - -243.1 placed
-     - -5.78 placed
-     - not measured
+     - detailed placement with the routability loop; clock tree with repair;
+       global routing running
+     - -243.1 placed, -86.0 after the tree
+     - -5.78 placed, -1.20 after the tree
+     - -162.2 after the tree
      - 0.0985 (placement); route probe 315 overflows
      - not run
      - 190,581 / 195,707 placed

@@ -57,6 +57,30 @@ invalidation after a core reset, when no other operation can be selected, so
 this path can be taken out of the chain in the RTL without a change of
 function.
 
-The clock tree stage of this run was started with the settings of commit
-``71f3221``; before its repair it read -298.4 ps of setup and -182.3 ps of
-hold.
+Clock tree
+----------
+
+The clock tree stage ran with the settings of commit ``71f3221`` (8 threads,
+98 minutes)::
+
+    Clock tree: mean arrival at SS, clk 489.6 ps, clk_reg 84.2 ps
+    Clock tree: 17 delay buffers on clk_reg, mean arrival at SS now clk 489.6 ps, clk_reg 497.7 ps, at FF clk 326.1 ps, clk_reg 293.5 ps
+    worst slack max -298.39
+    worst slack min -182.25
+    [INFO RSZ-0046] Found 22965 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 5218 hold buffers.
+    Took 4621 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 5 -skip_last_gasp -verbose
+    worst slack max -85.95
+    worst slack min -162.23
+    tns max -1198.05
+
+Setup after repair is -86.0 ps, on the ``init_active`` path to
+``u_bank3.in_flight``, which repair could not shorten, and hold stopped at
+-162.2 ps on scan inputs of the register block's counters. Both are worse
+than in run r6; the first is the RTL path above, the second the chain order
+(flops on differently gated branches next to each other in a chain).
+
+Global routing of this run, with the layer settings sourced again before it
+(commit ``ddb72c9``, 12 threads), was started at 03:30 and had not ended
+when this record was written.
