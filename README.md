@@ -72,15 +72,16 @@ Open:
 - Routing: global routing of run r6 overflowed over the macro row of banks 1
   and 2, where only M6 runs horizontally over the macros, and the run was
   stopped there. Run r7 places with the routability loop (route probe 315
-  overflows without clock nets) and was in its clock tree stage at this
-  commit. No routed database, GDS, ECO run, extracted timing, IR drop, power,
+  overflows without clock nets); after its clock tree (-86.0 ps setup,
+  -162.2 ps hold) it was in global routing at this commit. No routed database, GDS, ECO run, extracted timing, IR drop, power,
   DRC, LVS or final views exist yet, so `make signoff` has not reached the
   sign-off run.
-- Hold after the clock tree: -113.7 ps at FF in run r6, on scan inputs where
+- Hold after the clock tree: -113.7 ps at FF in run r6 (-162.2 ps in r7), on scan inputs where
   a flop on a gated branch follows one on the ungated tree; the chains are
   stitched by place only.
 - Placed timing of run r7: -243 ps from the bank's `init_active` register,
-  which selects the operation before the set multiplexer.
+  which selects the operation before the set multiplexer (-86.0 ps after
+  the tree and its repair).
 - Size: the design maps to 190,581 cells, against 50,000 planned and the
   100,000 ceiling; the sign-off size check counts 173,390 against its bar of
   150,000 (signoff/pending). The storage that the function needs (entry
