@@ -233,7 +233,9 @@ module ioc_bank #(
 
     wire        s_from_command = ~sequence_valid & (take_command | take_now);
     wire        s_from_walk = ~sequence_valid & ~take_command & take_walk;
-    wire        s_from_port = (s_op == OP_PORT);
+    // Decode the port's turn without init_active, which would otherwise head the select chain
+    // into the set multiplexer; req_ready is registered low for the whole tag invalidation.
+    wire        s_from_port = select_port & ~sequence_valid & ~take_command & ~take_now & ~take_walk;
     wire [5:0]  s_set = s_from_port ? req_addr[13:8] : (s_from_command ? cmd_set : (s_from_walk ? walk_set : t_set));
     assign      cmd_accept = s_from_command;
     wire        s_tag_read = (s_op == OP_PORT) | (s_op == OP_SNOOP) | (s_op == OP_WALK);
