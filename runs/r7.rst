@@ -55,7 +55,8 @@ register); the next group, from the bank's response register to the ports'
 R registers, is -49 ps. ``init_active`` is high only for the 64 cycles of tag
 invalidation after a core reset, when no other operation can be selected, so
 this path can be taken out of the chain in the RTL without a change of
-function.
+function. Commit ``ff014bb`` does that (bench, coverage and mutants unchanged);
+it has not been placed yet.
 
 Clock tree
 ----------

@@ -81,7 +81,8 @@ Open:
   stitched by place only.
 - Placed timing of run r7: -243 ps from the bank's `init_active` register,
   which selects the operation before the set multiplexer (-86.0 ps after
-  the tree and its repair).
+  the tree and its repair). Commit `ff014bb` takes it out of that chain; it has
+  not been placed yet.
 - Size: the design maps to 190,581 cells, against 50,000 planned and the
   100,000 ceiling; the sign-off size check counts 173,390 against its bar of
   150,000 (signoff/pending). The storage that the function needs (entry
