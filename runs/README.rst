@@ -95,7 +95,8 @@ cause and the fix of each run that decided something.
      - -243.1 placed, -86.0 after the tree
      - -5.78 placed, -1.20 after the tree
      - -162.2 after the tree
-     - 0.0985 (placement); route probe 315 overflows
+     - 0.0985 (placement); route probe 315 overflows; 3,412 gcells (global
+       routing, round 10)
      - not run
      - 190,581 / 195,707 placed
      - 29,630 placed

@@ -82,6 +82,36 @@ Setup after repair is -86.0 ps, on the ``init_active`` path to
 than in run r6; the first is the RTL path above, the second the chain order
 (flops on differently gated branches next to each other in a chain).
 
-Global routing of this run, with the layer settings sourced again before it
-(commit ``ddb72c9``, 12 threads), was started at 03:30 and had not ended
-when this record was written.
+Global routing
+--------------
+
+Global routing ran with the layer settings sourced again before it (commit
+``ddb72c9``, 12 threads), so that M5 to M7 kept 88 % of their tracks. It
+still overflowed, but less than run r6 and falling from round to round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - gcells overflowed, run r6
+     - total overflow, run r6
+     - gcells overflowed, run r7
+     - total overflow, run r7
+   * - 5
+     - 12,371
+     - 32,901
+     - 6,556
+     - 12,404
+   * - 10
+     - 10,872
+     - 21,842
+     - 3,412
+     - 5,655
+
+The overflow of run r7 sits over banks 1 and 2 only, between y = 120 and
+210 um: around their tag macros (126.7 to 154.7 um), which block M1 to M4
+where the bank's lookup logic and the buses from the middle of the band to
+banks 0 and 3 meet, and over the lower part of their data macros. The route
+probe without the clock nets and hold buffers had 315 overflows, so the
+clock tree's nets and the 23,000 hold buffers on scan inputs add most of the
+rest. The run was still in global routing when this record was written.
