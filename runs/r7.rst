@@ -114,4 +114,11 @@ where the bank's lookup logic and the buses from the middle of the band to
 banks 0 and 3 meet, and over the lower part of their data macros. The route
 probe without the clock nets and hold buffers had 315 overflows, so the
 clock tree's nets and the 23,000 hold buffers on scan inputs add most of the
-rest. The run was still in global routing when this record was written.
+rest.
+
+After 15 rounds the router took the double-spacing rule off one clock net of
+an entry buffer and started 15 rounds again; after 5 and 10 of those the
+overflow was 626 gcells (701 in total) and 105 gcells (126). It then took the
+rule off a second such net and started again. The run was still in global
+routing when this record was written, so its repair at global routing,
+detailed routing and the later stages have not run.
