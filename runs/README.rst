@@ -96,7 +96,7 @@ cause and the fix of each run that decided something.
      - -5.78 placed, -1.20 after the tree
      - -162.2 after the tree
      - 0.0985 (placement); route probe 315 overflows; 3,412 gcells (global
-       routing, round 10), 105 after 25 rounds
+       routing, round 10), 105 after 25 rounds, 59 after 40
      - not run
      - 190,581 / 195,707 placed
      - 29,630 placed

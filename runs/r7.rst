@@ -119,6 +119,10 @@ rest.
 After 15 rounds the router took the double-spacing rule off one clock net of
 an entry buffer and started 15 rounds again; after 5 and 10 of those the
 overflow was 626 gcells (701 in total) and 105 gcells (126). It then took the
-rule off a second such net and started again. The run was still in global
-routing when this record was written, so its repair at global routing,
-detailed routing and the later stages have not run.
+rule off a second such net and started again, and stayed at 52 gcells (53)
+after 5 rounds and 59 (63) after 10, so more rounds do not clear it. The run
+was still in global routing when this record was written, so its repair at
+global routing, detailed routing and the later stages have not run. The
+remaining overflow asks for a placement change around the tag macros of
+banks 1 and 2, and for fewer hold buffers there (scan chains stitched by
+clock branch).

@@ -38,7 +38,7 @@ figures from run f1; the runs are recorded in [runs/](runs/README.rst).
 | starting utilization | 47% | 46.26% (core 479.520 x 239.760 um) | flow r6, floorplan |
 | core clock, SS, placed | 1.176 ns, WNS about -60 ps or better at placement | -52.9 ps before repair, 6 endpoints | flow r6, placement |
 | core clock, SS, after the clock tree | 1.176 ns | -6.3 ps setup; hold -113.7 ps at FF, **missed** (scan inputs) | flow r6, clock tree with repair |
-| global routing | no overflow | 10,872 gcells overflowed after ten rounds (r6), 3,412 (r7) and 105 after 25 rounds (r7, still routing), **missed**; route probe of r7 at 315 overflows without clock nets | flows r6, r7 |
+| global routing | no overflow | 10,872 gcells overflowed after ten rounds (r6), 3,412 (r7), 105 after 25 rounds and 59 after 40 (r7, still routing), **missed**; route probe of r7 at 315 overflows without clock nets | flows r6, r7 |
 | SLVT share | at most 28% of cells | 0.1% placed (r6), 1.2% after the tree (f1) | flows r6, f1 |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 472.4 ps against 481.8 ps for `clk` at SS, with 16 delay buffers | flow r6, clock tree |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,470 to 2,471 flops and one `clk_reg` chain of 195 shift a pattern through (`make check-scan` on r4 placed) | flow r4 |
