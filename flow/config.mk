@@ -72,8 +72,10 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
 # Stop the overflow rounds after 15: each takes about 3.5 minutes at this size, and a design
-# that still overflows then needs a placement change, not more rounds
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+# that still overflows then needs a placement change, not more rounds. Run r7 settled at about
+# 60 overflowed gcells after 40 rounds; the detailed router is let to take up such a remainder,
+# and any violation it leaves is reported in its DRC report and by sign-off.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the
 # tree so that port budgets count from its mean arrival; the hook then repairs both corners

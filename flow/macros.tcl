@@ -48,9 +48,13 @@ foreach slot $slots {
 }
 
 # Place each bank's tag macros under its inner data macros, at the channel side, with their pins
-# facing the bank's lookup logic between them and their read data at the top
+# facing the bank's lookup logic between them and their read data at the top. A corridor of 24
+# rows between them and the data macros keeps M2 and M4 open across the bank: run r7, with the
+# tags 2.16 um under the data macros, overflowed at global routing where buses to the outer
+# banks cross the tags of banks 1 and 2, whose blockage leaves only M6 running horizontally.
 lassign [macro_master_size fakeregfile_64x64] tag_width tag_height
-set tag_top [expr {$data_y - [ord::microns_to_dbu [expr {2 * $::macro_halo}]]}]
+set tag_corridor 6.48
+set tag_top [expr {$data_y - [ord::microns_to_dbu [expr {2 * $::macro_halo + $tag_corridor}]]}]
 for {set bank 0} {$bank < 4} {incr bank} {
   set y [expr {$tag_top - [ord::microns_to_dbu $tag_height]}]
   set tag0 [find_bank_macro fakeregfile_64x64 tag $bank 0]
