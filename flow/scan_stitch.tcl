@@ -1,11 +1,15 @@
 # Scan chain stitching by placement
 
 # The last chain takes the clk_reg domain, all others the clk domain in equal lengths. Each core
-# chain covers one vertical slice of the core and snakes through bands of rows in it.
+# chain covers one vertical slice of the core. Inside a slice the flops of one clock branch (one
+# clock gate, or the ungated tree) follow each other, snaking through bands of rows, so that a
+# shift path crosses between branches only where one branch ends: runs r6 and r7, which snaked
+# the whole slice, needed 23,000 to 27,000 hold buffers on scan inputs after the clock tree.
 set ::scan_band [ord::microns_to_dbu 2.7]
 set core_chains [expr {$::env(BERNAU_SCAN_CHAINS) - 1}]
 
 set block [ord::get_db_block]
+set ::scan_branch_runs 0
 
 # Return the clock port that reaches a pin through buffers, inverters and clock gates
 proc clock_source {iterm} {
@@ -34,6 +38,61 @@ proc clock_source {iterm} {
     }
   }
   return ""
+}
+
+# Return the clock branch of a clock pin: the clock gate that drives it through buffers and
+# inverters, or "ungated"
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ungated
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ungated
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+
+# Order a slice's flops by clock branch: each branch snakes through bands of rows, and the
+# branches follow each other by the band and position of their centroid in the same snake order
+proc snake_by_branch {flops} {
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [clock_branch [$inst findITerm CLK]] $inst
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set sx 0
+    set sy 0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $members]
+    set band [expr {($sy / $n) / $::scan_band}]
+    set key [expr {$band % 2 ? -($sx / $n) : ($sx / $n)}]
+    lappend keyed [list $band $key $branch]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 -decreasing [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[snake [dict get $branches [lindex $item 2]]]
+  }
+  incr ::scan_branch_runs [dict size $branches]
+  return $ordered
 }
 
 # Return the flop whose D the given net reaches through buffers and inverters only
@@ -170,9 +229,11 @@ for {set chain 1} {$chain < $core_chains} {incr chain} {
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set slice [lrange $sorted [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
-  lappend chains [join_stages [snake $slice]]
+  lappend chains [join_stages [snake_by_branch $slice]]
 }
-lappend chains [join_stages [snake [dict get $domains clk_reg]]]
+lappend chains [join_stages [snake_by_branch [dict get $domains clk_reg]]]
+puts "Scan: $::scan_branch_runs runs of one clock branch in [llength $chains] chains"
+
 
 # Stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
