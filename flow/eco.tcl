@@ -60,10 +60,13 @@ dict for {name net} $changed_nets {
 }
 puts "ECO: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again"
 
-# Route the changed nets, then fill the rows again
+# Route the changed nets, then fill the rows again. With nothing changed the detailed router is
+# not started, since it takes its first passes over the whole block however small the change.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+if {$changed_cells} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
