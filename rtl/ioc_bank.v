@@ -200,7 +200,8 @@ module ioc_bank #(
     // pick the operation of the select stage; an idle bank takes a command at once
     reg         hold;
     wire        select_port = req_ready & req_valid;
-    wire        take_now = ~init_active & cmd_valid & ~sequence_valid & ~take_command & ~take_walk & ~hold & ~piece_open & ~req_valid;
+    // Use ready, which is exactly ~init_active, so the select chain starts at a flop of low fanout
+    wire        take_now = ready & cmd_valid & ~sequence_valid & ~take_command & ~take_walk & ~hold & ~piece_open & ~req_valid;
     reg  [3:0]  s_op;
     reg  [3:0]  command_first_op;
 
