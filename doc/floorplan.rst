@@ -39,7 +39,7 @@ edge, from 156.84 um to 240.84 um. Each bank's four data macros form two
 mirrored pairs, R180 on the west and MX on the east, whose pin edges face a
 12.04 um logic channel and whose address pins are at the bottom. The two tag
 macros (``fakeregfile_64x64``) of a bank stand under its two inner data
-macros, from 126.68 um to 154.68 um, ``u_tag0`` in R180 and ``u_tag1`` in MX,
+macros, from 120.20 um to 148.20 um, ``u_tag0`` in R180 and ``u_tag1`` in MX,
 with their pins facing the bank's lookup logic between them. Every macro has
 a keep-out of 1.08 um.
 

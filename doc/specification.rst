@@ -659,6 +659,15 @@ about 2,480 cycles of 10 ns, or 24.8 us. The RTL has the scan ports, with
 ``scan_out`` tied low and ``scan_in`` unread until the flow stitches the
 chains.
 
+Each core chain takes one vertical slice of the core. Within a slice, the
+flops of one clock branch (one clock gate, or the ungated tree) are stitched
+one after another through bands of rows, and the branches follow each other
+in the same order. A shift path then joins two branches only where one ends,
+788 times in the 16 chains of run r8. Stitched by place alone (runs r6 and
+r7), almost every shift path joined two branches, whose clock arrivals differ
+by more than a shift path's delay, and the clock tree's hold repair added
+23,000 to 27,000 buffers.
+
 Clock gates are the kit's ICG cells behind ``ioc_clock_gate``, with the test
 enable on ``scan_en``, so that every gated flop shifts in ``shift`` mode. They
 gate the tracker's entry buffers, the write-back buffers and the snoop data,
@@ -708,10 +717,14 @@ is left between them.
        21.6 um middle channel
      - 398.4 um
 
-Each bank's two tag macros stand 2.16 um under its two inner data macros,
+Each bank's two tag macros stand 8.64 um under its two inner data macros,
 ``u_tag0`` in R180 and ``u_tag1`` in MX. Their pin edges face each other
 across the 18.9 um between them, where the bank's lookup logic sits, and the
 flips put their read data at the top, next to the data macros' address pins.
+The 8.64 um are both halos and a corridor of 24 rows, which keeps M2 and M4
+open across the bank above the tags. With the tags 2.16 um under the data
+macros (run r7), buses to the outer banks crossed the tags of banks 1 and 2
+on M6 alone, and global routing overflowed there.
 
 Outline
 -------
