@@ -71,3 +71,26 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $halo $halo $halo $halo
   }
 }
+
+# Keep cells out of the wide gaps of the macro row, between banks and in the middle channel. In
+# run r8 the placer filled them with buffers and crossbar logic whose buses then ran over the data
+# macros on M6 alone, and global routing overflowed in 7,000 gcells there. The pair channels keep
+# their cells, which hold the macros' pin registers.
+set lefts {}
+foreach slot $slots {
+  lassign $slot bank quarter
+  lappend lefts $data_x($bank,$quarter)
+}
+set lefts [lsort -integer $lefts]
+set data_width_dbu [ord::microns_to_dbu $data_width]
+set wide_gap [ord::microns_to_dbu [expr {2 * $::pair_channel}]]
+for {set index 1} {$index < [llength $lefts]} {incr index} {
+  set gap_start [expr {[lindex $lefts [expr {$index - 1}]] + $data_width_dbu + $halo}]
+  set gap_end [expr {[lindex $lefts $index] - $halo}]
+  if {$gap_end - $gap_start + 2 * $halo < $wide_gap} {
+    continue
+  }
+  odb::dbBlockage_create $block $gap_start [expr {$data_y - $halo}] $gap_end [$core yMax]
+  puts [format "Placement blockage %.3f to %.3f um, from %.3f um up" [ord::dbu_to_microns $gap_start] \
+    [ord::dbu_to_microns $gap_end] [ord::dbu_to_microns [expr {$data_y - $halo}]]]
+}
