@@ -39,7 +39,7 @@ exceeded, so the specification now derives both from the measured counts
      - ``+test=workload`` (hit and miss throughput with whole-line write
        misses rotating over the banks), ``+test=order`` (scoreboard order
        check)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 2
      - Ports A and B write lines X and Y crosswise. Each has a write refused
        on the other's pending line, and a younger write of each has taken an
@@ -50,7 +50,7 @@ exceeded, so the specification now derives both from the measured counts
        presented again before anything younger.
      - ``+test=hang`` (two ports on lines X and Y with two free entries),
        message model (deadlock)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
 
        model passes, ``murphi/run.sh``
    * - 3
@@ -60,7 +60,7 @@ exceeded, so the specification now derives both from the measured counts
      - A read miss holds no slot. Its fill stays in its entry's buffer and
        is sent when the port's response order reaches it.
      - ``+test=workload`` (read misses from one port and from four)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 4
      - A CPU polls a line that a port reads. After each fill the CPU's snoop
        takes the line before the read is replayed, without bound.
@@ -69,7 +69,7 @@ exceeded, so the specification now derives both from the measured counts
        not affect it.
      - ``+test=snoop`` (a snoop after every RACK of a port's read), message
        model (its replay variant must fail)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
 
        model passes, ``murphi/run.sh``
    * - 5
@@ -78,7 +78,7 @@ exceeded, so the specification now derives both from the measured counts
      - serious
      - Four write-back buffers, separate from the ownership entries.
      - ``+test=workload`` (read misses on sets full of dirty lines)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 6
      - A ReadUnique snoop meets a dirty line whose WriteBack is in flight.
        PassDirty is not allowed then, and the line cannot stay.
@@ -87,7 +87,7 @@ exceeded, so the specification now derives both from the measured counts
        invalidating one waits for the WriteBack's B.
      - ``+test=snoop`` (every snoop kind during a WriteBack), message model
        (its no-wait variant must fail)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
 
        model passes, ``murphi/run.sh``
    * - 7
@@ -100,7 +100,7 @@ exceeded, so the specification now derives both from the measured counts
        register interface in the same way. A flush command lets software
        save dirty lines first.
      - ``+test=reset_core``, ``+test=reset_reg``
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 8
      - A pending way fails parity, reads as invalid and is allocated by a
        second miss. Separately, four streams make all ways of one set
@@ -111,7 +111,7 @@ exceeded, so the specification now derives both from the measured counts
        Parity errors are reported with bank, set and way and an interrupt.
      - ``+test=errors`` (injected parity and one-hot errors, four aligned
        streams and a fifth on one set)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 9
      - Gated response slots drive the R pins and arrive about 80 ps after
        the ungated input registers, outside the skew allowed at port
@@ -134,10 +134,10 @@ exceeded, so the specification now derives both from the measured counts
        arrival planned.
      - Placed timing report of the tag stage, and the cell count after clock
        tree and hold repair, in ``runs/``.
-     - tag stage -52.9 ps placed before repair, the worst path, and -6.3 ps
-       for the block after the clock tree and its repair (run r6); 26,872
-       hold buffers after the tree, most of them on scan inputs, with hold
-       still -113.7 ps there (run r6), so the row stays open
+     - tag stage -52.9 ps placed before repair (run r6); 6,581 hold
+       buffers after the tree with the chains stitched by clock branch, and
+       hold still -78.5 ps at FF (run r8, against 26,872 buffers in run r6),
+       so the row stays open
    * - 11
      - A port's oldest read is refused while its younger reads take every
        free entry. Their beats must wait for the refused read, which needs
@@ -147,7 +147,7 @@ exceeded, so the specification now derives both from the measured counts
        up while an older one is refused.
      - ``+test=hang`` (a refused read while four write misses hold every
        way of its set)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 12
      - A write's B goes out when it takes its entry, long before ownership.
        A flag written through another port then commits first, and a CPU
@@ -157,7 +157,7 @@ exceeded, so the specification now derives both from the measured counts
      - ``+test=order`` (B of a missing write, a flag through another port,
        then a CPU read of the data), message model (its B-at-issue variant
        must fail)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
 
        model passes, ``murphi/run.sh``
    * - 13
@@ -169,7 +169,7 @@ exceeded, so the specification now derives both from the measured counts
        presented until the previous one's outcome is known.
      - ``+test=order`` (a partial write holding bank 0 while a port writes
        W1 in bank 0 and W2 in bank 1)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
    * - 14
      - A master holds RREADY low until its writes drain, while its read
        fills occupy every entry. Its next write cannot take an entry, and
@@ -180,7 +180,7 @@ exceeded, so the specification now derives both from the measured counts
        or way.
      - ``+test=hang`` (reads waiting for RREADY hold every entry), message
        model (reserve entry invariant)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
 
        model passes, ``murphi/run.sh``
    * - 15
@@ -192,11 +192,11 @@ exceeded, so the specification now derives both from the measured counts
        flush that a core reset ends sets ``flush_aborted``.
      - ``+test=reset_core`` (a flush running at the reset, then a flush
        write and a counter read during it)
-     - passes, bench at 9d29e86
+     - passes, bench at 2be0834
 
 The bench results come from ``signoff run --only
-lock,design,bench,mutants,coverage`` on a clean clone of commit 9d29e86, in
-which all ten runs of the testbench pass. The workload run passes its checks,
+lock,design,bench,mutants,coverage`` on a clean clone of commit 2be0834, the
+frozen RTL, in which all ten runs of the testbench pass. The workload run passes its checks,
 but its miss figure (3.27 bytes per cycle at 12 entries, 0.2725 per entry)
 misses the specification's 0.275, so rows 1, 3 and 5 settle the hangs and the
 order but not that figure (specification, section Throughput). The model

@@ -101,3 +101,17 @@ cause and the fix of each run that decided something.
      - 190,581 / 195,707 placed
      - 29,630 placed
      - r7.rst
+   * - r8
+     - ff014bb
+     - 12
+     - detailed placement before repair; clock tree with repair; global
+       routing in overflow
+     - -109.0 placed, -29.2 after the tree
+     - -7.15 placed, -1.08 after the tree
+     - -8.7 placed, -78.5 after the tree
+     - 0.0988 (placement); route probe 184 overflows; 7,000 gcells (global
+       routing, round 5), 1,604 (round 10)
+     - not run
+     - 190,790 / 196,035 placed, 217,199 after the tree
+     - 29,622 placed, 32,759 after the tree
+     - r8.rst

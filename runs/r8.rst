@@ -108,3 +108,49 @@ could not mend is on the scan input of a write-back data register
 (``u_tracker.g_wb_data[0].u_data.low[21]``) and on the register block's
 error-injection flags. The worst setup endpoint after repair is
 ``u_bank2.entry_wanted`` (-29.2 ps, 50 endpoints left).
+
+After the tree the block has 217,199 cells (41,716 buffers), 1.1% of them
+SLVT, and a cell area of 32,759 um2, 49.7% of the core with the macros.
+
+Global routing
+--------------
+
+Global routing (12 threads, layer settings of ``flow/global_route.tcl``,
+15 rounds, ``-allow_congestion``) started at 16:11 and overflowed far more
+than the route probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - gcells overflowed, run r7
+     - gcells overflowed, run r8
+     - total overflow, run r8
+   * - 5
+     - 6,556
+     - 7,000
+     - 9,594
+   * - 10
+     - 3,412
+     - 1,604
+     - 1,776
+
+Three quarters of the overflow is horizontal, over the data macros of banks 1
+and 2 (x from 120 to 200 and 280 to 360 um, y from 150 to 210 um). The nets
+most often named in the congestion report are buffered nets from the middle
+channel to the gap between banks 0 and 1, or between banks 2 and 3, with
+both ends inside the macro row. For example ``net55362`` runs from a buffer
+at (121.4, 204.1) to a gate at (221.3, 204.1), and ``net51265`` from a buffer
+at (262.6, 172.0) in the middle channel to ``u_bank3.m_wdata[81]``. Such a
+net crosses a bank's inner data macros where only M6 runs horizontally. The
+route probe did not show this, because it leaves out the clock nets and runs
+on the placement before the tree's 6,581 hold buffers and its resizing.
+
+After its 15 rounds the router took the double-spacing rule off the clock
+net ``clknet_0_u_bank1.m_gated_clock`` (``GRT-0273``) and started another 15
+rounds, as in run r7. ``-allow_congestion`` does not shorten that.
+
+The cause is the placement of logic inside the macro row, outside the pair
+channels, which hold the macros' pin registers. Commit ``92aca0b`` puts hard
+placement blockages over the middle channel and the two gaps between banks,
+from the macros' halo to the north core edge; run r9 places that floorplan.

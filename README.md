@@ -11,7 +11,7 @@ AXI4-Lite port on a clock of half the core rate. The block is one flat level,
 `bernau_ioc`, in ASAP7 with its 24 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks, for 850 MHz.
 
-![Placed layout, run r6](runs/r6_placed.png)
+![Placed layout, run r8](runs/r8_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's
@@ -20,12 +20,13 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 
 ## Targets and results
 
-The design is **not signed off**. Bench figures come from commit `9d29e86`
-(`signoff run --only lock,design,bench,mutants,coverage` on a clean clone,
-repeated in a CI run at `fe73bd8`), flow figures from run r6 (`make signoff`
-in a clean clone of `9d29e86`, stopped in global routing) and run r7 (the
-same netlist placed with the routability loop), and the first clock tree
-figures from run f1; the runs are recorded in [runs/](runs/README.rst).
+The design is **not signed off**. The RTL is frozen at commit `2be0834`
+(see below). Bench figures come from `signoff run --only
+lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
+`2be0834`, which gave the same figures. Flow figures come from run r8
+(`make signoff` by stages in a clean clone, RTL of `ff014bb`, floorplan and
+flow scripts of `a36eedb`), which reached global routing; the runs are
+recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,21 +35,40 @@ figures from run f1; the runs are recorded in [runs/](runs/README.rst).
 | fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload` |
 | miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2725 (3.27 at 12 entries), **missed** | bench `+test=workload` |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
-| cells | about 50,000 planned, 100,000 ceiling | 190,581, **missed** | flow r6, synthesis |
-| starting utilization | 47% | 46.26% (core 479.520 x 239.760 um) | flow r6, floorplan |
-| core clock, SS, placed | 1.176 ns, WNS about -60 ps or better at placement | -52.9 ps before repair, 6 endpoints | flow r6, placement |
-| core clock, SS, after the clock tree | 1.176 ns | -6.3 ps setup; hold -113.7 ps at FF, **missed** (scan inputs) | flow r6, clock tree with repair |
-| global routing | no overflow | 10,872 gcells overflowed after ten rounds (r6), 3,412 (r7), 105 after 25 rounds and 59 after 40 (r7, still routing), **missed**; route probe of r7 at 315 overflows without clock nets | flows r6, r7 |
-| SLVT share | at most 28% of cells | 0.1% placed (r6), 1.2% after the tree (f1) | flows r6, f1 |
-| register clock | 2.352 ns, generated from `clk` | mean arrival 472.4 ps against 481.8 ps for `clk` at SS, with 16 delay buffers | flow r6, clock tree |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,470 to 2,471 flops and one `clk_reg` chain of 195 shift a pattern through (`make check-scan` on r4 placed) | flow r4 |
-| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `ced04c8` |
-| coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `9d29e86` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `fe73bd8` |
+| cells | about 50,000 planned, 100,000 ceiling | 191,630 (174,470 without buffers and ties, against the size check's 150,000), **missed** | flow r9, synthesis of the frozen RTL |
+| starting utilization | 47% | 46.28% (core 479.520 x 239.760 um) | flow r8, floorplan |
+| core clock, SS, placed | 1.176 ns | -109.0 ps before repair (`init_active` path, shortened in `2be0834`) | flow r8, placement |
+| core clock, SS, after the clock tree | 1.176 ns | -29.2 ps setup (50 endpoints); hold -78.5 ps at FF, **missed** | flow r8, clock tree with repair |
+| global routing | no overflow | 7,000 gcells overflowed after five rounds and 1,604 after ten, over the data macros of banks 1 and 2, **missed** | flow r8 |
+| SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
+| register clock | 2.352 ns, generated from `clk` | mean arrival 492.2 ps against 481.5 ps for `clk` at SS, with 17 delay buffers | flow r8, clock tree |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); shift simulation on r4 placed only | flow r8; `make check-scan` on r4 |
+| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `2be0834` |
+| coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `2be0834` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `2be0834` |
+| gate simulation of the synthesized netlist | bench passes | 10 of 11 items pass; the final netlist's item fails, since there is none yet | flow r8, `signoff run --only gatesim` |
 | structure, crossings, placement, macros, grid | sign-off checks | pass on the clock tree database | flow r6, `signoff run --only` |
 | static IR drop | 3% per rail | not run yet | |
 | setup and hold, both modes, SS and FF, extracted | no violation | not run yet (no routed database) | |
 | DRC, LVS, antennas | clean | not run yet (no routed database) | |
+
+Clock skew and insertion delay, the arrival of port registers, and the
+read-hit latency of each bank are measured by `signoff` (the clocks check,
+its latency and skew figures, and the bench goals), so the project has no
+script of its own for them. Utilization, the SLVT share (`make check-final`)
+and the pin order against the neighbours' rule (`make flow-check`) are the
+project's own checks.
+
+## RTL freeze
+
+The RTL is frozen at commit `2be0834`. Its last change, from the placed
+report of run r8, starts the bank's direct command take from `ready`
+instead of `init_active`. The floorplan of that RTL at the starting
+utilization of 47% gives a die of 481.680 x 241.920 um (116,528 um2) and a
+core of 479.520 x 239.760 um (114,970 um2, 888 rows), 1.08 um inside the
+die, at 46.28% with every flop counted as a scan flop. Run r8 was laid out
+from the RTL of `ff014bb`, which differs only in that term; run r9 places
+the frozen RTL.
 
 ## What is closed and what is open
 
@@ -57,42 +77,41 @@ Closed:
   review table ([doc/design_review.rst](doc/design_review.rst)).
 - Both protocol models pass (`make model`), and each of their five broken
   variants gives its counterexample; the counterexamples are bench tests.
-- The full RTL at full size, and the self-checking testbench: all ten runs
-  pass, coverage is 99.95% of lines and 99.02% of branches (commit `9d29e86`),
-  and the bench catches 28 of 30 mutants over all modules and 19 of 20 in
-  control logic (commit `bab026f`).
+- The full RTL at full size, frozen at `2be0834`, and the self-checking
+  testbench: all ten runs pass, coverage is 99.95% of lines and 99.02% of
+  branches, and the bench catches 28 of 30 mutants over all modules and 19
+  of 20 in control logic.
 - The second review's five cases, each with a directed bench test that
   passes (doc/design_review.rst).
-- The flow through placement on the designed floorplan, with placed timing at
-  SS of -52.9 ps before repair (run r6), within the aim of about -60 ps.
+- The flow through placement and the clock tree on the designed floorplan,
+  with 16 scan chains stitched by place and clock branch, the macros' clocks
+  on the register tree and the register clock balanced to the core clock
+  (run r8).
 - The four-state reset check and the scan shift check, each also run on a
   damaged input that it refuses.
 
 Open:
-- Routing: global routing of run r6 overflowed over the macro row of banks 1
-  and 2, where only M6 runs horizontally over the macros, and the run was
-  stopped there. Run r7 places with the routability loop (route probe 315
-  overflows without clock nets); after its clock tree (-86.0 ps setup,
-  -162.2 ps hold) it was in global routing at this commit. No routed database, GDS, ECO run, extracted timing, IR drop, power,
-  DRC, LVS or final views exist yet, so `make signoff` has not reached the
-  sign-off run.
-- Hold after the clock tree: -113.7 ps at FF in run r6 (-162.2 ps in r7), on scan inputs where
-  a flop on a gated branch follows one on the ungated tree; the chains are
-  stitched by place only.
-- Placed timing of run r7: -243 ps from the bank's `init_active` register,
-  which selects the operation before the set multiplexer (-86.0 ps after
-  the tree and its repair). Commit `ff014bb` takes it out of that chain; it has
-  not been placed yet.
-- Size: the design maps to 190,581 cells, against 50,000 planned and the
-  100,000 ceiling; the sign-off size check counts 173,390 against its bar of
-  150,000 (signoff/pending). The storage that the function needs (entry
+- Routing: global routing of run r8 overflowed over the data macros of
+  banks 1 and 2, where buffers and crossbar logic placed in the gaps of the
+  macro row join over the macros on M6 alone. Commit `92aca0b` keeps cells
+  out of those gaps; run r9 places that floorplan with the frozen RTL. No
+  routed database, GDS, ECO run, extracted timing, IR drop, power, DRC, LVS
+  or final views exist yet, so `make signoff` has not reached the sign-off
+  run and the complete sign-off report does not exist.
+- Hold after the clock tree: -78.5 ps at FF (run r8), on the scan input of a
+  write-back data register and the register block's error-injection flags,
+  which repair could not mend.
+- Setup after the clock tree: -29.2 ps (run r8), 50 endpoints.
+- Size: the frozen RTL maps to 191,630 cells, against 50,000 planned and
+  the 100,000 ceiling; the sign-off size check counts 174,470 against its bar
+  of 150,000 (signoff/pending). The storage that the function needs (entry
   buffers, write-back lines, port slots and write buffers) is about 20,000
   flops alone, and the netlist has 37,357.
 - Miss throughput per entry: 0.2725 against 0.275 (see the specification,
   Throughput, for the cause). It stands in signoff/pending.
 - Three mutants survive; no test can catch them, because each changes a bit
   that is never read where it differs (doc/integration.rst).
-- RTL freeze is not declared, and CI takes 57 minutes against an aim of 20.
+- CI takes 57 minutes against an aim of 20.
 
 ## Test command
 
@@ -150,4 +169,4 @@ The project needs these installed tools:
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
 | `make check-scan`, `check-x`, `check-final` | scan shift through every chain, four-state reset, SLVT share and utilization; each has a `-bad` target that must fail |
 | `make views` | the hand-off views of a finished run (GDS, LEF, Liberty, SPEF, netlists, SDC, pin order) |
-| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (run r6 is its first run) |
+| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (runs r6 and r8 reached global routing) |
