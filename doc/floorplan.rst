@@ -5,8 +5,8 @@ BERNAU-IOC floorplan note
 The block is a wide, shallow rectangle. Its 24 macros form one row along the
 north edge, the logic fills the band under them, and the NoC and ACE pins
 line the south edge in the order of the channel below. The figures here are
-those of the floorplan of run r6 (RTL of commit 9d29e86, ``TRACKER_ENTRIES`` =
-12). The specification derives the outline, the pin fit and the bus plan
+those of the floorplan of run r9 (the frozen RTL of commit 2be0834,
+``TRACKER_ENTRIES`` = 12), whose outline equals that of runs r6 and r8. The specification derives the outline, the pin fit and the bus plan
 (sections Floorplan and Timing budget), and ``make flow-check`` holds the
 placed design to them.
 
@@ -18,16 +18,16 @@ Outline
    :widths: 40 60
 
    * - item
-     - run r6
+     - run r9
    * - die
      - 481.680 x 241.920 um (116,528 um2)
    * - core
      - 479.520 x 239.760 um (888 rows of 0.27 um, 114,970 um2), 1.08 um
        inside the die
    * - utilization
-     - 46.26 %, with every flop counted at the area of its scan flop
+     - 46.28 %, with every flop counted at the area of its scan flop
 
-The outline is fixed at RTL freeze, which has not been declared. The core is
+The outline is fixed at RTL freeze (commit 2be0834). The core is
 wider than the 398.4 um macro row, because at this cell area a core that narrow would be deeper than half
 its width.
 
@@ -43,7 +43,7 @@ macros, from 120.20 um to 148.20 um, ``u_tag0`` in R180 and ``u_tag1`` in MX,
 with their pins facing the bank's lookup logic between them. Every macro has
 a keep-out of 1.08 um.
 
-.. list-table:: Lower left x of each macro in um (run r6)
+.. list-table:: Lower left x of each macro in um (run r9)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -83,9 +83,11 @@ a keep-out of 1.08 um.
      - 416.232
      - 443.394
 
-The gap between banks 0 and 1, and between banks 2 and 3, is 29.2 um. The
-middle channel between banks 1 and 2 is 48.6 um wide and holds the register
-block and the clock entry. ``flow/macros.tcl`` places the macros, with their
+The gap between banks 0 and 1, and between banks 2 and 3, is 29.2 um, and
+the middle channel between banks 1 and 2 is 48.6 um wide. Hard placement
+blockages cover these three gaps from the macros' keep-out (155.76 um) to the
+north core edge, so that only the pair channels inside the macro row hold
+cells. The register block and the clock entry sit under the middle channel. ``flow/macros.tcl`` places the macros, with their
 pins on the M4 tracks.
 
 Pins
@@ -124,13 +126,16 @@ The widest cut, between banks 1 and 2, carries at most 2,566 bits against
 about 6,750 horizontal tracks. The longest buses are those of bank 3, whose
 lookup logic lies about 420 um from the west end of the NoC pins.
 
-Global routing of a placement made for timing alone overflowed over the macro
-row of banks 1 and 2 (run f1), where M1 to M4 are blocked and only M6 runs
-horizontally: the placer had filled the channels and gaps between the macros
-with logic whose wires then cross the macros. Placement with the routability
-loop (run r7) moves that logic out: its global routing probe, without the
-clock nets, ended at 315 overflows, where the probe of the timing-only
-placement of run r6 stopped on the router's limit of edge usage.
+Global routing overflowed over the data macros of banks 1 and 2 in every run
+so far, because only M6 runs horizontally over a macro. The placer fills the
+gaps between banks and the middle channel with buffers and crossbar logic,
+and the buses between them cross the macros. The routability loop (run r7)
+and the corridor over the tag macros (run r8) reduced the route probe's
+overflow from a stop on the router's limit of edge usage (run r6) to 315 and
+184, but global routing with the clock tree and its hold buffers still
+overflowed in 1,604 gcells after ten rounds (run r8). The blockages in the
+gaps of the macro row push that logic under the row, where M2, M4 and M6 are
+all open (run r9).
 
 Read-hit latency
 ================
@@ -140,7 +145,7 @@ Read-hit latency
    :widths: 20 40 40
 
    * - bank
-     - measured (``+test=latency``, commit 9d29e86)
+     - measured (``+test=latency``, commit 2be0834)
      - specification
    * - 0
      - 6 cycles
@@ -158,7 +163,6 @@ Read-hit latency
 The latency run measures every bank from every port, with ``rready`` high
 and no other traffic, on the RTL. The hit pipeline has the same number of
 stages in every bank, so the figure holds for the placed block when the tag
-stage and the crossbar legs meet the clock there. In run r6 the tag stage is
-the worst placed path, at -52.9 ps before repair with ideal clocks, and after
-the clock tree and its repair the worst setup slack of the block is -7.7 ps.
+stage and the crossbar legs meet the clock there. After the clock tree and
+its repair, the worst setup slack of run r8 is -29.2 ps (50 endpoints).
 Routed timing has not been run yet.
