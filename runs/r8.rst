@@ -154,3 +154,26 @@ The cause is the placement of logic inside the macro row, outside the pair
 channels, which hold the macros' pin registers. Commit ``92aca0b`` puts hard
 placement blockages over the middle channel and the two gaps between banks,
 from the macros' halo to the north core edge; run r9 places that floorplan.
+
+Scan shift
+----------
+
+``make check-scan`` on the clock tree database (``4_cts.odb``, with the
+tree and the hold buffers) flushed a pattern through every chain in Icarus::
+
+    ok: chain 15: 195 flops, 113 pattern bits returned, inverted
+    ok: the chains shift through all 37357 scan flops
+    SCAN SHIFT PASSED
+
+Hold after the tree
+-------------------
+
+The worst hold path after the tree, read again from ``4_cts.odb`` with the
+flow's clock wire setting, is a chain's step from one clock branch to
+another. The port queue register ``u_port0.g_queue[1].word[104]`` is clocked
+at 263.5 ps at FF, and the next flop in its chain,
+``u_tracker.g_wb_data[0].u_data.low[21]``, at 391.7 ps, behind another clock
+gate. Repair put one buffer (17 ps) on that scan input and left -78.5 ps.
+The tree builder balances gated branches against each other only coarsely,
+so a chain's steps between branches remain the hold risk; the ECO stage
+(``flow/eco.tcl``) repairs hold again on the routed database.

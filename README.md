@@ -42,7 +42,7 @@ recorded in [runs/](runs/README.rst).
 | global routing | no overflow | 7,000 gcells overflowed after five rounds and 1,604 after ten, over the data macros of banks 1 and 2, **missed** | flow r8 |
 | SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 492.2 ps against 481.5 ps for `clk` at SS, with 17 delay buffers | flow r8, clock tree |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); shift simulation on r4 placed only | flow r8; `make check-scan` on r4 |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); a pattern shifts through all 37,357 flops | flow r8, `make check-scan` on the clock tree database |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `2be0834` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `2be0834` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `2be0834` |
