@@ -57,6 +57,7 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(BERNAU_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BERNAU_ROOT)/flow/supplies.tcl
 export BERNAU_SCAN_CHAINS = 16
 

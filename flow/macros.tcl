@@ -75,7 +75,8 @@ foreach inst [$block getInsts] {
 # Keep cells out of the wide gaps of the macro row, between banks and in the middle channel. In
 # run r8 the placer filled them with buffers and crossbar logic whose buses then ran over the data
 # macros on M6 alone, and global routing overflowed in 7,000 gcells there. The pair channels keep
-# their cells, which hold the macros' pin registers.
+# their cells, which hold the macros' pin registers. The blockages serve global placement only
+# and are taken off before legalization (flow/detail_place.tcl).
 set lefts {}
 foreach slot $slots {
   lassign $slot bank quarter
