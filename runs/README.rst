@@ -105,13 +105,26 @@ cause and the fix of each run that decided something.
      - ff014bb
      - 12
      - detailed placement before repair; clock tree with repair; global
-       routing in overflow
+       routing stopped in overflow
      - -109.0 placed, -29.2 after the tree
      - -7.15 placed, -1.08 after the tree
      - -8.7 placed, -78.5 after the tree
      - 0.0988 (placement); route probe 184 overflows; 7,000 gcells (global
-       routing, round 5), 1,604 (round 10)
+       routing, round 5), 1,604 (round 10), 55 after three sets of rounds
+       (stopped)
      - not run
      - 190,790 / 196,035 placed, 217,199 after the tree
      - 29,622 placed, 32,759 after the tree
      - r8.rst
+   * - r9
+     - 2be0834
+     - 12
+     - detailed placement before repair; route probe; clock tree running
+     - -82.6 placed
+     - -0.85 placed
+     - -2.3 placed
+     - 0.099 (placement); route probe 173 gcells (203 overflows)
+     - not run
+     - 191,630 / 196,591 placed
+     - 29,669 placed
+     - r9.rst

@@ -148,7 +148,13 @@ on the placement before the tree's 6,581 hold buffers and its resizing.
 
 After its 15 rounds the router took the double-spacing rule off the clock
 net ``clknet_0_u_bank1.m_gated_clock`` (``GRT-0273``) and started another 15
-rounds, as in run r7. ``-allow_congestion`` does not shorten that.
+rounds, as in run r7, and ``-allow_congestion`` does not shorten that. The
+second set of rounds came down to 302 gcells after five rounds and 73 after
+ten; the rule then came off ``clknet_0_u_bank2.m_gated_clock``, and the third
+set stood at 67 and 55 gcells (81 in total) after five and ten rounds. When
+the rule came off a third net the run was stopped, at 18:20, because it
+kept settling at the same remainder. Commit ``d4ae80a`` takes the rule off
+every clock net before global routing starts.
 
 The cause is the placement of logic inside the macro row, outside the pair
 channels, which hold the macros' pin registers. Commit ``92aca0b`` puts hard

@@ -1,0 +1,103 @@
+===========================================
+Run r9: the frozen RTL, with the gaps blocked
+===========================================
+
+Run r9 is ``make signoff`` by stages in a clean clone of commit ``92aca0b``:
+the frozen RTL of commit ``2be0834`` and the floorplan of run r8 with hard
+placement blockages over the middle channel and the two gaps between banks,
+inside the macro row. Synthesis, floorplan and placement ran on 3 threads,
+beside run r8's global routing.
+
+Synthesis and floorplan
+-----------------------
+
+From the logs::
+
+    Outline: 28861 um2 of cells (37357 flops as scan flops), 24344 um2 of macros, core 113204 um2 at 47%
+    Outline: core 479.520 x 239.760 um (888 rows), utilization 46.28%
+    [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 481.680 241.920 ) um
+    [INFO IFP-0101] Core BBox: (  1.080  1.080 ) ( 480.600 240.840 ) um
+    Placement blockage 95.236 to 122.310 um, from 155.760 um up
+    Placement blockage 217.600 to 264.060 um, from 155.760 um up
+    Placement blockage 359.350 to 386.370 um, from 155.760 um up
+
+The netlist has 191,630 cells, 174,470 of them without buffers and ties
+(``signoff run --only size``), against 190,790 and 173,520 for the RTL of
+run r8. Synthesis took 16 minutes and the floorplan 6.
+
+Placement
+---------
+
+.. image:: r9_placed.png
+   :width: 600
+
+Global placement kept its cells out of the three blocked gaps (the dark
+areas in the macro row); only the pair channels inside the row hold logic.
+Detailed placement first failed with the blockages still in place::
+
+    [INFO DPL-0034] Detailed placement failed on the following 71 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 71 cells were the port buffers and tie cells under the north pins, in the
+top of the middle channel, and a few repair buffers, all more than the
+legalizer's 100 rows from a free row. Commit ``35d6ae2`` takes the blockages
+off before legalization (``flow/detail_place.tcl``), and detailed placement
+was run again on the resized database of this run::
+
+    Placement: 3 macro row blockages taken off before legalization
+    [INFO DPL-0022] HPWL after           2453643.8 u
+    [INFO FLW-0012] Placement violations .
+
+From the logs and the placed report (SS, ideal clocks)::
+
+    [INFO GPL-1012] Total routability artificial inflation: 2441.10 (+7.87%)
+    Scan: 757 runs of one clock branch in 16 chains
+    cells 196591 (flops 37357, buffers 21946), SLVT 0.2%
+    cell area 29669 um2, macros 24344 um2, core 114970 um2, utilization 47.0%
+    worst slack max -82.55
+    worst slack min -2.29
+    tns max -846.84
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed, SS, ideal clocks
+     - run r8
+     - run r9
+   * - setup WNS
+     - -109.0 ps
+     - -82.6 ps
+   * - setup TNS
+     - -7.15 ns
+     - -0.85 ns
+   * - routability inflation
+     - 13.9%
+     - 7.9%
+   * - route probe, total overflow
+     - 184
+     - 203
+
+The ``init_active`` path is gone. The worst path now starts at the request
+crossbar's ``g_bank[3].out_valid`` and ends at ``u_bank3.in_flight``
+(-82.6 ps), through the same select chain, and its last 190 ps are three
+buffers to the ``in_flight`` registers. The next group is the response data
+into the ports' ``s_rdata`` registers (-42 ps and better).
+
+The route probe (without the clock nets) overflowed about as much as run
+r8's, but in other places: the gaps of the macro row are clear, and the
+remainder sits around the tag macros of bank 2 (x from 280 to 320 um, y from
+120 to 150 um, 61 of 173 gcells) and bank 1::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2164696        859616           39.71%             2 /  0 / 15
+    M3             2191254       1095239           49.98%             0 /  3 / 17
+    M4             2433348        992786           40.80%             4 /  0 / 68
+    M5             2110449        820702           38.89%             0 /  1 /  3
+    M6             2677538        962942           35.96%             2 /  0 / 100
+    M7             1860724        273334           14.69%             0 /  0 /  0
+    Total         13438009       5004619           37.24%             8 /  4 / 203
+
+Run r8's probe showed 184 where its global routing, with the clock tree and
+its buffers, showed 7,000 after five rounds, so the probe alone does not
+settle whether the blockages cure the overflow. The clock tree stage of run
+r9 started at 18:06 with the settings of commit ``35d6ae2``.
