@@ -25,8 +25,9 @@ The design is **not signed off**. The RTL is frozen at commit `2be0834`
 lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 `2be0834`, which gave the same figures. Flow figures come from run r8
 (`make signoff` by stages in a clean clone, RTL of `ff014bb`, floorplan and
-flow scripts of `a36eedb`), which reached global routing; the runs are
-recorded in [runs/](runs/README.rst).
+flow scripts of `a36eedb`), which reached global routing, and run r9 (the
+frozen RTL with the floorplan and scripts of `35d6ae2`), which reached the
+clock tree; the runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,9 +38,9 @@ recorded in [runs/](runs/README.rst).
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 50,000 planned, 100,000 ceiling | 191,630 (174,470 without buffers and ties, against the size check's 150,000), **missed** | flow r9, synthesis of the frozen RTL |
 | starting utilization | 47% | 46.28% (core 479.520 x 239.760 um) | flow r8, floorplan |
-| core clock, SS, placed | 1.176 ns | -109.0 ps before repair (`init_active` path, shortened in `2be0834`) | flow r8, placement |
+| core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
 | core clock, SS, after the clock tree | 1.176 ns | -29.2 ps setup (50 endpoints); hold -78.5 ps at FF, **missed** | flow r8, clock tree with repair |
-| global routing | no overflow | 7,000 gcells overflowed after five rounds and 1,604 after ten, over the data macros of banks 1 and 2, **missed** | flow r8 |
+| global routing | no overflow | 7,000 gcells overflowed after five rounds and 1,604 after ten, over the data macros of banks 1 and 2, and about 60 after each later set of rounds, **missed**; route probe of run r9 at 203 overflows | flows r8, r9 |
 | SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 492.2 ps against 481.5 ps for `clk` at SS, with 17 delay buffers | flow r8, clock tree |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); a pattern shifts through all 37,357 flops | flow r8, `make check-scan` on the clock tree database |
@@ -93,11 +94,15 @@ Closed:
 Open:
 - Routing: global routing of run r8 overflowed over the data macros of
   banks 1 and 2, where buffers and crossbar logic placed in the gaps of the
-  macro row join over the macros on M6 alone. Commit `92aca0b` keeps cells
-  out of those gaps; run r9 places that floorplan with the frozen RTL. No
-  routed database, GDS, ECO run, extracted timing, IR drop, power, DRC, LVS
-  or final views exist yet, so `make signoff` has not reached the sign-off
-  run and the complete sign-off report does not exist.
+  macro row join over the macros on M6 alone, and settled near 60 gcells
+  while the router dropped the clock rule from one net at a time. Commits
+  `92aca0b` and `35d6ae2` keep global placement out of those gaps, and
+  `d4ae80a` takes the clock rule off before routing. Run r9 places the
+  frozen RTL with them; its route probe overflows 203 times, around the tag
+  macros of banks 1 and 2. No routed database, GDS, ECO run, extracted
+  timing, IR drop, power, DRC, LVS or final views exist yet, so `make
+  signoff` has not reached the sign-off run and the complete sign-off report
+  does not exist.
 - Hold after the clock tree: -78.5 ps at FF (run r8), on the scan input of a
   write-back data register and the register block's error-injection flags,
   which repair could not mend.
