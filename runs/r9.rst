@@ -101,3 +101,11 @@ Run r8's probe showed 184 where its global routing, with the clock tree and
 its buffers, showed 7,000 after five rounds, so the probe alone does not
 settle whether the blockages cure the overflow. The clock tree stage of run
 r9 started at 18:06 with the settings of commit ``35d6ae2``.
+
+The nets most often named around bank 2's tags are long east-west wires at
+the height of the tag macros (y from 120 to 155 um), where the tags block M2
+and M4 over 8.4 um each. Many of them feed bank 0's read data registers
+(``u_bank0.output_data``), which the placer put at x from 330 to 395 um,
+under banks 2 and 3 beside the tracker's write-back buffers, from bank 0's
+data macros at the west end; others are request crossbar wires to the write
+data registers of banks 2 and 3 (``m_wdata``).
