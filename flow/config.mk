@@ -77,6 +77,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
 # 60 overflowed gcells after 40 rounds; the detailed router is let to take up such a remainder,
 # and any violation it leaves is reported in its DRC report and by sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair timing on the routed database (flow/eco.tcl, with extracted parasitics) rather than on
+# global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the
 # tree so that port budgets count from its mean arrival; the hook then repairs both corners
