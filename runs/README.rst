@@ -119,10 +119,11 @@ cause and the fix of each run that decided something.
    * - r9
      - 2be0834
      - 12
-     - detailed placement before repair; route probe; clock tree running
-     - -82.6 placed
-     - -0.85 placed
-     - -2.3 placed
+     - detailed placement before repair; route probe; clock tree with
+       repair; global routing running
+     - -82.6 placed, -11.6 after the tree
+     - -0.85 placed, -0.39 after the tree
+     - -2.3 placed, -47.6 after the tree
      - 0.099 (placement); route probe 173 gcells (203 overflows)
      - not run
      - 191,630 / 196,591 placed

@@ -99,8 +99,64 @@ remainder sits around the tag macros of bank 2 (x from 280 to 320 um, y from
 
 Run r8's probe showed 184 where its global routing, with the clock tree and
 its buffers, showed 7,000 after five rounds, so the probe alone does not
-settle whether the blockages cure the overflow. The clock tree stage of run
-r9 started at 18:06 with the settings of commit ``35d6ae2``.
+settle whether the blockages cure the overflow. 
+
+Clock tree
+----------
+
+The clock tree stage ran with the settings of commit ``35d6ae2`` (12
+threads, 55 minutes, 31 of them in the repair)::
+
+    Clock tree: mean arrival at SS, clk 492.0 ps, clk_reg 168.9 ps
+    Clock tree: 13 delay buffers on clk_reg, mean arrival at SS now clk 492.0 ps, clk_reg 485.8 ps, at FF clk 325.2 ps, clk_reg 293.4 ps
+    worst slack max -301.72
+    worst slack min -76.84
+    [INFO RSZ-0099] Repairing 96 out of 1939 (5.00%) violating endpoints...
+    [INFO RSZ-0051] Resized 1043 instances: 52 up, 0 up match, 0 down, 991 VT
+    [INFO RSZ-0046] Found 9758 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 16119 hold buffers.
+    worst slack max -11.64
+    worst slack min -47.56
+    tns max -388.99
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree and its repair
+     - run r8
+     - run r9
+   * - setup WNS at SS
+     - -29.2 ps (50 endpoints)
+     - -11.6 ps (79 endpoints)
+   * - setup TNS at SS
+     - -1.08 ns
+     - -0.39 ns
+   * - hold WNS at FF
+     - -78.5 ps
+     - -47.6 ps
+   * - endpoints with hold violations before repair
+     - 10,020
+     - 9,758
+   * - hold buffers inserted
+     - 6,581
+     - 16,119
+
+Before repair the worst setup paths end at the enables of the tracker's
+snoop data and staging clock gates (-302 ps and -148 ps). A clock gate sits at
+the top of its branch, so its enable is due earlier than a register's input
+by the latency of the branch below it, and the snoop data branch is the
+largest. Repair brought every such path within -11.6 ps. The register block
+now lies under the macro row, so its clock tree is longer (169 ps mean
+arrival before the delay buffers, against 81 ps in run r8) and it needed 13
+delay buffers instead of 17. The worst hold path is again a chain's step
+from a port queue register to a write-back data register behind another
+clock gate (``u_tracker.g_wb_data[0].u_data.low[244]``). Why repair added
+more than twice run r8's hold buffers for as many endpoints has not been
+looked into.
+
+Global routing started at 19:01 with the settings of commit ``7a3b78a``:
+the clock rule taken off before routing, and no repair at global routing.
 
 The nets most often named around bank 2's tags are long east-west wires at
 the height of the tag macros (y from 120 to 155 um), where the tags block M2

@@ -26,8 +26,8 @@ lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 `2be0834`, which gave the same figures. Flow figures come from run r8
 (`make signoff` by stages in a clean clone, RTL of `ff014bb`, floorplan and
 flow scripts of `a36eedb`), which reached global routing, and run r9 (the
-frozen RTL with the floorplan and scripts of `35d6ae2`), which reached the
-clock tree; the runs are recorded in [runs/](runs/README.rst).
+frozen RTL with the floorplan and scripts of `35d6ae2`), which reached
+global routing; the runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,10 +39,10 @@ clock tree; the runs are recorded in [runs/](runs/README.rst).
 | cells | about 50,000 planned, 100,000 ceiling | 191,630 (174,470 without buffers and ties, against the size check's 150,000), **missed** | flow r9, synthesis of the frozen RTL |
 | starting utilization | 47% | 46.28% (core 479.520 x 239.760 um) | flow r8, floorplan |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
-| core clock, SS, after the clock tree | 1.176 ns | -29.2 ps setup (50 endpoints); hold -78.5 ps at FF, **missed** | flow r8, clock tree with repair |
+| core clock, SS, after the clock tree | 1.176 ns | -11.6 ps setup (79 endpoints, TNS -0.39 ns); hold -47.6 ps at FF, **missed** | flow r9, clock tree with repair |
 | global routing | no overflow | 7,000 gcells overflowed after five rounds and 1,604 after ten, over the data macros of banks 1 and 2, and about 60 after each later set of rounds, **missed**; route probe of run r9 at 203 overflows | flows r8, r9 |
 | SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
-| register clock | 2.352 ns, generated from `clk` | mean arrival 492.2 ps against 481.5 ps for `clk` at SS, with 17 delay buffers | flow r8, clock tree |
+| register clock | 2.352 ns, generated from `clk` | mean arrival 485.8 ps against 492.0 ps for `clk` at SS, with 13 delay buffers | flow r9, clock tree |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); a pattern shifts through all 37,357 flops | flow r8, `make check-scan` on the clock tree database |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `2be0834` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `2be0834` |
@@ -103,10 +103,10 @@ Open:
   timing, IR drop, power, DRC, LVS or final views exist yet, so `make
   signoff` has not reached the sign-off run and the complete sign-off report
   does not exist.
-- Hold after the clock tree: -78.5 ps at FF (run r8), on the scan input of a
-  write-back data register and the register block's error-injection flags,
-  which repair could not mend.
-- Setup after the clock tree: -29.2 ps (run r8), 50 endpoints.
+- Hold after the clock tree: -47.6 ps at FF (run r9, -78.5 ps in run r8),
+  on chain steps between clock branches, which repair could not mend; run r9
+  needed 16,119 hold buffers.
+- Setup after the clock tree: -11.6 ps (run r9), 79 endpoints.
 - Size: the frozen RTL maps to 191,630 cells, against 50,000 planned and
   the 100,000 ceiling; the sign-off size check counts 174,470 against its bar
   of 150,000 (signoff/pending). The storage that the function needs (entry
