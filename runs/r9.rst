@@ -165,3 +165,23 @@ and M4 over 8.4 um each. Many of them feed bank 0's read data registers
 under banks 2 and 3 beside the tracker's write-back buffers, from bank 0's
 data macros at the west end; others are request crossbar wires to the write
 data registers of banks 2 and 3 (``m_wdata``).
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - gcells overflowed, run r8
+     - gcells overflowed, run r9
+     - total overflow, run r9
+   * - 5
+     - 7,000
+     - 1,220
+     - 1,328
+
+After five rounds the overflow is a sixth of run r8's, and two thirds of it
+is vertical. The largest group is around bank 2's tag macros (x from 280 to
+320 um, y from 120 to 150 um, 170 gcells), the rest is spread thinly over the
+band under the macros.

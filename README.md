@@ -129,10 +129,11 @@ checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the early sign-off on the globally placed
 database, the floorplan and scan check, and that check on a damaged copy,
 which must fail. `.ci/run` calls it with an empty home folder. A run of
-`.ci/run` on a clean clone of `fe73bd8` passed in 57 minutes (function checks
-11, synthesis 14, floorplan 4, global placement 16, early sign-off 10),
-against an aim of 20, because synthesis and global placement of 190,000
-cells take most of it.
+`.ci/run` on a clean clone of `7c04943` passed in 68 minutes, beside two flow
+runs on the same machine (57 minutes alone at `fe73bd8`: function checks 11,
+synthesis 14, floorplan 4, global placement 16, early sign-off 10), against
+an aim of 20, because synthesis and global placement of 190,000 cells take
+most of it.
 
 ## Tools
 
