@@ -66,8 +66,12 @@ flow-place-repair: flow-place
 flow-cts:
 	$(FLOW_TIME) $(ORFS) do-cts
 
+# Global routing by the project's stage script (flow/global_route_stage.tcl), which lets an
+# overflow remainder through to the detailed router
 flow-grt:
-	$(FLOW_TIME) $(ORFS) do-grt
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
+	grep -q "^Global routing: done" $(FLOW_LOGS)/5_1_grt.log || \
+	  { echo "FAIL: global routing did not finish, see $(FLOW_LOGS)/5_1_grt.log"; exit 1; }
 
 flow-route:
 	$(FLOW_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
