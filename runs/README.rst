@@ -124,7 +124,8 @@ cause and the fix of each run that decided something.
      - -82.6 placed, -11.6 after the tree
      - -0.85 placed, -0.39 after the tree
      - -2.3 placed, -47.6 after the tree
-     - 0.099 (placement); route probe 173 gcells (203 overflows)
+     - 0.099 (placement); route probe 203 overflows; 1,220 gcells (global
+       routing, round 5), 123 (round 10), 92 overflows after 15 rounds
      - not run
      - 191,630 / 196,591 placed
      - 29,669 placed

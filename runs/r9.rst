@@ -180,8 +180,38 @@ Global routing
      - 7,000
      - 1,220
      - 1,328
+   * - 10
+     - 1,604
+     - 123
+     - 174
+   * - 15
+     - 
+     - 
+     - 92
 
 After five rounds the overflow is a sixth of run r8's, and two thirds of it
-is vertical. The largest group is around bank 2's tag macros (x from 280 to
-320 um, y from 120 to 150 um, 170 gcells), the rest is spread thinly over the
-band under the macros.
+is vertical, spread thinly over the band under the macros. From round 10 on
+it sits around bank 2's tag macros (x from 280 to 320 um, y from 90 to 150
+um, 70 of 123 gcells). Taking the clock rule off before routing kept the
+router from starting its rounds again. After 15 rounds (35 minutes)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2160911        930182           43.05%             2 /  0 / 10
+    M3             2191254       1169759           53.38%             0 /  1 /  5
+    M4             2433380       1086354           44.64%             1 /  0 / 13
+    M5             2110449        908219           43.03%             1 /  1 /  5
+    M6             2677538        974824           36.41%             2 /  0 / 58
+    M7             1860724        325321           17.48%             0 /  1 /  1
+    Total         13434256       5394659           40.16%             6 /  3 / 92
+    [INFO GRT-0018] Total wirelength: 3658604 um
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stock stage then stopped in its last incremental route, which refuses
+any overflow whatever the main call allowed::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Commit ``566407b`` routes globally with the project's own stage script
+(``flow/global_route_stage.tcl``), which routes once with the flow's
+arguments and writes the database for the detailed router. Global routing
+started again with it at 19:57, followed by detailed routing on 14 threads.

@@ -40,7 +40,7 @@ global routing; the runs are recorded in [runs/](runs/README.rst).
 | starting utilization | 47% | 46.28% (core 479.520 x 239.760 um) | flow r8, floorplan |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
 | core clock, SS, after the clock tree | 1.176 ns | -11.6 ps setup (79 endpoints, TNS -0.39 ns); hold -47.6 ps at FF, **missed** | flow r9, clock tree with repair |
-| global routing | no overflow | 7,000 gcells overflowed after five rounds and 1,604 after ten, over the data macros of banks 1 and 2, and about 60 after each later set of rounds, **missed**; route probe of run r9 at 203 overflows | flows r8, r9 |
+| global routing | no overflow | 92 overflows after 15 rounds, around the tag macros of bank 2, **missed** (run r8: 1,604 gcells after ten rounds over the data macros of banks 1 and 2) | flows r9, r8 |
 | SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 485.8 ps against 492.0 ps for `clk` at SS, with 13 delay buffers | flow r9, clock tree |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); a pattern shifts through all 37,357 flops | flow r8, `make check-scan` on the clock tree database |
@@ -98,8 +98,11 @@ Open:
   while the router dropped the clock rule from one net at a time. Commits
   `92aca0b` and `35d6ae2` keep global placement out of those gaps, and
   `d4ae80a` takes the clock rule off before routing. Run r9 places the
-  frozen RTL with them; its route probe overflows 203 times, around the tag
-  macros of banks 1 and 2. No routed database, GDS, ECO run, extracted
+  frozen RTL with them; its global routing ended 15 rounds at 92 overflows,
+  around the tag macros of bank 2, and the stock stage then stopped on that
+  remainder (GRT-0116). Commit `566407b` routes globally with the project's
+  own stage script, which lets the remainder through to the detailed
+  router. No routed database, GDS, ECO run, extracted
   timing, IR drop, power, DRC, LVS or final views exist yet, so `make
   signoff` has not reached the sign-off run and the complete sign-off report
   does not exist.
