@@ -185,8 +185,8 @@ Global routing
      - 123
      - 174
    * - 15
-     - 
-     - 
+     - not recorded
+     - not recorded
      - 92
 
 After five rounds the overflow is a sixth of run r8's, and two thirds of it
@@ -214,4 +214,4 @@ any overflow whatever the main call allowed::
 Commit ``566407b`` routes globally with the project's own stage script
 (``flow/global_route_stage.tcl``), which routes once with the flow's
 arguments and writes the database for the detailed router. Global routing
-started again with it at 19:57, followed by detailed routing on 14 threads.
+started again with it at 19:53, followed by detailed routing on 14 threads.
