@@ -215,3 +215,18 @@ Commit ``566407b`` routes globally with the project's own stage script
 (``flow/global_route_stage.tcl``), which routes once with the flow's
 arguments and writes the database for the detailed router. Global routing
 started again with it at 19:53, followed by detailed routing on 14 threads.
+
+The stage script finished global routing at 20:33 with the same rounds, and
+its timing on the global routing estimate is far worse than after the tree::
+
+    worst slack max -563.04
+    worst slack min -108.29
+    tns max -1337599.88
+
+The clock skew is about as after the tree (369 ps of setup skew for ``clk``
+against 344), so the loss is in the data wires. On the worst path, from
+``u_bank3.alloc_valid`` to ``u_bank3.alloc_dirty``, single stages take 250 to
+380 ps where a buffer or gate drives a long routed wire, against 50 to 80 ps
+on the placement estimate. How much of this the extracted parasitics of the
+routed wires keep has not been measured. Detailed routing started at 20:34 on
+14 threads; this record was written while it ran.
