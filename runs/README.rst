@@ -120,10 +120,13 @@ cause and the fix of each run that decided something.
      - 2be0834
      - 12
      - detailed placement before repair; route probe; clock tree with
-       repair; global routing running
-     - -82.6 placed, -11.6 after the tree
-     - -0.85 placed, -0.39 after the tree
-     - -2.3 placed, -47.6 after the tree
+       repair; global routing; detailed routing started
+     - -82.6 placed, -11.6 after the tree, -563.0 on the global routing
+       estimate
+     - -0.85 placed, -0.39 after the tree, -1,338 on the global routing
+       estimate
+     - -2.3 placed, -47.6 after the tree, -108.3 on the global routing
+       estimate
      - 0.099 (placement); route probe 203 overflows; 1,220 gcells (global
        routing, round 5), 123 (round 10), 92 overflows after 15 rounds
      - not run

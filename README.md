@@ -102,7 +102,10 @@ Open:
   around the tag macros of bank 2, and the stock stage then stopped on that
   remainder (GRT-0116). Commit `566407b` routes globally with the project's
   own stage script, which lets the remainder through to the detailed
-  router. No routed database, GDS, ECO run, extracted
+  router. On the global routing estimate run r9 reads -563 ps of setup slack
+  (TNS -1,338 ns), against -11.6 ps after the tree, from long routed data
+  wires; its detailed routing had started but not finished at this
+  commit. No routed database, GDS, ECO run, extracted
   timing, IR drop, power, DRC, LVS or final views exist yet, so `make
   signoff` has not reached the sign-off run and the complete sign-off report
   does not exist.
