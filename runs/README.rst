@@ -11,6 +11,9 @@ is the global placer's density overflow, or the count of overflowing gcells
 where the row says global routing. The records beside this file give the
 cause and the fix of each run that decided something.
 
+The RTL is frozen at commit ``2be0834``. Run r9 is the first run of the
+frozen RTL; the runs before it place earlier RTL.
+
 .. list-table::
    :header-rows: 1
 
