@@ -230,3 +230,17 @@ against 344), so the loss is in the data wires. On the worst path, from
 on the placement estimate. How much of this the extracted parasitics of the
 routed wires keep has not been measured. Detailed routing started at 20:34 on
 14 threads; this record was written while it ran.
+
+The first pass of the detailed router (14 threads) was 30% through after
+15 minutes, with 59,830 violations so far, and used 43.9 GB of the machine's
+47 GB::
+
+    Completing 20% with 27489 violations.
+    elapsed time = 00:10:40, memory = 43557.92 (MB).
+    Completing 30% with 59830 violations.
+    elapsed time = 00:14:33, memory = 43894.30 (MB).
+
+The router's memory grows with its threads, so the next detailed routing of
+this block runs on fewer of them. The run ended with the session at this
+point, so detailed routing, the ECO, the final stage, the GDS and the
+sign-off run have not run on it.
