@@ -241,6 +241,8 @@ The first pass of the detailed router (14 threads) was 30% through after
     elapsed time = 00:14:33, memory = 43894.30 (MB).
 
 The router's memory grows with its threads, so the next detailed routing of
-this block runs on fewer of them. The run ended with the session at this
-point, so detailed routing, the ECO, the final stage, the GDS and the
-sign-off run have not run on it.
+this block runs on fewer of them. The run was stopped there at 21:00,
+because its first pass could not end before the session did, so detailed
+routing, the ECO, the final stage, the GDS and the sign-off run have not run
+on it. The global routing database (``5_1_grt.odb``) is the last saved
+stage.
