@@ -65,7 +65,7 @@ puts "ECO: $changed_cells cells new or changed, [dict size $changed_nets] nets t
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {$changed_cells} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $::env(BERNAU_ECO_ROUTE_ITERATIONS) -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
