@@ -1,6 +1,9 @@
 # BERNAU-IOC sign-off configuration
 include = "signoff/bernau_ioc.limits.toml"
 design = "design.json"
+# The flat block has about 210,000 cells after the tree and repair: give each tool four times its
+# default time-out
+patience = 4
 
 # Flow run and stage whose results are judged (make signoff uses main and 6_final)
 [vars]
