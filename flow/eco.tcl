@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
 # change nets of cells that stay in place, which the wire cleanup below does not see.
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first: on run r9's global routing estimate, buffers driving long routed
+# wires on M2 and M3 took 250 to 380 ps a stage, with slews up to 600 ps
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
