@@ -81,11 +81,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing: stop after 12 rounds. Run r9's first pass, stopped at 30%, had 59,830
-# violations and 43.9 GB on 14 threads; later rounds only mend what is left, and the ECO stage's
-# router (flow/eco.tcl, BERNAU_ECO_ROUTE_ITERATIONS rounds) takes up the remainder on the routed
-# database. Any violation still left is in the DRC reports and sign-off's.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Detailed routing: the first pass only. On run r9 that pass alone takes about 100 minutes on 14
+# threads and over 60 GB of memory (the machine needed swap), and it reached 157,562 violations at
+# 80%; each later round over that many would take most of an hour. The ECO stage's router
+# (flow/eco.tcl, BERNAU_ECO_ROUTE_ITERATIONS rounds) mends violations on the routed database, and
+# any violation still left is in the DRC reports and sign-off's.
+export DETAILED_ROUTE_END_ITERATION = 1
 export BERNAU_ECO_ROUTE_ITERATIONS = 20
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the

@@ -246,3 +246,32 @@ because its first pass could not end before the session did, so detailed
 routing, the ECO, the final stage, the GDS and the sign-off run have not run
 on it. The global routing database (``5_1_grt.odb``) is the last saved
 stage.
+
+Detailed routing, second attempt
+--------------------------------
+
+Detailed routing started again from ``5_1_grt.odb`` at 21:50,
+bounded at 12 rounds (commit ``7e191bd``), on 10 threads. At 10% of its
+first pass it used 31.5 GB, and it reached the same 43.9 GB plateau as on
+14 threads, so its memory does not follow the thread count. It was
+restarted on 14 threads at 22:21, and the kernel killed it 35 minutes in::
+
+    Completing 30% with 59830 violations.
+    elapsed time = 00:17:23, memory = 43601.54 (MB).
+    Command terminated by signal 9
+    Elapsed time: 34:59.02[h:]min:sec. ... Peak memory: 48986024KB.
+
+    Out of memory: Killed process 17419 (openroad.bin) total-vm:49956060kB, anon-rss:48972192kB
+
+The router's memory rises by whole steps between its progress lines, the
+same on 10 and 14 threads, which fits a set of region workers that is held
+in memory together rather than one worker a thread. The machine has 47 GB
+and had no swap. A 48 GB swap file was added to the machine (outside the
+repository), and detailed routing started a third time at 23:03 on 14
+threads. Its first pass went past the earlier failure with 4.5 GB in swap
+and the processor still busy::
+
+    Completing 40% with 86814 violations.
+    elapsed time = 00:27:53, memory = 46756.41 (MB).
+    Completing 50% with 86814 violations.
+    elapsed time = 00:34:53, memory = 46560.19 (MB).
