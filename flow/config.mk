@@ -81,11 +81,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing: the first pass only. On run r9 that pass alone takes about 100 minutes on 14
-# threads and over 60 GB of memory (the machine needed swap), and it reached 157,562 violations at
-# 80%; each later round over that many would take most of an hour. The ECO stage's router
-# (flow/eco.tcl, BERNAU_ECO_ROUTE_ITERATIONS rounds) mends violations on the routed database, and
-# any violation still left is in the DRC reports and sign-off's.
+# Detailed routing: two passes (the router counts from round 0, so an end of 1 runs rounds 0 and
+# 1). On run r9 round 0 alone took 97 minutes on 14 threads and up to 48 GB of memory plus swap,
+# and left 242,992 violations; each later round over that many takes most of an hour. The ECO
+# stage's router (flow/eco.tcl, BERNAU_ECO_ROUTE_ITERATIONS rounds) mends violations on the routed
+# database, and any violation still left is in the DRC reports and sign-off's.
 export DETAILED_ROUTE_END_ITERATION = 1
 export BERNAU_ECO_ROUTE_ITERATIONS = 20
 
