@@ -268,10 +268,33 @@ same on 10 and 14 threads, which fits a set of region workers that is held
 in memory together rather than one worker a thread. The machine has 47 GB
 and had no swap. A 48 GB swap file was added to the machine (outside the
 repository), and detailed routing started a third time at 23:03 on 14
-threads. Its first pass went past the earlier failure with 4.5 GB in swap
-and the processor still busy::
+threads, still bounded at 12 rounds. Its first pass went past the earlier
+failure, with up to 20 GB in swap and the processor still busy::
 
     Completing 40% with 86814 violations.
     elapsed time = 00:27:53, memory = 46756.41 (MB).
-    Completing 50% with 86814 violations.
-    elapsed time = 00:34:53, memory = 46560.19 (MB).
+    Completing 80% with 157562 violations.
+    elapsed time = 01:03:48, memory = 46669.61 (MB).
+
+At that rate 12 rounds would not end within the session, and the router
+saves nothing until its last round, so it was stopped at 00:22 and started
+a fourth time with an end round of 1 (commits ``3ced7d3`` and ``199056b``).
+The router counts its rounds from 0, so this gives two rounds. Round 0
+ended after 97 minutes, with up to 27 GB in swap::
+
+    Completing 100% with 196077 violations.
+    elapsed time = 01:36:34, memory = 45595.31 (MB).
+    [INFO DRT-0199]   Number of violations = 242992.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      1      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0   2599      0   1399      0    817      0    889      0
+    EOL                  0      0   8180      0   2909      0   1557      0   2445      0    332      0    677
+    Metal Spacing     1119      0   2951      0   9554      0   1110      0   7791      0  14058      0   2278
+    Recheck             60      0  25228      0  15473      0   4181      0   1290      0    646      0     37
+    Short                0      2  10941    551  44866    300   2688    386   2910    316   3960   1122   1665
+    eolKeepOut           0      0  42189      0   6069      0   7876      0   4967      0   3393      0   1209
+    [INFO DRT-0267] cpu time = 19:22:01, elapsed time = 01:37:08, memory = 42428.13 (MB), peak = 47782.01 (MB)
+    Total wire length = 3158227 um.
+
+Shorts on M3 (44,866) and end-of-line keep-outs on M2 (42,189) lead. Round 1
+started at 02:14.

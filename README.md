@@ -26,8 +26,9 @@ lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 `2be0834`, which gave the same figures. Flow figures come from run r8
 (`make signoff` by stages in a clean clone, RTL of `ff014bb`, floorplan and
 flow scripts of `a36eedb`), which reached global routing, and run r9 (the
-frozen RTL with the floorplan and scripts of `35d6ae2`), which reached
-global routing; the runs are recorded in [runs/](runs/README.rst).
+frozen RTL with the floorplan and scripts of `35d6ae2`, routing settings of
+`199056b`), which ended round 0 of detailed routing with 242,992
+violations; the runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -104,10 +105,12 @@ Open:
   own stage script, which lets the remainder through to the detailed
   router. On the global routing estimate run r9 reads -563 ps of setup slack
   (TNS -1,338 ns), against -11.6 ps after the tree, from long routed data
-  wires; its detailed routing had started but not finished at this
-  commit. No routed database, GDS, ECO run, extracted
-  timing, IR drop, power, DRC, LVS or final views exist yet, so `make
-  signoff` has not reached the sign-off run and the complete sign-off report
+  wires. Its detailed routing needs more memory than the machine's 47 GB
+  (the kernel stopped it once at 49 GB) and ran with 48 GB of swap; round 0
+  took 97 minutes on 14 threads and left 242,992 violations, led by shorts
+  on M3 and end-of-line keep-outs on M2. Commit `199056b` bounds the router
+  at two rounds. No ECO run, extracted timing, IR drop, power, DRC, LVS or
+  final views exist yet at this commit, and the complete sign-off report
   does not exist.
 - Hold after the clock tree: -47.6 ps at FF (run r9, -78.5 ps in run r8),
   on chain steps between clock branches, which repair could not mend; run r9
@@ -142,6 +145,10 @@ an aim of 20, because synthesis and global placement of 190,000 cells take
 most of it.
 
 ## Tools
+
+Detailed routing of the full block used about 75 GB of memory in run r9
+(47 GB of memory and 27 GB of swap in use at once):
+give a machine of 47 GB about 48 GB of swap.
 
 The project needs these installed tools:
 - `signoff`, the project's sign-off command (`signoff help`), configured in
