@@ -158,9 +158,11 @@ flow-early:
 	@test -f signoff/bernau_ioc.toml || { echo "FAIL: signoff/bernau_ioc.toml is missing"; exit 1; }
 	$(FLOW_TIME) signoff run signoff/bernau_ioc.toml --early $(FLOW_RESULTS)/3_place.odb
 
-# Picture of the placed layout
+# Picture of the placed layout, or of another stage: make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_NAME=final
+FLOW_IMAGE_STAGE ?= 3_place
+FLOW_IMAGE_NAME ?= placed
 flow-image:
-	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_IMAGE_STAGE).odb FLOW_IMAGE=$(FLOW_WORK)/$(FLOW_IMAGE_NAME).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui scripts/layout_image.tcl
 
 # Figures of the placed run: cells, area, Vt mix, setup at SS and hold at FF

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a stage's layout
 
 read_db $::env(FLOW_ODB)
 
