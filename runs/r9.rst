@@ -297,4 +297,21 @@ ended after 97 minutes, with up to 27 GB in swap::
     Total wire length = 3158227 um.
 
 Shorts on M3 (44,866) and end-of-line keep-outs on M2 (42,189) lead. Round 1
-started at 02:14.
+started at 02:14 and runs slower than round 0 (30% after 39 minutes, against
+about 25 in round 0)::
+
+    Completing 10% with 242992 violations.
+    elapsed time = 00:07:53, memory = 45935.07 (MB).
+    Completing 30% with 194825 violations.
+    elapsed time = 00:39:00, memory = 44534.30 (MB).
+
+This record was written while round 1 ran. The final stage, the GDS and the
+complete sign-off run follow it by script; none of them has run yet.
+
+The cause of the violations is not settled. Global routing used 40% of the
+tracks (53% on M3) with its adjustments of 0.30 on M2, 0.25 on M3, 0.20 on
+M4 and 0.10 above, so its guides promise the detailed router more room on
+the low layers than pin access in ASAP7's dense rows leaves. The next step
+is to map the violations of the routed database by place and layer, and to
+judge stronger low-layer adjustments at global routing before routing in
+detail again.
