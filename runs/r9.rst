@@ -298,7 +298,7 @@ ended after 97 minutes, with up to 27 GB in swap::
 
 Shorts on M3 (44,866) and end-of-line keep-outs on M2 (42,189) lead. Round 1
 started at 02:14 and runs slower than round 0 (30% after 39 minutes, against
-about 25 in round 0)::
+about 20 in round 0)::
 
     Completing 10% with 242992 violations.
     elapsed time = 00:07:53, memory = 45935.07 (MB).
