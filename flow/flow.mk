@@ -31,7 +31,7 @@ FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
         flow-cts flow-grt flow-route flow-eco flow-final flow-after-place flow-route-probe \
-        flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report
+        flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report flow-drc-map
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
 # which would make ORFS synthesize again): mark the kept results as newer than their sources
@@ -157,6 +157,10 @@ flow-ci-check:
 flow-early:
 	@test -f signoff/bernau_ioc.toml || { echo "FAIL: signoff/bernau_ioc.toml is missing"; exit 1; }
 	$(FLOW_TIME) signoff run signoff/bernau_ioc.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# Detailed router's violations by type, layer and 40 um tile (scripts/drc_map.py)
+flow-drc-map:
+	python3 scripts/drc_map.py $(FLOW_REPORTS)/5_route_drc.rpt
 
 # Picture of the placed layout, or of another stage: make flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_NAME=final
 FLOW_IMAGE_STAGE ?= 3_place

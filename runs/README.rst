@@ -123,7 +123,7 @@ frozen RTL; the runs before it place earlier RTL.
      - 2be0834
      - 12
      - detailed placement before repair; route probe; clock tree with
-       repair; global routing; detailed routing, round 0 of 2 ended
+       repair; global routing; detailed routing (two rounds)
      - -82.6 placed, -11.6 after the tree, -563.0 on the global routing
        estimate
      - -0.85 placed, -0.39 after the tree, -1,338 on the global routing
@@ -132,7 +132,7 @@ frozen RTL; the runs before it place earlier RTL.
        estimate
      - 0.099 (placement); route probe 203 overflows; 1,220 gcells (global
        routing, round 5), 123 (round 10), 92 overflows after 15 rounds
-     - 242,992 after round 0 of detailed routing
+     - 242,992 after round 0 of detailed routing, 81,137 after round 1
      - 191,630 / 196,591 placed
      - 29,669 placed
      - r9.rst

@@ -305,13 +305,58 @@ about 20 in round 0)::
     Completing 30% with 194825 violations.
     elapsed time = 00:39:00, memory = 44534.30 (MB).
 
-This record was written while round 1 ran. The final stage, the GDS and the
-complete sign-off run follow it by script; none of them has run yet.
+Round 1 ended at 04:48, after 2 hours 34 minutes, with 81,137 violations::
 
-The cause of the violations is not settled. Global routing used 40% of the
-tracks (53% on M3) with its adjustments of 0.30 on M2, 0.25 on M3, 0.20 on
-M4 and 0.10 above, so its guides promise the detailed router more room on
-the low layers than pin access in ASAP7's dense rows leaves. The next step
-is to map the violations of the routed database by place and layer, and to
-judge stronger low-layer adjustments at global routing before routing in
+    [INFO DRT-0199]   Number of violations = 81137.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    980      0    685      0    136      0     58      0
+    EOL                  0   3218      0   1126      0    847      0    320      0     58      0      8
+    Metal Spacing      799    852      0   5558      0    396      0    671      0    270      0     58
+    Recheck             49   1119      0    835      0    105      0      1      0      0      0      0
+    Short                0   2528     91  37214     26    624     23    220      0    113      1     99
+    eolKeepOut           0  13911      0   2629      0   4044      0   1159      0    275      0     30
+    [INFO DRT-0267] cpu time = 26:32:35, elapsed time = 02:33:51, memory = 37009.19 (MB), peak = 47782.01 (MB)
+    Total wire length = 3152171 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+Cause of the violations
+-----------------------
+
+The router's report (``5_route_drc.rpt``) lists at most 10,000 markers of a
+type. ``make flow-drc-map`` (``scripts/drc_map.py``) maps them by type, layer
+and 40 um tile. Of the 10,000 shorts it lists, 9,377 join a signal to VDD or
+VSS, nearly all on M3, in small boxes such as::
+
+    violation type: Short
+        srcs: net:_131482_ net:VDD
+        bbox = (8.4600, 26.1730) - (8.4780, 26.2070) on Layer M3
+
+The markers cover the whole logic area, most densely between y = 40 and
+y = 120 um (up to 2,109 in a 40 um tile), and few lie over the macro row::
+
+       y \ x       0     40     80    120    160    200    240    280    320    360    400    440    480
+         160       1     99      6    117     59      4      7    106    104     14     37     12      0
+         120     109    232    505    485    532   1482   1620    881    666    720    348     33      0
+          80       0    436    680   1659   1234   1514   1660   2109   1463   1116    576    220      0
+          40     117    456    493    901    635    973   1737   1817   1196    981    539    214      0
+           0     329    550    631    615    552    539    944   1108    588    600    299     33      0
+
+This points at the power grid (``flow/pdn.tcl``). Each M2 rail gets a via stack
+up to M9 wherever it crosses an M9 strap of its net: straps 0.8 um wide,
+4.32 um apart for each net, and rails 0.54 um apart for each net. As the
+script reads (cut pitch 0.114 um across the strap's width), each stack spans
+the strap's 0.8 um and leaves a pad on M3 to M8 at every same-net rail, so
+under each strap the pads stand 0.54 um apart, and on the vertical layers
+M3, M5 and M7 the tracks under the straps are closed along the whole height
+of the core: 0.8 um in every 2.16 um, about 37% of those layers' tracks. The
+pad sizes were not measured in the database.
+The global router counts them as blockages (M3 keeps 2,191,254 of its
+2,987,442 track resources), but the detailed router must also reach the
+pins between them, and it ends in the pads. This is a reading of the
+report and the grid script. No grid with fewer or narrower stacks has been
+routed yet. The next run narrows the stacks (add_pdn_connect
+-max_columns) or feeds the rails through fewer of them, judged by the IR
+drop limit of 3%, and restarts from the floorplan. The outline stays as it
+is.
 detail again.

@@ -27,8 +27,8 @@ lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 (`make signoff` by stages in a clean clone, RTL of `ff014bb`, floorplan and
 flow scripts of `a36eedb`), which reached global routing, and run r9 (the
 frozen RTL with the floorplan and scripts of `35d6ae2`, routing settings of
-`199056b`), which ended round 0 of detailed routing with 242,992
-violations; the runs are recorded in [runs/](runs/README.rst).
+`199056b`), which ended detailed routing with 81,137 violations after two
+rounds; the runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -107,11 +107,16 @@ Open:
   (TNS -1,338 ns), against -11.6 ps after the tree, from long routed data
   wires. Its detailed routing needs more memory than the machine's 47 GB
   (the kernel stopped it once at 49 GB) and ran with 48 GB of swap; round 0
-  took 97 minutes on 14 threads and left 242,992 violations, led by shorts
-  on M3 and end-of-line keep-outs on M2. Commit `199056b` bounds the router
-  at two rounds. No ECO run, extracted timing, IR drop, power, DRC, LVS or
-  final views exist yet at this commit, and the complete sign-off report
-  does not exist.
+  took 97 minutes on 14 threads and left 242,992 violations, and round 1
+  took 2 hours 34 minutes and left 81,137, led by shorts on M3 (37,214).
+  Of the 10,000 shorts that the router's report lists, 9,377 join a signal
+  to VDD or VSS (`make flow-drc-map`). The grid script stacks vias from
+  every M2 rail to every M9 strap of its net, and by its reading each stack
+  is as wide as the 0.8 um strap, which closes about 37% of the tracks of
+  M3, M5 and M7. The next run narrows or thins those stacks and starts again
+  from the floorplan (runs/r9.rst). No ECO run, final stage, GDS, extracted
+  timing, IR drop, power, DRC, LVS or final views exist yet at this commit,
+  and the complete sign-off report does not exist.
 - Hold after the clock tree: -47.6 ps at FF (run r9, -78.5 ps in run r8),
   on chain steps between clock branches, which repair could not mend; run r9
   needed 16,119 hold buffers.
@@ -183,6 +188,7 @@ The project needs these installed tools:
 | `make model` | the protocol models |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | the flow by stage, into build/flow/main (`FLOW_RUN` names another folder) |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the stages after placement, each from the saved database of the one before |
+| `make flow-drc-map` | the detailed router's violations by type, layer and 40 um tile |
 | `make flow-route-probe` | global routing of the placed design, to judge a placement by its overflow |
 | `make flow-check` | the floorplan and scan check on the placed design |
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
