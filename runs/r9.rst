@@ -349,13 +349,20 @@ script reads (cut pitch 0.114 um across the strap's width), each stack spans
 the strap's 0.8 um and leaves a pad on M3 to M8 at every same-net rail, so
 under each strap the pads stand 0.54 um apart, and on the vertical layers
 M3, M5 and M7 the tracks under the straps are closed along the whole height
-of the core: 0.8 um in every 2.16 um, about 37% of those layers' tracks. The
-pad sizes were not measured in the database.
+of the core: about 0.72 um in every 2.16 um, a third of those layers'
+tracks. The floorplan database (``2_4_floorplan_pdn.odb``) shows this at the
+first short above, where the stack under a VDD strap at x = 8.24 to 9.04 um
+holds a row of seven cuts on each of V2 to V4::
+
+    VDD via VIA34_1_7_114_114 box 8278 26173 9002 26207
+    VDD via VIA23_1_7_114_114 box 8284 26176 8996 26204
+
+The M3 pad of that stack, 0.724 x 0.034 um, is the one that the short's box
+(y = 26.173 to 26.207 um) touches.
 The global router counts them as blockages (M3 keeps 2,191,254 of its
 2,987,442 track resources), but the detailed router must also reach the
-pins between them, and it ends in the pads. This is a reading of the
-report and the grid script. No grid with fewer or narrower stacks has been
-routed yet. The next run narrows the stacks (add_pdn_connect
+pins between them, and it ends in the pads. No grid with fewer or
+narrower stacks has been routed yet. The next run narrows the stacks (add_pdn_connect
 -max_columns) or feeds the rails through fewer of them, judged by the IR
 drop limit of 3%, and restarts from the floorplan. The outline stays as it
 is.

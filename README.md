@@ -111,9 +111,9 @@ Open:
   took 2 hours 34 minutes and left 81,137, led by shorts on M3 (37,214).
   Of the 10,000 shorts that the router's report lists, 9,377 join a signal
   to VDD or VSS (`make flow-drc-map`). The grid script stacks vias from
-  every M2 rail to every M9 strap of its net, and by its reading each stack
-  is as wide as the 0.8 um strap, which closes about 37% of the tracks of
-  M3, M5 and M7. The next run narrows or thins those stacks and starts again
+  every M2 rail to every M9 strap of its net, with seven cuts across the
+  strap, so that M3 pads 0.72 um wide stand every 0.54 um under each strap
+  and close about a third of the tracks of M3, M5 and M7. The next run narrows or thins those stacks and starts again
   from the floorplan (runs/r9.rst). No ECO run, final stage, GDS, extracted
   timing, IR drop, power, DRC, LVS or final views exist yet at this commit,
   and the complete sign-off report does not exist.
