@@ -342,28 +342,24 @@ y = 120 um (up to 2,109 in a 40 um tile), and few lie over the macro row::
           40     117    456    493    901    635    973   1737   1817   1196    981    539    214      0
            0     329    550    631    615    552    539    944   1108    588    600    299     33      0
 
-This points at the power grid (``flow/pdn.tcl``). Each M2 rail gets a via stack
-up to M9 wherever it crosses an M9 strap of its net: straps 0.8 um wide,
-4.32 um apart for each net, and rails 0.54 um apart for each net. As the
-script reads (cut pitch 0.114 um across the strap's width), each stack spans
-the strap's 0.8 um and leaves a pad on M3 to M8 at every same-net rail, so
-under each strap the pads stand 0.54 um apart, and on the vertical layers
-M3, M5 and M7 the tracks under the straps are closed along the whole height
-of the core: about 0.72 um in every 2.16 um, a third of those layers'
-tracks. The floorplan database (``2_4_floorplan_pdn.odb``) shows this at the
-first short above, where the stack under a VDD strap at x = 8.24 to 9.04 um
-holds a row of seven cuts on each of V2 to V4::
+This points at the power grid (``flow/pdn.tcl``). Each M2 rail gets a via
+stack up to M9 wherever it crosses an M9 strap of its net: straps 0.8 um
+wide, 4.32 um apart for each net, and rails 0.54 um apart for each net. The
+floorplan database (``2_4_floorplan_pdn.odb``) shows such a stack at the
+first short above: under a VDD strap at x = 8.24 to 9.04 um it holds a row
+of seven cuts on each of V2 to V4::
 
     VDD via VIA34_1_7_114_114 box 8278 26173 9002 26207
     VDD via VIA23_1_7_114_114 box 8284 26176 8996 26204
 
-The M3 pad of that stack, 0.724 x 0.034 um, is the one that the short's box
-(y = 26.173 to 26.207 um) touches.
-The global router counts them as blockages (M3 keeps 2,191,254 of its
-2,987,442 track resources), but the detailed router must also reach the
-pins between them, and it ends in the pads. No grid with fewer or
-narrower stacks has been routed yet. The next run narrows the stacks (add_pdn_connect
--max_columns) or feeds the rails through fewer of them, judged by the IR
-drop limit of 3%, and restarts from the floorplan. The outline stays as it
-is.
-detail again.
+Its M3 pad, 0.724 x 0.034 um, is the one that the short's box (y = 26.173
+to 26.207 um) touches. Under each strap such pads stand 0.54 um apart, so
+on the vertical layers the tracks under the straps are closed along the
+whole height of the core: about 0.72 um in every 2.16 um, a third of the
+tracks of M3 (and, where the stacks are as wide, of M5 and M7). The global
+router counts them as blockages (M3 keeps 2,191,254 of its 2,987,442 track
+resources), yet the detailed router left 9,377 listed shorts on them. No
+grid with fewer or narrower stacks has been routed yet. The next run
+narrows the stacks (add_pdn_connect -max_columns) or feeds the rails
+through fewer of them, judged by the IR drop limit of 3%, and starts again
+from the floorplan. The outline stays as it is.
