@@ -363,3 +363,9 @@ grid with fewer or narrower stacks has been routed yet. The next run
 narrows the stacks (add_pdn_connect -max_columns) or feeds the rails
 through fewer of them, judged by the IR drop limit of 3%, and starts again
 from the floorplan. The outline stays as it is.
+
+.. figure:: r9_routed.png
+
+   Run r9 after two rounds of detailed routing (``5_route.odb``), with the
+   placement density underneath (``make flow-image FLOW_IMAGE_STAGE=5_route
+   FLOW_IMAGE_NAME=routed``, reduced to 1,200 pixels and 256 colours).
