@@ -125,11 +125,11 @@ frozen RTL; the runs before it place earlier RTL.
      - detailed placement before repair; route probe; clock tree with
        repair; global routing; detailed routing (two rounds)
      - -82.6 placed, -11.6 after the tree, -563.0 on the global routing
-       estimate
+       estimate, -842.0 extracted after detailed routing
      - -0.85 placed, -0.39 after the tree, -1,338 on the global routing
-       estimate
+       estimate, -2,929 extracted
      - -2.3 placed, -47.6 after the tree, -108.3 on the global routing
-       estimate
+       estimate, -89.0 extracted
      - 0.099 (placement); route probe 203 overflows; 1,220 gcells (global
        routing, round 5), 123 (round 10), 92 overflows after 15 rounds
      - 242,992 after round 0 of detailed routing, 81,137 after round 1

@@ -364,6 +364,30 @@ narrows the stacks (add_pdn_connect -max_columns) or feeds the rails
 through fewer of them, judged by the IR drop limit of 3%, and starts again
 from the floorplan. The outline stays as it is.
 
+Final stage and extracted timing
+--------------------------------
+
+With the routed database, the stock final stage started at 04:55 (``make flow-final``). It had no
+ECO before it. It wrote ``6_final.odb``, ``6_final.v``, ``6_final.def`` and ``6_final.spef``, after
+extracting 220,953 nets, and then ran the IR drop analysis. The GDS had not been written when this
+record was made.
+
+Timing was read from ``6_final.odb`` with its SPEF at both corners, propagated clocks and the flow's
+constraints (an OpenSTA session outside the flow). These figures carry the 81,137 routing
+violations::
+
+    worst slack max -842.01
+    worst slack min -88.98
+    tns max -2928674.25
+
+The worst setup path is the same as on the global routing estimate: ``u_bank3.alloc_valid`` to
+``u_bank3.alloc_dirty``, -842.0 ps, against -563.0 there. The next two are ``alloc_owned`` in bank 3
+(-800.2 ps) and a tracker clock gate enable fed from ``u_bank2.alloc_valid`` (-782.0 ps). On
+``clk_reg`` the worst is -99.0 ps, and on the reset port's path budget -206.0 ps. Setup is
+missed by much more than the ECO's sizing and buffering can mend, and the worst paths are long
+wires, so this calls for placement and routing work, not repair. ``signoff run`` has not been run
+on this database.
+
 .. figure:: r9_routed.png
 
    Run r9 after two rounds of detailed routing (``5_route.odb``), with the
