@@ -383,9 +383,9 @@ violations::
 The worst setup path is the same as on the global routing estimate: ``u_bank3.alloc_valid`` to
 ``u_bank3.alloc_dirty``, -842.0 ps, against -563.0 there. The next two are ``alloc_owned`` in bank 3
 (-800.2 ps) and a tracker clock gate enable fed from ``u_bank2.alloc_valid`` (-782.0 ps). On
-``clk_reg`` the worst is -99.0 ps, and on the reset port's path budget -206.0 ps. Setup is
-missed by much more than the ECO's sizing and buffering can mend, and the worst paths are long
-wires, so this calls for placement and routing work, not repair. ``signoff run`` has not been run
+``clk_reg`` the worst is -99.0 ps, and on the reset port's path budget -206.0 ps. The ECO stage
+was not run on it. The worst paths are long wires, and the routing violations change them, so
+the grid and routing come before repair. ``signoff run`` has not been run
 on this database.
 
 .. figure:: r9_routed.png

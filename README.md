@@ -41,6 +41,7 @@ rounds; the runs are recorded in [runs/](runs/README.rst).
 | starting utilization | 47% | 46.28% (core 479.520 x 239.760 um) | flow r8, floorplan |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
 | core clock, SS, after the clock tree | 1.176 ns | -11.6 ps setup (79 endpoints, TNS -0.39 ns); hold -47.6 ps at FF, **missed** | flow r9, clock tree with repair |
+| core clock, SS and FF, extracted | no violation | -842.0 ps setup (TNS -2,929 ns), -89.0 ps hold, before any ECO and with 81,137 routing violations, **missed** | flow r9, `6_final.odb` with its SPEF in OpenSTA (not `signoff`) |
 | global routing | no overflow | 92 overflows after 15 rounds, around the tag macros of bank 2, **missed** (run r8: 1,604 gcells after ten rounds over the data macros of banks 1 and 2) | flows r9, r8 |
 | SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 485.8 ps against 492.0 ps for `clk` at SS, with 13 delay buffers | flow r9, clock tree |
@@ -114,8 +115,9 @@ Open:
   every M2 rail to every M9 strap of its net, with seven cuts across the
   strap, so that M3 pads 0.72 um wide stand every 0.54 um under each strap
   and close about a third of the tracks of M3, M5 and M7. The next run narrows or thins those stacks and starts again
-  from the floorplan (runs/r9.rst). No ECO run, final stage, GDS, extracted
-  timing, IR drop, power, DRC, LVS or final views exist yet at this commit,
+  from the floorplan (runs/r9.rst). The final stage wrote `6_final.odb` and
+  its SPEF; extracted, setup is -842 ps and hold -89 ps. No ECO run, GDS,
+  IR drop figure, power, DRC, LVS or final views exist yet at this commit,
   and the complete sign-off report does not exist.
 - Hold after the clock tree: -47.6 ps at FF (run r9, -78.5 ps in run r8),
   on chain steps between clock branches, which repair could not mend; run r9
