@@ -369,8 +369,14 @@ Final stage and extracted timing
 
 With the routed database, the stock final stage started at 04:55 (``make flow-final``). It had no
 ECO before it. It wrote ``6_final.odb``, ``6_final.v``, ``6_final.def`` and ``6_final.spef``, after
-extracting 220,953 nets, and then ran the IR drop analysis. The GDS had not been written when this
-record was made.
+extracting 220,953 nets, and then ran the IR drop analysis. Its IR drop analysis (the flow's own,
+with its default power estimate and the grid fed over its M9 straps, not sign-off's) read for VDD::
+
+    Total power      : 2.77e-01 W
+    Worstcase IR drop: 5.78e-03 V
+    Percentage drop  : 0.92 %
+
+The VSS figure and the GDS had not been written when this record was made.
 
 Timing was read from ``6_final.odb`` with its SPEF at both corners, propagated clocks and the flow's
 constraints (an OpenSTA session outside the flow). These figures carry the 81,137 routing
