@@ -76,7 +76,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
 # that still overflows then needs a placement change, not more rounds. Run r7 settled at about
 # 60 overflowed gcells after 40 rounds; the detailed router is let to take up such a remainder,
 # and any violation it leaves is reported in its DRC report and by sign-off.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Resistance-aware layer assignment puts critical nets on the upper layers: on run r9's global
+# routing, buffers driving long wires on M2 and M3 took 250 to 380 ps a stage
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -resistance_aware -verbose
 # Repair timing on the routed database (flow/eco.tcl, with extracted parasitics) rather than on
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -18,9 +18,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # is more than 2.16 um from its feed.
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
 
-# Connect rails to straps; a wider cut pitch keeps the stacked cuts apart as the rules require
+# Connect rails to straps; a wider cut pitch keeps the stacked cuts apart as the rules require.
+# Keep each stack one cut wide. Across the whole strap (seven cuts) the stacks' pads closed about
+# a third of the M3, M5 and M7 tracks, and run r9 ended detailed routing with 37,214 M3 shorts,
+# nearly all of them signals against those pads.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1
 
 # Tie the macros' M4 supply pins straight up to the M9 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro \
