@@ -123,7 +123,8 @@ frozen RTL; the runs before it place earlier RTL.
      - 2be0834
      - 12
      - detailed placement before repair; route probe; clock tree with
-       repair; global routing; detailed routing (two rounds)
+       repair; global routing; detailed routing (two rounds); final
+       stage and GDS; sign-off run cut off in its timing group
      - -82.6 placed, -11.6 after the tree, -563.0 on the global routing
        estimate, -842.0 extracted after detailed routing
      - -0.85 placed, -0.39 after the tree, -1,338 on the global routing

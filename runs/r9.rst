@@ -376,7 +376,7 @@ with its default power estimate and the grid fed over its M9 straps, not sign-of
     Worstcase IR drop: 5.78e-03 V
     Percentage drop  : 0.92 %
 
-The VSS figure and the GDS had not been written when this record was made.
+The VSS figure was not read.
 
 Timing was read from ``6_final.odb`` with its SPEF at both corners, propagated clocks and the flow's
 constraints (an OpenSTA session outside the flow). These figures carry the 81,137 routing
@@ -399,3 +399,57 @@ on this database.
    Run r9 after two rounds of detailed routing (``5_route.odb``), with the
    placement density underneath (``make flow-image FLOW_IMAGE_STAGE=5_route
    FLOW_IMAGE_NAME=routed``, reduced to 1,200 pixels and 256 colours).
+
+GDS, own checks and a partial sign-off run
+------------------------------------------
+
+The GDS stage (``do-gds``, part of ``make flow-final``) wrote ``6_final.gds`` in 75 seconds, using
+2 GB. On ``6_final.odb`` the project's own checks then printed:
+
+* ``make check-final``: CHECK PASSED. SLVT cells are 1.00% of the logic cells (2,188 of
+  219,219, with 385,276 taps and fill cells not counted), against at most 28%. Utilization
+  at the start was 46.29%, against the 47% start, and at the end 49.82% (32,929 um2 of cells
+  and 24,344 um2 of macros in a core of 114,970 um2).
+* ``make check-scan``: SCAN SHIFT PASSED. 16 chains with 37,357 scan flops (chains of 2,477 and
+  2,478 flops, chain 15 of 195) shifted a pattern through in 2,590 cycles; the simulation took
+  740 seconds.
+
+``signoff run signoff/bernau_ioc.toml -D run=main --out build/signoff/full --record`` was started
+on this GDS from a clean clone of ``c8e7b44``. It was cut off during its timing group when the
+machine that held the build was replaced, so it wrote no report and no row of
+``runs/signoff.csv``, and the run's database, GDS and logs are gone with that machine. The
+groups it had printed before the cut were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result printed
+   * - lock, rebuilt, frozen
+     - N/A
+   * - size
+     - OPEN: 174,470 cells against 150,000 (on the pending list)
+   * - design
+     - PASS, 14 of 14
+   * - bench
+     - PASS, 14 of 14
+   * - antenna
+     - N/A: the kit has no antenna rules
+   * - structure
+     - PASS, 7 of 7
+   * - coverage
+     - PASS, 3 of 3
+   * - equiv
+     - PASS, 6 of 6 (compared with scan_en held at 0)
+   * - mutants
+     - PASS; surviving mutants 25, 29 and 98, in ``rtl/ioc_tracker.v``
+   * - gatesim
+     - PASS, 20 of 20 (1,725 seconds)
+   * - timing, and every group after it
+     - not finished: no result
+
+So the sign-off groups from timing on (timing in both modes at every corner, power and IR drop,
+the layout decks and the rest) have no result on any full-size layout yet. These figures carry
+run r9's 81,137 routing violations; the next run (r10) starts again from synthesis with the
+narrower via stacks of commit ``c8e7b44``.
+
