@@ -28,7 +28,10 @@ lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 flow scripts of `a36eedb`), which reached global routing, and run r9 (the
 frozen RTL with the floorplan and scripts of `35d6ae2`, routing settings of
 `199056b`), which ended detailed routing with 81,137 violations after two
-rounds; the runs are recorded in [runs/](runs/README.rst).
+rounds and wrote its GDS. The sign-off run on run r9's GDS (clean clone of
+`c8e7b44`) was cut off in its timing group, so its groups from timing on
+have no result. Run r10 (`c8e7b44`, one-cut grid via stacks) started again
+from synthesis. The runs are recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,22 +41,24 @@ rounds; the runs are recorded in [runs/](runs/README.rst).
 | miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2725 (3.27 at 12 entries), **missed** | bench `+test=workload` |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 50,000 planned, 100,000 ceiling | 191,630 (174,470 without buffers and ties, against the size check's 150,000), **missed** | flow r9, synthesis of the frozen RTL |
-| starting utilization | 47% | 46.28% (core 479.520 x 239.760 um) | flow r8, floorplan |
+| starting utilization | 47% | 46.29% (core 479.520 x 239.760 um); 49.82% at the end | flow r9, `make check-final` |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
 | core clock, SS, after the clock tree | 1.176 ns | -11.6 ps setup (79 endpoints, TNS -0.39 ns); hold -47.6 ps at FF, **missed** | flow r9, clock tree with repair |
 | core clock, SS and FF, extracted | no violation | -842.0 ps setup (TNS -2,929 ns), -89.0 ps hold, before any ECO and with 81,137 routing violations, **missed** | flow r9, `6_final.odb` with its SPEF in OpenSTA (not `signoff`) |
 | global routing | no overflow | 92 overflows after 15 rounds, around the tag macros of bank 2, **missed** (run r8: 1,604 gcells after ten rounds over the data macros of banks 1 and 2) | flows r9, r8 |
-| SLVT share | at most 28% of cells | 0.1% placed, 1.1% of 217,199 cells after the tree | flow r8 |
+| SLVT share | at most 28% of cells | 1.00% of 219,219 logic cells in `6_final.odb` | flow r9, `make check-final` |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 485.8 ps against 492.0 ps for `clk` at SS, with 13 delay buffers | flow r9, clock tree |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by clock branch (788 runs); a pattern shifts through all 37,357 flops | flow r8, `make check-scan` on the clock tree database |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by place and clock branch; a pattern shifts through all 37,357 flops in 2,590 cycles | flow r9, `make check-scan` on `6_final.odb` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `2be0834` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `2be0834` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `2be0834` |
-| gate simulation of the synthesized netlist | bench passes | 10 of 11 items pass; the final netlist's item fails, since there is none yet | flow r8, `signoff run --only gatesim` |
-| structure, crossings, placement, macros, grid | sign-off checks | pass on the clock tree database | flow r6, `signoff run --only` |
-| static IR drop | 3% per rail | not run yet | |
-| setup and hold, both modes, SS and FF, extracted | no violation | not run yet (no routed database) | |
-| DRC, LVS, antennas | clean | not run yet (no routed database) | |
+| gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r9, the cut-off sign-off run |
+| structure, equivalence | sign-off checks | structure 7 of 7, equivalence 6 of 6 (scan_en held at 0) | flow r9, the cut-off sign-off run |
+| crossings, placement, macros, grid | sign-off checks | pass on the clock tree database; no result on a routed database | flow r6, `signoff run --only` |
+| static IR drop | 3% per rail | no `signoff` result; the flow's own analysis (default power estimate, grid fed over all M9 straps) reads 0.92% on VDD | flow r9, final stage |
+| setup and hold, both modes, SS and FF, extracted | no violation | no `signoff` result: the run on run r9's GDS was cut off in its timing group | |
+| DRC, LVS | clean | no result: the sign-off run on run r9's GDS was cut off before them | |
+| antennas | clean | N/A in `signoff` (the kit has no antenna rules); the router's own check found 0 net violations | flow r9, detailed routing |
 
 Clock skew and insertion delay, the arrival of port registers, and the
 read-hit latency of each bank are measured by `signoff` (the clocks check,
@@ -114,11 +119,16 @@ Open:
   to VDD or VSS (`make flow-drc-map`). The grid script stacks vias from
   every M2 rail to every M9 strap of its net, with seven cuts across the
   strap, so that M3 pads 0.72 um wide stand every 0.54 um under each strap
-  and close about a third of the tracks of M3, M5 and M7. The next run narrows or thins those stacks and starts again
-  from the floorplan (runs/r9.rst). The final stage wrote `6_final.odb` and
-  its SPEF; extracted, setup is -842 ps and hold -89 ps. No ECO run, GDS,
-  IR drop figure, power, DRC, LVS or final views exist yet at this commit,
-  and the complete sign-off report does not exist.
+  and close about a third of the tracks of M3, M5 and M7. The final stage
+  wrote `6_final.odb`, its SPEF and the GDS; extracted, setup is -842 ps
+  and hold -89 ps. The sign-off run on that GDS was cut off in its timing
+  group (runs/r9.rst). Commit `c8e7b44` makes each stack one cut wide: on
+  run r9's clock tree with the new grid, the router's M3 resource rose from
+  2,191,254 to 3,253,039 and the congested gcells after five rounds fell
+  from 1,220 to 143, with the same worst VDD drop in the flow's own
+  analysis (0.92%). Run r10 takes that grid from synthesis to GDS
+  (runs/r10.rst). No ECO run, final views or complete sign-off report exist
+  yet.
 - Hold after the clock tree: -47.6 ps at FF (run r9, -78.5 ps in run r8),
   on chain steps between clock branches, which repair could not mend; run r9
   needed 16,119 hold buffers.
