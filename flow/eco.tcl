@@ -66,9 +66,40 @@ puts "ECO: $changed_cells cells new or changed, [dict size $changed_nets] nets t
 # Route the changed nets, then fill the rows again. With nothing changed the detailed router is
 # not started, since it takes its first passes over the whole block however small the change.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# On a routed block the router can stop on a pin without an access point (DRT-1231), on a net
+# that the repair did not touch. The wires of that pin's net are then taken off as well and the
+# router is started again, up to three times; any other error stops the stage.
+proc route_changed_nets {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+        -droute_end_iter $::env(BERNAU_ECO_ROUTE_ITERATIONS) -verbose 1
+    } message]} {
+      return
+    }
+    set freed 0
+    foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^\s/()]+)} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr freed
+    }
+    if {$freed == 0} {
+      error "ECO: detailed routing stopped: $message"
+    }
+    puts "ECO: detailed routing stopped on a pin without access (attempt $attempt), $freed more nets to route again"
+  }
+  error "ECO: detailed routing stopped three times on pins without access"
+}
 if {$changed_cells} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter $::env(BERNAU_ECO_ROUTE_ITERATIONS) -verbose 1
+  route_changed_nets
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
