@@ -8,12 +8,30 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 
-.PHONY: all ci test model flow-finish signoff clean
+.PHONY: all ci ci-function ci-flow test model flow-finish signoff clean
 
 all: flow-place
 
-# Checks run on every landing
-ci: test check-x check-x-bad flow-ci flow-ci-early
+# Checks run on every landing. The function checks run beside the flow, which takes most of the
+# time, and print their log when both have ended; either failing fails the target.
+CI_FUNCTION_LOG = build/ci_function.log
+ci:
+	mkdir -p build
+	$(MAKE) ci-function > $(CI_FUNCTION_LOG) 2>&1 & function_pid=$$!; \
+	  $(MAKE) ci-flow; flow_status=$$?; \
+	  wait $$function_pid; function_status=$$?; \
+	  cat $(CI_FUNCTION_LOG); \
+	  echo "ci: function checks exit $$function_status, flow checks exit $$flow_status"; \
+	  [ $$function_status -eq 0 ] && [ $$flow_status -eq 0 ]
+
+ci-function:
+	$(MAKE) test
+	$(MAKE) check-x
+	$(MAKE) check-x-bad
+
+ci-flow:
+	$(MAKE) flow-ci
+	$(MAKE) flow-ci-early
 	$(MAKE) flow-check-bad FLOW_RUN=$(FLOW_CI_RUN) FLOW_CHECK_ODB=$(FLOW_CI_ODB)
 
 test:
