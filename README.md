@@ -142,7 +142,7 @@ Open:
   Throughput, for the cause). It stands in signoff/pending.
 - Three mutants survive; no test can catch them, because each changes a bit
   that is never read where it differs (doc/integration.rst).
-- CI takes 57 minutes against an aim of 20.
+- CI took 23 minutes on a clean clone of `b3f79bf`, against an aim of 20.
 
 ## Test command
 
@@ -154,12 +154,13 @@ damaged case (which must fail), the flow through global placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the early sign-off on the globally placed
 database, the floorplan and scan check, and that check on a damaged copy,
-which must fail. `.ci/run` calls it with an empty home folder. A run of
-`.ci/run` on a clean clone of `7c04943` passed in 68 minutes, beside two flow
-runs on the same machine (57 minutes alone at `fe73bd8`: function checks 11,
-synthesis 14, floorplan 4, global placement 16, early sign-off 10), against
-an aim of 20, because synthesis and global placement of 190,000 cells take
-most of it.
+which must fail. `.ci/run` calls it with an empty home folder. The function
+checks run beside the flow checks, and the target fails if either does. A
+run of `.ci/run` on a clean clone of `b3f79bf` passed in 23 minutes (1,358
+s), beside global routing and detailed routing of flow run r10 on the same
+machine (synthesis 407 s, floorplan 94 s, global placement 411 s, the
+placed-database checks 88 s), against an aim of 20: synthesis and global
+placement of 190,000 cells take most of it.
 
 ## Tools
 
