@@ -207,3 +207,13 @@ keep-outs on M2 (40,659) and metal spacing on M6 (28,779) now lead::
     Short                0      2   8623    353   2592     99   1607     86    719    362   5623    114    210
     eolKeepOut           0      0  40659      0   5692      0   6269      0   2261      0   2477      0    176
     [INFO DRT-0267] cpu time = 06:55:42, elapsed time = 00:33:25, memory = 45121.85 (MB), peak = 47762.91 (MB)
+
+End of the run
+--------------
+
+Detailed routing ended at 10:09:52, after round 1, with 48,119 violations
+(the router's count; its table by layer and rule was not copied). The ECO
+stage had started when the machine that held the build was replaced. The
+ECO stage and everything after it were not read, and the run's databases
+and logs are gone with the machine. Run r11 takes the same flow (the stages
+of ``b3f79bf``) from synthesis again, on the same thread counts.
