@@ -122,8 +122,9 @@ exceeded, so the specification now derives both from the measured counts
      - Clocks check of the sign-off command, which holds registers on port
        paths to the mean clock arrival. The project writes no script of its
        own for it, because the command makes that check.
-     - not run yet: the sign-off run on run r9's routed database was cut
-       off in its timing group, before the clocks check
+     - not run yet: the sign-off run on run r11's GDS had not reached the
+       clocks check when this table was written (run r9's was cut off in its
+       timing group)
    * - 10
      - With the data macros in R0 and MY, their address pins are 100 um from
        the tag macros, which leaves 143 ps in the tag stage. Some 2,800
@@ -138,9 +139,11 @@ exceeded, so the specification now derives both from the measured counts
      - tag stage -52.9 ps placed before repair (run r6); 6,581 hold
        buffers after the tree with the chains stitched by clock branch, and
        hold still -78.5 ps at FF (run r8, against 26,872 buffers in run r6);
-       16,119 hold buffers and hold -47.6 ps at FF after the tree in run r9,
-       and -89.0 ps extracted on its routed database before any ECO, so the
-       row stays open
+       16,119 hold buffers and hold -47.6 ps at FF after the tree in run r9;
+       17,044 hold buffers and hold -33.6 ps at FF after the tree in run
+       r11, and -40.2 ps at FF in sign-off on its GDS before any ECO, on
+       scan inputs, while the worst setup path (-177.7 ps) runs from the
+       tracker into the data macros' write data, so the row stays open
    * - 11
      - A port's oldest read is refused while its younger reads take every
        free entry. Their beats must wait for the refused read, which needs
@@ -207,5 +210,5 @@ results come from ``murphi/run.sh``, in which both models pass and each of the
 five broken variants gives its counterexample. You can repeat the bench
 results with ``make test`` and the model results with ``make model``. Row 9
 stays open until the clocks check of the sign-off command has run on a routed
-database; the one sign-off run on a routed database so far (run r9) ended
-before that check.
+database; the sign-off runs on routed databases so far (runs r9 and r11)
+had not reached that check.

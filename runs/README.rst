@@ -137,3 +137,35 @@ frozen RTL; the runs before it place earlier RTL.
      - 191,630 / 196,591 placed
      - 29,669 placed
      - r9.rst
+   * - r10
+     - 2be0834
+     - 12
+     - clock tree with repair; global routing; detailed routing (two
+       rounds); cut off in the ECO stage when its machine was replaced
+     - -142.7 after the tree before repair, -8.72 after repair, -22.4 on
+       the global routing estimate
+     - -0.10 after the tree, -1.58 on the global routing estimate
+     - -95.1 after the tree before repair, -33.6 after repair, -27.3 on
+       the global routing estimate
+     - 0 overflows after 15 rounds (global routing)
+     - 153,316 after round 0, 48,119 after round 1
+     - 191,655 synthesis instances
+     - 32,686 placed
+     - r10.rst
+   * - r11
+     - 2be0834
+     - 12
+     - run r10's stages again, with the same figures through detailed
+       routing; ECO stage stopped in its router; final stage and GDS from
+       the routed database; sign-off run through its slack group
+     - as r10 up to global routing; -177.7 extracted (ECO stage and
+       sign-off, SS)
+     - as r10; -114.6 extracted before the ECO's repair (sign-off: 3,763
+       endpoints, -114.4)
+     - as r10; -48.8 at SS and -40.2 at FF in sign-off
+     - 0 overflows after 15 rounds (global routing)
+     - 153,316 after round 0, 48,119 after round 1; sign-off DRC 21 of 24
+       rules fail, LVS 1,649 shorts
+     - 191,655 synthesis instances / 217,785 logic cells final
+     - 32,723 final
+     - r11.rst

@@ -264,5 +264,11 @@ What the failing groups printed:
   sign-off's guide advises, is the next change.
 
 At 16:40 the run was in its timing audit of ``func`` at SS (one thread,
-52 minutes in). The groups after it (clocks, IR drop, routing, the goals)
-had not printed.
+52 minutes in). It then printed::
+
+    PASS  ir           2 of 2 items passed, 9741 s
+            note: static, with ideal supplies: VDD over its 111 pin shapes on M9; VSS over its 111 pin shapes on M9
+
+with a worst static drop of 1.45% on VDD (10.2 mV) and 1.36% on VSS
+(9.49 mV), against 3% per rail. The groups after it (clocks, routing, the
+goals) had not printed when this record was written at 17:30.

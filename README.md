@@ -11,7 +11,7 @@ AXI4-Lite port on a clock of half the core rate. The block is one flat level,
 `bernau_ioc`, in ASAP7 with its 24 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks, for 850 MHz.
 
-![Run r9 after detailed routing](runs/r9_routed.png)
+![Run r11 after the final stage](runs/r11_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's
@@ -23,15 +23,15 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 The design is **not signed off**. The RTL is frozen at commit `2be0834`
 (see below). Bench figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
-`2be0834`, which gave the same figures. Flow figures come from run r8
-(`make signoff` by stages in a clean clone, RTL of `ff014bb`, floorplan and
-flow scripts of `a36eedb`), which reached global routing, and run r9 (the
-frozen RTL with the floorplan and scripts of `35d6ae2`, routing settings of
-`199056b`), which ended detailed routing with 81,137 violations after two
-rounds and wrote its GDS. The sign-off run on run r9's GDS (clean clone of
-`c8e7b44`) was cut off in its timing group, so its groups from timing on
-have no result. Run r10 (`c8e7b44`, one-cut grid via stacks) started again
-from synthesis. The runs are recorded in [runs/](runs/README.rst).
+`2be0834`, which gave the same figures. Flow and sign-off figures come from
+run r11: `make signoff` by stages in a clean clone of `88c5e35` (the flow of
+`b3f79bf`), which repeated run r10's figures through detailed routing, had
+its ECO stage stopped in the router's first round, and wrote its GDS from
+the routed database before any ECO. The sign-off run on that GDS printed
+every group up to and including the slack, corners and IR drop groups; it
+was still running when these figures were written, so the clocks, routing
+and goals groups have no result from it. The runs are
+recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,24 +41,24 @@ from synthesis. The runs are recorded in [runs/](runs/README.rst).
 | miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2725 (3.27 at 12 entries), **missed** | bench `+test=workload` |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 50,000 planned, 100,000 ceiling | 191,630 (174,470 without buffers and ties, against the size check's 150,000), **missed** | flow r9, synthesis of the frozen RTL |
-| starting utilization | 47% | 46.29% (core 479.520 x 239.760 um); 49.82% at the end | flow r9, `make check-final` |
+| starting utilization | 47% | 46.29% (core 479.520 x 239.760 um); 49.64% at the end | flow r11, `make check-final` |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
-| core clock, SS, after the clock tree | 1.176 ns | -11.6 ps setup (79 endpoints, TNS -0.39 ns); hold -47.6 ps at FF, **missed** | flow r9, clock tree with repair |
-| core clock, SS and FF, extracted | no violation | -842.0 ps setup (TNS -2,929 ns), -89.0 ps hold, before any ECO and with 81,137 routing violations, **missed** | flow r9, `6_final.odb` with its SPEF in OpenSTA (not `signoff`) |
-| global routing | no overflow | 92 overflows after 15 rounds, around the tag macros of bank 2, **missed** (run r8: 1,604 gcells after ten rounds over the data macros of banks 1 and 2) | flows r9, r8 |
-| SLVT share | at most 28% of cells | 1.00% of 219,219 logic cells in `6_final.odb` | flow r9, `make check-final` |
-| register clock | 2.352 ns, generated from `clk` | mean arrival 485.8 ps against 492.0 ps for `clk` at SS, with 13 delay buffers | flow r9, clock tree |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by place and clock branch; a pattern shifts through all 37,357 flops in 2,590 cycles | flow r9, `make check-scan` on `6_final.odb` |
-| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` at `2be0834` |
+| core clock, SS, after the clock tree | 1.176 ns | -8.72 ps setup (TNS -0.10 ns); hold -33.58 ps at FF, after 17,044 hold buffers, **missed** | flow r11, clock tree with repair |
+| core clock, both modes, SS, TT and FF, extracted | no violation | setup -177.7 ps in `func` at SS (3,763 endpoints, TNS -114.4 ns), tracker bus select to the data macros' write data; hold -48.8 ps (SS) to -40.2 ps (FF) in both modes, `scan_in[7]` to a scan input; no ECO applied, **missed** | flow r11, `signoff` slack group |
+| global routing | no overflow | no overflow on any layer after 15 rounds; 3,341,971 um | flow r11 (as r10) |
+| SLVT share | at most 28% of cells | 0.96% of 217,785 logic cells in `6_final.odb` | flow r11, `make check-final` |
+| register clock | 2.352 ns, generated from `clk` | mean arrival 461.0 ps against 465.2 ps for `clk` at SS, with 14 delay buffers | flow r11, clock tree |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by place and clock branch; a pattern shifts through all 37,357 flops in 2,590 cycles | flow r11, `make check-scan` on `6_final.odb` |
+| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, run r11's clone |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `2be0834` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `2be0834` |
-| gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r9, the cut-off sign-off run |
-| structure, equivalence | sign-off checks | structure 7 of 7, equivalence 6 of 6 (scan_en held at 0) | flow r9, the cut-off sign-off run |
-| crossings, placement, macros, grid | sign-off checks | pass on the clock tree database; no result on a routed database | flow r6, `signoff run --only` |
-| static IR drop | 3% per rail | no `signoff` result; the flow's own analysis (default power estimate, grid fed over all M9 straps) reads 0.92% on VDD | flow r9, final stage |
-| setup and hold, both modes, SS and FF, extracted | no violation | no `signoff` result: the run on run r9's GDS was cut off in its timing group | |
-| DRC, LVS | clean | no result: the sign-off run on run r9's GDS was cut off before them | |
-| antennas | clean | N/A in `signoff` (the kit has no antenna rules); the router's own check found 0 net violations | flow r9, detailed routing |
+| gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r11, `signoff` gatesim |
+| structure, equivalence, RTL comparison | sign-off checks | structure 7 of 7, equivalence with the synthesized netlist 6 of 6 (scan_en held at 0); against the RTL 3 of 6, **missed**: 12,317 of 36,816 register next states unproved or differing, with 1,021 flops that synthesis left unnamed | flow r11, `signoff` |
+| crossings, placement, macros, grid, power, parasitics, corners | sign-off checks | all pass on the final database | flow r11, `signoff` |
+| static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r11, `signoff` ir |
+| slew and capacitance | Liberty and SDC limits | 1,473 pins over 0.32 ns at SS (worst 0.738 ns), one at 28.69 fF against 23.04 fF, both modes, every corner, **missed** | flow r11, `signoff` electrical |
+| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,060 markers on 245 of 1,225 windows); LVS: 1,649 shorts; detailed routing left 48,119 violations, **missed** | flow r11, `signoff` |
+| antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r11 |
 
 Clock skew and insertion delay, the arrival of port registers, and the
 read-hit latency of each bank are measured by `signoff` (the clocks check,
@@ -91,48 +91,38 @@ Closed:
   of 20 in control logic.
 - The second review's five cases, each with a directed bench test that
   passes (doc/design_review.rst).
-- The flow through placement and the clock tree on the designed floorplan,
-  with 16 scan chains stitched by place and clock branch, the macros' clocks
-  on the register tree and the register clock balanced to the core clock
-  (run r8).
+- The flow through placement, the clock tree and global routing on the
+  designed floorplan, with 16 scan chains stitched by place and clock
+  branch, the macros' clocks on the register tree, the register clock
+  balanced to the core clock, and no overflow (run r11, as r10).
+- The full pass to GDS from a clean clone (run r11), with the own checks
+  (utilization, SLVT share, scan shift, four-state reset) passing on it.
 - The four-state reset check and the scan shift check, each also run on a
   damaged input that it refuses.
 
 Open:
-- Routing: global routing of run r8 overflowed over the data macros of
-  banks 1 and 2, where buffers and crossbar logic placed in the gaps of the
-  macro row join over the macros on M6 alone, and settled near 60 gcells
-  while the router dropped the clock rule from one net at a time. Commits
-  `92aca0b` and `35d6ae2` keep global placement out of those gaps, and
-  `d4ae80a` takes the clock rule off before routing. Run r9 places the
-  frozen RTL with them; its global routing ended 15 rounds at 92 overflows,
-  around the tag macros of bank 2, and the stock stage then stopped on that
-  remainder (GRT-0116). Commit `566407b` routes globally with the project's
-  own stage script, which lets the remainder through to the detailed
-  router. On the global routing estimate run r9 reads -563 ps of setup slack
-  (TNS -1,338 ns), against -11.6 ps after the tree, from long routed data
-  wires. Its detailed routing needs more memory than the machine's 47 GB
-  (the kernel stopped it once at 49 GB) and ran with 48 GB of swap; round 0
-  took 97 minutes on 14 threads and left 242,992 violations, and round 1
-  took 2 hours 34 minutes and left 81,137, led by shorts on M3 (37,214).
-  Of the 10,000 shorts that the router's report lists, 9,377 join a signal
-  to VDD or VSS (`make flow-drc-map`). The grid script stacks vias from
-  every M2 rail to every M9 strap of its net, with seven cuts across the
-  strap, so that M3 pads 0.72 um wide stand every 0.54 um under each strap
-  and close about a third of the tracks of M3, M5 and M7. The final stage
-  wrote `6_final.odb`, its SPEF and the GDS; extracted, setup is -842 ps
-  and hold -89 ps. The sign-off run on that GDS was cut off in its timing
-  group (runs/r9.rst). Commit `c8e7b44` makes each stack one cut wide: on
-  run r9's clock tree with the new grid, the router's M3 resource rose from
-  2,191,254 to 3,253,039 and the congested gcells after five rounds fell
-  from 1,220 to 143, with the same worst VDD drop in the flow's own
-  analysis (0.92%). Run r10 takes that grid from synthesis to GDS
-  (runs/r10.rst). No ECO run, final views or complete sign-off report exist
-  yet.
-- Hold after the clock tree: -47.6 ps at FF (run r9, -78.5 ps in run r8),
-  on chain steps between clock branches, which repair could not mend; run r9
-  needed 16,119 hold buffers.
-- Setup after the clock tree: -11.6 ps (run r9), 79 endpoints.
+- Routing and the ECO: run r11 (runs/r11.rst) routes globally with no
+  overflow, but detailed routing's two rounds leave 48,119 violations. Of
+  those that the router's report lists, the M6 spacing and short markers
+  (10,166) are nearly all signals against the M6 pads of the grid's one-cut
+  via stacks, which stand at every crossing of an M2 rail with an M9 strap,
+  every 0.54 um down each strap and off the M6 tracks; M2 end-of-line
+  keep-outs (7,689) are pin access between signals. The ECO stage's router
+  takes the whole block's first passes again at 46 GB plus 24 GB of swap,
+  and was stopped; the GDS is the routed database before any ECO. A grid
+  that reaches M9 through track-aligned straps on M5 and M6, with stacks
+  only at strap crossings, is the next change to the flow.
+- Timing on the final database (sign-off, before any ECO): setup -177.7 ps
+  in `func` at SS, 3,763 endpoints; hold -48.8 to -40.2 ps in both modes,
+  on scan inputs; 1,473 pins over the slew limit. Extracted, the ECO
+  stage read -177.7 ps before repair against -22.4 ps on global routing's
+  estimate.
+- Sign-off's RTL comparison: 1,021 flops of the synthesized netlist carry
+  anonymous names, so their cones are not paired and 12,317 register next
+  states stay unproved or differ. Synthesis is to keep the flops' names.
+- The sign-off run on run r11's GDS had not ended when these figures were
+  written: the clocks, routing and goals groups have no result, and no
+  `runs/signoff.csv` row exists.
 - Size: the frozen RTL maps to 191,630 cells, against 50,000 planned and
   the 100,000 ceiling; the sign-off size check counts 174,470 against its bar
   of 150,000 (signoff/pending). The storage that the function needs (entry
