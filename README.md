@@ -30,8 +30,9 @@ its ECO stage stopped in the router's first round, and wrote its GDS from
 the routed database before any ECO. The sign-off run on that GDS printed
 every group up to and including the slack, corners and IR drop groups; it
 was still running when these figures were written, so the clocks, routing
-and goals groups have no result from it. The runs are
-recorded in [runs/](runs/README.rst).
+and goals groups have no result from it. Rows that name
+another run give that run's figure. The runs are recorded in
+[runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
