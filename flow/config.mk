@@ -86,10 +86,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing: two passes (the router counts from round 0, so an end of 1 runs rounds 0 and
 # 1). On run r9 round 0 alone took 97 minutes on 14 threads and up to 48 GB of memory plus swap,
 # and left 242,992 violations; each later round over that many takes most of an hour. The ECO
-# stage's router (flow/eco.tcl, BERNAU_ECO_ROUTE_ITERATIONS rounds) mends violations on the routed
-# database, and any violation still left is in the DRC reports and sign-off's.
+# stage's router (flow/eco.tcl, rounds 0 to BERNAU_ECO_ROUTE_ITERATIONS) mends violations on the
+# routed database, and any violation still left is in the DRC reports and sign-off's.
 export DETAILED_ROUTE_END_ITERATION = 1
-export BERNAU_ECO_ROUTE_ITERATIONS = 20
+# One round in the ECO stage: on run r11 its round 0 over the 48,119 violations that detailed
+# routing left ran at about 10% in 4 minutes with the router at 46 GB and 24 GB of swap, so
+# each round takes about 40 minutes, and twenty would not end within a working session
+export BERNAU_ECO_ROUTE_ITERATIONS = 0
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the
 # tree so that port budgets count from its mean arrival; the hook then repairs both corners
