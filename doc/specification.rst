@@ -950,15 +950,19 @@ The block is fed from above through its M9 straps, which are its supply pins.
    * - M1, M2
      - rails under the rows, 0.018 um wide
    * - M8
-     - horizontal straps, 1.6 um wide, 10.8 um apart for each net
+     - horizontal straps, 0.12 um wide, each on a rail of its own net, 10.8 um
+       apart for each net
    * - M9
-     - vertical straps, 1.6 um wide, 10.8 um apart for each net, and the
-       block's supply pins
+     - vertical straps, 0.8 um wide, 4.32 um apart for each net (the nets
+       alternate every 2.16 um), and the block's supply pins
 
-Every M9 strap drops a via stack onto the rails it crosses, so no point of a
-rail is more than 5.4 um from its feed. Each macro's M4 supply stripes are
-tied straight up to the M9 straps that cross the macro. A data macro is
-16.72 um wide, so at least one strap of each net crosses it.
+Every M9 strap drops a via stack, one cut wide, onto each rail of its net
+that it crosses, so no point of a rail is more than 2.16 um from its feed.
+The stack's pads on the signal layers M3 to M7 are each layer's wire width
+across its direction (V5 is the kit's VIA56), so that each keeps as few
+tracks from the signals as a wire does. Each macro's M4 supply stripes are
+tied straight up to the M9 straps that cross the macro. A tag macro is 8.36 um
+wide and a data macro 16.72 um wide, so at least one strap of each net crosses it.
 
 Cells and Vt
 ============

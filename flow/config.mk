@@ -45,7 +45,7 @@ export MACRO_PLACEMENT_TCL = $(BERNAU_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(BERNAU_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(BERNAU_ROOT)/flow/pdn_m8.tcl
+export POST_PDN_TCL = $(BERNAU_ROOT)/flow/pdn_post.tcl
 export BERNAU_UTILIZATION = 47
 
 # Placement: the block is wire-bound and its cells fill about a third of the area beside the
