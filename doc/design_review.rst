@@ -141,8 +141,11 @@ exceeded, so the specification now derives both from the measured counts
        hold still -78.5 ps at FF (run r8, against 26,872 buffers in run r6);
        16,119 hold buffers and hold -47.6 ps at FF after the tree in run r9;
        17,044 hold buffers and hold -33.6 ps at FF after the tree in run
-       r11, and -40.2 ps at FF in sign-off on its GDS before any ECO, on
-       scan inputs, while the worst setup path (-177.7 ps) runs from the
+       r11, and -40.2 ps at FF in sign-off on its GDS before any ECO;
+       19,188 hold buffers and hold -82.9 ps at FF after the tree in run
+       r12 (registers behind the tracker's clock gates clocked about 200 ps
+       late), and -39.1 ps at FF in sign-off on its GDS before any ECO, on
+       scan inputs, while the worst setup path (-153.8 ps) runs from the
        tracker into the data macros' write data, so the row stays open
    * - 11
      - A port's oldest read is refused while its younger reads take every

@@ -169,3 +169,21 @@ frozen RTL; the runs before it place earlier RTL.
      - 191,655 synthesis instances / 217,785 logic cells final
      - 32,723 final
      - r11.rst
+   * - r12
+     - 2be0834
+     - 12
+     - synthesis keeps flop names; every stage to GDS from the routed
+       database; ECO stage on a copy afterwards; sign-off run with its last
+       groups run beside it
+     - -27.66 after the tree; -35.65 at global routing; -153.8 extracted
+       (sign-off, SS)
+     - -0.84 after the tree; -2.70 at global routing; sign-off: 5,799
+       endpoints, -213.7
+     - -82.92 at FF after the tree; -30.82 at global routing; -34.5 at SS
+       and -39.1 at FF in sign-off
+     - 0 overflows after 15 rounds (global routing)
+     - 159,039 after round 0, 50,598 after round 1; sign-off DRC 21 of 24
+       rules fail, LVS 1,747 shorts
+     - 190,532 synthesis instances / 219,661 logic cells final
+     - 32,896 final
+     - r12.rst

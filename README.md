@@ -11,7 +11,7 @@ AXI4-Lite port on a clock of half the core rate. The block is one flat level,
 `bernau_ioc`, in ASAP7 with its 24 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks, for 850 MHz.
 
-![Run r11 after the final stage](runs/r11_routed.png)
+![Run r12 after the final stage](runs/r12_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's
@@ -24,15 +24,13 @@ The design is **not signed off**. The RTL is frozen at commit `2be0834`
 (see below). Bench figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 `2be0834`, which gave the same figures. Flow and sign-off figures come from
-run r11: `make signoff` by stages in a clean clone of `88c5e35` (the flow of
-`b3f79bf`), which repeated run r10's figures through detailed routing, had
-its ECO stage stopped in the router's first round, and wrote its GDS from
-the routed database before any ECO. The sign-off run on that GDS printed
-every group up to and including the slack, corners and IR drop groups; it
-was still running when these figures were written, so the clocks, routing
-and goals groups have no result from it. Rows that name
-another run give that run's figure. The runs are recorded in
-[runs/](runs/README.rst).
+run r12: `make signoff` by stages in a clean clone of `d25e926`, to a GDS
+written from the routed database; its ECO stage then ran on a copy of that
+database. The sign-off run on that GDS was started in the checkout of
+`878d5eb` (the same RTL, constraints and configuration; its one flow change
+came after run r12's floorplan), with three runs of its last groups beside
+it. Rows that name another run give that run's figure. The runs are
+recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,25 +39,25 @@ another run give that run's figure. The runs are recorded in
 | fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload` |
 | miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2725 (3.27 at 12 entries), **missed** | bench `+test=workload` |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
-| cells | about 50,000 planned, 100,000 ceiling | 191,630 (174,470 without buffers and ties, against the size check's 150,000), **missed** | flow r9, synthesis of the frozen RTL |
-| starting utilization | 47% | 46.29% (core 479.520 x 239.760 um); 49.64% at the end | flow r11, `make check-final` |
+| cells | about 50,000 planned, 100,000 ceiling | 190,532 (173,540 without buffers and ties, against the size check's 150,000), **missed** | flow r12, synthesis of the frozen RTL |
+| starting utilization | 47% | 46.22% (core 479.520 x 239.760 um); 49.79% at the end | flow r12, `make check-final` |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
-| core clock, SS, after the clock tree | 1.176 ns | -8.72 ps setup (TNS -0.10 ns); hold -33.58 ps at FF, after 17,044 hold buffers, **missed** | flow r11, clock tree with repair |
-| core clock, both modes, SS, TT and FF, extracted | no violation | setup -177.7 ps in `func` at SS (3,763 endpoints, TNS -114.4 ns), tracker bus select to the data macros' write data; hold -48.8 ps (SS) to -40.2 ps (FF) in both modes, `scan_in[7]` to a scan input; no ECO applied, **missed** | flow r11, `signoff` slack group |
-| global routing | no overflow | no overflow on any layer after 15 rounds; 3,341,971 um | flow r11 (as r10) |
-| SLVT share | at most 28% of cells | 0.96% of 217,785 logic cells in `6_final.odb` | flow r11, `make check-final` |
-| register clock | 2.352 ns, generated from `clk` | mean arrival 461.0 ps against 465.2 ps for `clk` at SS, with 14 delay buffers | flow r11, clock tree |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by place and clock branch; a pattern shifts through all 37,357 flops in 2,590 cycles | flow r11, `make check-scan` on `6_final.odb` |
-| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, run r11's clone |
+| core clock, SS, after the clock tree | 1.176 ns | -27.66 ps setup (TNS -0.84 ns); hold -82.92 ps at FF after 19,188 hold buffers (gated write-back registers clocked about 200 ps late), **missed** | flow r12, clock tree with repair |
+| core clock, both modes, SS, TT and FF, extracted | no violation | setup -153.8 ps in `func` at SS (5,799 endpoints, TNS -213.7 ns), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -39.1 ps (FF) in both modes, `scan_in[7]` to a scan input; GDS before the ECO, **missed** | flow r12, `signoff` slack group |
+| global routing | no overflow | no overflow on any layer after 15 rounds; 3,389,670 um | flow r12 |
+| SLVT share | at most 28% of cells | 0.92% of 219,661 logic cells in `6_final.odb` | flow r12, `make check-final` |
+| register clock | 2.352 ns, generated from `clk` | mean arrival 534.3 ps against 532.3 ps for `clk` at SS, with 17 delay buffers | flow r12, clock tree |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by place and clock branch; a pattern shifts through all 37,357 flops | flow r12, `make check-scan` on `6_final.odb` |
+| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, run r12's clone |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.02% of branches | `2be0834` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `2be0834` |
-| gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r11, `signoff` gatesim |
-| structure, equivalence, RTL comparison | sign-off checks | structure 7 of 7, equivalence with the synthesized netlist 6 of 6 (scan_en held at 0); against the RTL 3 of 6, **missed**: 12,317 of 36,816 register next states unproved or differing, with 1,021 flops that synthesis left unnamed | flow r11, `signoff` |
-| crossings, placement, macros, grid, power, parasitics, corners | sign-off checks | all pass on the final database | flow r11, `signoff` |
-| static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r11, `signoff` ir |
-| slew and capacitance | Liberty and SDC limits | 1,473 pins over 0.32 ns at SS (worst 0.738 ns), one at 28.69 fF against 23.04 fF, both modes, every corner, **missed** | flow r11, `signoff` electrical |
-| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,060 markers on 245 of 1,225 windows); LVS: 1,649 shorts; detailed routing left 48,119 violations, **missed** | flow r11, `signoff` |
-| antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r11 |
+| gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r12, `signoff` gatesim |
+| structure, equivalence, RTL comparison | sign-off checks | structure 7 of 7, equivalence with the synthesized netlist 6 of 6 (scan_en held at 0); against the RTL 3 of 6, **missed**: 12,113 of 36,834 register next states unproved or differing; 1,037 RTL and 999 netlist registers unpaired, most of them bits of the PLRU and entry-line arrays | flow r12, `signoff` |
+| crossings, placement, grid, power, parasitics, corners | sign-off checks | all pass on the final database | flow r12, `signoff` |
+| static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r12, `signoff` ir |
+| slew and capacitance | Liberty and SDC limits | 1,775 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF (worst 27.62 fF), both modes, every corner, **missed** | flow r12, `signoff` electrical |
+| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations, **missed** | flow r12, `signoff` |
+| antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
 
 Clock skew and insertion delay, the arrival of port registers, and the
 read-hit latency of each bank are measured by `signoff` (the clocks check,
@@ -95,38 +93,39 @@ Closed:
 - The flow through placement, the clock tree and global routing on the
   designed floorplan, with 16 scan chains stitched by place and clock
   branch, the macros' clocks on the register tree, the register clock
-  balanced to the core clock, and no overflow (run r11, as r10).
-- The full pass to GDS from a clean clone (run r11), with the own checks
+  balanced to the core clock, and no overflow (run r12).
+- The full pass to GDS from a clean clone (run r12), with the own checks
   (utilization, SLVT share, scan shift, four-state reset) passing on it.
 - The four-state reset check and the scan shift check, each also run on a
   damaged input that it refuses.
 
 Open:
-- Routing and the ECO: run r11 (runs/r11.rst) routes globally with no
-  overflow, but detailed routing's two rounds leave 48,119 violations. Of
-  those that the router's report lists, the M6 spacing and short markers
-  (10,166) are nearly all signals against the M6 pads of the grid's one-cut
-  via stacks, which stand at every crossing of an M2 rail with an M9 strap,
-  every 0.54 um down each strap and off the M6 tracks; M2 end-of-line
-  keep-outs (7,689) are pin access between signals. The ECO stage's router
-  takes the whole block's first passes again at 46 GB plus 24 GB of swap,
-  and was stopped; the GDS is the routed database before any ECO. A grid
-  that reaches M9 through track-aligned straps on M5 and M6, with stacks
-  only at strap crossings, is the next change to the flow.
-- Timing on the final database (sign-off, before any ECO): setup -177.7 ps
-  in `func` at SS, 3,763 endpoints; hold -48.8 to -40.2 ps in both modes,
-  on scan inputs; 1,473 pins over the slew limit. Extracted, the ECO
-  stage read -177.7 ps before repair against -22.4 ps on global routing's
-  estimate.
-- Sign-off's RTL comparison: 1,021 flops of the synthesized netlist carry
-  anonymous names, so their cones are not paired and 12,317 register next
-  states stay unproved or differ. Synthesis is to keep the flops' names.
-- The sign-off run on run r11's GDS had not ended when these figures were
-  written: the clocks, routing and goals groups have no result, and no
-  `runs/signoff.csv` row exists.
-- Size: the frozen RTL maps to 191,630 cells, against 50,000 planned and
-  the 100,000 ceiling; the sign-off size check counts 174,470 against its bar
-  of 150,000 (signoff/pending). The storage that the function needs (entry
+- Routing: run r12 (runs/r12.rst) routes globally with no overflow, but
+  detailed routing's two rounds leave 50,598 violations, led by M6 spacing
+  (14,007) and M2 end-of-line keep-outs (13,422). The M6 markers are mostly
+  signals against the grid's rail via stacks, whose generated V5 via has
+  square 0.054 um pads that the M6 rules keep 0.072 um from other shapes.
+  The grid of `878d5eb` puts the kit's VIA56 (wire-wide pads) in every rail
+  stack; it was tried on run r12's floorplan (both grids connected) and has
+  not been routed yet. The M2 keep-outs are pin access between signals.
+- The ECO stage on the routed database: see runs/r12.rst for how far it
+  came. The GDS and the sign-off run are of the database before any ECO.
+- Timing on the final database (sign-off, before any ECO): setup -153.8 ps
+  in `func` at SS, 5,799 endpoints; hold -34.5 to -39.1 ps in both modes,
+  on scan inputs; 1,775 pins over the slew limit. After the clock tree, the
+  registers behind the tracker's clock gates are clocked about 200 ps after
+  the ungated ones (hold -82.9 ps at FF there); balancing the gated
+  branches is the clock tree's next change.
+- Sign-off's RTL comparison: 12,113 register next states stay unproved or
+  differ. Keeping flop names through synthesis (13 anonymous flops, against
+  1,021 on run r11) did not pair the bits of the PLRU and entry-line arrays,
+  which the netlist names after the RTL's words; the cause is not yet found.
+- The sign-off run's groups after the IR drop (macros, sdc, constrained,
+  exceptions, clocks, routing, goals) and the `runs/signoff.csv` row: see
+  runs/r12.rst for those that had printed when this was written.
+- Size: the frozen RTL maps to 190,532 cells (run r12), against 50,000
+  planned and the 100,000 ceiling; the sign-off size check counts 173,540
+  against its bar of 150,000 (signoff/pending). The storage that the function needs (entry
   buffers, write-back lines, port slots and write buffers) is about 20,000
   flops alone, and the netlist has 37,357.
 - Miss throughput per entry: 0.2725 against 0.275 (see the specification,
