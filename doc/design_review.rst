@@ -122,9 +122,10 @@ exceeded, so the specification now derives both from the measured counts
      - Clocks check of the sign-off command, which holds registers on port
        paths to the mean clock arrival. The project writes no script of its
        own for it, because the command makes that check.
-     - not run yet: the sign-off run on run r11's GDS had not reached the
-       clocks check when this table was written (run r9's was cut off in its
-       timing group)
+     - not run yet: the sign-off runs on the GDS of runs r11 and r12 had
+       not reached the clocks check when this table was written (run r9's
+       was cut off in its timing group); on run r12 a run of the clocks
+       check alone was still in its single-threaded audit of ``func`` at SS
    * - 10
      - With the data macros in R0 and MY, their address pins are 100 um from
        the tag macros, which leaves 143 ps in the tag stage. Some 2,800
@@ -213,5 +214,5 @@ results come from ``murphi/run.sh``, in which both models pass and each of the
 five broken variants gives its counterexample. You can repeat the bench
 results with ``make test`` and the model results with ``make model``. Row 9
 stays open until the clocks check of the sign-off command has run on a routed
-database; the sign-off runs on routed databases so far (runs r9 and r11)
-had not reached that check.
+database; the sign-off runs on routed databases so far (runs r9, r11 and
+r12) had not reached that check.

@@ -207,7 +207,23 @@ worst of both corners on one set of RC rules). The repair's own figure
 after setup repair (-16.3 ps, 181 endpoints) is the resizer's estimate, in
 which the changed nets carry no parasitics (EST-0027); only the extraction
 after routing counts. Its router then took the block's track assignment
-again and started round 0 at 00:05, at 10.9 GB.
+again and started round 0 at 00:05; the router itself reported 10.9 GB,
+but the process held the extraction, both corners' timing and the
+resizer's data as well. With the sign-off runs beside it, memory and swap
+ran short: the stage was paused from 00:13 to 00:25 and then marked as the
+first process for the kernel to stop, so that the sign-off runs would be
+kept. At 00:30, 10% into round 0, the kernel's out-of-memory killer
+stopped it::
+
+    Out of memory: Killed process 2513 (openroad.bin) total-vm:62891848kB, anon-rss:36805008kB ...
+    make: *** [flow/flow.mk:82: flow-eco] Error 2
+
+So the ECO stage has again not completed on the full block. Its repair
+part works on the extracted database (setup from -153.8 ps to the
+resizer's estimate of -16.3 ps, hold met by that estimate with 1,152
+buffers); its routing needs the memory of a process of its own. Writing
+the repaired database and routing it in a second process, which holds
+only the router's data, is the ECO stage's next change.
 
 Final stage and picture
 -----------------------
@@ -329,7 +345,7 @@ The runs of the last groups beside it:
   shorts 2,145, M6 shorts 1,962), and 4,501 shorts. This run left the
   bench out, so its goals had no figures to judge (the ERROR line); the
   goals were judged again with the bench:
-* ``--only bench,goals`` (``late_goals``, started 00:26)::
+* ``--only bench,goals`` (``late_goals``, started 00:23)::
 
       PASS  bench        14 of 14 items passed, 94 s
       OPEN  goals        6 of 7 items passed, 0 s

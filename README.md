@@ -108,8 +108,14 @@ Open:
   The grid of `878d5eb` puts the kit's VIA56 (wire-wide pads) in every rail
   stack; it was tried on run r12's floorplan (both grids connected) and has
   not been routed yet. The M2 keep-outs are pin access between signals.
-- The ECO stage on the routed database: see runs/r12.rst for how far it
-  came. The GDS and the sign-off run are of the database before any ECO.
+- The ECO stage on the routed database has not completed: on run r12 its
+  repair worked on the extracted database (setup -153.8 ps to an estimated
+  -16.3 ps, 1,833 cells resized, 1,152 hold buffers), but its router,
+  running beside the sign-off runs in the same process as the extraction
+  and timing data (36.8 GB resident), was stopped by the kernel's
+  out-of-memory killer 10% into its first round. Routing in a process of
+  its own is the next change. The GDS and the sign-off run are of the
+  database before any ECO.
 - Timing on the final database (sign-off, before any ECO): setup -153.8 ps
   in `func` at SS, 5,799 endpoints; hold -34.5 to -39.1 ps in both modes,
   on scan inputs; 1,775 pins over the slew limit. After the clock tree, the
@@ -132,7 +138,9 @@ Open:
   Throughput, for the cause). It stands in signoff/pending.
 - Three mutants survive; no test can catch them, because each changes a bit
   that is never read where it differs (doc/integration.rst).
-- CI took 23 minutes on a clean clone of `b3f79bf`, against an aim of 20.
+- CI took 33 minutes on a clean clone of `878d5eb` (beside the sign-off
+  runs and the ECO stage of run r12), against an aim of 20; the grid's
+  VIA56 step adds about 4 minutes to the floorplan.
 
 ## Test command
 
@@ -146,17 +154,20 @@ macros, unconnected supplies), the early sign-off on the globally placed
 database, the floorplan and scan check, and that check on a damaged copy,
 which must fail. `.ci/run` calls it with an empty home folder. The function
 checks run beside the flow checks, and the target fails if either does. A
-run of `.ci/run` on a clean clone of `b3f79bf` passed in 23 minutes (1,358
-s), beside global routing and detailed routing of flow run r10 on the same
-machine (synthesis 407 s, floorplan 94 s, global placement 411 s, the
-placed-database checks 88 s), against an aim of 20: synthesis and global
+run of `.ci/run` on a clean clone of `878d5eb` passed in 33 minutes (1,968
+s), beside the sign-off runs and the ECO stage of flow run r12 on the same
+machine; one on `d25e926`, beside run r12's placement and clock tree,
+passed in 23 minutes (1,403 s). The aim is 20: synthesis and global
 placement of 190,000 cells take most of it.
 
 ## Tools
 
 Detailed routing of the full block used about 75 GB of memory in run r9
-(47 GB of memory and 27 GB of swap in use at once):
-give a machine of 47 GB about 48 GB of swap.
+(47 GB of memory and 27 GB of swap in use at once), and up to 47.7 GB with
+25 GB of swap in run r12: give a machine of 47 GB about 48 GB of swap, and
+run nothing large beside it. The ECO stage's process reached 36.8 GB
+resident in its router on run r12, beside the sign-off runs, and was
+stopped by the kernel for lack of memory.
 
 The project needs these installed tools:
 - `signoff`, the project's sign-off command (`signoff help`), configured in
@@ -197,4 +208,4 @@ The project needs these installed tools:
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
 | `make check-scan`, `check-x`, `check-final` | scan shift through every chain, four-state reset, SLVT share and utilization; each has a `-bad` target that must fail |
 | `make views` | the hand-off views of a finished run (GDS, LEF, Liberty, SPEF, netlists, SDC, pin order) |
-| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (runs r6 and r8 reached global routing) |
+| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (run r12 ran its stages to GDS, with its ECO stage cut off) |
