@@ -353,6 +353,11 @@ The runs of the last groups beside it:
 
   Read-hit latency 6 cycles in each bank, 16 bytes per port cycle, 2 cycles
   per fill, 3.27 bytes per cycle of misses at 12 entries.
+* ``--only macros`` (``late_macros``, started 00:34, when the whole run
+  had not yet printed it)::
+
+      PASS  macros       11 of 11 items passed, 347 s
+
 * ``--only sdc,constrained,exceptions`` and ``--only clocks``: both spend
   most of their time in one single-threaded step that the timing groups
   share, the audit of ``func`` at SS (``timing/func/SS/audit.tcl``, which

@@ -53,7 +53,7 @@ recorded in [runs/](runs/README.rst).
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `2be0834` |
 | gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r12, `signoff` gatesim |
 | structure, equivalence, RTL comparison | sign-off checks | structure 7 of 7, equivalence with the synthesized netlist 6 of 6 (scan_en held at 0); against the RTL 3 of 6, **missed**: 12,113 of 36,834 register next states unproved or differing; 1,037 RTL and 999 netlist registers unpaired, most of them bits of the PLRU and entry-line arrays | flow r12, `signoff` |
-| crossings, placement, grid, power, parasitics, corners | sign-off checks | all pass on the final database | flow r12, `signoff` |
+| crossings, placement, macros, grid, power, parasitics, corners | sign-off checks | all pass on the final database (macros in a run of that group alone) | flow r12, `signoff` |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,775 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF (worst 27.62 fF), both modes, every corner, **missed** | flow r12, `signoff` electrical |
 | DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations, **missed** | flow r12, `signoff` |
