@@ -358,7 +358,18 @@ The runs of the last groups beside it:
 
       PASS  macros       11 of 11 items passed, 347 s
 
-* ``--only sdc,constrained,exceptions`` and ``--only clocks``: both spend
-  most of their time in one single-threaded step that the timing groups
-  share, the audit of ``func`` at SS (``timing/func/SS/audit.tcl``, which
-  traces the ports one by one: 2,611 of 2,957 port bits after 45 minutes).
+* ``--only sdc,constrained,exceptions`` and ``--only clocks``: neither had
+  printed when this record was written at 01:05. Both spend nearly all
+  their time in a single-threaded audit of the constraints that those
+  groups share, one for each mode at SS (``timing/MODE/SS/audit.tcl``,
+  which traces the 2,655 port bits one by one, twice): the audit of
+  ``func`` ran from 23:28 to 00:57, and that of ``shift`` started at 00:57.
+  The whole run was in its own audit of ``shift`` (983 of 2,655 port bits
+  in its second pass at 01:00) and had not started that of ``func``.
+
+So the sdc, constrained, exceptions and clocks groups, and the whole run's
+verdict and its ``runs/signoff.csv`` row, have no result from this run:
+they are not run, not passed. Each audit takes about 90 minutes of one
+thread at this size, and a whole run about four hours after the final
+stage; the next sign-off run needs to start with at least five hours of the
+session left.

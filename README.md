@@ -28,8 +28,9 @@ run r12: `make signoff` by stages in a clean clone of `d25e926`, to a GDS
 written from the routed database; its ECO stage then ran on a copy of that
 database. The sign-off run on that GDS was started in the checkout of
 `878d5eb` (the same RTL, constraints and configuration; its one flow change
-came after run r12's floorplan), with three runs of its last groups beside
-it. Rows that name another run give that run's figure. The runs are
+came after run r12's floorplan), with runs of its last groups beside it; it
+printed every group but sdc, constrained, exceptions and clocks, which had
+not ended when the session's runs stopped. Rows that name another run give that run's figure. The runs are
 recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
@@ -126,9 +127,14 @@ Open:
   differ. Keeping flop names through synthesis (13 anonymous flops, against
   1,021 on run r11) did not pair the bits of the PLRU and entry-line arrays,
   which the netlist names after the RTL's words; the cause is not yet found.
-- The sign-off run's groups after the IR drop (macros, sdc, constrained,
-  exceptions, clocks, routing, goals) and the `runs/signoff.csv` row: see
-  runs/r12.rst for those that had printed when this was written.
+- Sign-off groups without a result on run r12: sdc, constrained,
+  exceptions and clocks (so review row 9 is still not run), and the whole
+  run's verdict and `runs/signoff.csv` row. Each mode's constraint audit,
+  which those groups share, takes about 90 minutes of one thread; the
+  session's runs ended while the audit of `shift` was running. Routing
+  (36 of 40 items fail, router violations and 4,501 shorts, no open net)
+  and goals (6 of 7, the miss figure) came from runs of those groups
+  alone.
 - Size: the frozen RTL maps to 190,532 cells (run r12), against 50,000
   planned and the 100,000 ceiling; the sign-off size check counts 173,540
   against its bar of 150,000 (signoff/pending). The storage that the function needs (entry
