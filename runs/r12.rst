@@ -359,13 +359,13 @@ The runs of the last groups beside it:
       PASS  macros       11 of 11 items passed, 347 s
 
 * ``--only sdc,constrained,exceptions`` and ``--only clocks``: neither had
-  printed when this record was written at 01:05. Both spend nearly all
+  printed when this record was written at 01:00. Both spend nearly all
   their time in a single-threaded audit of the constraints that those
   groups share, one for each mode at SS (``timing/MODE/SS/audit.tcl``,
   which traces the 2,655 port bits one by one, twice): the audit of
   ``func`` ran from 23:28 to 00:57, and that of ``shift`` started at 00:57.
   The whole run was in its own audit of ``shift`` (983 of 2,655 port bits
-  in its second pass at 01:00) and had not started that of ``func``.
+  in its second pass at 00:59) and had not started that of ``func``.
 
 So the sdc, constrained, exceptions and clocks groups, and the whole run's
 verdict and its ``runs/signoff.csv`` row, have no result from this run:
