@@ -79,14 +79,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(BERNAU_ROOT)/flow/global_route.tcl
 # Resistance-aware layer assignment puts critical nets on the upper layers: on run r9's global
 # routing, buffers driving long wires on M2 and M3 took 250 to 380 ps a stage
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -resistance_aware -verbose
-# Repair timing on the routed database (flow/eco.tcl, with extracted parasitics) rather than on
+# Repair timing on the routed database (flow/eco_repair.tcl, with extracted parasitics) rather than on
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing: two passes (the router counts from round 0, so an end of 1 runs rounds 0 and
 # 1). On run r9 round 0 alone took 97 minutes on 14 threads and up to 48 GB of memory plus swap,
 # and left 242,992 violations; each later round over that many takes most of an hour. The ECO
-# stage's router (flow/eco.tcl, rounds 0 to BERNAU_ECO_ROUTE_ITERATIONS) mends violations on the
+# stage's router (flow/eco_route.tcl, rounds 0 to BERNAU_ECO_ROUTE_ITERATIONS) mends violations on the
 # routed database, and any violation still left is in the DRC reports and sign-off's.
 export DETAILED_ROUTE_END_ITERATION = 1
 # One round in the ECO stage: on run r11 its round 0 over the 48,119 violations that detailed

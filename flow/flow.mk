@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
-        flow-cts flow-grt flow-route flow-eco flow-final flow-after-place flow-route-probe \
+        flow-cts flow-grt flow-route flow-eco flow-eco-repair flow-eco-route flow-final flow-after-place flow-route-probe \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report flow-drc-map
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
@@ -76,12 +76,23 @@ flow-grt:
 flow-route:
 	$(FLOW_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database (flow/eco.tcl), which reads 5_3_fillcell.odb and writes
-# 5_route.odb. ORFS's run target pipes through tee, so the log is checked for the last step.
+# Timing ECO on the routed database, in two processes so that the detailed router does not share
+# memory with the extraction and timing data: flow/eco_repair.tcl reads 5_3_fillcell.odb and
+# writes 5_4_eco_repaired.odb, flow/eco_route.tcl routes it and writes 5_route.odb. ORFS's run
+# target pipes through tee, so each log is checked for its last step.
 flow-eco:
-	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^ECO: routed timing after repair" $(FLOW_LOGS)/5_4_eco.log || \
-	  { echo "FAIL: the ECO stage did not finish, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-repair
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-route
+
+flow-eco-repair:
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	grep -q "^ECO: repaired database written" $(FLOW_LOGS)/5_4_eco_repair.log || \
+	  { echo "FAIL: the ECO repair did not finish, see $(FLOW_LOGS)/5_4_eco_repair.log"; exit 1; }
+
+flow-eco-route:
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	grep -q "^ECO: routed timing after repair" $(FLOW_LOGS)/5_4_eco_route.log || \
+	  { echo "FAIL: the ECO routing did not finish, see $(FLOW_LOGS)/5_4_eco_route.log"; exit 1; }
 
 flow-final:
 	$(FLOW_TIME) $(ORFS) do-finish do-gds

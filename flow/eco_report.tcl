@@ -1,0 +1,15 @@
+# Routed timing of the ECO stage (flow/eco_repair.tcl, flow/eco_route.tcl)
+
+# Extract the routed wires, annotate both corners and report; the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+proc report_routed {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "ECO: routed timing $name repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
