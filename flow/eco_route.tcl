@@ -44,6 +44,19 @@ proc route_changed_nets {} {
   }
   error "ECO: detailed routing stopped three times on pins without access"
 }
+# The database keeps global routing's guides for every net. The router draws each net that has
+# guides again from its track assignment, on top of wires that are still there: on run r12 it
+# assigned tracks to all nets and counted 2,502,903 violations 20% into its first round. Only the
+# nets whose wires the repair took off keep their guides.
+set kept_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $net clearGuides
+  incr kept_nets
+}
+puts "ECO: guides taken off $kept_nets routed nets"
 if {$changed_cells} {
   route_changed_nets
 }

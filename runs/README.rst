@@ -187,3 +187,18 @@ frozen RTL; the runs before it place earlier RTL.
      - 190,532 synthesis instances / 219,661 logic cells final
      - 32,896 final
      - r12.rst
+   * - r13
+     - 2be0834
+     - 12
+     - the grid's VIA56 in every rail stack; clock tree with repair;
+       global routing (4 threads); not routed in detail yet
+     - -130.55 after the tree before repair, -26.23 after repair, -39.93
+       at global routing
+     - -0.66 after the tree; -2.30 at global routing
+     - -106.59 at FF after the tree before repair, -32.55 after repair
+       (18,367 hold buffers); -28.41 at global routing
+     - 0 overflows after 15 rounds (global routing)
+     - not run
+     - 190,532 synthesis instances
+     - not measured
+     - r13.rst
