@@ -1,4 +1,5 @@
-# Routed timing of the ECO stage (flow/eco_repair.tcl, flow/eco_route.tcl)
+# Routed timing of the ECO stages (flow/eco_vt.tcl, flow/eco_apply.tcl, flow/eco_repair.tcl,
+# flow/eco_route.tcl)
 
 # Extract the routed wires, annotate both corners and report; the kit has one set of rules
 define_process_corner -ext_model_index 0 X
@@ -12,4 +13,14 @@ proc report_routed {name} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+}
+
+# Report the timing with the parasitics that are annotated
+proc report_eco {name} {
+  puts "ECO: routed timing $name repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -corner slow -format end -group_path_count 5
+  report_checks -path_delay min -corner fast -format end -group_path_count 5
 }

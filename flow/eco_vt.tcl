@@ -1,6 +1,9 @@
-# Timing ECO on the routed database that leaves every wire in place: setup repair by threshold
-# voltage swaps only. ASAP7's LVT and SLVT cells of one function and drive share their outline and
-# pins, so a swap needs no new routing and the extracted parasitics stay valid after it.
+# Timing ECO on the routed database that leaves every wire in place, first process: setup repair
+# by threshold voltage swaps only, written as a list of swaps (5_4_eco_swaps.txt) that
+# flow/eco_apply.tcl applies to the routed database. ASAP7's LVT and SLVT cells of one function and
+# drive share their outline and pins, so a swap needs no new routing and the extracted parasitics
+# stay valid after it. This process's own database is not kept: the resizer needs incremental
+# global routing, which took the detailed wires off 3,461 nets on run r12e.
 #
 # The ECO that also sizes and buffers (flow/eco_repair.tcl, flow/eco_route.tcl) needs the
 # detailed router on the routed database, which on run r12 counted 2,502,903 violations 20% into
@@ -13,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed wires, or read a SPEF that an earlier ECO run extracted from this same
 # database (BERNAU_ECO_SPEF); the kit has one set of rules, so both corners take the same file
-define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] eco_report.tcl]
 if {[info exists ::env(BERNAU_ECO_SPEF)] && $::env(BERNAU_ECO_SPEF) ne ""} {
   set spef $::env(BERNAU_ECO_SPEF)
   puts "ECO: parasitics read from $spef"
@@ -25,14 +28,6 @@ if {[info exists ::env(BERNAU_ECO_SPEF)] && $::env(BERNAU_ECO_SPEF) ne ""} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-proc report_eco {name} {
-  puts "ECO: routed timing $name repair"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_checks -path_delay max -corner slow -format end -group_path_count 5
-  report_checks -path_delay min -corner fast -format end -group_path_count 5
-}
 report_eco before
 
 # Record each cell's master, outline and place
@@ -107,14 +102,15 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $before]} {
   utl::error FLW 943 "ECO: the number of cells changed"
 }
-puts "ECO: $swapped cells swapped to another threshold voltage, no wire changed"
+puts "ECO: $swapped cells swapped to another threshold voltage"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-puts "ECO: database written"
-
-# The resizer's own view after the swaps: the extracted parasitics, with its estimates on the nets
-# of the cells that it changed. Reading the SPEF again over those estimates stopped the process
-# without a message on run r12e; sign-off extracts the final database itself.
-report_eco after
-puts "ECO: done"
+# The swaps, one line a cell: instance, old master, new master
+set fp [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set old_master [lindex [dict get $before [$inst getName]] 0]
+  if {$old_master ne [[$inst getMaster] getName]} {
+    puts $fp "[$inst getName] $old_master [[$inst getMaster] getName]"
+  }
+}
+close $fp
+puts "ECO: swaps written"

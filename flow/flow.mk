@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
-        flow-cts flow-grt flow-route flow-eco flow-eco-rerouted flow-eco-repair flow-eco-route flow-final flow-after-place flow-route-probe \
+        flow-cts flow-grt flow-route flow-eco flow-eco-apply flow-eco-rerouted flow-eco-repair flow-eco-route flow-final flow-after-place flow-route-probe \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report flow-drc-map
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
@@ -76,13 +76,20 @@ flow-grt:
 flow-route:
 	$(FLOW_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database (flow/eco_vt.tcl): setup repair by threshold voltage swaps
-# alone, which change no wire; reads 5_3_fillcell.odb and writes 5_route.odb. ORFS's run target
-# pipes through tee, so the log is checked for the last step.
+# Timing ECO on the routed database: setup repair by threshold voltage swaps alone, which change
+# no wire. flow/eco_vt.tcl reads 5_3_fillcell.odb and writes the swaps (5_4_eco_swaps.txt);
+# flow/eco_apply.tcl applies them to 5_3_fillcell.odb and writes 5_route.odb. ORFS's run target
+# pipes through tee, so each log is checked for its last step.
 flow-eco:
 	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^ECO: done" $(FLOW_LOGS)/5_4_eco.log || \
-	  { echo "FAIL: the ECO stage did not finish, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }
+	grep -q "^ECO: swaps written" $(FLOW_LOGS)/5_4_eco.log || \
+	  { echo "FAIL: the ECO repair did not finish, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-apply
+
+flow-eco-apply:
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	grep -q "^ECO: done" $(FLOW_LOGS)/5_4_eco_apply.log || \
+	  { echo "FAIL: the ECO stage did not finish, see $(FLOW_LOGS)/5_4_eco_apply.log"; exit 1; }
 
 # The ECO that also sizes and buffers, in two processes so that the detailed router does not share
 # memory with the extraction and timing data: flow/eco_repair.tcl reads 5_3_fillcell.odb and
