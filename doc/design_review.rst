@@ -122,10 +122,13 @@ exceeded, so the specification now derives both from the measured counts
      - Clocks check of the sign-off command, which holds registers on port
        paths to the mean clock arrival. The project writes no script of its
        own for it, because the command makes that check.
-     - not run yet: the sign-off runs on the GDS of runs r11 and r12 had
-       not reached the clocks check when this table was written (run r9's
-       was cut off in its timing group); on run r12 a run of the clocks
-       check alone was still in its single-threaded audit of ``func`` at SS
+     - passed for the port registers on run r12's GDS (``signoff run
+       --only sdc,constrained,exceptions,clocks``): the 2,822 registers on
+       ``clk`` port paths lie within 35.3 ps of the mean arrival at SS
+       (limit 58.8 ps), the 70 on ``clk_reg`` within 5.9 ps, in both modes
+       at SS, TT and FF. The clocks group as a whole fails on 19 register
+       clock pins over the 60 ps clock slew limit (184.6 ps at TT), a
+       separate miss listed in signoff/pending
    * - 10
      - With the data macros in R0 and MY, their address pins are 100 um from
        the tag macros, which leaves 143 ps in the tag stage. Some 2,800
@@ -144,10 +147,13 @@ exceeded, so the specification now derives both from the measured counts
        17,044 hold buffers and hold -33.6 ps at FF after the tree in run
        r11, and -40.2 ps at FF in sign-off on its GDS before any ECO;
        19,188 hold buffers and hold -82.9 ps at FF after the tree in run
-       r12 (registers behind the tracker's clock gates clocked about 200 ps
-       late), and -39.1 ps at FF in sign-off on its GDS before any ECO, on
-       scan inputs, while the worst setup path (-153.8 ps) runs from the
-       tracker into the data macros' write data, so the row stays open
+       r12 (the clock tree's arrivals spread over 181 ps at SS before
+       repair, runs/r12e.rst), and -39.1 ps at FF in sign-off on its GDS
+       before any ECO, on scan inputs, while the worst setup path (-153.8
+       ps) runs from the tracker into the data macros' write data; the ECO
+       stage of run r12e (threshold voltage swaps) took that path's setup
+       to -31.98 ps on the extracted parasitics; hold is not repaired by
+       it, so the row stays open
    * - 11
      - A port's oldest read is refused while its younger reads take every
        free entry. Their beats must wait for the refused read, which needs

@@ -187,6 +187,21 @@ frozen RTL; the runs before it place earlier RTL.
      - 190,532 synthesis instances / 219,661 logic cells final
      - 32,896 final
      - r12.rst
+   * - r12e
+     - 2be0834
+     - 12
+     - run r12's routed database through the ECO stage (threshold voltage
+       swaps, 1,490 cells; no wire changed), the final stage and GDS; whole
+       sign-off run
+     - -153.77 extracted before the ECO, -31.98 after it
+     - -213.6 before the ECO, -2.43 after it
+     - -45.54 on the ECO's extraction (both corners on one set of rules),
+       not repaired by the ECO
+     - as r12
+     - as r12 (same wires)
+     - 219,661 logic cells final, 3,504 of them SLVT
+     - 32,896 final
+     - r12e.rst
    * - r13
      - 2be0834
      - 12

@@ -368,8 +368,36 @@ The runs of the last groups beside it:
   in its second pass at 00:59) and had not started that of ``func``.
 
 So the sdc, constrained, exceptions and clocks groups, and the whole run's
-verdict and its ``runs/signoff.csv`` row, have no result from this run:
-they are not run, not passed. Each audit takes about 90 minutes of one
-thread at this size, and a whole run about four hours after the final
-stage; the next sign-off run needs to start with at least five hours of the
-session left.
+verdict and its ``runs/signoff.csv`` row, had no result from this run when
+its session's runs ended.
+
+Those four groups were run again on the same GDS in the next session:
+``signoff run signoff/bernau_ioc.toml -D run=main -j 2 --only
+sdc,constrained,exceptions,clocks --out build/signoff/r12_audit``, from
+01:29, in the checkout of ``b78bf10`` (the RTL, constraints and sign-off
+configuration of ``d25e926``), with ``build/flow/main`` pointing at this
+run's databases. The audit of ``func`` ran from 02:15 to 03:42, that of
+``shift`` from 03:42; the run took 13,235 seconds::
+
+    PASS  exceptions   3 of 3 items passed, 13234 s
+    FAIL  clocks       14 of 16 items passed, 13234 s
+            fail slew/func/TT: 184.61 ps (at most 60), u_tracker.g_wb_data[0].u_data.low[11]$_DFF_P_/CLK; 19 of 37357 pins over
+            fail slew/shift/TT: 184.61 ps (at most 60), u_tracker.g_wb_data[0].u_data.low[11]$_DFF_P_/CLK; 19 of 37357 pins over
+    PASS  constrained  19 of 19 items passed, 13234 s
+            note: timed by set_max_delay alone, with no port budget: rst_n, rst_reg_n
+    PASS  sdc          21 of 21 items passed, 13235 s
+    figures: timed_endpoints=1.5887e+05 exceptions=8 excepted_endpoints=7694 max_delays_ns=11.176
+
+The clocks group's other items pass in both modes: the tree reaches 37,381
+clock pins; the registers on port paths lie within 35.3 ps of the mean
+arrival of ``clk`` at SS (limit 58.8 ps in ``func``; worst
+``u_port1.write_burst_address[19]``, 2,822 port registers) and within 5.9
+ps for ``clk_reg`` (70 registers). Its figures: mean arrival of ``clk``
+520.5 ps at SS, 405.4 ps at TT, 340.2 ps at FF; skew 189.2 ps; clock slew
+184.6 ps at TT. The worst of the 19 clock pins over the slew limit of 60
+ps is behind the low clock gate of the tracker's first write-back line,
+the branch whose arrivals spread most (runs/r12e.rst). With these, every group of the
+configuration has a result on this run's GDS, from the whole run and the
+runs of single groups beside and after it; the verdict line and the
+``runs/signoff.csv`` row come only from a whole run, which was made on the
+GDS of run r12e.

@@ -23,15 +23,17 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 The design is **not signed off**. The RTL is frozen at commit `2be0834`
 (see below). Bench figures come from `signoff run --only
 lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
-`2be0834`, which gave the same figures. Flow and sign-off figures come from
-run r12: `make signoff` by stages in a clean clone of `d25e926`, to a GDS
-written from the routed database; its ECO stage then ran on a copy of that
-database. The sign-off run on that GDS was started in the checkout of
-`878d5eb` (the same RTL, constraints and configuration; its one flow change
-came after run r12's floorplan), with runs of its last groups beside it; it
-printed every group but sdc, constrained, exceptions and clocks, which had
-not ended when the session's runs stopped. Rows that name another run give that run's figure. The runs are
-recorded in [runs/](runs/README.rst).
+`2be0834`, which gave the same figures. Flow figures come from run r12:
+`make signoff` by stages in a clean clone of `d25e926`, to a GDS written
+from the routed database, and from run r12e, which takes run r12's routed
+database through the ECO stage of `a9ea3f2` (threshold voltage swaps, no
+wire changed) and the final stage. The sign-off groups on run r12's GDS
+(the whole run of `878d5eb` and runs of single groups beside and after it)
+all have a result; the whole sign-off run on run r12e's GDS, started in the
+checkout of `a9ea3f2`, is the one whose verdict and `runs/signoff.csv` row
+count (see runs/r12e.rst for what it has printed). Rows that name another
+run give that run's figure. The runs are recorded in
+[runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,10 +45,10 @@ recorded in [runs/](runs/README.rst).
 | cells | about 50,000 planned, 100,000 ceiling | 190,532 (173,540 without buffers and ties, against the size check's 150,000), **missed** | flow r12, synthesis of the frozen RTL |
 | starting utilization | 47% | 46.22% (core 479.520 x 239.760 um); 49.79% at the end | flow r12, `make check-final` |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
-| core clock, SS, after the clock tree | 1.176 ns | -27.66 ps setup (TNS -0.84 ns); hold -82.92 ps at FF after 19,188 hold buffers (gated write-back registers clocked about 200 ps late), **missed** | flow r12, clock tree with repair |
-| core clock, both modes, SS, TT and FF, extracted | no violation | setup -153.8 ps in `func` at SS (5,799 endpoints, TNS -213.7 ns), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -39.1 ps (FF) in both modes, `scan_in[7]` to a scan input; GDS before the ECO, **missed** | flow r12, `signoff` slack group |
+| core clock, SS, after the clock tree | 1.176 ns | -27.66 ps setup (TNS -0.84 ns); hold -82.92 ps at FF after 19,188 hold buffers (the tree's arrivals spread over 181 ps at SS before repair), **missed** | flow r12, clock tree with repair |
+| core clock, both modes, SS, TT and FF, extracted | no violation | run r12 before the ECO: setup -153.8 ps in `func` at SS (5,799 endpoints, TNS -213.7 ns), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -39.1 ps (FF) in both modes, `scan_in[7]` to a scan input. Run r12e after the ECO, on the ECO's extraction: setup -31.98 ps (TNS -2.43 ns), hold not repaired (-45.54 ps), **missed** | flow r12, `signoff` slack group; flow r12e, ECO stage |
 | global routing | no overflow | no overflow on any layer after 15 rounds; 3,389,670 um | flow r12 |
-| SLVT share | at most 28% of cells | 0.92% of 219,661 logic cells in `6_final.odb` | flow r12, `make check-final` |
+| SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells in `6_final.odb` after the ECO (0.92% before it) | flow r12e, `make check-final` |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 534.3 ps against 532.3 ps for `clk` at SS, with 17 delay buffers | flow r12, clock tree |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195, stitched by place and clock branch; a pattern shifts through all 37,357 flops | flow r12, `make check-scan` on `6_final.odb` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, run r12's clone |
@@ -55,6 +57,8 @@ recorded in [runs/](runs/README.rst).
 | gate simulation, synthesized and final netlists | bench passes | 20 of 20 items pass | flow r12, `signoff` gatesim |
 | structure, equivalence, RTL comparison | sign-off checks | structure 7 of 7, equivalence with the synthesized netlist 6 of 6 (scan_en held at 0); against the RTL 3 of 6, **missed**: 12,113 of 36,834 register next states unproved or differing; 1,037 RTL and 999 netlist registers unpaired, most of them bits of the PLRU and entry-line arrays | flow r12, `signoff` |
 | crossings, placement, macros, grid, power, parasitics, corners | sign-off checks | all pass on the final database (macros in a run of that group alone) | flow r12, `signoff` |
+| constraints: sdc, constrained, exceptions | sign-off checks | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (8 exceptions, 7,694 endpoints) | flow r12, `signoff --only sdc,constrained,exceptions,clocks` |
+| clock tree: port registers, skew, insertion, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival at SS (limit 58.8 ps); mean arrival 520.5 ps at SS, skew 189.2 ps; clock slew 184.6 ps at TT on 19 of 37,357 register clock pins, **missed** | flow r12, `signoff` clocks group |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,775 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF (worst 27.62 fF), both modes, every corner, **missed** | flow r12, `signoff` electrical |
 | DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations, **missed** | flow r12, `signoff` |
@@ -96,7 +100,9 @@ Closed:
   branch, the macros' clocks on the register tree, the register clock
   balanced to the core clock, and no overflow (run r12).
 - The full pass to GDS from a clean clone (run r12), with the own checks
-  (utilization, SLVT share, scan shift, four-state reset) passing on it.
+  (utilization, SLVT share, scan shift, four-state reset) passing on it,
+  and the ECO stage on its routed database (run r12e), with the own checks
+  passing on its final database.
 - The four-state reset check and the scan shift check, each also run on a
   damaged input that it refuses.
 
@@ -107,34 +113,35 @@ Open:
   signals against the grid's rail via stacks, whose generated V5 via has
   square 0.054 um pads that the M6 rules keep 0.072 um from other shapes.
   The grid of `878d5eb` puts the kit's VIA56 (wire-wide pads) in every rail
-  stack; it was tried on run r12's floorplan (both grids connected) and has
-  not been routed yet. The M2 keep-outs are pin access between signals.
-- The ECO stage on the routed database has not completed: on run r12 its
-  repair worked on the extracted database (setup -153.8 ps to an estimated
-  -16.3 ps, 1,833 cells resized, 1,152 hold buffers), but its router,
-  running beside the sign-off runs in the same process as the extraction
-  and timing data (36.8 GB resident), was stopped by the kernel's
-  out-of-memory killer 10% into its first round. Routing in a process of
-  its own is the next change. The GDS and the sign-off run are of the
-  database before any ECO.
-- Timing on the final database (sign-off, before any ECO): setup -153.8 ps
-  in `func` at SS, 5,799 endpoints; hold -34.5 to -39.1 ps in both modes,
-  on scan inputs; 1,775 pins over the slew limit. After the clock tree, the
-  registers behind the tracker's clock gates are clocked about 200 ps after
-  the ungated ones (hold -82.9 ps at FF there); balancing the gated
-  branches is the clock tree's next change.
+  stack; run r13 (runs/r13.rst) takes it to global routing with no
+  overflow, and its detailed routing has not run yet. The M2 keep-outs
+  are pin access between signals.
+- The ECO stage (`flow/eco_vt.tcl`, `flow/eco_apply.tcl`) repairs setup by
+  threshold voltage swaps alone, which change no wire: on run r12e it took
+  setup from -153.8 ps to -31.98 ps (TNS -213.6 to -2.43 ns) with 1,490
+  swaps. Hold and slew need buffers and so the router, and the ECO that
+  sizes and buffers (`make flow-eco-rerouted`) does not converge: its
+  detailed router on the routed database counted 2.5 million violations
+  20% into its first round, with or without the guides of the nets that
+  keep their wires (runs/r12e.rst). Its cause is not found.
+- Timing: on run r12's GDS sign-off reads setup -153.8 ps in `func` at SS
+  and hold -34.5 to -39.1 ps in both modes, on scan inputs, and 1,775 pins
+  over the slew limit; run r12e's ECO leaves setup at -31.98 ps on its
+  extraction and does not touch hold or slew. After the clock tree the
+  arrivals spread over 181 ps at SS (425 to 606 ps before repair), up to
+  144 ps inside one gated branch, and 19 register clock pins exceed the
+  60 ps clock slew limit (184.6 ps): bounding the skew and slew inside
+  gated branches is the clock tree's next change.
 - Sign-off's RTL comparison: 12,113 register next states stay unproved or
   differ. Keeping flop names through synthesis (13 anonymous flops, against
   1,021 on run r11) did not pair the bits of the PLRU and entry-line arrays,
-  which the netlist names after the RTL's words; the cause is not yet found.
-- Sign-off groups without a result on run r12: sdc, constrained,
-  exceptions and clocks (so review row 9 is still not run), and the whole
-  run's verdict and `runs/signoff.csv` row. Each mode's constraint audit,
-  which those groups share, takes about 90 minutes of one thread; the
-  session's runs ended while the audit of `shift` was running. Routing
-  (36 of 40 items fail, router violations and 4,501 shorts, no open net)
-  and goals (6 of 7, the miss figure) came from runs of those groups
-  alone.
+  which the netlist names after the RTL's words; the check lists the same
+  names both as only in the RTL and only in the final netlist
+  (`u_bank0.u_plru.tree[5][0]` and the rest). The cause is not yet found.
+- Sign-off's clocks group (19 clock pins over the slew limit, above) and
+  the whole run on run r12e's GDS, whose groups are listed in
+  runs/r12e.rst as far as they have printed. On run r12's GDS, sdc,
+  constrained and exceptions pass, and every group has a result.
 - Size: the frozen RTL maps to 190,532 cells (run r12), against 50,000
   planned and the 100,000 ceiling; the sign-off size check counts 173,540
   against its bar of 150,000 (signoff/pending). The storage that the function needs (entry
@@ -207,11 +214,11 @@ The project needs these installed tools:
 | `make test` | the function checks of `signoff` (lock, design, bench, mutants, coverage) |
 | `make model` | the protocol models |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | the flow by stage, into build/flow/main (`FLOW_RUN` names another folder) |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the stages after placement, each from the saved database of the one before |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the stages after placement, each from the saved database of the one before (`flow-eco-rerouted`: the ECO that sizes and buffers, outside the flow) |
 | `make flow-drc-map` | the detailed router's violations by type, layer and 40 um tile |
 | `make flow-route-probe` | global routing of the placed design, to judge a placement by its overflow |
 | `make flow-check` | the floorplan and scan check on the placed design |
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
 | `make check-scan`, `check-x`, `check-final` | scan shift through every chain, four-state reset, SLVT share and utilization; each has a `-bad` target that must fail |
 | `make views` | the hand-off views of a finished run (GDS, LEF, Liberty, SPEF, netlists, SDC, pin order) |
-| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (run r12 ran its stages to GDS, with its ECO stage cut off) |
+| `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (runs r12 and r12e ran its stages to GDS by hand) |
