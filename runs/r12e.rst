@@ -183,8 +183,44 @@ seconds from the start::
     PASS  equiv        6 of 6 items passed, 356 s
     PASS  mutants      2 of 2 items passed, 489 s
     PASS  gatesim      20 of 20 items passed, 602 s
+    OPEN  drc          3 of 24 items passed, 1539 s
+    OPEN  rtl          3 of 6 items passed, 2536 s
+    PASS  grid         7 of 7 items passed, 3195 s
+    OPEN  lvs          6 of 7 items passed, 3369 s
+    OPEN  electrical   0 of 13 items passed, 3889 s
+    PASS  parasitics   3 of 3 items passed, 3899 s
+    OPEN  slack        29 of 36 items passed, 3908 s
+    PASS  corners      11 of 11 items passed, 3908 s
 
-The run was still going when this record was written (05:34); the rest of
+The slack group after the ECO::
+
+    fail setup/func/SS: -0.031984 ns (at least 0), u_tracker.bus_high_select[6]$_SDFFE_PP0P_/QN to u_bank1.u_data3.u_ram/wd_in[36]; 344 of 78185 endpoints miss, by 2.835 ns in all
+    fail hold/func/SS: -0.034525 ns (at least 0), scan_in[7] to u_tracker.g_entry[4].u_buffer.data[401]$_DFF_P_/SI; 9 of 78181 endpoints miss, by 0.08131 ns in all
+    fail hold/func/TT: -0.038639 ns (at least 0), scan_in[7] to u_tracker.g_entry[4].u_buffer.data[401]$_DFF_P_/SI; 66 of 78181 endpoints miss, by 0.5049 ns in all
+    fail hold/func/FF: -0.037549 ns (at least 0), scan_in[7] to u_tracker.g_entry[4].u_buffer.data[401]$_DFF_P_/SI; 271 of 78181 endpoints miss, by 2.147 ns in all
+
+(``shift`` has the same hold items, and its setup is met.) Sign-off's setup
+equals the ECO stage's own figure (-31.98 ps), and against run r12's GDS
+the missing endpoints fell from 5,799 to 344 and their sum from 213.7 to
+2.8 ns. The worst path is still the tracker's bus select into the data
+macros' write data. Hold at FF moved from -39.1 to -37.5 ps (271 endpoints,
+run r12: 272); the swaps target setup only.
+
+The other open groups, against run r12's GDS:
+
+* drc: 21 of 24 judged rules fail as on run r12 (the same wires), among
+  them M6.S.1 3,165, M6.AUX.3 1,478, M4.S.2 571, M4.S.1 486, M4.AUX.3 254,
+  M5.S.2 86 markers; the deck ran on 245 of 1,225 windows.
+* lvs: 1,747 shorts, as on run r12.
+* electrical, both modes: 1,723 pins over the 0.32 ns slew limit at SS
+  (run r12: 1,775), 939 at TT, 780 at FF; worst
+  ``u_bank0.output_data[117]$_DFF_P_/D`` at 0.6705 ns; two pins over the
+  capacitance limit, worst ``_177768_/Y`` at 27.62 fF (FF) against 23.04.
+* rtl: as on run r12 (output ``ace_wack``, 12,113 of 36,834 registers,
+  2,228 of 3,376 macro inputs).
+* size: 173,540 cells against 150,000, as on run r12.
+
+The run was still going when this record was written (06:40); the rest of
 its groups follow in the next commit that has them.
 
 The clock tree of run r12, measured again

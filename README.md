@@ -46,7 +46,7 @@ run give that run's figure. The runs are recorded in
 | starting utilization | 47% | 46.22% (core 479.520 x 239.760 um); 49.79% at the end | flow r12, `make check-final` |
 | core clock, SS, placed | 1.176 ns | -82.6 ps before repair, TNS -0.85 ns (request crossbar to the bank's in-flight compare) | flow r9, placement |
 | core clock, SS, after the clock tree | 1.176 ns | -27.66 ps setup (TNS -0.84 ns); hold -82.92 ps at FF after 19,188 hold buffers (the tree's arrivals spread over 181 ps at SS before repair), **missed** | flow r12, clock tree with repair |
-| core clock, both modes, SS, TT and FF, extracted | no violation | run r12 before the ECO: setup -153.8 ps in `func` at SS (5,799 endpoints, TNS -213.7 ns), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -39.1 ps (FF) in both modes, `scan_in[7]` to a scan input. Run r12e after the ECO, on the ECO's extraction: setup -31.98 ps (TNS -2.43 ns), hold not repaired (-45.54 ps), **missed** | flow r12, `signoff` slack group; flow r12e, ECO stage |
+| core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints, 2.8 ns in all; -153.8 ps and 5,799 endpoints before the ECO, run r12), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, 271 endpoints at FF, **missed** | flow r12e, `signoff` slack group |
 | global routing | no overflow | no overflow on any layer after 15 rounds; 3,389,670 um | flow r12 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells in `6_final.odb` after the ECO (0.92% before it) | flow r12e, `make check-final` |
 | register clock | 2.352 ns, generated from `clk` | mean arrival 534.3 ps against 532.3 ps for `clk` at SS, with 17 delay buffers | flow r12, clock tree |
@@ -60,8 +60,8 @@ run give that run's figure. The runs are recorded in
 | constraints: sdc, constrained, exceptions | sign-off checks | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (8 exceptions, 7,694 endpoints) | flow r12, `signoff --only sdc,constrained,exceptions,clocks` |
 | clock tree: port registers, skew, insertion, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival at SS (limit 58.8 ps); mean arrival 520.5 ps at SS, skew 189.2 ps; clock slew 184.6 ps at TT on 19 of 37,357 register clock pins, **missed** | flow r12, `signoff` clocks group |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r12, `signoff` ir |
-| slew and capacitance | Liberty and SDC limits | 1,775 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF (worst 27.62 fF), both modes, every corner, **missed** | flow r12, `signoff` electrical |
-| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations, **missed** | flow r12, `signoff` |
+| slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF (worst 27.62 fF), both modes, every corner, **missed** | flow r12e, `signoff` electrical |
+| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations, **missed** | flows r12 and r12e (the same wires), `signoff` |
 | antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
 
 Clock skew and insertion delay, the arrival of port registers, and the
@@ -124,10 +124,10 @@ Open:
   detailed router on the routed database counted 2.5 million violations
   20% into its first round, with or without the guides of the nets that
   keep their wires (runs/r12e.rst). Its cause is not found.
-- Timing: on run r12's GDS sign-off reads setup -153.8 ps in `func` at SS
-  and hold -34.5 to -39.1 ps in both modes, on scan inputs, and 1,775 pins
-  over the slew limit; run r12e's ECO leaves setup at -31.98 ps on its
-  extraction and does not touch hold or slew. After the clock tree the
+- Timing: on run r12e's GDS sign-off reads setup -32.0 ps in `func` at SS
+  (344 endpoints; -153.8 ps and 5,799 before the ECO), hold -34.5 to -38.6
+  ps in both modes on scan inputs, and 1,723 pins over the slew limit; the
+  ECO's swaps do not touch hold or slew. After the clock tree the
   arrivals spread over 181 ps at SS (425 to 606 ps before repair), up to
   144 ps inside one gated branch, and 19 register clock pins exceed the
   60 ps clock slew limit (184.6 ps): bounding the skew and slew inside
