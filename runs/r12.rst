@@ -399,5 +399,6 @@ ps is behind the low clock gate of the tracker's first write-back line,
 the branch whose arrivals spread most (runs/r12e.rst). With these, every group of the
 configuration has a result on this run's GDS, from the whole run and the
 runs of single groups beside and after it; the verdict line and the
-``runs/signoff.csv`` row come only from a whole run, which was made on the
-GDS of run r12e.
+``runs/signoff.csv`` row come only from a whole run, and the whole run on
+run r12e's GDS had not ended when its session's runs stopped
+(runs/r12e.rst).

@@ -220,8 +220,20 @@ The other open groups, against run r12's GDS:
   2,228 of 3,376 macro inputs).
 * size: 173,540 cells against 150,000, as on run r12.
 
-The run was still going when this record was written (06:40); the rest of
-its groups follow in the next commit that has them.
+Not printed when this record was last written (07:15): crossings,
+placement, macros, routing, power, ir, levels, goals, faults, and the four
+groups that share the constraint audits (sdc, constrained, exceptions,
+clocks). The audit of ``func`` started at 06:32; each mode's audit takes
+about 90 minutes of one thread (run r12: 02:15 to 03:42 and 03:42 to
+05:13), so that of ``shift`` would end at about 09:30, after the session's
+eight hours. So this whole run gives no verdict line and no
+``runs/signoff.csv`` row in this session: those are not run, not passed.
+The four audit groups have their result on run r12's GDS, which has the
+same cells, wires and clock tree but for the threshold voltage of 1,490
+cells (runs/r12.rst: sdc, constrained and exceptions pass; clocks fails on
+19 clock pins over the slew limit). A whole run needs about four hours
+after the final stage, and has to start within the first four hours of a
+session.
 
 The clock tree of run r12, measured again
 -----------------------------------------
