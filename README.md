@@ -29,9 +29,11 @@ from the routed database, and from run r12e, which takes run r12's routed
 database through the ECO stage of `a9ea3f2` (threshold voltage swaps, no
 wire changed) and the final stage. The sign-off groups on run r12's GDS
 (the whole run of `878d5eb` and runs of single groups beside and after it)
-all have a result; the whole sign-off run on run r12e's GDS, started in the
-checkout of `a9ea3f2`, is the one whose verdict and `runs/signoff.csv` row
-count (see runs/r12e.rst for what it has printed). Rows that name another
+all have a result. The whole sign-off run on run r12e's GDS, started in the
+checkout of `a9ea3f2`, printed its groups through slack (runs/r12e.rst);
+its constraint audits (about 90 minutes a mode on one thread) could not end
+within the session, so there is no verdict line and no `runs/signoff.csv`
+row yet. Rows that name another
 run give that run's figure. The runs are recorded in
 [runs/](runs/README.rst).
 
@@ -138,10 +140,12 @@ Open:
   which the netlist names after the RTL's words; the check lists the same
   names both as only in the RTL and only in the final netlist
   (`u_bank0.u_plru.tree[5][0]` and the rest). The cause is not yet found.
-- Sign-off's clocks group (19 clock pins over the slew limit, above) and
-  the whole run on run r12e's GDS, whose groups are listed in
-  runs/r12e.rst as far as they have printed. On run r12's GDS, sdc,
-  constrained and exceptions pass, and every group has a result.
+- Sign-off's clocks group (19 clock pins over the slew limit, above), and
+  a whole run that ends: on run r12e's GDS the whole run printed its
+  groups through slack, and its audits could not end within the session
+  (no verdict, no `runs/signoff.csv` row). On run r12's GDS every group
+  has a result, from the whole run and runs of single groups; sdc,
+  constrained and exceptions pass.
 - Size: the frozen RTL maps to 190,532 cells (run r12), against 50,000
   planned and the 100,000 ceiling; the sign-off size check counts 173,540
   against its bar of 150,000 (signoff/pending). The storage that the function needs (entry
@@ -153,7 +157,9 @@ Open:
   that is never read where it differs (doc/integration.rst).
 - CI took 33 minutes on a clean clone of `878d5eb` (beside the sign-off
   runs and the ECO stage of run r12), against an aim of 20; the grid's
-  VIA56 step adds about 4 minutes to the floorplan.
+  VIA56 step adds about 4 minutes to the floorplan. It has not been run on
+  the later commits, whose changes are the ECO scripts, which CI does not
+  run, and records.
 
 ## Test command
 
