@@ -83,12 +83,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing: two passes (the router counts from round 0, so an end of 1 runs rounds 0 and
-# 1). On run r9 round 0 alone took 97 minutes on 14 threads and up to 48 GB of memory plus swap,
-# and left 242,992 violations; each later round over that many takes most of an hour. The ECO
-# stage's router (flow/eco_route.tcl, rounds 0 to BERNAU_ECO_ROUTE_ITERATIONS) mends violations on the
-# routed database, and any violation still left is in the DRC reports and sign-off's.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing: rounds 0 to 15 (the router counts from round 0 and stops early at no
+# violation). Two rounds were not enough: run r12 ended its round 1 with 50,598 violations (its
+# report lists 33,526, 10,197 of them signal wires against supply shapes on M6), sign-off
+# counted 3,165 M6 spacing errors and 1,747 LVS shorts on that routing, and the router on the
+# routed database in the ECO stage did not converge (2.5 million violations 20% into its first
+# round). On run r12 round 0 took 37 minutes on 14 threads and up to 48 GB of memory, round 1
+# 50 minutes; later rounds route only around the violations left.
+export DETAILED_ROUTE_END_ITERATION = 15
 # One round in the ECO stage: on run r11 its round 0 over the 48,119 violations that detailed
 # routing left ran at about 10% in 4 minutes with the router at 46 GB and 24 GB of swap, so
 # each round takes about 40 minutes, and twenty would not end within a working session
