@@ -82,6 +82,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Repair timing on the routed database (flow/eco_repair.tcl, with extracted parasitics) rather than on
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew and capacitance repair at global routing (flow/global_route_stage.tcl) aims 25% and 20%
+# below the limits: sign-off's slews on the extracted wires of run r12 exceed the estimate's, with
+# as many pins over 0.32 ns (1,776 at SS) as the estimate has over 0.28 ns (1,495)
+export BERNAU_GRT_SLEW_MARGIN = 25
+export BERNAU_GRT_CAP_MARGIN = 20
 
 # Detailed routing: rounds 0 to 15 (the router counts from round 0 and stops early at no
 # violation). Two rounds were not enough: run r12 ended its round 1 with 50,598 violations (its

@@ -13,8 +13,21 @@ set_propagated_clock [all_clocks]
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Repair slew and capacitance on the routed estimate, with a margin, and route the changed nets
+# again. Sign-off reads higher slews on the extracted wires than this estimate: on run r12 it
+# counted 1,776 pins over the 0.32 ns limit at SS, where the estimate at global routing counts
+# 553 over 320 ps, 1,495 over 280 ps and 4,139 over 240 ps. On run r13's global routing a repair
+# without margin took 243 s (211 buffers on 159 nets) and left no pin over the limit.
+estimate_parasitics -global_routing
+puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair"
+global_route -start_incremental
+repair_design -slew_margin $::env(BERNAU_GRT_SLEW_MARGIN) -cap_margin $::env(BERNAU_GRT_CAP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
+puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
