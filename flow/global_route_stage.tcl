@@ -13,8 +13,8 @@ set_propagated_clock [all_clocks]
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Repair slew and capacitance on the routed estimate, with a margin, and route the changed nets
-# again. Sign-off reads higher slews on the extracted wires than this estimate: on run r12 it
+# Repair slew, capacitance and hold on the routed estimate, with margins, and route the changed
+# nets again. Sign-off reads higher slews on the extracted wires than this estimate: on run r12 it
 # counted 1,776 pins over the 0.32 ns limit at SS, where the estimate at global routing counts
 # 553 over 320 ps, 1,495 over 280 ps and 4,139 over 240 ps. On run r13's global routing a repair
 # without margin took 243 s (211 buffers on 159 nets) and left no pin over the limit.
@@ -22,6 +22,12 @@ estimate_parasitics -global_routing
 puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair"
 global_route -start_incremental
 repair_design -slew_margin $::env(BERNAU_GRT_SLEW_MARGIN) -cap_margin $::env(BERNAU_GRT_CAP_MARGIN) -verbose
+# Hold repair on the routed estimate. After the tree the resizer stops with hold misses left
+# (RSZ-0064; run r13: -32.55 ps after 18,367 buffers, on one endpoint from its move 8,930 to its last, 11,040),
+# and sign-off read -39.1 ps at FF on run r12, 8 ps worse than the estimate here (-30.82 ps). On
+# run r13's global routing this repair mended all 1,454 endpoints within a 10 ps margin with 1,109
+# buffers in 266 s.
+repair_timing -hold -hold_margin $::env(BERNAU_GRT_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
