@@ -192,7 +192,7 @@ frozen RTL; the runs before it place earlier RTL.
      - 12
      - run r12's routed database through the ECO stage (threshold voltage
        swaps, 1,490 cells; no wire changed), the final stage and GDS; whole
-       sign-off run
+       sign-off run, ended: SIGNOFF OPEN
      - -153.77 extracted before the ECO, -31.98 after it
      - -213.6 before the ECO, -2.43 after it
      - -45.54 on the ECO's extraction (both corners on one set of rules),
@@ -206,14 +206,16 @@ frozen RTL; the runs before it place earlier RTL.
      - 2be0834
      - 12
      - the grid's VIA56 in every rail stack; clock tree with repair;
-       global routing (4 threads); not routed in detail yet
+       global routing (4 threads); detailed routing, rounds 0 to 15 (12
+       threads); final stage started, not recorded
      - -130.55 after the tree before repair, -26.23 after repair, -39.93
        at global routing
      - -0.66 after the tree; -2.30 at global routing
      - -106.59 at FF after the tree before repair, -32.55 after repair
        (18,367 hold buffers); -28.41 at global routing
      - 0 overflows after 15 rounds (global routing)
-     - not run
+     - 136,813 after round 0, 38,635 after round 1, 22 after round 15
+       (M6 and M5, signals against the grid in bank 2); sign-off not run
      - 190,532 synthesis instances
      - not measured
      - r13.rst

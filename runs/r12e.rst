@@ -166,33 +166,57 @@ Run on run r12e's ``6_final.odb`` beside the sign-off run:
 Sign-off run
 ------------
 
-``signoff run signoff/bernau_ioc.toml -D run=eco --out build/signoff/r12e
---record -j 12`` (signoff 1.6d) started at 05:21 in the checkout of
-``a9ea3f2``, on run r12e's GDS. The groups printed so far, with their
-seconds from the start::
+A first whole run (``signoff run signoff/bernau_ioc.toml -D run=eco --out
+build/signoff/r12e --record -j 12``, signoff 1.6d, from 05:21 in the
+checkout of ``a9ea3f2``) printed its groups through slack and was stopped
+by the end of that session, before its constraint audits ended. The same
+command ran again, whole, from 08:27 of the next session, started in
+the checkout of ``51b56b4`` (no change to the RTL, the constraints, the
+sign-off configuration or the GDS since ``a9ea3f2``; the commits made while
+it ran change only the flow's routing stages), beside run r13's detailed
+routing, with which it shared memory and swap. It ended after 20,999 s
+(5 h 50 min), with every group judged::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    OPEN  size         1 of 2 items passed, 64 s
+    OPEN  size         1 of 2 items passed, 38 s
     N/A   antenna      the kit has no antenna rules
-    PASS  bench        14 of 14 items passed, 87 s
-    PASS  design       14 of 14 items passed, 101 s
-    PASS  structure    7 of 7 items passed, 109 s
-    PASS  coverage     3 of 3 items passed, 332 s
-    PASS  equiv        6 of 6 items passed, 356 s
-    PASS  mutants      2 of 2 items passed, 489 s
-    PASS  gatesim      20 of 20 items passed, 602 s
-    OPEN  drc          3 of 24 items passed, 1539 s
-    OPEN  rtl          3 of 6 items passed, 2536 s
-    PASS  grid         7 of 7 items passed, 3195 s
-    OPEN  lvs          6 of 7 items passed, 3369 s
-    OPEN  electrical   0 of 13 items passed, 3889 s
-    PASS  parasitics   3 of 3 items passed, 3899 s
-    OPEN  slack        29 of 36 items passed, 3908 s
-    PASS  corners      11 of 11 items passed, 3908 s
+    PASS  bench        14 of 14 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 249 s
+    PASS  coverage     3 of 3 items passed, 270 s
+    PASS  mutants      2 of 2 items passed, 509 s
+    PASS  gatesim      20 of 20 items passed, 511 s
+    OPEN  lvs          6 of 7 items passed, 1349 s
+    OPEN  drc          3 of 24 items passed, 1712 s
+    OPEN  rtl          3 of 6 items passed, 2674 s
+    PASS  placement    4 of 4 items passed, 3914 s
+    PASS  crossings    4 of 4 items passed, 4522 s
+    PASS  parasitics   3 of 3 items passed, 6316 s
+    OPEN  electrical   0 of 13 items passed, 6316 s
+    PASS  corners      11 of 11 items passed, 6327 s
+    OPEN  slack        29 of 36 items passed, 6345 s
+    PASS  grid         7 of 7 items passed, 6445 s
+    PASS  power        4 of 4 items passed, 12651 s
+    PASS  exceptions   3 of 3 items passed, 17941 s
+    OPEN  clocks       14 of 16 items passed, 17942 s
+    PASS  constrained  19 of 19 items passed, 17942 s
+    PASS  sdc          21 of 21 items passed, 17944 s
+    PASS  macros       11 of 11 items passed, 18035 s
+    PASS  ir           2 of 2 items passed, 18735 s
+    OPEN  routing      4 of 40 items passed, 20999 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        6 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN bernau_ioc (not signed off): 19 passed; open: size, rtl, routing, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The slack group after the ECO::
+The verdict is OPEN: every item that fails stands in signoff/pending. Its
+figures are the row of ``runs/signoff.csv`` (written by ``--record``).
+This is the first whole run of the block that ends. The slack group after
+the ECO::
 
     fail setup/func/SS: -0.031984 ns (at least 0), u_tracker.bus_high_select[6]$_SDFFE_PP0P_/QN to u_bank1.u_data3.u_ram/wd_in[36]; 344 of 78185 endpoints miss, by 2.835 ns in all
     fail hold/func/SS: -0.034525 ns (at least 0), scan_in[7] to u_tracker.g_entry[4].u_buffer.data[401]$_DFF_P_/SI; 9 of 78181 endpoints miss, by 0.08131 ns in all
@@ -206,34 +230,30 @@ the missing endpoints fell from 5,799 to 344 and their sum from 213.7 to
 macros' write data. Hold at FF moved from -39.1 to -37.5 ps (271 endpoints,
 run r12: 272); the swaps target setup only.
 
-The other open groups, against run r12's GDS:
+The other open groups:
 
 * drc: 21 of 24 judged rules fail as on run r12 (the same wires), among
   them M6.S.1 3,165, M6.AUX.3 1,478, M4.S.2 571, M4.S.1 486, M4.AUX.3 254,
   M5.S.2 86 markers; the deck ran on 245 of 1,225 windows.
 * lvs: 1,747 shorts, as on run r12.
+* routing: 4 of 40 items pass; the detailed router's violations read back
+  from the routed database, as on run r12 (M2 end-of-line keep-outs 13,422,
+  M4 2,999, M3 2,413; V3 cut spacing 571 and more).
 * electrical, both modes: 1,723 pins over the 0.32 ns slew limit at SS
   (run r12: 1,775), 939 at TT, 780 at FF; worst
   ``u_bank0.output_data[117]$_DFF_P_/D`` at 0.6705 ns; two pins over the
   capacitance limit, worst ``_177768_/Y`` at 27.62 fF (FF) against 23.04.
+* clocks, both modes: 19 of 37,357 register clock pins over the 60 ps
+  clock slew limit at TT (184.61 ps at
+  ``u_tracker.g_wb_data[0].u_data.low[11]$_DFF_P_/CLK``), as on run r12;
+  the port registers pass.
 * rtl: as on run r12 (output ``ace_wack``, 12,113 of 36,834 registers,
   2,228 of 3,376 macro inputs).
 * size: 173,540 cells against 150,000, as on run r12.
+* goals: miss throughput per entry, 0.2725 against 0.275, as listed.
 
-Not printed when this record was last written (07:15): crossings,
-placement, macros, routing, power, ir, levels, goals, faults, and the four
-groups that share the constraint audits (sdc, constrained, exceptions,
-clocks). The audit of ``func`` started at 06:32; each mode's audit takes
-about 90 minutes of one thread (run r12: 02:15 to 03:42 and 03:42 to
-05:13), so that of ``shift`` would end at about 09:30, after the session's
-eight hours. So this whole run gives no verdict line and no
-``runs/signoff.csv`` row in this session: those are not run, not passed.
-The four audit groups have their result on run r12's GDS, which has the
-same cells, wires and clock tree but for the threshold voltage of 1,490
-cells (runs/r12.rst: sdc, constrained and exceptions pass; clocks fails on
-19 clock pins over the slew limit). A whole run needs about four hours
-after the final stage, and has to start within the first four hours of a
-session.
+sdc, constrained, exceptions, macros, ir, power, crossings and placement
+pass on this GDS as on run r12's.
 
 The clock tree of run r12, measured again
 -----------------------------------------

@@ -1,6 +1,6 @@
-==============================================
-Run r13: the VIA56 grid, to global routing
-==============================================
+=============================================
+Run r13: the VIA56 grid, routed in detail
+=============================================
 
 Run r13 takes the frozen RTL of ``2be0834`` with the flow of ``e6eea03``
 (the grid's VIA56 in every rail stack, ``878d5eb``, and the ECO scripts of
@@ -68,5 +68,60 @@ list 267 and 29 overflowed gcells; run r12: 299 and 32)::
     tns max -2298.15
 
 Run r12 at global routing: 3,389,670 um, -35.65 / -30.82 ps, TNS -2,702 ps.
-The database ``5_1_grt.odb`` is kept for the detailed routing of the next
-session on this machine; it has not been routed.
+Detailed routing
+----------------
+
+The next session routed ``5_1_grt.odb`` in detail in the same clone,
+pulled to ``e97382c`` (rounds 0 to 15 instead of 0 and 1; no other change
+reaches this stage), with ``make flow-route FLOW_RUN=main FLOW_CORES=12``,
+beside the whole sign-off run of run r12e. The router's memory (up to
+44.2 GB) and the sign-off run's went to swap for much of it. The stage took
+14,702 s, the router 3 h 52 min. Violations after each round, with its
+minutes::
+
+    round    0        1       2      3     4     5    6    7    8    9   10   11   12   13   14   15
+    left     136,813  38,635  31,324 2,210 341   126  77   65   61   61   59   59   37   37   22   22
+    minutes  46.3     69.7    29.6   15.4  3.2   1.3  1.3  8.8  9.8  9.3  12.0 11.3 3.5  5.1  4.1  1.6
+
+Against run r12's router (the same RTL, the old grid, another placement),
+round 0 left 14% fewer violations (159,039 there) and round 1 24% fewer
+(50,598). The 22 that stay are all on M5 and M6 (the router's table: M6
+metal spacing 19, M6 short 2, M5 metal spacing 1), and all are signals
+against VDD or VSS in one area of bank 2, about x 294 to 329 um, y 161 to
+170 um. Total wire length 2,942,049 um. The router's "guides tiles" rounds
+(7 to 11, 13 and 15) ran on one thread (CPU time equal to elapsed time),
+and its "stubborn tiles" rounds (12 and 14) brought the count from 59 to 37 and from 37 to 22.
+
+
+Final stage
+-----------
+
+``make flow-final FLOW_RUN=main FLOW_CORES=12`` (871 s) wrote
+``6_final.odb`` and a GDS of 452 MB from the routed database, without the
+ECO stage (run r13's setup and hold stay as at global routing, above, and
+its routed timing was not reported: the final report skips its timing
+metrics). The flow's own drop analysis reads 8.56 mV worst on VDD and 7.96
+mV on VSS. Sign-off has not read this GDS: the machine's time went to the
+whole run on run r12e's GDS, and the session ended first.
+
+What this run changes in the flow
+---------------------------------
+
+* Detailed routing runs rounds 0 to 15 (``e97382c``): 22 violations left
+  here, against 50,598 after run r12's two rounds.
+* From probes on this run's ``5_1_grt.odb`` (3 threads, beside the router):
+  a slew repair there with no margin took 243 s (211 buffers on 159 nets,
+  553 slew pins before, none after; setup -39.93 ps unchanged, TNS -2.30
+  to -2.25 ns), and a hold repair there mended all 1,454 endpoints within a
+  10 ps margin with 1,109 buffers in 266 s, where the repair after the tree
+  had stopped at -32.55 ps (RSZ-0064). So the global routing stage now
+  repairs slew (25% inside the limit, ``c343942``) and hold (20 ps,
+  ``2d012e3``) before detailed routing. Neither change has run through
+  detailed routing and sign-off yet; run r13's database predates them.
+
+.. figure:: r13_routed.png
+   :width: 100%
+
+   Run r13 after the final stage (``make flow-image FLOW_RUN=main
+   FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_NAME=routed``, from the checkout of
+   this record's commit).

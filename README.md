@@ -27,13 +27,14 @@ lock,design,bench,mutants,coverage` on clean clones of `a36eedb` and
 `make signoff` by stages in a clean clone of `d25e926`, to a GDS written
 from the routed database, and from run r12e, which takes run r12's routed
 database through the ECO stage of `a9ea3f2` (threshold voltage swaps, no
-wire changed) and the final stage. The sign-off groups on run r12's GDS
-(the whole run of `878d5eb` and runs of single groups beside and after it)
-all have a result. The whole sign-off run on run r12e's GDS, started in the
-checkout of `a9ea3f2`, printed its groups through slack (runs/r12e.rst);
-its constraint audits (about 90 minutes a mode on one thread) could not end
-within the session, so there is no verdict line and no `runs/signoff.csv`
-row yet. Rows that name another
+wire changed) and the final stage. The whole sign-off run on run r12e's GDS
+(signoff 1.6d, started in the checkout of `51b56b4`, 20,999 s) ended with
+**SIGNOFF OPEN**: 19 groups pass, and size, rtl, routing, drc, lvs, slack,
+clocks, electrical and goals are open, each item on the pending list
+(runs/r12e.rst; its figures are the first row of `runs/signoff.csv`).
+Run r13 (runs/r13.rst) routes the VIA56 grid in detail with 16 router
+rounds, down to 22 router violations; sign-off has not read its GDS.
+Rows that name another
 run give that run's figure. The runs are recorded in
 [runs/](runs/README.rst).
 
@@ -60,10 +61,10 @@ run give that run's figure. The runs are recorded in
 | structure, equivalence, RTL comparison | sign-off checks | structure 7 of 7, equivalence with the synthesized netlist 6 of 6 (scan_en held at 0); against the RTL 3 of 6, **missed**: 12,113 of 36,834 register next states unproved or differing; 1,037 RTL and 999 netlist registers unpaired, most of them bits of the PLRU and entry-line arrays | flow r12, `signoff` |
 | crossings, placement, macros, grid, power, parasitics, corners | sign-off checks | all pass on the final database (macros in a run of that group alone) | flow r12, `signoff` |
 | constraints: sdc, constrained, exceptions | sign-off checks | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (8 exceptions, 7,694 endpoints) | flow r12, `signoff --only sdc,constrained,exceptions,clocks` |
-| clock tree: port registers, skew, insertion, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival at SS (limit 58.8 ps); mean arrival 520.5 ps at SS, skew 189.2 ps; clock slew 184.6 ps at TT on 19 of 37,357 register clock pins, **missed** | flow r12, `signoff` clocks group |
+| clock tree: port registers, skew, insertion, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival at SS (limit 58.8 ps); mean arrival 520.5 ps at SS, skew 189.2 ps; clock slew 184.6 ps at TT on 19 of 37,357 register clock pins, **missed** | flows r12 and r12e, `signoff` clocks group |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS (static, each rail fed over its 111 M9 pin shapes) | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF (worst 27.62 fF), both modes, every corner, **missed** | flow r12e, `signoff` electrical |
-| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations, **missed** | flows r12 and r12e (the same wires), `signoff` |
+| DRC, LVS | clean | DRC: 21 of 24 judged rules fail (M6.S.1 3,165 markers on 245 of 1,225 windows); LVS: 1,747 shorts; detailed routing left 50,598 violations after two rounds, **missed**. Run r13: 22 router violations after 16 rounds, not yet read by sign-off | flows r12 and r12e (the same wires), `signoff`; flow r13, router |
 | antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
 
 Clock skew and insertion delay, the arrival of port registers, and the
@@ -107,17 +108,24 @@ Closed:
   passing on its final database.
 - The four-state reset check and the scan shift check, each also run on a
   damaged input that it refuses.
+- A whole sign-off run that ends, on run r12e's GDS: SIGNOFF OPEN, with
+  every failing item on the pending list (signoff/pending) and its figures
+  in `runs/signoff.csv`.
 
 Open:
 - Routing: run r12 (runs/r12.rst) routes globally with no overflow, but
   detailed routing's two rounds leave 50,598 violations, led by M6 spacing
-  (14,007) and M2 end-of-line keep-outs (13,422). The M6 markers are mostly
-  signals against the grid's rail via stacks, whose generated V5 via has
-  square 0.054 um pads that the M6 rules keep 0.072 um from other shapes.
-  The grid of `878d5eb` puts the kit's VIA56 (wire-wide pads) in every rail
-  stack; run r13 (runs/r13.rst) takes it to global routing with no
-  overflow, and its detailed routing has not run yet. The M2 keep-outs
-  are pin access between signals.
+  (14,007) and M2 end-of-line keep-outs (13,422); runs r12 and r12e fail
+  sign-off's drc, lvs (1,747 shorts) and routing groups on them. Detailed
+  routing now runs rounds 0 to 15 (`e97382c`). Run r13 (runs/r13.rst), with
+  the grid's VIA56 in every rail stack (`878d5eb`), ended its router with
+  22 violations (M6 and M5 signals against the grid in one area of bank 2)
+  after 3 h 52 min on 12 threads; its GDS has not been through sign-off.
+- Slew and hold before detailed routing: the global routing stage now
+  repairs slew 25% inside the limit (`c343942`) and hold 20 ps above zero
+  (`2d012e3`); probes on run r13's global routing fixed all 553 slew pins
+  and all 1,454 hold endpoints there. No run has taken these stages through
+  detailed routing and sign-off yet.
 - The ECO stage (`flow/eco_vt.tcl`, `flow/eco_apply.tcl`) repairs setup by
   threshold voltage swaps alone, which change no wire: on run r12e it took
   setup from -153.8 ps to -31.98 ps (TNS -213.6 to -2.43 ns) with 1,490
@@ -140,12 +148,9 @@ Open:
   which the netlist names after the RTL's words; the check lists the same
   names both as only in the RTL and only in the final netlist
   (`u_bank0.u_plru.tree[5][0]` and the rest). The cause is not yet found.
-- Sign-off's clocks group (19 clock pins over the slew limit, above), and
-  a whole run that ends: on run r12e's GDS the whole run printed its
-  groups through slack, and its audits could not end within the session
-  (no verdict, no `runs/signoff.csv` row). On run r12's GDS every group
-  has a result, from the whole run and runs of single groups; sdc,
-  constrained and exceptions pass.
+- Sign-off's clocks group: 19 clock pins over the slew limit (above), on
+  runs r12 and r12e. The whole run on run r12e's GDS ended (SIGNOFF OPEN);
+  the next whole run is due on a GDS from the flow of `2d012e3`.
 - Size: the frozen RTL maps to 190,532 cells (run r12), against 50,000
   planned and the 100,000 ceiling; the sign-off size check counts 173,540
   against its bar of 150,000 (signoff/pending). The storage that the function needs (entry
@@ -182,7 +187,7 @@ placement of 190,000 cells take most of it.
 
 Detailed routing of the full block used about 75 GB of memory in run r9
 (47 GB of memory and 27 GB of swap in use at once), and up to 47.7 GB with
-25 GB of swap in run r12: give a machine of 47 GB about 48 GB of swap, and
+25 GB of swap in run r12, and 44.2 GB over 16 rounds in run r13: give a machine of 47 GB about 48 GB of swap, and
 run nothing large beside it. The ECO stage's process reached 36.8 GB
 resident in its router on run r12, beside the sign-off runs, and was
 stopped by the kernel for lack of memory.
