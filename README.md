@@ -160,7 +160,7 @@ Open:
   Throughput, for the cause). It stands in signoff/pending.
 - Three mutants survive; no test can catch them, because each changes a bit
   that is never read where it differs (doc/integration.rst).
-- CI took 30 minutes (1,777 s) on a clean clone of `2f1b685`, beside run
+- CI took 27 minutes (1,590 s) on a clean clone of `9f33acb`, 30 minutes (1,777 s) on `2f1b685`, beside run
   r12e's sign-off run, and 33 minutes on `878d5eb`, against an aim of 20;
   the grid's VIA56 step adds about 4 minutes to the floorplan.
 
@@ -180,7 +180,8 @@ run of `.ci/run` on a clean clone of `878d5eb` passed in 33 minutes (1,968
 s), beside the sign-off runs and the ECO stage of flow run r12 on the same
 machine; one on `d25e926`, beside run r12's placement and clock tree,
 passed in 23 minutes (1,403 s); one on `2f1b685`, beside run r12e's
-sign-off run, passed in 30 minutes (1,777 s). The aim is 20: synthesis and global
+sign-off run, passed in 30 minutes (1,777 s); one on `9f33acb`, with
+nothing large beside it, passed in 27 minutes (1,590 s). The aim is 20: synthesis and global
 placement of 190,000 cells take most of it.
 
 ## Tools
