@@ -31,15 +31,16 @@ ci-function:
 
 ci-flow:
 	$(MAKE) flow-ci
-	$(MAKE) flow-ci-early
-	$(MAKE) flow-check-bad FLOW_RUN=$(FLOW_CI_RUN) FLOW_CHECK_ODB=$(FLOW_CI_ODB)
+
+# Cores of the function checks, which share the machine with the CI flow (FLOW_CI_CORES)
+TEST_JOBS = 4
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function -j $(TEST_JOBS)
 
 # Early sign-off of constraints and taps on the globally placed design
 flow-ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_ODB) --out $(SIGNOFF_OUT)/early
+	$(FLOW_TIME) signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_ODB) --out $(SIGNOFF_OUT)/early -j $(FLOW_CI_EARLY_JOBS)
 
 # Clock tree, routing and GDS, from the placed design
 flow-finish: flow-place

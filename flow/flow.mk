@@ -148,7 +148,7 @@ flow-check:
 
 # The same check on a damaged copy must fail, and say why
 flow-check-bad:
-	FLOW_ODB=$(FLOW_CHECK_ODB) FLOW_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	$(FLOW_TIME) -q env FLOW_ODB=$(FLOW_CHECK_ODB) FLOW_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
 	  FLOW_CONFIG=$(CURDIR)/flow/config.mk FLOW_DAMAGE=$(CURDIR)/tests/cases/bad_floorplan.tcl \
 	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/check_floorplan.tcl > $(FLOW_WORK)/check_bad.log 2>&1; \
 	  status=$$?; \
@@ -161,15 +161,27 @@ flow-check-bad:
 # both modes, macros, supplies and the floorplan targets. CI runs in its own folder and places
 # for wire length only, without the floorplan's timing repair, which took floorplan and
 # placement from 41 to 16 minutes at 180,000 cells; the checks don't judge timing or routing, so
-# the routability loop is left out too.
+# the routability loop is left out too. Nor do they judge wire length, so CI legalizes without the
+# detailed placer's wire length improvement, which took 95 of the 150 s of that stage.
 FLOW_CI_RUN = ci
-FLOW_CI_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SETUP_SLACK_MARGIN=-10000
+FLOW_CI_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SETUP_SLACK_MARGIN=-10000 ENABLE_DPO=0
 FLOW_CI_RESULTS = $(CURDIR)/build/flow/$(FLOW_CI_RUN)/results/asap7/bernau_ioc/base
 FLOW_CI_ODB = $(FLOW_CI_RESULTS)/3_5_place_dp.odb
 
+# CI keeps to 8 threads: the stages share the machine with the function checks (TEST_JOBS), and
+# the three checks of the placed design run side by side, early sign-off on FLOW_CI_EARLY_JOBS
+# cores and the other two on one thread each. Early sign-off takes longest (two single-threaded
+# audits of about four minutes), so the other two finish within it. Each check's output is
+# printed as it ends, and all three run even when one fails.
+FLOW_CI_CORES = 4
+FLOW_CI_EARLY_JOBS = 6
+
 flow-ci:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-gp FLOW_RUN=$(FLOW_CI_RUN) FLOW_ARGS="$(FLOW_CI_ARGS)"
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-ci-check FLOW_RUN=$(FLOW_CI_RUN)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-gp FLOW_RUN=$(FLOW_CI_RUN) FLOW_ARGS="$(FLOW_CI_ARGS)" \
+	  FLOW_CORES=$(FLOW_CI_CORES)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 3 -k --output-sync=target \
+	  flow-ci-check flow-ci-early flow-check-bad \
+	  FLOW_RUN=$(FLOW_CI_RUN) FLOW_CHECK_ODB=$(FLOW_CI_ODB) FLOW_CORES=1
 
 flow-ci-check:
 	$(FLOW_TIME) env FLOW_ODB=$(FLOW_CI_ODB) FLOW_MODE=shift FLOW_SDC="$(SDC_SHIFT)" \

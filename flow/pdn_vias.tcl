@@ -16,10 +16,12 @@ set replaced 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
+    set boxes [$swire getWires]
+
     # The M6 patches and the generated V5 vias of this wire, by centre
     set patches [dict create]
     set vias [dict create]
-    foreach box [$swire getWires] {
+    foreach box $boxes {
       if {[$box isVia]} {
         set generated [$box getBlockVia]
         if {$generated ne "NULL" && [string match "via5_6_*_1_1_*" [$generated getName]]} {
@@ -30,17 +32,56 @@ foreach net_name {VDD VSS} {
         dict set patches [list [expr {[$box xMin] + $half_patch}] [expr {[$box yMin] + $half_patch}]] $box
       }
     }
+
     # A rail stack has both; the macros' stacks, whose V6 vias are wider, keep theirs
+    set doomed [dict create]
+    set stacks {}
     dict for {xy via} $vias {
-      if {![dict exists $patches $xy]} {
+      if {[dict exists $patches $xy]} {
+        dict set doomed [dict get $patches $xy] 1
+        dict set doomed $via 1
+        lappend stacks $xy
+      }
+    }
+    if {[llength $stacks] == 0} {
+      continue
+    }
+
+    # Rebuild the wire without them. Taking a shape out of a wire walks the wire's list up to it,
+    # so 150,000 removals from the middle of lists of 475,000 shapes took over three minutes;
+    # removed from the head, each is immediate. A wire lists its newest shape first, so the kept
+    # shapes are made again from the last, and the VIA56 vias last of all, as the removals and
+    # additions one by one left them. The generated shapes carry no direction, mask or width.
+    set kept {}
+    foreach box $boxes {
+      if {[dict exists $doomed $box]} {
         continue
       }
-      lassign $xy x y
-      odb::dbSBox_destroy [dict get $patches $xy]
-      odb::dbSBox_destroy $via
-      odb::dbSBox_create $swire $via56 $x $y STRIPE
-      incr replaced
+      set type [$box getWireShapeType]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lappend kept [list $via {*}[$box getViaXY] $type]
+      } else {
+        if {[$box getDirection] != 0 || [$box getLayerMask] != 0} {
+          utl::error FLW 943 "Grid shape at [$box xMin] [$box yMin] has a direction or a mask"
+        }
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $type]
+      }
     }
+    foreach box $boxes {
+      odb::dbSBox_destroy $box
+    }
+    foreach shape [lreverse $kept] {
+      odb::dbSBox_create $swire {*}$shape
+    }
+    foreach xy $stacks {
+      lassign $xy x y
+      odb::dbSBox_create $swire $via56 $x $y STRIPE
+    }
+    incr replaced [llength $stacks]
   }
 }
 puts "Grid: $replaced rail stacks given the kit's VIA56"
