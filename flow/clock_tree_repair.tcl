@@ -122,6 +122,65 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
+# Delay each scan input at its port. Its first scan register lies next to the port and is clocked
+# after the mean arrival that the port budget counts from, so the path fails hold by 35 to 39 ps in
+# both modes (run r12e), and the resizer stops on it (RSZ-0064). Measure one delay cell on each
+# failing port, then add as many as bring the fast corner's hold slack from the port to the margin.
+proc port_hold_slack {port} {
+  set paths [find_timing_paths -from $port -path_delay min -corner fast]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc delay_port {port count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set name scan_in_delay_[incr ::scan_delays]
+    insert_buffer -net [get_nets [get_full_name $port]] -buffer_cell $::env(BERNAU_SCAN_IN_DELAY_CELL) \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
+set scan_hold_margin $::env(BERNAU_SCAN_IN_HOLD_MARGIN)
+set ::scan_delays 0
+set scan_ports [get_ports scan_in*]
+foreach port $scan_ports {
+  set start([get_full_name $port]) [port_hold_slack $port]
+  if {$start([get_full_name $port]) < $scan_hold_margin} {
+    delay_port $port 1
+  }
+}
+
+# Size the chains in up to three rounds, since the first cell also takes the port's own load
+foreach port $scan_ports {
+  set name [get_full_name $port]
+  set added($name) [expr {$start($name) < $scan_hold_margin ? 1 : 0}]
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  foreach port $scan_ports {
+    set name [get_full_name $port]
+    if {!$added($name)} {
+      continue
+    }
+    set slack [port_hold_slack $port]
+    if {$slack >= $scan_hold_margin || $added($name) >= 24} {
+      continue
+    }
+    set step [expr {max(2.0, ($slack - $start($name)) / $added($name))}]
+    set count [expr {min(24 - $added($name), int(ceil(($scan_hold_margin - $slack) / $step)))}]
+    delay_port $port $count
+    incr added($name) $count
+  }
+}
+estimate_parasitics -placement
+foreach port $scan_ports {
+  set name [get_full_name $port]
+  puts [format "Clock tree: %s hold slack at FF %.1f ps, %.1f ps after %d delay cells" $name \
+    $start($name) [port_hold_slack $port] $added($name)]
+}
+
 # Repair setup and hold at both corners, then legalize
 report_worst_slack -max
 report_worst_slack -min

@@ -48,9 +48,11 @@ export PDN_TCL = $(BERNAU_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(BERNAU_ROOT)/flow/pdn_post.tcl
 export BERNAU_UTILIZATION = 47
 
-# Placement: the block is wire-bound and its cells fill about a third of the area beside the
-# macros, so spread them with room left for repair
-export PLACE_DENSITY = 0.50
+# Placement: the block is wire-bound and its cells fill 40% of the area beside the macros
+# (run r13). At a target density of 0.50 the placer left 149 of the 669 free 10.8 um bins without
+# cells, at the west and east ends of the band under the macro row, while the west half was the
+# most congested at global routing; 0.44 spreads the cells over about nine tenths of the area.
+export PLACE_DENSITY = 0.44
 # Place for timing and routability. Run r6, placed for timing only, overflowed over the macro row
 # at global routing, and its route probe stopped on GRT-0229; run r7, placed with the routability
 # loop (30 minutes of global placement, cells inflated by 12%), probed at 315 overflows.
@@ -111,6 +113,12 @@ export POST_CTS_TCL = $(BERNAU_ROOT)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BERNAU_CLOCK_SDC = $(BERNAU_ROOT)/constraints/clocks_func.sdc
 export HOLD_SLACK_MARGIN = 10
+# Split clock gates into copies of about 64 registers each, grouped by placement
+# (flow/clock_tree.tcl)
+export BERNAU_CLOCK_GATE_SINKS = 64
+# Scan inputs get delay cells at the port up to 20 ps of hold slack at FF (flow/clock_tree_repair.tcl)
+export BERNAU_SCAN_IN_HOLD_MARGIN = 20
+export BERNAU_SCAN_IN_DELAY_CELL = BUFx2_ASAP7_75t_L
 # Repair the worst 5% of violating endpoints and skip the last-gasp pass: at 200,000 cells each
 # repair move costs seconds, and run f1 spent over 45 minutes after the tree on 10% with it
 export TNS_END_PERCENT = 5
