@@ -51,6 +51,7 @@ signoff: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) --out $(SIGNOFF_OUT)/full; \
 	  status=$$?; \
 	  $(MAKE) check-scan check-x check-final || status=1; \
+	  $(MAKE) views views-read views-read-bad || status=1; \
 	  exit $$status
 
 # Protocol models, outside CI

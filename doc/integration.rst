@@ -5,12 +5,11 @@ BERNAU-IOC integration notes
 ``bernau_ioc`` is one flat hard block in ASAP7 that sits between the I/O NoC
 and the coherent interconnect, under the channel that they share. Its four
 AXI4 slave ports and its ACE master use the south edge, and its register
-port, clocks, resets and scan pins use the north edge. These notes give what
-you need to place it in the chip: its clocks and resets, the state of its
-ports during a reset, the constraints it is built against, the pin order, the
-views it hands off, its scan chains, what it assumes of the interconnect, and
-what is not signed off yet. The pins and registers themselves are specified
-in the interface specification.
+port, clocks, resets and scan pins use the north edge. The block is fed from
+above through its M9 straps. The pins and registers themselves are specified
+in the interface specification. Figures in these notes come from run r13
+(its final database, routed in detail with 22 router violations left and
+without the ECO stage) unless a row names another run.
 
 Clocks
 ======
@@ -36,9 +35,40 @@ Clocks
 The two clocks are synchronous, and the block has no synchronizer between
 them. The functional constraints define ``clk_reg`` as a clock generated from
 the ``clk`` port (``constraints/clocks_func.sdc``), so you must deliver both
-to the block's pins balanced, as one divided tree. In scan shift mode both
-pins take 10 ns clocks from the tester, in phase. The uncertainty is 35 ps
-for setup and 10 ps for hold in both modes.
+from one divided tree, with their rising edges aligned at the block's
+registers. Because the divider is outside the block, OpenSTA warns that the
+generated clock's source pin has no path from its master clock (STA-1062).
+The warning is expected at the block level and goes away once your divider
+drives ``clk_reg``. In scan shift mode both pins take 10 ns clocks from the
+tester, in phase. The uncertainty is 35 ps for setup and 10 ps for hold in
+both modes.
+
+The block's clock trees start at its pins. The timing models give the
+insertion delay from each pin to the block's registers
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the table lists
+their rising-edge values. Balance your tree against them, because the port
+budgets count from the mean clock arrival at the block's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - corner
+     - ``clk``, earliest to latest register
+     - ``clk_reg``, earliest to latest register
+     - clock to output at the pins
+   * - SS, 0.63 V, 100 C
+     - 360.5 to 548.9 ps
+     - 459.2 to 481.6 ps
+     - 571.7 to 1,205.5 ps
+   * - TT, 0.70 V, 25 C
+     - 285.2 to 434.9 ps
+     - 342.4 to 360.8 ps
+     - 426.7 to 930.4 ps
+   * - FF, 0.77 V, 0 C
+     - 241.3 to 370.9 ps
+     - 272.8 to 289.4 ps
+     - 341.1 to 779.5 ps
 
 Resets
 ======
@@ -105,69 +135,149 @@ the logic behind them is in reset. Transactions that were open when
 must be reset with the block. During a register-domain reset the ``csr_*``
 ready outputs are low until the reset ends.
 
+Interrupt
+=========
+
+``csr_irq`` is the block's one interrupt. It is active high and level
+sensitive, and it is driven by a register on ``clk_reg``, so you can take it
+into the interrupt controller on ``clk_reg`` or on ``clk`` without a
+synchronizer. It is high while an enabled error bit of ``ERR_STATUS`` is set,
+one ``clk_reg`` cycle after the bit, and it stays high until software clears
+the error bits or their enables (interface specification, section Errors
+and interrupt).
+A register-domain reset clears it, and it stays low until an enabled error
+is recorded, because ``ERR_STATUS`` resets to 0. Its output budget is that of
+the register port.
+
+Scan and test mode
+==================
+
+Every flop is a scan flop, and clock gates take ``scan_en`` as their test
+enable, so every gated flop shifts. The flow replaces the flops after the
+floorplan (``flow/scan_replace.tcl``) and stitches 16 chains after global
+placement (``flow/scan_stitch.tcl``). Each chain stays in one clock domain.
+The chain lengths below are traced from ``scan_in`` to ``scan_out`` in the
+final database by ``make views``, and ``bernau_ioc_scan.csv`` gives each
+chain's first and last flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - pins
+     - clock
+     - flops in each chain
+     - chains
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 2,477 (chains 0, 1, 3, 5, 7, 9, 11 and 13) or 2,478 (the others)
+     - the core domain, each over one vertical slice of the core
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - 195
+     - the register domain
+
+The 16 chains hold all 37,357 flops of the netlist. The longest chain sets the
+shift time, 2,478 cycles at 10 ns, or 24.8 us a pattern. Each flop's ``QN``
+feeds the next ``SI``, so a chain may invert. Shift a known pattern through
+first to learn each chain's polarity (``make check-scan`` does this in
+simulation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pin
+     - use
+   * - ``scan_en``
+     - 1 to shift, 0 in functional mode and in capture. It also opens every
+       clock gate.
+   * - ``test_mode``
+     - 1 in test, which bypasses the two reset synchronizers so that the
+       tester drives ``rst_n`` and ``rst_reg_n`` straight to the flops. Tie it
+       to 0 in the application.
+
 Port budgets
 ============
 
-Each interface has its own constraint file. The delays are taken from the
-mean clock arrival at the block's registers (the procedure ``at_mean_arrival``
-of the sign-off package's ``sdc.tcl``, which the files source, picks the
-reference register). If your chip constraints do not have that package, you
-must replace the reference with a register clock pin of your own. Every ACE
+Each interface has its own constraint file, and the two modes are put
+together from these files in ``flow/flow.mk`` (``SDC_FUNC`` and
+``SDC_SHIFT``). The delays count from the mean clock arrival at the block's
+registers (the procedure ``at_mean_arrival`` of the sign-off package's
+``sdc.tcl``, which the files source, picks the reference register). The
+sign-off configuration holds the same budgets in ``signoff/bernau_ioc.toml``
+and its limits file (``[[timing.port]]``). The minimum delay is 0 on every
+port. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see a 5 fF load.
+The time left inside is the period less the external delay and the 35 ps
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 12 14 14 12
+
+   * - ports
+     - file
+     - mode
+     - clock
+     - input and output delay
+     - left inside
+   * - ``noc*``
+     - ``constraints/noc.sdc``
+     - both
+     - ``clk``
+     - 530 ps
+     - 611 ps
+   * - ``ace_*``
+     - ``constraints/ace.sdc``
+     - both
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``csr_*``, ``csr_irq`` among them
+     - ``constraints/csr.sdc``
+     - both
+     - ``clk_reg``
+     - 1,180 ps
+     - 1,137 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``constraints/scan_func.sdc``
+     - func
+     - ``clk``
+     - 470 ps
+     - 671 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``constraints/scan_func.sdc``
+     - func
+     - ``clk_reg``
+     - 941 ps
+     - 1,376 ps
+   * - ``scan_in``, ``scan_out``
+     - ``constraints/scan_shift.sdc``
+     - shift
+     - both
+     - 4,000 ps
+     - 5,965 ps
+   * - ``rst_n``, ``rst_reg_n``
+     - ``constraints/resets.sdc``
+     - both
+     - ``clk``, ``clk_reg``
+     - 0 ps, bounded by one ``clk`` period
+     - 1,176 ps
+   * - ``clk``, ``clk_reg``, ``scan_en``, ``test_mode``
+     - ``constraints/environment.sdc``
+     - both
+     - none
+     - driver only
+     -
+
+In shift mode the NoC, ACE and register ports keep their functional delays
+against the 10 ns tester clocks, so they have no tight path there. Every ACE
 input is captured in a register at the pins, and every ACE output is driven
 by one. On the NoC ports the same holds for every pin except the AR inputs,
 which feed the piece split ahead of the request register, because a pin
 register there would add a cycle to the read hit. ``rready`` and ``bready``
 on the NoC ports, and every ready input of the ACE port, reach only an output
 register and the skid register beside it (on CD only the output register).
-The minimum
-delay is 0 on every port. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
-outputs see a 5 fF load. The time left inside is the period less the
-external delay and the 35 ps setup uncertainty.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 22 12 14 12
-
-   * - ports
-     - file
-     - clock
-     - input and output delay
-     - left inside
-   * - ``noc*``
-     - ``constraints/noc.sdc``
-     - ``clk``
-     - 530 ps
-     - 611 ps
-   * - ``ace_*``
-     - ``constraints/ace.sdc``
-     - ``clk``
-     - 470 ps
-     - 671 ps
-   * - ``csr_*``
-     - ``constraints/csr.sdc``
-     - ``clk_reg``
-     - 1,180 ps
-     - 1,137 ps
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``, functional mode
-     - ``constraints/scan_func.sdc``
-     - ``clk``
-     - 470 ps
-     - 671 ps
-   * - ``scan_in[15]``, ``scan_out[15]``, functional mode
-     - ``constraints/scan_func.sdc``
-     - ``clk_reg``
-     - 941 ps
-     - 1,376 ps
-   * - ``scan_in``, ``scan_out``, shift mode
-     - ``constraints/scan_shift.sdc``
-     - both
-     - 4,000 ps
-     - 5,965 ps
-
-The clock, reset and test pins are driven by the same buffer
-(``constraints/environment.sdc``). The two modes are put together from these
-files in ``flow/flow.mk`` (``SDC_FUNC`` and ``SDC_SHIFT``), which you can take
-as the list of files for each mode.
 
 Timing exceptions
 =================
@@ -207,96 +317,167 @@ The exceptions are these.
 The flow reads the functional files with ``scan_en`` and ``test_mode`` left
 free (``flow/config.mk``), so that the shift paths also get hold repair.
 
+Power and IR drop
+=================
+
+The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, each 111
+straps 0.8 um wide that run the height of the core (y 1.071 to 240.849 um).
+The nets alternate every 2.16 um, so each net repeats every 4.32 um. The
+drop inside the block was measured with a feed at every strap, so land your
+grid on every strap of both nets. The block takes its supply on no other
+layer.
+
+The specification's limit is a static drop of 3 % on each rail, 21 mV at the
+typical supply of 0.7 V. It counts from the block's own M9 pins, and the
+specification shares it out inside the block as 7 mV to the M8 and M9 mesh,
+7 mV to the via stacks of a data macro and 7 mV to the M1 and M2 rails
+(section IR-drop budget). The drop in your grid above the M9 pins adds to it
+and must fit in the chip's own share. The flow's own analysis of run r13
+reads 8.56 mV worst on VDD and 7.96 mV on VSS, and sign-off read 1.45 % on
+VDD and 1.36 % on VSS on run r12 (static, at 6 mW per data macro and 2 mW per
+tag macro).
+
 Pin order
 =========
 
 The pin order follows the channel under the block. The four NoC ports
-interleave signal by signal from the west end of the south edge, the ACE port
-takes the east end, and the register, clock, reset and scan pins sit in the
+interleave signal by signal from the west end of the south edge, and the ACE
+port takes the east end. The register, clock, reset and scan pins sit in the
 middle of the north edge. The rule is given in the interface specification
-(section Pin order), and the floorplan note gives the pitches of run r2.
-``flow/pins.tcl`` is the one script that places the pins. It finds every port
-by name, and it stops if a port is missing from its lists or listed twice.
+(section Pin order). ``flow/pins.tcl`` is the one script that places the
+pins. It finds every port by name, and it stops if a port is missing from its
+lists or listed twice. ``bernau_ioc_pins.csv`` gives every pin as placed in
+the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - edge
+     - pins
+     - span and pitch
+     - layers and order
+   * - south
+     - 2,812
+     - x 1.260 to 480.400 um, 0.116 to 0.220 um apart
+     - 1,406 on M5 and 1,406 on M7, alternating from M5 at the west end;
+       ``noc0_awid[0]`` first, the NoC ports to x 302.480 um, the ACE port
+       from x 302.652 um, ``ace_cdready`` last
+   * - north
+     - 145
+     - x 231.612 to 250.044 um, 0.108 to 0.148 um apart
+     - 73 on M5 and 72 on M7; ``csr_awaddr[0]`` first, ``scan_out[15]``
+       last
 
 Hand-off views
 ==============
 
-``make views`` writes the views of a run into ``build/flow/RUN/views/`` from
-the run's final database (``6_final.odb``), for example
-``make views FLOW_RUN=f1``. Each step runs in an openroad session of its own
-on two threads, and the target stops at the first view that can't be
-written. The sessions log to the run's log folder (``views_*.log``), and
-``SHA256SUMS`` lists a checksum of every file in the folder.
+``make views FLOW_RUN=RUN`` writes the views of a run into
+``build/flow/RUN/views/`` from the run's final database (``6_final.odb``).
+Each step runs in a session of its own on four threads (``VIEWS_CORES``),
+and the target stops at the first view that can't be written or read back.
+The sessions log to the run's log folder (``views_*.log``), and
+``SHA256SUMS`` lists a checksum of every view. The views are built, never
+committed. On run r13, with two threads a session beside other runs, each
+corner took 11 to 14 minutes, each mode about 13 minutes, and the whole
+target about 80 minutes. Its shift session was stopped from outside, so the
+steps from ``views-shift`` on were run again as targets of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 12 58
 
    * - file
+     - size
      - contents
    * - ``bernau_ioc.gds``
+     - 452 MB
      - the layout, copied from the flow's ``6_final.gds``
    * - ``bernau_ioc.lef``
-     - abstract with the signal pins on M5 and M7 along the south and north
-       edges, the supply pins on the M9 straps, and M1 to M9 obstructed over
-       the core
-   * - ``bernau_ioc_slow.lib``, ``bernau_ioc_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, in functional mode
-   * - ``bernau_ioc_slow.spef``, ``bernau_ioc_fast.spef``
-     - parasitics extracted by OpenRCX with the platform's rules
+     - 0.47 MB
+     - abstract, 481.68 x 241.92 um, CLASS BLOCK: the 2,957 signal pins on
+       M5 and M7, ``VDD`` and ``VSS`` on their 111 M9 straps each, and
+       obstructions on M1 to M9 over the whole core (x 1.08 to 480.60 um,
+       the full height), which covers the macro row and the logic
    * - ``bernau_ioc.v``
-     - gate netlist with scan flops and chains, without fill, tap and decap
-       cells
+     - 30.0 MB
+     - the scan-inserted gate netlist, without fill, tap and decap cells
    * - ``bernau_ioc_power.v``
+     - 36.5 MB
      - the same netlist with supply pins, for power-aware simulation
+   * - ``bernau_ioc_ss.lib``, ``bernau_ioc_tt.lib``, ``bernau_ioc_ff.lib``
+     - 2.2 MB each
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), functional mode
+   * - ``bernau_ioc_ss.spef``, ``bernau_ioc_tt.spef``, ``bernau_ioc_ff.spef``
+     - 572 MB each
+     - parasitics extracted by OpenRCX with the platform's rules
    * - ``bernau_ioc_func.sdc``, ``bernau_ioc_shift.sdc``
-     - constraints of each mode, with the port budgets resolved
-   * - ``source/*.sdc``
-     - the constraint files of the repository that make up both modes
+     - 1.3 MB each
+     - the constraints of each mode, with the port budgets resolved to a
+       reference register
    * - ``bernau_ioc_pins.csv``
+     - 0.14 MB
      - every signal pin with its direction, edge, layer, centre and rank
        along the edge
+   * - ``bernau_ioc_scan.csv``
+     - 2 kB
+     - each chain's pins, length, and first and last flop
+   * - ``source/*.sdc``
+     - 11 files
+     - the constraint files of the repository that make up both modes
+
+Using the views
+---------------
+
+Place the block with the abstract. Every signal pin is a rectangle on M5 or
+M7 that touches the die edge, and the obstructions reach the edge too, so
+route to each pin from outside the outline on its own layer. Route no signal
+over the block, since M1 to M9 are all obstructed. Connect your M9 grid to
+the ``VDD`` and ``VSS`` straps.
+
+Time the chip with a timing model at each corner, linked in place of the
+block. Each model has the ports of ``bernau_ioc.v``, setup and hold
+constraints at every input that reaches a register, clock-to-output arcs at
+every output driven by a register, and the clock insertion delay of both
+clock pins. The setup and hold values are scalars taken at an ideal input
+slew, so your own drivers and their slews apply at the chip. The supplies are
+declared as ``pg_pin`` groups. The models carry no derate, because
+``write_timing_model`` leaves out ``set_timing_derate`` (a small netlist
+modelled with and without a derate gave the same model), so the 5 % on
+cells and nets and the 10 % on the SRAM macros are not in their arcs. Time
+the paths across the block's edge flat once, with ``bernau_ioc.v``, the SPEF
+of each corner and the mode's SDC, before you sign off the chip.
+
+The pins without an arc in the models are exactly those the interface
+specification leaves constant or unread: 121 outputs that are tied, 177
+inputs that are not read, and ``scan_en`` and ``test_mode``, which functional
+mode holds at 0.
+
+Read ``bernau_ioc_func.sdc`` or ``bernau_ioc_shift.sdc`` with the flat
+netlist. Every port delay except the two reset delays names the clock pin of
+its reference register (``-reference_pin``), 5,902 of 5,904, so you can read
+them without the sign-off package that the source files use. The
+driving cells and loads of the sources are kept. In your chip constraints,
+take the budgets from the table in section Port budgets instead, against the
+clock at your neighbours' registers, and drop the reference pins.
+
+The platform has one set of extraction rules, so the three SPEF files have
+the same resistance and capacitance. Read the one of the corner whose
+libraries you load.
 
 Timing models
 -------------
 
 Each model is written in a session that has only its own corner loaded,
-because OpenSTA gives the fast model the slow clock-to-output delay when both
-corners are loaded. The corner's parasitics are extracted first, and the
-functional constraints are read after ``set ::clock_tree_built 1``. The
-models leave out every ``set_driving_cell`` of the constraints, because the
-model would otherwise count the driver's delay into every arc of the port,
-and the clock port's into all of them. Your own drivers apply at the chip.
-The setup and hold values of each input are scalars, taken at an ideal input
-slew.
-
-The models carry no derate, so the 5 % on cells and nets and the 10 % on the
-SRAM macros are not in their arcs. Time the paths across the block's edge
-flat, with ``bernau_ioc.v`` and the SPEF, before you sign off the chip.
-
-The platform has one set of extraction rules, so the two SPEF files have the
-same resistance and capacitance.
-
-Constraints
------------
-
-``bernau_ioc_func.sdc`` and ``bernau_ioc_shift.sdc`` are written by the
-timer after it has read the files of ``SDC_FUNC`` or ``SDC_SHIFT``
-(``flow/flow.mk``) with the clock tree built and both corners loaded. Every
-port delay of the NoC, ACE, register and scan ports then names the clock pin
-of the register nearest the mean clock arrival at both corners
-(``-reference_pin``), so you can read these files without the sign-off
-package that the source files source. The driving cells and loads of the
-sources are kept.
-
-Pin order
----------
-
-``bernau_ioc_pins.csv`` has one line for each signal pin, read from the
-database: name, direction, edge, layer, the x and y of the pin's centre in
-micrometres, and its rank along the edge. Pins on the south and north edges
-are ranked from the west end, starting at 1. The rule behind the order is in
-the interface specification (section Pin order).
+because OpenSTA gives the fast model the slow clock-to-output delay when
+several corners are loaded. The corner's parasitics are extracted first, and
+the functional constraints are read after ``set ::clock_tree_built 1``. The
+models leave out every ``set_driving_cell`` of the constraints, because
+``write_timing_model`` counts the driver's delay into every arc of the port,
+and the clock port's driver (about 25 ps) into all of them. The model writes
+``VDD`` and ``VSS`` as plain inputs, so ``flow/views_corner.tcl`` rewrites
+them as power and ground pins with the corner's voltage.
 
 Views of an earlier stage
 -------------------------
@@ -306,58 +487,104 @@ placed database. Parasitics are then estimated from placement, the clocks
 are ideal, and the SPEF and GDS are skipped. Such views are only for trying
 out scripts at the chip.
 
+Reading the views back
+======================
+
+``make views`` ends by reading every view back with the tool that the chip
+would use (``make views-read``, also a target of its own): the abstract and
+the netlist in OpenROAD (``scripts/views_read_layout.tcl``), then the timing
+models, and the netlist with each mode's SDC and the SPEF, in OpenSTA
+(``scripts/views_read_timing.tcl``). Each step stops on a fault, and
+``make views-read-bad`` shows that it refuses an abstract without one pin and
+a model with one pin renamed. The summary is written to ``read/summary.txt``
+in the views folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - database
-     - views written
-   * - run r4, placed (``3_place.odb``)
-     - every view except the SPEF and GDS, in 11 minutes
-   * - run f1, clock tree (``4_cts.odb``)
-     - the functional constraints (5,902 of 5,904 port delays against a
-       reference register, the two reset delays without) and the slow model
-   * - run f1, final (``6_final.odb``)
-     - not written yet
-
-``make test`` runs the testbench through the sign-off command, ``make model``
-runs the protocol models, ``make ci`` runs what every landing runs, and
-``make signoff`` builds every stage to GDS, runs the sign-off command, the
-project's own checks and ``make views``.
-
-Scan
-====
-
-Every flop is a scan flop, and clock gates take ``scan_en`` as their test
-enable, so every gated flop shifts. The flow replaces the flops after the
-floorplan (``flow/scan_replace.tcl``) and stitches 16 chains after global
-placement (``flow/scan_stitch.tcl``). Each chain stays in one clock domain.
-In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+   * - view, tool
+     - seen on run r13
+   * - ``bernau_ioc.v``, OpenROAD
+     - links as ``bernau_ioc`` with 2,957 ports and 218,949 cells: 37,357
+       scan flops, no flop without scan, 24 macros and 173 clock gates.
+       The only warnings say that the cell masters have no Liberty cell
+       (ORD-2011, 151 masters), because this step reads none.
+   * - ``bernau_ioc.lef``, OpenROAD
+     - macro ``bernau_ioc``, CLASS BLOCK, 481.680 x 241.920 um; on the
+       south edge 1,406 pins on M5 and 1,406 on M7, on the north edge 73 on
+       M5 and 72 on M7; ``VDD`` and ``VSS`` with 111 M9 shapes each; the
+       same signal ports as the netlist, with the same directions; the 2,812
+       south pins in the order and on the layers of ``bernau_ioc_pins.csv``;
+       obstructions on M1 to M9 and the threshold voltage layers over 99.6 %
+       of the outline (all but the 1.08 um margins at the west and east
+       ends). No warning.
+   * - ``bernau_ioc_ss.lib``, ``_tt.lib``, ``_ff.lib``, OpenSTA
+     - see the table below
+   * - ``bernau_ioc.gds``, KLayout (read once by hand, not by
+       ``make views``)
+     - one top cell ``bernau_ioc`` with a bounding box of 481.68 x 241.92
+       um, 245 cells on 42 layers, database unit 0.25 nm. The cells
+       ``fakeram_256x128`` and ``fakeregfile_64x64`` are empty, because the
+       kit has no layout of its SRAM macros, so you must merge the macro
+       layouts at the chip.
+   * - ``bernau_ioc_func.sdc``, OpenSTA with the netlist and the SPEF
+     - links with the SS and FF libraries (218,949 cells, 2,957 ports); the
+       constraints define ``clk`` at 1,176 ps and ``clk_reg`` generated at
+       2,352 ps, both propagated; the SPEF of both corners annotates every
+       driver that has a wire (2,533 drivers without one: 2,308 load cells of
+       the clock tree, 177 unread inputs and 48 unused read data outputs of
+       the tag macros); ``check_setup`` finds no unconstrained endpoint and
+       warns only STA-1062; worst setup slack -176.2 ps at SS and 244.0 ps at
+       FF, worst hold slack -45.7 ps at SS and -45.6 ps at FF
+   * - ``bernau_ioc_shift.sdc``, OpenSTA with the netlist and the SPEF
+     - the same link and annotation; ``clk`` and ``clk_reg`` at 10,000 ps,
+       propagated; worst setup slack 5,579.0 ps at SS and 5,694.0 ps at FF,
+       worst hold slack 9.3 ps at SS and -4.6 ps at FF. ``check_setup``
+       finds 26,720 unconstrained endpoints (23,756 ``SI`` pins, 2,956 ``D``
+       pins and 8 ``scan_out`` pins), the same with the repository's source
+       files as with this view. The case analysis that holds ``scan_en`` at 1
+       reaches the ``SE`` pins of the 173 clock gates, and OpenSTA then
+       disables their ``CLK`` to ``GCLK`` arcs, so no flop behind a clock
+       gate is timed in shift mode. The shift paths of those flops are
+       unchecked until the shift constraints hold only the flops' ``SE`` pins
+       at 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 40 20 20 20
 
-   * - pins
-     - clock
-     - chains
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - ``clk``
-     - chains 0 to 14, the core domain, equal lengths, each over one
-       vertical slice of the core
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - ``clk_reg``
-     - chain 15, the register domain
-   * - ``scan_en``
-     - none
-     - 1 to shift, 0 in functional mode
-   * - ``test_mode``
-     - none
-     - 1 in test, which bypasses the reset synchronizers
+   * - timing model, read by OpenSTA
+     - SS
+     - TT
+     - FF
+   * - pins and buses (bits of ``bernau_ioc.v`` missing)
+     - 3,092 (none)
+     - 3,092 (none)
+     - 3,092 (none)
+   * - setup and hold arcs on inputs
+     - 1,402 and 1,400
+     - 1,402 and 1,400
+     - 1,402 and 1,400
+   * - clock-to-output arcs
+     - 1,253
+     - 1,253
+     - 1,253
+   * - setup values
+     - -473.4 to 72.8 ps
+     - -380.0 to 19.5 ps
+     - -324.4 to 2.3 ps
+   * - hold values
+     - 216.8 to 438.0 ps
+     - 191.6 to 353.6 ps
+     - 178.8 to 302.5 ps
 
-The chain lengths and the shift time are derived in the specification
-(section Scan and clock gating). No scan shift simulation through the chains
-has been run yet.
+Each model file has a pin group for every one of the 2,957 bits. The two
+inputs with setup but no hold arc are ``rst_n`` and ``rst_reg_n``,
+whose hold check the constraints remove. The models link into a one-instance
+top with the netlist's 2,957 ports. OpenSTA gave no warning on the models,
+only its usual ones on the kit's libraries (STA-1212 on output timing
+groups, STA-1140 on the macro libraries read for a second corner).
 
 Interconnect assumptions
 ========================
@@ -381,51 +608,32 @@ interconnect that behaves as follows, and the block relies on it.
 The miss throughput of the specification also assumes a round trip of about
 220 cycles for an ownership request.
 
-Not signed off yet
-==================
+Status
+======
 
-The block is not signed off. These checks pass:
+The block is not signed off, and the views of run r13 are for trying out the
+chip's scripts, not for its sign-off. The README's table gives every target
+against its measured result, and ``signoff/pending`` lists each open check
+with its figure. For integration these matter most.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
-   * - check
-     - result
-   * - testbench, all ten runs (``signoff run --only
-       lock,design,bench,mutants,coverage``, clean clone of commit 9d29e86)
-     - pass
-   * - coverage (same run)
-     - pass, lines 99.95 % and branches 99.02 %, against 90 %
-   * - mutants over all modules and on the control logic (commit bab026f)
-     - pass, 28 of 30 and 19 of 20 caught, against bars of 26 and 14
-   * - structure, crossings, placement, macros and grid (``signoff run
-       --only`` on the clock tree database of run r6, ``-D run=r6 -D
-       stage=4_cts``)
-     - pass
-   * - four-state reset simulation (``make check-x``), scan shift through
-       every chain (``make check-scan``, placed database of run r4)
-     - pass, and each refuses its damaged input
-   * - protocol models (``murphi/run.sh``)
-     - both models pass, and each of the five broken variants gives its
-       counterexample
-
-Three mutants survive. Each changes a bit that no input can make visible:
-the dirty bit of the reserve entry on an R beat (that entry is always its
-port's oldest write, which a snoop waits for), the bank of a snoop loaded one
-state earlier (the snoop address holds still until the snoop ends), and the
-write flag of a matched entry forced to 1 (only write entries reach the state
-in which it is read).
-
-These items are open or have not been run:
-
-* the cell count, 173,390 logic cells in the netlist (190,581 with buffers)
-  against at most 150,000 (the size check of the sign-off command, run r6),
-* the miss throughput, 0.2725 bytes per cycle per entry (3.27 bytes per
-  cycle at 12 entries) against the specification's 0.275,
-* routing: global routing of run r6 overflowed over the macro row; run r7,
-  placed with the routability loop, is the next candidate,
-* everything that needs a routed database: timing with extracted parasitics
-  in both modes (``sdc``, ``constrained``, ``exceptions``, ``slack``,
-  ``clocks``, ``electrical``), antennas, power and IR drop, DRC, LVS,
-  equivalence and the gate-level bench, and the final hand-off views.
+   * - item
+     - state on run r13
+   * - setup and hold
+     - setup -176.2 ps at SS in functional mode (TNS -179.5 ns), from
+       ``u_bank1.post_entry[0]`` to a tracker entry buffer, and hold -45.7
+       ps, as OpenSTA reads the views above (the flow never reported run
+       r13's routed timing, and sign-off has not read it); run r13 skipped
+       the ECO stage
+   * - shift mode
+     - the 26,720 endpoints behind the clock gates are not timed (section
+       Reading the views back)
+   * - routing, DRC and LVS
+     - 22 detailed router violations left, M6 and M5 signals against the
+       grid in bank 2; sign-off has not read run r13's GDS
+   * - slew and capacitance
+     - not measured on run r13; run r12e had 1,723 pins over the 0.32 ns
+       slew limit at SS

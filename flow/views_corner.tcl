@@ -16,8 +16,11 @@ proc check_written {path} {
 # model was given the slow clock-to-output delay.
 puts "Views: $corner corner from $::env(VIEWS_ODB)"
 read_db $::env(VIEWS_ODB)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
+foreach variable $::env(VIEWS_LIBS) {
+  foreach library $::env($variable) {
+    puts "Views: reading $library"
+    read_liberty $library
+  }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -26,7 +29,7 @@ file mkdir $views
 cd $views
 set spef $views/${design}_$corner.spef
 if {$::env(VIEWS_PARASITICS) eq "extract"} {
-  # The platform's rules hold one process corner, so both corners extract with model 0
+  # The platform's rules hold one process corner, so every corner extracts with model 0
   puts "Views: extracting with $::env(RCX_RULES)"
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -77,3 +80,24 @@ report_tns -digits 1
 set liberty $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 check_written $liberty
+
+# Declare the supplies as power and ground pins, which the model writes as plain inputs
+set file [open $liberty]
+set text [read $file]
+close $file
+if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;\n} $text line indent voltage]} {
+  error "Views: $liberty has no nominal voltage"
+}
+set text [string map [list $line "$line${indent}voltage_map(VDD, $voltage);\n${indent}voltage_map(VSS, 0.0);\n"] $text]
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+  set pattern "pin\\(\"$pin\"\\) \\{\\s*direction : input;\\s*capacitance : \[0.\]+;\\s*\\}"
+  set group "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n    }"
+  if {![regsub $pattern $text $group text]} {
+    error "Views: $liberty has no plain pin $pin"
+  }
+}
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+puts "Views: $liberty declares VDD and VSS as supply pins at $voltage V"
+puts "Views: done"

@@ -79,6 +79,75 @@ if {$scan_flops == 0 || $stitched != $scan_outs} {
   error "Views: the netlist is not scan-inserted"
 }
 
+# Return the scan input pin that a net reaches through buffers and inverters, or the scan_out port
+proc next_in_chain {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [next_in_chain [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Trace each chain from scan_in to scan_out and write its length and clock
+set scan_csv $views/${design}_scan.csv
+set file [open $scan_csv w]
+puts $file "chain,scan_in,scan_out,flops,first_flop,last_flop"
+set chained 0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set next [next_in_chain $net]
+    if {$next eq ""} {
+      error "Views: chain $chain breaks after [llength $flops] flops"
+    }
+    if {[string match scan_out* [$next getName]]} {
+      break
+    }
+    set inst [$next getInst]
+    lappend flops [$inst getName]
+    if {[llength $flops] > $scan_flops} {
+      error "Views: chain $chain loops"
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  set out [$next getName]
+  if {$out ne "scan_out\[$chain\]"} {
+    error "Views: chain $chain ends at $out"
+  }
+  puts $file [format "%d,scan_in\[%d\],%s,%d,%s,%s" $chain $chain $out [llength $flops] \
+    [string map {\\ {}} [lindex $flops 0]] [string map {\\ {}} [lindex $flops end]]]
+  puts "Views: chain $chain, [llength $flops] flops, scan_in\[$chain\] to $out"
+  incr chained [llength $flops]
+}
+close $file
+check_written $scan_csv
+puts "Views: $chained of $scan_flops scan flops in $chain chains"
+if {$chained != $scan_flops} {
+  error "Views: [expr {$scan_flops - $chained}] scan flops are on no chain"
+}
+
 # Find each signal pin's edge, layer and centre
 set die [$block getDieArea]
 set micron [$block getDefUnits]
@@ -128,3 +197,4 @@ check_written $csv
 dict for {place count} $layers {
   puts "Views: $count pins on the $place"
 }
+puts "Views: done"

@@ -4,14 +4,17 @@ set design $::env(DESIGN_NAME)
 set mode $::env(VIEWS_MODE)
 set views $::env(VIEWS_DIR)
 
-# Load the database with both corners, so that each port's reference register is the one nearest
-# the mean arrival at both
+# Load the database with the corners of sign-off, so that each port's reference register is the
+# one nearest the mean arrival at both
 puts "Views: $mode mode from $::env(VIEWS_ODB)"
 read_db $::env(VIEWS_ODB)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
+set corners $::env(VIEWS_MODE_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach variable $::env(VIEWS_LIBS_$corner) {
+    foreach library $::env($variable) {
+      read_liberty -corner $corner $library
+    }
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,7 +22,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Annotate each corner with its own extracted parasitics
 proc annotate {} {
   if {$::env(VIEWS_PARASITICS) eq "extract"} {
-    foreach corner $::env(CORNERS) {
+    foreach corner $::env(VIEWS_MODE_CORNERS) {
       read_spef -corner $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
     }
   } else {
@@ -41,9 +44,12 @@ if {$::clock_tree_built} {
 # Annotate again, because a load set after the parasitics is timed wrongly until they are read
 annotate
 
-# Report the mode's slack over both corners, for the log
+# Report the mode's slack and its worst paths over both corners, for the log
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
 
 # Write the constraints as they now stand
 set sdc_out $views/${design}_$mode.sdc
@@ -69,3 +75,4 @@ puts "Views: wrote $sdc_out, $referenced of $delays port delays with a reference
 if {$::clock_tree_built && $referenced == 0} {
   error "Views: $sdc_out has no port delay against a reference register"
 }
+puts "Views: done"
