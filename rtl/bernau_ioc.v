@@ -372,6 +372,7 @@ module bernau_ioc #(
     wire [255:0]     cmd_data;
     wire [31:0]      cmd_mask;
     wire [3:0]       cmd_accept;
+    wire [3:0]       fill_coming;
     wire [3:0]       cmd_done;
     wire [19:0]      done_entry;
     wire [3:0]       snoop_done;
@@ -849,6 +850,7 @@ module bernau_ioc #(
         .post_data         (post_data[127:0]),
         .post_strobe       (post_strobe[15:0]),
         .cmd_valid         (cmd_valid[0]),
+        .fill_coming       (fill_coming[0]),
         .cmd_accept        (cmd_accept[0]),
         .cmd_type          (cmd_type),
         .cmd_entry         (cmd_entry),
@@ -942,6 +944,7 @@ module bernau_ioc #(
         .post_data         (post_data[255:128]),
         .post_strobe       (post_strobe[31:16]),
         .cmd_valid         (cmd_valid[1]),
+        .fill_coming       (fill_coming[1]),
         .cmd_accept        (cmd_accept[1]),
         .cmd_type          (cmd_type),
         .cmd_entry         (cmd_entry),
@@ -1035,6 +1038,7 @@ module bernau_ioc #(
         .post_data         (post_data[383:256]),
         .post_strobe       (post_strobe[47:32]),
         .cmd_valid         (cmd_valid[2]),
+        .fill_coming       (fill_coming[2]),
         .cmd_accept        (cmd_accept[2]),
         .cmd_type          (cmd_type),
         .cmd_entry         (cmd_entry),
@@ -1128,6 +1132,7 @@ module bernau_ioc #(
         .post_data         (post_data[511:384]),
         .post_strobe       (post_strobe[63:48]),
         .cmd_valid         (cmd_valid[3]),
+        .fill_coming       (fill_coming[3]),
         .cmd_accept        (cmd_accept[3]),
         .cmd_type          (cmd_type),
         .cmd_entry         (cmd_entry),
@@ -1226,6 +1231,7 @@ module bernau_ioc #(
         .cmd_data           (cmd_data),
         .cmd_mask           (cmd_mask),
         .cmd_accept         (cmd_accept),
+        .fill_coming        (fill_coming),
         .cmd_done           (cmd_done),
         .done_entry         (done_entry),
         .snoop_done         (snoop_done),

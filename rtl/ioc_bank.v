@@ -71,6 +71,7 @@ module ioc_bank #(
 
     // commands from the tracker
     input              cmd_valid,
+    input              fill_coming,
     output             cmd_accept,
     input  [2:0]       cmd_type,
     input  [4:0]       cmd_entry,
@@ -201,7 +202,7 @@ module ioc_bank #(
     reg         hold;
     wire        select_port = req_ready & req_valid;
     // Use ready, which is exactly ~init_active, so the select chain starts at a flop of low fanout
-    wire        take_now = ready & cmd_valid & ~sequence_valid & ~take_command & ~take_walk & ~hold & ~piece_open & ~req_valid;
+    wire        take_now = ready & cmd_valid & ~sequence_valid & ~take_command & ~take_walk & ~hold & ~piece_open & ~select_port;
     reg  [3:0]  s_op;
     reg  [3:0]  command_first_op;
 
@@ -260,12 +261,21 @@ module ioc_bank #(
         endcase
     end
 
-    wire        hold_next = select_port & req_write & ~(&req_wstrb);
+    // A partial beat holds the bank for its merge, unless its piece is known to have missed
+    wire        piece_missed;
+    wire        hold_next = select_port & req_write & ~(&req_wstrb) & ~piece_missed;
     wire        piece_open_next = select_port ? ~req_last : piece_open;
     wire        busy_next = hold_next | next_sequence_valid;
     wire        walk_blocked = snoop_active & (snoop_set == walk_set);
     wire        wb_ok;
-    wire        take_command_next = ready & cmd_valid & ~s_from_command & ~busy_next & ~piece_open_next;
+    // A fill may also go between the beats of an open piece that returns no read data, so that
+    // the entry it frees is not held behind other ports' pieces. A read piece that hits keeps its
+    // beats together, because a port takes the read beats of all banks on one path.
+    wire        cmd_fill = (cmd_type == CMD_FILL);
+    wire        piece_quiet;
+    wire        take_command_next = ready & cmd_valid & ~s_from_command & ~busy_next & (~piece_open_next | (cmd_fill & piece_quiet));
+    // keep the input free for a fill that the tracker loads now, unless a piece that returns read data is open
+    wire        keep_for_fill = fill_coming & (~piece_open_next | piece_quiet);
     wire        take_walk_next = ready & walk_active & ~walk_blocked & wb_ok & ~take_walk & ~take_command_next & ~busy_next & ~piece_open_next;
 
     always @(posedge clk) begin
@@ -284,7 +294,7 @@ module ioc_bank #(
             sequence_valid <= next_sequence_valid;
             sequence_op <= next_sequence_op;
             piece_open <= piece_open_next;
-            req_ready <= ~init_active & ~hold_next & ~next_sequence_valid & ~take_command_next & ~take_walk_next;
+            req_ready <= ~init_active & ~hold_next & ~next_sequence_valid & ~take_command_next & ~take_walk_next & ~keep_for_fill;
             hold <= hold_next;
             t_op <= s_op;
         end
@@ -578,6 +588,30 @@ module ioc_bank #(
             piece_entry <= new_entry;
         end
     end
+
+    // note whether the open piece returns read data
+    reg         piece_write;
+    reg         piece_known;
+    wire        piece_starts = select_port & req_first;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            piece_known <= 1'b0;
+        end else if (piece_starts) begin
+            piece_known <= 1'b0;
+        end else if (lookup) begin
+            piece_known <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (piece_starts) begin
+            piece_write <= req_write;
+        end
+    end
+
+    assign      piece_missed = ~piece_starts & piece_known & (piece_result != RESULT_HIT);
+    assign      piece_quiet = piece_starts ? req_write : (piece_write | piece_missed);
 
     wire        beat_port = (t_op == OP_PORT);
     wire [1:0]  beat_result = t_first ? lookup_result : piece_result;

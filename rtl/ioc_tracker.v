@@ -56,6 +56,7 @@ module ioc_tracker #(
     output [255:0]           cmd_data,
     output [31:0]            cmd_mask,
     input  [3:0]             cmd_accept,
+    output [3:0]             fill_coming,
     input  [3:0]             cmd_done,
     input  [19:0]            done_entry,
     input  [3:0]             snoop_done,
@@ -745,6 +746,10 @@ module ioc_tracker #(
     wire                 load_fill = cmd_load & ~snoop_wants_command & fill_found;
     wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & evict_found;
     wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & finish_found;
+
+    // Tell a bank of a fill loaded into the idle slot, so that it keeps its input free for the
+    // fill in the next cycle. The accept of the bank is left out, because it arrives late.
+    assign fill_coming = {4{core_ready & load_when_idle & ~snoop_wants_command & fill_found}} & (4'd1 << next_bank);
 
     always @(posedge clk) begin
         if (rst) begin
