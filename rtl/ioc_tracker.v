@@ -424,6 +424,24 @@ module ioc_tracker #(
     end
 
     wire                 r_fire = |r_fire_here;
+
+    // The last R beat of an entry can load the entry's bank command in the same cycle, ahead of
+    // its state change, when nothing else holds it: the fill of a read or of a write through the
+    // staging line, or the commit of a write that is next in its port's order, whose line is
+    // whole once the beat is merged.
+    reg  [ENTRIES-1:0]   r_fill_here;
+    reg  [ENTRIES-1:0]   r_commit_here;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            r_fill_here[e] = r_fire_here[e] & ~(entry_write[e] & (entry_make_unique[e] | r_merge_here[e])) & ~entry_busy[e] & ~entry_evict_wait[e];
+            r_commit_here[e] = r_fire_here[e] & entry_write[e] & (entry_make_unique[e] | r_merge_here[e]) & entry_posted[e] & (entry_older[e] == {ENTRIES{1'b0}}) & ~entry_busy[e] & ~entry_evict_wait[e];
+        end
+    end
+
+    wire                 direct_fill_found = r_last & ~r_error & (|(r_fill_here | r_commit_here));
+    wire                 direct_commit = |r_commit_here;
+    wire [33:0]          direct_fill_line = entry_line[r_entry];
     wire                 r_staging_low = r_valid & ~staging_valid & (|(r_select & r_staging_first));
     wire                 r_staging_high = |(r_fire_here & r_to_staging & entry_second_beat);
     wire                 r_staging_error = |(r_fire_here & r_to_staging) & r_last & r_error;
@@ -708,6 +726,17 @@ module ioc_tracker #(
             next_release = ~entry_write[fill_index];
             next_invalidate = 1'b0;
             next_nodata = 1'b0;
+        end else if (direct_fill_found) begin
+            next_bank = direct_fill_line[1:0];
+            next_type = CMD_FILL;
+            next_entry = r_id;
+            next_set = direct_fill_line[7:2];
+            next_way = entry_way[r_entry];
+            next_tag = direct_fill_line[33:8];
+            next_dirty = entry_write[r_entry] | r_pass_dirty;
+            next_release = ~entry_write[r_entry] | direct_commit;
+            next_invalidate = 1'b0;
+            next_nodata = 1'b0;
         end else if (evict_found) begin
             next_bank = evict_buffer;
             next_type = CMD_READ;
@@ -740,16 +769,17 @@ module ioc_tracker #(
     wire                 load_after_accept = (cmd_type != CMD_FILL) & (cmd_type != CMD_COMMIT);
     wire                 load_when_idle = ~cmd_pending & ~cmd_gap;
     wire                 cmd_load = core_ready & (cmd_accepted ? load_after_accept : load_when_idle);
-    wire                 cmd_waiting = snoop_wants_command | fill_found | evict_found | finish_found;
+    wire                 cmd_waiting = snoop_wants_command | fill_found | direct_fill_found | evict_found | finish_found;
     wire                 load_command = cmd_load & cmd_waiting;
     wire                 load_snoop = cmd_load & snoop_wants_command;
     wire                 load_fill = cmd_load & ~snoop_wants_command & fill_found;
-    wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & evict_found;
-    wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & finish_found;
+    wire                 load_direct_fill = cmd_load & ~snoop_wants_command & ~fill_found & direct_fill_found;
+    wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & ~direct_fill_found & evict_found;
+    wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & ~direct_fill_found & finish_found;
 
     // Tell a bank of a fill loaded into the idle slot, so that it keeps its input free for the
     // fill in the next cycle. The accept of the bank is left out, because it arrives late.
-    assign fill_coming = {4{core_ready & load_when_idle & ~snoop_wants_command & fill_found}} & (4'd1 << next_bank);
+    assign fill_coming = {4{core_ready & load_when_idle & ~snoop_wants_command & (fill_found | direct_fill_found)}} & (4'd1 << next_bank);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1078,6 +1108,9 @@ module ioc_tracker #(
             end
 
             // take the R beats
+            // A read entry shows itself filled from its first beat, so that its port starts on
+            // the first half while the second arrives. The port reads each beat two cycles after
+            // it asks, by when the last beat and its error are in.
             for (e = 0; e < ENTRIES; e = e + 1) begin
                 if (r_fire_here[e]) begin
                     entry_second_beat[e] <= 1'b1;
@@ -1103,6 +1136,9 @@ module ioc_tracker #(
             // mark entries whose command was picked
             if (load_fill) begin
                 entry_busy[fill_index] <= 1'b1;
+            end
+            if (load_direct_fill) begin
+                entry_busy[r_entry] <= 1'b1;
             end
             if (load_finish) begin
                 entry_busy[finish_index] <= 1'b1;
