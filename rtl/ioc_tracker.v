@@ -1114,6 +1114,9 @@ module ioc_tracker #(
             for (e = 0; e < ENTRIES; e = e + 1) begin
                 if (r_fire_here[e]) begin
                     entry_second_beat[e] <= 1'b1;
+                    if (~entry_write[e]) begin
+                        entry_filled_flag[e] <= 1'b1;
+                    end
                     if (~entry_second_beat[e]) begin
                         entry_merge[e] <= r_merge_here[e];
                     end
