@@ -158,11 +158,13 @@ the floorplan note gives the result. The spare cycle is kept for a register on t
 response leg in case placed timing asks for one. It would then be added for
 every bank alike, so that the latency stays the same in all four.
 
-A bank keeps the beats of a granted read piece back to back, with no internal
-operation between them, so a read piece sees its line at one instant. Writes
-use the same stages. A whole beat is written at edge 3. A beat with partial
-strobes is read at edge 3, merged and written at edge 4, and it holds the bank
-input for that one cycle, because the data macros have no write mask.
+A bank keeps the beats of a read piece that hits back to back, with no
+internal operation between them, so a read piece sees its line at one instant.
+Writes use the same stages. A whole beat is written at edge 3. A beat with
+partial strobes is read at edge 3, merged and written at edge 4, and it holds
+the bank input for that one cycle, because the data macros have no write mask.
+A partial beat of a piece whose first beat is known to have missed is only
+posted to its entry, so it does not hold the bank input.
 
 The stage at edge 3 cannot be split, because the tag read, compare and way
 select must finish before the data macro address is sampled. Floorplan depth
@@ -209,14 +211,19 @@ as a piece.
      - 1
      - visits one way of the flush walk, at most every other cycle
 
-An operation enters the bank only between pieces, and a multi-cycle
-operation is never interleaved with anything else. A read piece, a fill and a
-commit each see or change the line at one instant. An idle bank takes a
-tracker command in the cycle it appears, and a busy one at the next boundary
-between pieces. Commands take the bank ahead of new pieces, so fills, commits
-and snoops can add to the latency of a hit in the same bank. After a fill the
-tracker skips one command load, and after a commit two, so that only one
-command uses the data bus at a time.
+An operation enters the bank between pieces, and a multi-cycle operation is
+never interleaved with anything else. A fill may also enter between the beats
+of a piece that returns no read data, which is a write piece or a read piece
+whose first beat missed. It writes only a way in flight, which no beat of that
+piece touches. A read piece that hits, a fill and a commit each see or change
+the line at one instant. An idle bank takes a tracker command in the cycle it
+appears, and a busy one at the next boundary between pieces, or for a fill at
+the next beat that allows it. When the tracker loads a fill into its idle
+command slot, the bank of the fill takes no new piece in the next cycle, so
+the fill enters at once. Commands take the bank ahead of new pieces, so fills,
+commits and snoops can add to the latency of a hit in the same bank. After a
+fill the tracker skips one command load, and after a commit two, so that only
+one command uses the data bus at a time.
 
 Normal operation
 ================
@@ -382,12 +389,22 @@ Hits sustain one 16-byte beat per port per cycle, for reads or for writes,
 when the four ports use four different banks with whole-line pieces. Fills run
 at one line per two cycles, the rate of the 256-bit ACE R channel. Misses are
 limited by the ownership entries. An entry is held for the interconnect's
-round trip of 220 cycles plus about 13 cycles in the block (the AR register,
-the R pin register, the second R beat, the fill, the reading of the beats and
-the next lookup), so 12 entries carry about 12 x 64 B / 233 = 3.3 bytes per
-cycle and 16 entries
-about 4.4, from one port or from four. Dirty evictions do not lower this,
-because write-backs use their own buffers.
+round trip of 220 cycles plus about 9 cycles in the block: the AR register,
+the second R beat, the R pin register, 4 cycles in which the fill is written
+and the port reads the beats, and 2 cycles from the free entry to the next
+lookup. So 12 entries carry about 12 x 64 B / 229 = 3.35 bytes per cycle and
+16 entries about 4.5, from one port or from four. Dirty evictions do not lower
+this, because write-backs use their own buffers.
+
+Three rules keep the cycles in the block to that number. The last R beat of an
+entry loads the entry's fill, or the commit of a write that is next in its
+port's order, straight into the tracker's command slot, without a cycle for
+the entry's state to change. A read entry counts as filled from its first R
+beat, so its port starts on the first half of the line while the second
+arrives. The port reads each beat two cycles after it asks, by which time the
+last beat and its response are in, so an error on the last beat still reaches
+every beat. At the bank, fills go ahead of new pieces as described in
+`Bank operations`_.
 
 The workload run of the testbench measures these figures. Its miss figure is
 the lowest of its miss phases (read misses from one port and from four,
@@ -399,7 +416,7 @@ whole-line and partial write misses, and read misses that evict dirty lines).
 
    * - figure
      - specification
-     - measured (``+test=workload``, commit 397a373)
+     - measured (``+test=workload``, commit 146c86a)
    * - hit bytes per port and cycle
      - 16
      - 16.0
@@ -408,16 +425,15 @@ whole-line and partial write misses, and read misses that evict dirty lines).
      - 2.0
    * - miss bytes per cycle per entry
      - 0.275 at least
-     - 0.2725 (3.27 bytes per cycle at 12 entries)
+     - 0.2758 (3.31 bytes per cycle at 12 entries)
 
-The miss figure is a listed miss against the specification's 0.275. The R pin
-register of the ACE master holds every entry one cycle longer than at commit
-f3f0119, which gave 3.28 bytes per cycle. The run at that commit showed two
-further losses. The fill was accepted by its bank 4.3 cycles after the last R
-beat on average instead of 2, because the bank was busy with other ports'
-pieces, or the tracker's single command slot was held by a command for
-another busy bank. A woken piece also sometimes reached its lookup a cycle
-before its entry was freed, and was refused once more.
+The miss figure is the lowest of the five phases, read misses from four ports
+and whole-line write misses from one port (3.31 bytes per cycle each). Read
+misses from one port reach 3.35. The phases with several ports lose about 2
+cycles per entry to contention: a fill still waits for a read piece that hits
+in its bank, and a woken piece sometimes reaches its lookup a cycle before its
+entry is free, and is refused once more. The run record on miss throughput
+gives each change and its figure.
 
 For a workload whose read pieces hit with probability P, the mean read latency
 is 6P + t(1 - P) cycles, where t is the miss latency, as in formula (1) of
