@@ -429,11 +429,12 @@ whole-line and partial write misses, and read misses that evict dirty lines).
 
 The miss figure is the lowest of the five phases, read misses from four ports
 and whole-line write misses from one port (3.31 bytes per cycle each). Read
-misses from one port reach 3.35. The phases with several ports lose about 2
-cycles per entry to contention: a fill still waits for a read piece that hits
-in its bank, and a woken piece sometimes reaches its lookup a cycle before its
-entry is free, and is refused once more. The run record on miss throughput
-gives each change and its figure.
+misses from one port reach 3.35. The other phases lose about 2 cycles per
+entry between a free entry and its next lookup, and the phases with several
+ports also lose up to a cycle while a fill waits for a read piece that hits in
+its bank. A woken piece sometimes reaches its lookup a cycle before its entry
+is free, and is refused once more. The run record on miss throughput gives
+each change and its figure.
 
 For a workload whose read pieces hit with probability P, the mean read latency
 is 6P + t(1 - P) cycles, where t is the miss latency, as in formula (1) of
