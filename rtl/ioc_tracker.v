@@ -456,9 +456,11 @@ module ioc_tracker #(
     );
 
     // command selection state
+    localparam           BUS_SLICES = 8;
+    localparam           SELECT_BITS = ENTRIES + 1;
     reg                  cmd_pending;
-    reg  [ENTRIES:0]     bus_low_select;
-    reg  [ENTRIES:0]     bus_high_select;
+    reg  [BUS_SLICES*SELECT_BITS-1:0] bus_low_select;
+    reg  [BUS_SLICES*SELECT_BITS-1:0] bus_high_select;
     reg  [1:0]           bus_count;
     wire                 cmd_accepted = |(cmd_accept & cmd_valid);
 
@@ -781,12 +783,16 @@ module ioc_tracker #(
         bus_source[ENTRIES] = bus_staging;
     end
 
+    // Hold an equal copy of both selects for each 32-bit slice of the bus and its 4 mask bits, so
+    // that a select flop drives 36 AND terms instead of 288. Yosys gives the flops of this block
+    // its keep attribute, which stops synthesis from merging the copies.
+    (* keep *)
     always @(posedge clk) begin
         if (cmd_accepted & (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT)) begin
-            bus_low_select <= bus_source;
-            bus_high_select <= {(ENTRIES + 1){1'b0}};
+            bus_low_select <= {BUS_SLICES{bus_source}};
+            bus_high_select <= {(BUS_SLICES * SELECT_BITS){1'b0}};
         end else if (bus_count == 2'd1) begin
-            bus_low_select <= {(ENTRIES + 1){1'b0}};
+            bus_low_select <= {(BUS_SLICES * SELECT_BITS){1'b0}};
             bus_high_select <= bus_low_select;
         end
     end
@@ -808,13 +814,16 @@ module ioc_tracker #(
     // drive the data bus from an entry buffer or the staging line
     reg  [255:0]         bus_data;
     reg  [31:0]          bus_mask;
+    integer              slice;
 
     always @(*) begin
-        bus_data = ({256{bus_low_select[ENTRIES]}} & staging_data[255:0]) | ({256{bus_high_select[ENTRIES]}} & staging_data[511:256]);
-        bus_mask = {32{bus_low_select[ENTRIES] | bus_high_select[ENTRIES]}};
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            bus_data = bus_data | ({256{bus_low_select[e]}} & entry_data[e][255:0]) | ({256{bus_high_select[e]}} & entry_data[e][511:256]);
-            bus_mask = bus_mask | ({32{bus_low_select[e]}} & entry_mask[e][31:0]) | ({32{bus_high_select[e]}} & entry_mask[e][63:32]);
+        for (slice = 0; slice < BUS_SLICES; slice = slice + 1) begin
+            bus_data[slice * 32 +: 32] = ({32{bus_low_select[slice * SELECT_BITS + ENTRIES]}} & staging_data[slice * 32 +: 32]) | ({32{bus_high_select[slice * SELECT_BITS + ENTRIES]}} & staging_data[256 + slice * 32 +: 32]);
+            bus_mask[slice * 4 +: 4] = {4{bus_low_select[slice * SELECT_BITS + ENTRIES] | bus_high_select[slice * SELECT_BITS + ENTRIES]}};
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                bus_data[slice * 32 +: 32] = bus_data[slice * 32 +: 32] | ({32{bus_low_select[slice * SELECT_BITS + e]}} & entry_data[e][slice * 32 +: 32]) | ({32{bus_high_select[slice * SELECT_BITS + e]}} & entry_data[e][256 + slice * 32 +: 32]);
+                bus_mask[slice * 4 +: 4] = bus_mask[slice * 4 +: 4] | ({4{bus_low_select[slice * SELECT_BITS + e]}} & entry_mask[e][slice * 4 +: 4]) | ({4{bus_high_select[slice * SELECT_BITS + e]}} & entry_mask[e][32 + slice * 4 +: 4]);
+            end
         end
     end
 
