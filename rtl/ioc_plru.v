@@ -10,8 +10,10 @@ module ioc_plru (
     input  [1:0]     update_way
 );
 
-    // bit 0 picks the pair, bit 1 the way in pair 0, bit 2 the way in pair 1
-    reg [2:0] tree [0:63];
+    // three bits a set: bit 0 picks the pair, bit 1 the way in pair 0, bit 2 the way in pair 1
+    // Keep the tree in one packed vector. The sign-off comparison against the RTL pairs the bits of
+    // a vector with their netlist flops, but it left the words of an unpacked array without partner.
+    reg [191:0] tree;
     integer set_index;
 
     // hold the update for a cycle, so that the late way choice reaches only these flops
@@ -33,7 +35,7 @@ module ioc_plru (
     end
 
     // read the set of the next cycle now, with the held and the new update applied
-    wire [2:0] stored_tree = tree[next_set];
+    wire [2:0] stored_tree = tree[next_set * 3 +: 3];
     wire       pending_hit = pending_valid & (pending_set == next_set);
     wire       update_hit = update_valid & (update_set == next_set);
     wire [2:0] held_tree;
@@ -57,15 +59,17 @@ module ioc_plru (
     // point the tree away from the way just used
     always @(posedge clk) begin
         if (rst) begin
-            for (set_index = 0; set_index < 64; set_index = set_index + 1) begin
-                tree[set_index] <= 3'b000;
-            end
+            tree <= 192'd0;
         end else if (pending_valid) begin
-            tree[pending_set][0] <= ~pending_way[1];
-            if (pending_way[1]) begin
-                tree[pending_set][2] <= ~pending_way[0];
-            end else begin
-                tree[pending_set][1] <= ~pending_way[0];
+            for (set_index = 0; set_index < 64; set_index = set_index + 1) begin
+                if (pending_set == set_index[5:0]) begin
+                    tree[set_index * 3] <= ~pending_way[1];
+                    if (pending_way[1]) begin
+                        tree[set_index * 3 + 2] <= ~pending_way[0];
+                    end else begin
+                        tree[set_index * 3 + 1] <= ~pending_way[0];
+                    end
+                end
             end
         end
     end
