@@ -29,9 +29,13 @@ module ioc_plru (
         end
     end
 
+    // Load the set and way only with an update, the only time that they are read. A set loaded every
+    // cycle would copy the bank's tag-stage set, and synthesis would merge the copies.
     always @(posedge clk) begin
-        pending_set <= update_set;
-        pending_way <= update_way;
+        if (update_valid) begin
+            pending_set <= update_set;
+            pending_way <= update_way;
+        end
     end
 
     // read the set of the next cycle now, with the held and the new update applied
