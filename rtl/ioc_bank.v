@@ -48,16 +48,16 @@ module ioc_bank #(
     output reg         entry_wanted,
     output reg         alloc_valid,
     output reg         alloc_reserve,
-    output reg [4:0]   alloc_entry,
+    output     [4:0]   alloc_entry,
     output reg [39:6]  alloc_addr,
     output reg [1:0]   alloc_way,
-    output reg [1:0]   alloc_port,
-    output reg         alloc_write,
+    output     [1:0]   alloc_port,
+    output             alloc_write,
     output reg         alloc_full_line,
     output reg         alloc_owned,
     output reg         alloc_dirty,
     output reg         evict_valid,
-    output reg [39:6]  evict_addr,
+    output     [39:6]  evict_addr,
     output reg [1:0]   evict_way,
     output reg         evict_flush,
 
@@ -106,7 +106,7 @@ module ioc_bank #(
     output reg         inject_victim_ack,
     output reg         err_valid,
     output reg [1:0]   err_kind,
-    output reg [5:0]   err_set,
+    output     [5:0]   err_set,
     output reg [1:0]   err_way
 );
 
@@ -758,8 +758,9 @@ module ioc_bank #(
     reg         merge_port;
     reg         merge_line;
     reg         merge_half;
-    reg  [1:0]  merge_quarter;
-    reg  [7:0]  merge_address;
+    wire [1:0]  merge_quarter;
+    reg  [1:0]  merge_way;
+    wire [7:0]  merge_address;
     reg  [127:0] m_wdata;
     reg  [15:0] m_wstrb;
     wire [127:0] data_read [0:3];
@@ -889,8 +890,8 @@ module ioc_bank #(
     reg         capture_line;
     reg         capture_half;
     reg         capture_snoop;
-    reg  [1:0]  capture_quarter;
-    reg  [1:0]  capture_port;
+    wire [1:0]  capture_quarter;
+    wire [1:0]  capture_port;
     reg  [2:0]  capture_slot;
 
     always @(posedge clk) begin
@@ -909,12 +910,9 @@ module ioc_bank #(
 
     always @(posedge clk) begin
         merge_half <= (t_op == OP_MERGE1);
-        merge_quarter <= beat_quarter;
-        merge_address <= line_merge_next ? {t_set, t_way} : {t_set, beat_way};
+        merge_way <= line_merge_next ? t_way : beat_way;
         capture_half <= capture_half_next;
         capture_snoop <= (t_entry == 5'd31);
-        capture_quarter <= beat_quarter;
-        capture_port <= t_port;
         capture_slot <= t_slot;
     end
 
@@ -1006,21 +1004,34 @@ module ioc_bank #(
         end
     end
 
+    // Keep one register for each value that several outputs and stages take from the tag stage, since
+    // synthesis merges copies and the sign-off comparison against the RTL leaves them without a partner
+    reg  [25:0] evict_tag;
+    reg  [5:0]  last_set;
+
+    assign alloc_entry = out_entry;
+    assign alloc_port = out_port;
+    assign alloc_write = out_write;
+    assign evict_addr = {evict_tag, last_set, BANK_INDEX};
+    assign err_set = last_set;
+    assign merge_address = {last_set, merge_way};
+    assign merge_quarter = post_quarter;
+    assign capture_quarter = post_quarter;
+    assign capture_port = out_port;
+
     always @(posedge clk) begin
         out_port <= t_port;
         out_write <= t_write;
         out_result <= want_entry ? RESULT_WAIT : lookup_result;
         out_entry <= new_entry;
         alloc_reserve <= ~offer_usable;
-        alloc_entry <= new_entry;
         alloc_addr <= t_addr[39:6];
         alloc_way <= lookup_way;
-        alloc_port <= t_port;
-        alloc_write <= t_write;
         alloc_full_line <= t_full_line;
         alloc_owned <= lookup_owned;
         alloc_dirty <= lookup_owned & (hit_state == STATE_DIRTY);
-        evict_addr <= walk_step ? {walk_tag, t_set, BANK_INDEX} : {victim_tag, t_set, BANK_INDEX};
+        evict_tag <= walk_step ? walk_tag : victim_tag;
+        last_set <= t_set;
         evict_way <= walk_step ? t_way : victim_way;
         evict_flush <= walk_step;
         post_entry <= beat_entry;
@@ -1030,7 +1041,6 @@ module ioc_bank #(
         snoop_hit <= snoop_found;
         snoop_dirty <= snoop_found_dirty;
         err_kind <= report_parity ? 2'd0 : (report_hit ? 2'd1 : 2'd2);
-        err_set <= t_set;
         err_way <= report_parity ? parity_way : (report_hit ? hit_way : victim_way);
     end
 
