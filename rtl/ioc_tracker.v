@@ -877,23 +877,20 @@ module ioc_tracker #(
 
     // pick an entry for AR, then check it against write-backs in flight
     reg                  issue_valid;
-    reg  [INDEX_BITS-1:0] issue_entry;
     reg  [4:0]           issue_id;
+    wire [INDEX_BITS-1:0] issue_entry = issue_id[INDEX_BITS-1:0];
     reg  [ENTRIES-1:0]   direct_sent;
     reg                  direct_sent_make_unique;
     reg                  waiting_found;
-    reg  [INDEX_BITS-1:0] waiting_pick;
     reg  [4:0]           waiting_pick_id;
     reg                  issue_blocked;
 
     always @(*) begin
         waiting_found = 1'b0;
-        waiting_pick = {INDEX_BITS{1'b0}};
         waiting_pick_id = 5'd0;
         for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
             if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[INDEX_BITS-1:0]) & ~direct_sent[e]) begin
                 waiting_found = 1'b1;
-                waiting_pick = e[INDEX_BITS-1:0];
                 waiting_pick_id = e[4:0];
             end
         end
@@ -945,18 +942,15 @@ module ioc_tracker #(
     // issue the first new allocation at once when no picked entry waits
     reg  [33:0]          direct_line;
     reg  [4:0]           direct_entry;
-    reg  [INDEX_BITS-1:0] second_index;
     reg  [4:0]           second_entry;
 
     always @(*) begin
         direct_line = 34'd0;
         direct_entry = 5'd0;
-        second_index = {INDEX_BITS{1'b0}};
         second_entry = 5'd0;
         for (b = 0; b < 4; b = b + 1) begin
             direct_line = direct_line | ({34{alloc_first[b]}} & alloc_addr[b * 34 +: 34]);
             direct_entry = direct_entry | ({5{alloc_first[b]}} & alloc_entry[b * 5 +: 5]);
-            second_index = second_index | ({INDEX_BITS{alloc_second[b]}} & alloc_index[b]);
             second_entry = second_entry | ({5{alloc_second[b]}} & alloc_entry[b * 5 +: 5]);
         end
     end
@@ -975,7 +969,6 @@ module ioc_tracker #(
     // pick a waiting entry first, else the first allocation that did not go out at once
     wire                 issue_advance = ~issue_current | issue_blocked | ar_ready;
     wire                 alloc_found = direct_fire ? (|alloc_second) : (|alloc_wants_ar);
-    wire [INDEX_BITS-1:0] alloc_pick = direct_fire ? second_index : direct_entry[INDEX_BITS-1:0];
     wire [4:0]           alloc_pick_id = direct_fire ? second_entry : direct_entry;
 
     always @(posedge clk) begin
@@ -988,7 +981,6 @@ module ioc_tracker #(
 
     always @(posedge clk) begin
         if (issue_advance) begin
-            issue_entry <= waiting_found ? waiting_pick : alloc_pick;
             issue_id <= waiting_found ? waiting_pick_id : alloc_pick_id;
         end
     end
