@@ -56,6 +56,7 @@ module ioc_tracker #(
     output [255:0]           cmd_data,
     output [31:0]            cmd_mask,
     input  [3:0]             cmd_accept,
+    output [3:0]             fill_coming,
     input  [3:0]             cmd_done,
     input  [19:0]            done_entry,
     input  [3:0]             snoop_done,
@@ -423,6 +424,24 @@ module ioc_tracker #(
     end
 
     wire                 r_fire = |r_fire_here;
+
+    // The last R beat of an entry can load the entry's bank command in the same cycle, ahead of
+    // its state change, when nothing else holds it: the fill of a read or of a write through the
+    // staging line, or the commit of a write that is next in its port's order, whose line is
+    // whole once the beat is merged.
+    reg  [ENTRIES-1:0]   r_fill_here;
+    reg  [ENTRIES-1:0]   r_commit_here;
+
+    always @(*) begin
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            r_fill_here[e] = r_fire_here[e] & ~(entry_write[e] & (entry_make_unique[e] | r_merge_here[e])) & ~entry_busy[e] & ~entry_evict_wait[e];
+            r_commit_here[e] = r_fire_here[e] & entry_write[e] & (entry_make_unique[e] | r_merge_here[e]) & entry_posted[e] & (entry_older[e] == {ENTRIES{1'b0}}) & ~entry_busy[e] & ~entry_evict_wait[e];
+        end
+    end
+
+    wire                 direct_fill_found = r_last & ~r_error & (|(r_fill_here | r_commit_here));
+    wire                 direct_commit = |r_commit_here;
+    wire [33:0]          direct_fill_line = entry_line[r_entry];
     wire                 r_staging_low = r_valid & ~staging_valid & (|(r_select & r_staging_first));
     wire                 r_staging_high = |(r_fire_here & r_to_staging & entry_second_beat);
     wire                 r_staging_error = |(r_fire_here & r_to_staging) & r_last & r_error;
@@ -456,9 +475,11 @@ module ioc_tracker #(
     );
 
     // command selection state
+    localparam           BUS_SLICES = 8;
+    localparam           SELECT_BITS = ENTRIES + 1;
     reg                  cmd_pending;
-    reg  [ENTRIES:0]     bus_low_select;
-    reg  [ENTRIES:0]     bus_high_select;
+    reg  [BUS_SLICES*SELECT_BITS-1:0] bus_low_select;
+    reg  [BUS_SLICES*SELECT_BITS-1:0] bus_high_select;
     reg  [1:0]           bus_count;
     wire                 cmd_accepted = |(cmd_accept & cmd_valid);
 
@@ -707,6 +728,17 @@ module ioc_tracker #(
             next_release = ~entry_write[fill_index];
             next_invalidate = 1'b0;
             next_nodata = 1'b0;
+        end else if (direct_fill_found) begin
+            next_bank = direct_fill_line[1:0];
+            next_type = CMD_FILL;
+            next_entry = r_id;
+            next_set = direct_fill_line[7:2];
+            next_way = entry_way[r_entry];
+            next_tag = direct_fill_line[33:8];
+            next_dirty = entry_write[r_entry] | r_pass_dirty;
+            next_release = ~entry_write[r_entry] | direct_commit;
+            next_invalidate = 1'b0;
+            next_nodata = 1'b0;
         end else if (evict_found) begin
             next_bank = evict_buffer;
             next_type = CMD_READ;
@@ -739,12 +771,17 @@ module ioc_tracker #(
     wire                 load_after_accept = (cmd_type != CMD_FILL) & (cmd_type != CMD_COMMIT);
     wire                 load_when_idle = ~cmd_pending & ~cmd_gap;
     wire                 cmd_load = core_ready & (cmd_accepted ? load_after_accept : load_when_idle);
-    wire                 cmd_waiting = snoop_wants_command | fill_found | evict_found | finish_found;
+    wire                 cmd_waiting = snoop_wants_command | fill_found | direct_fill_found | evict_found | finish_found;
     wire                 load_command = cmd_load & cmd_waiting;
     wire                 load_snoop = cmd_load & snoop_wants_command;
     wire                 load_fill = cmd_load & ~snoop_wants_command & fill_found;
-    wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & evict_found;
-    wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & finish_found;
+    wire                 load_direct_fill = cmd_load & ~snoop_wants_command & ~fill_found & direct_fill_found;
+    wire                 load_evict = cmd_load & ~snoop_wants_command & ~fill_found & ~direct_fill_found & evict_found;
+    wire                 load_finish = cmd_load & ~snoop_wants_command & ~evict_found & ~fill_found & ~direct_fill_found & finish_found;
+
+    // Tell a bank of a fill loaded into the idle slot, so that it keeps its input free for the
+    // fill in the next cycle. The accept of the bank is left out, because it arrives late.
+    assign fill_coming = {4{core_ready & load_when_idle & ~snoop_wants_command & (fill_found | direct_fill_found)}} & (4'd1 << next_bank);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -781,12 +818,16 @@ module ioc_tracker #(
         bus_source[ENTRIES] = bus_staging;
     end
 
+    // Hold an equal copy of both selects for each 32-bit slice of the bus and its 4 mask bits, so
+    // that a select flop drives 36 AND terms instead of 288. Yosys gives the flops of this block
+    // its keep attribute, which stops synthesis from merging the copies.
+    (* keep *)
     always @(posedge clk) begin
         if (cmd_accepted & (cmd_type == CMD_FILL | cmd_type == CMD_COMMIT)) begin
-            bus_low_select <= bus_source;
-            bus_high_select <= {(ENTRIES + 1){1'b0}};
+            bus_low_select <= {BUS_SLICES{bus_source}};
+            bus_high_select <= {(BUS_SLICES * SELECT_BITS){1'b0}};
         end else if (bus_count == 2'd1) begin
-            bus_low_select <= {(ENTRIES + 1){1'b0}};
+            bus_low_select <= {(BUS_SLICES * SELECT_BITS){1'b0}};
             bus_high_select <= bus_low_select;
         end
     end
@@ -808,13 +849,16 @@ module ioc_tracker #(
     // drive the data bus from an entry buffer or the staging line
     reg  [255:0]         bus_data;
     reg  [31:0]          bus_mask;
+    integer              slice;
 
     always @(*) begin
-        bus_data = ({256{bus_low_select[ENTRIES]}} & staging_data[255:0]) | ({256{bus_high_select[ENTRIES]}} & staging_data[511:256]);
-        bus_mask = {32{bus_low_select[ENTRIES] | bus_high_select[ENTRIES]}};
-        for (e = 0; e < ENTRIES; e = e + 1) begin
-            bus_data = bus_data | ({256{bus_low_select[e]}} & entry_data[e][255:0]) | ({256{bus_high_select[e]}} & entry_data[e][511:256]);
-            bus_mask = bus_mask | ({32{bus_low_select[e]}} & entry_mask[e][31:0]) | ({32{bus_high_select[e]}} & entry_mask[e][63:32]);
+        for (slice = 0; slice < BUS_SLICES; slice = slice + 1) begin
+            bus_data[slice * 32 +: 32] = ({32{bus_low_select[slice * SELECT_BITS + ENTRIES]}} & staging_data[slice * 32 +: 32]) | ({32{bus_high_select[slice * SELECT_BITS + ENTRIES]}} & staging_data[256 + slice * 32 +: 32]);
+            bus_mask[slice * 4 +: 4] = {4{bus_low_select[slice * SELECT_BITS + ENTRIES] | bus_high_select[slice * SELECT_BITS + ENTRIES]}};
+            for (e = 0; e < ENTRIES; e = e + 1) begin
+                bus_data[slice * 32 +: 32] = bus_data[slice * 32 +: 32] | ({32{bus_low_select[slice * SELECT_BITS + e]}} & entry_data[e][slice * 32 +: 32]) | ({32{bus_high_select[slice * SELECT_BITS + e]}} & entry_data[e][256 + slice * 32 +: 32]);
+                bus_mask[slice * 4 +: 4] = bus_mask[slice * 4 +: 4] | ({4{bus_low_select[slice * SELECT_BITS + e]}} & entry_mask[e][slice * 4 +: 4]) | ({4{bus_high_select[slice * SELECT_BITS + e]}} & entry_mask[e][32 + slice * 4 +: 4]);
+            end
         end
     end
 
@@ -877,23 +921,20 @@ module ioc_tracker #(
 
     // pick an entry for AR, then check it against write-backs in flight
     reg                  issue_valid;
-    reg  [INDEX_BITS-1:0] issue_entry;
     reg  [4:0]           issue_id;
+    wire [INDEX_BITS-1:0] issue_entry = issue_id[INDEX_BITS-1:0];
     reg  [ENTRIES-1:0]   direct_sent;
     reg                  direct_sent_make_unique;
     reg                  waiting_found;
-    reg  [INDEX_BITS-1:0] waiting_pick;
     reg  [4:0]           waiting_pick_id;
     reg                  issue_blocked;
 
     always @(*) begin
         waiting_found = 1'b0;
-        waiting_pick = {INDEX_BITS{1'b0}};
         waiting_pick_id = 5'd0;
         for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
             if (entry_valid[e] & (entry_state[e] == ST_ISSUE) & ~entry_wb_block[e] & ~(issue_valid & issue_entry == e[INDEX_BITS-1:0]) & ~direct_sent[e]) begin
                 waiting_found = 1'b1;
-                waiting_pick = e[INDEX_BITS-1:0];
                 waiting_pick_id = e[4:0];
             end
         end
@@ -945,18 +986,15 @@ module ioc_tracker #(
     // issue the first new allocation at once when no picked entry waits
     reg  [33:0]          direct_line;
     reg  [4:0]           direct_entry;
-    reg  [INDEX_BITS-1:0] second_index;
     reg  [4:0]           second_entry;
 
     always @(*) begin
         direct_line = 34'd0;
         direct_entry = 5'd0;
-        second_index = {INDEX_BITS{1'b0}};
         second_entry = 5'd0;
         for (b = 0; b < 4; b = b + 1) begin
             direct_line = direct_line | ({34{alloc_first[b]}} & alloc_addr[b * 34 +: 34]);
             direct_entry = direct_entry | ({5{alloc_first[b]}} & alloc_entry[b * 5 +: 5]);
-            second_index = second_index | ({INDEX_BITS{alloc_second[b]}} & alloc_index[b]);
             second_entry = second_entry | ({5{alloc_second[b]}} & alloc_entry[b * 5 +: 5]);
         end
     end
@@ -975,7 +1013,6 @@ module ioc_tracker #(
     // pick a waiting entry first, else the first allocation that did not go out at once
     wire                 issue_advance = ~issue_current | issue_blocked | ar_ready;
     wire                 alloc_found = direct_fire ? (|alloc_second) : (|alloc_wants_ar);
-    wire [INDEX_BITS-1:0] alloc_pick = direct_fire ? second_index : direct_entry[INDEX_BITS-1:0];
     wire [4:0]           alloc_pick_id = direct_fire ? second_entry : direct_entry;
 
     always @(posedge clk) begin
@@ -988,7 +1025,6 @@ module ioc_tracker #(
 
     always @(posedge clk) begin
         if (issue_advance) begin
-            issue_entry <= waiting_found ? waiting_pick : alloc_pick;
             issue_id <= waiting_found ? waiting_pick_id : alloc_pick_id;
         end
     end
@@ -1073,9 +1109,15 @@ module ioc_tracker #(
             end
 
             // take the R beats
+            // A read entry shows itself filled from its first beat, so that its port starts on
+            // the first half while the second arrives. The port reads each beat two cycles after
+            // it asks, by when the last beat and its error are in.
             for (e = 0; e < ENTRIES; e = e + 1) begin
                 if (r_fire_here[e]) begin
                     entry_second_beat[e] <= 1'b1;
+                    if (~entry_write[e]) begin
+                        entry_filled_flag[e] <= 1'b1;
+                    end
                     if (~entry_second_beat[e]) begin
                         entry_merge[e] <= r_merge_here[e];
                     end
@@ -1098,6 +1140,9 @@ module ioc_tracker #(
             // mark entries whose command was picked
             if (load_fill) begin
                 entry_busy[fill_index] <= 1'b1;
+            end
+            if (load_direct_fill) begin
+                entry_busy[r_entry] <= 1'b1;
             end
             if (load_finish) begin
                 entry_busy[finish_index] <= 1'b1;
