@@ -25,7 +25,9 @@ add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1
 
-# Tie the macros' M4 supply pins straight up to the M9 straps that cross them
+# Tie the macros' M4 supply pins straight up to the M9 straps that cross them. Under a full
+# 0.8 um strap the stacks' M7 pads came out 0.716 um wide, over the deck's 0.64 um maximum
+# (M7.W.2, 589 markers on run r13's GDS), so each stack is at most four cuts wide.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
