@@ -49,10 +49,12 @@ export POST_PDN_TCL = $(BERNAU_ROOT)/flow/pdn_post.tcl
 export BERNAU_UTILIZATION = 47
 
 # Placement: the block is wire-bound and its cells fill 40% of the area beside the macros
-# (run r13). At a target density of 0.50 the placer left 149 of the 669 free 10.8 um bins without
-# cells, at the west and east ends of the band under the macro row, while the west half was the
-# most congested at global routing; 0.44 spreads the cells over about nine tenths of the area.
-export PLACE_DENSITY = 0.44
+# (run r13), so the placer leaves the west and east ends of the band under the macro row empty at
+# a target density of 0.50 (149 of 669 free 10.8 um bins without cells). Run r14 spread the cells
+# into them at 0.44 (97 empty bins): global routing stayed as congested (30 congested gcells after
+# ten rounds, against 29), and setup after the tree grew from 361 failing endpoints and -5.9 ns to
+# 2,638 and -73.5 ns in the same analysis, so the ends are left empty.
+export PLACE_DENSITY = 0.50
 # Place for timing and routability. Run r6, placed for timing only, overflowed over the macro row
 # at global routing, and its route probe stopped on GRT-0229; run r7, placed with the routability
 # loop (30 minutes of global placement, cells inflated by 12%), probed at 315 overflows.
@@ -96,15 +98,17 @@ export BERNAU_GRT_HOLD_MARGIN = 20
 # Detailed routing: rounds 0 to 15 (the router counts from round 0 and stops early at no
 # violation). Two rounds were not enough: run r12 ended its round 1 with 50,598 violations (its
 # report lists 33,526, 10,197 of them signal wires against supply shapes on M6), sign-off
-# counted 3,165 M6 spacing errors and 1,747 LVS shorts on that routing, and the router on the
-# routed database in the ECO stage did not converge (2.5 million violations 20% into its first
-# round). On run r12 round 0 took 37 minutes on 14 threads and up to 48 GB of memory, round 1
-# 50 minutes; later rounds route only around the violations left.
+# counted 3,165 M6 spacing errors and 1,747 LVS shorts on that routing. On run r12 round 0 took
+# 37 minutes on 14 threads and up to 48 GB of memory, round 1 50 minutes; later rounds route only
+# around the violations left.
 export DETAILED_ROUTE_END_ITERATION = 15
-# One round in the ECO stage: on run r11 its round 0 over the 48,119 violations that detailed
-# routing left ran at about 10% in 4 minutes with the router at 46 GB and 24 GB of swap, so
-# each round takes about 40 minutes, and twenty would not end within a working session
-export BERNAU_ECO_ROUTE_ITERATIONS = 0
+# The ECO stage holds every net it did not change as a special net, so its router sees them as
+# fixed shapes and routes only the changed nets (flow/eco_route.tcl). A router started on a
+# routed database otherwise rips up and redraws every net in its round 0, which on run r12
+# counted 2.5 million violations 20% into that round. Held so on run r13, 42 changed nets routed
+# in 7.6 minutes at 15.5 GB, with 51 violations after round 0 and 5 after round 7, where the
+# router stopped by itself.
+export BERNAU_ECO_ROUTE_ITERATIONS = 10
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the
 # tree so that port budgets count from its mean arrival; the hook then repairs both corners

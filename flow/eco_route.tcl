@@ -1,5 +1,4 @@
-# Timing ECO on the routed database, second process: detailed routing of the nets that
-# flow/eco_repair.tcl changed, fill, and the routed timing after repair, written as 5_route.odb
+# Timing ECO on the routed database, detailed routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_repaired.odb 5_4_eco_repaired.sdc
@@ -10,18 +9,93 @@ set fp [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
 set changed_cells [string trim [read $fp]]
 close $fp
 
-# Route the changed nets, then fill the rows again. With nothing changed the detailed router is
-# not started, since it takes its first passes over the whole block however small the change.
-# On a routed block the router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair did not touch. The wires of that pin's net are then taken off as well and the
-# router is started again, up to three times; any other error stops the stage.
+# The router's round 0 rips up and draws again every regular net of the block, whatever was
+# changed: run r12e counted 2,502,903 violations 20% into it at 42 GB, and run r13e went past
+# 22 GB at its start with 20 buffers added, also when round 0 was started in its incremental
+# mode alone. So every net that kept its wires is held for the router as a special net, with its
+# wires copied as special wires: the router then sees them as fixed shapes and draws only the
+# nets that flow/eco_repair.tcl took the wires off. A held net cannot yield, so a few violations
+# can stay where a new pin lies under its M2 wire (run r13e: 3 and 5).
+proc hold_routed_nets {} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape_on_path [odb::dbWirePathShape]
+  set held {}
+  set to_route 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getGuides]]} {
+        incr to_route
+      }
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape_on_path]} {
+        set shape [$shape_on_path cget -shape]
+        if {[$shape isVia]} {
+          set point [$shape_on_path cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire
+  }
+  puts "ECO: [expr {[llength $held] / 2}] routed nets held as special nets, $to_route nets to route"
+  return $held
+}
+
+# Give the held nets back their own wires, which were set aside: the router takes the wires
+# off every special net when it writes its result (run r13e, 20 buffers: 220,515 nets without wires)
+proc release_nets {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  puts "ECO: [expr {[llength $held] / 2}] held nets released with their wires"
+}
+
+# A pin without an access point (DRT-1231) on a net that the repair did not touch stops the
+# router. The wires of that pin's net are then taken off as well and the router is started
+# again, up to three times; any other error stops the stage.
 proc route_changed_nets {} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    set held [hold_routed_nets]
+    # Drop the access points that the routed database keeps: with them, the router stopped
+    # with a segmentation fault in dbITerm::setAccessPoint while writing its own back
+    foreach access_point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
+    }
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log \
         -droute_end_iter $::env(BERNAU_ECO_ROUTE_ITERATIONS) -verbose 1
-    } message]} {
+    } message]
+    release_nets $held
+    if {!$failed} {
+      puts "ECO: detailed routing left [detailed_route_num_drvs] violations"
       return
     }
     set freed 0
@@ -44,28 +118,29 @@ proc route_changed_nets {} {
   }
   error "ECO: detailed routing stopped three times on pins without access"
 }
-# The database keeps global routing's guides for every net. The router draws each net that has
-# guides again from its track assignment, on top of wires that are still there: on run r12 it
-# assigned tracks to all nets and counted 2,502,903 violations 20% into its first round. Only the
-# nets whose wires the repair took off keep their guides.
-set kept_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $net clearGuides
-  incr kept_nets
-}
-puts "ECO: guides taken off $kept_nets routed nets"
+
+# Route the changed nets, then fill the rows again; with nothing changed the router is not started
 if {$changed_cells} {
   route_changed_nets
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "ECO: $unrouted signal nets with two or more terminals and no wires"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Keep the repaired constraints, which routing does not change. write_sdc at the end of this
+# process stopped it once (Ambiguous command name "h"), after the database was written.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # Report the routed timing after repair
 report_routed after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

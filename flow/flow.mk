@@ -93,8 +93,9 @@ flow-eco-apply:
 
 # The ECO that also sizes and buffers, in two processes so that the detailed router does not share
 # memory with the extraction and timing data: flow/eco_repair.tcl reads 5_3_fillcell.odb and
-# writes 5_4_eco_repaired.odb, flow/eco_route.tcl routes it and writes 5_route.odb. Not part of
-# the flow: on run r12 its router counted 2.5 million violations 20% into its first round.
+# writes 5_4_eco_repaired.odb, flow/eco_route.tcl routes only the changed nets, holding the others
+# as special nets, and writes 5_route.odb. Not yet part of the flow: its setup repair on the whole
+# block has not been run to its end (on run r13 it was stopped after 55 minutes and 716 moves).
 flow-eco-rerouted:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-repair
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-route
