@@ -915,6 +915,7 @@ module bernau_ioc_tb;
     expect_counters('{80, 16, 16, 0, 0, 0, 0, 16});
     test_victim_choice();
     test_fill_count();
+    test_victim_every_set();
   endtask
 
   // A whole-line write miss with no older write of its port takes MakeUnique,
@@ -1037,6 +1038,148 @@ module bernau_ioc_tb;
                          b, k, a, hit ? "missed" : "hit", hit ? "keep" : "drop"));
       end
     end
+    ace_latency = 220;
+  endtask
+
+  // Victims in every set of every bank against the tree pseudo-LRU model.
+  // After a flush, four misses fill the ways of a set in order and leave its
+  // tree at 0. Two hits then point the tree at way 1, 2 or 3, and a fifth miss
+  // must evict that way, so every set's tree has to keep the bits of lookups
+  // that lie far apart.
+  int sweep_line [4][64][4];
+  bit [2:0] sweep_tree [4][64];
+  bit sweep_hit [4][64][4];
+
+  // Look a line up in the model: a hit, else the lowest invalid way, else the tree's way
+  function automatic bit sweep_touch(int b, int s, int tag);
+    int way;
+    bit hit;
+    hit = 0;
+    way = -1;
+    for (int w = 0; w < 4; w++)
+      if (sweep_line[b][s][w] == tag) begin
+        hit = 1;
+        way = w;
+      end
+    if (!hit) begin
+      for (int w = 3; w >= 0; w--)
+        if (sweep_line[b][s][w] < 0)
+          way = w;
+      if (way < 0)
+        way = sweep_tree[b][s][0] ? (sweep_tree[b][s][2] ? 3 : 2) : (sweep_tree[b][s][1] ? 1 : 0);
+      sweep_line[b][s][way] = tag;
+    end
+    sweep_tree[b][s][0] = !way[1];
+    if (way[1])
+      sweep_tree[b][s][2] = !way[0];
+    else
+      sweep_tree[b][s][1] = !way[0];
+    return hit;
+  endfunction
+
+  task automatic test_victim_every_set();
+    int first_way [4];
+    int second_way [4];
+    int wrong;
+    int checked;
+    bit missed;
+    bit [39:0] a;
+    longint t_check;
+    // hit ways by set number modulo 4, which leave the victims at ways 1, 3, 2 and 3
+    first_way = '{0, 2, 3, 2};
+    second_way = '{2, 0, 1, 1};
+    ace_latency = 16;
+
+    // empty every way
+    csr_write(R_FLUSH, 1);
+    wait_flush(20000);
+    wait_idle(3000, "flush ahead of the victim sweep");
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 64; s++) begin
+        sweep_tree[b][s] = 3'b000;
+        for (int w = 0; w < 4; w++)
+          sweep_line[b][s][w] = -1;
+      end
+    end
+
+    // fill the four ways of every set, port b on bank b
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 64; s++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < 4; t++) begin
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 4; b++) begin
+          void'(read_burst(b, make_addr(320 + t, s, b), 1));
+          void'(sweep_touch(b, s, 320 + t));
+        end
+      end
+    end
+    wait_idle(20000, "victim sweep fills");
+
+    // turn each tree away from way 0 with two hits
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 64; s++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        void'(read_burst(b, make_addr(320 + first_way[s % 4], s, b), 1));
+        void'(sweep_touch(b, s, 320 + first_way[s % 4]));
+        void'(read_burst(b, make_addr(320 + second_way[s % 4], s, b), 1));
+        void'(sweep_touch(b, s, 320 + second_way[s % 4]));
+      end
+    end
+    wait_idle(5000, "victim sweep hits");
+
+    // miss once more in every set
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 64; s++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        void'(read_burst(b, make_addr(324, s, b), 1));
+        void'(sweep_touch(b, s, 324));
+      end
+    end
+    wait_idle(10000, "victim sweep misses");
+
+    // read the first four lines again: only the victim may miss
+    t_check = now;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 64; s++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < 4; t++) begin
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 4; b++) begin
+          void'(read_burst(b, make_addr(320 + t, s, b), 1));
+          sweep_hit[b][s][t] = sweep_touch(b, s, 320 + t);
+        end
+      end
+    end
+    wait_idle(20000, "victim sweep checks");
+    wrong = 0;
+    checked = 0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 64; s++) begin
+        /*verilator unroll_disable*/
+        for (int t = 0; t < 4; t++) begin
+          a = make_addr(320 + t, s, b);
+          missed = ar_t.exists(a[39:6]) && ar_t[a[39:6]] >= t_check;
+          checked = checked + 1;
+          if (missed == sweep_hit[b][s][t]) begin
+            wrong = wrong + 1;
+            if (wrong <= 8)
+              fail($sformatf("bank %0d set %0d: read of %h %s, expected the pseudo-LRU victim choice to %s it",
+                             b, s, a, missed ? "missed" : "hit", missed ? "keep" : "drop"));
+          end
+        end
+      end
+    end
+    if (wrong > 8)
+      fail($sformatf("victim sweep: %0d more reads against the pseudo-LRU victim choice", wrong - 8));
+    $display("victim sweep: %0d reads over 256 sets, %0d against the pseudo-LRU victim choice, done at cycle %0d",
+             checked, wrong, now);
     ace_latency = 220;
   endtask
 
