@@ -20,7 +20,6 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 # without margin took 243 s (211 buffers on 159 nets) and left no pin over the limit.
 estimate_parasitics -global_routing
 puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair"
-global_route -start_incremental
 repair_design -slew_margin $::env(BERNAU_GRT_SLEW_MARGIN) -cap_margin $::env(BERNAU_GRT_CAP_MARGIN) -verbose
 # Hold repair on the routed estimate. After the tree the resizer stops with hold misses left
 # (RSZ-0064; run r13: -32.55 ps after 18,367 buffers, on one endpoint from its move 8,930 to its last, 11,040),
@@ -29,7 +28,11 @@ repair_design -slew_margin $::env(BERNAU_GRT_SLEW_MARGIN) -cap_margin $::env(BER
 # buffers in 266 s.
 repair_timing -hold -hold_margin $::env(BERNAU_GRT_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Route the whole block again. The repairs run outside the router's incremental mode, because
+# there its maze router stopped run r14 in the middle of the slew repair (GRT-0183, heap
+# underflow on an ordinary two-sink net), so the changed nets have no route until this pass.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
