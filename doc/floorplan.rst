@@ -137,6 +137,46 @@ overflowed in 1,604 gcells after ten rounds (run r8). The blockages in the
 gaps of the macro row push that logic under the row, where M2, M4 and M6 are
 all open (run r9).
 
+The west and east ends of the band under the macro row, below the outer data
+macros of banks 0 and 3, stay without cells. The cells fill about 40% of
+the free area (run r13), and at the placement density of 0.50 the placer
+puts them where their nets pull them, which leaves 149 of the 669 free
+10.8 um bins empty, mostly at those two ends. Nothing else holds the ends
+empty: they are not blocked. Run r14 spread the cells into them at a density
+of 0.44 (97 empty bins, most of them in the blocked gaps of the macro row).
+Global routing was no less congested (30 congested gcells after ten rounds,
+against 29), the wire demand grew by 5%, and setup after the clock tree
+failed on 2,638 endpoints (TNS -73.5 ns) against 361 (-5.9 ns) at 0.50. The
+density therefore stays at 0.50, and the ends stay empty.
+
+Power grid
+==========
+
+M1 and M2 rails run under the rows. The straps are on M9 (0.8 um wide, each
+net every 4.32 um, the block's supply pins) and on M8 (over a rail of its
+own net every 10.8 um). Each rail crossing with a strap of its net has a
+one-cut via stack with the kit's VIA56. The macros' M4 supply pins are tied
+straight up to the M9 straps that cross them, by stacks at most four cuts
+wide (wider ones broke the M7 maximum width). Stacks within 1.6 um of a data
+macro's pin edge are taken out, because the signals that leave that edge
+climb to M5 and M6 there; every data macro keeps at least three stacks per
+net on each of its supply pin rows.
+
+Clock structure
+===============
+
+``clk`` enters at the middle of the north edge. The tree builder gives the
+registers one tree and the 173 clock gates another, balanced to it. Each
+clock gate is first split by placement into copies of about 64 registers
+each (453 gates in all), so that every gated branch stays local and the
+distance is carried by the ungated tree above the copies. The 24 macros'
+clock pins are taken off the clock net while the tree is built and hung on
+the nearest ungated leaf afterwards, so that each macro is clocked with the
+registers around it. ``clk_reg`` gets its own short tree, delayed by a chain
+of buffers at its pin to the mean arrival of ``clk`` (run r14: 495.1 ps at
+SS for ``clk`` and 481.4 ps for ``clk_reg``). Every scan input has delay
+cells behind its pin until its hold slack at FF is 20 ps.
+
 Read-hit latency
 ================
 
