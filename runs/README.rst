@@ -11,8 +11,15 @@ is the global placer's density overflow, or the count of overflowing gcells
 where the row says global routing. The records beside this file give the
 cause and the fix of each run that decided something.
 
-The RTL is frozen at commit ``2be0834``. Run r9 is the first run of the
-frozen RTL; the runs before it place earlier RTL.
+The RTL was frozen at commit ``2be0834``. Run r9 is the first run of the
+frozen RTL; the runs before it place earlier RTL. The freeze was reopened
+once, at ``9403288``, for three reasons: the miss throughput goal (0.2725
+to 0.2758 bytes per cycle per entry, runs/throughput.rst), the fill bus
+select path that was run r12e's worst setup path (select registers copied
+for each 32-bit slice of the bus), and forms that sign-off's RTL comparison
+can pair (PLRU tree as one packed vector, one register for each merged
+copy). Bench, coverage and mutants passed on it. Run r15 is the first run
+of the reopened RTL.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +226,51 @@ frozen RTL; the runs before it place earlier RTL.
      - 190,532 synthesis instances
      - not measured
      - r13.rst
+   * - r13 (sign-off)
+     - 2be0834
+     - 12
+     - sign-off's lock, size, routing, drc and lvs groups on run r13's GDS
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - routing: 20 spacing violations and 2 shorts at the data macros' pin
+       edges; DRC: M7.W.2 589, M5.W.3 26, M6.S.1 16 (245 of 1,225
+       windows); LVS: 2 shorts
+     - size check 173,537 of 350,000
+     - not measured
+     - r14.rst (section Grid at the pin edges)
+   * - r14
+     - 2be0834
+     - 12
+     - placement at density 0.44, clock gates split by placement, scan
+       input delay cells, grid stacks out of the pin edges; clock tree with
+       repair; global routing stopped in the slew repair (GRT-0183), run
+       again with the repairs outside incremental mode
+     - -498.41 after the tree before repair (the gate copies' enables),
+       -59.10 after repair; -130.81 in a separate analysis of the CTS
+       database (run r13's: -76.52)
+     - -8.46 after the tree; -73.5 in the separate analysis (run r13's:
+       -5.9)
+     - -84.33 at FF after the tree before repair, -14.55 after repair
+       (8,672 hold buffers)
+     - 0 overflows after 15 rounds (global routing, first pass)
+     - not routed in detail
+     - 190,532 synthesis instances
+     - not measured
+     - r14.rst
+   * - r15
+     - 9403288
+     - 12
+     - the reopened RTL with the flow of e74311b (density 0.50, split
+       gates, scan delay cells, pin edge stacks out, macro stacks four cuts
+       wide); synthesis, floorplan and placement done, clock tree and
+       global routing under way
+     - -578.69 after the tree before repair
+     - not yet
+     - -86.58 at FF after the tree before repair
+     - not yet
+     - not routed
+     - 190,990 synthesis instances, size check 173,918 of 350,000
+     - not measured
+     - not yet
