@@ -47,15 +47,39 @@ flow-synth:
 	$(FLOW_TIME) $(ORFS) synth
 	echo $(FLOW_SYNTH_KEY) > $(FLOW_RESULTS)/synth_key.txt
 
+# Every stage after synthesis keeps the key of its inputs in build/flow/RUN/keys and is not run
+# again while its result exists and the key matches: a new checkout, or a later session with the
+# same build folder, then resumes after the last stage that ended. Synthesis has its narrower key
+# above. Running a stage clears the keys of the stages after it.
+FLOW_STAGES = floorplan place cts grt route eco final
+FLOW_KEYS = $(FLOW_WORK)/keys
+FLOW_INPUT_KEY = $(shell { cat $(FLOW_VERILOG) $(sort $(wildcard constraints/*.sdc)) flow/config.mk flow/flow.mk \
+                   $(filter-out flow/views_%,$(sort $(wildcard flow/*.tcl))); \
+                   echo "$(FLOW_CORES) $(FLOW_DONT_USE) $(FLOW_ARGS)"; } | sha1sum | cut -c1-16)
+FLOW_STAGE_NUMBER_floorplan = 1
+FLOW_STAGE_NUMBER_place = 2
+FLOW_STAGE_NUMBER_cts = 3
+FLOW_STAGE_NUMBER_grt = 4
+FLOW_STAGE_NUMBER_route = 5
+FLOW_STAGE_NUMBER_eco = 6
+FLOW_STAGE_NUMBER_final = 7
+flow_stage = if [ -f $(FLOW_RESULTS)/$(2) ] && [ "$$(cat $(FLOW_KEYS)/$(1) 2>/dev/null)" = "$(FLOW_INPUT_KEY)" ]; then \
+               echo "Stage $(1) is current (inputs $(FLOW_INPUT_KEY)), not run again"; \
+             else \
+               mkdir -p $(FLOW_KEYS) && \
+               rm -f $(addprefix $(FLOW_KEYS)/,$(wordlist $(FLOW_STAGE_NUMBER_$(1)),99,$(FLOW_STAGES))) && \
+               $(3) && echo $(FLOW_INPUT_KEY) > $(FLOW_KEYS)/$(1); \
+             fi
+
 flow-floorplan: flow-synth
-	$(FLOW_TIME) $(ORFS) floorplan
+	$(call flow_stage,floorplan,2_floorplan.odb,$(FLOW_TIME) $(ORFS) do-floorplan)
 
 # Global placement with scan stitched and legalized, the stage that CI reaches
 flow-gp: flow-floorplan
 	$(FLOW_TIME) $(ORFS) 3_5_place_dp
 
 flow-place: flow-floorplan
-	$(FLOW_TIME) $(ORFS) place
+	$(call flow_stage,place,3_place.odb,$(FLOW_TIME) $(ORFS) do-place)
 
 # Setup and hold repair on the placed design, the stock step after detailed placement
 flow-place-repair: flow-place
@@ -64,27 +88,27 @@ flow-place-repair: flow-place
 # Clock tree, global route, detailed route and the final stage, each from the saved database of
 # the stage before it, so that a changed stage is run again without the ones ahead of it
 flow-cts:
-	$(FLOW_TIME) $(ORFS) do-cts
+	$(call flow_stage,cts,4_cts.odb,$(FLOW_TIME) $(ORFS) do-cts)
 
 # Global routing by the project's stage script (flow/global_route_stage.tcl), which lets an
 # overflow remainder through to the detailed router
 flow-grt:
-	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
-	grep -q "^Global routing: done" $(FLOW_LOGS)/5_1_grt.log || \
-	  { echo "FAIL: global routing did not finish, see $(FLOW_LOGS)/5_1_grt.log"; exit 1; }
+	$(call flow_stage,grt,5_1_grt.odb,$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route_stage.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt && grep -q "^Global routing: done" $(FLOW_LOGS)/5_1_grt.log || \
+	  { echo "FAIL: global routing did not finish (see $(FLOW_LOGS)/5_1_grt.log)"; exit 1; })
 
 flow-route:
-	$(FLOW_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_stage,route,5_3_fillcell.odb,$(FLOW_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on the routed database: setup repair by threshold voltage swaps alone, which change
 # no wire. flow/eco_vt.tcl reads 5_3_fillcell.odb and writes the swaps (5_4_eco_swaps.txt);
 # flow/eco_apply.tcl applies them to 5_3_fillcell.odb and writes 5_route.odb. ORFS's run target
 # pipes through tee, so each log is checked for its last step.
 flow-eco:
-	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^ECO: swaps written" $(FLOW_LOGS)/5_4_eco.log || \
-	  { echo "FAIL: the ECO repair did not finish, see $(FLOW_LOGS)/5_4_eco.log"; exit 1; }
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-apply
+	$(call flow_stage,eco,5_4_eco_swaps.txt,$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco && grep -q "^ECO: swaps written" $(FLOW_LOGS)/5_4_eco.log && \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-apply || \
+	  { echo "FAIL: the ECO stage did not finish (see $(FLOW_LOGS)/5_4_eco.log and 5_4_eco_apply.log)"; exit 1; })
 
 flow-eco-apply:
 	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
@@ -111,7 +135,7 @@ flow-eco-route:
 	  { echo "FAIL: the ECO routing did not finish, see $(FLOW_LOGS)/5_4_eco_route.log"; exit 1; }
 
 flow-final:
-	$(FLOW_TIME) $(ORFS) do-finish do-gds
+	$(call flow_stage,final,6_final.gds,$(FLOW_TIME) $(ORFS) do-finish do-gds)
 
 # Every stage after placement, in order
 flow-after-place:

@@ -169,12 +169,13 @@ module ioc_tracker #(
     reg  [ENTRIES-1:0]   entry_wb_block;
     reg  [ENTRIES-1:0]   entry_make_unique;
     reg  [ENTRIES-1:0]   entry_second_beat;
+    reg  [ENTRIES-1:0]   entry_last_beat;
+    reg  [ENTRIES-1:0]   entry_beat_error;
     reg  [ENTRIES-1:0]   entry_merge;
     reg  [ENTRIES-1:0]   entry_older [0:ENTRIES-1];
     wire [511:0]         entry_data [0:ENTRIES-1];
     wire [63:0]          entry_mask [0:ENTRIES-1];
 
-    assign entry_filled = entry_filled_flag;
 
     // entry indices from the banks and ports, cut to the width of the entry vectors
     reg  [INDEX_BITS-1:0] alloc_index [0:3];
@@ -425,6 +426,14 @@ module ioc_tracker #(
 
     wire                 r_fire = |r_fire_here;
 
+    // An error on either beat fails the line
+    wire                 r_any_error = r_error | (|(r_fire_here & entry_beat_error));
+
+    // Show a read entry filled to its port from the cycle its last R beat is taken. The port
+    // reads a beat two cycles after it asks, so the error of the last beat is in by then, while
+    // the interconnect may leave any gap between the two beats.
+    assign entry_filled = entry_filled_flag & (entry_last_beat | (r_fire_here & {ENTRIES{r_last}}));
+
     // The last R beat of an entry can load the entry's bank command in the same cycle, ahead of
     // its state change, when nothing else holds it: the fill of a read or of a write through the
     // staging line, or the commit of a write that is next in its port's order, whose line is
@@ -439,12 +448,12 @@ module ioc_tracker #(
         end
     end
 
-    wire                 direct_fill_found = r_last & ~r_error & (|(r_fill_here | r_commit_here));
+    wire                 direct_fill_found = r_last & ~r_any_error & (|(r_fill_here | r_commit_here));
     wire                 direct_commit = |r_commit_here;
     wire [33:0]          direct_fill_line = entry_line[r_entry];
     wire                 r_staging_low = r_valid & ~staging_valid & (|(r_select & r_staging_first));
     wire                 r_staging_high = |(r_fire_here & r_to_staging & entry_second_beat);
-    wire                 r_staging_error = |(r_fire_here & r_to_staging) & r_last & r_error;
+    wire                 r_staging_error = |(r_fire_here & r_to_staging) & r_last & r_any_error;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1084,6 +1093,8 @@ module ioc_tracker #(
                     entry_make_unique[alloc_index[b]] <= 1'b0;
                     entry_merge[alloc_index[b]] <= 1'b0;
                     entry_second_beat[alloc_index[b]] <= 1'b0;
+                    entry_last_beat[alloc_index[b]] <= 1'b0;
+                    entry_beat_error[alloc_index[b]] <= 1'b0;
                     entry_older[alloc_index[b]] <= alloc_write[b] ? same_port_writes[b] : {ENTRIES{1'b0}};
                 end
             end
@@ -1100,6 +1111,8 @@ module ioc_tracker #(
                 entry_state[issue_entry] <= ST_WAIT;
                 entry_make_unique[issue_entry] <= ar_make_unique;
                 entry_second_beat[issue_entry] <= 1'b0;
+                entry_last_beat[issue_entry] <= 1'b0;
+                entry_beat_error[issue_entry] <= 1'b0;
             end
             for (e = 0; e < ENTRIES; e = e + 1) begin
                 if (direct_sent[e]) begin
@@ -1109,12 +1122,11 @@ module ioc_tracker #(
             end
 
             // take the R beats
-            // A read entry shows itself filled from its first beat, so that its port starts on
-            // the first half while the second arrives. The port reads each beat two cycles after
-            // it asks, by when the last beat and its error are in.
             for (e = 0; e < ENTRIES; e = e + 1) begin
                 if (r_fire_here[e]) begin
                     entry_second_beat[e] <= 1'b1;
+                    entry_last_beat[e] <= r_last;
+                    entry_beat_error[e] <= ~r_last & r_error;
                     if (~entry_write[e]) begin
                         entry_filled_flag[e] <= 1'b1;
                     end
@@ -1122,7 +1134,7 @@ module ioc_tracker #(
                         entry_merge[e] <= r_merge_here[e];
                     end
                     if (r_last) begin
-                        if (r_error) begin
+                        if (r_error | entry_beat_error[e]) begin
                             entry_state[e] <= ST_ERROR;
                             entry_error[e] <= 1'b1;
                             entry_filled_flag[e] <= ~entry_write[e];
@@ -1574,7 +1586,7 @@ module ioc_tracker #(
             ev_writeback <= 1'b0;
             ev_fill <= 1'b0;
         end else begin
-            bus_err_valid <= (r_fire & r_last & r_error) | (b_pop & b_error);
+            bus_err_valid <= (r_fire & r_last & r_any_error) | (b_pop & b_error);
             ev_snoop <= snoop_finish;
             ev_writeback <= aw_fire;
             ev_fill <= |(done_for_entry & filling);

@@ -2258,6 +2258,9 @@ module bernau_ioc_tb;
 
     clear_errors();
 
+    // Leave idle cycles between R beats, so that an error is seen only on the last beat
+    r_gap_pct = 50;
+
     // parity on a pending way: the way must not be taken by another miss
     a = make_addr(700, 21, 1);
     csr_write(R_ERR_INJECT, 32'h1 | (1 << 4));
@@ -2733,11 +2736,14 @@ module bernau_ioc_tb;
       ace_jitter = 300;
       ace_latency = 20;
       snoop_max_out = 4;
+      r_gap_pct = 40;
+      err_first_beat_only = 1;
     end else begin
       pass_dirty_pct = 10;
       ace_jitter = 60;
       ace_latency = 120;
       snoop_max_out = 2;
+      r_gap_pct = 20;
     end
     err_line[make_addr(1210, 5, 0) >> 6] = 1;
     err_line[make_addr(1210, 5, 1) >> 6] = 1;

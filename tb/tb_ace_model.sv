@@ -112,6 +112,7 @@ module tb_ace_model #(
   ar_rec_t r_cur;
   bit r_busy = 0;
   int r_beat = 0;
+  int r_gap = 0;
   bit [511:0] r_line = '0;
   bit rack_expect = 0;
   bit [33:0] rack_line = '0;
@@ -253,7 +254,7 @@ module tb_ace_model #(
 
   function automatic void drive_r_beat();
     rid <= r_cur.id;
-    rresp <= {1'b0, r_cur.pass_dirty, r_cur.err ? 2'b10 : 2'b00};
+    rresp <= {1'b0, r_cur.pass_dirty, (r_cur.err && !(err_first_beat_only && r_beat == 1)) ? 2'b10 : 2'b00};
     if (r_cur.make_unique) begin
       rdata <= '0;
       rlast <= 1;
@@ -437,6 +438,7 @@ module tb_ace_model #(
     snoop_q.delete();
     dir.delete();
     r_busy = 0;
+    r_gap = 0;
     b_busy = 0;
     ac_busy = 0;
     rack_expect = 0;
@@ -508,9 +510,18 @@ module tb_ace_model #(
           if (r_cur.pass_dirty)
             mem_write(r_cur.line, ~r_line ^ {16{32'hdead_beef}});
         end else begin
+          // ACE allows idle cycles between the beats of a burst
           r_beat = 1;
-          drive_r_beat();
+          r_gap = chance(r_gap_pct) ? rnd_range(1, r_gap_max) : 0;
+          if (r_gap == 0)
+            drive_r_beat();
+          else
+            rvalid <= 0;
         end
+      end else if (r_busy && r_gap > 0) begin
+        r_gap = r_gap - 1;
+        if (r_gap == 0)
+          drive_r_beat();
       end
       if (!r_busy) begin
         int k;
