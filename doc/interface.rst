@@ -11,8 +11,8 @@ ports (2,812 signals) are on the south edge. The other 145 pins are on the
 north edge.
 
 Direction is given from the block's side. Every NoC and ACE output is driven
-by a register, and every NoC and ACE input is captured by a register, with no
-clock gate on either.
+by a register, except the outputs that the tables give as constants, and every
+NoC and ACE input is captured by a register, with no clock gate on either.
 
 Clock, reset and test pins
 ==========================
@@ -356,7 +356,8 @@ given in the tables.
    * - ``rresp``
      - 4
      - in
-     - [1:0] error, [2] PassDirty, [3] IsShared (ignored)
+     - [1] error on either beat, [2] PassDirty from the beat with
+       ``rlast``, [0] and [3] (IsShared) ignored
    * - ``rlast``
      - 1
      - in
@@ -713,7 +714,8 @@ You can rely on these acceptance rules.
    * - channel
      - the port accepts a transfer when
    * - AR
-     - every piece of the previous read burst has been presented to a bank
+     - every piece of the previous read burst has been presented to a bank,
+       or, for an unsupported burst, queued for its SLVERR beats
    * - AW
      - the previous write burst has been moved to the W side, which happens
        once the W beats of the burst before it have all arrived and fewer
@@ -816,18 +818,20 @@ Latency and throughput
      - ACE R beats back to back, read misses, no other tracker operation
        between the fills
    * - misses, all ports together
-     - about 3.3 bytes per cycle
-     - 12 entries, 220-cycle round trip of the interconnect
-   * - misses, the specification's limit
-     - 0.275 bytes per cycle per entry
-     - sustained workload run of the testbench
+     - 0.275 bytes per cycle per entry or more (3.3 at 12 entries)
+     - 220-cycle round trip of the interconnect, lowest miss phase of the
+       sustained workload run of the testbench
 
 The derivation of these figures is given in the specification (sections Hit
 pipeline and Throughput). A beat with partial strobes holds its bank for one
-extra cycle. The latency and workload runs of the testbench measure the
-figures. The floorplan note gives the measured latency of each bank, and the
-specification's Throughput section gives the rest, including the miss figure,
-which falls short of the limit.
+extra cycle for its merge. A partial beat that enters the bank two or more
+cycles after the first beat of its piece, in a piece whose first beat did not
+hit, is only posted to its entry and does not hold the bank. The latency and
+workload runs of the testbench measure the figures. On the RTL of commit
+c77b2e6 they gave a hit latency of 6 cycles in every bank, 16 bytes per port
+and cycle for hits, 2 cycles per fill and 3.31 bytes per cycle of misses at 12
+entries (0.2758 per entry), which meets the limit. The floorplan note gives
+the latency of each bank measured on the layout.
 
 Behaviour during reset
 ----------------------
@@ -868,17 +872,22 @@ earlier uncommitted writes of its port all hold ownership issues MakeUnique
 is evaluated when the request is issued. Any other whole-line write issues
 ReadUnique. ``arid`` is the index of the entry, so at most
 ``TRACKER_ENTRIES`` + 1 ownership requests are outstanding. Requests are
-issued one at a time, the lowest waiting entry first. A request for a line
-whose WriteBack has not had its B yet waits for that B.
+issued one at a time, and their order among entries is free. A request for a
+line whose WriteBack has not had its B yet waits for that B.
 
-``rresp[1]`` set (SLVERR or DECERR) on ReadUnique or MakeUnique means the
-line is not taken. A read is answered with SLVERR on its beats, whose data is
-not defined. A write commits in its turn with SLVERR, so its burst's B is
-SLVERR, and its bytes are dropped. The way allocated for the line is
-invalidated, and the error is logged as an interconnect error. ``rresp[2]`` (PassDirty) makes the
-filled line unique dirty, and ``rresp[3]`` (IsShared) is ignored. ``rack`` is
-high for one cycle, the cycle after the R handshake with ``rlast`` of a
-ReadUnique or MakeUnique.
+The interconnect may leave any number of idle cycles between the two R beats
+of a ReadUnique. A read entry passes its line to its port from the cycle in
+which its last R beat is taken, so with back-to-back beats the port starts on
+the first half while the second is written.
+
+``rresp[1]`` set (SLVERR or DECERR) on either beat of ReadUnique or on the
+beat of MakeUnique means the line is not taken. A read is answered with SLVERR on its
+beats, whose data is not defined. A write commits in its turn with SLVERR, so
+its burst's B is SLVERR, and its bytes are dropped. The way allocated for the
+line is invalidated, and the error is logged as an interconnect error.
+``rresp[2]`` (PassDirty) makes the filled line unique dirty, and ``rresp[3]``
+(IsShared) is ignored. ``rack`` is high for one cycle, the cycle after the R
+handshake with ``rlast`` of a ReadUnique or MakeUnique.
 
 WriteBacks
 ----------
@@ -1104,9 +1113,9 @@ Flush
 
 Writing 1 to ``FLUSH[0]`` starts a flush. Every bank walks each of its sets
 and ways once, one step per two cycles and only while its write-back buffer is
-free, and it pauses on a set while a snoop is active there. A step that has
-started when the buffer fills still finishes, and the walk waits before its
-next step. A dirty line that
+free, and it pauses on a set while a snoop is active there. A step that
+finds a dirty line after the buffer has filled leaves the line as it is, and
+the walk visits that way again once the buffer is free. A dirty line that
 is neither in flight nor pending is written back and invalidated, a clean
 line or a way that fails parity is invalidated, and a way in flight or
 pending is left alone. ``flush_busy`` is 1 while the flush runs. It ends when every bank
@@ -1202,7 +1211,8 @@ On one address
      - outcome
    * - two reads of one line, any ports
      - Order free. Each read piece returns the line as it was at one instant,
-       because a bank keeps a read piece's beats back to back.
+       because a bank keeps the beats of a read piece that hits back to
+       back, and a read piece that misses is served from its entry's buffer.
    * - two writes of one port to the same bytes
      - The later write in arrival order wins.
    * - two writes of different ports to the same bytes
@@ -1243,7 +1253,8 @@ On one resource
      - outcome
    * - pieces of several ports for one bank
      - Round-robin among the ports, switching only at piece boundaries. A
-       granted piece keeps the bank until its last beat.
+       granted piece keeps the bank's input from other ports until its last
+       beat.
    * - a read piece when the port's response slots lack room for its beats
      - Not presented until ``rready`` has moved enough beats out. A piece
        that takes an entry gives its slots back.
@@ -1274,10 +1285,13 @@ On one resource
        ``rready``
      - Keeps its entry, but does not block its line or way.
    * - ownership requests of several entries
-     - Issued one at a time, lowest entry first, and answered in any order.
+     - Issued one at a time in a free order, and answered in any order.
    * - fills, commits, snoops and flush steps against new pieces in one bank
-     - The bank's own operations go first, between pieces, so they can delay
-       a hit.
+     - The bank's own operations go first, between pieces. A fill may also
+       enter between the beats of a write piece, or of a read piece whose
+       first beat did not hit. Unless a read piece that hits is open, a bank
+       takes no new beat in the cycle after the tracker loads a fill for it
+       into an idle command slot. These operations can delay a hit.
    * - a core-side register access during a core reset
      - Held until ``STATUS.core_ready`` is 1.
    * - a register access during a register-domain reset

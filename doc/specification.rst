@@ -399,11 +399,12 @@ this, because write-backs use their own buffers.
 Three rules keep the cycles in the block to that number. The last R beat of an
 entry loads the entry's fill, or the commit of a write that is next in its
 port's order, straight into the tracker's command slot, without a cycle for
-the entry's state to change. A read entry counts as filled from its first R
-beat, so its port starts on the first half of the line while the second
-arrives. The port reads each beat two cycles after it asks, by which time the
-last beat and its response are in, so an error on the last beat still reaches
-every beat. At the bank, fills go ahead of new pieces as described in
+the entry's state to change. A read entry counts as filled from the cycle in
+which its last R beat is taken, so with back-to-back beats its port starts on
+the first half of the line while the second is written. The port reads each
+beat two cycles after it asks, by which time the response of both beats is in,
+so an error on either beat reaches every beat of the read. The interconnect
+may leave idle cycles between the two beats, which only delays the read. At the bank, fills go ahead of new pieces as described in
 `Bank operations`_.
 
 The workload run of the testbench measures these figures. Its miss figure is
@@ -536,8 +537,8 @@ its bank, set and way.
 * Victim not one-hot. The check is made on the final victim vector (see
   `Pseudo-LRU and in-flight ways`_). When it fails, the lowest way that is
   neither in flight nor pending is used.
-* Interconnect error. An error response to ReadUnique or MakeUnique means the
-  line is not taken. A read gets SLVERR on its beats. A write commits in its
+* Interconnect error. An error response on either beat of ReadUnique, or to
+  MakeUnique, means the line is not taken. A read gets SLVERR on its beats. A write commits in its
   turn with SLVERR, and its bytes are dropped. The pending way is
   invalidated. An error response to a WriteBack counts as an interconnect
   error, and the line's data is lost.
