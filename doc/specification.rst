@@ -213,8 +213,9 @@ as a piece.
 
 An operation enters the bank between pieces, and a multi-cycle operation is
 never interleaved with anything else. A fill may also enter between the beats
-of a piece that returns no read data, which is a write piece or a read piece
-whose first beat missed. It writes only a way in flight, which no beat of that
+of a piece that returns no read data from the bank, which is a write piece or
+a read piece whose first beat did not hit (it missed, or the bank refused
+it). It writes only a way in flight, which no beat of that
 piece touches. A read piece that hits, a fill and a commit each see or change
 the line at one instant. An idle bank takes a tracker command in the cycle it
 appears, and a busy one at the next boundary between pieces, or for a fill at
