@@ -21,10 +21,11 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 ## Targets and results
 
 The design is **not signed off**. The RTL, frozen at `2be0834`, was reopened
-once at `9403288` (miss throughput, the fill bus select, and forms the RTL
-comparison can pair; see "RTL freeze" below). Bench figures come from
-`signoff run --only design,bench,coverage,mutants` on `c92650f` (the
-reopened RTL with its bench). The last whole sign-off run is run r12e's
+at `9403288` (miss throughput, the fill bus select, and forms the RTL
+comparison can pair) and again at `c77b2e6` (a fault with gaps between the
+ACE R beats); see "RTL freeze" below. Bench figures come from
+`signoff run --only design,bench` and `--only lock,coverage,mutants` on
+`c77b2e6`. The last whole sign-off run is run r12e's
 (frozen RTL, signoff 1.6d, 20,999 s): **SIGNOFF OPEN**, 19 groups pass
 (runs/r12e.rst, first row of `runs/signoff.csv`). Sign-off's routing, drc and
 lvs groups have since read run r13's GDS (`--only lock,size,routing,drc,lvs`,
@@ -36,12 +37,12 @@ in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `c92650f` |
-| hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `c92650f` |
-| fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `c92650f` |
-| miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2758 (3.31 at 12 entries; 3.27 on the frozen RTL) | bench `+test=workload`, `c92650f` (runs/throughput.rst) |
+| read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `c77b2e6` |
+| hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `c77b2e6` |
+| fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `c77b2e6` |
+| miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2758 (3.31 at 12 entries; 3.27 on the frozen RTL) | bench `+test=workload`, `c77b2e6` (runs/throughput.rst) |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
-| cells | about 175,000 planned at 12 entries, 350,000 ceiling | 173,918 without buffers and ties (190,990 with them), size check passes | flow r15, synthesis of `9403288` |
+| cells | about 175,000 planned at 12 entries, 350,000 ceiling | 176,190 without buffers and ties (193,660 with them), size check passes | flow r16, synthesis of `c77b2e6` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
 | core clock, SS, after the clock tree | 1.176 ns | setup -59.10 ps (TNS -8.46 ns) at density 0.44, hold -14.55 ps at FF after 8,672 hold buffers; run r13 (density 0.50, gates not split): -26.23 ps, -0.66 ns, hold -32.55 ps after 18,367 hold buffers, **missed** | flows r14 and r13, clock tree with repair |
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
@@ -49,8 +50,8 @@ in [runs/](runs/README.rst).
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,357 flops | flow r12, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` |
-| coverage | 90% of lines and branches | 99.95% of lines, 99.35% of branches | `c92650f` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `c92650f` |
+| coverage | 90% of lines and branches | 99.95% of lines, 99.35% of branches | `c77b2e6` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `c77b2e6` |
 | gate simulation, structure, equivalence | sign-off checks | pass on run r12's netlists (20 of 20, 7 of 7, 6 of 6) | flow r12, `signoff` |
 | RTL comparison | sign-off check | 9,981 of 37,312 register next states, 8 macro inputs and `ace_wack` not proved (12,061, 2,280 and `ace_wack` on the frozen RTL), **missed** | synthesized netlist of `8c4c3d3`, `signoff` rtl |
 | crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass | flow r12 and r12e, `signoff` |
@@ -77,7 +78,17 @@ from the last R beat, read entries filled from their first R beat: 3.27 to
 3.31 bytes per cycle), the worst setup path of run r12e (the fill bus
 select registers copied for each 32-bit slice of the bus), and the RTL
 comparison (the PLRU tree as one packed vector, one register for each
-merged copy in the tag stage). The die stays as fixed.
+merged copy in the tag stage). It was reopened a second time, at `c77b2e6`,
+for a fault: a read entry showed itself filled to its port from its first R
+beat, so that an interconnect that left two or more idle cycles between the
+two beats of a ReadUnique got old data in the second half of the line and
+OKAY for an error on the last beat, and an error on the first beat alone was
+not seen. The entry now shows itself filled from the cycle its last beat is
+taken, and an error on either beat fails the line. The bench's ACE model now
+leaves idle cycles between R beats and gives an error on the first beat only;
+its random and errors tests fail on the RTL before the change and pass after
+it, with the same miss throughput (3.31 bytes per cycle at 12 entries). The
+die stays as fixed.
 
 ## What is closed and what is open
 
@@ -86,12 +97,12 @@ Closed:
   review table ([doc/design_review.rst](doc/design_review.rst)).
 - Both protocol models pass (`make model`), and each of their five broken
   variants gives its counterexample; the counterexamples are bench tests.
-- The full RTL at full size and the self-checking testbench: all ten runs
-  pass on the reopened RTL, coverage 99.95% of lines and 99.35% of
-  branches, mutants 28 of 30 and 19 of 20.
+- The full RTL at full size and the self-checking testbench: all 14 bench
+  items pass on the RTL of `c77b2e6`, coverage 99.95% of lines and 99.35%
+  of branches, mutants 29 of 30 and 19 of 20.
 - Miss throughput: 0.2758 bytes per cycle per entry against 0.275.
-- Size: 173,918 cells against the corrected plan of 175,000 (ceiling
-  350,000).
+- Size: 176,190 cells against the corrected plan of 175,000 (ceiling
+  350,000), run r16's synthesis.
 - The full pass to GDS from a clean clone (run r12), the ECO stage of
   threshold voltage swaps (run r12e), and a whole sign-off run that ends
   (run r12e: SIGNOFF OPEN, every miss on signoff/pending).
@@ -127,17 +138,18 @@ Open:
   `ace_wack` not proved; the check leaves merged register copies unpaired
   though `signoff help function` says it handles them, and a real
   difference in the remaining cones is not ruled out.
-- Three mutants survive (reserve entry's dirty bit on an error response,
-  the snoop bank register's load state, the matched write term), each
-  changing a value that is never read where it differs; the reasons are
-  argued from the code and a probe simulation, not proved.
+- Two mutants survive on `c77b2e6` (28, the snoop bank register's load
+  state, and 98, the matched write term), each changing a value that is
+  never read where it differs; the reasons are argued from the code and a
+  probe simulation, not proved. The third survivor of `c92650f`, the reserve
+  entry's dirty bit on an error response, is caught by the new error cases.
 - Shift-mode timing in OpenSTA: with `scan_en` held at 1 every clock gate's
   test enable is set, and OpenSTA then times no gated register in shift
   mode (26,720 endpoints unconstrained in the view read-back); sign-off's
   own shift-mode reading of them has not been checked.
-- CI: 1,747 s on a clean clone of `9f55a4e` with the CI changes of
-  `2c20251`, under a load of 19 to 25 on 15 cores; the 20-minute aim is not
-  shown by a measured run.
+- CI: 2,682 s on a clean clone of `63ad2f7` on a new machine, beside a
+  flow run of 12 threads and bench builds (1,747 s on `9f55a4e` before);
+  the 20-minute aim is not shown by a measured run.
 
 ## Test command
 
@@ -154,8 +166,9 @@ checks run beside the flow checks, and the three checks of the placed design
 run side by side; the target fails if any does. A run of `.ci/run` on a
 clean clone of `9f55a4e` with the changes of `2c20251` passed in 29 minutes
 (1,747 s) beside two flow runs; one on `9f33acb`, with nothing large beside
-it, passed in 27 minutes (1,590 s). Synthesis of 190,000 cells is now the
-largest step.
+it, passed in 27 minutes (1,590 s). On the machine of this checkout, a clean
+clone of `63ad2f7` passed in 45 minutes (2,682 s) beside a flow run of 12
+threads. Synthesis of 190,000 cells is now the largest step.
 
 ## Tools
 
@@ -198,7 +211,7 @@ The project needs these installed tools:
 | `make test` | the function checks of `signoff` (lock, design, bench, mutants, coverage) |
 | `make model` | the protocol models |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | the flow by stage, into build/flow/main (`FLOW_RUN` names another folder) |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the stages after placement, each from the saved database of the one before (`flow-eco-rerouted`: the ECO that sizes and buffers, outside the flow) |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final` | the stages after placement, each from the saved database of the one before (`flow-eco-rerouted`: the ECO that sizes and buffers, outside the flow). Every stage after synthesis keeps a key of its inputs (RTL, constraints, flow scripts and settings, thread count) in build/flow/RUN/keys and is skipped while its result exists and the key matches, so a new checkout with the same build folder resumes after the last stage that ended |
 | `make flow-drc-map` | the detailed router's violations by type, layer and 40 um tile |
 | `make flow-route-probe` | global routing of the placed design, to judge a placement by its overflow |
 | `make flow-check` | the floorplan and scan check on the placed design |
