@@ -601,6 +601,11 @@ interconnect that behaves as follows, and the block relies on it.
   response would deadlock.
 * It takes the line from other masters for a ReadUnique, and drops their
   copies for a MakeUnique.
+* It returns the two R beats of one ReadUnique without a beat of another ID
+  between them. Idle cycles between the beats are allowed. A write entry
+  whose data passes through the staging line holds the R channel until that
+  line is filled, so a beat of a second such entry placed between the beats
+  of the first would never be taken.
 * It keeps to ACE's rule of one open transaction per line, as the block
   does. The block sends a ReadUnique or MakeUnique for a line only after the
   B of that line's WriteBack.

@@ -876,7 +876,9 @@ issued one at a time, and their order among entries is free. A request for a
 line whose WriteBack has not had its B yet waits for that B.
 
 The interconnect may leave any number of idle cycles between the two R beats
-of a ReadUnique. A read entry passes its line to its port from the cycle in
+of a ReadUnique, but must not put a beat of another ID between them, because
+a write entry that fills through the staging line holds the R channel until
+its second beat has arrived and the line is filled. A read entry passes its line to its port from the cycle in
 which its last R beat is taken, so with back-to-back beats the port starts on
 the first half while the second is written.
 
