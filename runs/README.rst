@@ -13,13 +13,17 @@ cause and the fix of each run that decided something.
 
 The RTL was frozen at commit ``2be0834``. Run r9 is the first run of the
 frozen RTL; the runs before it place earlier RTL. The freeze was reopened
-once, at ``9403288``, for three reasons: the miss throughput goal (0.2725
+first at ``9403288``, for three reasons: the miss throughput goal (0.2725
 to 0.2758 bytes per cycle per entry, runs/throughput.rst), the fill bus
 select path that was run r12e's worst setup path (select registers copied
 for each 32-bit slice of the bus), and forms that sign-off's RTL comparison
 can pair (PLRU tree as one packed vector, one register for each merged
 copy). Bench, coverage and mutants passed on it. Run r15 is the first run
-of the reopened RTL.
+of that RTL. The freeze was reopened a second time, at ``c77b2e6``, for a
+fault: a read entry showed itself filled to its port from its first R beat,
+so that idle cycles between the two R beats of a ReadUnique gave old data in
+the second half of the line and could answer an error with OKAY (README,
+section RTL freeze). Run r16 is the first run of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +268,32 @@ of the reopened RTL.
      - 12
      - the reopened RTL with the flow of e74311b (density 0.50, split
        gates, scan delay cells, pin edge stacks out, macro stacks four cuts
-       wide); synthesis, floorplan and placement done, clock tree and
-       global routing under way
-     - -578.69 after the tree before repair
+       wide); clock tree with repair in a first session, whose results
+       were lost with its machine; run again on a new machine from
+       synthesis and stopped in placement when the R beat fault was found
+     - -107.75 after the tree with repair (first session; -578.69 before
+       repair)
+     - -1.10 after the tree with repair (first session)
+     - -24.04 at FF after the tree with repair, 8,497 hold buffers (first
+       session)
+     - not reached
+     - not routed
+     - 190,990 synthesis instances (191,018 on the new machine), size
+       check 173,918 of 350,000
+     - not measured
+     - no record (this row)
+   * - r16
+     - c77b2e6
+     - 12
+     - the RTL with the R beat fix, with the flow of e74311b and the stage
+       keys; synthesis 881 s, floorplan 482 s, placement 3,354 s on 14
+       threads of a new machine, whose steps took 2.4 to 2.8 times those
+       of the earlier machine; clock tree and global routing under way
      - not yet
-     - -86.58 at FF after the tree before repair
+     - not yet
+     - not yet
      - not yet
      - not routed
-     - 190,990 synthesis instances, size check 173,918 of 350,000
+     - 193,660 synthesis instances, size check 176,190 of 350,000
      - not measured
-     - not yet
+     - r16.rst

@@ -1,0 +1,75 @@
+========================================================
+Run r16: the R beat fix, from synthesis on a new machine
+========================================================
+
+Run r16 takes the RTL of ``c77b2e6`` with the flow of ``e74311b`` (density
+0.50, clock gates split by placement, delay cells at the scan inputs, grid
+stacks out of the data macros' pin edges, macro grid stacks four cuts wide,
+repairs at global routing outside the router's incremental mode), started
+with ``make flow-finish FLOW_RUN=r16 FLOW_CORES=14``. It replaces run r15,
+whose results were lost with the machine of the session that made them.
+
+Why the RTL changed
+-------------------
+
+While the interface document was brought to the RTL of ``9403288``, its
+reading showed that a read entry counted as filled from its first R beat, and
+that the port reads a beat two cycles after it asks. The second R beat, and
+the error taken from it, therefore had to arrive within one cycle of the
+first. ACE lets the interconnect leave idle cycles between beats, and the
+bench's ACE model never did. A copy of the model that leaves two idle cycles
+made the random test fail 144 checks (reads of the second half returning
+old data) and the errors test return OKAY where SLVERR was due.
+
+``c77b2e6`` shows a read entry filled to its port from the cycle its last R
+beat is taken (``entry_last_beat``), which with back-to-back beats is the
+cycle the old rule gave too, and fails the line on an error in either beat
+(``entry_beat_error``). The bench's ACE model now leaves 1 to 4 idle cycles
+between the beats of 20% or 40% of bursts in the random test and 50% in the
+errors test, and signals an error on the first beat only for the even seed
+of the random test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - bench (``signoff run --only bench``)
+   * - ``9403288``, new bench
+     - random seed 1: 57 checks fail; seed 2: 74; errors test fails
+   * - gap fix alone, new bench
+     - random seed 2: 160 checks fail (``rresp`` 0 where 2 was due)
+   * - ``c77b2e6``
+     - 14 of 14 pass; 3.31 bytes per cycle of misses at 12 entries, hit
+       latency 6 cycles in every bank, 16 bytes per port cycle, 2 cycles a
+       fill
+
+Coverage and mutants on ``c77b2e6`` (``--only lock,coverage,mutants``):
+99.95% of lines, 99.35% of branches, mutants 29 of 30 and 19 of 20. The
+survivors are 28 (the snoop bank register loaded in another state) and 98
+(the matched write term), both listed in the README. The interconnect must
+still not put a beat of another ID between the two beats of a ReadUnique,
+because a write filled through the staging line holds the R channel until
+its line is filled; the interface and integration notes say so.
+
+Times
+-----
+
+The new machine's steps took 2.4 to 2.8 times as long as the earlier
+machine's for the same work (synthesis 881 s against 356 s, placement
+3,354 s against 1,185 s for run r15 in the earlier session), at 2.0 GHz with
+no time stolen by the host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis
+     - 881
+   * - floorplan
+     - 482
+   * - placement
+     - 3,354
+
+Synthesis gave 193,660 instances, 176,190 without buffers and ties (size
+check passes against 350,000; run r15: 173,918).
