@@ -76,6 +76,36 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Report each bank's worst setup slack, paths into the bank and paths out of it
+set bank_report [open $views/bank_slack_$corner.txt w]
+puts $bank_report "bank  into (ps)  out of (ps)"
+for {set bank 0} {$bank < 4} {incr bank} {
+  set cells [get_cells u_bank$bank.*]
+  if {[llength $cells] == 0} {
+    error "Views: no cell of bank $bank"
+  }
+  set row [list $bank]
+  foreach direction {-to -from} {
+    set paths [find_timing_paths $direction $cells -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "Views: no path $direction bank $bank"
+    }
+
+    # Take the worst path group, since each group gives its own path; slack is in ps, as the SDC
+    set slack {}
+    foreach path $paths {
+      set path_slack [get_property $path slack]
+      if {$slack eq {} || $path_slack < $slack} {
+        set slack $path_slack
+      }
+    }
+    lappend row [format %.1f $slack]
+  }
+  puts $bank_report [format "%-5s %-10s %s" {*}$row]
+  puts "Views: bank [lindex $row 0] worst setup slack into [lindex $row 1] ps, out of [lindex $row 2] ps"
+}
+close $bank_report
+
 # Write the model
 set liberty $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
