@@ -180,29 +180,47 @@ cells behind its pin until its hold slack at FF is 20 ps.
 Read-hit latency
 ================
 
-.. list-table:: Worst read-hit latency, AR handshake to first R handshake
+.. list-table:: Worst read-hit latency and worst setup slack by bank
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 10 30 20 20 20
 
    * - bank
-     - measured (``+test=latency``, commit 2be0834)
+     - latency, AR handshake to first R handshake (``+test=latency``,
+       commit c77b2e6)
      - specification
+     - setup slack into the bank, SS (run r16, placement)
+     - setup slack out of the bank, SS (run r16, placement)
    * - 0
      - 6 cycles
      - 7 cycles at most
+     - -145.3 ps
+     - 26.0 ps
    * - 1
      - 6 cycles
      - 7 cycles at most
+     - -137.3 ps
+     - 46.8 ps
    * - 2
      - 6 cycles
      - 7 cycles at most
+     - -144.7 ps
+     - 25.3 ps
    * - 3
      - 6 cycles
      - 7 cycles at most
+     - -139.4 ps
+     - 1.1 ps
 
 The latency run measures every bank from every port, with ``rready`` high
 and no other traffic, on the RTL. The hit pipeline has the same number of
-stages in every bank, so the figure holds for the placed block when the tag
-stage and the crossbar legs meet the clock there. After the clock tree and
-its repair, the worst setup slack of run r8 is -29.2 ps (50 endpoints).
-Routed timing has not been run yet.
+stages in every bank, so the figure holds for the layout when every path
+into and out of each bank meets the clock. The slack columns are the worst
+setup slack of every path that ends in a bank's cells and of every path that
+starts there, the hit path among them, written by ``make views``
+(views/bank_slack_ss.txt). The figures above come from run r16's placed
+database with placement parasitics and ideal clocks, before the clock tree
+and its repair. The worst paths into banks 0, 2 and 3 end at their
+``req_ready`` registers, and the worst path of the block runs from the ACE R
+register through the tracker's direct fill path into its command registers
+(-153.2 ps). No routed database of the RTL of c77b2e6 exists yet, so the slack of
+the final database at SS is not measured.
