@@ -72,7 +72,7 @@ project's own checks.
 
 The RTL was frozen at commit `2be0834`, whose floorplan at the starting
 utilization of 47% fixed the die at 481.680 x 241.920 um. The freeze was
-reopened once, at `9403288`, for three reasons, each in the run table:
+first reopened at `9403288`, for three reasons, each in the run table:
 the miss throughput goal (fills first at the bank input, commands loaded
 from the last R beat, read entries filled from their first R beat: 3.27 to
 3.31 bytes per cycle), the worst setup path of run r12e (the fill bus
@@ -115,10 +115,22 @@ Closed:
   so far (doc/integration.rst).
 
 Open:
+- Run time: on the machine of this checkout (15 cores at 2.0 GHz) every
+  flow step takes 2.4 to 2.8 times as long as on the machine of runs r12 to
+  r14 (run r16: synthesis 881 s against 356 s, placement 3,354 s against
+  1,185 s). Detailed routing (3 h 52 min for run r13 on the earlier
+  machine, beside a sign-off run) and a whole sign-off run (5 h 50 min for
+  run r12e there) then each take about as long as, or longer than, the
+  eight hours of one working session, in which every run ends. The stage
+  keys let a later session resume after the last stage that ended, but a
+  stage, and a sign-off run, must end within the session that starts it.
+- ACE R data: the interconnect must not put a beat of another ID between
+  the two beats of a ReadUnique (interface, section ACE port); the bench's
+  ACE model never interleaves R data.
 - Routing, DRC and LVS: run r13's last violations sit at the data macros'
   pin edges, where the grid's stacks meet the signals; the floorplan of
   `e98eb4e` takes those stacks out and `a847e9d` narrows the macro stacks'
-  M7 pads. Run r15 is the first to route them.
+  M7 pads. Run r16 is the first to route them.
 - Clock tree: gates split by placement (`e98eb4e`) halve the hold buffers
   and bring the worst clock slew within the limit on the probe, but add
   setup paths on the copies' enables that the repair must buffer. Not yet
