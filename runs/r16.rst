@@ -73,3 +73,50 @@ no time stolen by the host.
 
 Synthesis gave 193,660 instances, 176,190 without buffers and ties (size
 check passes against 350,000; run r15: 173,918).
+   * - clock tree with repair
+     - 2,039
+
+Clock tree
+----------
+
+``flow/clock_tree.tcl`` took the 32 macro clock pins off their nets, split
+the 173 clock gates into 453 (280 copies, at most about 64 registers each)
+and hung the macros on the nearest ungated leaves afterwards. The flow's
+lines::
+
+    Clock tree: mean arrival at SS, clk 462.7 ps, clk_reg 120.9 ps
+    Clock tree: 14 delay buffers on clk_reg, mean arrival at SS now clk 462.7 ps, clk_reg 461.7 ps, at FF clk 303.2 ps, clk_reg 278.0 ps
+    worst slack max -485.19
+    worst slack min -70.06
+    [INFO RSZ-0046] Found 8483 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 15213 hold buffers.
+        final |       0 |    2026 |       44 |      0 |     4 |    +0.0% |  -96.806 |  -206790.4 |    -8765.7 |    425 | u_tracker.u_staging.u_gate_low.u_icg_split3/ENA
+        final |       0 |   15213 |            0 |    +2.0% | -24.122 | -206.603 | u_tracker.entry_line[11][23]$_DFFE_PP_/SI
+
+Every scan input ends with at least 20.0 ps of hold slack at FF after its
+delay cells (scan_in[6] needed seven, from -45.3 ps). Against run r15's
+clock tree in the first session (the RTL of ``9403288``, the same flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r15 (first session)
+     - run r16
+   * - setup at SS after repair
+     - -107.75 ps, TNS -1.10 ns
+     - -96.81 ps, TNS -8.77 ns (425 endpoints)
+   * - hold at FF after repair
+     - -24.04 ps
+     - -24.12 ps
+   * - hold buffers
+     - 8,497
+     - 15,213 (8,483 endpoints)
+
+The worst setup endpoint is the enable of a clock gate copy of the staging
+line, the kind of path that splitting the gates adds (runs/r14.rst). The
+hold buffers nearly doubled against run r15 for the same flow. The RTL
+change adds two registers per entry and nothing on the port paths where
+hold repair starts (``u_port3.write_burst_address``, -70.06 ps before
+repair), and the tools of this machine are not known to be those of the
+first session, so the cause is not found.
