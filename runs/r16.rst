@@ -70,11 +70,11 @@ no time stolen by the host.
      - 482
    * - placement
      - 3,354
+   * - clock tree with repair
+     - 2,039
 
 Synthesis gave 193,660 instances, 176,190 without buffers and ties (size
 check passes against 350,000; run r15: 173,918).
-   * - clock tree with repair
-     - 2,039
 
 Clock tree
 ----------
