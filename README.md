@@ -44,7 +44,7 @@ in [runs/](runs/README.rst).
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 176,190 without buffers and ties (193,660 with them), size check passes | flow r16, synthesis of `c77b2e6` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
-| core clock, SS, after the clock tree | 1.176 ns | setup -59.10 ps (TNS -8.46 ns) at density 0.44, hold -14.55 ps at FF after 8,672 hold buffers; run r13 (density 0.50, gates not split): -26.23 ps, -0.66 ns, hold -32.55 ps after 18,367 hold buffers, **missed** | flows r14 and r13, clock tree with repair |
+| core clock, SS, after the clock tree | 1.176 ns | setup -96.81 ps (TNS -8.77 ns, 425 endpoints, worst a split clock gate's enable), hold -24.12 ps at FF after 15,213 hold buffers, **missed**; run r15 in its first session: -107.75 ps, TNS -1.10 ns, hold -24.04 ps after 8,497 hold buffers | flow r16, clock tree with repair |
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
 | global routing | no overflow | no overflow on any layer after 15 rounds | flows r13 and r14 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
