@@ -120,3 +120,20 @@ change adds two registers per entry and nothing on the port paths where
 hold repair starts (``u_port3.write_burst_address``, -70.06 ps before
 repair), and the tools of this machine are not known to be those of the
 first session, so the cause is not found.
+
+Sign-off on the clock tree database
+-----------------------------------
+
+``signoff run signoff/bernau_ioc.toml --only
+equiv,structure,gatesim,crossings -D run=r16 -D stage=4_cts --out
+build/signoff/r16_cts -j 3`` (signoff 1.6d), on the scan-stitched netlist
+after the tree and its repair::
+
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  equiv        6 of 6 items passed, 234 s
+    PASS  crossings    4 of 4 items passed, 258 s
+    PASS  gatesim      20 of 20 items passed, 1512 s
+
+On the synthesized netlist (``-D stage=1_synth``), gatesim passes 20 of 20
+and the rtl group fails as signoff/pending gives (10,144 register next
+states, 1,048 macro inputs and ``ace_wack`` not proved, 3,926 s).
