@@ -52,9 +52,9 @@ in [runs/](runs/README.rst).
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.35% of branches | `c77b2e6` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `c77b2e6` |
-| gate simulation, structure, equivalence | sign-off checks | pass on run r12's netlists (20 of 20, 7 of 7, 6 of 6) | flow r12, `signoff` |
-| RTL comparison | sign-off check | 9,981 of 37,312 register next states, 8 macro inputs and `ace_wack` not proved (12,061, 2,280 and `ace_wack` on the frozen RTL), **missed** | synthesized netlist of `8c4c3d3`, `signoff` rtl |
-| crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass | flow r12 and r12e, `signoff` |
+| gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r16's clock tree database (20 of 20, 7 of 7, 6 of 6, 4 of 4) | flow r16, `signoff --only` at 4_cts |
+| RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass | flow r12 and r12e, `signoff` |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF, **missed** | flow r12e, `signoff` electrical |
@@ -146,10 +146,11 @@ Open:
   changed net and a held one on M2, and its setup repair on the whole
   block has not run to its end (stopped after 55 minutes on run r13); it is
   not yet part of the flow.
-- RTL comparison: 9,981 register next states, 8 macro inputs and
-  `ace_wack` not proved; the check leaves merged register copies unpaired
-  though `signoff help function` says it handles them, and a real
-  difference in the remaining cones is not ruled out.
+- RTL comparison: 10,144 register next states, 1,048 macro inputs and
+  `ace_wack` not proved on run r16's synthesized netlist; the check leaves
+  81 merged or recoded register copies unpaired though `signoff help logic`
+  says it handles them, and a real difference in the remaining cones is
+  not ruled out by it (the bench passes on that netlist).
 - Two mutants survive on `c77b2e6` (28, the snoop bank register's load
   state, and 98, the matched write term), each changing a value that is
   never read where it differs; the reasons are argued from the code and a
