@@ -156,8 +156,9 @@ Every flop is a scan flop, and clock gates take ``scan_en`` as their test
 enable, so every gated flop shifts. The flow replaces the flops after the
 floorplan (``flow/scan_replace.tcl``) and stitches 16 chains after global
 placement (``flow/scan_stitch.tcl``). Each chain stays in one clock domain.
-The chain lengths below are traced from ``scan_in`` to ``scan_out`` in the
-final database by ``make views``, and ``bernau_ioc_scan.csv`` gives each
+The chain lengths below are those that the stitching of run r16 (RTL of
+c77b2e6) printed. ``make views`` traces each chain from ``scan_in`` to
+``scan_out`` in the final database, and ``bernau_ioc_scan.csv`` gives each
 chain's first and last flop.
 
 .. list-table::
@@ -170,15 +171,15 @@ chain's first and last flop.
      - chains
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 2,477 (chains 0, 1, 3, 5, 7, 9, 11 and 13) or 2,478 (the others)
+     - 2,494 (chains 0, 1, 3, 5, 7, 9, 11 and 13) or 2,495 (the others)
      - the core domain, each over one vertical slice of the core
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_reg``
      - 195
      - the register domain
 
-The 16 chains hold all 37,357 flops of the netlist. The longest chain sets the
-shift time, 2,478 cycles at 10 ns, or 24.8 us a pattern. Each flop's ``QN``
+The 16 chains hold all 37,612 flops of the netlist. The longest chain sets the
+shift time, 2,495 cycles at 10 ns, or 25.0 us a pattern. Each flop's ``QN``
 feeds the next ``SI``, so a chain may invert. Shift a known pattern through
 first to learn each chain's polarity (``make check-scan`` does this in
 simulation).
