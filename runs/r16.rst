@@ -137,3 +137,11 @@ after the tree and its repair::
 On the synthesized netlist (``-D stage=1_synth``), gatesim passes 20 of 20
 and the rtl group fails as signoff/pending gives (10,144 register next
 states, 1,048 macro inputs and ``ace_wack`` not proved, 3,926 s).
+
+``make check-scan FLOW_RUN=r16 SCAN_ODB=.../4_cts.odb`` (537 s) shifts a
+pattern through all 16 chains of the clock tree database: 37,612 scan
+flops, chains 0 to 14 of 2,494 or 2,495 flops and chain 15 of 195, as the
+stitching printed::
+
+    Scan shift: 2607 cycles simulated
+    SCAN SHIFT PASSED

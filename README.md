@@ -48,7 +48,7 @@ in [runs/](runs/README.rst).
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
 | global routing | no overflow | no overflow on any layer after 15 rounds | flows r13 and r14 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,477 or 2,478 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,357 flops | flow r12, `make check-scan` |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,612 flops | flow r16 at the clock tree, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.35% of branches | `c77b2e6` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `c77b2e6` |
