@@ -145,3 +145,39 @@ stitching printed::
 
     Scan shift: 2607 cycles simulated
     SCAN SHIFT PASSED
+
+Global routing
+--------------
+
+``flow/global_route_stage.tcl`` on the clock tree database, 14 threads,
+from 00:04. The first pass left no overflow::
+
+    M2             2158917        872653           40.42%             0 /  0 /  0
+    M3             3253039       1405285           43.20%             0 /  0 /  0
+    M4             2450385        922595           37.65%             0 /  0 /  0
+    M5             3011477        706848           23.47%             0 /  0 /  0
+    M6             2734353        962022           35.18%             0 /  0 /  0
+    M7             2667489        232143            8.70%             0 /  0 /  0
+    Total         16275660       5101546           31.34%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3435480 um
+    Global routing: 1474 slew and 16 capacitance violations before repair
+
+The slew repair then ran to its end (792 slew violations at its 25% margin,
+1,202 buffers in 711 nets, 158 cells resized, about 45 minutes). The hold
+repair at the stage's 20 ps margin found 30,660 endpoints under the margin,
+against 1,454 on run r13's global routing. It brought the worst hold slack
+from -24.19 ps (``u_port2.s_bvalid``) to +10.3 ps within its first 570
+iterations and 513 buffers, and then worked through endpoints between 10
+and 20 ps at about 30 iterations a minute (1,960 iterations and 736 buffers
+after 80 minutes). At that rate the repair could not end before the end of
+the session, so the stage was stopped at 02:43, before the second global
+route; no ``5_1_grt.odb`` was written.
+
+The margin was set for run r13, whose clock tree repair left few endpoints
+between 10 and 20 ps. Here the tree's repair works to 10 ps (``-hold_margin
+10``) and the stage to 20, so every endpoint that the tree's repair left
+between the two margins is repaired again, one at a time. Either margin
+should give way to the other in the next run: the stage's 20 ps (the
+estimate's error at global routing) is the reason for the margin, so the
+tree's repair should aim at 20 ps too, where its repair takes whole
+groups of endpoints at once.
