@@ -289,11 +289,12 @@ section RTL freeze). Run r16 is the first run of that RTL.
        keys; synthesis 881 s, floorplan 482 s, placement 3,354 s on 14
        threads of a new machine, whose steps took 2.4 to 2.8 times those
        of the earlier machine; clock tree with repair 2,039 s; global
-       routing under way
+       routing stopped in its hold repair (30,660 endpoints under its 20
+       ps margin) before the second route, at the end of the session
      - -153.2 placed; -96.81 after the tree with repair
      - -8.98 placed; -8.77 after the tree with repair
      - -24.12 at FF after the tree with repair (15,213 hold buffers)
-     - not yet
+     - 0 (global routing, first pass)
      - not routed
      - 193,660 synthesis instances, size check 176,190 of 350,000
      - not measured

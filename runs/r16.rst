@@ -179,5 +179,6 @@ between 10 and 20 ps. Here the tree's repair works to 10 ps (``-hold_margin
 between the two margins is repaired again, one at a time. Either margin
 should give way to the other in the next run: the stage's 20 ps (the
 estimate's error at global routing) is the reason for the margin, so the
-tree's repair should aim at 20 ps too, where its repair takes whole
-groups of endpoints at once.
+tree's repair should aim at 20 ps too. That repair inserted its 15,213
+buffers in 868 s, far faster per endpoint than the stage's repair on the
+routed estimate; why the two differ so much was not looked into.
