@@ -46,7 +46,7 @@ in [runs/](runs/README.rst).
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
 | core clock, SS, after the clock tree | 1.176 ns | setup -96.81 ps (TNS -8.77 ns, 425 endpoints, worst a split clock gate's enable), hold -24.12 ps at FF after 15,213 hold buffers, **missed**; run r15 in its first session: -107.75 ps, TNS -1.10 ns, hold -24.04 ps after 8,497 hold buffers | flow r16, clock tree with repair |
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
-| global routing | no overflow | no overflow on any layer after 15 rounds | flows r13 and r14 |
+| global routing | no overflow | no overflow on any layer after 15 rounds (run r16's first pass: 3,435,480 um) | flows r13, r14 and r16 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,612 flops | flow r16 at the clock tree, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` |
@@ -140,8 +140,11 @@ Open:
   inputs: delay cells at the port from `e98eb4e` (run r14: all positive at
   FF, three rounds of sizing now).
 - Slew and hold before detailed routing: the global routing stage repairs
-  them, now outside the router's incremental mode (run r14 stopped there
-  on GRT-0183); run r14's global routing is being run again with it.
+  them outside the router's incremental mode. On run r16 its slew repair
+  ended (1,202 buffers in 711 nets), but its hold repair at a 20 ps margin
+  met 30,660 endpoints that the tree's repair (10 ps margin) had left
+  between the two margins, and was too slow to end in the session; the
+  tree's repair should aim at the same margin (runs/r16.rst).
 - The ECO that sizes and buffers leaves 3 to 5 router violations between a
   changed net and a held one on M2, and its setup repair on the whole
   block has not run to its end (stopped after 55 minutes on run r13); it is
