@@ -182,3 +182,16 @@ estimate's error at global routing) is the reason for the margin, so the
 tree's repair should aim at 20 ps too. That repair inserted its 15,213
 buffers in 868 s, far faster per endpoint than the stage's repair on the
 routed estimate; why the two differ so much was not looked into.
+
+A second group run on the clock tree database (``--only
+placement,macros,grid,sdc,constrained,exceptions -D stage=4_cts --out
+build/signoff/r16_cts2 -j 12``)::
+
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 341 s
+    PASS  macros       11 of 11 items passed, 366 s
+
+The grid group passes with the stacks taken out of the data macros' pin
+edges and the macro stacks four cuts wide. The sdc, constrained and
+exceptions groups could not run on this database ("extraction found no
+routed net"): they need a routed one, so they are not judged here.

@@ -54,7 +54,7 @@ in [runs/](runs/README.rst).
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `c77b2e6` |
 | gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r16's clock tree database (20 of 20, 7 of 7, 6 of 6, 4 of 4) | flow r16, `signoff --only` at 4_cts |
 | RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
-| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass | flow r12 and r12e, `signoff` |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r16's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r16, `signoff --only` at 4_cts |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF, **missed** | flow r12e, `signoff` electrical |
