@@ -618,7 +618,10 @@ Status
 ======
 
 The block is not signed off, and the views of run r13 are for trying out the
-chip's scripts, not for its sign-off. The README's table gives every target
+chip's scripts, not for its sign-off. Run r13 has the RTL of 2be0834, before
+the changes of 9403288 and c77b2e6, whose ports are the same. No routed
+database of the RTL of c77b2e6 exists yet (run r16 reached global
+routing). The README's table gives every target
 against its measured result, and ``signoff/pending`` lists each open check
 with its figure. For integration these matter most.
 
@@ -639,7 +642,9 @@ with its figure. For integration these matter most.
        Reading the views back)
    * - routing, DRC and LVS
      - 22 detailed router violations left, M6 and M5 signals against the
-       grid in bank 2; sign-off has not read run r13's GDS
+       grid in bank 2; sign-off's routing, drc and lvs groups on run r13's
+       GDS: 20 spacing violations and 2 shorts, DRC M7.W.2 589, M5.W.3 26
+       and M6.S.1 16, LVS 2 shorts
    * - slew and capacitance
      - not measured on run r13; run r12e had 1,723 pins over the 0.32 ns
        slew limit at SS
