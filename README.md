@@ -30,10 +30,12 @@ ACE R beats); see "RTL freeze" below. Bench figures come from
 (runs/r12e.rst, first row of `runs/signoff.csv`). Sign-off's routing, drc and
 lvs groups have since read run r13's GDS (`--only lock,size,routing,drc,lvs`,
 checkout of `780b768`, 7,636 s). Run r14 (runs/r14.rst) judged the split
-clock gates and a wider spread up to global routing, and run r15, the
-reopened RTL with the flow of `e74311b`, is under way from synthesis; neither
-has a GDS. Rows that name a run give that run's figure. The runs are recorded
-in [runs/](runs/README.rst).
+clock gates and a wider spread up to global routing. Run r15 (the RTL of
+`9403288`) was lost with its machine, and run r16, the RTL of `c77b2e6` with
+the flow of `e74311b`, reached global routing; none of the three has a
+GDS. Rows that name a run give that run's figure. The runs are recorded
+in [runs/](runs/README.rst). The newest figures are those of run r16, the
+RTL of `c77b2e6` through the clock tree and the first global route.
 
 | target | specification | measured | run |
 |---|---|---|---|
