@@ -222,5 +222,8 @@ database with placement parasitics and ideal clocks, before the clock tree
 and its repair. The worst paths into banks 0, 2 and 3 end at their
 ``req_ready`` registers, and the worst path of the block runs from the ACE R
 register through the tracker's direct fill path into its command registers
-(-153.2 ps). No routed database of the RTL of c77b2e6 exists yet, so the slack of
-the final database at SS is not measured.
+(-153.2 ps). After the clock tree and its repair (run r16, propagated clocks,
+placement parasitics) the worst setup slack into banks 0 to 3 is -82.7,
+-54.5, -78.3 and -80.2 ps, and out of them -66.2, -56.8, -78.3 and -55.7 ps.
+No routed database of the RTL of c77b2e6 exists yet, so the slack of the
+final database at SS is not measured.

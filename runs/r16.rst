@@ -195,3 +195,25 @@ The grid group passes with the stacks taken out of the data macros' pin
 edges and the macro stacks four cuts wide. The sdc, constrained and
 exceptions groups could not run on this database ("extraction found no
 routed net"): they need a routed one, so they are not judged here.
+
+Views of the clock tree database
+--------------------------------
+
+``make views views-read-bad FLOW_RUN=r16 VIEWS_STAGE=4_cts VIEWS_CORES=8``
+(1,982 s until it stopped) wrote every view from the clock tree database
+with placement parasitics, as a trial of the scripts on the RTL of
+``c77b2e6``: Liberty models at SS, TT and FF, the SDC of both modes (5,902
+of 5,904 port delays with a reference register), the abstract, the netlists,
+the pin order and the scan chains (37,612 of 37,612 scan flops in 16
+chains). The read-back passed for the netlist (220,124 cells, 24 macros,
+453 clock gates, no flop without scan), the abstract (2,812 south pins in
+the pin order, none out of place or layer; supply pins on M9) and the three
+models (2,957 of 2,957 bits, one instance linked). It then stopped, as it
+must, at the functional constraints, which are read with the SS SPEF that
+an unrouted database does not have::
+
+    Error: views_read_timing.tcl, 233 could not read "/work/main/build/flow/r16/views/bernau_ioc_ss.spef": no such file or directory
+
+Worst setup slack of each bank on this database, SS, propagated clocks
+(``views/bank_slack_ss.txt``): into banks 0 to 3 -82.7, -54.5, -78.3 and
+-80.2 ps, out of them -66.2, -56.8, -78.3 and -55.7 ps.
