@@ -114,7 +114,8 @@ Closed:
 - Hand-off views (`make views`): GDS, LEF, netlists, SPEF and Liberty at SS,
   TT and FF, SDC by mode, pin order and scan chains, each read back
   (`make views-read`, with a damaged case that must fail); built on run r13
-  so far (doc/integration.rst).
+  (doc/integration.rst), and as a trial on run r16's clock tree database,
+  whose netlist, abstract and models read back (runs/r16.rst).
 
 Open:
 - Run time: on the machine of this checkout (15 cores at 2.0 GHz) every
