@@ -50,7 +50,7 @@ flow-finish: flow-place
 signoff: flow-finish
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) --out $(SIGNOFF_OUT)/full; \
 	  status=$$?; \
-	  $(MAKE) check-scan check-x check-final || status=1; \
+	  $(MAKE) check-scan check-x check-final check-clocks || status=1; \
 	  $(MAKE) views views-read views-read-bad || status=1; \
 	  exit $$status
 

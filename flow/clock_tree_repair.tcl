@@ -2,34 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Return the instance that drives a net, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# Return 1 if the net is reached from the clock pin through buffers and inverters only
-proc ungated {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] macro_clocks.tcl]
 
 # Collect the leaf nets of the ungated core clock: driven by a tree buffer and clocking flops
 set leaves {}
@@ -47,7 +20,7 @@ foreach net [$block getNets] {
       incr flops
     }
   }
-  if {$flops && [ungated $net]} {
+  if {$flops && [clock_root $net] eq "clk"} {
     lappend leaves [list $net [$driver getLocation]]
   }
 }
@@ -75,6 +48,8 @@ foreach entry $::macro_clock_pins {
   puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+check_macro_clocks
 estimate_parasitics -placement
 
 # Measure the trees as built

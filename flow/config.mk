@@ -91,9 +91,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # as many pins over 0.32 ns (1,776 at SS) as the estimate has over 0.28 ns (1,495)
 export BERNAU_GRT_SLEW_MARGIN = 25
 export BERNAU_GRT_CAP_MARGIN = 20
-# Hold repair at global routing aims 20 ps above zero: sign-off read run r12's worst hold 8 ps
-# below the estimate at global routing
-export BERNAU_GRT_HOLD_MARGIN = 20
 
 # Detailed routing: rounds 0 to 15 (the router counts from round 0 and stops early at no
 # violation). Two rounds were not enough: run r12 ended its round 1 with 50,598 violations (its

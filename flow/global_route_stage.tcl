@@ -21,12 +21,13 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::en
 estimate_parasitics -global_routing
 puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair"
 repair_design -slew_margin $::env(BERNAU_GRT_SLEW_MARGIN) -cap_margin $::env(BERNAU_GRT_CAP_MARGIN) -verbose
-# Hold repair on the routed estimate. After the tree the resizer stops with hold misses left
-# (RSZ-0064; run r13: -32.55 ps after 18,367 buffers, on one endpoint from its move 8,930 to its last, 11,040),
-# and sign-off read -39.1 ps at FF on run r12, 8 ps worse than the estimate here (-30.82 ps). On
-# run r13's global routing this repair mended all 1,454 endpoints within a 10 ps margin with 1,109
-# buffers in 266 s.
-repair_timing -hold -hold_margin $::env(BERNAU_GRT_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+# Hold repair on the routed estimate, to the clock tree repair's margin. After the tree the resizer
+# stops with hold misses left (RSZ-0064), and the routed estimate moves some endpoints under the
+# margin; the misses that sign-off reads on the extracted wires are left to the ECO stage. With
+# a wider margin here than after the tree, run r16 met 30,660 endpoints between the two margins
+# and repaired them one at a time, about 30 a minute; run r13 at 10 ps repaired 1,454 endpoints
+# with 1,109 buffers in 266 s.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 detailed_placement
 
 # Route the whole block again. The repairs run outside the router's incremental mode, because

@@ -4,7 +4,7 @@ FLOW_RUN ?= main
 FLOW_RESULTS ?= $(CURDIR)/build/flow/$(FLOW_RUN)/results/asap7/bernau_ioc/base
 CHECKS_WORK = $(CURDIR)/build/checks
 
-.PHONY: check-scan check-scan-bad check-x check-x-bad check-final check-final-bad
+.PHONY: check-scan check-scan-bad check-x check-x-bad check-final check-final-bad check-clocks check-clocks-bad
 
 # Scan shift through every chain of the gate netlist
 SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
@@ -61,3 +61,20 @@ check-final-bad:
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: .* SLVT" $(SCAN_WORK)/final_bad.log; then \
 	    echo "FAIL: the final check did not refuse the SLVT swap"; exit 1; fi; \
 	  echo "PASS: the final check refused the SLVT swap"
+
+# Macro clock pins traced to the clk port through buffers and inverters alone
+CHECK_CLOCKS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+check-clocks:
+	CHECK_ODB=$(CHECK_CLOCKS_ODB) openroad -exit -no_init -threads 2 scripts/check_clocks.tcl
+
+# The same check with one macro clock pin moved to a clk_reg leaf must fail
+check-clocks-bad:
+	mkdir -p $(SCAN_WORK)
+	CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_DAMAGE=$(CURDIR)/tests/cases/macro_clock_on_clk_reg.tcl \
+	  openroad -exit -no_init -threads 2 scripts/check_clocks.tcl > $(SCAN_WORK)/clocks_bad.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(FAIL|Damage|CHECK)" $(SCAN_WORK)/clocks_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: .* is clocked from 'clk_reg'" $(SCAN_WORK)/clocks_bad.log; then \
+	    echo "FAIL: the clock check did not refuse the macro on clk_reg"; exit 1; fi; \
+	  echo "PASS: the clock check refused the macro on clk_reg"

@@ -51,6 +51,15 @@ output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Chain 15 runs on clk_reg, with 0.8 of a clk period
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[timing.port]]
 name = "noc*"
 modes = ["shift"]
