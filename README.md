@@ -58,7 +58,7 @@ RTL of `c77b2e6` through the clock tree and the first global route.
 | RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r16's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r16, `signoff --only` at 4_cts |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
-| static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS on run r12's grid, which still had the macro stacks at the data macros' pin edges and stacks seven cuts wide; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide) has not been measured, **open** | flow r12, `signoff` ir |
+| static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS on run r12's grid, which still had the macro stacks at the data macros' pin edges and across the whole width of each M9 strap; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide) has not been measured, **open** | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF, **missed** | flow r12e, `signoff` electrical |
 | routing, DRC, LVS | clean | run r13: 20 spacing violations and 2 shorts, all signals against grid stacks at bank 2's data macro pin edges (and one of bank 1); DRC M7.W.2 589 (macro stack pads), M5.W.3 26 and M6.S.1 16 on 245 of 1,225 windows; LVS 2 shorts (1,747 on run r12), **missed**. The grid of `e98eb4e` and `a847e9d` removes those stacks and narrows the pads; not yet routed | flow r13, `signoff` routing, drc, lvs |
 | antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
