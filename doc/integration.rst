@@ -612,7 +612,8 @@ interconnect that behaves as follows, and the block relies on it.
   B of that line's WriteBack.
 
 The miss throughput of the specification also assumes a round trip of about
-220 cycles for an ownership request.
+220 cycles for an ownership request, and a WriteBack's B within 8 to 24 cycles
+of its last W beat.
 
 Status
 ======

@@ -749,6 +749,11 @@ The port's queues are sized to the tracker.
    * - write pieces held by entries, waiting to commit
      - ``TRACKER_ENTRIES`` + 1
 
+With ``bready`` held low, a port accepts ``TRACKER_ENTRIES`` + 7 write bursts
+(19 at 12 entries) before their B handshakes. They fill the queue of bursts
+waiting for their B, the B output and skid registers, and the AW side, which
+holds one burst that has not moved to the W side.
+
 Responses
 ---------
 
@@ -819,8 +824,9 @@ Latency and throughput
        between the fills
    * - misses, all ports together
      - 0.275 bytes per cycle per entry or more (3.3 at 12 entries)
-     - 220-cycle round trip of the interconnect, lowest miss phase of the
-       sustained workload run of the testbench
+     - 220-cycle round trip of the interconnect, WriteBack B 8 to 24 cycles
+       after its last W beat, lowest miss phase of the sustained workload run
+       of the testbench
 
 The derivation of these figures is given in the specification (sections Hit
 pipeline and Throughput). A beat with partial strobes holds its bank for one
@@ -896,11 +902,13 @@ WriteBacks
 
 A dirty victim is written back with WriteBack (``awsnoop`` = 011) from the
 write-back buffer of its bank, with two W beats. ``awid`` is 28 plus the bank
-number. The buffer holds the line's data until its W beats have gone out, and
-the line's address until the WriteBack's B. A bank can have up to four
-WriteBacks waiting for their B. ``wack`` is high for one cycle, the cycle after
-the B handshake. ``bresp[1]`` set on a WriteBack is logged as an interconnect
-error, and the line's data is lost.
+number. The buffer holds the line's address until the WriteBack's B. It gives
+up the line's data when both W beats have entered the W output and skid
+registers, which can be two beats ahead of their handshakes, so a snoop that
+arrives while the WriteBack waits at the pins gets no data and waits for its B.
+A bank can have up to four WriteBacks waiting for their B. ``wack`` is high for
+one cycle, the cycle after the B handshake. ``bresp[1]`` set on a WriteBack is
+logged as an interconnect error, and the line's data is lost.
 
 Snoops
 ------
@@ -958,7 +966,8 @@ bank is refused, and the flush walk pauses on that set.
        ReadShared, ReadClean, ReadNotSharedDirty or CleanShared
      - 10001
      - two CD beats, no PassDirty
-   * - WriteBack without B, any other snoop except DVM, or data already sent
+   * - WriteBack without B, any other snoop except DVM, or data no longer in
+       the buffer
      - waits for the WriteBack's B, then 00000
      - none
    * - any line, DVM (1110, 1111)
@@ -967,7 +976,9 @@ bank is refused, and the flush walk pauses on that set.
 
 An entry that answers while holding ownership without having committed gives
 up the line and asks for ownership again. A WriteBack whose data has already
-left is answered as a line not held once its B has arrived. The snoop codes are ReadOnce 0000,
+left is answered as a line not held once its B has arrived. A 10001 answer is
+decided when the snoop is looked up, and it stands when the WriteBack's B
+arrives before the CR handshake. The snoop codes are ReadOnce 0000,
 ReadShared 0001, ReadClean 0010, ReadNotSharedDirty 0011, ReadUnique 0111,
 CleanShared 1000, CleanInvalid 1001 and MakeInvalid 1101.
 
@@ -980,8 +991,9 @@ Register map
 Addresses are byte addresses of 32-bit registers, and address bits [1:0] are
 ignored. Every writable field is in byte 0, so a write takes effect only when
 ``csr_wstrb[0]`` is set. Unmapped addresses read as 0 and ignore writes, both
-with OKAY. The reset value of CONFIG is that of the default
-``TRACKER_ENTRIES`` of 12.
+with OKAY. In a register with fields, bits that the table does not list read
+as 0, and writes to them have no effect. The reset value of CONFIG is that of
+the default ``TRACKER_ENTRIES`` of 12.
 
 .. list-table::
    :header-rows: 1
@@ -1095,9 +1107,13 @@ with OKAY. The reset value of CONFIG is that of the default
        posted write bytes are merged onto its ownership data (MakeUnique
        brings no data and is not counted)
 
-The event counters at 0x100 to 0x11F are 32 bits wide and wrap. They lag
-their events by 2 to 4 core cycles, so you must allow that much before you
-compare a count with traffic that has just finished. STATUS reads
+The event counters at 0x100 to 0x11F are 32 bits wide and wrap. CNT_WRITEBACK
+counts a WriteBack when its AW enters the AW output or skid register, one or
+more cycles before it is offered with ``awvalid``. CNT_SNOOP counts a snoop
+when its CR and its last CD beat have entered their output registers, which
+can be before their handshakes. The counters lag their events by 2 to 4 core
+cycles, so you must allow that much before you compare a count with traffic
+that has just finished. STATUS reads
 0x0000_0001 once the core has finished its reset and tag invalidation.
 ``flush_busy`` reads 1 while a flush has been requested and has not finished,
 or while the core reports a flush running. FLUSH reads as 0. A write to a
@@ -1140,7 +1156,9 @@ clear. An error that arrives in the same cycle as the write that clears its
 bit leaves the bit set. When several errors arrive together, ERR_INFO keeps
 the one of the earliest core cycle, and within a cycle that of the lowest
 bank, with a bank error ahead of an interconnect error. For an interconnect
-error, the bank, set and way fields read 0.
+error, the bank, set and way fields read 0. ERR_INFO keeps its record until it
+records the next error, so clearing ERR_STATUS does not clear it. An ownership
+answer counts as one error, whichever of its beats carry the error response.
 
 A tag parity error is reported by every lookup, snoop or flush step that
 reads a set in which a way fails parity, until that way is written again. The
@@ -1170,7 +1188,7 @@ is cleared.
   way.
 * Victim one-hot. The next victim chosen in that bank gets a second bit. The
   error is logged, and the lowest way that is neither in flight nor pending
-  is used.
+  is used. ERR_INFO gives the way used.
 
 Register behaviour at reset
 ---------------------------
@@ -1186,7 +1204,8 @@ Register behaviour at reset
        The ``csr_*`` ready outputs are low until the reset ends. The core
        runs on in the meantime, with the reset values of CONTROL and
        ERR_INJECT. The event counters at 0x100 to 0x11F belong to the core
-       domain and keep counting.
+       domain and keep counting. A flush that the core is running carries on
+       and, if it ends after the reset, sets ``flush_done``.
    * - ``rst_n`` alone
      - Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
        counts and ERR_INJECT) are kept. A write to FLUSH, and a read of

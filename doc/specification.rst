@@ -322,12 +322,12 @@ recorded at the lookup and its line is read into the write-back buffer of the
 bank before the fill can overwrite it. The line then goes out as a WriteBack.
 A victim takes no ownership entry. Each bank has its own write-back buffer
 (buffer b belongs to bank b, and its WriteBacks carry ``awid`` 28 + b), which
-holds the line's data until its W beats have gone out and its address until
-the WriteBack's B, for up to four lines, so that snoops to the line can still
-be answered. A miss whose victim is dirty is refused while the bank's buffer
-still holds data or four addresses. A ReadUnique or MakeUnique for a line
-whose WriteBack has not had its B waits for that B, because ACE does not
-allow both at once.
+holds the line's data until its W beats have entered the ACE W output and skid
+registers and its address until the WriteBack's B, for up to four lines, so
+that snoops to the line can still be answered. A miss whose victim is dirty
+is refused while the bank's buffer still holds data or four addresses. A
+ReadUnique or MakeUnique for a line whose WriteBack has not had its B waits
+for that B, because ACE does not allow both at once.
 
 The victim is chosen among the ways that are not in flight, using the tree
 pseudo-LRU of the set (see `Memory organisation`_). A way in flight is never
@@ -394,8 +394,11 @@ round trip of 220 cycles plus about 9 cycles in the block: the AR register,
 the second R beat, the R pin register, 4 cycles in which the fill is written
 and the port reads the beats, and 2 cycles from the free entry to the next
 lookup. So 12 entries carry about 12 x 64 B / 229 = 3.35 bytes per cycle and
-16 entries about 4.5, from one port or from four. Dirty evictions do not lower
-this, because write-backs use their own buffers.
+16 entries about 4.5, from one port or from four. The figure assumes that the
+interconnect gives a WriteBack's B 8 to 24 cycles after its last W beat. A
+slower B lowers the figure of misses that evict dirty lines, because a miss
+whose victim is dirty is refused while its bank has four WriteBacks waiting
+for their B.
 
 Three rules keep the cycles in the block to that number. The last R beat of an
 entry loads the entry's fill, or the commit of a write that is next in its
