@@ -65,7 +65,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2798,6 +2798,196 @@ module bernau_ioc_tb;
     err_line.delete();
   endtask
 
+  // Interconnect error responses seen at the ACE pins, each ownership answer
+  // counted once whichever of its beats carries the error
+  longint ace_error_answers = 0;
+  longint ace_errors_together = 0;
+  bit ace_r_beat_error [32];
+
+  always @(posedge clk) begin
+    bit r_error_end;
+    bit b_error_end;
+    r_error_end = 0;
+    b_error_end = 0;
+    if (rst_n && ace_rvalid && ace_rready) begin
+      if (ace_rlast) begin
+        r_error_end = ace_rresp[1] || ace_r_beat_error[ace_rid];
+        ace_r_beat_error[ace_rid] = 0;
+      end else begin
+        ace_r_beat_error[ace_rid] = ace_rresp[1];
+      end
+    end
+    if (rst_n && ace_bvalid && ace_bready)
+      b_error_end = ace_bresp[1];
+    ace_error_answers = ace_error_answers + longint'(r_error_end) + longint'(b_error_end);
+    if (r_error_end && b_error_end)
+      ace_errors_together = ace_errors_together + 1;
+  end
+
+  // Wait for the next WriteBack address at the ACE pins
+  task automatic wait_writeback(input int limit, output bit [39:0] a);
+    int n;
+    n = 0;
+    a = '0;
+    while (!(ace_awvalid && ace_awready) && n < limit) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (ace_awvalid && ace_awready)
+      a = ace_awaddr;
+    else
+      fail($sformatf("no WriteBack within %0d cycles", limit));
+  endtask
+
+  // Four ports write 12 lines into one set of each bank, so that nearly every
+  // miss evicts a dirty line, and the interconnect answers each ownership
+  // request at once, with PassDirty on half of them. Each WriteBack must carry
+  // the victim's line, never the data of the line that takes its way.
+  task automatic test_victim_fill();
+    int p;
+    int r;
+    bit [39:0] a;
+    longint wb0;
+    ace_latency = 1;
+    pass_dirty_pct = 50;
+    r_gap_pct = 0;
+    wb_check = 1;
+    wb0 = wb_count;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2000; i++) begin
+      p = i % 4;
+      a = make_addr(1300 + int'(rnd() % 12), 32, int'(rnd() % 4), int'(rnd() % 3));
+      r = int'(rnd() % 100);
+      if (r < 70)
+        void'(write_burst(p, a, 2, r < 35 ? 1 : 0));
+      else if (r < 85)
+        void'(write_burst(p, {a[39:6], 6'h0}, 4));
+      else
+        void'(read_burst(p, a, 2));
+      while (rd_issued[p] - rd_done[p] > 6 || wr_issued[p] - wr_done[p] > 6)
+        @(posedge clk);
+      if (i % 500 == 499)
+        $display("victim fills: %0d accesses, %0d WriteBacks checked", i + 1, wb_count - wb0);
+    end
+    wait_idle(20000, "writes into dirty sets");
+
+    // read every line back through memory or the block
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 12; t++)
+      for (int b = 0; b < 4; b++)
+        void'(read_burst(b, make_addr(1300 + t, 32, b), 4));
+    wait_idle(20000, "dirty sets read back");
+    $display("victim fills: %0d WriteBacks checked", wb_count - wb0);
+    if (wb_count - wb0 < 400)
+      fail($sformatf("writes into dirty sets caused only %0d WriteBacks", wb_count - wb0));
+    wb_check = 0;
+    pass_dirty_pct = 0;
+    ace_latency = 220;
+  endtask
+
+  // A miss on a line whose WriteBack waits for its B, with the B arriving at
+  // every offset around the miss's first attempt to issue. The ReadUnique
+  // must go out after the B, with no later WriteBack to help it along.
+  task automatic test_request_after_b();
+    bit [39:0] victim;
+    int tag;
+    int met;
+    met = 0;
+    ace_latency = 10;
+    b_delay_min = 24;
+    b_delay_max = 24;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++) begin
+      // one dirty line in way 0 and three clean ones, so that only its WriteBack is open
+      void'(write_burst(0, make_addr(1500, k, k % 2), 4));
+      wait_idle(3000, "dirty line ahead of the WriteBack");
+      /*verilator unroll_disable*/
+      for (int i = 1; i < 4; i++)
+        void'(read_burst(0, make_addr(1500 + i, k, k % 2), 4));
+      wait_idle(3000, "clean lines ahead of the WriteBack");
+      void'(read_burst(2, make_addr(1504, k, k % 2), 4));
+      wait_writeback(500, victim);
+      cycles(k);
+      tag = read_burst(1, victim, 4);
+      wait_tag(tag, 1000, $sformatf("read of %h, %0d cycles after its WriteBack's AW", victim, k));
+      if (!done_t.exists(tag))
+        break;
+      met = met + 1;
+      wait_idle(3000, "read behind a WriteBack");
+    end
+    $display("requests after B: %0d of 32 reads answered after their WriteBack's B", met);
+    b_delay_min = 8;
+    b_delay_max = 24;
+    ace_latency = 220;
+  endtask
+
+  // The last R beat of an erroring ownership answer and an erroring WriteBack B
+  // in one cycle are two errors, and ERR_COUNT_BUS must rise by two
+  task automatic test_errors_together();
+    bit [31:0] count0;
+    bit [31:0] count1;
+    bit [39:0] e;
+    bit [39:0] a;
+    longint answers0;
+    longint together0;
+    longint wb0;
+    int n;
+    clear_errors();
+    csr_read(R_ERR_COUNT_BUS, count0);
+    answers0 = ace_error_answers;
+    together0 = ace_errors_together;
+    ace_latency = 10;
+    b_err_hold = 1;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      e = make_addr(1420, 48 + round, (round + 1) % 4);
+      err_line[e >> 6] = 1;
+      hold_line[e >> 6] = 1;
+      void'(read_burst(0, e, 4));
+      wait_ar(e, 2000);
+
+      // five whole-line writes on one set: the fifth evicts a dirty line
+      wb0 = wb_count;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 5; i++) begin
+        a = make_addr(1400 + i, 48 + round, round);
+        b_err_line[a >> 6] = 1;
+        void'(write_burst(1 + i % 3, a, 4));
+      end
+      n = 0;
+      while ((wb_count == wb0 || ace_aw_waiting > 0) && n < 3000) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+      wait_ports_of(4'b1110, 3000, "writes ahead of the erroring WriteBack");
+      cycles(40);
+      hold_line.delete();
+      wait_idle(3000, "erroring answer and WriteBack");
+    end
+    b_err_hold = 0;
+    cycles(20);
+    csr_read(R_ERR_COUNT_BUS, count1);
+    $display("errors together: ERR_COUNT_BUS rose by %0d over %0d error answers at the pins, %0d pairs in one cycle",
+             count1 - count0, ace_error_answers - answers0, ace_errors_together - together0);
+    if (ace_errors_together - together0 < 2)
+      fail($sformatf("only %0d erroring WriteBack B met the last beat of an erroring answer", ace_errors_together - together0));
+    if (longint'(count1 - count0) != ace_error_answers - answers0)
+      fail($sformatf("ERR_COUNT_BUS rose by %0d over %0d interconnect error answers (%0d pairs in one cycle)",
+                     count1 - count0, ace_error_answers - answers0, ace_errors_together - together0));
+    check_error(3, 0, 0, 3, "errors together");
+    clear_errors();
+    err_line.delete();
+    b_err_line.delete();
+    ace_latency = 220;
+  endtask
+
+  // Races between an allocation, a WriteBack and the answers of the interconnect
+  task automatic test_races();
+    test_errors_together();
+    test_request_after_b();
+    test_victim_fill();
+  endtask
+
   // Run
   string test_name = "workload";
   int seed = 1;
@@ -2852,6 +3042,7 @@ module bernau_ioc_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "random": test_random();
+      "races": test_races();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

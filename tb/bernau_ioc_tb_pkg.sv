@@ -121,6 +121,14 @@ package bernau_ioc_tb_pkg;
   bit [3:0] snoop_on_wb_kind = SN_READ_ONCE;
   int snoop_on_wb_b_delay = 60;
 
+  // Check the line of each WriteBack against the writes that the block has made visible
+  bit wb_check = 0;
+
+  // WriteBacks of these lines are answered SLVERR. With the hold set, such a B waits
+  // and is given together with the last R beat of an erroring ownership answer.
+  bit b_err_line [bit [33:0]];
+  bit b_err_hold = 0;
+
   typedef struct {
     bit [39:0] addr;
     bit [3:0]  snoop;

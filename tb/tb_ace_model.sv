@@ -84,6 +84,7 @@ module tb_ace_model #(
     bit [4:0]  id;
     bit [33:0] line;
     longint    delay;
+    longint    t_aw;
   } aw_rec_t;
 
   typedef struct {
@@ -117,6 +118,7 @@ module tb_ace_model #(
   bit rack_expect = 0;
   bit [33:0] rack_line = '0;
   bit rack_err = 0;
+  bit r_err_last_driven = 0;
 
   aw_rec_t aw_open [$];
   beat_t w_in [$];
@@ -263,6 +265,8 @@ module tb_ace_model #(
       rlast <= (r_beat == 1);
     end
     rvalid <= 1;
+    if (r_cur.err && (r_cur.make_unique || r_beat == 1))
+      r_err_last_driven = 1;
   endfunction
 
   function automatic void take_aw();
@@ -270,6 +274,7 @@ module tb_ace_model #(
     a.id = awid;
     a.line = awaddr[39:6];
     a.delay = rnd_range(b_delay_min, b_delay_max);
+    a.t_aw = now;
     if (awsnoop != 3'b011 || awdomain != 2'b01 || awlen != 8'd1 || awsize != 3'd5 || awburst != 2'b01
         || awcache != 4'b1111 || awbar != 2'b00 || awlock != 1'b0)
       fail($sformatf("ACE AW: WriteBack fields snoop %b domain %b len %0d size %0d burst %b cache %b bar %b lock %0d",
@@ -318,6 +323,8 @@ module tb_ace_model #(
       b.id = aw_open[0].id;
       b.line = aw_open[0].line;
       b.due = now + aw_open[0].delay;
+      if (wb_check)
+        void'(check_line(b.line, {b1.data, b0.data}, aw_open[0].t_aw, now, "WriteBack"));
       void'(aw_open.pop_front());
       mem_write(b.line, {b1.data, b0.data});
       b_open.push_back(b);
@@ -336,6 +343,8 @@ module tb_ace_model #(
       for (int j = 0; j < i; j++)
         if (b_open[j].id == b_open[i].id)
           older = 1;
+      if (b_err_hold && b_err_line.exists(b_open[i].line) && !r_err_last_driven)
+        continue;
       if (!older && b_open[i].due <= now && (best < 0 || b_open[i].due < b_open[best].due))
         best = i;
     end
@@ -464,6 +473,7 @@ module tb_ace_model #(
       cdready <= 0;
     end else begin
       was_in_reset = 0;
+      r_err_last_driven = 0;
 
       // acknowledges, one cycle after the last R beat and after B
       if (rack !== rack_expect)
@@ -575,7 +585,7 @@ module tb_ace_model #(
           b_open.delete(k);
           b_busy = 1;
           bid <= b_cur.id;
-          bresp <= 2'b00;
+          bresp <= b_err_line.exists(b_cur.line) ? 2'b10 : 2'b00;
           bvalid <= 1;
         end else begin
           bvalid <= 0;
