@@ -181,12 +181,17 @@ module ioc_tracker #(
     reg  [INDEX_BITS-1:0] alloc_index [0:3];
     reg  [INDEX_BITS-1:0] post_index [0:3];
     reg  [INDEX_BITS-1:0] release_index [0:3];
+    reg  [ENTRIES-1:0]   allocating;
 
     always @(*) begin
+        allocating = {ENTRIES{1'b0}};
         for (b = 0; b < 4; b = b + 1) begin
             alloc_index[b] = alloc_entry[b * 5 +: INDEX_BITS];
             post_index[b] = post_entry[b * 5 +: INDEX_BITS];
             release_index[b] = miss_release_entry[b * 5 +: INDEX_BITS];
+            if (alloc_valid[b]) begin
+                allocating[alloc_index[b]] = 1'b1;
+            end
         end
     end
 
@@ -1171,7 +1176,10 @@ module ioc_tracker #(
                         entry_bank_done[e] <= 1'b1;
                     end
                 end
-                if (done_for_evict[entry_line[e][1:0]]) begin
+                // An entry allocated in this cycle waits for its own victim. Its
+                // entry_line still names the previous line, whose bank may end an
+                // earlier read-out now.
+                if (done_for_evict[entry_line[e][1:0]] & ~allocating[e]) begin
                     entry_evict_wait[e] <= 1'b0;
                 end
                 if (b_pop) begin
