@@ -1186,7 +1186,10 @@ module ioc_tracker #(
                     entry_wb_block[e] <= 1'b0;
                 end
             end
-            if (issue_current & issue_blocked) begin
+
+            // A B in this cycle may remove the blocking line, so the entry is then
+            // left to try again rather than wait for a B that has come.
+            if (issue_current & issue_blocked & ~b_pop) begin
                 entry_wb_block[issue_entry] <= 1'b1;
             end
 
