@@ -398,7 +398,7 @@ module bernau_ioc #(
     wire [7:0]       err_kind;
     wire [23:0]      err_set;
     wire [7:0]       err_way;
-    wire             bus_err_valid;
+    wire [1:0]       bus_err_count;
     wire             ev_snoop;
     wire             ev_writeback;
     wire             ev_fill;
@@ -1255,7 +1255,7 @@ module bernau_ioc #(
         .flush_start        (flush_start),
         .flush_busy         (flush_busy),
         .flush_done         (flush_done),
-        .bus_err_valid      (bus_err_valid),
+        .bus_err_count      (bus_err_count),
         .ev_snoop           (ev_snoop),
         .ev_writeback       (ev_writeback),
         .ev_fill            (ev_fill),
@@ -1432,7 +1432,7 @@ module bernau_ioc #(
         .err_kind          (err_kind),
         .err_set           (err_set),
         .err_way           (err_way),
-        .bus_err_valid     (bus_err_valid),
+        .bus_err_count     (bus_err_count),
         .ev_read_hit       (ev_read_hit),
         .ev_read_miss      (ev_read_miss),
         .ev_write_hit      (ev_write_hit),

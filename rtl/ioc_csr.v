@@ -45,7 +45,7 @@ module ioc_csr #(
   input      [7:0]  err_kind,
   input      [23:0] err_set,
   input      [7:0]  err_way,
-  input             bus_err_valid,
+  input      [1:0]  bus_err_count,
   input      [3:0]  ev_read_hit,
   input      [3:0]  ev_read_miss,
   input      [3:0]  ev_write_hit,
@@ -90,7 +90,7 @@ module ioc_csr #(
   reg  [11:0] transfer_info;
   reg  [3:0]  transfer_parity_count;
   reg  [3:0]  transfer_onehot_count;
-  reg  [1:0]  transfer_bus_count;
+  reg  [2:0]  transfer_bus_count;
   reg  [2:0]  transfer_ack;
   reg         transfer_flush_done;
   reg  [2:0]  inject_done;
@@ -170,7 +170,7 @@ module ioc_csr #(
     cycle_info = 12'b0;
     cycle_parity_count = 3'b0;
     cycle_onehot_count = 3'b0;
-    if (bus_err_valid) begin
+    if (bus_err_count != 2'd0) begin
       cycle_status[3] = 1'b1;
       cycle_info = {2'd3, 10'b0};
     end
@@ -206,7 +206,7 @@ module ioc_csr #(
       transfer_info <= 12'b0;
       transfer_parity_count <= 4'b0;
       transfer_onehot_count <= 4'b0;
-      transfer_bus_count <= 2'b0;
+      transfer_bus_count <= 3'b0;
       transfer_ack <= 3'b0;
       transfer_flush_done <= 1'b0;
     end else if (!core_phase) begin
@@ -214,7 +214,7 @@ module ioc_csr #(
       window_info <= cycle_info;
       window_parity_count <= {1'b0, cycle_parity_count};
       window_onehot_count <= {1'b0, cycle_onehot_count};
-      window_bus_count <= {1'b0, bus_err_valid};
+      window_bus_count <= bus_err_count;
       window_ack <= cycle_ack;
       window_flush_done <= flush_done;
     end else begin
@@ -222,7 +222,7 @@ module ioc_csr #(
       transfer_info <= (window_status != 4'b0) ? window_info : cycle_info;
       transfer_parity_count <= window_parity_count + {1'b0, cycle_parity_count};
       transfer_onehot_count <= window_onehot_count + {1'b0, cycle_onehot_count};
-      transfer_bus_count <= window_bus_count + {1'b0, bus_err_valid};
+      transfer_bus_count <= {1'b0, window_bus_count} + {1'b0, bus_err_count};
       transfer_ack <= window_ack | cycle_ack;
       transfer_flush_done <= window_flush_done | flush_done;
     end
@@ -374,7 +374,7 @@ module ioc_csr #(
       end
       error_count_parity <= add_saturate(error_count_parity, transfer_parity_count);
       error_count_onehot <= add_saturate(error_count_onehot, transfer_onehot_count);
-      error_count_bus <= add_saturate(error_count_bus, {2'b0, transfer_bus_count});
+      error_count_bus <= add_saturate(error_count_bus, {1'b0, transfer_bus_count});
     end
   end
 

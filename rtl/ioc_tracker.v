@@ -84,7 +84,7 @@ module ioc_tracker #(
     input                    flush_start,
     output reg               flush_busy,
     output reg               flush_done,
-    output reg               bus_err_valid,
+    output reg [1:0]         bus_err_count,
     output reg               ev_snoop,
     output reg               ev_writeback,
     output reg               ev_fill,
@@ -1592,12 +1592,12 @@ module ioc_tracker #(
 
     always @(posedge clk) begin
         if (rst) begin
-            bus_err_valid <= 1'b0;
+            bus_err_count <= 2'd0;
             ev_snoop <= 1'b0;
             ev_writeback <= 1'b0;
             ev_fill <= 1'b0;
         end else begin
-            bus_err_valid <= (r_fire & r_last & r_any_error) | (b_pop & b_error);
+            bus_err_count <= {1'b0, r_fire & r_last & r_any_error} + {1'b0, b_pop & b_error};
             ev_snoop <= snoop_finish;
             ev_writeback <= aw_fire;
             ev_fill <= |(done_for_entry & filling);
