@@ -84,7 +84,7 @@ module ioc_tracker #(
     input                    flush_start,
     output reg               flush_busy,
     output reg               flush_done,
-    output reg               bus_err_valid,
+    output reg [1:0]         bus_err_count,
     output reg               ev_snoop,
     output reg               ev_writeback,
     output reg               ev_fill,
@@ -181,12 +181,17 @@ module ioc_tracker #(
     reg  [INDEX_BITS-1:0] alloc_index [0:3];
     reg  [INDEX_BITS-1:0] post_index [0:3];
     reg  [INDEX_BITS-1:0] release_index [0:3];
+    reg  [ENTRIES-1:0]   allocating;
 
     always @(*) begin
+        allocating = {ENTRIES{1'b0}};
         for (b = 0; b < 4; b = b + 1) begin
             alloc_index[b] = alloc_entry[b * 5 +: INDEX_BITS];
             post_index[b] = post_entry[b * 5 +: INDEX_BITS];
             release_index[b] = miss_release_entry[b * 5 +: INDEX_BITS];
+            if (alloc_valid[b]) begin
+                allocating[alloc_index[b]] = 1'b1;
+            end
         end
     end
 
@@ -1171,14 +1176,20 @@ module ioc_tracker #(
                         entry_bank_done[e] <= 1'b1;
                     end
                 end
-                if (done_for_evict[entry_line[e][1:0]]) begin
+                // An entry allocated in this cycle waits for its own victim. Its
+                // entry_line still names the previous line, whose bank may end an
+                // earlier read-out now.
+                if (done_for_evict[entry_line[e][1:0]] & ~allocating[e]) begin
                     entry_evict_wait[e] <= 1'b0;
                 end
                 if (b_pop) begin
                     entry_wb_block[e] <= 1'b0;
                 end
             end
-            if (issue_current & issue_blocked) begin
+
+            // A B in this cycle may remove the blocking line, so the entry is then
+            // left to try again rather than wait for a B that has come.
+            if (issue_current & issue_blocked & ~b_pop) begin
                 entry_wb_block[issue_entry] <= 1'b1;
             end
 
@@ -1581,12 +1592,12 @@ module ioc_tracker #(
 
     always @(posedge clk) begin
         if (rst) begin
-            bus_err_valid <= 1'b0;
+            bus_err_count <= 2'd0;
             ev_snoop <= 1'b0;
             ev_writeback <= 1'b0;
             ev_fill <= 1'b0;
         end else begin
-            bus_err_valid <= (r_fire & r_last & r_any_error) | (b_pop & b_error);
+            bus_err_count <= {1'b0, r_fire & r_last & r_any_error} + {1'b0, b_pop & b_error};
             ev_snoop <= snoop_finish;
             ev_writeback <= aw_fire;
             ev_fill <= |(done_for_entry & filling);
