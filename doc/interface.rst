@@ -889,7 +889,9 @@ its burst's B is SLVERR, and its bytes are dropped. The way allocated for the
 line is invalidated, and the error is logged as an interconnect error.
 ``rresp[2]`` (PassDirty) makes the filled line unique dirty, and ``rresp[3]``
 (IsShared) is ignored. ``rack`` is high for one cycle, the cycle after the R
-handshake with ``rlast`` of a ReadUnique or MakeUnique.
+handshake with ``rlast`` of a ReadUnique or MakeUnique. From that cycle the
+entry holds ownership, and a snoop of its line waits until the block has taken
+the entry's R beats.
 
 WriteBacks
 ----------

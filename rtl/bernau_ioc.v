@@ -421,6 +421,7 @@ module bernau_ioc #(
     wire             r_error;
     wire             r_pass_dirty;
     wire             r_last;
+    wire [31:0]      r_last_held;
     wire             aw_valid;
     wire             aw_ready;
     wire [1:0]       aw_buffer;
@@ -1271,6 +1272,7 @@ module bernau_ioc #(
         .r_error            (r_error),
         .r_pass_dirty       (r_pass_dirty),
         .r_last             (r_last),
+        .r_last_held        (r_last_held[ENTRIES-1:0]),
         .aw_valid           (aw_valid),
         .aw_ready           (aw_ready),
         .aw_buffer          (aw_buffer),
@@ -1368,6 +1370,7 @@ module bernau_ioc #(
         .r_error          (r_error),
         .r_pass_dirty     (r_pass_dirty),
         .r_last           (r_last),
+        .r_last_held      (r_last_held),
         .aw_valid         (aw_valid),
         .aw_ready         (aw_ready),
         .aw_buffer        (aw_buffer),

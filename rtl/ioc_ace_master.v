@@ -92,6 +92,7 @@ module ioc_ace_master (
     output             r_error,
     output             r_pass_dirty,
     output             r_last,
+    output [31:0]      r_last_held,
     input              aw_valid,
     output             aw_ready,
     input  [1:0]       aw_buffer,
@@ -249,6 +250,16 @@ module ioc_ace_master (
             ace_rack <= ace_rvalid & ace_rready & ace_rlast;
         end
     end
+
+    // IDs whose last beat has had its RACK but still waits in the pin register or the queue
+    // The interconnect may snoop a line from its RACK on, and the tracker still shows such an
+    // entry as waiting, so its snoop waits for the beat.
+    wire         r_slot0_held = ((r_count == 2'd2) | ((r_count == 2'd1) & ~r_read_slot)) & r_slot_last[0];
+    wire         r_slot1_held = ((r_count == 2'd2) | ((r_count == 2'd1) & r_read_slot)) & r_slot_last[1];
+
+    assign r_last_held = ({31'd0, r_in_valid & r_in_last} << r_in_id)
+                       | ({31'd0, r_slot0_held} << r_slot_id[0])
+                       | ({31'd0, r_slot1_held} << r_slot_id[1]);
 
     // write every arriving beat into the free slot, and count it only when it is pushed
     always @(posedge clk) begin

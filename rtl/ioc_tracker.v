@@ -102,6 +102,7 @@ module ioc_tracker #(
     input                    r_error,
     input                    r_pass_dirty,
     input                    r_last,
+    input  [ENTRIES-1:0]     r_last_held,
     output                   aw_valid,
     input                    aw_ready,
     output [1:0]             aw_buffer,
@@ -564,6 +565,7 @@ module ioc_tracker #(
     reg                  matched_held;
     reg                  matched_line_dirty;
     reg  [1:0]           matched_way;
+    reg                  matched_acked;
 
     always @(*) begin
         snoop_entry_found = 1'b0;
@@ -578,6 +580,7 @@ module ioc_tracker #(
         matched_held = 1'b0;
         matched_line_dirty = 1'b0;
         matched_way = 2'd0;
+        matched_acked = 1'b0;
         for (e = 0; e < ENTRIES; e = e + 1) begin
             matched_state = matched_state | ({3{snoop_entry_first[e]}} & entry_state[e]);
             matched_write = matched_write | (snoop_entry_first[e] & entry_write[e]);
@@ -585,6 +588,7 @@ module ioc_tracker #(
             matched_held = matched_held | (snoop_entry_first[e] & earlier_all_held[e]);
             matched_line_dirty = matched_line_dirty | (snoop_entry_first[e] & entry_dirty[e]);
             matched_way = matched_way | ({2{snoop_entry_first[e]}} & entry_way[e]);
+            matched_acked = matched_acked | (snoop_entry_first[e] & r_last_held[e]);
         end
         snoop_wb_match = |(wb_fifo_valid & snoop_fifo_equal);
         snoop_wb_buffer = 2'd0;
@@ -596,7 +600,7 @@ module ioc_tracker #(
         end
     end
 
-    wire                 matched_waits = (matched_state == ST_FILL) | matched_busy | (matched_state == ST_OWNED & (matched_held | ~matched_write));
+    wire                 matched_waits = (matched_state == ST_FILL) | matched_busy | (matched_state == ST_OWNED & (matched_held | ~matched_write)) | (matched_state == ST_WAIT & matched_acked);
     wire                 matched_dirty = matched_line_dirty & ~snoop_make_invalid;
     wire                 wb_data_ready = (wb_halves[snoop_wb_buffer] == 2'b11);
 
@@ -627,7 +631,7 @@ module ioc_tracker #(
                 decide_data = 1'b1;
             end
         end else if (snoop_entry_found) begin
-            if (matched_state == ST_ISSUE | matched_state == ST_WAIT | matched_state == ST_ERROR) begin
+            if (matched_state == ST_ISSUE | (matched_state == ST_WAIT & ~matched_acked) | matched_state == ST_ERROR) begin
                 decide_respond = 1'b1;
             end else if (~matched_waits) begin
                 decide_reissue = 1'b1;

@@ -1616,6 +1616,85 @@ module bernau_ioc_tb;
   endtask
 
   // Snoops right after RACK, during WriteBacks, and in every line state
+  // A snoop that follows the RACK of a line finds the line owned, even while the line's R beats
+  // still wait in the block behind the staging line
+  task automatic test_snoop_after_held_rack();
+    bit [39:0] first;
+    bit [39:0] second;
+    bit [39:0] third;
+    bit [3:0] kinds [5];
+    bit [3:0] kind;
+    int tags [$];
+    int stag;
+    int p;
+    int latency;
+    int owned;
+    int delay;
+    int n;
+
+    kinds = '{SN_READ_SHARED, SN_READ_ONCE, SN_READ_UNIQUE, SN_CLEAN_INVALID, SN_MAKE_INVALID};
+    latency = ace_latency;
+    ace_latency = 20;
+    owned = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 20; i++) begin
+      p = i % 4;
+      kind = kinds[(i / 2) % 5];
+      delay = (i < 10) ? i % 2 : 2 + i % 3;
+      first = make_addr(610 + i, 20, p);
+      second = make_addr(610 + i, 21, (p + 1) % 4);
+      third = make_addr(610 + i, 22, (p + 2) % 4);
+      pass_dirty_pct = (i % 2 == 1) ? 100 : 0;
+
+      // one partial write whose answer the interconnect holds, then two whole lines behind it
+      ace_hold = 1;
+      hold_line[first[39:6]] = 1;
+      tags.delete();
+      tags.push_back(write_burst(p, first, 1, 1));
+      tags.push_back(write_burst(p, second, 4));
+      tags.push_back(write_burst(p, third, 4));
+      wait_ar(first, 2000);
+      wait_ar(second, 2000);
+      wait_ar(third, 2000);
+      cycles(ace_latency + 4);
+
+      // the two answers go back to back, and the third line is snooped after its RACK
+      rack_snoop_kind[third[39:6]] = kind;
+      rack_snoop_delay[third[39:6]] = delay;
+      ace_hold = 0;
+      n = 0;
+      while (!rack_snoop_tag.exists(third[39:6]) && n < 2000) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+      stag = rack_snoop_tag.exists(third[39:6]) ? rack_snoop_tag[third[39:6]] : 0;
+      wait_snoop(stag, 500);
+      if (!snoop_cr.exists(stag))
+        fail($sformatf("snoop %b of %h, delay %0d after its RACK, not answered", kind, third, delay));
+      else if (!snoop_cr[stag][4])
+        fail($sformatf("snoop %b of %h, delay %0d after its RACK, answered %b without WasUnique",
+                       kind, third, delay, snoop_cr[stag]));
+      else
+        owned = owned + 1;
+      rack_snoop_tag.delete(third[39:6]);
+      hold_line.delete(first[39:6]);
+      foreach (tags[k])
+        wait_tag(tags[k], 3000, "write behind a held answer");
+      wait_idle(3000, "writes behind a held answer");
+
+      // the block holds no line that the interconnect counts as gone
+      void'(read_burst((p + 1) % 4, third, 4));
+      void'(snoop(third, SN_CLEAN_INVALID));
+      wait_idle(3000, "line snooped after its RACK");
+    end
+    $display("snoop after a RACK with its beats held: %0d of 20 lines answered as owned", owned);
+    pass_dirty_pct = 0;
+    ace_latency = latency;
+    csr_write(R_FLUSH, 1);
+    wait_flush(20000);
+    wait_idle(3000, "flush after the snoops that follow RACK");
+  endtask
+
   task automatic test_snoop();
     int tags [$];
     int tag;
@@ -1865,6 +1944,8 @@ module bernau_ioc_tb;
     snoop_max_out = 1;
     crready_pct = 100;
     cdready_pct = 100;
+
+    test_snoop_after_held_rack();
   endtask
 
   // Four dirty lines fill the write-back addresses of every bank, their B held

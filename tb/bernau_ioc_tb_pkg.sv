@@ -116,6 +116,11 @@ package bernau_ioc_tb_pkg;
   bit snoop_after_rack = 0;
   bit [3:0] snoop_after_rack_kind = SN_READ_UNIQUE;
 
+  // Snoop chosen lines a set number of cycles after their RACK
+  bit [3:0] rack_snoop_kind [bit [33:0]];
+  int rack_snoop_delay [bit [33:0]];
+  int rack_snoop_tag [bit [33:0]];
+
   // Snoop a line when its WriteBack address is accepted
   bit snoop_on_wb = 0;
   bit [3:0] snoop_on_wb_kind = SN_READ_ONCE;

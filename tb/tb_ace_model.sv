@@ -129,6 +129,8 @@ module tb_ace_model #(
   snoop_t ac_cur;
   bit ac_busy = 0;
   beat_t cd_in [$];
+  snoop_t rack_snoop_q [$];
+  longint rack_snoop_due [$];
   bit was_in_reset = 1;
   bit snoop_late_reported = 0;
   bit trace = 0;
@@ -436,6 +438,8 @@ module tb_ace_model #(
     sn_open.delete();
     cd_in.delete();
     snoop_q.delete();
+    rack_snoop_q.delete();
+    rack_snoop_due.delete();
     dir.delete();
     r_busy = 0;
     r_gap = 0;
@@ -447,6 +451,19 @@ module tb_ace_model #(
     ace_wb_out = 0;
     ace_snoop_out = 0;
     open_start[4] = NEVER;
+  endfunction
+
+  // Queue the snoop planned for the line of this RACK
+  function automatic void plan_rack_snoop();
+    snoop_t s;
+    s.addr = {rack_line, 6'h0};
+    s.snoop = rack_snoop_kind[rack_line];
+    s.agent_write = 1;
+    s.tag = new_tag();
+    rack_snoop_tag[rack_line] = s.tag;
+    rack_snoop_q.push_back(s);
+    rack_snoop_due.push_back(now + longint'(rack_snoop_delay[rack_line]));
+    rack_snoop_kind.delete(rack_line);
   endfunction
 
   always @(posedge clk) begin
@@ -481,6 +498,8 @@ module tb_ace_model #(
           snoop_q.push_front(s);
           last_rack_snoop = s.tag;
         end
+        if (rack_snoop_kind.exists(rack_line) && !rack_err)
+          plan_rack_snoop();
       end
       rack_expect = 0;
       if (wack !== wack_expect)
@@ -612,6 +631,10 @@ module tb_ace_model #(
       cdready <= chance(cdready_pct);
 
       // snoop requests
+      while (rack_snoop_due.size() > 0 && rack_snoop_due[0] <= now) begin
+        snoop_q.push_front(rack_snoop_q.pop_front());
+        void'(rack_snoop_due.pop_front());
+      end
       if (acvalid && acready) begin
         sn_rec_t r;
         if (sn_open.size() > 0)
