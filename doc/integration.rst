@@ -75,10 +75,35 @@ Resets
 
 Each domain has its own asynchronous active-low reset pin. Inside, each pin
 goes through a two-flop synchronizer on its own clock and becomes a
-synchronous reset, because the scan flops have no asynchronous reset. A reset
-therefore starts and ends two clock edges after its pin changes, and you must
-hold the pin low across at least one rising edge of a running clock. In
+synchronous reset, because the scan flops have no asynchronous reset. You must
+hold the pin low across at least one rising edge of a running clock.
+
+Count the rising edges of the domain's clock from the pin's changes. F1 is the
+first edge at which the pin is low, and R1 the first at which it is high
+again. F2 and R2 follow them, and so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - functional mode
+     - ``test_mode``
+   * - the domain's logic is reset
+     - at every edge from F3 to R2
+     - at every edge from F1 to the last before R1
+   * - the registers that drive the ready and valid outputs are cleared
+     - at every edge from F2 to R2
+     - at every edge from F1 to the last before R1
+   * - the domain runs again
+     - from R3
+     - from R1
+
+The ready and valid outputs are therefore low at every edge at which the logic
+behind them is reset, and no port takes a transfer that a reset drops. In
 ``test_mode`` the synchronizers are bypassed and the reset follows the pin.
+The outputs may then still be high at F1, so keep the other side idle across
+a reset in ``test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +134,8 @@ behaviour at each reset.
 Ports during a core reset
 -------------------------
 
-From two ``clk`` edges after ``rst_n`` falls until ``STATUS.core_ready`` is
-1 again, the block drives these outputs low. ``STATUS.core_ready`` rises 66
+From edge F2 of ``clk`` (see `Resets`_) until ``STATUS.core_ready`` is 1
+again, the block drives these outputs low. ``STATUS.core_ready`` rises 66
 cycles after ``rst_n`` rises (two for the synchronizer and 64 for the tag
 invalidation), and the NoC ready outputs rise one cycle after it.
 
@@ -132,8 +157,9 @@ invalidation), and the NoC ready outputs rise one cycle after it.
 No transfer is therefore accepted or offered on the NoC or ACE ports while
 the logic behind them is in reset. Transactions that were open when
 ``rst_n`` fell are abandoned, which is why the other side of each interface
-must be reset with the block. During a register-domain reset the ``csr_*``
-ready outputs are low until the reset ends.
+must be reset with the block. During a register-domain reset the block drives
+the ``csr_*`` ready and valid outputs low from edge F2 of ``clk_reg`` to
+edge R2.
 
 Interrupt
 =========

@@ -1185,12 +1185,19 @@ Register behaviour at reset
      - effect on the register port
    * - ``rst_reg_n`` alone
      - Every register of the register domain returns to its reset value.
-       The ``csr_*`` ready outputs are low until the reset ends. The core
+       The register domain is reset at every ``clk_reg`` edge from the third
+       after ``rst_reg_n`` falls to the second after it rises. The ``csr_*``
+       ready and valid outputs are driven low from the second edge after the
+       fall to the second after the rise, so an access presented from the
+       first edge after the rise is taken at the fourth at the earliest. The core
        runs on in the meantime, with the reset values of CONTROL and
        ERR_INJECT. The event counters at 0x100 to 0x11F belong to the core
        domain and keep counting.
    * - ``rst_n`` alone
-     - Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
+     - The core domain is reset at every ``clk`` edge from the third after
+       ``rst_n`` falls to the second after it rises, and its NoC and ACE
+       ready and valid outputs are driven low from the second edge after the
+       fall. Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
        counts and ERR_INJECT) are kept. A write to FLUSH, and a read of
        FLUSH or of a counter at 0x100 to 0x11F, is held, its response not
        given, until ``STATUS.core_ready`` is 1 again. A write to a counter

@@ -259,20 +259,24 @@ module bernau_ioc #(
 
     // resets
     wire rst;
+    wire rst_early;
     wire rst_reg;
+    wire rst_reg_early;
 
     ioc_reset_sync u_rst_core (
         .clk         (clk),
         .rst_async_n (rst_n),
         .test_mode   (test_mode),
-        .rst         (rst)
+        .rst         (rst),
+        .rst_early   (rst_early)
     );
 
     ioc_reset_sync u_rst_reg (
         .clk         (clk_reg),
         .rst_async_n (rst_reg_n),
         .test_mode   (test_mode),
-        .rst         (rst_reg)
+        .rst         (rst_reg),
+        .rst_early   (rst_reg_early)
     );
 
     // port to crossbar streams
@@ -452,6 +456,7 @@ module bernau_ioc #(
     ) u_port0 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc0_awid),
@@ -529,6 +534,7 @@ module bernau_ioc #(
     ) u_port1 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc1_awid),
@@ -606,6 +612,7 @@ module bernau_ioc #(
     ) u_port2 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc2_awid),
@@ -683,6 +690,7 @@ module bernau_ioc #(
     ) u_port3 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc3_awid),
@@ -1298,9 +1306,10 @@ module bernau_ioc #(
     );
 
     // ACE master
+    // The ACE master holds only channel registers, so all of it takes the early reset.
     ioc_ace_master u_ace (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_early),
         .core_ready       (core_ready),
         .ace_arid          (ace_arid),
         .ace_araddr        (ace_araddr),
@@ -1401,6 +1410,7 @@ module bernau_ioc #(
     ) u_csr (
         .clk_reg           (clk_reg),
         .rst_reg           (rst_reg),
+        .rst_reg_early     (rst_reg_early),
         .clk               (clk),
         .rst               (rst),
         .core_ready        (core_ready),

@@ -585,8 +585,9 @@ module bernau_ioc_tb;
       if (core_since < 1000)
         core_since = core_since + 1;
     end
-    // the synchronizer takes two edges, or none in test_mode
-    if (core_low >= (test_mode ? 2 : 4) || (rst_n && core_since <= 64)) begin
+    // the synchronizer takes two edges, or none in test_mode. The first edge after the rise
+    // follows the edge rule below, as after a pulse across one edge the outputs may still be high.
+    if (core_low >= (test_mode ? 2 : 4) || (rst_n && core_since >= 2 && core_since <= 64)) begin
       loud = loud_outputs();
       if (loud != "" && !quiet_reported) begin
         fail($sformatf("core domain in reset (%0d cycles after rst_n rose): outputs high:%s",
@@ -610,6 +611,52 @@ module bernau_ioc_tb;
     end else if (reg_low == 0) begin
       csr_quiet_reported = 0;
     end
+  end
+
+  // Ready and valid outputs are low at every edge at which the logic behind them is reset. The
+  // synchronizer resets the logic at the second edge after each edge with the pin low, and
+  // test_mode at that edge itself, whose outputs are then low from the next edge.
+  bit [1:0] core_pin_low = '0;
+  bit [1:0] reg_pin_low = '0;
+  bit core_edge_reported = 0;
+  bit reg_edge_reported = 0;
+
+  function automatic string handshake_outputs();
+    string s;
+    s = loud_outputs();
+    if (ace_rack)
+      s = {s, " ace_rack"};
+    if (ace_wack)
+      s = {s, " ace_wack"};
+    return s;
+  endfunction
+
+  always @(posedge clk) begin
+    string loud;
+    if (test_mode ? core_pin_low[0] : core_pin_low[1]) begin
+      loud = handshake_outputs();
+      if (loud != "" && !core_edge_reported) begin
+        fail($sformatf("core logic reset at this edge (rst_n low %0d edges before): outputs high:%s",
+                       test_mode ? 1 : 2, loud));
+        core_edge_reported = 1;
+      end
+    end else begin
+      core_edge_reported = 0;
+    end
+    core_pin_low = {core_pin_low[0], !rst_n};
+  end
+
+  always @(posedge clk_reg) begin
+    if ((test_mode ? reg_pin_low[0] : reg_pin_low[1])
+        && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid)) begin
+      if (!reg_edge_reported)
+        fail($sformatf("register logic reset at this edge (rst_reg_n low %0d edges before): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       test_mode ? 1 : 2, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+      reg_edge_reported = 1;
+    end else if (!(test_mode ? reg_pin_low[0] : reg_pin_low[1])) begin
+      reg_edge_reported = 0;
+    end
+    reg_pin_low = {reg_pin_low[0], !rst_reg_n};
   end
 
   // Register accesses
@@ -2637,6 +2684,58 @@ module bernau_ioc_tb;
     wait_idle(10000, "after the core reset");
   endtask
 
+  function automatic string mode_text(input bit bypass);
+    string text;
+    text = "";
+    if (bypass)
+      text = " in test_mode";
+    return text;
+  endfunction
+
+  function automatic string access_text(input bit write);
+    string text;
+    text = "read";
+    if (write)
+      text = "write";
+    return text;
+  endfunction
+
+  // Short and long core resets with the ports idle, each followed by a read and a write on
+  // every port presented at the first edge after rst_n rises
+  task automatic core_reset_pulse(input int edges, input bit bypass);
+    int tags [$];
+    int limit;
+
+    wait_idle(10000, "before a core reset pulse");
+    cycles(4);
+    test_mode = bypass;
+    @(negedge clk);
+    rst_n = 0;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      tags.push_back(read_burst(p, make_addr(990 + edges, 36 + p, p), 4));
+      tags.push_back(write_burst(p, make_addr(991 + edges, 36 + p, p), 1, 1));
+    end
+    $display("core reset pulse across %0d edge(s)%s at cycle %0d, transfers presented from the next edge",
+             edges, mode_text(bypass), now);
+    cycles(4);
+    test_mode = 0;
+    limit = 2000;
+    foreach (tags[i])
+      wait_tag(tags[i], limit, $sformatf("transfer presented after a core reset pulse across %0d edge(s)", edges));
+    wait_idle(3000, "after a core reset pulse");
+  endtask
+
+  task automatic test_reset_core_pulses();
+    core_reset_pulse(1, 0);
+    core_reset_pulse(1, 0);
+    core_reset_pulse(5, 0);
+    core_reset_pulse(1, 1);
+  endtask
+
   task automatic test_reset_core();
     bit [31:0] v;
 
@@ -2708,6 +2807,8 @@ module bernau_ioc_tb;
     for (int p = 0; p < 4; p++)
       void'(read_burst(p, stream_addr(934 + (p + 3) % 4, 0), 8));
     wait_idle(10000, "reads after the test_mode reset");
+
+    test_reset_core_pulses();
   endtask
 
   // Register reset alone: the core keeps running on the reset values
@@ -2738,6 +2839,44 @@ module bernau_ioc_tb;
       end
       cycles(1 + int'(rnd() % 6));
     end
+  endtask
+
+  // Short and long register resets, each followed by an access presented at the first edge
+  // after rst_reg_n rises
+  task automatic reg_reset_then_access(input int edges, input bit write, input bit bypass);
+    bit [31:0] v;
+    bit [1:0] resp;
+    bit ok;
+    int limit;
+
+    limit = csr_limit;
+    csr_limit = 200;
+    @(posedge clk_reg);
+    test_mode = bypass;
+    reg_reset_pulse(edges);
+    csr_access(write, write ? R_CONTROL : R_ID, 32'h5, v, resp, ok);
+    test_mode = 0;
+    $display("register reset pulse across %0d edge(s)%s, %s presented from the next edge, %s",
+             edges, mode_text(bypass), access_text(write), ok ? "answered" : "not answered");
+    if (!ok)
+      fail($sformatf("register %s presented after a register reset pulse across %0d edge(s) not answered",
+                     access_text(write), edges));
+    else if (!write && v != ID_VALUE)
+      fail($sformatf("ID read after a register reset pulse across %0d edge(s) reads %h", edges, v));
+    csr_limit = limit;
+    if (write)
+      csr_expect(R_CONTROL, 32'h7, 32'h5, "CONTROL written right after a register reset");
+  endtask
+
+  task automatic test_reset_reg_pulses();
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 2; w++) begin
+      reg_reset_then_access(1, w, 0);
+      reg_reset_then_access(3, w, 0);
+      reg_reset_then_access(1, w, 1);
+    end
+    reg_reset_pulse(1);
+    csr_expect(R_CONTROL, 32'h7, 32'h7, "CONTROL after a register reset pulse across one edge");
   endtask
 
   task automatic test_reset_reg();
@@ -2787,6 +2926,8 @@ module bernau_ioc_tb;
       end
     join
     wait_idle(10000, "register reset");
+
+    test_reset_reg_pulses();
   endtask
 
   // Random traffic over a small set of lines with snoops and agent writes
