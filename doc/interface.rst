@@ -895,7 +895,9 @@ its burst's B is SLVERR, and its bytes are dropped. The way allocated for the
 line is invalidated, and the error is logged as an interconnect error.
 ``rresp[2]`` (PassDirty) makes the filled line unique dirty, and ``rresp[3]``
 (IsShared) is ignored. ``rack`` is high for one cycle, the cycle after the R
-handshake with ``rlast`` of a ReadUnique or MakeUnique.
+handshake with ``rlast`` of a ReadUnique or MakeUnique. From that cycle the
+entry holds ownership, and a snoop of its line waits until the block has taken
+the entry's R beats.
 
 WriteBacks
 ----------
@@ -1201,13 +1203,20 @@ Register behaviour at reset
      - effect on the register port
    * - ``rst_reg_n`` alone
      - Every register of the register domain returns to its reset value.
-       The ``csr_*`` ready outputs are low until the reset ends. The core
+       The register domain is reset at every ``clk_reg`` edge from the third
+       after ``rst_reg_n`` falls to the second after it rises. The ``csr_*``
+       ready and valid outputs are driven low from the second edge after the
+       fall to the second after the rise, so an access presented from the
+       first edge after the rise is taken at the fourth at the earliest. The core
        runs on in the meantime, with the reset values of CONTROL and
        ERR_INJECT. The event counters at 0x100 to 0x11F belong to the core
        domain and keep counting. A flush that the core is running carries on
        and, if it ends after the reset, sets ``flush_done``.
    * - ``rst_n`` alone
-     - Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
+     - The core domain is reset at every ``clk`` edge from the third after
+       ``rst_n`` falls to the second after it rises, and its NoC and ACE
+       ready and valid outputs are driven low from the second edge after the
+       fall. Register-domain values (CONTROL, ERR_STATUS, ERR_INFO, the error
        counts and ERR_INJECT) are kept. A write to FLUSH, and a read of
        FLUSH or of a counter at 0x100 to 0x11F, is held, its response not
        given, until ``STATUS.core_ready`` is 1 again. A write to a counter

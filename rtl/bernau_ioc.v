@@ -259,20 +259,24 @@ module bernau_ioc #(
 
     // resets
     wire rst;
+    wire rst_early;
     wire rst_reg;
+    wire rst_reg_early;
 
     ioc_reset_sync u_rst_core (
         .clk         (clk),
         .rst_async_n (rst_n),
         .test_mode   (test_mode),
-        .rst         (rst)
+        .rst         (rst),
+        .rst_early   (rst_early)
     );
 
     ioc_reset_sync u_rst_reg (
         .clk         (clk_reg),
         .rst_async_n (rst_reg_n),
         .test_mode   (test_mode),
-        .rst         (rst_reg)
+        .rst         (rst_reg),
+        .rst_early   (rst_reg_early)
     );
 
     // port to crossbar streams
@@ -421,6 +425,7 @@ module bernau_ioc #(
     wire             r_error;
     wire             r_pass_dirty;
     wire             r_last;
+    wire [31:0]      r_last_held;
     wire             aw_valid;
     wire             aw_ready;
     wire [1:0]       aw_buffer;
@@ -451,6 +456,7 @@ module bernau_ioc #(
     ) u_port0 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc0_awid),
@@ -528,6 +534,7 @@ module bernau_ioc #(
     ) u_port1 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc1_awid),
@@ -605,6 +612,7 @@ module bernau_ioc #(
     ) u_port2 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc2_awid),
@@ -682,6 +690,7 @@ module bernau_ioc #(
     ) u_port3 (
         .clk                (clk),
         .rst                (rst),
+        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc3_awid),
@@ -1271,6 +1280,7 @@ module bernau_ioc #(
         .r_error            (r_error),
         .r_pass_dirty       (r_pass_dirty),
         .r_last             (r_last),
+        .r_last_held        (r_last_held[ENTRIES-1:0]),
         .aw_valid           (aw_valid),
         .aw_ready           (aw_ready),
         .aw_buffer          (aw_buffer),
@@ -1296,9 +1306,10 @@ module bernau_ioc #(
     );
 
     // ACE master
+    // The ACE master holds only channel registers, so all of it takes the early reset.
     ioc_ace_master u_ace (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (rst_early),
         .core_ready       (core_ready),
         .ace_arid          (ace_arid),
         .ace_araddr        (ace_araddr),
@@ -1368,6 +1379,7 @@ module bernau_ioc #(
         .r_error          (r_error),
         .r_pass_dirty     (r_pass_dirty),
         .r_last           (r_last),
+        .r_last_held      (r_last_held),
         .aw_valid         (aw_valid),
         .aw_ready         (aw_ready),
         .aw_buffer        (aw_buffer),
@@ -1398,6 +1410,7 @@ module bernau_ioc #(
     ) u_csr (
         .clk_reg           (clk_reg),
         .rst_reg           (rst_reg),
+        .rst_reg_early     (rst_reg_early),
         .clk               (clk),
         .rst               (rst),
         .core_ready        (core_ready),
