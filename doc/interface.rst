@@ -1160,7 +1160,9 @@ the one of the earliest core cycle, and within a cycle that of the lowest
 bank, with a bank error ahead of an interconnect error. For an interconnect
 error, the bank, set and way fields read 0. ERR_INFO keeps its record until it
 records the next error, so clearing ERR_STATUS does not clear it. An ownership
-answer counts as one error, whichever of its beats carry the error response.
+answer counts as one error, whichever of its beats carry the error response,
+and a WriteBack B with ``bresp[1]`` set counts as one. Errors that arrive in the
+same cycle each count.
 
 A tag parity error is reported by every lookup, snoop or flush step that
 reads a set in which a way fails parity, until that way is written again. The
