@@ -92,9 +92,10 @@ again. F2 and R2 follow them, and so on.
    * - the domain's logic is reset
      - at every edge from F3 to R2
      - at every edge from F1 to the last before R1
-   * - the registers that drive the ready and valid outputs are cleared
-     - at every edge from F2 to R2
-     - at every edge from F1 to the last before R1
+   * - the ready and valid outputs are low
+     - from F2 on, gated by the synchronized reset until R2 and cleared at
+       R2
+     - while the pin is low, and cleared at each edge in that time
    * - the domain runs again
      - from R3
      - from R1

@@ -561,9 +561,14 @@ Resets
 Each domain has its own asynchronous active-low reset (``rst_n`` for the core
 domain, ``rst_reg_n`` for the register domain). Each is taken through a
 two-flop synchronizer into a synchronous active-high reset of its domain,
-because the scan flops have no asynchronous reset. The reset of a domain
-therefore both starts and ends two clock edges after its pin changes, and
-the pin must be held low across at least one rising edge of a running clock.
+because the scan flops have no asynchronous reset. The synchronized reset
+therefore rises just after the second clock edge after its pin falls and falls
+just after the second edge after the pin rises, so the logic is reset at the
+edges from the third after the fall to the second after the rise. The pin
+must be held low across at least one rising edge of a running clock. The
+ready and valid outputs are gated with the synchronized reset, so they are
+low from the second edge after the fall and at every edge at which the logic
+behind them is reset.
 In ``test_mode`` the synchronizer is bypassed, so the reset follows the
 pin.
 
@@ -653,7 +658,8 @@ Port budgets
 The integration notes give the input and output delay of each interface, as
 the constraints set it, and the time that it leaves inside the block. Every
 pin is meant to be captured or driven by a register placed over it, so that
-each of these paths is one register and a short wire. Every ACE input is
+each of these paths is one register and a short wire. The ready and valid
+outputs add one gate, which holds them low during a reset. Every ACE input is
 captured in a register at the pins. R beats go into a pin register and then
 a two-beat queue, and ``ace_rready`` is lowered one beat early to cover the
 beat in the pin register. AR, AW, W and CR each have an output register and a

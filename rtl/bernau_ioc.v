@@ -259,25 +259,96 @@ module bernau_ioc #(
 
     // resets
     wire rst;
-    wire rst_early;
     wire rst_reg;
-    wire rst_reg_early;
 
     ioc_reset_sync u_rst_core (
         .clk         (clk),
         .rst_async_n (rst_n),
         .test_mode   (test_mode),
-        .rst         (rst),
-        .rst_early   (rst_early)
+        .rst         (rst)
     );
 
     ioc_reset_sync u_rst_reg (
         .clk         (clk_reg),
         .rst_async_n (rst_reg_n),
         .test_mode   (test_mode),
-        .rst         (rst_reg),
-        .rst_early   (rst_reg_early)
+        .rst         (rst_reg)
     );
+
+    // ready and valid pins, low while the logic behind them is reset
+    // Each pin register is cleared by the reset only at its first edge, so the pins are also gated
+    // with it: a transfer at that edge would otherwise be taken and then dropped by the reset.
+    wire noc0_arready_q;
+    wire noc0_awready_q;
+    wire noc0_wready_q;
+    wire noc0_rvalid_q;
+    wire noc0_bvalid_q;
+    wire noc1_arready_q;
+    wire noc1_awready_q;
+    wire noc1_wready_q;
+    wire noc1_rvalid_q;
+    wire noc1_bvalid_q;
+    wire noc2_arready_q;
+    wire noc2_awready_q;
+    wire noc2_wready_q;
+    wire noc2_rvalid_q;
+    wire noc2_bvalid_q;
+    wire noc3_arready_q;
+    wire noc3_awready_q;
+    wire noc3_wready_q;
+    wire noc3_rvalid_q;
+    wire noc3_bvalid_q;
+    wire ace_arvalid_q;
+    wire ace_rready_q;
+    wire ace_rack_q;
+    wire ace_awvalid_q;
+    wire ace_wvalid_q;
+    wire ace_bready_q;
+    wire ace_wack_q;
+    wire ace_acready_q;
+    wire ace_crvalid_q;
+    wire ace_cdvalid_q;
+    wire csr_awready_q;
+    wire csr_wready_q;
+    wire csr_arready_q;
+    wire csr_bvalid_q;
+    wire csr_rvalid_q;
+
+    assign noc0_arready = noc0_arready_q & ~rst;
+    assign noc0_awready = noc0_awready_q & ~rst;
+    assign noc0_wready = noc0_wready_q & ~rst;
+    assign noc0_rvalid = noc0_rvalid_q & ~rst;
+    assign noc0_bvalid = noc0_bvalid_q & ~rst;
+    assign noc1_arready = noc1_arready_q & ~rst;
+    assign noc1_awready = noc1_awready_q & ~rst;
+    assign noc1_wready = noc1_wready_q & ~rst;
+    assign noc1_rvalid = noc1_rvalid_q & ~rst;
+    assign noc1_bvalid = noc1_bvalid_q & ~rst;
+    assign noc2_arready = noc2_arready_q & ~rst;
+    assign noc2_awready = noc2_awready_q & ~rst;
+    assign noc2_wready = noc2_wready_q & ~rst;
+    assign noc2_rvalid = noc2_rvalid_q & ~rst;
+    assign noc2_bvalid = noc2_bvalid_q & ~rst;
+    assign noc3_arready = noc3_arready_q & ~rst;
+    assign noc3_awready = noc3_awready_q & ~rst;
+    assign noc3_wready = noc3_wready_q & ~rst;
+    assign noc3_rvalid = noc3_rvalid_q & ~rst;
+    assign noc3_bvalid = noc3_bvalid_q & ~rst;
+    assign ace_arvalid = ace_arvalid_q & ~rst;
+    assign ace_rready = ace_rready_q & ~rst;
+    assign ace_rack = ace_rack_q & ~rst;
+    assign ace_awvalid = ace_awvalid_q & ~rst;
+    assign ace_wvalid = ace_wvalid_q & ~rst;
+    assign ace_bready = ace_bready_q & ~rst;
+    assign ace_wack = ace_wack_q & ~rst;
+    assign ace_acready = ace_acready_q & ~rst;
+    assign ace_crvalid = ace_crvalid_q & ~rst;
+    assign ace_cdvalid = ace_cdvalid_q & ~rst;
+    assign csr_awready = csr_awready_q & ~rst_reg;
+    assign csr_wready = csr_wready_q & ~rst_reg;
+    assign csr_arready = csr_arready_q & ~rst_reg;
+    assign csr_bvalid = csr_bvalid_q & ~rst_reg;
+    assign csr_rvalid = csr_rvalid_q & ~rst_reg;
 
     // port to crossbar streams
     wire [3:0]       p_req_valid;
@@ -456,7 +527,6 @@ module bernau_ioc #(
     ) u_port0 (
         .clk                (clk),
         .rst                (rst),
-        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc0_awid),
@@ -469,15 +539,15 @@ module bernau_ioc #(
         .s_awprot            (noc0_awprot),
         .s_awqos             (noc0_awqos),
         .s_awvalid           (noc0_awvalid),
-        .s_awready           (noc0_awready),
+        .s_awready           (noc0_awready_q),
         .s_wdata             (noc0_wdata),
         .s_wstrb             (noc0_wstrb),
         .s_wlast             (noc0_wlast),
         .s_wvalid            (noc0_wvalid),
-        .s_wready            (noc0_wready),
+        .s_wready            (noc0_wready_q),
         .s_bid               (noc0_bid),
         .s_bresp             (noc0_bresp),
-        .s_bvalid            (noc0_bvalid),
+        .s_bvalid            (noc0_bvalid_q),
         .s_bready            (noc0_bready),
         .s_arid              (noc0_arid),
         .s_araddr            (noc0_araddr),
@@ -489,12 +559,12 @@ module bernau_ioc #(
         .s_arprot            (noc0_arprot),
         .s_arqos             (noc0_arqos),
         .s_arvalid           (noc0_arvalid),
-        .s_arready           (noc0_arready),
+        .s_arready           (noc0_arready_q),
         .s_rid               (noc0_rid),
         .s_rdata             (noc0_rdata),
         .s_rresp             (noc0_rresp),
         .s_rlast             (noc0_rlast),
-        .s_rvalid            (noc0_rvalid),
+        .s_rvalid            (noc0_rvalid_q),
         .s_rready            (noc0_rready),
         .req_valid          (p_req_valid[0]),
         .req_ready          (p_req_ready[0]),
@@ -534,7 +604,6 @@ module bernau_ioc #(
     ) u_port1 (
         .clk                (clk),
         .rst                (rst),
-        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc1_awid),
@@ -547,15 +616,15 @@ module bernau_ioc #(
         .s_awprot            (noc1_awprot),
         .s_awqos             (noc1_awqos),
         .s_awvalid           (noc1_awvalid),
-        .s_awready           (noc1_awready),
+        .s_awready           (noc1_awready_q),
         .s_wdata             (noc1_wdata),
         .s_wstrb             (noc1_wstrb),
         .s_wlast             (noc1_wlast),
         .s_wvalid            (noc1_wvalid),
-        .s_wready            (noc1_wready),
+        .s_wready            (noc1_wready_q),
         .s_bid               (noc1_bid),
         .s_bresp             (noc1_bresp),
-        .s_bvalid            (noc1_bvalid),
+        .s_bvalid            (noc1_bvalid_q),
         .s_bready            (noc1_bready),
         .s_arid              (noc1_arid),
         .s_araddr            (noc1_araddr),
@@ -567,12 +636,12 @@ module bernau_ioc #(
         .s_arprot            (noc1_arprot),
         .s_arqos             (noc1_arqos),
         .s_arvalid           (noc1_arvalid),
-        .s_arready           (noc1_arready),
+        .s_arready           (noc1_arready_q),
         .s_rid               (noc1_rid),
         .s_rdata             (noc1_rdata),
         .s_rresp             (noc1_rresp),
         .s_rlast             (noc1_rlast),
-        .s_rvalid            (noc1_rvalid),
+        .s_rvalid            (noc1_rvalid_q),
         .s_rready            (noc1_rready),
         .req_valid          (p_req_valid[1]),
         .req_ready          (p_req_ready[1]),
@@ -612,7 +681,6 @@ module bernau_ioc #(
     ) u_port2 (
         .clk                (clk),
         .rst                (rst),
-        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc2_awid),
@@ -625,15 +693,15 @@ module bernau_ioc #(
         .s_awprot            (noc2_awprot),
         .s_awqos             (noc2_awqos),
         .s_awvalid           (noc2_awvalid),
-        .s_awready           (noc2_awready),
+        .s_awready           (noc2_awready_q),
         .s_wdata             (noc2_wdata),
         .s_wstrb             (noc2_wstrb),
         .s_wlast             (noc2_wlast),
         .s_wvalid            (noc2_wvalid),
-        .s_wready            (noc2_wready),
+        .s_wready            (noc2_wready_q),
         .s_bid               (noc2_bid),
         .s_bresp             (noc2_bresp),
-        .s_bvalid            (noc2_bvalid),
+        .s_bvalid            (noc2_bvalid_q),
         .s_bready            (noc2_bready),
         .s_arid              (noc2_arid),
         .s_araddr            (noc2_araddr),
@@ -645,12 +713,12 @@ module bernau_ioc #(
         .s_arprot            (noc2_arprot),
         .s_arqos             (noc2_arqos),
         .s_arvalid           (noc2_arvalid),
-        .s_arready           (noc2_arready),
+        .s_arready           (noc2_arready_q),
         .s_rid               (noc2_rid),
         .s_rdata             (noc2_rdata),
         .s_rresp             (noc2_rresp),
         .s_rlast             (noc2_rlast),
-        .s_rvalid            (noc2_rvalid),
+        .s_rvalid            (noc2_rvalid_q),
         .s_rready            (noc2_rready),
         .req_valid          (p_req_valid[2]),
         .req_ready          (p_req_ready[2]),
@@ -690,7 +758,6 @@ module bernau_ioc #(
     ) u_port3 (
         .clk                (clk),
         .rst                (rst),
-        .rst_early          (rst_early),
         .scan_en            (scan_en),
         .core_ready         (core_ready),
         .s_awid              (noc3_awid),
@@ -703,15 +770,15 @@ module bernau_ioc #(
         .s_awprot            (noc3_awprot),
         .s_awqos             (noc3_awqos),
         .s_awvalid           (noc3_awvalid),
-        .s_awready           (noc3_awready),
+        .s_awready           (noc3_awready_q),
         .s_wdata             (noc3_wdata),
         .s_wstrb             (noc3_wstrb),
         .s_wlast             (noc3_wlast),
         .s_wvalid            (noc3_wvalid),
-        .s_wready            (noc3_wready),
+        .s_wready            (noc3_wready_q),
         .s_bid               (noc3_bid),
         .s_bresp             (noc3_bresp),
-        .s_bvalid            (noc3_bvalid),
+        .s_bvalid            (noc3_bvalid_q),
         .s_bready            (noc3_bready),
         .s_arid              (noc3_arid),
         .s_araddr            (noc3_araddr),
@@ -723,12 +790,12 @@ module bernau_ioc #(
         .s_arprot            (noc3_arprot),
         .s_arqos             (noc3_arqos),
         .s_arvalid           (noc3_arvalid),
-        .s_arready           (noc3_arready),
+        .s_arready           (noc3_arready_q),
         .s_rid               (noc3_rid),
         .s_rdata             (noc3_rdata),
         .s_rresp             (noc3_rresp),
         .s_rlast             (noc3_rlast),
-        .s_rvalid            (noc3_rvalid),
+        .s_rvalid            (noc3_rvalid_q),
         .s_rready            (noc3_rready),
         .req_valid          (p_req_valid[3]),
         .req_ready          (p_req_ready[3]),
@@ -1306,10 +1373,9 @@ module bernau_ioc #(
     );
 
     // ACE master
-    // The ACE master holds only channel registers, so all of it takes the early reset.
     ioc_ace_master u_ace (
         .clk              (clk),
-        .rst              (rst_early),
+        .rst              (rst),
         .core_ready       (core_ready),
         .ace_arid          (ace_arid),
         .ace_araddr        (ace_araddr),
@@ -1323,15 +1389,15 @@ module bernau_ioc #(
         .ace_ardomain      (ace_ardomain),
         .ace_arsnoop       (ace_arsnoop),
         .ace_arbar         (ace_arbar),
-        .ace_arvalid       (ace_arvalid),
+        .ace_arvalid       (ace_arvalid_q),
         .ace_arready       (ace_arready),
         .ace_rid           (ace_rid),
         .ace_rdata         (ace_rdata),
         .ace_rresp         (ace_rresp),
         .ace_rlast         (ace_rlast),
         .ace_rvalid        (ace_rvalid),
-        .ace_rready        (ace_rready),
-        .ace_rack          (ace_rack),
+        .ace_rready        (ace_rready_q),
+        .ace_rack          (ace_rack_q),
         .ace_awid          (ace_awid),
         .ace_awaddr        (ace_awaddr),
         .ace_awlen         (ace_awlen),
@@ -1344,28 +1410,28 @@ module bernau_ioc #(
         .ace_awdomain      (ace_awdomain),
         .ace_awsnoop       (ace_awsnoop),
         .ace_awbar         (ace_awbar),
-        .ace_awvalid       (ace_awvalid),
+        .ace_awvalid       (ace_awvalid_q),
         .ace_awready       (ace_awready),
         .ace_wdata         (ace_wdata),
         .ace_wstrb         (ace_wstrb),
         .ace_wlast         (ace_wlast),
-        .ace_wvalid        (ace_wvalid),
+        .ace_wvalid        (ace_wvalid_q),
         .ace_wready        (ace_wready),
         .ace_bid           (ace_bid),
         .ace_bresp         (ace_bresp),
         .ace_bvalid        (ace_bvalid),
-        .ace_bready        (ace_bready),
-        .ace_wack          (ace_wack),
+        .ace_bready        (ace_bready_q),
+        .ace_wack          (ace_wack_q),
         .ace_acaddr        (ace_acaddr),
         .ace_acsnoop       (ace_acsnoop),
         .ace_acvalid       (ace_acvalid),
-        .ace_acready       (ace_acready),
+        .ace_acready       (ace_acready_q),
         .ace_crresp        (ace_crresp),
-        .ace_crvalid       (ace_crvalid),
+        .ace_crvalid       (ace_crvalid_q),
         .ace_crready       (ace_crready),
         .ace_cddata        (ace_cddata),
         .ace_cdlast        (ace_cdlast),
-        .ace_cdvalid       (ace_cdvalid),
+        .ace_cdvalid       (ace_cdvalid_q),
         .ace_cdready       (ace_cdready),
         .ar_valid         (ar_valid),
         .ar_ready         (ar_ready),
@@ -1410,26 +1476,25 @@ module bernau_ioc #(
     ) u_csr (
         .clk_reg           (clk_reg),
         .rst_reg           (rst_reg),
-        .rst_reg_early     (rst_reg_early),
         .clk               (clk),
         .rst               (rst),
         .core_ready        (core_ready),
         .s_awaddr          (csr_awaddr),
         .s_awvalid         (csr_awvalid),
-        .s_awready         (csr_awready),
+        .s_awready         (csr_awready_q),
         .s_wdata           (csr_wdata),
         .s_wstrb           (csr_wstrb),
         .s_wvalid          (csr_wvalid),
-        .s_wready          (csr_wready),
+        .s_wready          (csr_wready_q),
         .s_bresp           (csr_bresp),
-        .s_bvalid          (csr_bvalid),
+        .s_bvalid          (csr_bvalid_q),
         .s_bready          (csr_bready),
         .s_araddr          (csr_araddr),
         .s_arvalid         (csr_arvalid),
-        .s_arready         (csr_arready),
+        .s_arready         (csr_arready_q),
         .s_rdata           (csr_rdata),
         .s_rresp           (csr_rresp),
-        .s_rvalid          (csr_rvalid),
+        .s_rvalid          (csr_rvalid_q),
         .s_rready          (csr_rready),
         .irq               (csr_irq),
         .flush_start       (flush_start),

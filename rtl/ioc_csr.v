@@ -5,7 +5,6 @@ module ioc_csr #(
 ) (
   input             clk_reg,
   input             rst_reg,
-  input             rst_reg_early,
   input             clk,
   input             rst,
   input             core_ready,
@@ -298,7 +297,7 @@ module ioc_csr #(
 
   // Accept one write and one read at a time
   always @(posedge clk_reg) begin
-    if (rst_reg_early) begin
+    if (rst_reg) begin
       write_address_valid <= 1'b0;
       write_data_valid <= 1'b0;
       read_address_valid <= 1'b0;

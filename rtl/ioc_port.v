@@ -6,7 +6,6 @@ module ioc_port #(
 ) (
   input                            clk,
   input                            rst,
-  input                            rst_early,
   input                            scan_en,
   input                            core_ready,
 
@@ -495,7 +494,7 @@ module ioc_port #(
   // Readies
 
   always @(posedge clk) begin
-    if (rst_early) begin
+    if (rst) begin
       s_arready <= 1'b0;
       s_awready <= 1'b0;
       s_wready <= 1'b0;
@@ -1085,7 +1084,7 @@ module ioc_port #(
   wire        r_out_load = r_out_free && (r_skid_valid || r_next_valid);
 
   always @(posedge clk) begin
-    if (rst_early) begin
+    if (rst) begin
       s_rvalid <= 1'b0;
       s_rid <= 6'b0;
       s_rresp <= RESP_OKAY;
@@ -1183,7 +1182,7 @@ module ioc_port #(
   wire [1:0]  b_next_resp = head_burst_error ? RESP_SLVERR : RESP_OKAY;
 
   always @(posedge clk) begin
-    if (rst_early) begin
+    if (rst) begin
       s_bvalid <= 1'b0;
       s_bid <= 6'b0;
       s_bresp <= RESP_OKAY;
