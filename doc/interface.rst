@@ -948,6 +948,9 @@ bank is refused, and the flush walk pauses on that set.
    * - entry waiting for ownership, or answered with an error
      - 00000
      - none
+   * - entry whose RACK has been given, R beats not yet all taken
+     - waits until they are taken, then as the row that applies
+     - as that row
    * - write entry holding clean ownership, with an earlier write of its
        port not holding ownership
      - 10000
