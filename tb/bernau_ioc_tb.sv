@@ -868,6 +868,7 @@ module bernau_ioc_tb;
     csr_expect(R_ID, '1, ID_VALUE, "ID");
     csr_read(R_CONFIG, v);
     entries = int'(v[4:0]);
+    tracker_entries = entries;
     if (v[10:8] != 3'd4 || v[15:12] != 4'd4 || v[23:16] != 8'd64 || v[31:24] != 8'd4)
       fail($sformatf("CONFIG reads %h", v));
     if (entries < 12 || entries > 24)
@@ -881,38 +882,34 @@ module bernau_ioc_tb;
     return make_addr(tag + index / (4 * set_count), set, index % 4);
   endfunction
 
-  function automatic longint beats_sum(bit wr, int mask);
-    longint s;
-    s = 0;
-    for (int p = 0; p < 4; p++)
-      if (mask[p])
-        s = s + (wr ? w_beats[p] : r_beats[p]);
-    return s;
-  endfunction
-
-  // Rate in bytes per cycle between two counts of beats
-  task automatic measure(input bit wr, input int mask, input longint lo, input longint hi,
-                         input int limit, output real rate);
-    longint t0;
-    longint b0;
+  // Miss rate over whole rounds of the entries. The entries of a miss stream
+  // move in step, so the rate is taken from the last R beat of one line to
+  // that of the line a whole number of rounds later, after two rounds to
+  // settle, while the port queues still hold a line for every entry.
+  task automatic measure_rounds(input int lines, output real rate);
+    int first;
+    int rounds;
     int n;
+    longint span;
+    line_done_t.delete();
+    line_log = 1;
+    first = 2 * entries;
+    rounds = (lines - 3 * entries - 1) / entries;
     n = 0;
-    while (beats_sum(wr, mask) < lo && n < limit) begin
+    while (line_done_t.size() <= first + rounds * entries && n < 40000) begin
       @(posedge clk);
       n = n + 1;
     end
-    t0 = now;
-    b0 = beats_sum(wr, mask);
-    while (beats_sum(wr, mask) < hi && n < limit) begin
-      @(posedge clk);
-      n = n + 1;
-    end
-    if (n >= limit || now == t0) begin
-      fail($sformatf("measure: traffic stopped at %0d of %0d beats", beats_sum(wr, mask), hi));
+    line_log = 0;
+    if (line_done_t.size() <= first + rounds * entries) begin
+      fail($sformatf("measure: %0d of %0d lines done", line_done_t.size(), first + rounds * entries + 1));
       rate = 0.0;
-    end else begin
-      rate = 16.0 * real'(beats_sum(wr, mask) - b0) / real'(now - t0);
+      return;
     end
+    span = line_done_t[first + rounds * entries] - line_done_t[first];
+    rate = 64.0 * real'(rounds * entries) / real'(span);
+    $display("%0d rounds of %0d entries in %0d cycles, %0.2f cycles per round", rounds, entries, span,
+             real'(span) / real'(rounds));
   endtask
 
   // Loops are kept rolled, which holds the build time of the bench down
@@ -1257,7 +1254,10 @@ module bernau_ioc_tb;
     real miss_rate [5];
     real miss_min;
     string miss_name [5];
-    int batch;
+    int lines;
+    int wb_b_latency = 20;
+    longint r_lines0;
+    longint r_late0;
 
     // prefill 32 lines of bank p for port p
     /*verilator unroll_disable*/
@@ -1353,56 +1353,66 @@ module bernau_ioc_tb;
       end
     end
 
-    // Miss traffic moves in batches of one line per entry, so each window
-    // spans whole batches and starts and ends at the same point of one
-    batch = 4 * entries;
-
-    // read misses from four ports, streams over every bank
-    miss_name[0] = "read misses, four ports";
-    /*verilator unroll_disable*/
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < 20; i++)
-        void'(read_burst(p, stream_addr(256 + p, 4 * i), 16));
-    measure(0, 4'hf, beats_sum(0, 4'hf) + 192, beats_sum(0, 4'hf) + 192 + 16 * batch, 40000, miss_rate[0]);
-    wait_idle(20000, "read misses, four ports");
+    // Miss phases: one-line bursts to fresh lines keep each port full, every
+    // ownership request gets its first R beat 220 cycles after AR with the
+    // two beats back to back, and every WriteBack its B a fixed time after
+    // its last W beat
+    void'($value$plusargs("wb_b_latency=%d", wb_b_latency));
+    b_delay_min = wb_b_latency - 1;
+    b_delay_max = wb_b_latency - 1;
+    lines = 10 * entries;
+    r_lines0 = r_lines;
+    r_late0 = r_lines_late;
 
     // read misses from one port
-    miss_name[1] = "read misses, one port";
+    miss_name[0] = "read misses, one port";
     /*verilator unroll_disable*/
-    for (int i = 0; i < 32; i++)
-      void'(read_burst(0, stream_addr(272, 4 * i), 16));
-    measure(0, 4'h1, beats_sum(0, 4'h1) + 64, beats_sum(0, 4'h1) + 64 + 6 * batch, 40000, miss_rate[1]);
+    for (int i = 0; i < lines; i++)
+      void'(read_burst(0, stream_addr(272, i), 4));
+    measure_rounds(lines, miss_rate[0]);
     wait_idle(20000, "read misses, one port");
 
-    // whole-line write misses from one port, rotating over the banks, on sets 0 to 15
+    // read misses from four ports, each port on its own tag and bank order
+    miss_name[1] = "read misses, four ports";
+    /*verilator unroll_disable*/
+    for (int i = 0; i < lines / 4; i++)
+      for (int p = 0; p < 4; p++)
+        void'(read_burst(p, make_addr(256 + p + i / 256, (i / 4) % 64, (i + p) % 4), 4));
+    measure_rounds(lines, miss_rate[1]);
+    wait_idle(20000, "read misses, four ports");
+
+    // whole-line write misses from one port, every way of sets 0 to 15 in every bank
     miss_name[2] = "whole-line write misses, one port";
     /*verilator unroll_disable*/
-    for (int i = 0; i < 64; i++)
-      void'(write_burst(0, stream_addr(288, 4 * i, 0, 16), 16));
-    measure(1, 4'h1, beats_sum(1, 4'h1) + 128, beats_sum(1, 4'h1) + 128 + 13 * batch, 40000, miss_rate[2]);
-    wait_idle(20000, "write misses, one port");
+    for (int i = 0; i < 256; i++)
+      void'(write_burst(0, stream_addr(288, i, 0, 16), 4));
+    measure_rounds(256, miss_rate[2]);
+    wait_idle(20000, "whole-line write misses, one port");
 
-    // partial write misses from four ports
-    miss_name[3] = "partial write misses, four ports";
+    // partial write misses from one port, on sets 16 to 31
+    miss_name[3] = "partial write misses, one port";
     /*verilator unroll_disable*/
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < 16; i++)
-        void'(write_burst(p, stream_addr(320 + p, 4 * i, 16, 16), 16, 1));
-    measure(1, 4'hf, beats_sum(1, 4'hf) + 128, beats_sum(1, 4'hf) + 128 + 13 * batch, 40000, miss_rate[3]);
-    wait_idle(20000, "write misses, four ports");
+    for (int i = 0; i < lines; i++)
+      void'(write_burst(0, stream_addr(320, i, 16, 16), 4, 1));
+    measure_rounds(lines, miss_rate[3]);
+    wait_idle(20000, "partial write misses, one port");
 
-    // read misses on sets full of dirty lines: every miss evicts one
-    miss_name[4] = "read misses evicting dirty lines";
+    // read misses from four ports on the dirty sets: each of the four lines
+    // of a set evicts a dirty way
+    miss_name[4] = "read misses evicting dirty lines, four ports";
     wb0 = wb_count;
     /*verilator unroll_disable*/
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < 16; i++)
-        void'(read_burst(p, stream_addr(336 + 4 * p, 4 * i, 0, 16), 16));
-    measure(0, 4'hf, beats_sum(0, 4'hf) + 192, beats_sum(0, 4'hf) + 192 + 12 * batch, 40000, miss_rate[4]);
+    for (int i = 0; i < lines / 4; i++)
+      for (int p = 0; p < 4; p++)
+        void'(read_burst(p, make_addr(336 + p, i / 4, (i + p) % 4), 4));
+    measure_rounds(lines, miss_rate[4]);
     wait_idle(20000, "read misses evicting dirty lines");
     $display("read misses on dirty sets caused %0d WriteBacks", wb_count - wb0);
-    if (wb_count - wb0 < 128)
-      fail($sformatf("read misses on dirty sets caused only %0d WriteBacks", wb_count - wb0));
+    if (wb_count - wb0 < lines)
+      fail($sformatf("%0d read misses on dirty sets caused only %0d WriteBacks", lines, wb_count - wb0));
+    b_delay_min = 8;
+    b_delay_max = 24;
+    $display("miss phases: %0d of %0d lines had a late or split R", r_lines_late - r_late0, r_lines - r_lines0);
 
     // read back what was written back, from another port, and some of the
     // partial writes, by reads and by snoops
@@ -1419,13 +1429,14 @@ module bernau_ioc_tb;
     miss_min = 1.0e9;
     /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++) begin
-      $display("%s: %0.2f bytes per cycle", miss_name[k], miss_rate[k]);
+      $display("%s: %0.4f bytes per cycle, %0.5f per entry", miss_name[k], miss_rate[k],
+               miss_rate[k] / real'(entries));
       if (miss_rate[k] < miss_min)
         miss_min = miss_rate[k];
     end
     $display("FIGURE hit_bytes_per_port_cycle %0.2f", hit_min);
     $display("FIGURE fill_cycles_per_line %0.2f", fill_worst);
-    $display("FIGURE miss_bytes_per_cycle %0.2f", miss_min);
+    $display("FIGURE miss_bytes_per_cycle %0.4f", miss_min);
     $display("FIGURE tracker_entries %0d", entries);
   endtask
 

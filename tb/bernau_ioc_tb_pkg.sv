@@ -94,6 +94,7 @@ package bernau_ioc_tb_pkg;
 
 
   // Interconnect model settings
+  int tracker_entries = 24;
   int ace_latency = 220;
   int ace_jitter = 0;
   bit ace_hold = 0;
@@ -156,6 +157,10 @@ package bernau_ioc_tb_pkg;
   longint rack_t [bit [33:0]];
   longint ar_t [bit [33:0]];
   int wb_snoop_tags [$];
+  longint line_done_t [$];
+  bit line_log = 0;
+  longint r_lines = 0;
+  longint r_lines_late = 0;
   int ace_ar_out = 0;
   int ace_wb_out = 0;
   int ace_snoop_out = 0;

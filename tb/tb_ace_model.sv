@@ -1,9 +1,7 @@
 // Interconnect model on the ACE port
 `timescale 1ns/1ps
 
-module tb_ace_model #(
-  parameter int ENTRY_IDS = 17
-) (
+module tb_ace_model (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [4:0]   arid,
@@ -115,6 +113,7 @@ module tb_ace_model #(
   int r_beat = 0;
   int r_gap = 0;
   bit [511:0] r_line = '0;
+  longint r_first_t = 0;
   bit rack_expect = 0;
   bit [33:0] rack_line = '0;
   bit rack_err = 0;
@@ -214,7 +213,7 @@ module tb_ace_model #(
                      ardomain, arbar, arburst, arsize, arlen, arcache, arprot, arlock, arqos));
     if (araddr[5:0] != 0)
       fail($sformatf("ACE AR: address %h is not line aligned", araddr));
-    if (int'(arid) >= ENTRY_IDS)
+    if (int'(arid) > tracker_entries)
       fail($sformatf("ACE AR: arid %0d beyond the entries", arid));
     if (id_in_use(arid))
       fail($sformatf("ACE AR: arid %0d already outstanding", arid));
@@ -529,7 +528,19 @@ module tb_ace_model #(
         if (fill_first_t < 0)
           fill_first_t = now;
         fill_last_t = now;
+
+        // count lines whose first beat is late or whose second beat is not next
+        if (r_beat == 0) begin
+          r_first_t = now;
+          r_lines = r_lines + 1;
+          if (now > r_cur.due)
+            r_lines_late = r_lines_late + 1;
+        end else if (r_first_t <= r_cur.due && now > r_first_t + 1) begin
+          r_lines_late = r_lines_late + 1;
+        end
         if (r_cur.make_unique || r_beat == 1) begin
+          if (line_log)
+            line_done_t.push_back(now);
           if (trace)
             $display("%0d ACE R last id %0d line %h resp %b", now, r_cur.id, {r_cur.line, 6'h0}, rresp);
           r_busy = 0;
