@@ -891,14 +891,18 @@ module bernau_ioc_tb;
     int rounds;
     int n;
     longint span;
+    longint late0;
     line_done_t.delete();
     line_log = 1;
     first = 2 * entries;
     rounds = (lines - 3 * entries - 1) / entries;
+    late0 = -1;
     n = 0;
     while (line_done_t.size() <= first + rounds * entries && n < 40000) begin
       @(posedge clk);
       n = n + 1;
+      if (late0 < 0 && line_done_t.size() > first)
+        late0 = r_lines_late;
     end
     line_log = 0;
     if (line_done_t.size() <= first + rounds * entries) begin
@@ -908,8 +912,8 @@ module bernau_ioc_tb;
     end
     span = line_done_t[first + rounds * entries] - line_done_t[first];
     rate = 64.0 * real'(rounds * entries) / real'(span);
-    $display("%0d rounds of %0d entries in %0d cycles, %0.2f cycles per round", rounds, entries, span,
-             real'(span) / real'(rounds));
+    $display("%0d rounds of %0d entries in %0d cycles, %0.2f cycles per round, %0d lines with a late or split R",
+             rounds, entries, span, real'(span) / real'(rounds), r_lines_late - late0);
   endtask
 
   // Loops are kept rolled, which holds the build time of the bench down
