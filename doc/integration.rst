@@ -639,8 +639,11 @@ interconnect that behaves as follows, and the block relies on it.
   B of that line's WriteBack.
 
 The miss throughput of the specification also assumes a round trip of about
-220 cycles for an ownership request, and a WriteBack's B within 8 to 24 cycles
-of its last W beat.
+220 cycles for an ownership request, and a WriteBack's B within 20 cycles of
+its last W beat. With a B 220 cycles after the last W beat, misses that evict
+dirty lines carry 0.2702 bytes per cycle per entry at 16 entries, 0.2101 at 20
+and 0.1810 at 24, because each bank has four write-back addresses. At 12
+entries spread over the four banks the figure holds.
 
 Status
 ======

@@ -825,20 +825,24 @@ Latency and throughput
      - ACE R beats back to back, read misses, no other tracker operation
        between the fills
    * - misses, all ports together
-     - 0.275 bytes per cycle per entry or more (3.3 at 12 entries)
-     - 220-cycle round trip of the interconnect, WriteBack B 8 to 24 cycles
-       after its last W beat, lowest miss phase of the sustained workload run
-       of the testbench
+     - 0.2775 to 0.2795 bytes per cycle per entry at every legal
+       ``TRACKER_ENTRIES`` (3.33 at 12 entries, 4.45 at 16, 6.67 at 24)
+     - 220-cycle round trip of the interconnect, WriteBack B within 20
+       cycles of its last W beat, misses spread over the four banks, lowest
+       miss phase of the sustained workload run of the testbench
 
 The derivation of these figures is given in the specification (sections Hit
 pipeline and Throughput). A beat with partial strobes holds its bank for one
 extra cycle for its merge. A partial beat that enters the bank two or more
 cycles after the first beat of its piece, in a piece whose first beat did not
 hit, is only posted to its entry and does not hold the bank. The latency and
-workload runs of the testbench measure the figures. On the RTL of commit
-c77b2e6 they gave a hit latency of 6 cycles in every bank, 16 bytes per port
-and cycle for hits, 2 cycles per fill and 3.31 bytes per cycle of misses at 12
-entries (0.2758 per entry), which meets the limit. The floorplan note gives
+workload runs of the testbench measure the figures. On commit 787b40d they
+gave a hit latency of 6 cycles in every bank, 16 bytes per port and cycle for
+hits, 2 cycles per fill and 3.3295 bytes per cycle of misses at 12 entries
+(0.27746 per entry), below the limit of 0.2844 per entry. With a
+WriteBack B 220 cycles after its last W beat, misses that evict dirty lines
+carry 0.2702 bytes per cycle per entry at 16 entries, 0.2101 at 20 and 0.1810
+at 24, because a bank has four write-back addresses. The floorplan note gives
 the latency of each bank measured on the layout.
 
 Behaviour during reset

@@ -390,15 +390,25 @@ Hits sustain one 16-byte beat per port per cycle, for reads or for writes,
 when the four ports use four different banks with whole-line pieces. Fills run
 at one line per two cycles, the rate of the 256-bit ACE R channel. Misses are
 limited by the ownership entries. An entry is held for the interconnect's
-round trip of 220 cycles plus about 9 cycles in the block: the AR register,
-the second R beat, the R pin register, 4 cycles in which the fill is written
-and the port reads the beats, and 2 cycles from the free entry to the next
-lookup. So 12 entries carry about 12 x 64 B / 229 = 3.35 bytes per cycle and
-16 entries about 4.5, from one port or from four. The figure assumes that the
-interconnect gives a WriteBack's B 8 to 24 cycles after its last W beat. A
-slower B lowers the figure of misses that evict dirty lines, because a miss
-whose victim is dirty is refused while its bank has four WriteBacks waiting
-for their B.
+round trip of 220 cycles, from the AR handshake to the first R beat, plus 9 to
+11 cycles in the block: the second R beat, the R pin register, 4 cycles in
+which the fill is written and the port reads the beats, the offer and
+allocation registers of the next miss, and its AR register. An entry is
+therefore used again every 229 cycles for read misses and about 231 for
+partial write misses, so each entry carries 0.2775 to 0.2795 bytes per cycle
+at every legal ``TRACKER_ENTRIES``: 3.33 bytes per cycle at 12 entries, 4.45
+at 16 and 6.67 at 24. This is below the limit of 0.2844 per entry (4.55 bytes
+per cycle at 16 entries), which needs an entry used again within 225 cycles,
+so that a waiting miss reaches its bank's lookup in the cycle after the last R
+beat is taken.
+
+These figures assume that the interconnect gives a WriteBack's B within 20
+cycles of its last W beat. A miss whose victim is dirty is refused while its
+bank has four WriteBacks waiting for their B, so a bank carries at most four
+dirty victims per B round trip. With a B 220 cycles after the last W beat and
+misses spread over the four banks, the figure holds at 12 entries (three per
+bank) but misses that evict dirty lines fall to 0.2702 bytes per cycle per
+entry at 16 entries, 0.2101 at 20 and 0.1810 at 24.
 
 Three rules keep the cycles in the block to that number. The last R beat of an
 entry loads the entry's fill, or the commit of a write that is next in its
@@ -421,7 +431,7 @@ whole-line and partial write misses, and read misses that evict dirty lines).
 
    * - figure
      - specification
-     - measured (``+test=workload``, commit 146c86a)
+     - measured (``+test=workload``, commit 787b40d)
    * - hit bytes per port and cycle
      - 16
      - 16.0
@@ -429,17 +439,16 @@ whole-line and partial write misses, and read misses that evict dirty lines).
      - 2 at most
      - 2.0
    * - miss bytes per cycle per entry
-     - 0.275 at least
-     - 0.2758 (3.31 bytes per cycle at 12 entries)
+     - 0.2844 at least
+     - 0.27746 (3.3295 bytes per cycle at 12 entries), missed
 
-The miss figure is the lowest of the five phases, read misses from four ports
-and whole-line write misses from one port (3.31 bytes per cycle each). Read
-misses from one port reach 3.35. The other phases lose about 2 cycles per
-entry between a free entry and its next lookup, and the phases with several
-ports also lose up to a cycle while a fill waits for a read piece that hits in
-its bank. A woken piece sometimes reaches its lookup a cycle before its entry
-is free, and is refused once more. The run record on miss throughput gives
-each change and its figure.
+The run takes each miss phase over whole rounds of the entries, from the last
+R beat of one line to that of the line a whole number of rounds later, with
+the first R beat of every ownership answer 220 cycles after its AR and the two
+beats back to back. The miss figure is the lowest phase, partial write misses
+from one port (3.3295 bytes per cycle, 230.7 cycles a round). Read misses from
+one port and from four reach 3.3488 (229.3 cycles a round). The run records on
+miss throughput give each change that was tried and its figure.
 
 For a workload whose read pieces hit with probability P, the mean read latency
 is 6P + t(1 - P) cycles, where t is the miss latency, as in formula (1) of
