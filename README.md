@@ -22,27 +22,27 @@ notes are in [doc/integration.rst](doc/integration.rst) and
 
 The design is **not signed off**. The RTL, frozen at `2be0834`, was reopened
 at `9403288` (miss throughput, the fill bus select, and forms the RTL
-comparison can pair) and again at `c77b2e6` (a fault with gaps between the
-ACE R beats); see "RTL freeze" below. Bench figures come from
-`signoff run --only design,bench` and `--only lock,coverage,mutants` on
-`c77b2e6`. The last whole sign-off run is run r12e's
-(frozen RTL, signoff 1.6d, 20,999 s): **SIGNOFF OPEN**, 19 groups pass
-(runs/r12e.rst, first row of `runs/signoff.csv`). Sign-off's routing, drc and
-lvs groups have since read run r13's GDS (`--only lock,size,routing,drc,lvs`,
-checkout of `780b768`, 7,636 s). Run r14 (runs/r14.rst) judged the split
-clock gates and a wider spread up to global routing. Run r15 (the RTL of
-`9403288`) was lost with its machine, and run r16, the RTL of `c77b2e6` with
-the flow of `e74311b`, reached global routing; none of the three has a
-GDS. Rows that name a run give that run's figure. The runs are recorded
-in [runs/](runs/README.rst). The newest figures are those of run r16, the
-RTL of `c77b2e6` through the clock tree and the first global route.
+comparison can pair), at `c77b2e6` (a fault with gaps between the ACE R
+beats) and at `9ae9188` (five faults: a fill over a dirty victim, a snoop
+just after RACK, an ownership request lost at a WriteBack's B, transfers at
+a reset edge, two bus errors in one cycle); see "RTL freeze" below. Bench
+figures come from `signoff run --only design,bench` on `787b40d` and
+`--only lock,design,bench,mutants,coverage` on `9ae9188` (the same RTL). The
+last whole sign-off run is run r12e's (frozen RTL, signoff 1.6d, 20,999 s):
+**SIGNOFF OPEN**, 19 groups pass (runs/r12e.rst, first row of
+`runs/signoff.csv`). Sign-off's routing, drc and lvs groups have since read
+run r13's GDS (`--only lock,size,routing,drc,lvs`, checkout of `780b768`,
+7,636 s). Runs r14 to r16 stopped before detailed routing, and run r17, the
+RTL of `9ae9188` with the flow of `b83de7b`, is the first of the mended RTL
+(runs/r17.rst). Rows that name a run give that run's figure. The runs are
+recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `c77b2e6` |
-| hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `c77b2e6` |
-| fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `c77b2e6` |
-| miss throughput per ownership entry | at least 0.275 bytes per cycle | 0.2758 (3.31 at 12 entries; 3.27 on the frozen RTL) | bench `+test=workload`, `c77b2e6` (runs/throughput.rst) |
+| read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `787b40d` |
+| hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `787b40d` |
+| fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `787b40d` |
+| miss throughput per ownership entry | at least 0.2844 bytes per cycle (about 4.6 at 16 entries), 220-cycle round trip | 0.27746 (3.3295 at 12 entries, over whole rounds of the entries), **missed**; 0.2775 to 0.2795 at every legal size with a WriteBack B within 20 cycles; best of five RTL trials 0.27907, none kept | bench `+test=workload`, `787b40d` (runs/miss_rounds.rst) |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 176,190 without buffers and ties (193,660 with them), size check passes | flow r16, synthesis of `c77b2e6` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
@@ -51,9 +51,9 @@ RTL of `c77b2e6` through the clock tree and the first global route.
 | global routing | no overflow | no overflow on any layer after 15 rounds (run r16's first pass: 3,435,480 um) | flows r13, r14 and r16 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,612 flops | flow r16 at the clock tree, `make check-scan` |
-| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x` |
-| coverage | 90% of lines and branches | 99.95% of lines, 99.35% of branches | `c77b2e6` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `c77b2e6` |
+| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `9ae9188` |
+| coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `9ae9188` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `9ae9188` |
 | gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r16's clock tree database (20 of 20, 7 of 7, 6 of 6, 4 of 4) | flow r16, `signoff --only` at 4_cts |
 | RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r16's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r16, `signoff --only` at 4_cts |
@@ -73,38 +73,36 @@ project's own checks.
 ## RTL freeze
 
 The RTL was frozen at commit `2be0834`, whose floorplan at the starting
-utilization of 47% fixed the die at 481.680 x 241.920 um. The freeze was
-first reopened at `9403288`, for three reasons, each in the run table:
-the miss throughput goal (fills first at the bank input, commands loaded
-from the last R beat, read entries filled from their first R beat: 3.27 to
-3.31 bytes per cycle), the worst setup path of run r12e (the fill bus
-select registers copied for each 32-bit slice of the bus), and the RTL
-comparison (the PLRU tree as one packed vector, one register for each
-merged copy in the tag stage). It was reopened a second time, at `c77b2e6`,
-for a fault: a read entry showed itself filled to its port from its first R
-beat, so that an interconnect that left two or more idle cycles between the
-two beats of a ReadUnique got old data in the second half of the line and
-OKAY for an error on the last beat, and an error on the first beat alone was
-not seen. The entry now shows itself filled from the cycle its last beat is
-taken, and an error on either beat fails the line. The bench's ACE model now
-leaves idle cycles between R beats and gives an error on the first beat only;
-its random and errors tests fail on the RTL before the change and pass after
-it, with the same miss throughput (3.31 bytes per cycle at 12 entries). The
-die stays as fixed.
+utilization of 47% fixed the die at 481.680 x 241.920 um. The die stays as
+fixed through every reopening:
+
+| commit | reason |
+|---|---|
+| `9403288` | miss throughput (3.27 to 3.31 bytes per cycle at 12 entries, runs/throughput.rst), run r12e's worst setup path (fill bus select copied per 32-bit slice), forms the RTL comparison can pair |
+| `c77b2e6` | a read entry showed itself filled from its first R beat, so idle cycles between the two R beats gave old data and could hide an error |
+| `9ae9188` | five faults, each with a bench test that fails on `6d755e0` and passes after: a fill written over a dirty victim before its read-out (evict wait cleared by the previous occupant's bank), a snoop just after RACK answered 00000 while the block kept the line, an ownership request never issued when a WriteBack's B met its first issue attempt, transfers taken at the edge at which a reset acts (ready and valid pins now gated with the synchronized reset), and two bus errors of one cycle counted as one |
+
+The tests of `9ae9188` are the bench's `+test=races` run (victim fill,
+request after B, two errors in one cycle), new cases in `+test=snoop` (a
+snoop 0 to 4 cycles after RACK) and in `+test=reset_core` and
+`+test=reset_reg` (pulses across one edge and more, outputs checked at every
+edge, a transfer in the first cycle AXI allows). Their failures on the RTL
+of `6d755e0` are quoted in the commit messages of `d453f00`, `a0ef879` and
+`533b7be` and in runs/r17.rst.
 
 ## What is closed and what is open
 
 Closed:
 - The specification, interface, integration notes, floorplan note and the
   review table ([doc/design_review.rst](doc/design_review.rst)).
-- Both protocol models pass (`make model`), and each of their five broken
-  variants gives its counterexample; the counterexamples are bench tests.
-- The full RTL at full size and the self-checking testbench: all 14 bench
-  items pass on the RTL of `c77b2e6`, coverage 99.95% of lines and 99.35%
+- Both protocol models pass (`make model`, outside CI, not run again for
+  the RTL of `9ae9188`), and each of their five broken variants gives its
+  counterexample; the counterexamples are bench tests.
+- The full RTL at full size and the self-checking testbench: all 15 bench
+  items pass on the RTL of `9ae9188`, coverage 99.95% of lines and 99.36%
   of branches, mutants 29 of 30 and 19 of 20.
-- Miss throughput: 0.2758 bytes per cycle per entry against 0.275.
-- Size: 176,190 cells against the corrected plan of 175,000 (ceiling
-  350,000), run r16's synthesis.
+- Size: 177,420 cells without buffers and ties against the corrected plan of
+  175,000 (ceiling 350,000), run r17's synthesis (195,257 with them).
 - The full pass to GDS from a clean clone (run r12), the ECO stage of
   threshold voltage swaps (run r12e), and a whole sign-off run that ends
   (run r12e: SIGNOFF OPEN, every miss on signoff/pending).
@@ -114,61 +112,64 @@ Closed:
 - Hand-off views (`make views`): GDS, LEF, netlists, SPEF and Liberty at SS,
   TT and FF, SDC by mode, pin order and scan chains, each read back
   (`make views-read`, with a damaged case that must fail); built on run r13
-  (doc/integration.rst), and as a trial on run r16's clock tree database,
-  whose netlist, abstract and models read back (runs/r16.rst).
+  (doc/integration.rst), and as a trial on run r16's clock tree database.
+- Macro clocks: the clock tree hook hangs the 32 macro clock pins only on
+  leaves of the `clk` port and stops if one ends on another clock;
+  `make check-clocks` traces them on a database, and its damaged case, a
+  macro moved to a `clk_reg` leaf, must fail.
 
 Open:
-- Run time: on the machine of this checkout (15 cores at 2.0 GHz) every
-  flow step takes 2.4 to 2.8 times as long as on the machine of runs r12 to
-  r14 (run r16: synthesis 881 s against 356 s, placement 3,354 s against
-  1,185 s). Detailed routing (3 h 52 min for run r13 on the earlier
-  machine, beside a sign-off run) and a whole sign-off run (5 h 50 min for
-  run r12e there) then each take about as long as, or longer than, the
-  eight hours of one working session, in which every run ends. The stage
-  keys let a later session resume after the last stage that ended, but a
-  stage, and a sign-off run, must end within the session that starts it.
+- The mended RTL has no layout through sign-off yet: run r17 (runs/r17.rst)
+  is its first run. The figures of the layout rows above that name runs r12
+  to r16 are of earlier RTL.
+- Miss throughput: 0.27746 bytes per cycle per entry against 0.2844
+  (signoff/pending). An entry is used again every 229 to 231 cycles where
+  the limit needs 225; five RTL trials reached 0.27907 at best and are kept
+  as patches beside runs/miss_rounds.rst, not in the RTL. With a 220-cycle
+  WriteBack B the figure falls at 16 entries and more (0.1810 at 24).
 - ACE R data: the interconnect must not put a beat of another ID between
   the two beats of a ReadUnique (interface, section ACE port); the bench's
   ACE model never interleaves R data.
 - Routing, DRC and LVS: run r13's last violations sit at the data macros'
   pin edges, where the grid's stacks meet the signals; the floorplan of
   `e98eb4e` takes those stacks out and `a847e9d` narrows the macro stacks'
-  M7 pads. Run r16 is the first to route them.
-- Clock tree: gates split by placement (`e98eb4e`) halve the hold buffers
-  and bring the worst clock slew within the limit on the probe, but add
-  setup paths on the copies' enables that the repair must buffer. Not yet
-  through sign-off.
-- Setup: -32.0 ps after the ECO on run r12e; the fill bus select change
-  targets its worst path and has not been timed yet. Hold on the scan
-  inputs: delay cells at the port from `e98eb4e` (run r14: all positive at
-  FF, three rounds of sizing now).
-- Slew and hold before detailed routing: the global routing stage repairs
-  them outside the router's incremental mode. On run r16 its slew repair
-  ended (1,202 buffers in 711 nets), but its hold repair at a 20 ps margin
-  met 30,660 endpoints that the tree's repair (10 ps margin) had left
-  between the two margins, and was too slow to end in the session; the
-  tree's repair should aim at the same margin (runs/r16.rst).
+  M7 pads. Neither has been through detailed routing.
+- Static IR drop of the grid to be handed off: not measured (its row above).
+- Clock tree: gates split by placement (`e98eb4e`) bring the worst clock
+  slew within the limit on a probe, but add setup paths on the copies'
+  enables that the repair must buffer. Not yet through sign-off.
+- Setup: -32.0 ps after the ECO on run r12e, and worse after the tree on
+  runs r16 and r17 (table above), worst on split clock gate enables.
+- Hold at global routing: the stage now repairs to the tree's 10 ps margin
+  (`b83de7b`); on run r16 a 20 ps margin met 30,660 endpoints and could not
+  end in its session.
 - The ECO that sizes and buffers leaves 3 to 5 router violations between a
   changed net and a held one on M2, and its setup repair on the whole
   block has not run to its end (stopped after 55 minutes on run r13); it is
   not yet part of the flow.
 - RTL comparison: 10,144 register next states, 1,048 macro inputs and
-  `ace_wack` not proved on run r16's synthesized netlist; the check leaves
-  81 merged or recoded register copies unpaired though `signoff help logic`
-  says it handles them, and a real difference in the remaining cones is
-  not ruled out by it (the bench passes on that netlist).
-- Two mutants survive on `c77b2e6` (28, the snoop bank register's load
+  `ace_wack` not proved on run r16's synthesized netlist (RTL of
+  `c77b2e6`); the check leaves 81 merged or recoded register copies
+  unpaired though `signoff help logic` says it handles them, and a real
+  difference in the remaining cones is not ruled out by it. Not run on the
+  RTL of `9ae9188`.
+- Two mutants survive on `9ae9188` (28, the snoop bank register's load
   state, and 98, the matched write term), each changing a value that is
   never read where it differs; the reasons are argued from the code and a
-  probe simulation, not proved. The third survivor of `c92650f`, the reserve
-  entry's dirty bit on an error response, is caught by the new error cases.
+  probe simulation, not proved.
+- Tests that cannot see their race: the victim fill and request-after-B
+  tests of `+test=races` drive traffic that met the race 2 to 12 times per
+  seed and at one offset of 32 on the RTL of `6d755e0`, but nothing at the
+  pins shows that the race happened, so a timing change elsewhere could
+  move them off it.
+- The victim one-hot check of the specification (Errors) is reached only by
+  error injection: the victim vector is built one-hot, so no fault of the
+  logic itself is reported.
 - Shift-mode timing in OpenSTA: with `scan_en` held at 1 every clock gate's
   test enable is set, and OpenSTA then times no gated register in shift
   mode (26,720 endpoints unconstrained in the view read-back); sign-off's
   own shift-mode reading of them has not been checked.
-- CI: 2,682 s on a clean clone of `63ad2f7` on a new machine, beside a
-  flow run of 12 threads and bench builds (1,747 s on `9f55a4e` before);
-  the 20-minute aim is not shown by a measured run.
+- CI: the 20-minute aim is not shown by a measured run (below).
 
 ## Test command
 
@@ -235,6 +236,6 @@ The project needs these installed tools:
 | `make flow-route-probe` | global routing of the placed design, to judge a placement by its overflow |
 | `make flow-check` | the floorplan and scan check on the placed design |
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
-| `make check-scan`, `check-x`, `check-final` | scan shift through every chain, four-state reset, SLVT share and utilization; each has a `-bad` target that must fail |
+| `make check-scan`, `check-x`, `check-final`, `check-clocks` | scan shift through every chain, four-state reset, SLVT share and utilization, macro clock roots; each has a `-bad` target that must fail |
 | `make views` | the hand-off views of a finished run (GDS, LEF, Liberty, SPEF, netlists, SDC, pin order) |
 | `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (runs r12 and r12e ran its stages to GDS by hand) |
