@@ -95,7 +95,8 @@ again. F2 and R2 follow them, and so on.
    * - the ready and valid outputs are low
      - from F2 on, gated by the synchronized reset until R2 and cleared at
        R2
-     - while the pin is low, and cleared at each edge in that time
+     - cleared from F1 on, and gated from F2 to R2 by the synchronizer,
+       which still runs
    * - the domain runs again
      - from R3
      - from R1

@@ -14,7 +14,8 @@ Direction is given from the block's side. Every NoC and ACE output is driven
 by a register, except the outputs that the tables give as constants, and every
 NoC and ACE input is captured by a register, with no clock gate on either. The
 ready and valid outputs, and ``ace_rack`` and ``ace_wack``, also pass one gate
-that holds them low while their domain's synchronized reset is asserted.
+that holds them low while the second flop of their domain's reset
+synchronizer is set, in ``test_mode`` too.
 
 Clock, reset and test pins
 ==========================

@@ -259,25 +259,30 @@ module bernau_ioc #(
 
     // resets
     wire rst;
+    wire rst_synced;
     wire rst_reg;
+    wire rst_reg_synced;
 
     ioc_reset_sync u_rst_core (
         .clk         (clk),
         .rst_async_n (rst_n),
         .test_mode   (test_mode),
-        .rst         (rst)
+        .rst         (rst),
+        .rst_synced  (rst_synced)
     );
 
     ioc_reset_sync u_rst_reg (
         .clk         (clk_reg),
         .rst_async_n (rst_reg_n),
         .test_mode   (test_mode),
-        .rst         (rst_reg)
+        .rst         (rst_reg),
+        .rst_synced  (rst_reg_synced)
     );
 
     // ready and valid pins, low while the logic behind them is reset
     // Each pin register is cleared by the reset only at its first edge, so the pins are also gated
-    // with it: a transfer at that edge would otherwise be taken and then dropped by the reset.
+    // with the synchronized reset: a transfer at that edge would otherwise be taken and then
+    // dropped by the reset.
     wire noc0_arready_q;
     wire noc0_awready_q;
     wire noc0_wready_q;
@@ -314,41 +319,41 @@ module bernau_ioc #(
     wire csr_bvalid_q;
     wire csr_rvalid_q;
 
-    assign noc0_arready = noc0_arready_q & ~rst;
-    assign noc0_awready = noc0_awready_q & ~rst;
-    assign noc0_wready = noc0_wready_q & ~rst;
-    assign noc0_rvalid = noc0_rvalid_q & ~rst;
-    assign noc0_bvalid = noc0_bvalid_q & ~rst;
-    assign noc1_arready = noc1_arready_q & ~rst;
-    assign noc1_awready = noc1_awready_q & ~rst;
-    assign noc1_wready = noc1_wready_q & ~rst;
-    assign noc1_rvalid = noc1_rvalid_q & ~rst;
-    assign noc1_bvalid = noc1_bvalid_q & ~rst;
-    assign noc2_arready = noc2_arready_q & ~rst;
-    assign noc2_awready = noc2_awready_q & ~rst;
-    assign noc2_wready = noc2_wready_q & ~rst;
-    assign noc2_rvalid = noc2_rvalid_q & ~rst;
-    assign noc2_bvalid = noc2_bvalid_q & ~rst;
-    assign noc3_arready = noc3_arready_q & ~rst;
-    assign noc3_awready = noc3_awready_q & ~rst;
-    assign noc3_wready = noc3_wready_q & ~rst;
-    assign noc3_rvalid = noc3_rvalid_q & ~rst;
-    assign noc3_bvalid = noc3_bvalid_q & ~rst;
-    assign ace_arvalid = ace_arvalid_q & ~rst;
-    assign ace_rready = ace_rready_q & ~rst;
-    assign ace_rack = ace_rack_q & ~rst;
-    assign ace_awvalid = ace_awvalid_q & ~rst;
-    assign ace_wvalid = ace_wvalid_q & ~rst;
-    assign ace_bready = ace_bready_q & ~rst;
-    assign ace_wack = ace_wack_q & ~rst;
-    assign ace_acready = ace_acready_q & ~rst;
-    assign ace_crvalid = ace_crvalid_q & ~rst;
-    assign ace_cdvalid = ace_cdvalid_q & ~rst;
-    assign csr_awready = csr_awready_q & ~rst_reg;
-    assign csr_wready = csr_wready_q & ~rst_reg;
-    assign csr_arready = csr_arready_q & ~rst_reg;
-    assign csr_bvalid = csr_bvalid_q & ~rst_reg;
-    assign csr_rvalid = csr_rvalid_q & ~rst_reg;
+    assign noc0_arready = noc0_arready_q & ~rst_synced;
+    assign noc0_awready = noc0_awready_q & ~rst_synced;
+    assign noc0_wready = noc0_wready_q & ~rst_synced;
+    assign noc0_rvalid = noc0_rvalid_q & ~rst_synced;
+    assign noc0_bvalid = noc0_bvalid_q & ~rst_synced;
+    assign noc1_arready = noc1_arready_q & ~rst_synced;
+    assign noc1_awready = noc1_awready_q & ~rst_synced;
+    assign noc1_wready = noc1_wready_q & ~rst_synced;
+    assign noc1_rvalid = noc1_rvalid_q & ~rst_synced;
+    assign noc1_bvalid = noc1_bvalid_q & ~rst_synced;
+    assign noc2_arready = noc2_arready_q & ~rst_synced;
+    assign noc2_awready = noc2_awready_q & ~rst_synced;
+    assign noc2_wready = noc2_wready_q & ~rst_synced;
+    assign noc2_rvalid = noc2_rvalid_q & ~rst_synced;
+    assign noc2_bvalid = noc2_bvalid_q & ~rst_synced;
+    assign noc3_arready = noc3_arready_q & ~rst_synced;
+    assign noc3_awready = noc3_awready_q & ~rst_synced;
+    assign noc3_wready = noc3_wready_q & ~rst_synced;
+    assign noc3_rvalid = noc3_rvalid_q & ~rst_synced;
+    assign noc3_bvalid = noc3_bvalid_q & ~rst_synced;
+    assign ace_arvalid = ace_arvalid_q & ~rst_synced;
+    assign ace_rready = ace_rready_q & ~rst_synced;
+    assign ace_rack = ace_rack_q & ~rst_synced;
+    assign ace_awvalid = ace_awvalid_q & ~rst_synced;
+    assign ace_wvalid = ace_wvalid_q & ~rst_synced;
+    assign ace_bready = ace_bready_q & ~rst_synced;
+    assign ace_wack = ace_wack_q & ~rst_synced;
+    assign ace_acready = ace_acready_q & ~rst_synced;
+    assign ace_crvalid = ace_crvalid_q & ~rst_synced;
+    assign ace_cdvalid = ace_cdvalid_q & ~rst_synced;
+    assign csr_awready = csr_awready_q & ~rst_reg_synced;
+    assign csr_wready = csr_wready_q & ~rst_reg_synced;
+    assign csr_arready = csr_arready_q & ~rst_reg_synced;
+    assign csr_bvalid = csr_bvalid_q & ~rst_reg_synced;
+    assign csr_rvalid = csr_rvalid_q & ~rst_reg_synced;
 
     // port to crossbar streams
     wire [3:0]       p_req_valid;

@@ -4,7 +4,8 @@ module ioc_reset_sync (
   input  clk,
   input  rst_async_n,
   input  test_mode,
-  output rst
+  output rst,
+  output rst_synced
 );
 
   reg stage_first;
@@ -18,5 +19,9 @@ module ioc_reset_sync (
 
   // Bypass the flops in test mode
   assign rst = test_mode ? !rst_async_n : stage_second;
+
+  // Give the second flop alone to the pin gates, so that no path runs from the reset pin to an
+  // output in test mode
+  assign rst_synced = stage_second;
 
 endmodule
