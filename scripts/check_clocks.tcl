@@ -15,7 +15,7 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
 
 # Trace every macro clock pin to its port
 if {[catch {check_macro_clocks} message]} {
-  puts "FAIL: $message"
+  puts "FAIL: the macro clock check stopped ($message)"
   puts "CHECK FAILED: a macro clock pin is not on the clk tree"
   exit 1
 }

@@ -74,7 +74,7 @@ check-clocks-bad:
 	CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_DAMAGE=$(CURDIR)/tests/cases/macro_clock_on_clk_reg.tcl \
 	  openroad -exit -no_init -threads 2 scripts/check_clocks.tcl > $(SCAN_WORK)/clocks_bad.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^(FAIL|Damage|CHECK)" $(SCAN_WORK)/clocks_bad.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "^FAIL: .* is clocked from 'clk_reg'" $(SCAN_WORK)/clocks_bad.log; then \
+	  grep -E "^(FAIL|Damage|CHECK|\[ERROR)" $(SCAN_WORK)/clocks_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^\[ERROR FLW-0933\] .* is clocked from 'clk_reg'" $(SCAN_WORK)/clocks_bad.log; then \
 	    echo "FAIL: the clock check did not refuse the macro on clk_reg"; exit 1; fi; \
 	  echo "PASS: the clock check refused the macro on clk_reg"
