@@ -23,7 +23,10 @@ of that RTL. The freeze was reopened a second time, at ``c77b2e6``, for a
 fault: a read entry showed itself filled to its port from its first R beat,
 so that idle cycles between the two R beats of a ReadUnique gave old data in
 the second half of the line and could answer an error with OKAY (README,
-section RTL freeze). Run r16 is the first run of that RTL.
+section RTL freeze). Run r16 is the first run of that RTL. The freeze was
+reopened a third time, at ``9ae9188``, for five faults (README, section RTL
+freeze), and its reset gates were changed at ``20e019b`` after run r17's
+clock tree; run r18 is the first run of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +302,20 @@ section RTL freeze). Run r16 is the first run of that RTL.
      - 193,660 synthesis instances, size check 176,190 of 350,000
      - not measured
      - r16.rst
+   * - r17
+     - 9ae9188
+     - 12
+     - the RTL of five mended faults, with the flow of b83de7b; synthesis
+       490 s, floorplan 182 s, placement 1,378 s, clock tree with repair
+       1,673 s on 14 threads; stopped after the tree, whose worst endpoints
+       were reset-gated csr outputs timed from the reset pin (mended in
+       20e019b)
+     - -179.10 after the tree with repair (csr outputs, path delay group)
+     - -1.31 after the tree with repair (56 endpoints, five of them the csr
+       outputs)
+     - -30.51 at FF after the tree with repair (15,599 hold buffers)
+     - not routed
+     - not routed
+     - 195,257 synthesis instances, size check 177,420 of 350,000
+     - not measured
+     - r17.rst
