@@ -39,7 +39,7 @@ exceeded, so the specification now derives both from the measured counts
      - ``+test=workload`` (hit and miss throughput with whole-line write
        misses rotating over the banks), ``+test=order`` (scoreboard order
        check)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
    * - 2
      - Ports A and B write lines X and Y crosswise. Each has a write refused
        on the other's pending line, and a younger write of each has taken an
@@ -50,7 +50,7 @@ exceeded, so the specification now derives both from the measured counts
        presented again before anything younger.
      - ``+test=hang`` (two ports on lines X and Y with two free entries),
        message model (deadlock)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
 
        model passes, ``murphi/run.sh``
    * - 3
@@ -60,7 +60,7 @@ exceeded, so the specification now derives both from the measured counts
      - A read miss holds no slot. Its fill stays in its entry's buffer and
        is sent when the port's response order reaches it.
      - ``+test=workload`` (read misses from one port and from four)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
    * - 4
      - A CPU polls a line that a port reads. After each fill the CPU's snoop
        takes the line before the read is replayed, without bound.
@@ -69,7 +69,7 @@ exceeded, so the specification now derives both from the measured counts
        not affect it.
      - ``+test=snoop`` (a snoop after every RACK of a port's read), message
        model (its replay variant must fail)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
 
        model passes, ``murphi/run.sh``
    * - 5
@@ -78,7 +78,7 @@ exceeded, so the specification now derives both from the measured counts
      - serious
      - Four write-back buffers, separate from the ownership entries.
      - ``+test=workload`` (read misses on sets full of dirty lines)
-     - passes, bench at 787b40d, with WriteBack B within 20 cycles; with a
+     - passes, bench at 20e019b, with WriteBack B within 20 cycles; with a
        220-cycle B these misses fall to 0.2702 bytes per cycle per entry at
        16 entries and 0.1810 at 24 (specification, Throughput)
    * - 6
@@ -89,7 +89,7 @@ exceeded, so the specification now derives both from the measured counts
        invalidating one waits for the WriteBack's B.
      - ``+test=snoop`` (every snoop kind during a WriteBack), message model
        (its no-wait variant must fail)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
 
        model passes, ``murphi/run.sh``
    * - 7
@@ -102,7 +102,7 @@ exceeded, so the specification now derives both from the measured counts
        register interface in the same way. A flush command lets software
        save dirty lines first.
      - ``+test=reset_core``, ``+test=reset_reg``
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
    * - 8
      - A pending way fails parity, reads as invalid and is allocated by a
        second miss. Separately, four streams make all ways of one set
@@ -113,7 +113,7 @@ exceeded, so the specification now derives both from the measured counts
        Parity errors are reported with bank, set and way and an interrupt.
      - ``+test=errors`` (injected parity and one-hot errors, four aligned
        streams and a fifth on one set)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
    * - 9
      - Gated response slots drive the R pins and arrive about 80 ps after
        the ungated input registers, outside the skew allowed at port
@@ -165,7 +165,7 @@ exceeded, so the specification now derives both from the measured counts
        up while an older one is refused.
      - ``+test=hang`` (a refused read while four write misses hold every
        way of its set)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
    * - 12
      - A write's B goes out when it takes its entry, long before ownership.
        A flag written through another port then commits first, and a CPU
@@ -175,7 +175,7 @@ exceeded, so the specification now derives both from the measured counts
      - ``+test=order`` (B of a missing write, a flag through another port,
        then a CPU read of the data), message model (its B-at-issue variant
        must fail)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
 
        model passes, ``murphi/run.sh``
    * - 13
@@ -187,7 +187,7 @@ exceeded, so the specification now derives both from the measured counts
        presented until the previous one's outcome is known.
      - ``+test=order`` (a partial write holding bank 0 while a port writes
        W1 in bank 0 and W2 in bank 1)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
    * - 14
      - A master holds RREADY low until its writes drain, while its read
        fills occupy every entry. Its next write cannot take an entry, and
@@ -198,7 +198,7 @@ exceeded, so the specification now derives both from the measured counts
        or way.
      - ``+test=hang`` (reads waiting for RREADY hold every entry), message
        model (reserve entry invariant)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
 
        model passes, ``murphi/run.sh``
    * - 15
@@ -210,11 +210,11 @@ exceeded, so the specification now derives both from the measured counts
        flush that a core reset ends sets ``flush_aborted``.
      - ``+test=reset_core`` (a flush running at the reset, then a flush
        write and a counter read during it)
-     - passes, bench at 787b40d
+     - passes, bench at 20e019b
 
-The bench results come from ``signoff run --only design,bench`` on commit
-787b40d and ``--only lock,design,bench,mutants,coverage`` on commit 9ae9188,
-which has the same RTL (README, section RTL freeze). All 15 bench items pass.
+The bench results come from ``signoff run --only
+lock,design,bench,mutants,coverage`` on commit 20e019b (README, section RTL
+freeze). All 15 bench items pass.
 The workload run gives 3.3295 bytes per cycle of misses at 12 entries
 (0.27746 per entry, taken over whole rounds of the entries), below the
 specification's 0.2844, so rows 1, 3 and 5 pass as cases while the miss

@@ -837,7 +837,7 @@ pipeline and Throughput). A beat with partial strobes holds its bank for one
 extra cycle for its merge. A partial beat that enters the bank two or more
 cycles after the first beat of its piece, in a piece whose first beat did not
 hit, is only posted to its entry and does not hold the bank. The latency and
-workload runs of the testbench measure the figures. On commit 787b40d they
+workload runs of the testbench measure the figures. On commit 20e019b they
 gave a hit latency of 6 cycles in every bank, 16 bytes per port and cycle for
 hits, 2 cycles per fill and 3.3295 bytes per cycle of misses at 12 entries
 (0.27746 per entry), below the limit of 0.2844 per entry. With a

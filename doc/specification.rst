@@ -431,7 +431,7 @@ whole-line and partial write misses, and read misses that evict dirty lines).
 
    * - figure
      - specification
-     - measured (``+test=workload``, commit 787b40d)
+     - measured (``+test=workload``, commit 20e019b)
    * - hit bytes per port and cycle
      - 16
      - 16.0

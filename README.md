@@ -25,24 +25,25 @@ at `9403288` (miss throughput, the fill bus select, and forms the RTL
 comparison can pair), at `c77b2e6` (a fault with gaps between the ACE R
 beats) and at `9ae9188` (five faults: a fill over a dirty victim, a snoop
 just after RACK, an ownership request lost at a WriteBack's B, transfers at
-a reset edge, two bus errors in one cycle); see "RTL freeze" below. Bench
-figures come from `signoff run --only design,bench` on `787b40d` and
-`--only lock,design,bench,mutants,coverage` on `9ae9188` (the same RTL). The
+a reset edge, two bus errors in one cycle), whose reset gates `20e019b`
+moved onto the synchronizers' second flops; see "RTL freeze" below. Bench
+figures come from `signoff run --only lock,design,bench,mutants,coverage` on
+`20e019b`. The
 last whole sign-off run is run r12e's (frozen RTL, signoff 1.6d, 20,999 s):
 **SIGNOFF OPEN**, 19 groups pass (runs/r12e.rst, first row of
 `runs/signoff.csv`). Sign-off's routing, drc and lvs groups have since read
 run r13's GDS (`--only lock,size,routing,drc,lvs`, checkout of `780b768`,
 7,636 s). Runs r14 to r16 stopped before detailed routing, and run r17, the
-RTL of `9ae9188` with the flow of `b83de7b`, is the first of the mended RTL
-(runs/r17.rst). Rows that name a run give that run's figure. The runs are
+RTL of `9ae9188` with the flow of `b83de7b`, stopped after the clock tree
+(runs/r17.rst), and run r18 takes the RTL of `20e019b`. Rows that name a run give that run's figure. The runs are
 recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `787b40d` |
-| hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `787b40d` |
-| fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `787b40d` |
-| miss throughput per ownership entry | at least 0.2844 bytes per cycle (about 4.6 at 16 entries), 220-cycle round trip | 0.27746 (3.3295 at 12 entries, over whole rounds of the entries), **missed**; 0.2775 to 0.2795 at every legal size with a WriteBack B within 20 cycles; best of five RTL trials 0.27907, none kept | bench `+test=workload`, `787b40d` (runs/miss_rounds.rst) |
+| read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `20e019b` |
+| hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `20e019b` |
+| fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `20e019b` |
+| miss throughput per ownership entry | at least 0.2844 bytes per cycle (about 4.6 at 16 entries), 220-cycle round trip | 0.27746 (3.3295 at 12 entries, over whole rounds of the entries), **missed**; 0.2775 to 0.2795 at every legal size with a WriteBack B within 20 cycles; best of five RTL trials 0.27907, none kept | bench `+test=workload`, `20e019b` (runs/miss_rounds.rst) |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 176,190 without buffers and ties (193,660 with them), size check passes | flow r16, synthesis of `c77b2e6` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
@@ -51,9 +52,9 @@ recorded in [runs/](runs/README.rst).
 | global routing | no overflow | no overflow on any layer after 15 rounds (run r16's first pass: 3,435,480 um) | flows r13, r14 and r16 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,612 flops | flow r16 at the clock tree, `make check-scan` |
-| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `9ae9188` |
-| coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `9ae9188` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `9ae9188` |
+| four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
+| coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
 | gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r16's clock tree database (20 of 20, 7 of 7, 6 of 6, 4 of 4) | flow r16, `signoff --only` at 4_cts |
 | RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r16's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r16, `signoff --only` at 4_cts |
@@ -81,6 +82,7 @@ fixed through every reopening:
 | `9403288` | miss throughput (3.27 to 3.31 bytes per cycle at 12 entries, runs/throughput.rst), run r12e's worst setup path (fill bus select copied per 32-bit slice), forms the RTL comparison can pair |
 | `c77b2e6` | a read entry showed itself filled from its first R beat, so idle cycles between the two R beats gave old data and could hide an error |
 | `9ae9188` | five faults, each with a bench test that fails on `6d755e0` and passes after: a fill written over a dirty victim before its read-out (evict wait cleared by the previous occupant's bank), a snoop just after RACK answered 00000 while the block kept the line, an ownership request never issued when a WriteBack's B met its first issue attempt, transfers taken at the edge at which a reset acts (ready and valid pins now gated with the synchronized reset), and two bus errors of one cycle counted as one |
+| `20e019b` | the reset gates of `9ae9188` took the test-mode bypass mux, which made a path from each reset pin to the ready and valid outputs (run r17); they now take the synchronizer's second flop |
 
 The tests of `9ae9188` are the bench's `+test=races` run (victim fill,
 request after B, two errors in one cycle), new cases in `+test=snoop` (a
@@ -96,10 +98,10 @@ Closed:
 - The specification, interface, integration notes, floorplan note and the
   review table ([doc/design_review.rst](doc/design_review.rst)).
 - Both protocol models pass (`make model`, outside CI, not run again for
-  the RTL of `9ae9188`), and each of their five broken variants gives its
+  the RTL of `20e019b`), and each of their five broken variants gives its
   counterexample; the counterexamples are bench tests.
 - The full RTL at full size and the self-checking testbench: all 15 bench
-  items pass on the RTL of `9ae9188`, coverage 99.95% of lines and 99.36%
+  items pass on the RTL of `20e019b`, coverage 99.95% of lines and 99.36%
   of branches, mutants 29 of 30 and 19 of 20.
 - Size: 177,420 cells without buffers and ties against the corrected plan of
   175,000 (ceiling 350,000), run r17's synthesis (195,257 with them).
@@ -152,8 +154,8 @@ Open:
   `c77b2e6`); the check leaves 81 merged or recoded register copies
   unpaired though `signoff help logic` says it handles them, and a real
   difference in the remaining cones is not ruled out by it. Not run on the
-  RTL of `9ae9188`.
-- Two mutants survive on `9ae9188` (28, the snoop bank register's load
+  RTL of `20e019b`.
+- Two mutants survive on `20e019b` (28, the snoop bank register's load
   state, and 98, the matched write term), each changing a value that is
   never read where it differs; the reasons are argued from the code and a
   probe simulation, not proved.
