@@ -184,8 +184,8 @@ Every flop is a scan flop, and clock gates take ``scan_en`` as their test
 enable, so every gated flop shifts. The flow replaces the flops after the
 floorplan (``flow/scan_replace.tcl``) and stitches 16 chains after global
 placement (``flow/scan_stitch.tcl``). Each chain stays in one clock domain.
-The chain lengths below are those that the stitching of run r16 (RTL of
-c77b2e6) printed. ``make views`` traces each chain from ``scan_in`` to
+The chain lengths below are those that the stitching of run r18 (RTL of
+20e019b) printed. ``make views`` traces each chain from ``scan_in`` to
 ``scan_out`` in the final database, and ``bernau_ioc_scan.csv`` gives each
 chain's first and last flop.
 
@@ -199,14 +199,14 @@ chain's first and last flop.
      - chains
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 2,494 (chains 0, 1, 3, 5, 7, 9, 11 and 13) or 2,495 (the others)
+     - 2,494 (chains 0, 3, 7 and 11) or 2,495 (the others)
      - the core domain, each over one vertical slice of the core
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_reg``
      - 195
      - the register domain
 
-The 16 chains hold all 37,612 flops of the netlist. The longest chain sets the
+The 16 chains hold all 37,616 flops of the netlist. The longest chain sets the
 shift time, 2,495 cycles at 10 ns, or 25.0 us a pattern. Each flop's ``QN``
 feeds the next ``SI``, so a chain may invert. Shift a known pattern through
 first to learn each chain's polarity (``make check-scan`` does this in
@@ -651,9 +651,9 @@ Status
 
 The block is not signed off, and the views of run r13 are for trying out the
 chip's scripts, not for its sign-off. Run r13 has the RTL of 2be0834, before
-the changes of 9403288 and c77b2e6, whose ports are the same. No routed
-database of the RTL of c77b2e6 exists yet (run r16 reached global
-routing). The README's table gives every target
+the changes of 9403288, c77b2e6, 9ae9188 and 20e019b, whose ports are the
+same. No routed database of the RTL of 20e019b exists yet (run r18 reached
+global routing). The README's table gives every target
 against its measured result, and ``signoff/pending`` lists each open check
 with its figure. For integration these matter most.
 

@@ -45,19 +45,19 @@ recorded in [runs/](runs/README.rst).
 | fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `20e019b` |
 | miss throughput per ownership entry | at least 0.2844 bytes per cycle (about 4.6 at 16 entries), 220-cycle round trip | 0.27746 (3.3295 at 12 entries, over whole rounds of the entries), **missed**; 0.2775 to 0.2795 at every legal size with a WriteBack B within 20 cycles; best of five RTL trials 0.27907, none kept | bench `+test=workload`, `20e019b` (runs/miss_rounds.rst) |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
-| cells | about 175,000 planned at 12 entries, 350,000 ceiling | 176,190 without buffers and ties (193,660 with them), size check passes | flow r16, synthesis of `c77b2e6` |
+| cells | about 175,000 planned at 12 entries, 350,000 ceiling | 173,910 without buffers and ties (191,232 with them), 37,616 registers, size check passes | flow r18, synthesis of `20e019b` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
-| core clock, SS, after the clock tree | 1.176 ns | setup -96.81 ps (TNS -8.77 ns, 425 endpoints, worst a split clock gate's enable), hold -24.12 ps at FF after 15,213 hold buffers, **missed**; run r15 in its first session: -107.75 ps, TNS -1.10 ns, hold -24.04 ps after 8,497 hold buffers | flow r16, clock tree with repair |
+| core clock, SS, after the clock tree | 1.176 ns | setup -94.16 ps (TNS -3.37 ns, 254 endpoints; before the repair -409.71 ps on split clock gate enables), hold +10.0 ps at FF after 11,027 hold buffers, setup **missed**; run r16 (`c77b2e6`): -96.81 ps, TNS -8.77 ns, hold -24.12 ps | flow r18, clock tree with repair |
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
 | global routing | no overflow | no overflow on any layer after 15 rounds (run r16's first pass: 3,435,480 um) | flows r13, r14 and r16 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,612 flops | flow r16 at the clock tree, `make check-scan` |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,616 flops | flow r18 at the clock tree, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
-| gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r16's clock tree database (20 of 20, 7 of 7, 6 of 6, 4 of 4) | flow r16, `signoff --only` at 4_cts |
+| gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r18's clock tree database (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18, `signoff --only` at 4_cts |
 | RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
-| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r16's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r16, `signoff --only` at 4_cts |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r18's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r18, `signoff --only` at 4_cts |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS on run r12's grid, which still had the macro stacks at the data macros' pin edges and across the whole width of each M9 strap; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide) has not been measured, **open** | flow r12, `signoff` ir |
 | slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF, **missed** | flow r12e, `signoff` electrical |
@@ -103,8 +103,8 @@ Closed:
 - The full RTL at full size and the self-checking testbench: all 15 bench
   items pass on the RTL of `20e019b`, coverage 99.95% of lines and 99.36%
   of branches, mutants 29 of 30 and 19 of 20.
-- Size: 177,420 cells without buffers and ties against the corrected plan of
-  175,000 (ceiling 350,000), run r17's synthesis (195,257 with them).
+- Size: 173,910 cells without buffers and ties against the corrected plan of
+  175,000 (ceiling 350,000), run r18's synthesis (191,232 with them).
 - The full pass to GDS from a clean clone (run r12), the ECO stage of
   threshold voltage swaps (run r12e), and a whole sign-off run that ends
   (run r12e: SIGNOFF OPEN, every miss on signoff/pending).
@@ -121,9 +121,9 @@ Closed:
   macro moved to a `clk_reg` leaf, must fail.
 
 Open:
-- The mended RTL has no layout through sign-off yet: run r17 (runs/r17.rst)
-  is its first run. The figures of the layout rows above that name runs r12
-  to r16 are of earlier RTL.
+- The mended RTL has no layout through sign-off yet: run r18 (runs/r18.rst)
+  reached global routing. The figures of the layout rows above that name
+  runs r12 to r16 are of earlier RTL.
 - Miss throughput: 0.27746 bytes per cycle per entry against 0.2844
   (signoff/pending). An entry is used again every 229 to 231 cycles where
   the limit needs 225; five RTL trials reached 0.27907 at best and are kept
@@ -140,8 +140,9 @@ Open:
 - Clock tree: gates split by placement (`e98eb4e`) bring the worst clock
   slew within the limit on a probe, but add setup paths on the copies'
   enables that the repair must buffer. Not yet through sign-off.
-- Setup: -32.0 ps after the ECO on run r12e, and worse after the tree on
-  runs r16 and r17 (table above), worst on split clock gate enables.
+- Setup: -32.0 ps after the ECO on run r12e; -94.16 ps after the tree on
+  run r18 (table above), where the split clock gates' enables are the worst
+  paths before the repair.
 - Hold at global routing: the stage now repairs to the tree's 10 ps margin
   (`b83de7b`); on run r16 a 20 ps margin met 30,660 endpoints and could not
   end in its session.
