@@ -143,9 +143,11 @@ Open:
 - Setup: -32.0 ps after the ECO on run r12e; -94.16 ps after the tree on
   run r18 (table above), where the split clock gates' enables are the worst
   paths before the repair.
-- Hold at global routing: the stage now repairs to the tree's 10 ps margin
-  (`b83de7b`); on run r16 a 20 ps margin met 30,660 endpoints and could not
-  end in its session.
+- Detailed routing, the ECO and the final stage of run r18 have not run:
+  detailed routing took about four hours on run r13, more than was left of
+  the session that ran r18, and cannot be resumed once stopped. With the
+  build folder kept, `make flow-finish FLOW_RUN=r18 FLOW_CORES=14` resumes
+  at detailed routing from the stage keys.
 - The ECO that sizes and buffers leaves 3 to 5 router violations between a
   changed net and a held one on M2, and its setup repair on the whole
   block has not run to its end (stopped after 55 minutes on run r13); it is
