@@ -319,3 +319,20 @@ clock tree; run r18 is the first run of that RTL.
      - 195,257 synthesis instances, size check 177,420 of 350,000
      - not measured
      - r17.rst
+   * - r18
+     - 20e019b
+     - 12
+     - the RTL of five mended faults with the reset gates on the
+       synchronizers' second flops, flow of b83de7b; synthesis 463 s,
+       floorplan 225 s, placement 1,313 s, clock tree with repair 1,639 s,
+       global routing with repairs 6,993 s on 14 threads; stopped before
+       detailed routing
+     - -94.16 after the tree with repair; -78.75 at global routing
+     - -3.37 after the tree (254 endpoints); -5.34 at global routing
+     - +10.00 at FF after the tree (11,027 hold buffers); +5.36 at global
+       routing (1,030 more)
+     - 0 (global routing, both passes)
+     - not routed
+     - 191,232 synthesis instances, size check 173,910 of 350,000
+     - not measured
+     - r18.rst

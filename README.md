@@ -49,7 +49,7 @@ recorded in [runs/](runs/README.rst).
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
 | core clock, SS, after the clock tree | 1.176 ns | setup -94.16 ps (TNS -3.37 ns, 254 endpoints; before the repair -409.71 ps on split clock gate enables), hold +10.0 ps at FF after 11,027 hold buffers, setup **missed**; run r16 (`c77b2e6`): -96.81 ps, TNS -8.77 ns, hold -24.12 ps | flow r18, clock tree with repair |
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
-| global routing | no overflow | no overflow on any layer after 15 rounds (run r16's first pass: 3,435,480 um) | flows r13, r14 and r16 |
+| global routing | no overflow | no overflow on any layer, 3,387,390 um after the repairs; setup -78.75 ps (TNS -5.34 ns) and hold +5.36 ps on the routed estimate | flow r18 (runs r13, r14 and r16 before) |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,616 flops | flow r18 at the clock tree, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
@@ -122,7 +122,7 @@ Closed:
 
 Open:
 - The mended RTL has no layout through sign-off yet: run r18 (runs/r18.rst)
-  reached global routing. The figures of the layout rows above that name
+  reached global routing, without overflow. The figures of the layout rows above that name
   runs r12 to r16 are of earlier RTL.
 - Miss throughput: 0.27746 bytes per cycle per entry against 0.2844
   (signoff/pending). An entry is used again every 229 to 231 cycles where
