@@ -124,7 +124,7 @@ the repairs::
 
 With the stage's hold margin now the tree's 10 ps (``b83de7b``), the hold
 repair met 1,601 endpoints that the routed estimate had moved under the
-margin and ended in about 20 minutes with 1,030 buffers, where run r16's
+margin and ended within half an hour with 1,030 buffers, where run r16's
 stage, at 20 ps, met 30,660 and could not end. The 79 slew violations are
 those under the limit's 25% margin that the repair left; the counts are of
 the estimate, before extraction.

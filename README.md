@@ -174,7 +174,8 @@ Open:
   test enable is set, and OpenSTA then times no gated register in shift
   mode (26,720 endpoints unconstrained in the view read-back); sign-off's
   own shift-mode reading of them has not been checked.
-- CI: the 20-minute aim is not shown by a measured run (below).
+- CI: the 20-minute aim is not shown by a measured run (24 minutes beside a
+  flow run, below).
 
 ## Test command
 
@@ -193,7 +194,9 @@ clean clone of `9f55a4e` with the changes of `2c20251` passed in 29 minutes
 (1,747 s) beside two flow runs; one on `9f33acb`, with nothing large beside
 it, passed in 27 minutes (1,590 s). On the machine of this checkout, a clean
 clone of `63ad2f7` passed in 45 minutes (2,682 s) beside a flow run of 12
-threads. Synthesis of 190,000 cells is now the largest step.
+threads. On the machine of runs r17 and r18, clean clones of `f255fea` and
+`bce734f` passed in 25 and 24 minutes (1,499 s and 1,468 s), each beside a
+flow run of 14 threads. Synthesis of 190,000 cells is now the largest step.
 
 ## Tools
 
