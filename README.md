@@ -56,7 +56,7 @@ recorded in [runs/](runs/README.rst).
 | coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
 | gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r18's clock tree database (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18, `signoff --only` at 4_cts |
-| RTL comparison | sign-off check | 10,144 of 37,572 register next states, 1,048 macro inputs and `ace_wack` not proved, every differing point fed by a merged register copy that stays unpaired, **missed** (9,981, 8 and `ace_wack` on `8c4c3d3`) | flow r16, synthesized netlist of `c77b2e6`, `signoff` rtl |
+| RTL comparison | sign-off check | 10,124 of 37,576 register next states, 1,048 macro inputs and `ace_wack` not proved, with 79 merged register copies unpaired, **missed** (run r16 on `c77b2e6`: 10,144, 1,048 and `ace_wack`) | flow r18, synthesized netlist of `20e019b`, `signoff` rtl |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r18's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r18, `signoff --only` at 4_cts |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS on run r12's grid, which still had the macro stacks at the data macros' pin edges and across the whole width of each M9 strap; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide) has not been measured, **open** | flow r12, `signoff` ir |
@@ -152,12 +152,11 @@ Open:
   changed net and a held one on M2, and its setup repair on the whole
   block has not run to its end (stopped after 55 minutes on run r13); it is
   not yet part of the flow.
-- RTL comparison: 10,144 register next states, 1,048 macro inputs and
-  `ace_wack` not proved on run r16's synthesized netlist (RTL of
-  `c77b2e6`); the check leaves 81 merged or recoded register copies
+- RTL comparison: 10,124 register next states, 1,048 macro inputs and
+  `ace_wack` not proved on run r18's synthesized netlist (RTL of
+  `20e019b`); the check leaves 79 merged or recoded register copies
   unpaired though `signoff help logic` says it handles them, and a real
-  difference in the remaining cones is not ruled out by it. Not run on the
-  RTL of `20e019b`.
+  difference in the remaining cones is not ruled out by it.
 - Two mutants survive on `20e019b` (28, the snoop bank register's load
   state, and 98, the matched write term), each changing a value that is
   never read where it differs; the reasons are argued from the code and a
