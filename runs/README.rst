@@ -325,14 +325,19 @@ clock tree; run r18 is the first run of that RTL.
      - the RTL of five mended faults with the reset gates on the
        synchronizers' second flops, flow of b83de7b; synthesis 463 s,
        floorplan 225 s, placement 1,313 s, clock tree with repair 1,639 s,
-       global routing with repairs 6,993 s on 14 threads; stopped before
-       detailed routing
-     - -94.16 after the tree with repair; -78.75 at global routing
-     - -3.37 after the tree (254 endpoints); -5.34 at global routing
+       global routing with repairs 6,993 s, detailed routing 10,353 s (no
+       violation left), ECO 1,842 s, final 1,010 s, on 14 threads; GDS;
+       sign-off groups by --only: routing, drc, lvs clean, slack and
+       electrical open
+     - -94.16 after the tree with repair; -78.75 at global routing;
+       -145.75 extracted before the ECO, -36.75 after it (sign-off the same)
+     - -3.37 after the tree (254 endpoints); -5.34 at global routing;
+       -3.37 after the ECO (359 endpoints)
      - +10.00 at FF after the tree (11,027 hold buffers); +5.36 at global
-       routing (1,030 more)
+       routing (1,030 more); -9.03 extracted (13 endpoints)
      - 0 (global routing, both passes)
-     - not routed
-     - 191,232 synthesis instances, size check 173,910 of 350,000
-     - not measured
+     - router 0; sign-off drc and lvs clean (245 of 1,225 windows)
+     - 191,232 synthesis instances, size check 173,910 of 350,000; 601,130
+       final instances with 365,630 fill
+     - 57,966 (final, 50% utilization)
      - r18.rst

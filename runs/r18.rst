@@ -145,13 +145,126 @@ the estimate, before extraction.
 
 .. image:: r18_grt.png
 
-Not run
--------
+Detailed routing
+----------------
 
-Detailed routing, the ECO and the final stage, and sign-off on a routed
-database. Detailed routing took about four hours on run r13, more than was
-left of the session, and a stopped route cannot be resumed. Setup at -78.75
-ps with 5.3 ns of TNS is not yet near met, and the split clock gates'
-enables are the paths that the repair buffers. ``make flow-finish
-FLOW_RUN=r18 FLOW_CORES=14`` resumes at detailed routing while the build
-folder and the stage keys stand.
+``make flow-finish FLOW_RUN=r18 FLOW_CORES=14`` in a later session, with the
+build folder and stage keys of the stages above (the keys matched, so it
+resumed at detailed routing). The routing stage took 10,353 s, the router
+itself 2 h 41 min, with up to 47.8 GB resident (the machine has 47 GB and 32
+GB of swap; 15 GB of swap were in use during round 1). Violations after
+each round::
+
+    round    0        1       2       3      4    5    6 (guides)  7 (guides)  8 (stubborn)
+    left     106,740  34,906  29,335  1,917  140  50   10          10          0
+    minutes  39.6     55.0    35.4    22.0   4.4  1.4  0.7         0.5         2.5
+
+The router ended round 8 with no violation (run r13 on the grid before:
+22 left after round 15). Total wire length 2,950,151 um (M2 429,057, M3
+833,000, M4 614,726, M5 419,877, M6 533,205, M7 120,283), 3,253,444 vias.
+
+ECO
+---
+
+``flow/eco_vt.tcl`` (1,561 s) extracted the routed database and swapped
+threshold voltages for setup; ``flow/eco_apply.tcl`` (281 s) applied the
+swaps to the routed database. From the extracted wires, flow constraints
+(test mode and scan enable free), setup at SS and hold at FF::
+
+    ECO: routed timing before repair
+    worst slack max -145.75
+    worst slack min -9.03
+    tns max -127647.16
+    ...
+    ECO: 65 cells sized up by the resizer put back in their old size
+    ECO: 1270 cells swapped to another threshold voltage
+    ECO: 1270 cells swapped, 0 signal nets without wires before and after
+    ECO: routed timing after repair
+    worst slack max -36.75
+    worst slack min -9.03
+    tns max -3367.87
+
+Setup on the extracted wires is much worse than on global routing's
+estimate (-145.75 against -78.75 ps, TNS -127.6 against -5.3 ns); the worst
+path, ``u_bank0.post_valid`` into ``u_tracker.g_entry[1].u_buffer.data[346]``,
+launches at 505.4 ps and captures at 379.9 ps and drives 49.7 fF through a
+BUFx2 at 327 ps of slew. The resizer read -5.41 ps to itself at the end of
+its swaps; putting back the 65 cells that it had sized up, and its global
+routing estimate of the nets it touched, left -36.75 ps on the extracted
+wires. After the ECO, counted on the extracted wires (scratch timing
+session on ``5_route.odb`` with the ECO's SPEF)::
+
+    setup endpoints below -30: 10, -20: 37, -10: 138, 0: 369
+    hold endpoints below -8: 1, -4: 3, -2: 7, 0: 13
+
+The worst setup endpoints are entry buffer data registers
+(``u_tracker.g_entry[8].u_buffer.data[390]``, -36.75 ps) and, on
+``clk_reg``, ``u_csr.error_count_bus[5]`` (-25.44 ps). The worst hold
+endpoints are scan inputs fed straight from a neighbouring flop
+(``u_tracker.g_wb_data[3].u_data.low[171]/SI`` from ``low[154]/QN``,
+-9.03 ps: 67.5 ps of clock skew between the two) and
+``u_port0.g_beat[2].data[4]`` (-6.09 ps). The swaps move setup only, and
+the flow loads LVT and SLVT cells, so no swap can slow a hold path.
+
+Final stage
+-----------
+
+``make flow-final`` (1,010 s) wrote ``6_final.odb`` and a GDS of 452 MB.
+The final report counts 601,130 instances (365,630 of them fill, 37,616
+flops, 38,832 repair buffers, 4,917 clock buffers, 454 clock gates) and
+57,966 um2 of cells at 50% utilization. The flow's own drop analysis reads
+11.5 mV (1.82%) worst on VDD and 9.06 mV (1.44%) on VSS, fed over every top
+strap; sign-off's ir check is below.
+
+.. image:: r18_routed.png
+
+Sign-off groups on the final database
+-------------------------------------
+
+The whole sign-off run takes about six hours (run r12e: 20,999 s), more
+than was left of the session after the final stage, so its groups ran as
+``signoff run signoff/bernau_ioc.toml --only GROUPS -D run=r18 --out
+build/signoff/NAME`` on ``6_final.odb`` and ``6_final.gds`` (routing on
+``5_route.odb``, whose wires the final stage keeps), four runs side by
+side::
+
+    FAIL  lvs          7 of 8 items passed, 564 s
+            fail pending/*: nothing fails under the pending row bernau_ioc:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 3582 s
+            fail pending/*: nothing fails under the pending row bernau_ioc:drc: remove the row
+            note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+            note: 180999 markers lie in 20 rules that stock blocks break too, and are not judged
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  grid         7 of 7 items passed, 836 s
+    PASS  gatesim      22 of 22 items passed, 1080 s
+    PASS  placement    4 of 4 items passed, 1401 s
+    PASS  macros       11 of 11 items passed, 4026 s
+    FAIL  routing      6 of 7 items passed, 3618 s
+            fail pending/*: nothing fails under the pending row bernau_ioc:routing: remove the row
+    N/A   antenna      the kit has no antenna rules
+    PASS  power        4 of 4 items passed, 3536 s
+    PASS  parasitics   3 of 3 items passed, 4060 s
+    PASS  corners      11 of 11 items passed, 4066 s
+    OPEN  electrical   7 of 13 items passed, 4048 s
+    OPEN  slack        31 of 36 items passed, 4066 s
+
+LVS traces the GDS's metal and vias to the cells' pins with no short or
+open (runs r12 and r12e: 1,747 shorts; run r13: 2), and the routing check
+finds no violation, open or short (run r13: 20 spacing violations and 2
+shorts), and the DRC deck judges no marker on its 245 windows (run r13:
+M7.W.2 589, M5.W.3 26, M6.S.1 16): each failed only on its own pending
+row, which is now removed. The two that fail::
+
+    fail setup/func/SS: -0.036747 ns (at least 0), u_bank3.post_quarter[1]$_DFF_P_/QN to u_tracker.g_entry[8].u_buffer.data[390]$_DFF_P_/D; 359 of 78984 endpoints miss, by 3.348 ns in all
+    fail hold/func/TT: -0.001766 ns (at least 0), u_tracker.g_wb_data[3].u_data.low[154]$_DFF_P_/QN to u_tracker.g_wb_data[3].u_data.low[171]$_DFF_P_/SI; 1 of 78980 endpoints miss, by 0.001766 ns in all
+    fail hold/func/FF: -0.009035 ns (at least 0), u_tracker.g_wb_data[3].u_data.low[154]$_DFF_P_/QN to u_tracker.g_wb_data[3].u_data.low[171]$_DFF_P_/SI; 13 of 78980 endpoints miss, by 0.03959 ns in all
+    (shift: the same hold items; its setup is met)
+    fail slew/func/SS: 297 pins over; worst _254371_/A 0.6337 ns (at most 0.32), place52944/A 0.6297 ns (at most 0.32)
+    fail slew/func/TT: 133 pins over; worst _254371_/A 0.6076 ns (at most 0.32), place52944/A 0.6034 ns (at most 0.32)
+    fail slew/func/FF: 101 pins over; worst _254371_/A 0.5949 ns (at most 0.32), place52944/A 0.5906 ns (at most 0.32)
+    (shift: the same slew items)
+
+Sign-off's setup and hold equal the ECO stage's own figures (-36.75 and
+-9.03 ps). Against run r12e, the slew misses fell from 1,723 to 297 pins
+at SS, and hold from 271 endpoints at FF (-37.5 ps) to 13 (-9.0 ps).

@@ -11,7 +11,7 @@ AXI4-Lite port on a clock of half the core rate. The block is one flat level,
 `bernau_ioc`, in ASAP7 with its 24 SRAM macros, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks, for 850 MHz.
 
-![Run r13 after the final stage](runs/r13_routed.png)
+![Run r18 after detailed routing](runs/r18_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's
@@ -35,7 +35,10 @@ last whole sign-off run is run r12e's (frozen RTL, signoff 1.6d, 20,999 s):
 run r13's GDS (`--only lock,size,routing,drc,lvs`, checkout of `780b768`,
 7,636 s). Runs r14 to r16 stopped before detailed routing, and run r17, the
 RTL of `9ae9188` with the flow of `b83de7b`, stopped after the clock tree
-(runs/r17.rst), and run r18 takes the RTL of `20e019b`. Rows that name a run give that run's figure. The runs are
+(runs/r17.rst). Run r18, the RTL of `20e019b` with the flow of `b83de7b`,
+is the first layout of the mended RTL to GDS (runs/r18.rst); sign-off's
+groups have read its final database one `--only` run at a time (signoff
+1.6d), not yet as one whole run. Rows that name a run give that run's figure. The runs are
 recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
@@ -48,20 +51,21 @@ recorded in [runs/](runs/README.rst).
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 173,910 without buffers and ties (191,232 with them), 37,616 registers, size check passes | flow r18, synthesis of `20e019b` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
 | core clock, SS, after the clock tree | 1.176 ns | setup -94.16 ps (TNS -3.37 ns, 254 endpoints; before the repair -409.71 ps on split clock gate enables), hold +10.0 ps at FF after 11,027 hold buffers, setup **missed**; run r16 (`c77b2e6`): -96.81 ps, TNS -8.77 ns, hold -24.12 ps | flow r18, clock tree with repair |
-| core clock, both modes, SS, TT and FF, extracted | no violation | setup -32.0 ps in `func` at SS (344 endpoints; -153.8 ps and 5,799 endpoints before the ECO), tracker bus select to the data macros' write data; hold -34.5 ps (SS) to -38.6 ps (TT) in both modes, `scan_in[7]` to a scan input, **missed** | flow r12e, `signoff` slack group |
+| core clock, both modes, SS, TT and FF, extracted | no violation | setup -36.7 ps in `func` at SS (359 endpoints, 3.35 ns in all; -145.75 ps and TNS -127.6 ns before the ECO's swaps), bank into entry buffer data; hold -9.0 ps at FF (13 endpoints) and -1.8 ps at TT (1) in both modes, a write-back line register straight into its neighbour's scan input, **missed**; run r12e: setup -32.0 ps, hold -38.6 ps | flow r18 after the ECO, `signoff --only` slack |
 | global routing | no overflow | no overflow on any layer, 3,387,390 um after the repairs; setup -78.75 ps (TNS -5.34 ns) and hold +5.36 ps on the routed estimate | flow r18 (runs r13, r14 and r16 before) |
+| detailed routing | no violation | none left after round 8 (2 h 41 min on 14 threads), 2,950,151 um, 3,253,444 vias | flow r18 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,616 flops | flow r18 at the clock tree, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
-| gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r18's clock tree database (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18, `signoff --only` at 4_cts |
+| gate simulation, structure, equivalence, crossings | sign-off checks | gate simulation, structure and equivalence pass on run r18's final database (22 of 22, 7 of 7, 6 of 6); crossings passes on its clock tree database (4 of 4) | flow r18, `signoff --only` at 6_final and 4_cts |
 | RTL comparison | sign-off check | 10,124 of 37,576 register next states, 1,048 macro inputs and `ace_wack` not proved, with 79 merged register copies unpaired, **missed** (run r16 on `c77b2e6`: 10,144, 1,048 and `ace_wack`) | flow r18, synthesized netlist of `20e019b`, `signoff` rtl |
-| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | all pass on run r12e; placement, macros and grid also pass on run r18's clock tree database (4 of 4, 11 of 11, 7 of 7) | flow r12 and r12e, `signoff`; flow r18, `signoff --only` at 4_cts |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | placement, macros, grid, power, parasitics and corners pass on run r18's final database (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11); sdc, constrained and exceptions pass on run r12e | flow r18, `signoff --only` at 6_final; flow r12e, `signoff` |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
 | static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS on run r12's grid, which still had the macro stacks at the data macros' pin edges and across the whole width of each M9 strap; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide) has not been measured, **open** | flow r12, `signoff` ir |
-| slew and capacitance | Liberty and SDC limits | 1,723 pins over 0.32 ns at SS (worst 0.671 ns), two over 23.04 fF, **missed** | flow r12e, `signoff` electrical |
-| routing, DRC, LVS | clean | run r13: 20 spacing violations and 2 shorts, all signals against grid stacks at bank 2's data macro pin edges (and one of bank 1); DRC M7.W.2 589 (macro stack pads), M5.W.3 26 and M6.S.1 16 on 245 of 1,225 windows; LVS 2 shorts (1,747 on run r12), **missed**. The grid of `e98eb4e` and `a847e9d` removes those stacks and narrows the pads; not yet routed | flow r13, `signoff` routing, drc, lvs |
+| slew and capacitance | Liberty and SDC limits | 297 pins over 0.32 ns at SS (133 at TT, 101 at FF; worst 0.634 ns), no capacitance miss, **missed**; run r12e: 1,723 pins and two over 23.04 fF | flow r18, `signoff --only` electrical |
+| routing, DRC, LVS | clean | no router violation, open or short; DRC with no judged marker on the deck's 245 of 1,225 windows (180,999 markers in the 20 rules that stock blocks break too are not judged); LVS traced with no short or open. Run r13 had 20 spacing violations, 2 shorts and DRC M7.W.2 589 | flow r18, `signoff --only` routing, drc, lvs |
 | antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
 
 Clock skew and insertion delay, the arrival of port registers, and the
@@ -120,10 +124,16 @@ Closed:
   `make check-clocks` traces them on a database, and its damaged case, a
   macro moved to a `clk_reg` leaf, must fail.
 
+- Detailed routing of the mended RTL with no violation left, and sign-off's
+  routing, DRC and LVS checks with nothing to report on it (run r18; run r13
+  had 22 router violations, 631 DRC markers and 2 LVS shorts, runs r12 and
+  r12e 1,747 shorts).
+
 Open:
-- The mended RTL has no layout through sign-off yet: run r18 (runs/r18.rst)
-  reached global routing, without overflow. The figures of the layout rows above that name
-  runs r12 to r16 are of earlier RTL.
+- The mended RTL has no whole sign-off run yet: run r18 (runs/r18.rst)
+  carries it to GDS, and sign-off's groups have read that layout in
+  separate `--only` runs; a whole run takes about six hours. The figures of
+  the layout rows above that name runs r12 to r16 are of earlier RTL.
 - Miss throughput: 0.27746 bytes per cycle per entry against 0.2844
   (signoff/pending). An entry is used again every 229 to 231 cycles where
   the limit needs 225; five RTL trials reached 0.27907 at best and are kept
@@ -132,22 +142,19 @@ Open:
 - ACE R data: the interconnect must not put a beat of another ID between
   the two beats of a ReadUnique (interface, section ACE port); the bench's
   ACE model never interleaves R data.
-- Routing, DRC and LVS: run r13's last violations sit at the data macros'
-  pin edges, where the grid's stacks meet the signals; the floorplan of
-  `e98eb4e` takes those stacks out and `a847e9d` narrows the macro stacks'
-  M7 pads. Neither has been through detailed routing.
+- DRC: sign-off's deck reads 245 of the die's 1,225 windows a run (another `--seed` draws others); the other windows of run r18 have not been read.
 - Static IR drop of the grid to be handed off: not measured (its row above).
 - Clock tree: gates split by placement (`e98eb4e`) bring the worst clock
   slew within the limit on a probe, but add setup paths on the copies'
   enables that the repair must buffer. Not yet through sign-off.
-- Setup: -32.0 ps after the ECO on run r12e; -94.16 ps after the tree on
-  run r18 (table above), where the split clock gates' enables are the worst
-  paths before the repair.
-- Detailed routing, the ECO and the final stage of run r18 have not run:
-  detailed routing took about four hours on run r13, more than was left of
-  the session that ran r18, and cannot be resumed once stopped. With the
-  build folder kept, `make flow-finish FLOW_RUN=r18 FLOW_CORES=14` resumes
-  at detailed routing from the stage keys.
+- Setup and hold on run r18's routed layout: -36.7 ps setup (359
+  endpoints) and -9.0 ps hold at FF (13 endpoints), the same in sign-off as
+  in the ECO stage. The extracted wires read 67 ps worse than global
+  routing's estimate (-145.75 against -78.75 ps before the swaps). The swaps
+  cannot mend hold (the flow loads LVT and SLVT only), and the worst setup
+  path has one LVT cell left; the rest needs buffers or sizing.
+- Slew: 297 pins over the limit on run r18 (table above); their repair
+  needs buffers on the routed layout.
 - The ECO that sizes and buffers leaves 3 to 5 router violations between a
   changed net and a held one on M2, and its setup repair on the whole
   block has not run to its end (stopped after 55 minutes on run r13); it is
