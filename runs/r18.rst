@@ -268,3 +268,48 @@ row, which is now removed. The two that fail::
 Sign-off's setup and hold equal the ECO stage's own figures (-36.75 and
 -9.03 ps). Against run r12e, the slew misses fell from 1,723 to 297 pins
 at SS, and hold from 271 endpoints at FF (-37.5 ps) to 13 (-9.0 ps).
+
+ECO on the extracted timing (run r18e)
+--------------------------------------
+
+Run r18e is a copy of run r18's results after detailed routing, taken
+through the ECO stage of ``3c4a2fc`` and the final stage again
+(``BERNAU_ECO_SPEF`` set to run r18's extracted SPEF, whose wires the swaps
+keep; ``make flow-eco FLOW_RUN=r18e FLOW_CORES=14``, then ``make
+flow-final``). The stage now repairs every violating endpoint with the
+resizer's swaps, reads the extracted parasitics again, and then swaps to
+SLVT the LVT cells of each missing endpoint's worst path on the extracted
+timing, keeping a swap only where hold through the cell does not fall
+below zero and the endpoint gains. A first form that read a path found
+before earlier swaps stopped the timer with a segmentation fault, and one
+that timed hold after each single swap processed about 130 endpoints in 25
+minutes; the stage as committed updates the timer twice a path::
+
+    ECO: routed timing resizer swaps, before extracted repair
+    worst slack max -36.75
+    worst slack min -9.03
+    tns max -818.46
+    ECO: extracted pass 1, 53 endpoints miss setup
+    ECO: no single worst path to u_port1.slot_free[3]$_SDFF_PP1_/D (2 found), left as it is
+    ECO: no single worst path to u_port3.req_addr[5]$_SDFFE_PP0P_/D (2 found), left as it is
+    ECO: extracted pass 1, 61 cells swapped
+    ECO: extracted pass 2, 28 endpoints miss setup
+    ECO: extracted pass 2, 0 cells swapped
+    ECO: 61 cells swapped on the extracted timing, 1 swaps taken back
+    worst slack max -33.38
+    worst slack min -9.03
+    tns max -474.21
+    ECO: 934 cells swapped to another threshold voltage
+
+``flow/eco_apply.tcl`` on the routed database gave the same figures in a
+process of its own (-33.38 ps, -9.03 ps, TNS -0.474 ns), so the swaps'
+timing on the extracted wires holds. With every endpoint repaired, the
+resizer needed 934 swaps where run r18's stage (the worst 5%) made 1,270,
+and left TNS at -0.82 ns against -3.37. The 28 endpoints left are mostly
+the data registers of entry 8's buffer, fed from the banks' output
+registers; the second pass swapped no further cell on their worst paths
+(on the worst one the capture flop was the last LVT cell with an SLVT
+twin, and the first pass swapped it), and they miss by up to 33.38 ps with 125 ps of clock skew
+against them (launch 505.4 ps, capture 379.9 ps behind the entry's clock
+gate at SS). Two endpoints had two equal worst paths and were left out of
+the pass. Hold is unchanged: no swap can slow a path.
