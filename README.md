@@ -149,7 +149,9 @@ Open:
   enables that the repair must buffer. Not yet through sign-off.
 - Setup and hold on run r18's routed layout: -36.7 ps setup (359
   endpoints) and -9.0 ps hold at FF (13 endpoints), the same in sign-off as
-  in the ECO stage. The extracted wires read 67 ps worse than global
+  in the ECO stage. The ECO stage of `3c4a2fc`, which also swaps on the
+  extracted timing, took the same routed database to -33.38 ps, TNS -0.474
+  ns and 28 endpoints (run r18e, the flow's own figure; runs/r18.rst). The extracted wires read 67 ps worse than global
   routing's estimate (-145.75 against -78.75 ps before the swaps). The swaps
   cannot mend hold (the flow loads LVT and SLVT only), and the worst setup
   path has one LVT cell left; the rest needs buffers or sizing.
