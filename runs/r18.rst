@@ -248,6 +248,7 @@ side::
     PASS  corners      11 of 11 items passed, 4066 s
     OPEN  electrical   7 of 13 items passed, 4048 s
     OPEN  slack        31 of 36 items passed, 4066 s
+    PASS  crossings    4 of 4 items passed, 10662 s
 
 LVS traces the GDS's metal and vias to the cells' pins with no short or
 open (runs r12 and r12e: 1,747 shorts; run r13: 2), and the routing check

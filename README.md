@@ -59,7 +59,7 @@ recorded in [runs/](runs/README.rst).
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
-| gate simulation, structure, equivalence, crossings | sign-off checks | gate simulation, structure and equivalence pass on run r18's final database (22 of 22, 7 of 7, 6 of 6); crossings passes on its clock tree database (4 of 4) | flow r18, `signoff --only` at 6_final and 4_cts |
+| gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r18's final database (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18, `signoff --only` at 6_final |
 | RTL comparison | sign-off check | 10,124 of 37,576 register next states, 1,048 macro inputs and `ace_wack` not proved, with 79 merged register copies unpaired, **missed** (run r16 on `c77b2e6`: 10,144, 1,048 and `ace_wack`) | flow r18, synthesized netlist of `20e019b`, `signoff` rtl |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | placement, macros, grid, power, parasitics and corners pass on run r18's final database (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11); sdc, constrained and exceptions pass on run r12e | flow r18, `signoff --only` at 6_final; flow r12e, `signoff` |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
