@@ -314,3 +314,28 @@ twin, and the first pass swapped it), and they miss by up to 33.38 ps with 125 p
 against them (launch 505.4 ps, capture 379.9 ps behind the entry's clock
 gate at SS). Two endpoints had two equal worst paths and were left out of
 the pass. Hold is unchanged: no swap can slow a path.
+
+Sign-off on run r18e's final database
+-------------------------------------
+
+``signoff run signoff/bernau_ioc.toml --only parasitics,slack,electrical
+-D run=r18e -j 4`` and ``--only ir -D run=r18e -j 4``, each with its own
+``--out``::
+
+    PASS  parasitics   3 of 3 items passed, 3181 s
+    OPEN  slack        31 of 36 items passed, 3184 s
+    fail setup/func/SS: -0.033377 ns (at least 0), u_bank3.post_quarter[1]$_DFF_P_/QN to u_tracker.g_entry[8].u_buffer.data[390]$_DFF_P_/D; 27 of 78984 endpoints miss, by 0.4691 ns in all
+    fail hold/func/FF: -0.009035 ns (at least 0), ...low[154]$_DFF_P_/QN to ...low[171]$_DFF_P_/SI; 13 of 78980 endpoints miss
+    OPEN  electrical   7 of 13 items passed, 3157 s
+    fail slew/func/SS: 297 pins over; worst _254371_/A 0.6337 ns (at most 0.32) (TT 132, FF 101; shift the same)
+    PASS  ir           2 of 2 items passed, 1553 s
+    drop/VDD: 1.7244 % (at most 3), 12.1 mV at u_bank0.u_tag0.u_ram (33.988, 134.28)
+    drop/VSS: 1.6567 % (at most 3), 11.6 mV at u_bank3.u_tag1.u_ram (447.574, 134.28)
+    note: static, with ideal supplies: VDD over its 111 pin shapes on M9; VSS over its 111 pin shapes on M9
+
+The ir check measures the grid of ``e98eb4e`` and ``a847e9d``, which run
+r18 carries, at the workload's power (run r18e's cells differ from run
+r18's only in threshold voltage). Not finished when the session ended:
+run r18's clocks and ir (in its timing run) and sdc, constrained and
+exceptions (in its other run), which were still running; the whole
+sign-off run on one database has not run.

@@ -51,7 +51,7 @@ recorded in [runs/](runs/README.rst).
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 173,910 without buffers and ties (191,232 with them), 37,616 registers, size check passes | flow r18, synthesis of `20e019b` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
 | core clock, SS, after the clock tree | 1.176 ns | setup -94.16 ps (TNS -3.37 ns, 254 endpoints; before the repair -409.71 ps on split clock gate enables), hold +10.0 ps at FF after 11,027 hold buffers, setup **missed**; run r16 (`c77b2e6`): -96.81 ps, TNS -8.77 ns, hold -24.12 ps | flow r18, clock tree with repair |
-| core clock, both modes, SS, TT and FF, extracted | no violation | setup -36.7 ps in `func` at SS (359 endpoints, 3.35 ns in all; -145.75 ps and TNS -127.6 ns before the ECO's swaps), bank into entry buffer data; hold -9.0 ps at FF (13 endpoints) and -1.8 ps at TT (1) in both modes, a write-back line register straight into its neighbour's scan input, **missed**; run r12e: setup -32.0 ps, hold -38.6 ps | flow r18 after the ECO, `signoff --only` slack |
+| core clock, both modes, SS, TT and FF, extracted | no violation | setup -33.4 ps in `func` at SS (27 endpoints, 0.47 ns in all), bank into entry buffer data; hold -9.0 ps at FF (13 endpoints) and -1.8 ps at TT (1) in both modes, a write-back line register straight into its neighbour's scan input, **missed**; run r18 before the ECO of `3c4a2fc`: setup -36.7 ps (359 endpoints), the same hold; run r12e: setup -32.0 ps, hold -38.6 ps | flow r18e, `signoff --only` slack |
 | global routing | no overflow | no overflow on any layer, 3,387,390 um after the repairs; setup -78.75 ps (TNS -5.34 ns) and hold +5.36 ps on the routed estimate | flow r18 (runs r13, r14 and r16 before) |
 | detailed routing | no violation | none left after round 8 (2 h 41 min on 14 threads), 2,950,151 um, 3,253,444 vias | flow r18 |
 | SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
@@ -63,7 +63,7 @@ recorded in [runs/](runs/README.rst).
 | RTL comparison | sign-off check | 10,124 of 37,576 register next states, 1,048 macro inputs and `ace_wack` not proved, with 79 merged register copies unpaired, **missed** (run r16 on `c77b2e6`: 10,144, 1,048 and `ace_wack`) | flow r18, synthesized netlist of `20e019b`, `signoff` rtl |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | placement, macros, grid, power, parasitics and corners pass on run r18's final database (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11); sdc, constrained and exceptions pass on run r12e | flow r18, `signoff --only` at 6_final; flow r12e, `signoff` |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
-| static IR drop | 3% per rail | 1.45% on VDD and 1.36% on VSS on run r12's grid, which still had the macro stacks at the data macros' pin edges and across the whole width of each M9 strap; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide) has not been measured, **open** | flow r12, `signoff` ir |
+| static IR drop | 3% per rail | 1.72% on VDD (12.1 mV at `u_bank0.u_tag0.u_ram`) and 1.66% on VSS (11.6 mV), fed over the 111 M9 pin shapes of each rail; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide). Run r12's grid: 1.45% and 1.36% | flow r18e (run r18's grid and placement), `signoff --only` ir |
 | slew and capacitance | Liberty and SDC limits | 297 pins over 0.32 ns at SS (133 at TT, 101 at FF; worst 0.634 ns), no capacitance miss, **missed**; run r12e: 1,723 pins and two over 23.04 fF | flow r18, `signoff --only` electrical |
 | routing, DRC, LVS | clean | no router violation, open or short; DRC with no judged marker on the deck's 245 of 1,225 windows (180,999 markers in the 20 rules that stock blocks break too are not judged); LVS traced with no short or open. Run r13 had 20 spacing violations, 2 shorts and DRC M7.W.2 589 | flow r18, `signoff --only` routing, drc, lvs |
 | antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
@@ -143,7 +143,6 @@ Open:
   the two beats of a ReadUnique (interface, section ACE port); the bench's
   ACE model never interleaves R data.
 - DRC: sign-off's deck reads 245 of the die's 1,225 windows a run (another `--seed` draws others); the other windows of run r18 have not been read.
-- Static IR drop of the grid to be handed off: not measured (its row above).
 - Clock tree: gates split by placement (`e98eb4e`) bring the worst clock
   slew within the limit on a probe, but add setup paths on the copies'
   enables that the repair must buffer. Not yet through sign-off.
