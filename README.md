@@ -131,8 +131,11 @@ Closed:
 
 Open:
 - The mended RTL has no whole sign-off run yet: run r18 (runs/r18.rst)
-  carries it to GDS, and sign-off's groups have read that layout in
-  separate `--only` runs; a whole run takes about six hours. The figures of
+  carries it to GDS, and sign-off's groups have read that layout and run
+  r18e's (the same after the ECO of `3c4a2fc`) in separate `--only` runs;
+  clocks, sdc, constrained and exceptions have not finished on either. A
+  whole run takes about six hours: with the build folder kept, `signoff run
+  signoff/bernau_ioc.toml -D run=r18e --record`. The figures of
   the layout rows above that name runs r12 to r16 are of earlier RTL.
 - Miss throughput: 0.27746 bytes per cycle per entry against 0.2844
   (signoff/pending). An entry is used again every 229 to 231 cycles where
