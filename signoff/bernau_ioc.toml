@@ -43,20 +43,21 @@ name = ["clk", "clk_reg", "rst_n", "rst_reg_n", "scan_en", "test_mode"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-# Chain 15 runs on clk_reg, with 0.8 of a clk period
+# Chain 15 runs on clk_reg, with 0.8 of a clk period; its entry stands ahead of
+# the other chains' entry, since for each key the first entry that matches binds
 [[timing.port]]
 name = ["scan_in[15]", "scan_out[15]"]
 modes = ["func"]
 input_ns = [0.0, 0.941]
 output_ns = [0.0, 0.941]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
