@@ -79,8 +79,7 @@ exceeded, so the specification now derives both from the measured counts
      - Four write-back buffers, separate from the ownership entries.
      - ``+test=workload`` (read misses on sets full of dirty lines)
      - passes, bench at 20e019b, with WriteBack B within 20 cycles; with a
-       220-cycle B these misses fall to 0.2702 bytes per cycle per entry at
-       16 entries and 0.1810 at 24 (specification, Throughput)
+       220-cycle B these misses carry less (specification, Throughput)
    * - 6
      - A ReadUnique snoop meets a dirty line whose WriteBack is in flight.
        PassDirty is not allowed then, and the line cannot stay.

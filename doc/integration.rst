@@ -124,7 +124,8 @@ a reset in ``test_mode``.
      - the register domain and the AXI4-Lite interface: every register of
        that domain returns to its reset value
      - the core, which runs on with the reset values (every error interrupt
-       enabled, no injection), and the event counters
+       enabled, no injection) once the reset has acted, and the event
+       counters
 
 ``rst_n`` is the reset of the NoC and ACE interfaces, so the NoC masters and
 the interconnect must be reset together with it, as AXI and ACE require for
@@ -642,9 +643,9 @@ interconnect that behaves as follows, and the block relies on it.
 The miss throughput of the specification also assumes a round trip of about
 220 cycles for an ownership request, and a WriteBack's B within 20 cycles of
 its last W beat. With a B 220 cycles after the last W beat, misses that evict
-dirty lines carry 0.2702 bytes per cycle per entry at 16 entries, 0.2101 at 20
-and 0.1810 at 24, because each bank has four write-back addresses. At 12
-entries spread over the four banks the figure holds.
+dirty lines fall to about 0.27 bytes per cycle per entry at 12 entries, 0.23
+at 16, 0.18 at 20 and 0.15 at 24, depending on how they fall over the banks,
+because each bank has four write-back addresses.
 
 Status
 ======

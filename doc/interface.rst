@@ -826,11 +826,10 @@ Latency and throughput
      - ACE R beats back to back, read misses, no other tracker operation
        between the fills
    * - misses, all ports together
-     - 0.2775 to 0.2795 bytes per cycle per entry at every legal
-       ``TRACKER_ENTRIES`` (3.33 at 12 entries, 4.45 at 16, 6.67 at 24)
+     - 0.2735 to 0.2795 bytes per cycle per entry at every legal
+       ``TRACKER_ENTRIES`` (3.33 at 12 entries)
      - 220-cycle round trip of the interconnect, WriteBack B within 20
-       cycles of its last W beat, misses spread over the four banks, lowest
-       miss phase of the sustained workload run of the testbench
+       cycles of its last W beat, misses spread over the four banks
 
 The derivation of these figures is given in the specification (sections Hit
 pipeline and Throughput). A beat with partial strobes holds its bank for one
@@ -840,10 +839,11 @@ hit, is only posted to its entry and does not hold the bank. The latency and
 workload runs of the testbench measure the figures. On commit 20e019b they
 gave a hit latency of 6 cycles in every bank, 16 bytes per port and cycle for
 hits, 2 cycles per fill and 3.3295 bytes per cycle of misses at 12 entries
-(0.27746 per entry), below the limit of 0.2844 per entry. With a
-WriteBack B 220 cycles after its last W beat, misses that evict dirty lines
-carry 0.2702 bytes per cycle per entry at 16 entries, 0.2101 at 20 and 0.1810
-at 24, because a bank has four write-back addresses. The floorplan note gives
+(0.27746 per entry), below the limit of 0.2844 per entry. The low end of the
+miss range comes from misses that evict dirty lines at 16 to 24 entries, in a
+stream of lines that the four ports share. With a WriteBack B 220 cycles after
+its last W beat, misses that evict dirty lines carry less (specification,
+section Throughput). The floorplan note gives
 the latency of each bank measured on the layout.
 
 Behaviour during reset
@@ -1220,8 +1220,11 @@ Register behaviour at reset
        ready and valid outputs are driven low from the second edge after the
        fall to the second after the rise, so an access presented from the
        first edge after the rise is taken at the fourth at the earliest. The core
-       runs on in the meantime, with the reset values of CONTROL and
-       ERR_INJECT. The event counters at 0x100 to 0x11F belong to the core
+       runs on in the meantime. It takes the reset values of CONTROL and
+       ERR_INJECT from one core cycle after the first reset edge, so an
+       injection pending at that edge can still take place. An error that
+       the core reports in the last ``clk_reg`` cycle of the reset is
+       recorded after it. The event counters at 0x100 to 0x11F belong to the core
        domain and keep counting. A flush that the core is running carries on
        and, if it ends after the reset, sets ``flush_done``.
    * - ``rst_n`` alone

@@ -395,9 +395,10 @@ round trip of 220 cycles, from the AR handshake to the first R beat, plus 9 to
 which the fill is written and the port reads the beats, the offer and
 allocation registers of the next miss, and its AR register. An entry is
 therefore used again every 229 cycles for read misses and about 231 for
-partial write misses, so each entry carries 0.2775 to 0.2795 bytes per cycle
-at every legal ``TRACKER_ENTRIES``: 3.33 bytes per cycle at 12 entries, 4.45
-at 16 and 6.67 at 24. This is below the limit of 0.2844 per entry (4.55 bytes
+partial write misses. With 16 to 24 entries, misses from the four ports that
+evict dirty lines take up to about 234 cycles a round. So each entry carries
+0.2735 to 0.2795 bytes per cycle at every legal ``TRACKER_ENTRIES``, 3.33
+bytes per cycle at 12 entries. This is below the limit of 0.2844 per entry (4.55 bytes
 per cycle at 16 entries), which needs an entry used again within 225 cycles,
 so that a waiting miss reaches its bank's lookup in the cycle after the last R
 beat is taken.
@@ -405,10 +406,10 @@ beat is taken.
 These figures assume that the interconnect gives a WriteBack's B within 20
 cycles of its last W beat. A miss whose victim is dirty is refused while its
 bank has four WriteBacks waiting for their B, so a bank carries at most four
-dirty victims per B round trip. With a B 220 cycles after the last W beat and
-misses spread over the four banks, the figure holds at 12 entries (three per
-bank) but misses that evict dirty lines fall to 0.2702 bytes per cycle per
-entry at 16 entries, 0.2101 at 20 and 0.1810 at 24.
+dirty victims per B round trip. With a B 220 cycles after the last W beat,
+misses that evict dirty lines fall to about 0.27 bytes per cycle per entry at
+12 entries, 0.23 at 16, 0.18 at 20 and 0.15 at 24, depending on how they fall
+over the banks.
 
 Three rules keep the cycles in the block to that number. The last R beat of an
 entry loads the entry's fill, or the commit of a write that is next in its
@@ -598,8 +599,9 @@ from 0.
 ``rst_reg_n`` is likewise the reset of the AXI4-Lite interface. A reset of the
 register domain alone returns every register of that domain to its reset value
 and holds the ``csr_*`` ready outputs low until it ends. The event counters
-belong to the core domain and keep counting. The core keeps running on the
-reset values (all error interrupts enabled, no injection).
+belong to the core domain and keep counting. The core keeps running, on the
+reset values (all error interrupts enabled, no injection) once the reset has
+acted.
 
 The exact register behaviour at each reset is given in the interface
 specification.

@@ -160,6 +160,74 @@ stay within it, and 16 or more do not. The partial write phase at 24 entries
 and B at 220 also falls, to 0.22857 (279.7 cycles a round), because its
 misses evict the lines that the phase before it left dirty.
 
+Shared stream
+-------------
+
+``bash runs/miss_stream/run.sh`` (RTL and bench of ``a34da0d``, 9 min 48 s
+with two jobs beside other runs) patches the bench with the test
+``miss_stream`` (runs/miss_stream/stream.patch), builds it at each legal
+``TRACKER_ENTRIES`` and runs it with seeds 1 to 16. Its misses come from one
+sequence of fresh lines that the ports share, whose banks run 0, 1, 2, 3 and
+whose sets step every four lines; each cycle the ports, visited in turn from a
+random one, take the next lines until each has 2 x ``TRACKER_ENTRIES``
+one-line bursts queued. Every ownership answer has its first R beat 220
+cycles after its AR and its two beats back to back, every ready is high, and
+each phase is taken over 25 whole rounds from the first line done after
+1,500 cycles. The cache is filled with dirty lines before the first phase and
+again before the last. Lowest and highest figure per entry over the 16 seeds
+(runs/miss_stream/summary.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - 12 entries
+     - 16
+     - 20
+     - 24
+   * - reads evicting dirty lines, four ports, B after 20 cycles
+     - 0.2783 to 0.2791
+     - 0.2748 to 0.2787
+     - 0.2740 to 0.2770
+     - 0.2745 to 0.2763
+   * - reads, one port
+     - 0.2787 to 0.2788
+     - 0.2788 to 0.2789
+     - 0.2787 to 0.2789
+     - 0.2787 to 0.2789
+   * - reads, four ports
+     - 0.2781 to 0.2790
+     - 0.2782 to 0.2789
+     - 0.2779 to 0.2791
+     - 0.2783 to 0.2790
+   * - whole-line writes, one port
+     - 0.2778
+     - 0.2777 to 0.2778
+     - 0.2777 to 0.2778
+     - 0.2755 to 0.2760
+   * - partial writes, one port
+     - 0.2773 to 0.2778
+     - 0.2775 to 0.2778
+     - 0.2776 to 0.2778
+     - 0.2775 to 0.2778
+   * - reads evicting dirty lines, four ports, B after 220 cycles
+     - 0.2664 to 0.2777
+     - 0.2310 to 0.2506
+     - 0.1810 to 0.1963
+     - 0.1516 to 0.1656
+
+With a B after 20 cycles every phase lies between 0.2740 and 0.2791, and a
+round takes 229.3 to 233.6 cycles (the longest: reads evicting dirty lines at
+20 entries; whole-line writes at 24 entries take 231.9 to 232.3). With a B
+after 220 cycles a round of reads evicting dirty lines takes 230.5 to 240.2
+cycles at 12 entries, 255.4 to 277.0 at 16, 326.1 to 353.5 at 20 and 386.5 to
+422.2 at 24, and the figure varies from seed to seed. The workload run of
+the bench gives each port its own bank order in lock step and reads about ten
+rounds; its figures at 16 and more entries (table above, RTL of ``9ae9188``)
+lie higher. The documents' ranges are rounded outwards from this table:
+0.2735 to 0.2795 with a B within 20 cycles, and about 0.27, 0.23, 0.18 and
+0.15 per entry at 12, 16, 20 and 24 entries with a B after 220 cycles.
+
 Not done
 --------
 
