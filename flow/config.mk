@@ -106,6 +106,17 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # in 7.6 minutes at 15.5 GB, with 51 violations after round 0 and 5 after round 7, where the
 # router stopped by itself.
 export BERNAU_ECO_ROUTE_ITERATIONS = 10
+# Violations that the router leaves where a held net cannot yield are routed again with the nets
+# named in them taken off, up to three passes in all (flow/eco_route.tcl)
+export BERNAU_ECO_ROUTE_PASSES = 3
+# Buffering ECO on the extracted timing (flow/eco_fix.tcl, not yet part of the flow): the repeater
+# put halfway along each net over the slew limit, and the delay cell put ahead of each pin with
+# under 5 ps of hold slack at FF, one per 8 ps missing (the delay assumed of a BUFx2 stage at FF,
+# not yet measured on the extracted wires)
+export BERNAU_ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+export BERNAU_ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+export BERNAU_ECO_HOLD_MARGIN_PS = 5
+export BERNAU_ECO_HOLD_STEP_PS = 8
 
 # Clock tree: the macros join the register tree, and the constraints are read again after the
 # tree so that port budgets count from its mean arrival; the hook then repairs both corners

@@ -24,3 +24,19 @@ proc report_eco {name} {
   report_checks -path_delay max -corner slow -format end -group_path_count 5
   report_checks -path_delay min -corner fast -format end -group_path_count 5
 }
+
+# Extract the routed wires into RESULTS_DIR/spef_name, or read a SPEF that an earlier ECO run
+# extracted from the same wires (BERNAU_ECO_SPEF), and annotate both corners; returns the file
+proc eco_parasitics {spef_name} {
+  if {[info exists ::env(BERNAU_ECO_SPEF)] && $::env(BERNAU_ECO_SPEF) ne ""} {
+    set spef $::env(BERNAU_ECO_SPEF)
+    puts "ECO: parasitics read from $spef"
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$spef_name
+    write_spef $spef
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  return $spef
+}

@@ -119,9 +119,75 @@ proc route_changed_nets {} {
   error "ECO: detailed routing stopped three times on pins without access"
 }
 
+# A held net cannot yield, so a violation can stay where a new pin lies under its wire (run r13e:
+# 3 and 5 after the router's last round). The nets named in the violations that the router leaves
+# are then taken off and routed again with the changed nets, held or not, up to
+# BERNAU_ECO_ROUTE_PASSES passes in all. A held net's guides were cleared, so each such net gets
+# the guides that it has in this stage's input database, read a second time.
+proc nets_in_violations {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set fp [open $report]
+  foreach line [split [read $fp] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $fp
+  return $nets
+}
+
+proc route_again {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set input_db [odb::dbDatabase_create]
+  odb::read_db $input_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  set input_block [[$input_db getChip] getBlock]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]]} {
+      continue
+    }
+    set input_net [$input_block findNet $name]
+    if {$input_net eq "NULL" || ![llength [$input_net getGuides]]} {
+      odb::dbDatabase_destroy $input_db
+      error "ECO: net $name is in a violation and has no guides to route it again"
+    }
+    foreach guide [$input_net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      if {$via_layer ne "NULL"} {
+        set via_layer [$tech findLayer [$via_layer getName]]
+      }
+      odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+        [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]
+    }
+  }
+  odb::dbDatabase_destroy $input_db
+}
+
 # Route the changed nets, then fill the rows again; with nothing changed the router is not started
 if {$changed_cells} {
-  route_changed_nets
+  for {set pass 1} {1} {incr pass} {
+    route_changed_nets
+    set violations [detailed_route_num_drvs]
+    if {$violations == 0 || $pass >= $::env(BERNAU_ECO_ROUTE_PASSES)} {
+      puts "ECO: routing pass $pass left $violations violations"
+      break
+    }
+    set nets [nets_in_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    if {![dict size $nets]} {
+      puts "ECO: routing pass $pass left $violations violations on no signal net"
+      break
+    }
+    route_again $nets
+    puts "ECO: routing pass $pass left $violations violations, [dict size $nets] nets in them to route again"
+  }
 }
 set unrouted 0
 foreach net [$block getNets] {

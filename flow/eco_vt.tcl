@@ -17,16 +17,7 @@ set_propagated_clock [all_clocks]
 # Extract the routed wires, or read a SPEF that an earlier ECO run extracted from this same
 # database (BERNAU_ECO_SPEF); the kit has one set of rules, so both corners take the same file
 source [file join [file dirname [info script]] eco_report.tcl]
-if {[info exists ::env(BERNAU_ECO_SPEF)] && $::env(BERNAU_ECO_SPEF) ne ""} {
-  set spef $::env(BERNAU_ECO_SPEF)
-  puts "ECO: parasitics read from $spef"
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-  write_spef $spef
-}
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+set spef [eco_parasitics 5_4_eco_before.spef]
 
 report_eco before
 

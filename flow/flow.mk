@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_TIME = mkdir -p $(FLOW_WORK) && /usr/bin/time -f "$(FLOW_RUN) $@ %e s" -a -o $(FLOW_WORK)/times.txt
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-gp flow-clean-from flow-check \
-        flow-cts flow-grt flow-route flow-eco flow-eco-apply flow-eco-rerouted flow-eco-repair flow-eco-route flow-final flow-after-place flow-route-probe \
+        flow-cts flow-grt flow-route flow-eco flow-eco-apply flow-eco-rerouted flow-eco-repair flow-eco-route flow-eco-fixed flow-eco-fix flow-final flow-after-place flow-route-probe \
         flow-check-bad flow-ci flow-ci-check flow-early flow-image flow-report flow-drc-map
 
 # Reuse a synthesis of the same RTL and synthesis settings (a fresh checkout has new file dates,
@@ -115,19 +115,26 @@ flow-eco-apply:
 	grep -q "^ECO: done" $(FLOW_LOGS)/5_4_eco_apply.log || \
 	  { echo "FAIL: the ECO stage did not finish, see $(FLOW_LOGS)/5_4_eco_apply.log"; exit 1; }
 
-# The ECO that also sizes and buffers, in two processes so that the detailed router does not share
-# memory with the extraction and timing data: flow/eco_repair.tcl reads 5_3_fillcell.odb and
-# writes 5_4_eco_repaired.odb, flow/eco_route.tcl routes only the changed nets, holding the others
-# as special nets, and writes 5_route.odb. Not yet part of the flow: its setup repair on the whole
-# block has not been run to its end (on run r13 it was stopped after 55 minutes and 716 moves).
-flow-eco-rerouted:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-repair
+# The ECOs that add or resize cells, in two processes so that the detailed router does not share
+# memory with the extraction and timing data; neither is yet part of the flow.
+# - flow-eco-rerouted: flow/eco_repair.tcl reads 5_3_fillcell.odb and repairs with the resizer,
+#   which times by global routing's estimate; its setup repair on the whole block has not been run
+#   to its end (on run r13 it was stopped after 55 minutes and 716 moves).
+# - flow-eco-fixed: flow/eco_fix.tcl reads 5_4_eco_swapped.odb (the threshold voltage swaps'
+#   result) and buffers on the extracted timing; on trial run r18f the routing of its 502 nets
+#   was stopped in round 0 (runs/r18f.rst).
+# Each writes 5_4_eco_repaired.odb; flow/eco_route.tcl then routes only the changed nets, holding
+# the others as special nets, and writes 5_route.odb.
+ECO_EDIT_flow-eco-rerouted = repair
+ECO_EDIT_flow-eco-fixed = fix
+flow-eco-rerouted flow-eco-fixed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-$(ECO_EDIT_$@)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-eco-route
 
-flow-eco-repair:
-	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	grep -q "^ECO: repaired database written" $(FLOW_LOGS)/5_4_eco_repair.log || \
-	  { echo "FAIL: the ECO repair did not finish, see $(FLOW_LOGS)/5_4_eco_repair.log"; exit 1; }
+flow-eco-repair flow-eco-fix: flow-eco-%:
+	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_$*.tcl RUN_LOG_NAME_STEM=5_4_eco_$*
+	grep -q "^ECO: repaired database written" $(FLOW_LOGS)/5_4_eco_$*.log || \
+	  { echo "FAIL: the ECO edits ($*) did not finish, see $(FLOW_LOGS)/5_4_eco_$*.log"; exit 1; }
 
 flow-eco-route:
 	$(FLOW_TIME) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route

@@ -341,3 +341,19 @@ clock tree; run r18 is the first run of that RTL.
        final instances with 365,630 fill
      - 57,966 (final, 50% utilization)
      - r18.rst
+   * - r18f
+     - 20e019b
+     - 12
+     - trial of the buffering ECO (flow/eco_fix.tcl, flow/eco_route.tcl)
+       on run r18e's routed database, 6 threads beside a sign-off run: 174
+       repeaters on the nets over the slew limit and 81 delay cells at
+       hold endpoints placed (311 s); routing of their 502 nets stopped at
+       30% of round 0 (1,480 violations, 27.5 GB resident)
+     - -33.38 extracted before the edits (run r18e); not extracted after
+     - -0.47 before the edits
+     - -9.03 at FF before the edits
+     - not routed
+     - not routed
+     - 255 cells added to run r18e's
+     - not measured
+     - r18f.rst
