@@ -186,30 +186,30 @@ Read-hit latency
 
    * - bank
      - latency, AR handshake to first R handshake (``+test=latency``,
-       commit c77b2e6)
+       commit 20e019b)
      - specification
-     - setup slack into the bank, SS (run r16, placement)
-     - setup slack out of the bank, SS (run r16, placement)
+     - setup slack into the bank, SS (run r18e, final database)
+     - setup slack out of the bank, SS (run r18e, final database)
    * - 0
      - 6 cycles
      - 7 cycles at most
-     - -145.3 ps
-     - 26.0 ps
+     - 0.4 ps
+     - 1.7 ps
    * - 1
      - 6 cycles
      - 7 cycles at most
-     - -137.3 ps
-     - 46.8 ps
+     - 2.5 ps
+     - 2.5 ps
    * - 2
      - 6 cycles
      - 7 cycles at most
-     - -144.7 ps
-     - 25.3 ps
+     - 4.2 ps
+     - 4.2 ps
    * - 3
      - 6 cycles
      - 7 cycles at most
-     - -139.4 ps
-     - 1.1 ps
+     - 5.1 ps
+     - -27.0 ps
 
 The latency run measures every bank from every port, with ``rready`` high
 and no other traffic, on the RTL. The hit pipeline has the same number of
@@ -217,13 +217,12 @@ stages in every bank, so the figure holds for the layout when every path
 into and out of each bank meets the clock. The slack columns are the worst
 setup slack of every path that ends in a bank's cells and of every path that
 starts there, the hit path among them, written by ``make views``
-(views/bank_slack_ss.txt). The figures above come from run r16's placed
-database with placement parasitics and ideal clocks, before the clock tree
-and its repair. The worst paths into banks 0, 2 and 3 end at their
-``req_ready`` registers, and the worst path of the block runs from the ACE R
-register through the tracker's direct fill path into its command registers
-(-153.2 ps). After the clock tree and its repair (run r16, propagated clocks,
-placement parasitics) the worst setup slack into banks 0 to 3 is -82.7,
--54.5, -78.3 and -80.2 ps, and out of them -66.2, -56.8, -78.3 and -55.7 ps.
-No routed database of the RTL of c77b2e6 exists yet, so the slack of the
-final database at SS is not measured.
+(views/bank_slack_ss.txt) from run r18e's final database with its extracted
+parasitics and propagated clocks. Every path into a bank meets the clock at
+SS, and the paths out of bank 3 miss by up to 27.0 ps: the block's worst
+setup path runs from ``u_bank3.post_quarter[1]`` into the data registers of
+a tracker entry buffer. That session, which loads the SS corner alone,
+reads -27.0 ps as the block's worst setup slack, where sign-off and the
+views read back read -33.4 ps; the difference was not
+traced. At TT and FF every path into and out of the banks meets the clock
+(views/bank_slack_tt.txt, bank_slack_ff.txt).

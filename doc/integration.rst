@@ -7,9 +7,10 @@ and the coherent interconnect, under the channel that they share. Its four
 AXI4 slave ports and its ACE master use the south edge, and its register
 port, clocks, resets and scan pins use the north edge. The block is fed from
 above through its M9 straps. The pins and registers themselves are specified
-in the interface specification. Figures in these notes come from run r13
-(its final database, routed in detail with 22 router violations left and
-without the ECO stage) unless a row names another run.
+in the interface specification. Figures in these notes come from run r18e
+(the RTL of 20e019b, routed in detail with no violation left, then the ECO
+stage's threshold voltage swaps; views built by ``make views
+FLOW_RUN=r18e``) unless a row names another run.
 
 Clocks
 ======
@@ -58,17 +59,17 @@ budgets count from the mean clock arrival at the block's own registers.
      - ``clk_reg``, earliest to latest register
      - clock to output at the pins
    * - SS, 0.63 V, 100 C
-     - 360.5 to 548.9 ps
-     - 459.2 to 481.6 ps
-     - 571.7 to 1,205.5 ps
+     - 354.5 to 478.0 ps
+     - 434.7 to 453.7 ps
+     - 530.7 to 1,210.3 ps
    * - TT, 0.70 V, 25 C
-     - 285.2 to 434.9 ps
-     - 342.4 to 360.8 ps
-     - 426.7 to 930.4 ps
+     - 280.3 to 384.6 ps
+     - 324.6 to 341.0 ps
+     - 409.9 to 950.3 ps
    * - FF, 0.77 V, 0 C
-     - 241.3 to 370.9 ps
-     - 272.8 to 289.4 ps
-     - 341.1 to 779.5 ps
+     - 236.7 to 330.3 ps
+     - 259.1 to 274.6 ps
+     - 335.3 to 807.6 ps
 
 Resets
 ======
@@ -362,10 +363,11 @@ typical supply of 0.7 V. It counts from the block's own M9 pins, and the
 specification shares it out inside the block as 7 mV to the M8 and M9 mesh,
 7 mV to the via stacks of a data macro and 7 mV to the M1 and M2 rails
 (section IR-drop budget). The drop in your grid above the M9 pins adds to it
-and must fit in the chip's own share. The flow's own analysis of run r13
-reads 8.56 mV worst on VDD and 7.96 mV on VSS, and sign-off read 1.45 % on
-VDD and 1.36 % on VSS on run r12 (static, at 6 mW per data macro and 2 mW per
-tag macro).
+and must fit in the chip's own share. The flow's own analysis of run r18
+reads 11.5 mV (1.82 %) worst on VDD and 9.06 mV (1.44 %) on VSS (static, at
+6 mW per data macro and 2 mW per tag macro), and sign-off read 1.72 % on VDD
+(12.1 mV, at ``u_bank0.u_tag0.u_ram``) and 1.66 % on VSS on run r18e, at the
+power of its workload.
 
 Pin order
 =========
@@ -408,10 +410,9 @@ Each step runs in a session of its own on four threads (``VIEWS_CORES``),
 and the target stops at the first view that can't be written or read back.
 The sessions log to the run's log folder (``views_*.log``), and
 ``SHA256SUMS`` lists a checksum of every view. The views are built, never
-committed. On run r13, with two threads a session beside other runs, each
-corner took 11 to 14 minutes, each mode about 13 minutes, and the whole
-target about 80 minutes. Its shift session was stopped from outside, so the
-steps from ``views-shift`` on were run again as targets of their own.
+committed. On run r18e, with four threads a session beside other runs, each
+corner took 8 to 10 minutes, each mode 10 minutes, and the whole target with
+its read-back 55 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +431,10 @@ steps from ``views-shift`` on were run again as targets of their own.
        obstructions on M1 to M9 over the whole core (x 1.08 to 480.60 um,
        the full height), which covers the macro row and the logic
    * - ``bernau_ioc.v``
-     - 30.0 MB
+     - 30.3 MB
      - the scan-inserted gate netlist, without fill, tap and decap cells
    * - ``bernau_ioc_power.v``
-     - 36.5 MB
+     - 36.9 MB
      - the same netlist with supply pins, for power-aware simulation
    * - ``bernau_ioc_ss.lib``, ``bernau_ioc_tt.lib``, ``bernau_ioc_ff.lib``
      - 2.2 MB each
@@ -443,7 +444,7 @@ steps from ``views-shift`` on were run again as targets of their own.
      - 572 MB each
      - parasitics extracted by OpenRCX with the platform's rules
    * - ``bernau_ioc_func.sdc``, ``bernau_ioc_shift.sdc``
-     - 1.3 MB each
+     - 1.3 and 1.2 MB
      - the constraints of each mode, with the port budgets resolved to a
        reference register
    * - ``bernau_ioc_pins.csv``
@@ -534,12 +535,12 @@ in the views folder.
    :widths: 30 70
 
    * - view, tool
-     - seen on run r13
+     - seen on run r18e
    * - ``bernau_ioc.v``, OpenROAD
-     - links as ``bernau_ioc`` with 2,957 ports and 218,949 cells: 37,357
-       scan flops, no flop without scan, 24 macros and 173 clock gates.
+     - links as ``bernau_ioc`` with 2,957 ports and 220,055 cells: 37,616
+       scan flops, no flop without scan, 24 macros and 454 clock gates.
        The only warnings say that the cell masters have no Liberty cell
-       (ORD-2011, 151 masters), because this step reads none.
+       (ORD-2011, 160 masters), because this step reads none.
    * - ``bernau_ioc.lef``, OpenROAD
      - macro ``bernau_ioc``, CLASS BLOCK, 481.680 x 241.920 um; on the
        south edge 1,406 pins on M5 and 1,406 on M7, on the north edge 73 on
@@ -551,30 +552,31 @@ in the views folder.
        ends). No warning.
    * - ``bernau_ioc_ss.lib``, ``_tt.lib``, ``_ff.lib``, OpenSTA
      - see the table below
-   * - ``bernau_ioc.gds``, KLayout (read once by hand, not by
+   * - ``bernau_ioc.gds``, KLayout (read once from Python, not by
        ``make views``)
      - one top cell ``bernau_ioc`` with a bounding box of 481.68 x 241.92
-       um, 245 cells on 42 layers, database unit 0.25 nm. The cells
+       um, 237 cells on 42 layers, database unit 0.25 nm. The cells
        ``fakeram_256x128`` and ``fakeregfile_64x64`` are empty, because the
        kit has no layout of its SRAM macros, so you must merge the macro
        layouts at the chip.
    * - ``bernau_ioc_func.sdc``, OpenSTA with the netlist and the SPEF
-     - links with the SS and FF libraries (218,949 cells, 2,957 ports); the
+     - links with the SS and FF libraries (220,055 cells, 2,957 ports); the
        constraints define ``clk`` at 1,176 ps and ``clk_reg`` generated at
-       2,352 ps, both propagated; the SPEF of both corners annotates every
-       driver that has a wire (2,533 drivers without one: 2,308 load cells of
-       the clock tree, 177 unread inputs and 48 unused read data outputs of
-       the tag macros); ``check_setup`` finds no unconstrained endpoint and
-       warns only STA-1062; worst setup slack -176.2 ps at SS and 244.0 ps at
-       FF, worst hold slack -45.7 ps at SS and -45.6 ps at FF
+       2,352 ps, both propagated; the SPEF of both corners leaves 2,860
+       drivers unannotated (not broken down on this run; on run r13 the 2,533
+       were drivers without a wire: 2,308 load cells of the clock tree, 177
+       unread inputs and 48 unused read data outputs of the tag macros);
+       ``check_setup`` finds no unconstrained endpoint and warns only
+       STA-1062; worst setup slack -33.4 ps at SS and 204.6 ps at FF, worst
+       hold slack 3.9 ps at SS and -9.0 ps at FF
    * - ``bernau_ioc_shift.sdc``, OpenSTA with the netlist and the SPEF
      - the same link and annotation; ``clk`` and ``clk_reg`` at 10,000 ps,
-       propagated; worst setup slack 5,579.0 ps at SS and 5,694.0 ps at FF,
-       worst hold slack 9.3 ps at SS and -4.6 ps at FF. ``check_setup``
-       finds 26,720 unconstrained endpoints (23,756 ``SI`` pins, 2,956 ``D``
-       pins and 8 ``scan_out`` pins), the same with the repository's source
-       files as with this view. The case analysis that holds ``scan_en`` at 1
-       reaches the ``SE`` pins of the 173 clock gates, and OpenSTA then
+       propagated; worst setup slack 5,584.8 ps at SS and 5,692.6 ps at FF,
+       worst hold slack 19.9 ps at SS and -2.4 ps at FF. ``check_setup``
+       finds 26,720 unconstrained endpoints (23,754 ``SI`` pins, 2,956 ``D``
+       pins and 10 ``scan_out`` pins); run r13 found the same count with the
+       repository's source files as with its view. The case analysis that
+       holds ``scan_en`` at 1 reaches the ``SE`` pins of the 454 clock gates, and OpenSTA then
        disables their ``CLK`` to ``GCLK`` arcs, so no flop behind a clock
        gate is timed in shift mode. The shift paths of those flops are
        unchecked until the shift constraints hold only the flops' ``SE`` pins
@@ -601,13 +603,13 @@ in the views folder.
      - 1,253
      - 1,253
    * - setup values
-     - -473.4 to 72.8 ps
-     - -380.0 to 19.5 ps
-     - -324.4 to 2.3 ps
+     - -395.0 to 112.0 ps
+     - -322.5 to 40.4 ps
+     - -277.3 to 18.7 ps
    * - hold values
-     - 216.8 to 438.0 ps
-     - 191.6 to 353.6 ps
-     - 178.8 to 302.5 ps
+     - 114.7 to 365.9 ps
+     - 127.4 to 278.5 ps
+     - 114.8 to 237.1 ps
 
 Each model file has a pin group for every one of the 2,957 bits. The two
 inputs with setup but no hold arc are ``rst_n`` and ``rst_reg_n``,
@@ -650,34 +652,32 @@ because each bank has four write-back addresses.
 Status
 ======
 
-The block is not signed off, and the views of run r13 are for trying out the
-chip's scripts, not for its sign-off. Run r13 has the RTL of 2be0834, before
-the changes of 9403288, c77b2e6, 9ae9188 and 20e019b, whose ports are the
-same. No routed database of the RTL of 20e019b exists yet (run r18 reached
-global routing). The README's table gives every target
-against its measured result, and ``signoff/pending`` lists each open check
-with its figure. For integration these matter most.
+The block is not signed off, and the views of run r18e are for trying out the
+chip's scripts, not for its sign-off. Run r18e has the RTL of 20e019b, the
+RTL of the README's figures. The README's table gives every target against
+its measured result, and ``signoff/pending`` lists each open check with its
+figure. For integration these matter most.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - state on run r13
+     - state on run r18e
    * - setup and hold
-     - setup -176.2 ps at SS in functional mode (TNS -179.5 ns), from
-       ``u_bank1.post_entry[0]`` to a tracker entry buffer, and hold -45.7
-       ps, as OpenSTA reads the views above (the flow never reported run
-       r13's routed timing, and sign-off has not read it); run r13 skipped
-       the ECO stage
+     - setup -33.4 ps at SS in functional mode (27 endpoints, TNS -0.47
+       ns), from the banks' output registers into the data registers of a
+       tracker entry buffer, with 125 ps of clock skew against them; hold
+       -9.0 ps at FF (13 endpoints, most of them scan inputs fed straight
+       from a neighbouring flop) and -1.8 ps at TT, in both modes; sign-off
+       and the views read back give the same figures
    * - shift mode
-     - the 26,720 endpoints behind the clock gates are not timed (section
-       Reading the views back)
+     - the 26,720 endpoints behind the clock gates are not timed by OpenSTA
+       (section Reading the views back)
    * - routing, DRC and LVS
-     - 22 detailed router violations left, M6 and M5 signals against the
-       grid in bank 2; sign-off's routing, drc and lvs groups on run r13's
-       GDS: 20 spacing violations and 2 shorts, DRC M7.W.2 589, M5.W.3 26
-       and M6.S.1 16, LVS 2 shorts
+     - no detailed router violation; sign-off's routing, drc (245 of the
+       die's 1,225 windows) and lvs groups find nothing
    * - slew and capacitance
-     - not measured on run r13; run r12e had 1,723 pins over the 0.32 ns
-       slew limit at SS
+     - 297 pins over the 0.32 ns slew limit at SS (132 at TT, 101 at FF),
+       most at the end of long wires after the placement's repeaters; no
+       capacitance over its limit

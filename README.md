@@ -54,8 +54,8 @@ recorded in [runs/](runs/README.rst).
 | core clock, both modes, SS, TT and FF, extracted | no violation | setup -33.4 ps in `func` at SS (27 endpoints, 0.47 ns in all), bank into entry buffer data; hold -9.0 ps at FF (13 endpoints) and -1.8 ps at TT (1) in both modes, a write-back line register straight into its neighbour's scan input, **missed**; run r18 before the ECO of `3c4a2fc`: setup -36.7 ps (359 endpoints), the same hold; run r12e: setup -32.0 ps, hold -38.6 ps | flow r18e, `signoff --only` slack |
 | global routing | no overflow | no overflow on any layer, 3,387,390 um after the repairs; setup -78.75 ps (TNS -5.34 ns) and hold +5.36 ps on the routed estimate | flow r18 (runs r13, r14 and r16 before) |
 | detailed routing | no violation | none left after round 8 (2 h 41 min on 14 threads), 2,950,151 um, 3,253,444 vias | flow r18 |
-| SLVT share | at most 28% of cells | 1.60% of 219,661 logic cells after the ECO | flow r12e, `make check-final` |
-| scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,616 flops | flow r18 at the clock tree, `make check-scan` |
+| SLVT share | at most 28% of cells | 1.58% of 220,031 logic cells after the ECO (starting utilization 46.35%) | flow r18e, `make check-final` |
+| scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,616 flops | flow r18e, final database, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
@@ -117,8 +117,9 @@ Closed:
   minutes at 15.5 GB on run r13, against a router that redrew every net).
 - Hand-off views (`make views`): GDS, LEF, netlists, SPEF and Liberty at SS,
   TT and FF, SDC by mode, pin order and scan chains, each read back
-  (`make views-read`, with a damaged case that must fail); built on run r13
-  (doc/integration.rst), and as a trial on run r16's clock tree database.
+  (`make views-read`, with a damaged case that must fail); built on run
+  r18e's final database (2,874 s) and read back (`make views-read`,
+  `views-read-bad` pass).
 - Macro clocks: the clock tree hook hangs the 32 macro clock pins only on
   leaves of the `clk` port and stops if one ends on another clock;
   `make check-clocks` traces them on a database, and its damaged case, a
