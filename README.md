@@ -118,7 +118,7 @@ Closed:
 - Hand-off views (`make views`): GDS, LEF, netlists, SPEF and Liberty at SS,
   TT and FF, SDC by mode, pin order and scan chains, each read back
   (`make views-read`, with a damaged case that must fail); built on run
-  r18e's final database (2,874 s) and read back (`make views-read`,
+  r18e's final database (3,289 s with the read-back; `make views-read`,
   `views-read-bad` pass).
 - Macro clocks: the clock tree hook hangs the 32 macro clock pins only on
   leaves of the `clk` port and stops if one ends on another clock;
