@@ -328,7 +328,10 @@ clock tree; run r18 is the first run of that RTL.
        global routing with repairs 6,993 s, detailed routing 10,353 s (no
        violation left), ECO 1,842 s, final 1,010 s, on 14 threads; GDS;
        sign-off groups by --only: routing, drc, lvs clean, slack and
-       electrical open
+       electrical open. Run r18e, its routed database through the ECO of
+       3c4a2fc and the final stage again: whole sign-off run SIGNOFF OPEN
+       (23 groups pass; rtl, slack, clocks, electrical, goals on the
+       pending list)
      - -94.16 after the tree with repair; -78.75 at global routing;
        -145.75 extracted before the ECO, -36.75 after it (sign-off the same)
      - -3.37 after the tree (254 endpoints); -5.34 at global routing;

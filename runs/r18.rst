@@ -339,3 +339,106 @@ r18's only in threshold voltage). Not finished when the session ended:
 run r18's clocks and ir (in its timing run) and sdc, constrained and
 exceptions (in its other run), which were still running; the whole
 sign-off run on one database has not run.
+
+Whole sign-off run on run r18e
+------------------------------
+
+``signoff run signoff/bernau_ioc.toml -D run=r18e --record --out
+build/signoff/r18e_full -j 12`` (signoff 1.6d, checkout of ``a34da0d``,
+whose configuration puts chain 15's port budget ahead of the other
+chains'), started at 07:34 on run r18e's final database and GDS. Groups in
+the order they ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 54 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 99 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 279 s
+    PASS  grid         7 of 7 items passed, 307 s
+    PASS  equiv        6 of 6 items passed, 332 s
+    PASS  placement    4 of 4 items passed, 524 s
+    PASS  mutants      2 of 2 items passed, 586 s
+    PASS  gatesim      22 of 22 items passed, 690 s
+    PASS  drc          3 of 3 items passed, 1545 s
+    PASS  power        4 of 4 items passed, 2701 s
+    OPEN  rtl          3 of 6 items passed, 2707 s
+        fail outputs: 1 of 1358 outputs differ from the RTL: ace_wack
+        fail registers: 10112 of 37578 registers' next states differ from the RTL: u_port0.request_left, p_req_slot, u_port1.request_left, u_port2.request_...
+        error macros: 1048 of 3376 macro inputs are undecided, with differences elsewhere: u_bank3.u_tag1.u_ram/wdata_in[0], ...
+    OPEN  electrical   7 of 13 items passed, 4503 s
+        fail slew/func/SS: 297 pins over; worst _254371_/A 0.6337 ns (at most 0.32), place52944/A 0.6297 ns (at most 0.32)
+        fail slew/func/TT: 132 pins over; worst _254371_/A 0.6076 ns (at most 0.32), place52944/A 0.6034 ns (at most 0.32)
+        fail slew/func/FF: 101 pins over; worst _254371_/A 0.5949 ns (at most 0.32), place52944/A 0.5906 ns (at most 0.32)
+        fail slew/shift/SS: 297 pins over; worst _254371_/A 0.6337 ns (at most 0.32), place52944/A 0.6297 ns (at most 0.32)
+        fail slew/shift/TT: 132 pins over; worst _254371_/A 0.6076 ns (at most 0.32), place52944/A 0.6034 ns (at most 0.32)
+        fail slew/shift/FF: 101 pins over; worst _254371_/A 0.5949 ns (at most 0.32), place52944/A 0.5906 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 4525 s
+    OPEN  slack        31 of 36 items passed, 4534 s
+        fail setup/func/SS: -0.033377 ns (at least 0), u_bank3.post_quarter[1]$_DFF_P_/QN to u_tracker.g_entry[8].u_buffer.data[390]$_DFF_P_/D; 27 of 78984...
+        fail hold/func/TT: -0.001766 ns (at least 0), u_tracker.g_wb_data[3].u_data.low[154]$_DFF_P_/QN to u_tracker.g_wb_data[3].u_data.low[171]$_DFF_P_/S...
+        fail hold/func/FF: -0.009035 ns (at least 0), u_tracker.g_wb_data[3].u_data.low[154]$_DFF_P_/QN to u_tracker.g_wb_data[3].u_data.low[171]$_DFF_P_/S...
+        fail hold/shift/TT: -0.001766 ns (at least 0), u_tracker.g_wb_data[3].u_data.low[154]$_DFF_P_/QN to u_tracker.g_wb_data[3].u_data.low[171]$_DFF_P_/...
+        fail hold/shift/FF: -0.009035 ns (at least 0), u_tracker.g_wb_data[3].u_data.low[154]$_DFF_P_/QN to u_tracker.g_wb_data[3].u_data.low[171]$_DFF_P_/...
+    PASS  corners      11 of 11 items passed, 4534 s
+    PASS  lvs          7 of 7 items passed, 4662 s
+    PASS  exceptions   3 of 3 items passed, 17609 s
+    PASS  constrained  19 of 19 items passed, 17611 s
+    OPEN  clocks       14 of 16 items passed, 17611 s
+        fail slew/func/TT: 84.309 ps (at most 60), u_bank3.bypass_walk$_SDFF_PP0_/CLK; 30 of 37616 pins over
+        fail slew/shift/TT: 84.309 ps (at most 60), u_bank3.bypass_walk$_SDFF_PP0_/CLK; 30 of 37616 pins over
+    PASS  sdc          21 of 21 items passed, 17614 s
+    PASS  ir           2 of 2 items passed, 17976 s
+    PASS  crossings    4 of 4 items passed, 18095 s
+    PASS  macros       11 of 11 items passed, 18188 s
+    PASS  routing      6 of 6 items passed, 19909 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        7 of 8 items passed, 0 s
+        fail miss_bytes_per_cycle_per_entry: 0.27746 (at least 0.2844)
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN bernau_ioc (not signed off): 23 passed; open: rtl, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 19,909 s (5 h 32 min) and wrote its 22 figures to
+``runs/signoff.csv``. Every group that fails is on the pending list, so the
+verdict is OPEN. Against run r12e's whole run (frozen RTL): size, routing,
+drc and lvs now pass, and rtl, slack, clocks, electrical and goals stay
+open. The sdc group passes 21 of 21 with chain 15's ports held to its own
+0.941 ns budget. Figures from its report: worst setup -33.4 ps (func, SS),
+hold -9.0 ps (FF) and -1.8 ps (TT), +3.9 ps at SS; clock skew 104.7 ps,
+port registers within 45.9 ps of the mean arrival (452.1 ps for ``clk`` at
+SS), worst register clock slew 84.3 ps at TT (30 of 37,616 pins over 60
+ps; run r12e: 19 pins, 184.6 ps); 160,472 timed endpoints; power 229.8 mW
+on the workload (188.4 mW of it in the macros); IR drop 1.72% (12.1 mV);
+DRC with no judged marker on 245 of 1,225 windows; no router violation;
+2,950,151 um of wire. The RTL comparison now reads the final netlist:
+10,112 of 37,578 register next states, 1,048 macro inputs and ``ace_wack``
+not proved, with 76 RTL and 172 netlist registers unpaired.
+
+Beside it ran, on other threads: the project's own checks on run r18e
+(``make check-final``, ``check-clocks``, ``check-scan``, their damaged
+cases, ``check-x``), ``make views FLOW_RUN=r18e`` with its read-back and
+damaged case (3,289 s), the miss stream runs of runs/miss_stream (9 min
+48 s), ``.ci/run`` on a clean clone of ``b155c32`` (1,311 s), and the ECO
+trial of run r18f (runs/r18f.rst), whose router reached 27.5 GB resident
+before it was stopped. From 08:48 to about 12:33 sign-off ran one tool at a
+time:
+its timing audit in functional mode (08:52 to 10:40) and in shift mode
+(10:40 to 12:32), while its routing, macros, crossings and ir groups
+waited; those four ran after the audits, as on run r12e, whose sdc,
+constrained, exceptions and clocks groups also ended at about 17,940 s.
+The project's own checks on run r18e:
+
+* ``make check-final FLOW_RUN=r18e``: PASS, 1.58% SLVT (3,478 of 220,031
+  logic cells), starting utilization 46.35%; its damaged case (108,276
+  cells swapped) fails at 50.79%, as it must.
+* ``make check-clocks``: PASS, every macro clock pin on the ungated ``clk``
+  tree; its damaged case fails with FLW-0933.
+* ``make check-scan``: PASS, 16 chains, 37,616 flops (263 s).
+* ``make check-x``: PASS, 42 control outputs known and 51 data outputs
+  known while valid for 400 cycles after reset.
+* ``make views`` and ``views-read-bad``: every view written and read back,
+  both damaged views refused.

@@ -29,16 +29,18 @@ a reset edge, two bus errors in one cycle), whose reset gates `20e019b`
 moved onto the synchronizers' second flops; see "RTL freeze" below. Bench
 figures come from `signoff run --only lock,design,bench,mutants,coverage` on
 `20e019b`. The
-last whole sign-off run is run r12e's (frozen RTL, signoff 1.6d, 20,999 s):
-**SIGNOFF OPEN**, 19 groups pass (runs/r12e.rst, first row of
-`runs/signoff.csv`). Sign-off's routing, drc and lvs groups have since read
-run r13's GDS (`--only lock,size,routing,drc,lvs`, checkout of `780b768`,
-7,636 s). Runs r14 to r16 stopped before detailed routing, and run r17, the
-RTL of `9ae9188` with the flow of `b83de7b`, stopped after the clock tree
-(runs/r17.rst). Run r18, the RTL of `20e019b` with the flow of `b83de7b`,
-is the first layout of the mended RTL to GDS (runs/r18.rst); sign-off's
-groups have read its final database one `--only` run at a time (signoff
-1.6d), not yet as one whole run. Rows that name a run give that run's figure. The runs are
+last whole sign-off run is run r18e's: the RTL of `20e019b`, run r18's
+layout after the ECO stage of `3c4a2fc`, checkout of `a34da0d`, signoff
+1.6d, 19,909 s. It ends **SIGNOFF OPEN**: 23 groups pass, and rtl, slack,
+clocks, electrical and goals fail only on their rows of `signoff/pending`
+(runs/r18.rst, section "Whole sign-off run on run r18e"; its figures are
+the rows of `runs/signoff.csv`). Against run r12e's whole run (frozen RTL)
+size, routing, drc and lvs now pass. The commits after `a34da0d` change
+documents and records, the texts of `signoff/pending`, and the ECO scripts:
+the buffering ECO (`b155c32`, not part of the flow) and a shared procedure
+that `flow/eco_vt.tcl` now calls for its SPEF (the same code moved, not run
+since); run r18e's layout was made by the ECO stage of `3c4a2fc`.
+Rows that name a run give that run's figure. The runs are
 recorded in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
@@ -51,7 +53,7 @@ recorded in [runs/](runs/README.rst).
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 173,910 without buffers and ties (191,232 with them), 37,616 registers, size check passes | flow r18, synthesis of `20e019b` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
 | core clock, SS, after the clock tree | 1.176 ns | setup -94.16 ps (TNS -3.37 ns, 254 endpoints; before the repair -409.71 ps on split clock gate enables), hold +10.0 ps at FF after 11,027 hold buffers, setup **missed**; run r16 (`c77b2e6`): -96.81 ps, TNS -8.77 ns, hold -24.12 ps | flow r18, clock tree with repair |
-| core clock, both modes, SS, TT and FF, extracted | no violation | setup -33.4 ps in `func` at SS (27 endpoints, 0.47 ns in all), bank into entry buffer data; hold -9.0 ps at FF (13 endpoints) and -1.8 ps at TT (1) in both modes, a write-back line register straight into its neighbour's scan input, **missed**; run r18 before the ECO of `3c4a2fc`: setup -36.7 ps (359 endpoints), the same hold; run r12e: setup -32.0 ps, hold -38.6 ps | flow r18e, `signoff --only` slack |
+| core clock, both modes, SS, TT and FF, extracted | no violation | setup -33.4 ps in `func` at SS (27 endpoints, 0.47 ns in all), bank into entry buffer data; hold -9.0 ps at FF (13 endpoints) and -1.8 ps at TT (1) in both modes, a write-back line register straight into its neighbour's scan input, **missed**; run r18 before the ECO of `3c4a2fc`: setup -36.7 ps (359 endpoints), the same hold; run r12e: setup -32.0 ps, hold -38.6 ps | flow r18e, whole `signoff` run |
 | global routing | no overflow | no overflow on any layer, 3,387,390 um after the repairs; setup -78.75 ps (TNS -5.34 ns) and hold +5.36 ps on the routed estimate | flow r18 (runs r13, r14 and r16 before) |
 | detailed routing | no violation | none left after round 8 (2 h 41 min on 14 threads), 2,950,151 um, 3,253,444 vias | flow r18 |
 | SLVT share | at most 28% of cells | 1.58% of 220,031 logic cells after the ECO (starting utilization 46.35%) | flow r18e, `make check-final` |
@@ -59,13 +61,13 @@ recorded in [runs/](runs/README.rst).
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
 | coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
-| gate simulation, structure, equivalence, crossings | sign-off checks | pass on run r18's final database (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18, `signoff --only` at 6_final |
-| RTL comparison | sign-off check | 10,124 of 37,576 register next states, 1,048 macro inputs and `ace_wack` not proved, with 79 merged register copies unpaired, **missed** (run r16 on `c77b2e6`: 10,144, 1,048 and `ace_wack`) | flow r18, synthesized netlist of `20e019b`, `signoff` rtl |
-| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | placement, macros, grid, power, parasitics and corners pass on run r18's final database (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11); sdc, constrained and exceptions pass on run r12e | flow r18, `signoff --only` at 6_final; flow r12e, `signoff` |
-| clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 35.3 ps of the mean arrival (limit 58.8 ps); skew 189.2 ps; clock slew 184.6 ps at TT on 19 register clock pins, **missed**. Split gates (flow of `e98eb4e`): worst clock slew 102 to 65 ps at SS on a probe, not yet through sign-off | flow r12e, `signoff` clocks; probe on run r13's placement |
-| static IR drop | 3% per rail | 1.72% on VDD (12.1 mV at `u_bank0.u_tag0.u_ram`) and 1.66% on VSS (11.6 mV), fed over the 111 M9 pin shapes of each rail; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide). Run r12's grid: 1.45% and 1.36% | flow r18e (run r18's grid and placement), `signoff --only` ir |
-| slew and capacitance | Liberty and SDC limits | 297 pins over 0.32 ns at SS (133 at TT, 101 at FF; worst 0.634 ns), no capacitance miss, **missed**; run r12e: 1,723 pins and two over 23.04 fF | flow r18, `signoff --only` electrical |
-| routing, DRC, LVS | clean | no router violation, open or short; DRC with no judged marker on the deck's 245 of 1,225 windows (180,999 markers in the 20 rules that stock blocks break too are not judged); LVS traced with no short or open. Run r13 had 20 spacing violations, 2 shorts and DRC M7.W.2 589 | flow r18, `signoff --only` routing, drc, lvs |
+| gate simulation, structure, equivalence, crossings | sign-off checks | pass (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18e, whole `signoff` run |
+| RTL comparison | sign-off check | 10,112 of 37,578 register next states, 1,048 macro inputs and `ace_wack` not proved, with 76 merged or recoded register copies unpaired, **missed** (run r18's synthesized netlist: 10,124, 1,048 and `ace_wack`) | flow r18e, final netlist of `20e019b`, whole `signoff` run |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | pass (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11, 21 of 21, 19 of 19, 3 of 3); sdc holds chain 15's ports to their 0.941 ns budget; power 229.8 mW on the workload | flow r18e, whole `signoff` run |
+| clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 45.9 ps of the mean arrival (limit 58.8 ps); skew 104.7 ps; clock slew 84.3 ps at TT on 30 of 37,616 register clock pins, **missed** (run r12e, one gate per enable: 19 pins, 184.6 ps, skew 189.2 ps) | flow r18e, whole `signoff` run |
+| static IR drop | 3% per rail | 1.72% on VDD (12.1 mV at `u_bank0.u_tag0.u_ram`) and 1.66% on VSS (11.6 mV), fed over the 111 M9 pin shapes of each rail; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide). Run r12's grid: 1.45% and 1.36% | flow r18e (run r18's grid and placement), whole `signoff` run |
+| slew and capacitance | Liberty and SDC limits | 297 pins over 0.32 ns at SS (132 at TT, 101 at FF; worst 0.634 ns), no capacitance miss, **missed**; run r12e: 1,723 pins and two over 23.04 fF | flow r18e, whole `signoff` run |
+| routing, DRC, LVS | clean | no router violation, open or short; DRC with no judged marker on the deck's 245 of 1,225 windows (180,999 markers in the 20 rules that stock blocks break too are not judged); LVS traced with no short or open. Run r13 had 20 spacing violations, 2 shorts and DRC M7.W.2 589 | flow r18e, whole `signoff` run (run r18 the same) |
 | antennas | clean | N/A in `signoff` (the kit has no antenna rules) | flow r12 |
 
 Clock skew and insertion delay, the arrival of port registers, and the
@@ -129,15 +131,14 @@ Closed:
   routing, DRC and LVS checks with nothing to report on it (run r18; run r13
   had 22 router violations, 631 DRC markers and 2 LVS shorts, runs r12 and
   r12e 1,747 shorts).
+- A whole sign-off run of the mended RTL's layout (run r18e, 19,909 s):
+  SIGNOFF OPEN, every failing group on `signoff/pending`.
 
 Open:
-- The mended RTL has no whole sign-off run yet: run r18 (runs/r18.rst)
-  carries it to GDS, and sign-off's groups have read that layout and run
-  r18e's (the same after the ECO of `3c4a2fc`) in separate `--only` runs;
-  clocks, sdc, constrained and exceptions have not finished on either. A
-  whole run takes about six hours: with the build folder kept, `signoff run
-  signoff/bernau_ioc.toml -D run=r18e --record`. The figures of
-  the layout rows above that name runs r12 to r16 are of earlier RTL.
+- Signed off: not yet. The whole run on run r18e leaves rtl, slack,
+  clocks, electrical and goals open (items below and `signoff/pending`).
+  The figures of the layout rows above that name runs r12 to r16 are of
+  earlier RTL.
 - Miss throughput: 0.27746 bytes per cycle per entry against 0.2844
   (signoff/pending). An entry is used again every 229 to 231 cycles where
   the limit needs 225; five RTL trials reached 0.27907 at best and are kept
@@ -148,26 +149,33 @@ Open:
   the two beats of a ReadUnique (interface, section ACE port); the bench's
   ACE model never interleaves R data.
 - DRC: sign-off's deck reads 245 of the die's 1,225 windows a run (another `--seed` draws others); the other windows of run r18 have not been read.
-- Clock tree: gates split by placement (`e98eb4e`) bring the worst clock
-  slew within the limit on a probe, but add setup paths on the copies'
-  enables that the repair must buffer. Not yet through sign-off.
-- Setup and hold on run r18's routed layout: -36.7 ps setup (359
-  endpoints) and -9.0 ps hold at FF (13 endpoints), the same in sign-off as
-  in the ECO stage. The ECO stage of `3c4a2fc`, which also swaps on the
-  extracted timing, took the same routed database to -33.38 ps, TNS -0.474
-  ns and 28 endpoints (run r18e, the flow's own figure; runs/r18.rst). The extracted wires read 67 ps worse than global
-  routing's estimate (-145.75 against -78.75 ps before the swaps). The swaps
-  cannot mend hold (the flow loads LVT and SLVT only), and the worst setup
-  path has one LVT cell left; the rest needs buffers or sizing.
-- Slew: 297 pins over the limit on run r18 (table above); their repair
-  needs buffers on the routed layout.
-- The ECO that sizes and buffers leaves 3 to 5 router violations between a
-  changed net and a held one on M2, and its setup repair on the whole
-  block has not run to its end (stopped after 55 minutes on run r13); it is
-  not yet part of the flow.
-- RTL comparison: 10,124 register next states, 1,048 macro inputs and
-  `ace_wack` not proved on run r18's synthesized netlist (RTL of
-  `20e019b`); the check leaves 79 merged or recoded register copies
+- Clock tree: with gates split by placement (`e98eb4e`) the worst clock
+  slew fell from 184.6 to 84.3 ps and the skew from 189.2 to 104.7 ps, but
+  30 register clock pins are still over 60 ps at TT (run r18e); the cause
+  has not been traced.
+- Setup and hold on run r18e: -33.4 ps setup at SS (27 endpoints, 0.47 ns
+  in all), from bank 3's output registers into entry 8's buffer data with
+  125 ps of clock skew against them, and -9.0 ps hold at FF (13 endpoints,
+  most of them scan inputs fed straight from a neighbouring flop). The
+  extracted wires read 67 ps worse than global routing's estimate (-145.75
+  against -78.75 ps before the swaps); the ECO's swaps cannot mend hold
+  (the flow loads LVT and SLVT only), and the rest needs buffers or sizing.
+- Slew: 297 pins over the limit at SS on run r18e, most at the end of 105
+  to 302 um of routed wire after one of the placement's repeaters, whose
+  spacing suits global routing's estimate (runs/r18f.rst).
+- The ECOs that add cells are not part of the flow. The resizer's
+  (`make flow-eco-rerouted`) left 3 to 5 router violations between a
+  changed net and a held one on M2, and its setup repair on the whole block
+  has not run to its end (run r13e). The one that buffers on the extracted
+  timing (`make flow-eco-fixed`, `b155c32`) placed 174 repeaters and 81
+  delay cells on run r18e's routed database, but its router, with 502 nets
+  to route and every other net held, reached 1,480 violations at 30% of
+  round 0 and 27.5 GB resident beside the sign-off run and was stopped
+  (run r18f); its passes that route again the nets of the router's
+  remaining violations have not run.
+- RTL comparison: 10,112 register next states, 1,048 macro inputs and
+  `ace_wack` not proved on run r18e's final netlist (RTL of `20e019b`,
+  whole run); the check leaves 76 merged or recoded register copies
   unpaired though `signoff help logic` says it handles them, and a real
   difference in the remaining cones is not ruled out by it.
 - Two mutants survive on `20e019b` (28, the snoop bank register's load
