@@ -406,8 +406,9 @@ The run took 19,909 s (5 h 32 min) and wrote its 22 figures to
 ``runs/signoff.csv``. Every group that fails is on the pending list, so the
 verdict is OPEN. Against run r12e's whole run (frozen RTL): size, routing,
 drc and lvs now pass, and rtl, slack, clocks, electrical and goals stay
-open. The sdc group passes 21 of 21 with chain 15's ports held to its own
-0.941 ns budget. Figures from its report: worst setup -33.4 ps (func, SS),
+open. The sdc group passes 21 of 21 with chain 15's ports under their own
+0.941 ns entry of the configuration (input and output delays hold at 3
+corners in both modes, and no entry binds nothing). Figures from its report: worst setup -33.4 ps (func, SS),
 hold -9.0 ps (FF) and -1.8 ps (TT), +3.9 ps at SS; clock skew 104.7 ps,
 port registers within 45.9 ps of the mean arrival (452.1 ps for ``clk`` at
 SS), worst register clock slew 84.3 ps at TT (30 of 37,616 pins over 60

@@ -63,7 +63,7 @@ recorded in [runs/](runs/README.rst).
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
 | gate simulation, structure, equivalence, crossings | sign-off checks | pass (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18e, whole `signoff` run |
 | RTL comparison | sign-off check | 10,112 of 37,578 register next states, 1,048 macro inputs and `ace_wack` not proved, with 76 merged or recoded register copies unpaired, **missed** (run r18's synthesized netlist: 10,124, 1,048 and `ace_wack`) | flow r18e, final netlist of `20e019b`, whole `signoff` run |
-| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | pass (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11, 21 of 21, 19 of 19, 3 of 3); sdc holds chain 15's ports to their 0.941 ns budget; power 229.8 mW on the workload | flow r18e, whole `signoff` run |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | pass (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11, 21 of 21, 19 of 19, 3 of 3); in sdc, chain 15's ports fall under their own 0.941 ns entry of the configuration, and its input and output delay items hold at 3 corners in both modes with no entry that binds nothing; power 229.8 mW on the workload | flow r18e, whole `signoff` run |
 | clock tree: port registers, skew, clock slew | port registers within the skew allowed; clock slew at most 60 ps | port registers within 45.9 ps of the mean arrival (limit 58.8 ps); skew 104.7 ps; clock slew 84.3 ps at TT on 30 of 37,616 register clock pins, **missed** (run r12e, one gate per enable: 19 pins, 184.6 ps, skew 189.2 ps) | flow r18e, whole `signoff` run |
 | static IR drop | 3% per rail | 1.72% on VDD (12.1 mV at `u_bank0.u_tag0.u_ram`) and 1.66% on VSS (11.6 mV), fed over the 111 M9 pin shapes of each rail; the grid of `e98eb4e` and `a847e9d` (no stack within 1.6 um of a data macro's pin edge, macro stacks at most four cuts wide). Run r12's grid: 1.45% and 1.36% | flow r18e (run r18's grid and placement), whole `signoff` run |
 | slew and capacitance | Liberty and SDC limits | 297 pins over 0.32 ns at SS (132 at TT, 101 at FF; worst 0.634 ns), no capacitance miss, **missed**; run r12e: 1,723 pins and two over 23.04 fF | flow r18e, whole `signoff` run |
