@@ -194,8 +194,6 @@ Open:
   test enable is set, and OpenSTA then times no gated register in shift
   mode (26,720 endpoints unconstrained in the view read-back); sign-off's
   own shift-mode reading of them has not been checked.
-- CI: the 20-minute aim is not shown by a measured run (22 minutes beside
-  a sign-off run, below).
 
 ## Test command
 
@@ -217,8 +215,10 @@ clone of `63ad2f7` passed in 45 minutes (2,682 s) beside a flow run of 12
 threads. On the machine of runs r17 and r18, clean clones of `f255fea` and
 `bce734f` passed in 25 and 24 minutes (1,499 s and 1,468 s), each beside a
 flow run of 14 threads, a clean clone of `f94df91` in 23 minutes (1,378
-s) beside a final stage and four sign-off runs, and a clean clone of
-`b155c32` in 22 minutes (1,311 s) beside the whole sign-off run of run r18e. Synthesis of 190,000 cells is now the largest step.
+s) beside a final stage and four sign-off runs, a clean clone of
+`b155c32` in 22 minutes (1,311 s) beside the whole sign-off run of run r18e,
+and a clean clone of `920fdb5` in 19 minutes (1,140 s) with nothing large
+beside it. Synthesis of 190,000 cells is now the largest step.
 
 ## Tools
 
