@@ -826,7 +826,7 @@ Latency and throughput
      - ACE R beats back to back, read misses, no other tracker operation
        between the fills
    * - misses, all ports together
-     - 0.2735 to 0.2795 bytes per cycle per entry at every legal
+     - 0.27 to 0.2795 bytes per cycle per entry at every legal
        ``TRACKER_ENTRIES`` (3.33 at 12 entries)
      - 220-cycle round trip of the interconnect, WriteBack B within 20
        cycles of its last W beat, misses spread over the four banks

@@ -396,8 +396,8 @@ which the fill is written and the port reads the beats, the offer and
 allocation registers of the next miss, and its AR register. An entry is
 therefore used again every 229 cycles for read misses and about 231 for
 partial write misses. With 16 to 24 entries, misses from the four ports that
-evict dirty lines take up to about 234 cycles a round. So each entry carries
-0.2735 to 0.2795 bytes per cycle at every legal ``TRACKER_ENTRIES``, 3.33
+evict dirty lines take up to about 235 cycles a round. So each entry carries
+0.27 to 0.2795 bytes per cycle at every legal ``TRACKER_ENTRIES``, 3.33
 bytes per cycle at 12 entries. This is below the limit of 0.2844 per entry (4.55 bytes
 per cycle at 16 entries), which needs an entry used again within 225 cycles,
 so that a waiting miss reaches its bank's lookup in the cycle after the last R

@@ -224,9 +224,27 @@ cycles at 12 entries, 255.4 to 277.0 at 16, 326.1 to 353.5 at 20 and 386.5 to
 422.2 at 24, and the figure varies from seed to seed. The workload run of
 the bench gives each port its own bank order in lock step and reads about ten
 rounds; its figures at 16 and more entries (table above, RTL of ``9ae9188``)
-lie higher. The documents' ranges are rounded outwards from this table:
-0.2735 to 0.2795 with a B within 20 cycles, and about 0.27, 0.23, 0.18 and
-0.15 per entry at 12, 16, 20 and 24 entries with a B after 220 cycles.
+lie higher.
+
+The 16 seeds do not show the slowest rounds. ``SEEDS=50 JOBS=12 bash
+runs/miss_stream/run.sh build/miss_stream50`` (RTL and bench of ``34bed33``,
+about 8 minutes alone) ran seeds 1 to 50 at each size; all 200 runs passed.
+Reads evicting dirty lines from four ports, with a B after 20 cycles, gave
+0.2781 to 0.2791 per entry at 12 entries, 0.2747 to 0.2788 at 16, 0.2720 to
+0.2770 at 20 and 0.2733 to 0.2763 at 24. The lowest, seed 28 at 20 entries,
+took 5,882 cycles for 25 rounds (235.28 cycles a round); at 24 entries seed 28
+took 5,855 (234.20). Every other phase with a B after 20 cycles stayed at
+0.2755 or more, 0.2773 or more at 12 entries. With a B after 220 cycles the
+same reads gave 0.2617 to 0.2783 (12), 0.2281 to 0.2509 (16), 0.1784 to
+0.1999 (20) and 0.1514 to 0.1656 (24), rounds of up to 244.6, 280.6, 358.7 and
+422.6 cycles.
+
+The documents' ranges are rounded outwards from these runs: 0.27 to 0.2795
+with a B within 20 cycles (rounds of up to about 235 cycles, with a margin
+for streams slower than the 200 runs), and about 0.27, 0.23, 0.18 and 0.15 per
+entry at 12, 16, 20 and 24 entries with a B after 220 cycles. The lowest run
+at 12 entries with a B after 220 cycles, 0.2617, lies about 3% under the 0.27
+that the specification gives there.
 
 Not done
 --------

@@ -48,7 +48,7 @@ recorded in [runs/](runs/README.rst).
 | read-hit latency, banks 0 to 3 | at most 7 cycles | 6, 6, 6, 6 | bench `+test=latency`, `20e019b` |
 | hit throughput, lowest port, four ports on four banks | at least 16 bytes per cycle | 16.0 | bench `+test=workload`, `20e019b` |
 | fill rate | at most 2 cycles per line | 2.0 | bench `+test=workload`, `20e019b` |
-| miss throughput per ownership entry | at least 0.2844 bytes per cycle (about 4.6 at 16 entries), 220-cycle round trip | 0.27746 (3.3295 at 12 entries, over whole rounds of the entries), **missed**; 0.2735 to 0.2795 at every legal size with a WriteBack B within 20 cycles; best of five RTL trials 0.27907, none kept | bench `+test=workload`, `20e019b` (runs/miss_rounds.rst); sizes: runs/miss_stream (section "Shared stream" of runs/miss_rounds.rst) |
+| miss throughput per ownership entry | at least 0.2844 bytes per cycle (about 4.6 at 16 entries), 220-cycle round trip | 0.27746 (3.3295 at 12 entries, over whole rounds of the entries), **missed**; 0.27 to 0.2795 at every legal size with a WriteBack B within 20 cycles; best of five RTL trials 0.27907, none kept | bench `+test=workload`, `20e019b` (runs/miss_rounds.rst); sizes: runs/miss_stream (section "Shared stream" of runs/miss_rounds.rst) |
 | tracker entries | 12 to 24 | 12 | CONFIG register |
 | cells | about 175,000 planned at 12 entries, 350,000 ceiling | 173,910 without buffers and ties (191,232 with them), 37,616 registers, size check passes | flow r18, synthesis of `20e019b` |
 | die area | at most 116,530 um2 | 481.680 x 241.920 um (116,528 um2), core 479.520 x 239.760 um, starting utilization 46.30% | flow r15, floorplan |
