@@ -360,3 +360,18 @@ clock tree; run r18 is the first run of that RTL.
      - 255 cells added to run r18e's
      - not measured
      - r18f.rst
+   * - r19s
+     - 20e019b
+     - 12
+     - synthesis only, with Yosys's fsm pass left out (trial, not kept):
+       sign-off's RTL comparison on its netlist left 89 RTL registers
+       unpaired and 9,842 next states not proved, against 79 and 10,124
+       on run r18's synthesized netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 37,622 flip-flops, 50,105.7 um2 at synthesis
+     - not placed
+     - r19s.rst
