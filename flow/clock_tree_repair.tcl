@@ -26,11 +26,18 @@ foreach net [$block getNets] {
 }
 puts "Clock tree: [llength $leaves] ungated leaf nets"
 
-# Hang each macro clock pin on the nearest ungated leaf, so that the macro is clocked with the
-# registers around it
+# Clock each macro from a buffer of its own, a copy of the nearest ungated leaf's buffer driven from
+# that leaf's input net, so that the macro is clocked with the registers around it. A macro clock
+# pin takes 25 fF, as much as 50 register clock pins. On run r18e, where the macro pins hung on the
+# leaves themselves, every register clock pin over 60 ps of slew at TT (30 pins, up to 84.3 ps) was
+# on one of five leaves that also carried one to three macro pins, with 56 to 97 fF on their
+# buffer, against 13 to 18 fF on two leaves of registers alone (runs/r18.rst).
+set macro_buffers 0
+set macro_pins 0
 foreach entry $::macro_clock_pins {
   lassign $entry iterm original
-  lassign [[$iterm getInst] getLocation] x y
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -42,13 +49,41 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 932 "No ungated clock leaf for [[$iterm getInst] getName]"
+    utl::error FLW 932 "No ungated clock leaf for [$inst getName]"
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  # The two clock pins of a tag macro share its buffer
+  set name [string map {. _ / _} [$inst getName]]_clock
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set leaf_driver [net_driver $best]
+    set leaf_input ""
+    foreach leaf_iterm [$leaf_driver getITerms] {
+      if {[$leaf_iterm isInputSignal]} {
+        set leaf_input [$leaf_iterm getNet]
+      }
+    }
+    set master [$leaf_driver getMaster]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    lassign [$leaf_driver getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach buffer_iterm [$buffer getITerms] {
+      if {[$buffer_iterm isInputSignal]} {
+        $buffer_iterm connect $leaf_input
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        $buffer_iterm connect $net
+      }
+    }
+    incr macro_buffers
+  }
+  $iterm connect $net
+  incr macro_pins
+  puts [format "Clock tree: %s/%s on %s, a copy of %s's buffer %.1f um away" [$inst getName] \
+    [[$iterm getMTerm] getName] [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
-
+puts "Clock tree: $macro_pins macro clock pins on $macro_buffers buffers of their own"
 check_macro_clocks
 estimate_parasitics -placement
 

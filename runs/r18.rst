@@ -443,3 +443,59 @@ The project's own checks on run r18e:
   known while valid for 400 cycles after reset.
 * ``make views`` and ``views-read-bad``: every view written and read back,
   both damaged views refused.
+
+Slow register clock edges on run r18e
+-------------------------------------
+
+A scratch timing session on run r18e's final database (``6_final.odb``,
+its flow-extracted ``6_final.spef``, the TT libraries and the macros'
+views, propagated clocks) finds the same 30 register clock pins over 60 ps
+at TT that sign-off's clocks group counts, on five leaf nets of the ``clk``
+tree, each driven by a BUFx24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf net
+     - loads
+     - macro clock pins on it
+     - capacitance (fF)
+     - buffer output slew (ps)
+     - register pins over 60 ps (worst, ps)
+   * - clknet_leaf_282_clk_regs
+     - 23
+     - 3 (u_bank3 data macros 1 to 3)
+     - 94.5 to 97.1
+     - 53.1
+     - 14 (84.3)
+   * - clknet_leaf_301_clk_regs
+     - 17
+     - 2 (u_bank2 tag macro 1, rclk and wclk)
+     - 64.3 to 66.5
+     - 37.9
+     - 4 (70.9)
+   * - clknet_leaf_291_clk_regs
+     - 18
+     - 2 (u_bank3 tag macro 1)
+     - 62.2 to 64.9
+     - 36.7
+     - 5 (76.5)
+   * - clknet_leaf_293_clk_regs
+     - 17
+     - 2 (u_bank3 tag macro 0)
+     - 63.0 to 65.5
+     - 39.5
+     - 5 (65.2)
+   * - clknet_leaf_296_clk_regs
+     - 6
+     - 1 (u_bank3 data macro 0)
+     - 56.3 to 58.8
+     - 31.7
+     - 2 (61.8)
+
+Leaves 100 and 200, read for comparison, carry no macro and 12.9 to 18.1 fF,
+with output slews of 16.2 and 16.8 ps. A macro clock pin takes 25 fF, against
+0.38 to 0.49 fF for a register's: on leaf 282 the three macro pins are 75 of
+its 83.6 to 86.3 fF of pin capacitance. The cause is the flow's clock tree hook, which hangs each macro clock
+pin on the nearest ungated leaf: a leaf sized for its registers then drives
+up to three macros as well.
