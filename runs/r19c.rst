@@ -37,8 +37,8 @@ propagated clocks) reads:
    * - register clock pins over 60 ps at TT
      - 13 of 38,070 (93.6 ps)
      - 6 (93.6 ps)
-   * - of them on a leaf that carries a macro
-     - 7
+   * - of them on ungated leaves
+     - 7 (leaves 251, 282, 291, 296)
      - 0
    * - worst macro clock pin slew at TT
      - 114.2 ps
