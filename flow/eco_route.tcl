@@ -1,7 +1,14 @@
 # Timing ECO on the routed database, detailed routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_repaired.odb 5_4_eco_repaired.sdc
+# BERNAU_ECO_ROUTE_RESUME = N starts after pass N, from the database that pass wrote and the
+# router's report of it
+set resume [expr {[info exists ::env(BERNAU_ECO_ROUTE_RESUME)] ? $::env(BERNAU_ECO_ROUTE_RESUME) : 0}]
+if {$resume} {
+  load_design 5_4_eco_pass$resume.odb 5_4_eco_repaired.sdc
+} else {
+  load_design 5_4_eco_repaired.odb 5_4_eco_repaired.sdc
+}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_report.tcl]
@@ -122,8 +129,7 @@ proc route_changed_nets {} {
 # A held net cannot yield, so a violation can stay where a new pin lies under its wire (run r13e:
 # 3 and 5 after the router's last round). The nets named in the violations that the router leaves
 # are then taken off and routed again with the changed nets, held or not, up to
-# BERNAU_ECO_ROUTE_PASSES passes in all. A held net's guides were cleared, so each such net gets
-# the guides that it has in this stage's input database, read a second time.
+# BERNAU_ECO_ROUTE_PASSES passes in all.
 proc nets_in_violations {report} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -140,42 +146,67 @@ proc nets_in_violations {report} {
   return $nets
 }
 
+# A held net's guides were cleared, and the guides that the stage's input database keeps for such
+# a net stopped the router on run r18f (DRT-0218, guide not connected to the design, 96 nets). Each
+# net to route again is given new guides instead, in the global router's form: the gcells of its
+# pins' bounding box, grown by one gcell, as a wire guide on every layer from M2 to the top routing
+# layer and a via guide from each layer to the next, and the gcell of each pin as a via guide from
+# M1 to M2 that touches the pin. The router may then take any path inside that box.
 proc route_again {nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set input_db [odb::dbDatabase_create]
-  odb::read_db $input_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-  set input_block [[$input_db getChip] getBlock]
+  set grid [$block getGCellGrid]
+  set step_x [lindex [$grid getGridX] 1]
+  set step_y [lindex [$grid getGridY] 1]
+  set die [$block getDieArea]
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+      lappend layers $layer
+    }
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {[llength [$net getGuides]]} {
-      continue
-    }
-    set input_net [$input_block findNet $name]
-    if {$input_net eq "NULL" || ![llength [$input_net getGuides]]} {
-      odb::dbDatabase_destroy $input_db
-      error "ECO: net $name is in a violation and has no guides to route it again"
-    }
-    foreach guide [$input_net getGuides] {
-      set box [$guide getBox]
-      set via_layer [$guide getViaLayer]
-      if {$via_layer ne "NULL"} {
-        set via_layer [$tech findLayer [$via_layer getName]]
+    $net clearGuides
+    set box [$net getTermBBox]
+    set x0 [expr {max([$die xMin], ([$box xMin] / $step_x - 1) * $step_x)}]
+    set y0 [expr {max([$die yMin], ([$box yMin] / $step_y - 1) * $step_y)}]
+    set x1 [expr {min([$die xMax], ([$box xMax] / $step_x + 2) * $step_x)}]
+    set y1 [expr {min([$die yMax], ([$box yMax] / $step_y + 2) * $step_y)}]
+    set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+    for {set index 1} {$index < [llength $layers]} {incr index} {
+      set layer [lindex $layers $index]
+      odb::dbGuide_create $net $layer $layer $rect 0
+      if {$index + 1 < [llength $layers]} {
+        odb::dbGuide_create $net $layer [lindex $layers [expr {$index + 1}]] $rect 0
       }
-      odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer \
-        [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]
+    }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set gx [expr {(([$pin xMin] + [$pin xMax]) / 2) / $step_x * $step_x}]
+      set gy [expr {(([$pin yMin] + [$pin yMax]) / 2) / $step_y * $step_y}]
+      set guide [odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] \
+        [odb::new_Rect $gx $gy [expr {$gx + $step_x}] [expr {$gy + $step_y}]] 0]
+      $guide setIsConnectedToTerm 1
     }
   }
-  odb::dbDatabase_destroy $input_db
 }
 
 # Route the changed nets, then fill the rows again; with nothing changed the router is not started
 if {$changed_cells} {
-  for {set pass 1} {1} {incr pass} {
+  if {$resume} {
+    set nets [nets_in_violations $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    route_again $nets
+    puts "ECO: resumed after routing pass $resume, [dict size $nets] nets in its violations to route again"
+  }
+  for {set pass [expr {$resume + 1}]} {1} {incr pass} {
     route_changed_nets
     set violations [detailed_route_num_drvs]
+    # Keep each pass's result, so that a pass that fails leaves the one before it
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_pass$pass.odb
     if {$violations == 0 || $pass >= $::env(BERNAU_ECO_ROUTE_PASSES)} {
       puts "ECO: routing pass $pass left $violations violations"
       break

@@ -348,15 +348,17 @@ clock tree; run r18 is the first run of that RTL.
      - 20e019b
      - 12
      - trial of the buffering ECO (flow/eco_fix.tcl, flow/eco_route.tcl)
-       on run r18e's routed database, 6 threads beside a sign-off run: 174
-       repeaters on the nets over the slew limit and 81 delay cells at
-       hold endpoints placed (311 s); routing of their 502 nets stopped at
-       30% of round 0 (1,480 violations, 27.5 GB resident)
-     - -33.38 extracted before the edits (run r18e); not extracted after
-     - -0.47 before the edits
-     - -9.03 at FF before the edits
-     - not routed
-     - not routed
+       on run r18e's routed database: 174 repeaters on the nets over the
+       slew limit and 81 delay cells at hold endpoints placed (311 s);
+       routed alone in three passes (502 nets, then 96 and 2 in the
+       violations left) with no violation left
+     - -33.38 extracted before the edits (run r18e); -355.13 extracted
+       after them (875 endpoints)
+     - -0.47 before the edits; -83.49 after
+     - -9.03 at FF before the edits; +3.73 after
+     - not globally routed again
+     - router 0 after pass 3; 74 pins over the slew limit at SS (297
+       before)
      - 255 cells added to run r18e's
      - not measured
      - r18f.rst
