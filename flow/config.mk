@@ -86,10 +86,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Repair timing on the routed database (flow/eco_repair.tcl, with extracted parasitics) rather than on
 # global routing's estimate: at 200,000 cells each repair pass takes the better part of an hour
 export SKIP_INCREMENTAL_REPAIR = 1
-# Slew and capacitance repair at global routing (flow/global_route_stage.tcl) aims 25% and 20%
-# below the limits: sign-off's slews on the extracted wires of run r12 exceed the estimate's, with
-# as many pins over 0.32 ns (1,776 at SS) as the estimate has over 0.28 ns (1,495)
-export BERNAU_GRT_SLEW_MARGIN = 25
+# Slew and capacitance repair at global routing (flow/global_route_stage.tcl) aims 35% and 20%
+# below the limits: sign-off's slews on the extracted wires exceed the estimate's. On run r12 as
+# many pins were over 0.32 ns extracted (1,776 at SS) as on the estimate over 0.28 ns (1,495); on
+# run r18e, repaired at 25%, the 297 pins over the limit extracted read 0.90 to 1.83 times the
+# estimate, and 10 of them were under 208 ps (35%) on it
+export BERNAU_GRT_SLEW_MARGIN = 35
 export BERNAU_GRT_CAP_MARGIN = 20
 
 # Detailed routing: rounds 0 to 15 (the router counts from round 0 and stops early at no
@@ -107,7 +109,9 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # router stopped by itself.
 export BERNAU_ECO_ROUTE_ITERATIONS = 10
 # Violations that the router leaves where a held net cannot yield are routed again with the nets
-# named in them taken off, up to three passes in all (flow/eco_route.tcl)
+# named in them taken off, up to three passes in all (flow/eco_route.tcl). Each pass writes its
+# database; memory grows from pass to pass (run r18f's third pass, in the same process, was stopped
+# by the kernel at 45.9 GB), and BERNAU_ECO_ROUTE_RESUME=N starts a new process after pass N.
 export BERNAU_ECO_ROUTE_PASSES = 3
 # Buffering ECO on the extracted timing (flow/eco_fix.tcl, not yet part of the flow): the repeater
 # put halfway along each net over the slew limit, and the delay cell put ahead of each pin with

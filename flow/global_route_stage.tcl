@@ -35,6 +35,23 @@ detailed_placement
 # underflow on an ordinary two-sink net), so the changed nets have no route until this pass.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Repair slew and capacitance once more on the second pass's routes, and route a third time if that
+# added cells. The second pass moves routes, and its estimate on run r18 still had 79 slew
+# violations over the limit itself; 76 of them were among the 297 pins that sign-off read over the
+# limit on the extracted wires. Extraction read those 297 pins 0.90 to 1.83 times the estimate
+# (median 1.28); 58 of them were under 240 ps on the estimate and 10 under 208 ps, hence the
+# margin of 35% (runs/r18.rst).
+estimate_parasitics -global_routing
+puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the second pass"
+set cells [llength [[ord::get_db_block] getInsts]]
+repair_design -slew_margin $::env(BERNAU_GRT_SLEW_MARGIN) -cap_margin $::env(BERNAU_GRT_CAP_MARGIN) -verbose
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+puts "Global routing: $added cells added by the second repair"
+if {$added} {
+  detailed_placement
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair2.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
 puts "Global routing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"

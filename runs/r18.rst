@@ -126,8 +126,9 @@ With the stage's hold margin now the tree's 10 ps (``b83de7b``), the hold
 repair met 1,601 endpoints that the routed estimate had moved under the
 margin and ended within half an hour with 1,030 buffers, where run r16's
 stage, at 20 ps, met 30,660 and could not end. The 79 slew violations are
-those under the limit's 25% margin that the repair left; the counts are of
-the estimate, before extraction.
+over the limit itself, on the estimate after the second routing pass, which
+moved routes after the repair; the counts are of the estimate, before
+extraction (section "Global routing's estimate at the slew misses").
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +500,27 @@ with output slews of 16.2 and 16.8 ps. A macro clock pin takes 25 fF, against
 its 83.6 to 86.3 fF of pin capacitance. The cause is the flow's clock tree hook, which hangs each macro clock
 pin on the nearest ungated leaf: a leaf sized for its registers then drives
 up to three macros as well.
+
+Global routing's estimate at the slew misses
+--------------------------------------------
+
+A scratch timing session on run r18's global routing database
+(``5_1_grt.odb``, the flow's SS and FF libraries, estimate from the global
+routes, propagated clocks) reads the 297 pins that sign-off and the
+flow's extraction put over the 0.32 ns limit at SS on run r18e:
+
+* all 297 pins found, on 174 nets; the estimate counts 79 slew violations
+  in the block, 76 of them among these pins;
+* estimate at these pins 175.5 to 451.1 ps (median 279.8 ps): 239 over
+  240 ps, the target of the stage's 25% margin, 148 over 280 ps;
+* extracted slew 0.90 to 1.83 times the estimate (median 1.28); 58 of the
+  pins were under 240 ps on the estimate, 22 under 224 ps, 10 under 208 ps
+  and 5 under 192 ps.
+
+Two causes follow. The stage repairs between its first and second routing
+passes, and the second pass moves routes, so that pins over the limit
+remain on the estimate the stage ends with; and extraction reads these
+pins about a quarter above the estimate, more than the 25% margin covers
+for the slowest. The stage now repairs again after its second pass, with
+a third pass when that repair adds cells, and its margin is 35%, under
+which 10 of the 297 pins lay (run r19c).
