@@ -377,3 +377,18 @@ clock tree; run r18 is the first run of that RTL.
      - 37,622 flip-flops, 50,105.7 um2 at synthesis
      - not placed
      - r19s.rst
+   * - r19c
+     - 20e019b
+     - 12
+     - run r18's placement through the clock tree with each macro on a
+       copy of a leaf buffer (``b86b14c``), then global routing with the
+       second repair at a 35% margin (``0be1e22``); run r19b, the clock tree
+       stage before the change, is its control
+     - -89.21 after the tree with repair (run r19b: -94.16)
+     - -2.99 after the tree (run r19b: -3.37)
+     - +10.00 at FF after the tree
+     - see r19c.rst
+     - not routed
+     - 233,300 instances after the tree (run r19b: 233,294)
+     - not measured
+     - r19c.rst

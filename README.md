@@ -36,10 +36,16 @@ clocks, electrical and goals fail only on their rows of `signoff/pending`
 (runs/r18.rst, section "Whole sign-off run on run r18e"; its figures are
 the rows of `runs/signoff.csv`). Against run r12e's whole run (frozen RTL)
 size, routing, drc and lvs now pass. The commits after `a34da0d` change
-documents and records, the texts of `signoff/pending`, and the ECO scripts:
-the buffering ECO (`b155c32`, not part of the flow) and a shared procedure
-that `flow/eco_vt.tcl` now calls for its SPEF (the same code moved, not run
-since); run r18e's layout was made by the ECO stage of `3c4a2fc`.
+documents and records, the texts of `signoff/pending`, the ECO scripts (the
+buffering ECO of `b155c32` and its routing passes of `3047977`, not part of
+the flow; a shared procedure that `flow/eco_vt.tcl` now calls for its SPEF,
+the same code moved, not run since) and two stages of the flow: the clock
+tree hook gives each macro a buffer of its own (`b86b14c`), and global
+routing repairs again after its second pass with a 35% slew margin
+(`0be1e22`). No routed layout has these two yet: run r19c took them from
+run r18's placement through the clock tree and into global routing. Run
+r18e's layout was made by the flow of `b83de7b` and the ECO stage of
+`3c4a2fc`.
 Rows that name a run give that run's figure. The runs are
 recorded in [runs/](runs/README.rst).
 
@@ -122,10 +128,12 @@ Closed:
   (`make views-read`, with a damaged case that must fail); built on run
   r18e's final database (3,289 s with the read-back; `make views-read`,
   `views-read-bad` pass).
-- Macro clocks: the clock tree hook hangs the 32 macro clock pins only on
-  leaves of the `clk` port and stops if one ends on another clock;
-  `make check-clocks` traces them on a database, and its damaged case, a
-  macro moved to a `clk_reg` leaf, must fail.
+- Macro clocks: the clock tree hook puts the 32 macro clock pins only on
+  the `clk` tree (on its leaves in run r18e, on copies of leaf buffers
+  since `b86b14c`) and stops if one ends on another clock; `make
+  check-clocks` traces them on a database, and its damaged case, a macro
+  moved to a `clk_reg` leaf, must fail (both as they must on run r18e's
+  final database and on run r19c's clock tree database).
 
 - Detailed routing of the mended RTL with no violation left, and sign-off's
   routing, DRC and LVS checks with nothing to report on it (run r18; run r13
@@ -151,8 +159,13 @@ Open:
 - DRC: sign-off's deck reads 245 of the die's 1,225 windows a run (another `--seed` draws others); the other windows of run r18 have not been read.
 - Clock tree: with gates split by placement (`e98eb4e`) the worst clock
   slew fell from 184.6 to 84.3 ps and the skew from 189.2 to 104.7 ps, but
-  30 register clock pins are still over 60 ps at TT (run r18e); the cause
-  has not been traced.
+  30 register clock pins are still over 60 ps at TT (run r18e). All 30 are
+  on the five leaves that also drove one to three 25 fF macro clock pins
+  (runs/r18.rst). The hook now gives each macro a copy of the nearest
+  leaf's buffer (`b86b14c`); on run r18's placement (run r19c) that left no
+  register clock pin of an ungated leaf over 60 ps at the clock tree stage,
+  on the placement estimate, and setup after the stage's repair went from
+  -94.16 to -89.21 ps. No routed layout has it yet.
 - Setup and hold on run r18e: -33.4 ps setup at SS (27 endpoints, 0.47 ns
   in all), from bank 3's output registers into entry 8's buffer data with
   125 ps of clock skew against them, and -9.0 ps hold at FF (13 endpoints,
@@ -161,23 +174,33 @@ Open:
   against -78.75 ps before the swaps); the ECO's swaps cannot mend hold
   (the flow loads LVT and SLVT only), and the rest needs buffers or sizing.
 - Slew: 297 pins over the limit at SS on run r18e, most at the end of 105
-  to 302 um of routed wire after one of the placement's repeaters, whose
-  spacing suits global routing's estimate (runs/r18f.rst).
+  to 302 um of routed wire after one of the placement's repeaters
+  (runs/r18f.rst). On run r18's global routing 76 of them were already over
+  the limit on the estimate that the stage ended with, since its second
+  routing pass moved routes after the repair, and extraction read them 0.90
+  to 1.83 times the estimate (runs/r18.rst). The stage now repairs again
+  after that pass at a 35% margin (`0be1e22`); run r19c is the first global
+  routing with it, and no routed layout has it yet.
 - The ECOs that add cells are not part of the flow. The resizer's
   (`make flow-eco-rerouted`) left 3 to 5 router violations between a
   changed net and a held one on M2, and its setup repair on the whole block
   has not run to its end (run r13e). The one that buffers on the extracted
   timing (`make flow-eco-fixed`, `b155c32`) placed 174 repeaters and 81
-  delay cells on run r18e's routed database, but its router, with 502 nets
-  to route and every other net held, reached 1,480 violations at 30% of
-  round 0 and 27.5 GB resident beside the sign-off run and was stopped
-  (run r18f); its passes that route again the nets of the router's
-  remaining violations have not run.
+  delay cells on run r18e's routed database; routed alone in three passes
+  (`3047977`, 502 nets, then 96 and 2, no violation left), it met hold
+  (+3.73 ps at FF) and left 74 slew pins at SS, but its repeaters broke
+  setup (-355.13 ps, 875 endpoints): one repeater on the spread enable net
+  of a split clock gate drives 55 fF at 596 ps (run r18f). The router's
+  memory grows from pass to pass (45.9 GB at the third, stopped by the
+  kernel; the stage can start again after a pass).
 - RTL comparison: 10,112 register next states, 1,048 macro inputs and
   `ace_wack` not proved on run r18e's final netlist (RTL of `20e019b`,
   whole run); the check leaves 76 merged or recoded register copies
   unpaired though `signoff help logic` says it handles them, and a real
-  difference in the remaining cones is not ruled out by it.
+  difference in the remaining cones is not ruled out by it. Registers of
+  the same name in both netlists stay unpaired; synthesis without Yosys's
+  state machine pass (run r19s, not kept) left 89 RTL registers unpaired
+  and 9,842 next states unproved on its synthesized netlist.
 - Two mutants survive on `20e019b` (28, the snoop bank register's load
   state, and 98, the matched write term), each changing a value that is
   never read where it differs; the reasons are argued from the code and a
