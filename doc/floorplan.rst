@@ -172,7 +172,11 @@ each (453 gates in all), so that every gated branch stays local and the
 distance is carried by the ungated tree above the copies. The 24 macros'
 clock pins are taken off the clock net while the tree is built and hung on
 the nearest ungated leaf afterwards, so that each macro is clocked with the
-registers around it. ``clk_reg`` gets its own short tree, delayed by a chain
+registers around it. In run r18e's layout a macro's pin sits on the leaf
+itself, and its 25 fF slows that leaf's register clock edges past the 60 ps
+limit on five leaves; the flow now gives each macro a copy of the leaf's
+buffer, driven from the leaf's input net, which no routed layout has yet.
+``clk_reg`` gets its own short tree, delayed by a chain
 of buffers at its pin to the mean arrival of ``clk`` (run r14: 495.1 ps at
 SS for ``clk`` and 481.4 ps for ``clk_reg``). Every scan input has delay
 cells behind its pin until its hold slack at FF is 20 ps.
