@@ -123,13 +123,14 @@ exceeded, so the specification now derives both from the measured counts
      - Clocks check of the sign-off command, which holds registers on port
        paths to the mean clock arrival. The project writes no script of its
        own for it, because the command makes that check.
-     - passed for the port registers on run r12's GDS (``signoff run
-       --only sdc,constrained,exceptions,clocks``): the 2,822 registers on
-       ``clk`` port paths lie within 35.3 ps of the mean arrival at SS
-       (limit 58.8 ps), the 70 on ``clk_reg`` within 5.9 ps, in both modes
-       at SS, TT and FF. The clocks group as a whole fails on 19 register
-       clock pins over the 60 ps clock slew limit (184.6 ps at TT), a
-       separate miss listed in signoff/pending
+     - passed for the port registers in the whole sign-off run of run
+       r18e: the 2,826 registers on ``clk`` port paths lie within 45.9 ps
+       of the mean arrival at SS (limit 58.8 ps), the 70 on ``clk_reg``
+       within 4.6 ps, in both modes at SS, TT and FF (run r12's GDS: 2,822
+       within 35.3 ps). The clocks group as a whole fails on 30 register
+       clock pins over the 60 ps clock slew limit (84.3 ps at TT), all on
+       leaves that also clock macros (runs/r18.rst), a separate miss listed
+       in signoff/pending
    * - 10
      - With the data macros in R0 and MY, their address pins are 100 um from
        the tag macros, which leaves 143 ps in the tag stage. Some 2,800
@@ -154,7 +155,9 @@ exceeded, so the specification now derives both from the measured counts
        ps) runs from the tracker into the data macros' write data; the ECO
        stage of run r12e (threshold voltage swaps) took that path's setup
        to -31.98 ps on the extracted parasitics; hold is not repaired by
-       it, so the row stays open
+       it. Run r18: 11,027 hold buffers after the tree with hold at its 10
+       ps margin, and -9.0 ps at FF (13 endpoints) in the whole sign-off
+       run of run r18e, so the row stays open
    * - 11
      - A port's oldest read is refused while its younger reads take every
        free entry. Their beats must wait for the refused read, which needs
@@ -221,6 +224,6 @@ figure itself is missed. The model results come from ``murphi/run.sh``,
 in which both models pass and each of the five broken variants gives its
 counterexample. You can repeat the bench results with ``make test`` and the
 model results with ``make model``. Row 9 stays open until the clocks group of
-the sign-off command passes as a whole on a routed database. On run r12e's
-GDS its port register items passed and it failed on 19 register clock pins
-over the clock slew limit.
+the sign-off command passes as a whole on a routed database. In run r18e's
+whole sign-off run its port register items passed and it failed on 30
+register clock pins over the clock slew limit.
