@@ -240,8 +240,9 @@ threads. On the machine of runs r17 and r18, clean clones of `f255fea` and
 flow run of 14 threads, a clean clone of `f94df91` in 23 minutes (1,378
 s) beside a final stage and four sign-off runs, a clean clone of
 `b155c32` in 22 minutes (1,311 s) beside the whole sign-off run of run r18e,
-and a clean clone of `920fdb5` in 19 minutes (1,140 s) with nothing large
-beside it. Synthesis of 190,000 cells is now the largest step.
+a clean clone of `920fdb5` in 19 minutes (1,140 s) with nothing large
+beside it, and a clean clone of `0be1e22` in 18 minutes (1,069 s) beside a
+global routing stage of 6 threads. Synthesis of 190,000 cells is now the largest step.
 
 ## Tools
 
