@@ -384,10 +384,13 @@ clock tree; run r18 is the first run of that RTL.
        copy of a leaf buffer (``b86b14c``), then global routing with the
        second repair at a 35% margin (``0be1e22``); run r19b, the clock tree
        stage before the change, is its control
-     - -89.21 after the tree with repair (run r19b: -94.16)
-     - -2.99 after the tree (run r19b: -3.37)
-     - +10.00 at FF after the tree
-     - see r19c.rst
+     - -89.21 after the tree with repair (run r19b: -94.16); -50.85 at
+       global routing (run r18: -78.75)
+     - -2.99 after the tree (run r19b: -3.37); -3.00 at global routing
+       (run r18: -5.34)
+     - +10.00 at FF after the tree; +5.60 at global routing
+     - 0 (global routing, third pass); 28 slew violations on the estimate
+       (run r18: 79)
      - not routed
      - 233,300 instances after the tree (run r19b: 233,294)
      - not measured

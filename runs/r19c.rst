@@ -66,3 +66,54 @@ count in the log is not the number of cells that remain.
 
 The clock slew limit is judged by sign-off on the extracted wires, which
 this run has not reached.
+
+Global routing
+--------------
+
+``make flow-grt FLOW_RUN=r19c FLOW_CORES=6`` on the clock tree database
+above, with the stage of ``0be1e22`` (a second repair after the second
+routing pass, a 35% slew margin): 10,154 s, beside run r18f's routing and
+``.ci/run``. Against run r18's stage (25% margin, no second repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing
+     - run r18
+     - run r19c
+   * - slew violations before the first repair
+     - 1,401
+     - 1,391
+   * - first repair
+     - 1,176 buffers on 707 nets
+     - 2,570 buffers on 1,495 nets
+   * - hold repair
+     - 1,030 buffers (1,601 endpoints)
+     - 1,023 buffers (1,603 endpoints)
+   * - slew violations after the second pass
+     - 79
+     - 96
+   * - second repair, third pass
+     - none
+     - 635 buffers on 414 nets, 22 cells resized; third pass 19 min 44 s
+   * - slew violations at the end
+     - 79
+     - 28
+   * - overflow at the end
+     - 0
+     - 0
+   * - wire length
+     - 3,387,390 um
+     - 3,389,404 um
+   * - worst setup at SS, TNS
+     - -78.75 ps, -5.34 ns
+     - -50.85 ps, -3.00 ns
+   * - worst hold at FF
+     - +5.36 ps
+     - +5.60 ps
+
+The counts are of global routing's estimate; the 28 pins left are over the
+limit on it, and the third pass moves routes again. Extraction, which read
+run r18e's misses about a quarter above the estimate, has not been made:
+detailed routing of run r19c has not started. The stage keeps its database
+(``5_1_grt.odb``) for ``make flow-route FLOW_RUN=r19c``.
