@@ -179,8 +179,11 @@ Open:
   the limit on the estimate that the stage ended with, since its second
   routing pass moved routes after the repair, and extraction read them 0.90
   to 1.83 times the estimate (runs/r18.rst). The stage now repairs again
-  after that pass at a 35% margin (`0be1e22`); run r19c is the first global
-  routing with it, and no routed layout has it yet.
+  after that pass at a 35% margin (`0be1e22`); on run r19c, the first
+  global routing with it, the estimate ends with 28 slew violations against
+  run r18's 79 and setup at -50.85 ps against -78.75 ps (runs/r19c.rst). No
+  routed layout has it yet; run r19c's detailed routing can start from its
+  saved global routing.
 - The ECOs that add cells are not part of the flow. The resizer's
   (`make flow-eco-rerouted`) left 3 to 5 router violations between a
   changed net and a held one on M2, and its setup repair on the whole block
