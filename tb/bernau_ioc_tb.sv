@@ -1444,6 +1444,38 @@ module bernau_ioc_tb;
     $display("FIGURE tracker_entries %0d", entries);
   endtask
 
+  // A write piece that hits, with a whole first beat and partial beats after
+  // it, right behind a one-beat read piece that misses in the same bank. Each
+  // partial beat of the hit is merged into the line (interface specification,
+  // section Latency and throughput: a partial beat holds its bank for its
+  // merge), and the line read back must show every written byte. The read
+  // comes from the write's own port or from another, 0 to 7 cycles after the
+  // write is queued, so that its piece reaches the bank just before the
+  // write's at some offsets.
+  task automatic test_merge_after_miss();
+    bit [39:0] h;
+    bit [39:0] m;
+    int tag;
+    int p;
+    int q;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++) begin
+      p = k % 4;
+      q = (k / 8) % 2 == 0 ? p : (p + 1 + k / 16) % 4;
+      h = make_addr(470 + k, 40 + k % 16, k % 4);
+      m = make_addr(510 + k, 56 + k % 8, k % 4, k % 3);
+      tag = read_burst(p, h, 4);
+      wait_tag(tag, 5000, "merge prefill");
+      wait_idle(5000, "merge prefill");
+      void'(write_burst(p, h, 4, 3, 16'h0ff0 ^ 16'(k)));
+      cycles(k % 8);
+      void'(read_burst(q, m, 1));
+      wait_idle(5000, "partial write hit behind a miss");
+      tag = read_burst(p, h, 4);
+      wait_tag(tag, 5000, "merge read-back");
+    end
+  endtask
+
   // Write order across banks with hits and misses, and B only after visibility
   task automatic test_order();
     int tags [$];
@@ -1542,6 +1574,7 @@ module bernau_ioc_tb;
     test_b_at_commit();
     test_hit_order();
     test_tag_bypass();
+    test_merge_after_miss();
   endtask
 
   task automatic wait_snoop(input int tag, input int limit);

@@ -211,7 +211,8 @@ package bernau_ioc_tb_pkg;
     return b.tag;
   endfunction
 
-  // Strobe modes: 0 every byte, 1 random bytes, 2 the given mask. The beats
+  // Strobe modes: 0 every byte, 1 random bytes, 2 the given mask, 3 every
+  // byte on the first beat and the given mask on the others. The beats
   // are made by the port driver as it sends them.
   function automatic int write_burst(int port, bit [39:0] addr, int beats, int strb_mode = 0,
                                      bit [15:0] strb_given = 16'hffff, bit [5:0] id = 0,
@@ -257,6 +258,7 @@ package bernau_ioc_tb_pkg;
     case (w.strb_mode)
       0: b.strb = 16'hffff;
       1: b.strb = 16'(rnd()) | 16'(1 << (rnd() % 16));
+      3: b.strb = (i == 0) ? 16'hffff : w.strb_given;
       default: b.strb = w.strb_given;
     endcase
     b.last = (i == w.beats - 1);
