@@ -28,6 +28,8 @@ ci-function:
 	$(MAKE) test
 	$(MAKE) check-x
 	$(MAKE) check-x-bad
+	$(MAKE) check-faults
+	$(MAKE) check-faults-bad
 
 ci-flow:
 	$(MAKE) flow-ci

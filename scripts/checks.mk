@@ -4,7 +4,8 @@ FLOW_RUN ?= main
 FLOW_RESULTS ?= $(CURDIR)/build/flow/$(FLOW_RUN)/results/asap7/bernau_ioc/base
 CHECKS_WORK = $(CURDIR)/build/checks
 
-.PHONY: check-scan check-scan-bad check-x check-x-bad check-final check-final-bad check-clocks check-clocks-bad
+.PHONY: check-scan check-scan-bad check-x check-x-bad check-final check-final-bad check-clocks check-clocks-bad \
+  check-faults check-faults-bad
 
 # Scan shift through every chain of the gate netlist
 SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
@@ -78,3 +79,27 @@ check-clocks-bad:
 	  if [ $$status -eq 0 ] || ! grep -q "^\[ERROR FLW-0933\] .* is clocked from 'clk_reg'" $(SCAN_WORK)/clocks_bad.log; then \
 	    echo "FAIL: the clock check did not refuse the macro on clk_reg"; exit 1; fi; \
 	  echo "PASS: the clock check refused the macro on clk_reg"
+
+# One-line RTL faults, each of which a bench test must catch (tests/cases/fault_*.txt)
+FAULT_CASES = $(filter-out %/fault_none.txt,$(wildcard $(CURDIR)/tests/cases/fault_*.txt))
+FAULT_WORK = $(CHECKS_WORK)/faults
+
+check-faults:
+	@status=0; \
+	  for case in $(FAULT_CASES); do \
+	    name=$$(basename $$case .txt); \
+	    echo "fault case $$name"; \
+	    python3 scripts/fault_bench/run.py $$case $(FAULT_WORK)/$$name || status=1; \
+	  done; \
+	  exit $$status
+
+# The same run on a case that changes nothing must fail, since the bench passes
+check-faults-bad:
+	mkdir -p $(FAULT_WORK)
+	python3 scripts/fault_bench/run.py $(CURDIR)/tests/cases/fault_none.txt $(FAULT_WORK)/none \
+	  > $(FAULT_WORK)/none.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(fault|FAULT)" $(FAULT_WORK)/none.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAULT CHECK FAILED: the bench passed" $(FAULT_WORK)/none.log; then \
+	    echo "FAIL: the fault check did not refuse a case that changes nothing"; exit 1; fi; \
+	  echo "PASS: the fault check refused a case that changes nothing"
