@@ -28,7 +28,8 @@ just after RACK, an ownership request lost at a WriteBack's B, transfers at
 a reset edge, two bus errors in one cycle), whose reset gates `20e019b`
 moved onto the synchronizers' second flops; see "RTL freeze" below. Bench
 figures come from `signoff run --only lock,design,bench,mutants,coverage` on
-`20e019b`. The
+`20e019b`, run again with the bench of `dd3dd8c` on the same RTL with the
+same figures. The
 last whole sign-off run is run r18e's: the RTL of `20e019b`, run r18's
 layout after the ECO stage of `3c4a2fc`, checkout of `a34da0d`, signoff
 1.6d, 19,909 s. It ends **SIGNOFF OPEN**: 23 groups pass, and rtl, slack,
@@ -65,8 +66,8 @@ recorded in [runs/](runs/README.rst).
 | SLVT share | at most 28% of cells | 1.58% of 220,031 logic cells after the ECO (starting utilization 46.35%) | flow r18e, `make check-final` |
 | scan shift | 10 ns, 16 chains | 15 core chains of 2,494 or 2,495 flops and one `clk_reg` chain of 195; a pattern shifts through all 37,616 flops | flow r18e, final database, `make check-scan` |
 | four-state reset | no control output unknown after reset | 42 control outputs known for 400 cycles | `make check-x`, `20e019b` |
-| coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b` |
+| coverage | 90% of lines and branches | 99.95% of lines, 99.36% of branches | `20e019b`, bench of `dd3dd8c` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `20e019b`, bench of `dd3dd8c` |
 | gate simulation, structure, equivalence, crossings | sign-off checks | pass (22 of 22, 7 of 7, 6 of 6, 4 of 4) | flow r18e, whole `signoff` run |
 | RTL comparison | sign-off check | 10,112 of 37,578 register next states, 1,048 macro inputs and `ace_wack` not proved, with 76 merged or recoded register copies unpaired, **missed** (run r18's synthesized netlist: 10,124, 1,048 and `ace_wack`) | flow r18e, final netlist of `20e019b`, whole `signoff` run |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | sign-off checks | pass (4 of 4, 11 of 11, 7 of 7, 4 of 4, 3 of 3, 11 of 11, 21 of 21, 19 of 19, 3 of 3); in sdc, chain 15's ports fall under their own 0.941 ns entry of the configuration, and its input and output delay items hold at 3 corners in both modes with no entry that binds nothing; power 229.8 mW on the workload | flow r18e, whole `signoff` run |
@@ -104,6 +105,15 @@ edge, a transfer in the first cycle AXI allows). Their failures on the RTL
 of `6d755e0` are quoted in the commit messages of `d453f00`, `a0ef879` and
 `533b7be` and in runs/r17.rst.
 
+One-line faults that passed every CI test are kept as cases in
+`tests/cases/fault_*.txt`, each with the bench run that must fail on it;
+`make check-faults` applies each to a copy of the RTL and requires the run
+to fail, and `make check-faults-bad` requires a case that changes nothing
+to be refused. Case `fault_piece_known` (`rtl/ioc_bank.v` line 600, the
+open piece's outcome cleared on every cycle but a piece's first beat) fails
+12 checks of `+test=order` (partial write hits right behind a one-beat read
+miss in the same bank, lines read back; bench of `dd3dd8c`).
+
 ## What is closed and what is open
 
 Closed:
@@ -113,8 +123,10 @@ Closed:
   the RTL of `20e019b`), and each of their five broken variants gives its
   counterexample; the counterexamples are bench tests.
 - The full RTL at full size and the self-checking testbench: all 15 bench
-  items pass on the RTL of `20e019b`, coverage 99.95% of lines and 99.36%
-  of branches, mutants 29 of 30 and 19 of 20.
+  items pass on the RTL of `20e019b` (bench of `dd3dd8c`), coverage 99.95%
+  of lines and 99.36% of branches, mutants 29 of 30 and 19 of 20; the
+  one-line fault case of `tests/cases` fails its bench run (`make
+  check-faults`).
 - Size: 173,910 cells without buffers and ties against the corrected plan of
   175,000 (ceiling 350,000), run r18's synthesis (191,232 with them).
 - The full pass to GDS from a clean clone (run r12), the ECO stage of
@@ -212,7 +224,11 @@ Open:
   tests of `+test=races` drive traffic that met the race 2 to 12 times per
   seed and at one offset of 32 on the RTL of `6d755e0`, but nothing at the
   pins shows that the race happened, so a timing change elsewhere could
-  move them off it.
+  move them off it. The same holds for the partial write hits behind a
+  one-beat read miss in `+test=order`: with fault `fault_piece_known` the
+  rounds at offsets 5 and 6 of the 8 swept fail (six of 32), and nothing at
+  the pins shows at which offsets the read reaches the bank one cycle ahead
+  of the write.
 - The victim one-hot check of the specification (Errors) is reached only by
   error injection: the victim vector is built one-hot, so no fault of the
   logic itself is reported.
@@ -227,7 +243,8 @@ Open:
 
 This runs `signoff run signoff/bernau_ioc.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset check and its
-damaged case (which must fail), the flow through global placement with its
+damaged case (which must fail), the one-line fault cases and a case that
+changes nothing (which must fail), the flow through global placement with its
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the early sign-off on the globally placed
 database, the floorplan and scan check, and that check on a damaged copy,
@@ -271,7 +288,7 @@ The project needs these installed tools:
 | rtl/ | the Verilog of the block, one module per file |
 | macros/ | simulation models of the two SRAM macros, with the pins of their LEF views |
 | tb/, model/ | the testbench and the reference model its scoreboard uses |
-| tests/cases/ | directed cases from the protocol models, and the damaged floorplan for the check |
+| tests/cases/ | directed cases from the protocol models, the damaged inputs of the project's checks, and the one-line RTL faults of `make check-faults` |
 | murphi/ | the two protocol models and their run script |
 | constraints/ | the SDC by mode, clock and interface |
 | flow/ | the ORFS configuration and the project's Tcl hooks |
@@ -293,6 +310,6 @@ The project needs these installed tools:
 | `make flow-route-probe` | global routing of the placed design, to judge a placement by its overflow |
 | `make flow-check` | the floorplan and scan check on the placed design |
 | `make flow-report`, `flow-image` | figures and picture of the placed design |
-| `make check-scan`, `check-x`, `check-final`, `check-clocks` | scan shift through every chain, four-state reset, SLVT share and utilization, macro clock roots; each has a `-bad` target that must fail |
+| `make check-scan`, `check-x`, `check-final`, `check-clocks`, `check-faults` | scan shift through every chain, four-state reset, SLVT share and utilization, macro clock roots, bench runs that must fail on the one-line faults of `tests/cases`; each has a `-bad` target that must fail |
 | `make views` | the hand-off views of a finished run (GDS, LEF, Liberty, SPEF, netlists, SDC, pin order) |
 | `make signoff` | every stage to GDS, the complete sign-off run, the project's own checks and the views (runs r12 and r12e ran its stages to GDS by hand) |
