@@ -262,7 +262,9 @@ s) beside a final stage and four sign-off runs, a clean clone of
 `b155c32` in 22 minutes (1,311 s) beside the whole sign-off run of run r18e,
 a clean clone of `920fdb5` in 19 minutes (1,140 s) with nothing large
 beside it, and a clean clone of `0be1e22` in 18 minutes (1,069 s) beside a
-global routing stage of 6 threads. Synthesis of 190,000 cells is now the largest step.
+global routing stage of 6 threads. A clean clone of `620630d`, with the
+fault cases, passed in 24 minutes (1,430 s) with nothing large beside it
+(mutants 610 s at 4 jobs). Synthesis of 190,000 cells is now the largest step.
 
 ## Tools
 
