@@ -645,9 +645,8 @@ interconnect that behaves as follows, and the block relies on it.
 The miss throughput of the specification also assumes a round trip of about
 220 cycles for an ownership request, and a WriteBack's B within 20 cycles of
 its last W beat. With a B 220 cycles after the last W beat, misses that evict
-dirty lines fall to about 0.27 bytes per cycle per entry at 12 entries, 0.23
-at 16, 0.18 at 20 and 0.15 at 24, depending on how they fall over the banks,
-because each bank has four write-back addresses.
+dirty lines carry less, because each bank has four write-back addresses; the
+specification (section Throughput) gives the figures at each size.
 
 Status
 ======

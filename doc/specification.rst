@@ -407,7 +407,7 @@ These figures assume that the interconnect gives a WriteBack's B within 20
 cycles of its last W beat. A miss whose victim is dirty is refused while its
 bank has four WriteBacks waiting for their B, so a bank carries at most four
 dirty victims per B round trip. With a B 220 cycles after the last W beat,
-misses that evict dirty lines fall to about 0.27 bytes per cycle per entry at
+misses that evict dirty lines fall to about 0.26 bytes per cycle per entry at
 12 entries, 0.23 at 16, 0.18 at 20 and 0.15 at 24, depending on how they fall
 over the banks.
 

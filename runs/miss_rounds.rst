@@ -241,10 +241,10 @@ same reads gave 0.2617 to 0.2783 (12), 0.2281 to 0.2509 (16), 0.1784 to
 
 The documents' ranges are rounded outwards from these runs: 0.27 to 0.2795
 with a B within 20 cycles (rounds of up to about 235 cycles, with a margin
-for streams slower than the 200 runs), and about 0.27, 0.23, 0.18 and 0.15 per
-entry at 12, 16, 20 and 24 entries with a B after 220 cycles. The lowest run
-at 12 entries with a B after 220 cycles, 0.2617, lies about 3% under the 0.27
-that the specification gives there.
+for streams slower than the 200 runs), and about 0.26, 0.23, 0.18 and 0.15 per
+entry at 12, 16, 20 and 24 entries with a B after 220 cycles. The documents
+gave 0.27 at 12 entries with a B after 220 cycles until that figure was
+corrected to 0.26: the lowest run there, 0.2617, lay about 3% under 0.27.
 
 Not done
 --------
